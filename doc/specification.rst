@@ -1,0 +1,231 @@
+Lockhart-NLC specification
+==========================
+
+Lockhart-NLC removes the second- and third-order products that the four
+analog bands of one oscilloscope channel fold into each other. Each band is
+aligned in a deskew line, its squared and cubed terms are formed, and two
+polyphase kernel filters estimate the products that stay in the band and those
+that fold into the band above. The top subtracts each band's own estimate and
+its lower neighbour's fold estimate and sends the corrected bands to the
+recombiner. The recombiner's residuals come back on the residual link, and the
+adaptation partition correlates them with captured terms to update the
+coefficients.
+
+The engine runs on one clock, ``clk``, at 1.0 GHz in ASAP7, at two samples per
+band per cycle. What is seen at the ports and registers is given in the
+Lockhart-NLC interface document. This document gives the structure, the
+pipeline and the physical plan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+   * - band slice
+     - ``band_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - one ``fakeregfile_32x46`` (deskew line)
+   * - adaptation
+     - ``adaptation``
+     - ``u_adapt``
+     - four ``fakeram_256x64`` (basis), one ``fakeram_256x128`` (residual),
+       four ``fakeram7_64x28`` (coefficients)
+   * - top
+     - ``lockhart_nlc``
+     -
+     - none
+
+``TAPS`` is set in the shared package and is 2 in this build. No instance
+overrides a parameter, so each hardened level is the RTL that the top names.
+
+Partition ports
+---------------
+
+Every partition port is registered on its own side of the boundary. The
+cycle offsets below count from the band pair in ``band_in`` in cycle 0, with D
+the band's ``DESKEW_CYCLES``, or from a packet in ``resid_in`` in cycle p.
+
+.. list-table:: Band slice
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Timing
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - ``rst_n`` is the top's registered reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 4, 4
+     - in, in, out
+     - shift mode
+   * - ``band_in_valid``, ``band_in_data``
+     - 1, 32
+     - in
+     - straight from the top's pins, cycle 0
+   * - ``cfg_in_deskew_write``
+     - 1
+     - in
+     - one-cycle strobe in cycle p+3 with the new deskew
+   * - ``cfg_in_deskew_cycles``, ``cfg_in_deskew_half``
+     - 5, 1
+     - in
+     - levels from the top's BAND_DESKEW register, from cycle p+3
+   * - ``cfg_in_inband_enable``, ``cfg_in_fold_enable``
+     - 1, 1
+     - in
+     - levels from the top's BAND_ENABLE register, from cycle p+3
+   * - ``coef_in_valid``, ``coef_in_index``, ``coef_in_data``
+     - 1, 4, 28
+     - in
+     - one shadow word per cycle
+   * - ``coef_in_commit``
+     - 1
+     - in
+     - one-cycle strobe; shadow set in use for pairs entering the multiply two cycles later
+   * - ``est_out_valid``, ``est_out_aligned``
+     - 1, 32
+     - out
+     - cycle 12+D
+   * - ``est_out_own``, ``est_out_fold``
+     - 32, 32
+     - out
+     - cycle 12+D, estimates of the same pair
+   * - ``basis_out_valid``, ``basis_out_data``
+     - 1, 64
+     - out
+     - cycle 8+D, terms of the same pair
+
+``basis_out_data`` holds the square of the earlier sample in [15:0], the square
+of the later in [31:16], the cube of the earlier in [47:32] and the cube of the
+later in [63:48].
+
+.. list-table:: Adaptation partition
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Timing
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - ``rst_n`` is the top's registered reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 4, 4
+     - in, in, out
+     - shift mode
+   * - ``basis_in_valid``, ``basis_in_data``
+     - 4, 256
+     - in
+     - cycle 9+D, band b in bits [64b+63:64b], through the top's pipeline register
+   * - ``resid_in_valid``, ``resid_in_config``, ``resid_in_data``
+     - 1, 1, 128
+     - in
+     - one cycle after the top's pin, through its input register
+   * - ``cfg_in_valid``, ``cfg_in_write``
+     - 1, 1
+     - in
+     - forwarded packet in cycle p+3 (write 1, read 0)
+   * - ``cfg_in_address``, ``cfg_in_data``
+     - 9, 16
+     - in
+     - bit 8 selects the coefficient banks (0x400 to 0x4FF), else 0x100 to 0x1FF
+   * - ``cfg_out_valid``, ``cfg_out_status``, ``cfg_out_data``
+     - 1, 4, 28
+     - out
+     - response in cycle p+6, exactly three cycles after ``cfg_in_valid``
+   * - ``coef_out_valid``, ``coef_out_index``, ``coef_out_data``
+     - 1, 4, 112
+     - out
+     - word ``coef_out_index`` of band b's set in bits [28b+27:28b]
+   * - ``coef_out_commit``
+     - 1
+     - out
+     - one-cycle strobe after the last word of a load
+
+A START taken from ``cfg_in`` in cycle s captures ``basis_in`` from cycle s+1
+and ``resid_in`` from cycle ``s + 1 + RESID_DELAY``, 256 cycles each.
+
+Pipeline
+--------
+
+Band slice, for the pair in ``band_in`` in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - input register loads the pair and its valid
+   * - 1
+     - write into the deskew line, valid into the valid shift register
+   * - 1+D
+     - read of the line
+   * - 2+D
+     - read register, with the half-sample shift and the valid tap; zero samples where invalid
+   * - 3+D to 6+D
+     - terms: clamp and square product, square rounding, cube product, cube rounding
+   * - 7+D
+     - coefficient multiply, with the enables and the set in use
+   * - 8+D to 10+D
+     - product sums over taps and terms, rounding and saturation
+   * - 11+D
+     - output register (``est_out`` in cycle 12+D)
+
+Top, for the same pair: subtraction register loaded in cycle 12+D and
+``corr_out`` register in cycle 13+D, so the pair is in ``corr_out`` in cycle
+14+D.
+
+Top configuration path, for a packet in cycle p: input register (p), decode
+register (p+1), top register write and forward register (p+2), so a top
+register and the slices' configuration ports change in cycle p+3 and the
+adaptation partition sees the packet in cycle p+3. The adaptation partition
+registers it (p+3), accesses its register or bank (p+4, the SRAM read data in
+p+5), and registers its response (p+5). The top registers that response (p+6)
+and loads ``status_out`` (p+7). The top's own responses are delayed to the
+same cycle, so every answer is in ``status_out`` in cycle p+8.
+
+Reset
+-----
+
+``rst_n`` passes a two-stage synchronizer (``sync_cell``) in the top, then the
+top's reset register, whose output drives every partition's ``rst_n`` and the
+top's own local reset register. Each partition registers its ``rst_n`` once
+more. Every flop then resets synchronously, since no ASAP7 scan flop has an
+asynchronous reset.
+
+Adaptation
+----------
+
+The correlator has one lane for each coefficient that is updated: 4 bands x 2
+filters x 2 terms x TAPS, less the 2 x TAPS fold coefficients of band 3, so 28
+lanes at TAPS = 2. A lane multiplies one basis term by one residual sample and
+adds the product into its 40-bit accumulator in the same cycle, as a
+single-cycle loop. Each row is held for two cycles, one for each sample, so a
+pass over 256 rows takes 512 cycles and reads each bank once.
+
+With every term and residual clamped to +-32767, the largest accumulated sum
+is 512 x 32767^2 = 549,722,259,968, which is below 2^39, so the accumulator
+never wraps.
+
+The update then runs on the four coefficient banks side by side, with a read,
+an add and a write for each of the 4 x TAPS words of the latched range. The
+load reads the same words of the active range from all four banks together and
+sends one word of each band per cycle on the coefficient bus.
+
+SRAMs
+-----
+
+Every SRAM is instantiated in a wrapper (``sram_deskew``, ``sram_basis``,
+``sram_residual``, ``sram_coef``). The kit ships no usable model for some of
+them and ORs each write into the old word in the others, so simulation uses
+the project's own models, with a plain write and a registered read. The kit's
+Verilog is in no file list.
