@@ -1,0 +1,365 @@
+Adaptation sequence timing
+==========================
+
+The adaptation partition (``adaptation``) runs every step of its sequence at a
+fixed cycle offset from its own ports, moved only by host accesses to the
+coefficient banks. We count cycles as the Lockhart-NLC interface does: a value
+"in cycle c" is sampled by the edge that ends cycle c, and a register loaded in
+cycle c shows its new value in cycle c+1. All figures are for
+``TAPS`` = 2. Where a figure depends on ``TAPS`` it is also given in terms of
+``SW = 4 x TAPS``, the words of one band's set (8 here).
+
+Terms
+-----
+
+We use these names throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Meaning
+   * - t
+     - cycle of a packet on ``cfg_in`` (``cfg_in_valid`` high)
+   * - Y = t+1
+     - register cycle of that packet: its register is read and written in
+       this cycle, so a write shows from Y+1
+   * - bank cycle
+     - cycle in which a coefficient SRAM has its inputs (enable, address,
+       write data) from its input registers; a read's data are in the macro's
+       output in the next cycle
+   * - s
+     - ``cfg_in`` cycle of an accepted START
+   * - A
+     - first cycle of a capture attempt, the ``basis_in`` cycle of its row 0
+   * - RD
+     - RESID_DELAY as latched at A
+   * - E = A + RD + 255
+     - ``resid_in`` cycle of the attempt's last residual row; for a START,
+       E = s + 256 + RD
+   * - C
+     - cycle in which ``coef_out_commit`` is high
+
+Register access
+---------------
+
+Every ``cfg_in`` beat in cycle t is answered on ``cfg_out`` in cycle t+3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - packet on ``cfg_in``; a coefficient access is accepted or refused here
+   * - t+1 (Y)
+     - register read and write; a coefficient access has its bank cycle
+   * - t+2
+     - a write shows in the register; bank read data leave the macro
+   * - t+3
+     - response on ``cfg_out``
+
+Read-only registers (ADAPT_STATUS and the three counters) return their value
+in cycle t+1. A coefficient write stores ``{COEF_HIGH, cfg_in_data}`` with
+COEF_HIGH as left by every earlier packet, the packet in cycle t-1 included.
+
+A coefficient access (read or write) is refused with BUSY when its cycle t is
+earlier than the commit C0 of the load that ends initialization, and is
+accepted from t = C0 on. An accepted coefficient access owns bank cycle t+1 on
+all four banks, whichever bank it addresses. We call that a host cycle and
+every other bank cycle free.
+
+ADAPT_CTRL writes are handled as follows:
+
+- START = 1 with the state idle in cycle Y begins a sequence (A = Y), and the
+  STOP bit of that write is ignored;
+- START = 1 in any other state is answered BUSY and changes nothing, not even
+  CONTINUOUS;
+- START = 0 writes CONTINUOUS, and STOP = 1 acts in cycle Y as described under
+  "Stop".
+
+RANGE takes ``cfg_in_data[2:0]``; a value of NRANGES or more is BAD_VALUE.
+MU_SHIFT takes ``[5:0]``; a value above 39 is BAD_VALUE. Writes to 0x104 to
+0x107 are READ_ONLY, and addresses 0x109 to 0x1FF are UNKNOWN_ADDRESS for
+reads and writes.
+
+Reset and initialization
+------------------------
+
+The partition registers its ``rst_n`` port once. Let R be the first cycle in
+which the ``rst_n`` port is high after a reset, and F = R+1 the first cycle
+out of reset. While ``rst_n`` is low, and in R, ADAPT_STATUS reads 1 (init).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Relative to R
+     - Step
+     - ADAPT_STATUS
+   * - up to F-1
+     - up to R
+     - reset
+     - 1
+   * - F+1+w, w = 0 to 63
+     - R+2 to R+65
+     - bank cycle of the zero write to word w of all four banks
+     - 1
+   * - F+64
+     - R+65
+     - load begins
+     - 5
+   * - F+65+j, j = 0 to SW-1
+     - R+66 to R+73
+     - bank cycle of the load read of word j of the active range
+     - 5
+   * - F+67+j
+     - R+68 to R+75
+     - ``coef_out`` beat j
+     - 5
+   * - C0 = F+75
+     - R+76
+     - ``coef_out_commit``; coefficient accesses and START accepted from
+       ``cfg_in`` cycle C0 on
+     - 5
+   * - F+76
+     - R+77
+     - idle
+     - 0
+
+With any ``TAPS``, C0 = F + 67 + SW. No host cycle can fall inside the
+initialization, because coefficient accesses are refused until C0. A RANGE
+write during the zero writes changes only the range that the load reads. A
+RANGE write during the load restarts it as described under "Loads", which moves
+C0 later.
+
+Capture
+-------
+
+For START in cycle s the first attempt begins at A = s+1. RANGE and
+RESID_DELAY are latched at A, with their values in cycle A (so a write in
+register cycle s, from a packet in cycle s-1, is included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+     - ADAPT_STATUS
+   * - s+1 = A
+     - START in its register cycle, basis row 0 on ``basis_in``
+     - 0
+   * - A+i, i = 0 to 255
+     - basis row i on ``basis_in``
+     - 2 from A+1
+   * - A+RD+i, i = 0 to 255
+     - residual row i on ``resid_in``
+     - 2
+   * - E = A+RD+255
+     - last residual row
+     - 2
+   * - E+1
+     - verdict on the attempt
+     - 2
+
+An attempt is discarded when any basis row has a bit of ``basis_in_valid``
+low, or any residual row has ``resid_in_valid`` low or ``resid_in_config``
+high. The verdict is taken in E+1:
+
+- discarded: DISCARD_COUNT shows the increment from E+2, and the next attempt
+  begins at A' = E+1 with RD' = RESID_DELAY in cycle E+1, so its last residual
+  row is E' = E + 256 + RD'. The state stays 2 and RANGE is not latched again;
+- kept: the correlate pass begins, with the state 3 from E+2.
+
+Correlate, update and load
+--------------------------
+
+The pass reads residual and basis row i in cycle E+2+2i and holds each row for
+two cycles, one per sample. Sample n of the capture reaches the accumulators
+in cycle E+n+7, so the last one (n = 511) is in them from E+518. The host has
+no access to the capture banks, so the pass never moves.
+
+The update then reads word j (j = 0 to SW-1) of the latched range in all four
+banks, and afterwards writes word j back, a step per free bank cycle. MU_SHIFT
+is latched with its value in cycle E+516. The fold words of band 3 are read
+but never written. The load that follows reads word j of the active range
+(RANGE in the cycle before each read's bank cycle) and sends it as beat j.
+
+With no host cycle and no dropped update, at TAPS = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - With any TAPS
+     - Step
+     - ADAPT_STATUS
+   * - E+2
+     - E+2
+     - first row read of the pass
+     - 3
+   * - E+512
+     - E+512
+     - last row read (row 255)
+     - 3
+   * - E+517
+     - E+517
+     - update begins
+     - 4
+   * - E+518 to E+525
+     - E+518+j
+     - bank cycle of the read of word j
+     - 4
+   * - E+526 to E+533
+     - E+518+SW+j
+     - bank cycle of the write of word j
+     - 4 (5 in E+533)
+   * - E+533
+     - E+517+2SW
+     - UPDATE_COUNT shows the increment; load begins
+     - 5
+   * - E+534 to E+541
+     - E+518+2SW+j
+     - bank cycle of the load read of word j
+     - 5
+   * - E+536 to E+543
+     - E+520+2SW+j
+     - ``coef_out`` beat j (``coef_out_index`` = j)
+     - 5
+   * - E+544
+     - E+520+3SW
+     - ``coef_out_commit``
+     - 5
+   * - E+545
+     - E+521+3SW
+     - idle, or the next attempt's A with CONTINUOUS
+     - 0 or 2
+
+Host cycles
+~~~~~~~~~~~
+
+The update, the load and the initialization take bank cycles in order, each
+step in the first free bank cycle after the one before. The update's first
+step may take E+518 at the earliest. Each host cycle that falls where a step
+would have gone moves that step and every later one by one cycle, with its
+beat and the commit. The pass and the capture are never moved.
+
+The update's steps after a host cycle keep their order, so the read of word j
+is always before its write. The state changes to 5 in the bank cycle of the
+last write, and the load's first read takes the first free bank cycle after
+it.
+
+A host write to word j of the latched range in bank b, whose bank cycle X
+lies after the update's read of word j and before its write of word j, keeps
+the host's value: the update leaves word j of bank b unwritten. A host write
+before the read is read and added to, and one after the write overwrites the
+update's value. A host read returns the word as it is in its bank cycle.
+
+Dropped update
+~~~~~~~~~~~~~~
+
+A drop is decided in the cycle before the bank cycle that the first write
+would take, called D here (E+525 with no host cycle). The update is dropped
+when an accepted RANGE write has its register cycle Y between A (of the
+attempt begun by START or by CONTINUOUS) and D, both included. Then:
+
+- no word is written; DROP_COUNT shows the increment from D+1, UPDATE_COUNT is
+  unchanged;
+- the state is 5 from D+1, and the load of the new range takes the first free
+  bank cycle from D+2 on (E+527 with no host cycle), with its beats two cycles
+  after each read and its commit three cycles after the last read (E+537).
+
+A RANGE write in register cycle D+1 or later lets the update complete on the
+latched range, and the load that follows reads the new range.
+
+Loads
+~~~~~
+
+Each load read of word j with bank cycle X gives beat j on ``coef_out`` in
+X+2, and the commit is in X+3 after the read of word SW-1.
+
+A load is restarted by an accepted RANGE write, or by an accepted host write
+to a word of the active range (RANGE in the register cycle), with register
+cycle Y, while the state is 5 (load) or 0 (idle):
+
+- no load read has bank cycle Y+1; reads already begun still give their beats,
+  the last of them by Y+2;
+- the restarted load's word 0 takes the first free bank cycle from Y+2 on, so
+  its first beat is in Y+4 or later, and with no host cycle the commit is in
+  Y+4+SW (Y+12);
+- a commit that had not yet appeared by cycle Y is cancelled;
+- from idle the state reads 5 from Y+1.
+
+A trigger in the commit cycle itself (Y = C) comes after the commit. It starts
+a new load, unless CONTINUOUS begins a capture in C+1; it is then held as for
+a capture.
+
+The same triggers while the state is 2, 3 or 4 are held and served by the load
+that ends the sequence. A trigger while the state is 1 (init) is served by the
+initialization's own load, which always reads the active range.
+
+Continuous capture
+~~~~~~~~~~~~~~~~~~
+
+With CONTINUOUS set in cycle C of a sequence's commit, and no STOP since its
+START, the next attempt begins at A = C+1, with the state 2 from C+1. RANGE and
+RESID_DELAY are latched again at A, and the drop rule starts again from A. The
+commit of a load that only followed a RANGE write or a host write starts no
+capture.
+
+Stop
+----
+
+A STOP acts in its register cycle Y.
+
+- State 2 (including Y = E+1 and Y = A of a continuous attempt): the capture
+  ends without a verdict and without a count. The state is 0 from Y+1, or 5
+  when a load trigger was held, with the load's first read in the first free
+  bank cycle from Y+2 on.
+- State 3, 4 or 5 of a sequence: the sequence completes and no continuous
+  attempt follows it.
+- Idle or init: no effect.
+
+ADAPT_STATUS
+------------
+
+ADAPT_STATUS, read by a packet in cycle t, gives the state in cycle t+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - State
+   * - reset to F+63
+     - 1 (init)
+   * - F+64 to C0
+     - 5 (load)
+   * - A of a START (its register cycle)
+     - 0 (idle)
+   * - A+1 to E+1 of the last attempt, or C+1 to E+1 for a continuous attempt
+     - 2 (capture)
+   * - E+2 to E+516
+     - 3 (correlate)
+   * - E+517 to the cycle before the last write's bank cycle, or to D
+     - 4 (update)
+   * - the last write's bank cycle (or D+1) to C
+     - 5 (load)
+   * - C+1 on
+     - 0, or 2 with CONTINUOUS
+   * - Y+1 to C for a load from idle
+     - 5 (load)
+
+Counters
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - First cycle that shows the increment
+   * - DISCARD_COUNT
+     - E+2 of the discarded attempt
+   * - DROP_COUNT
+     - D+1
+   * - UPDATE_COUNT
+     - bank cycle of the update's last write
