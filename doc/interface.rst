@@ -164,8 +164,9 @@ clears band b's valid shift register in cycle p+4 and applies the new delay
 from then on:
 
 - pairs that entered ``band_in`` in cycle p+4 or later leave with the new delay;
-- pairs that entered earlier leave with the old delay, or are dropped (valid
-  low) if they were still in the line in cycle p+4;
+- a pair that entered in cycle c < p+4 is read from the line in cycle
+  c + 1 + D_old. If that is cycle p+3 or earlier it leaves with the old delay,
+  otherwise it is dropped (valid low);
 - the estimate of the first pair after the gap sees zero samples before it.
 
 Residual link and capture timing
@@ -297,7 +298,7 @@ Registers of the adaptation partition:
      - RANGE
      - RW
      - 0
-     - [2:0] active range, 0 to NRANGES-1; larger is BAD_VALUE
+     - [2:0] active range (ceil(log2 NRANGES) bits), 0 to NRANGES-1; larger is BAD_VALUE
    * - 0x102
      - MU_SHIFT
      - RW
