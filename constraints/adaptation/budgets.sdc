@@ -1,0 +1,27 @@
+# PORT ENVIRONMENT
+# Every input is driven as by the top's pipeline registers and port buffers,
+# and every output sees the top's register input and the wire to it.
+if {![info exists without_driving_cell]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# TERMS, RESIDUALS, REGISTER ACCESS AND RESET FROM THE TOP'S REGISTERS
+set from_top [get_ports {rst_n basis_in_* resid_in_* cfg_in_*}]
+set_input_delay {*}$outside -max 700 $from_top
+set_input_delay {*}$outside -min -40 $from_top
+
+# RESPONSES AND COEFFICIENT LOAD TO THE TOP
+set to_top [get_ports {cfg_out_* coef_out_*}]
+set_output_delay {*}$outside -max 750 $to_top
+set_output_delay {*}$outside -min 0 $to_top
+
+# SCAN
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 700 $scan_inputs
+set_input_delay {*}$outside -min -40 $scan_inputs
+set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

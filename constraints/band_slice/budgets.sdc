@@ -1,0 +1,34 @@
+# PORT ENVIRONMENT
+# Every input is driven as by the top's port buffers and every output sees the
+# top's register input and the wire to it.
+if {![info exists without_driving_cell]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# BAND INPUT
+# Straight from the top's pins: 550 ps at the pin plus the top's wire to the
+# slice's west edge.
+set band_in [get_ports {band_in_valid band_in_data[*]}]
+set_input_delay {*}$outside -max 600 $band_in
+set_input_delay {*}$outside -min -40 $band_in
+
+# CONFIGURATION, COEFFICIENT LOAD AND RESET FROM THE TOP'S REGISTERS
+set from_top [get_ports {rst_n cfg_in_* coef_in_*}]
+set_input_delay {*}$outside -max 700 $from_top
+set_input_delay {*}$outside -min -40 $from_top
+
+# ESTIMATES AND TERMS TO THE TOP
+set to_top [get_ports {est_out_* basis_out_*}]
+set_output_delay {*}$outside -max 750 $to_top
+set_output_delay {*}$outside -min 0 $to_top
+
+# SCAN
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 700 $scan_inputs
+set_input_delay {*}$outside -min -40 $scan_inputs
+set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,22 @@
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL := band_slice
+BUILD ?= $(ROOT)/build
+include $(ROOT)/flow/common/orfs.mk
+
+# MACROS
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+
+# FLOORPLAN
+# The outline is derived in flow/band_slice/README.rst.
+export DIE_AREA = 0 0 131.436 58.590
+export CORE_AREA = 0.540 0.270 130.896 58.320
+export MACRO_PLACEMENT_TCL = $(ROOT)/flow/band_slice/macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export IO_CONSTRAINTS = $(ROOT)/flow/band_slice/pins.tcl
+export PDN_TCL = $(ROOT)/flow/band_slice/pdn.tcl
+
+# ROUTING
+# The top reaches the slice on M6 at most, and drops its own grid on the
+# slice's M6 straps.
+export MAX_ROUTING_LAYER = M6

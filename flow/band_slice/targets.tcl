@@ -1,0 +1,26 @@
+# FLOORPLAN AND SCAN TARGETS OF THE BAND SLICE
+# Utilization counts cells, taps and the macro over the core. The routed
+# slice aims at 55%, so the placed one must leave room for the clock tree
+# and timing repair.
+set targets {
+  utilization {44 52}
+  macro_halo 1.08
+  macros {
+    fakeregfile_32x46 {MY east}
+  }
+  pin_sides {
+    band_in_* west
+    clk east
+    rst_n east
+    scan_* east
+    cfg_in_* east
+    coef_in_* east
+    est_out_* east
+    basis_out_* east
+  }
+  max_routing_layer M6
+  supply_pin_layer M6
+  scan_chains 4
+  scan_max_length 2000
+  scan_enable_max_fanout 40
+}
