@@ -298,12 +298,12 @@ Registers of the adaptation partition:
      - RANGE
      - RW
      - 0
-     - [2:0] active range (ceil(log2 NRANGES) bits), 0 to NRANGES-1; larger is BAD_VALUE
+     - [2:0] active range, 0 to NRANGES-1; a written value (all 16 data bits) of NRANGES or more is BAD_VALUE
    * - 0x102
      - MU_SHIFT
      - RW
      - 20
-     - [5:0] gradient shift, 0 to 39; larger is BAD_VALUE
+     - [5:0] gradient shift, 0 to 39; a written value (all 16 data bits) above 39 is BAD_VALUE
    * - 0x103
      - RESID_DELAY
      - RW

@@ -12,7 +12,7 @@ module adapt_config
   input  logic                        cfg_in_valid,
   input  logic                        cfg_in_write,
   input  logic [8:0]                  cfg_in_address,
-  input  logic [11:0]                 cfg_in_data,
+  input  logic [15:0]                 cfg_in_data,
   output logic                        cfg_out_valid,
   output logic [3:0]                  cfg_out_status,
   output logic [27:0]                 cfg_out_data,
@@ -45,7 +45,7 @@ module adapt_config
   logic        req_valid;
   logic        req_write;
   logic [8:0]  req_address;
-  logic [11:0] req_data;
+  logic [15:0] req_data;
   logic        req_busy;
 
   always_ff @(posedge clk) begin
@@ -98,13 +98,13 @@ module adapt_config
         end
         8'h01: begin
           read_value[RANGE_BITS-1:0] = range_q;
-          if (req_write && 32'(range_value) >= NRANGES) begin
+          if (req_write && 32'(req_data) >= NRANGES) begin
             status = STATUS_BAD_VALUE;
           end
         end
         8'h02: begin
           read_value[5:0] = mu_shift_q;
-          if (req_write && req_data[5:0] > 6'd39) begin
+          if (req_write && req_data > 16'd39) begin
             status = STATUS_BAD_VALUE;
           end
         end

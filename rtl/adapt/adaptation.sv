@@ -68,7 +68,7 @@ module adaptation
     .cfg_in_valid(cfg_in_valid),
     .cfg_in_write(cfg_in_write),
     .cfg_in_address(cfg_in_address),
-    .cfg_in_data(cfg_in_data[11:0]),
+    .cfg_in_data(cfg_in_data),
     .cfg_out_valid(cfg_out_valid),
     .cfg_out_status(cfg_out_status),
     .cfg_out_data(cfg_out_data),
