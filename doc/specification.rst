@@ -144,11 +144,13 @@ later in [63:48].
    * - ``coef_out_valid``, ``coef_out_index``, ``coef_out_data``
      - 1, 4, 112
      - out
-     - word ``coef_out_index`` of band b's set in bits [28b+27:28b]
+     - word ``coef_out_index`` of band b's set in bits [28b+27:28b], at the
+       slices one cycle later through the top's pipeline register
    * - ``coef_out_commit``
      - 1
      - out
-     - one-cycle strobe after the last word of a load
+     - one-cycle strobe after the last word of a load, at the slices one
+       cycle later
 
 A START taken from ``cfg_in`` in cycle s captures ``basis_in`` from cycle s+1
 and ``resid_in`` from cycle ``s + 1 + RESID_DELAY``, 256 cycles each.
