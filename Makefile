@@ -7,6 +7,7 @@ include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/common/common.mk
 include $(ROOT)/flow/common/levels.mk
 include $(sort $(wildcard $(ROOT)/flow/*/level.mk))
+include $(ROOT)/scripts/checks/checks.mk
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-check LEVEL-equiv ci-flow test-flow"

@@ -1,0 +1,147 @@
+# PROJECT CHECKS
+# Each check reads what the flow has built so far and builds nothing, so a
+# missing netlist or layout fails the check rather than starting a run.
+include $(ROOT)/tools/checks.mk
+
+CHECKS_DIR := $(ROOT)/scripts/checks
+CHECKS_TESTS := $(ROOT)/tests/checks
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_THREADS := 2
+CHECK_CELLS := $(CHECKS_BUILD)/asap7_cells.v
+SIM_MACRO_MODELS := $(sort $(wildcard $(ROOT)/tb/models/fake*.sv))
+SIM_GATE_MODEL := $(ROOT)/tb/models/ICGx2_ASAP7_75t_L.sv
+
+# $(call latest_netlist,LEVEL) and $(call latest_def,LEVEL): the last stage
+# of a level that exists.
+latest_netlist = $(firstword $(wildcard $(call orfs_results,$(1))/6_final.v \
+  $(call orfs_results,$(1))/3_place.v) $(BUILD)/$(1)/synth/netlist.v)
+latest_def = $(firstword $(wildcard $(call orfs_results,$(1))/6_final.def) \
+  $(call orfs_results,$(1))/3_place.def)
+
+# CELL MODELS
+# The kit ships Verilog for its RVT cells only, so the LVT and SLVT cells
+# are made from it at run time, outside the repository.
+$(CHECK_CELLS): $(CHECKS_DIR)/cell_models.py
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) $< --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+# RESET X CHECK
+# $(call xcheck_command,OUT,SOURCES,SIMULATION): passes only on the bench's
+# PASS line and a clean exit.
+xcheck_command = mkdir -p $(1) && rm -f $(1)/sim.log && printf '%s\n' $(2) $(CHECKS_DIR)/reset_x_tb.sv > $(1)/files.f && \
+  { $(call $(3),$(1)/files.f,reset_x_tb,$(1)/sim.log); status=$$?; \
+    grep '^XCHECK' $(1)/sim.log | grep -v '^XCHECK cycle'; grep -m 10 '^XCHECK cycle' $(1)/sim.log; \
+    [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(1)/sim.log; }
+
+XCHECK_RTL ?= $(lockhart_nlc_RTL) $(SIM_MACRO_MODELS) $(SIM_GATE_MODEL)
+XCHECK_NETLISTS ?= $(foreach level,lockhart_nlc band_slice adaptation,$(call latest_netlist,$(level)))
+
+lockhart_nlc-xcheck: check-tools
+	@$(call xcheck_command,$(CHECKS_BUILD)/lockhart_nlc/xcheck_rtl,$(XCHECK_RTL),check_sim)
+
+lockhart_nlc-xcheck-gates: check-tools $(CHECK_CELLS)
+	@echo "xcheck on $(XCHECK_NETLISTS)"
+	@$(call xcheck_command,$(CHECKS_BUILD)/lockhart_nlc/xcheck_gates,$(XCHECK_NETLISTS) $(CHECK_CELLS) $(SIM_MACRO_MODELS),check_gate_sim)
+
+.PHONY: lockhart_nlc-xcheck lockhart_nlc-xcheck-gates
+
+# SCAN SHIFT CHECK
+# $(call scan_command,OUT,TOP,CHAINS,NETLISTS): the chains are traced from
+# the netlists first, and the shift bench takes their lengths from that.
+scan_command = mkdir -p $(1) && rm -f $(1)/scan_chains.svh $(1)/sim.log && \
+  $(PYTHON) $(CHECKS_DIR)/scan_chains.py --top $(2) --chains $(3) --report $(1)/chains.json \
+    --include $(1)/scan_chains.svh $(4) && \
+  printf '%s\n' $(4) $(CHECK_CELLS) $(SIM_MACRO_MODELS) $(CHECKS_DIR)/scan_shift_tb.sv > $(1)/files.f && \
+  { $(call check_gate_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log,$(1)); status=$$?; \
+    grep '^SCAN' $(1)/sim.log | head -40; \
+    [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(1)/sim.log; }
+
+band_slice_SCAN_NETLISTS ?= $(call latest_netlist,band_slice)
+adaptation_SCAN_NETLISTS ?= $(call latest_netlist,adaptation)
+lockhart_nlc_SCAN_NETLISTS ?= $(foreach level,lockhart_nlc band_slice adaptation,$(call latest_netlist,$(level)))
+
+band_slice-scancheck: check-tools $(CHECK_CELLS)
+	@$(call scan_command,$(CHECKS_BUILD)/band_slice/scan,band_slice,4,$(band_slice_SCAN_NETLISTS))
+
+adaptation-scancheck: check-tools $(CHECK_CELLS)
+	@$(call scan_command,$(CHECKS_BUILD)/adaptation/scan,adaptation,4,$(adaptation_SCAN_NETLISTS))
+
+lockhart_nlc-scancheck: check-tools $(CHECK_CELLS)
+	@$(call scan_command,$(CHECKS_BUILD)/lockhart_nlc/scan,lockhart_nlc,24,$(lockhart_nlc_SCAN_NETLISTS))
+
+.PHONY: band_slice-scancheck adaptation-scancheck lockhart_nlc-scancheck
+
+# LAYOUT FIGURES
+# $(call figures_command,REPORT,LEFS,DEF,SETTINGS): one OpenROAD session on
+# the DEF, since OpenROAD cannot read the place-and-route tool's databases.
+figures_command = mkdir -p $(dir $(1)) && rm -f $(1) && \
+  { LEFS="$(2)" DEF=$(3) REPORT=$(1) $(4) \
+    timeout 600 openroad -exit -no_splash -threads $(CHECK_THREADS) $(CHECKS_DIR)/layout_figures.tcl \
+    > $(basename $(1)).log 2>&1; status=$$?; \
+    cat $(1) 2>/dev/null || tail -20 $(basename $(1)).log; [ $$status -eq 0 ]; }
+
+# The partitions' abstracts, which the top's layout places.
+lockhart_nlc_PARTITION_LEFS ?= $(call orfs_results,band_slice)/band_slice.lef \
+  $(call orfs_results,adaptation)/adaptation.lef
+
+band_slice-figures:
+	@$(call figures_command,$(CHECKS_BUILD)/band_slice/figures.rpt, \
+	  $(LEFS) $(call macro_lefs,$(band_slice_MACROS)),$(call latest_def,band_slice), \
+	  CHECKS="slvt hold utilization" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 UTILIZATION_MAX_PCT=55)
+
+adaptation-figures:
+	@$(call figures_command,$(CHECKS_BUILD)/adaptation/figures.rpt, \
+	  $(LEFS) $(call macro_lefs,$(adaptation_MACROS)),$(call latest_def,adaptation), \
+	  CHECKS="slvt hold utilization" SLVT_MAX_PCT=32 HOLD_MAX_PCT=10 UTILIZATION_MAX_PCT=52)
+
+lockhart_nlc-figures:
+	@$(call figures_command,$(CHECKS_BUILD)/lockhart_nlc/figures.rpt, \
+	  $(LEFS) $(lockhart_nlc_PARTITION_LEFS),$(call latest_def,lockhart_nlc), \
+	  CHECKS="slvt hold channels" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 CHANNEL_MAX_UM=12 \
+	  PARTITION_MASTERS="band_slice adaptation")
+
+.PHONY: band_slice-figures adaptation-figures lockhart_nlc-figures
+
+# CHECKS OF THE CHECKS
+# Each check must fail its bad input, and for the reason that it was made
+# for. $(call expect_failure,NAME,COMMAND,LOG,TEXT)
+expect_failure = if { $(2); } > /dev/null 2>&1; then echo "test-checks: $(1) passed a bad input"; exit 1; fi; \
+  grep -q '$(4)' $(3) || { echo "test-checks: $(1) failed without '$(4)', see $(3)"; exit 1; }; \
+  echo "test-checks: $(1) fails as it should: $$(grep -m 1 '$(4)' $(3))"
+
+TEST_BUILD := $(CHECKS_BUILD)/tests
+TEST_TOP_RTL := $(TEST_BUILD)/lost_reset/lockhart_nlc.sv
+TEST_SLICE_NETLIST = $(call latest_netlist,band_slice)
+TEST_FIGURE_LEFS := $(LEFS) $(CHECKS_TESTS)/partitions.lef
+TEST_FIGURE_SETTINGS := CHECKS="slvt hold utilization channels" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 \
+  UTILIZATION_MAX_PCT=55 CHANNEL_MAX_UM=12 PARTITION_MASTERS="band_slice adaptation"
+
+test-checks: check-tools $(CHECK_CELLS)
+	@mkdir -p $(TEST_BUILD)/lost_reset
+	@sed -f $(CHECKS_TESTS)/lost_reset.sed $(ROOT)/rtl/top/lockhart_nlc.sv > $(TEST_TOP_RTL)
+	@! cmp -s $(ROOT)/rtl/top/lockhart_nlc.sv $(TEST_TOP_RTL) || { echo "test-checks: lost_reset.sed changed nothing"; exit 1; }
+	@$(call expect_failure,xcheck on a lost reset, \
+	  $(call xcheck_command,$(TEST_BUILD)/lost_reset,$(filter-out %/rtl/top/lockhart_nlc.sv,$(XCHECK_RTL)) $(TEST_TOP_RTL),check_sim), \
+	  $(TEST_BUILD)/lost_reset/sim.log,XCHECK FAIL: control outputs unknown)
+	@test -f $(TEST_SLICE_NETLIST) || { echo "test-checks: no band slice netlist, run band_slice-place"; exit 1; }
+	@for case in scan_cut scan_stuck; do \
+	  mkdir -p $(TEST_BUILD)/$$case; \
+	  sed -f $(CHECKS_TESTS)/$$case.sed $(TEST_SLICE_NETLIST) > $(TEST_BUILD)/$$case/band_slice.v; \
+	  ! cmp -s $(TEST_SLICE_NETLIST) $(TEST_BUILD)/$$case/band_slice.v || { echo "test-checks: $$case.sed changed nothing"; exit 1; }; \
+	done
+	@$(call expect_failure,scan trace on a cut chain, \
+	  { $(call scan_command,$(TEST_BUILD)/scan_cut,band_slice,4,$(TEST_BUILD)/scan_cut/band_slice.v); } \
+	    > $(TEST_BUILD)/scan_cut/check.log 2>&1, \
+	  $(TEST_BUILD)/scan_cut/check.log,SCAN TRACE FAIL: chain)
+	@$(call expect_failure,scan shift with a flop out of shift, \
+	  $(call scan_command,$(TEST_BUILD)/scan_stuck,band_slice,4,$(TEST_BUILD)/scan_stuck/band_slice.v), \
+	  $(TEST_BUILD)/scan_stuck/sim.log,SCAN FAIL:)
+	@$(call expect_failure,figures on a bad top, \
+	  $(call figures_command,$(TEST_BUILD)/figures/bad_top.rpt,$(TEST_FIGURE_LEFS),$(CHECKS_TESTS)/bad_top.def,$(TEST_FIGURE_SETTINGS)), \
+	  $(TEST_BUILD)/figures/bad_top.rpt,FIGURES FAIL (4))
+	@grep '^FAIL' $(TEST_BUILD)/figures/bad_top.rpt
+	@$(call expect_failure,figures without a layout, \
+	  $(call figures_command,$(TEST_BUILD)/figures/missing.rpt,$(TEST_FIGURE_LEFS),$(TEST_BUILD)/figures/missing.def,$(TEST_FIGURE_SETTINGS)), \
+	  $(TEST_BUILD)/figures/missing.rpt,FAIL: DEF)
+
+.PHONY: test-checks
