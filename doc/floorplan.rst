@@ -1,0 +1,456 @@
+Lockhart-NLC floorplan
+======================
+
+Lockhart-NLC is an L-shaped die around the recombiner, which sits in the
+notch in the northeast corner. The four band slices stack in the west arm,
+the adaptation partition fills the south arm, and the top's own logic stands
+in the strips between them. This note gives the outline of the adaptation
+partition and of the top, their power grids, and the sizes and margins behind
+them. The band slice's own outline is given in the band slice floorplan note.
+
+All sizes are in um. An ASAP7 site is 0.054 wide and a row 0.27 tall, so every
+outline below is a whole number of sites and rows.
+
+Adaptation partition
+--------------------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 123.984 x 134.46 (2296 sites by 498 rows)
+   * - core
+     - 121.824 x 132.30 = 16,117 um2 (2256 sites by 490 rows)
+   * - core margin
+     - 1.08 on every side
+   * - routing
+     - M2 to M6; the top reaches the partition on M6 at most
+
+The width is fixed by the south arm of the top, which is as wide as the
+notch above it. We derived the height from the synthesized netlist, so that
+the cells after routing fill 52% of the core that the SRAMs leave free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - um2
+   * - synthesized cells, without the SRAMs (34,525 cells, 4,435 registers)
+     - 4,768
+   * - scan swap, 4,435 flops at 0.073 each (SDFHx1 over DFFHQNx1)
+     - 324
+   * - clock tree and repair, 15%
+     - 764
+   * - hold buffers at the SRAM inputs, 578 inputs with five BUFx2 each
+     - 251
+   * - cells after routing
+     - 6,107
+   * - SRAMs (four 256x64, one 256x128, four 64x28)
+     - 4,565
+   * - core for 52% of the free area, 4,565 + 6,107 / 0.52
+     - 16,309
+
+At the fixed width that is 133.9 of core height. The outline was set at 132.3
+from the first netlist of the partition, whose cells were 3% smaller, and
+the current netlist stands at 53% of the free area, so we kept it. The plan's
+124 x 115 would have put the placed cells at 81% of the rows outside the pin
+channels.
+
+Counted as sign-off counts it (cells, taps and SRAMs over the core), the
+placed partition is at 62%, and about 67% is expected after routing.
+
+SRAMs
+~~~~~
+
+Every signal pin of the three SRAM types lies on the west edge of its LEF on
+M4, so the orientation decides which way the pins face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Size
+     - Place (lower left)
+     - Orientation
+   * - residual, ``fakeram_256x128``
+     - 16.72 x 84
+     - 52.744, 1.104
+     - R0
+   * - basis bands 0 and 1, ``fakeram_256x64``
+     - 16.72 x 42 each
+     - 79.464, 1.104 and 79.464, 43.104
+     - R0
+   * - basis bands 2 and 3, ``fakeram_256x64``
+     - 16.72 x 42 each
+     - 106.184, 1.104 and 106.184, 43.104
+     - R0
+   * - coefficients bands 0 to 3, ``fakeram7_64x28``
+     - 14.63 x 6 each
+     - 1.08, 109.344 upwards, abutted
+     - MY
+
+The capture banks stand in three columns of 84, on the south and east core
+edges, each with a 10 wide pin channel on its west side. The pins face west
+into the channel, towards the logic. A channel holds soft placement
+blockages, so global placement leaves it to the SRAM wires and to the
+buffers that repair puts there. The 256x128 column has 267 signal pins along
+84, and the channel gives it 208 M5 and 277 M3 tracks across.
+
+The coefficient banks stand in one column in the northwest corner of the
+core, mirrored so that their pins face east, towards the update and load
+logic. That corner lies between the register access pins on the north edge
+and the coefficient bus pins on the west edge. We first had the column in
+the middle of the west edge. On the same netlist the corner shortened the
+path from ``cfg_in_*`` to the banks' write data from 105 to 56 um, and took
+the placed WNS from -277 to -243 ps and the TNS from -195 to -149 ns.
+
+Macros are placed by query: each master's instances are sorted by their
+path, which gives band order, and a count other than the expected one stops
+the floorplan. ``place_macro`` moves each bank onto an M4 track, so the top
+coefficient bank is placed one M4 pitch low to stay inside the core. Rows
+are cut 2 around every SRAM.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+     - Layer
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - west
+     - 1 to 12
+     - M4
+   * - ``basis_in_*``
+     - west
+     - 13 to 78
+     - M4
+   * - ``coef_out_*``
+     - west
+     - 80 to 106, below the coefficient banks
+     - M4
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - north
+     - 2 to 30
+     - M5
+   * - ``resid_in_*``
+     - north
+     - 32 to 120
+     - M5
+
+At the top, the west edge faces the inner strip and the north edge the link
+strip.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails under the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, upright, also over the SRAMs
+     - 0.12
+     - 2.16
+   * - M6
+     - straps, level; the partition's supply pins
+     - 0.288
+     - 4.32
+
+The SRAMs' supply pins are M4 bars across their full width. A macro grid
+puts M5 straps at the core pitch over each SRAM and joins them to the bars
+and to the M6 straps. That grid has no halo: with a 2 halo, the abutted
+coefficient banks and the stacked basis banks overlapped each other's grid
+areas, one coefficient bank was cut off and vias at the basis banks' joint
+were dropped. There is no ring, since the top's M7 straps cross the
+partition.
+
+Placed results
+~~~~~~~~~~~~~~
+
+SS is the slow corner (setup) and FF the fast one (hold), with the flow's
+constraints and ideal clocks, before any timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - placed cells (scan flops, taps and port buffers included)
+     - 5,316 um2, 60.5% of the rows outside the channels
+   * - utilization (cells, taps and SRAMs over the core)
+     - 62.1%
+   * - global routing estimate
+     - routable; the fullest gcell asks for 101% of its easy capacity
+   * - setup WNS, TNS at SS
+     - -225.5 ps, -150,041 ps
+   * - hold WNS, TNS at FF
+     - -25.1 ps, -6,084 ps
+   * - run time, floorplan and placement, 4 threads
+     - 20 s (global placement 8 s), 0.9 GB
+
+The late ends are the correlator's accumulators and partial products. Their
+logic alone takes 860 to 1,013 ps at SS, and wire adds 30 to 90 ps. Synthesis already misses these by 350 ps, so
+the outline cannot recover them. The scan outputs miss by 150 ps, because
+the chains end near the east edge while the scan ports sit on the west edge.
+The register paths from ``cfg_in_*`` spend 230 ps of logic behind a 700 ps
+input budget.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 280.584 x 271.89 rectangle (5196 sites)
+   * - notch
+     - x 155.52 to 280.584, y 151.74 to 271.89 (125.064 x 120.15)
+   * - core
+     - the L, 1.08 inside the die and the notch; 60,073 um2
+   * - routing
+     - M2 to M7 for signals; M8 and M9 for the supply mesh
+
+The sizes follow from the partitions and the notch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - west arm: core margin, slice, row halo, inner strip, row halo
+     - 1.08 + 131.436 + 2 + 19 + 2 = 155.52
+   * - south arm: notch width, as wide as the adaptation partition and its
+       east margin
+     - 123.984 + 1.08 = 125.064
+   * - south arm: core margin, adaptation, row halo, link strip rows, core
+       margin
+     - 1.08 + 134.46 + 2 + 13.12 + 1.08 = 151.74
+   * - notch height, at least the recombiner's 120
+     - 120.15
+   * - west arm: four slices of 58.59 with 4 channels, from the core's south
+       edge
+     - 246.36, leaving about 21 of rows to the north
+
+The plan's 256 x 250 assumed slices about 108 wide and an adaptation
+partition 115 tall. The slices came out 131.436 wide and the partition
+134.46 tall, so the die grew by 24.6 in width and 21.9 in height, and the
+notch kept its size.
+
+The inner strip (x 134.5 to 153.5, full height) holds the subtraction and
+``corr_out`` registers, the slices' configuration registers and the clock
+and reset trunk. The link strip above the adaptation partition holds the
+residual link's input registers. The top's own cells take 663 um2 after
+placement, so the strips are set by their wires: between slices 1 and 2 about
+280 signals cross the inner strip upright, against about 900 free tracks on
+M3, M5 and M7.
+
+L-shaped die
+~~~~~~~~~~~~
+
+OpenROAD takes a polygonal die. ``initialize_floorplan`` with six vertices
+builds rows inside the L alone, the DEF carries the polygon, and
+``place_pins -notch_edges`` puts pins on the notch's edges. The router's
+checker then marks every pin on those inner edges (the pin placer warns for
+all 188 of them), and sign-off allows no marker. We therefore use a
+rectangular die with the notch closed:
+
+- the core is the L, so no row enters the notch;
+- a hard placement blockage covers the notch;
+- an obstruction on every routing layer covers the notch, so neither the
+  router nor the grid enters it;
+- the notch's pins are placed one by one on their tracks, with their outer
+  edge on the notch's line.
+
+The abstract that OpenROAD writes closes every layer over the whole
+rectangle. ``make lockhart_nlc-abstract`` writes the chip's LEF into
+``build/lockhart_nlc/abstract/`` and cuts each of those obstructions into the
+two arms of the L, so the notch is open on every layer for the recombiner.
+The LEF's size stays the rectangle, since the kit's technology LEF has no
+overlap layer to draw the L with. The run stops if any other obstruction
+reaches into the notch.
+
+Partitions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place (lower left)
+     - Orientation
+   * - ``u_slice0`` to ``u_slice3``
+     - 1.08, 1.104 + 62.592 b, for band b
+     - R0
+   * - ``u_adapt``
+     - 155.52, 1.104
+     - R0
+
+In R0 each slice has its band input on the die's west edge and its other
+ports towards the inner strip, and the adaptation partition has its west
+and north pins towards the strips. The 4 channels between the slices carry
+no rows, because rows are cut 2 around every partition.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+     - Layer
+   * - ``band_in_valid[b]``, ``band_in_data[32b+31:32b]``
+     - west
+     - 39 to 59 above slice b's lower edge, facing its band input
+     - M4
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - south
+     - x 134 to 154, below the inner strip
+     - M5
+   * - ``corr_out_*``
+     - notch, upright edge (x = 155.52)
+     - y 154 to 269, band 0 lowest, 0.864 apart
+     - M4
+   * - ``status_out_*``
+     - notch, level edge (y = 151.74)
+     - x 157 to 181
+     - M5
+   * - ``resid_in_*``
+     - notch, level edge (y = 151.74)
+     - x 183 to 278
+     - M5
+
+The top's ports get no port buffers. A band input pin and its slice's pin
+are 1.08 apart with no row between them, so a buffer would have to stand in
+the inner strip, 130 away. With buffers, the band inputs of slices 0 and 1
+missed by 92 ps; without them, the top's placement meets.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+     - Where
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - the top's rows
+   * - M5
+     - upright straps
+     - 0.12
+     - 2.16
+     - the top's rows
+   * - M6
+     - level straps
+     - 0.288
+     - 4.32
+     - the top's rows
+   * - M7
+     - upright straps, VDD and VSS 5.4 apart
+     - 0.544
+     - 10.8
+     - whole L, partitions included
+   * - M8
+     - level straps, VDD and VSS 15 apart
+     - 1.6
+     - 30
+     - whole L
+   * - M9
+     - upright straps, VDD and VSS 15 apart; the top's supply pins
+     - 1.6
+     - 30
+     - whole L
+
+The partitions' supply pins are their M6 straps. Their abstracts close M1 to
+M6 over their whole area, so the top's M5 and M6 straps stop at them, and a
+macro grid only adds the vias from the partitions' M6 to the M7 straps that
+cross them.
+
+Cuts above M6 are placed at a pitch that keeps the kit's cut spacing: 0.078
+on V6 and V7 (0.032 cuts, spacing 0.045 and 0.046) and 0.114 on V8. The
+platform gives M8 and M9 no resistance, so the final report needs a
+``set_layer_rc`` for them before its drop analysis.
+
+Bumps stand on the M9 straps, one of each rail every 30 along its straps,
+with the VSS bumps 15 above the VDD ones, and none over the notch. The grid's
+last step writes their feed points (65 on VDD, 70 on VSS) as sign-off's
+``power.sources`` to ``power_sources.toml`` in the top's results.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top reads each partition as a LEF abstract and a Liberty view for SS
+and for FF. ``make LEVEL-views`` writes them for ``band_slice`` and
+``adaptation`` into ``build/lockhart_nlc/partitions/``, from the partition's
+database at ``VIEW_STAGE`` (``3_place`` by default; ``6_final`` reads its
+SPEF and propagates the clock). Each corner is written in a session of its
+own, with the partition's ``views.sdc``, which has no driving cell. The
+libraries are the platform's own releases for each corner.
+
+Placed results
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - top cells after placement, taps excluded
+     - 663 um2 (3,622 cells synthesized, 1,088 registers)
+   * - global routing estimate
+     - routable; the fullest gcell asks for 94%
+   * - setup WNS, TNS at SS
+     - +67.1 ps, 0 ps
+   * - worst register path of the top's own logic at SS
+     - +122.1 ps (subtraction register)
+   * - hold WNS at FF, ideal clocks
+     - +11.8 ps
+   * - run time, floorplan and placement, 4 threads
+     - 8 s
+
+The worst setup end is ``scan_out[19]``, whose chain ends deep inside the
+adaptation partition (375 ps of clock-to-output in its view).
+
+Open items
+----------
+
+- The adaptation partition's correlator misses by up to 225 ps before repair,
+  from its logic depth. The outline does not change that.
+- The shared scan stitcher ends every chain at the east edge. The adaptation
+  partition's scan ports are on its west edge, and the top's own chains are
+  20 to 23, which it cannot number, so the top's flops are swapped but not
+  stitched.
+- The shared floorplan check counts one macro per master, so it fails the
+  adaptation partition's nine SRAMs, and its ``scan_en`` tree has one net of
+  43 loads against a target of 40.
+- The chip's LEF is written from the placed top; it follows the later
+  stages once they exist.
+- IR drop of the partition and of the top is not analyzed yet.

@@ -1,0 +1,33 @@
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL := adaptation
+BUILD ?= $(ROOT)/build
+include $(ROOT)/flow/common/orfs.mk
+
+# Runs of this level repeat exactly at four threads.
+export NUM_CORES = 4
+
+# SRAMS
+SRAM_MASTERS = fakeram_256x64 fakeram_256x128 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+
+# FLOORPLAN
+# The outline is derived in the floorplan document.
+export DIE_AREA = 0 0 123.984 134.46
+export CORE_AREA = 1.08 1.08 122.904 133.38
+export MACRO_PLACEMENT_TCL = $(ROOT)/flow/adaptation/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_MACRO_PLACE_TCL = $(ROOT)/flow/adaptation/channels.tcl
+export IO_CONSTRAINTS = $(ROOT)/flow/adaptation/pins.tcl
+export PDN_TCL = $(ROOT)/flow/adaptation/pdn.tcl
+
+# ROUTING
+# The top reaches the partition on M6 at most, and drops its own grid on
+# the partition's M6 straps.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,61 @@
+# MACRO QUERIES
+# Banks are found by master and ordered by instance path, so band b is the
+# b-th name in dictionary order.
+proc sram_instances { master count } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master } {
+      lappend names [$inst getName]
+    }
+  }
+  if { [llength $names] != $count } {
+    utl::error FLW 9001 "expected $count instances of $master, found [llength $names]"
+  }
+  return [lsort -dictionary $names]
+}
+
+set core [[ord::get_db_block] getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+
+# CAPTURE COLUMNS
+# Three columns flush with the east and south core edges, each with a pin
+# channel on its west side. Pins stay on the west edge, so only R0 is used.
+set channel 10.0
+set bank_width 16.72
+set bank_height 42.0
+
+set basis [sram_instances fakeram_256x64 4]
+set residual [sram_instances fakeram_256x128 1]
+
+set column_x3 [expr { $core_ux - $bank_width }]
+set column_x2 [expr { $column_x3 - $channel - $bank_width }]
+set column_x1 [expr { $column_x2 - $channel - $bank_width }]
+
+place_macro -macro_name [lindex $residual 0] -location [list $column_x1 $core_ly] -orientation R0
+place_macro -macro_name [lindex $basis 0] -location [list $column_x2 $core_ly] -orientation R0
+place_macro -macro_name [lindex $basis 1] -location [list $column_x2 [expr { $core_ly + $bank_height }]] -orientation R0
+place_macro -macro_name [lindex $basis 2] -location [list $column_x3 $core_ly] -orientation R0
+place_macro -macro_name [lindex $basis 3] -location [list $column_x3 [expr { $core_ly + $bank_height }]] -orientation R0
+
+# COEFFICIENT BANKS
+# One abutted column in the northwest corner of the core, band 0 at the
+# bottom, between the register access pins on the north edge and the
+# coefficient bus pins on the west edge. MY turns the pins east, towards the
+# update and load logic.
+set coef [sram_instances fakeram7_64x28 4]
+# One M4 pitch below the core edge, because place_macro moves each bank onto
+# the nearest M4 track and could push the top bank out of the core.
+set core_uy [ord::dbu_to_microns [$core yMax]]
+set coef_y [expr { $core_uy - 4 * 6.0 - 0.048 }]
+foreach name $coef {
+  place_macro -macro_name $name -location [list $core_lx $coef_y] -orientation MY
+  set coef_y [expr { $coef_y + 6.0 }]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isBlock] } {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,35 @@
+# PARTITION VIEWS
+# One corner a session: with several corners loaded, every view would get
+# the slow corner's clock-to-output. The constraints have no driving cell,
+# because the top puts its own drivers on the partition's inputs.
+foreach lef $::env(VIEW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+read_sdc $::env(VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# PARASITICS
+# A routed partition brings its extracted parasitics, a placed one its
+# placement estimate. Clocks are propagated once the tree is built.
+if { $::env(VIEW_SPEF) ne "" } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+if { $::env(VIEW_PROPAGATED) } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+
+# ABSTRACT
+# Every layer that the partition uses is closed over its whole area, so the
+# top routes over it on M7 alone.
+if { $::env(VIEW_LEF) ne "" } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

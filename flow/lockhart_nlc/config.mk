@@ -1,0 +1,53 @@
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL := lockhart_nlc
+BUILD ?= $(ROOT)/build
+include $(ROOT)/flow/common/orfs.mk
+
+# Runs of this level repeat exactly at four threads.
+export NUM_CORES = 4
+
+# PARTITIONS
+# Abstracts and timing views written by the partition view targets. Each
+# corner reads its own views.
+PARTITION_VIEWS = $(BUILD)/lockhart_nlc/partitions
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/band_slice.lef $(PARTITION_VIEWS)/adaptation.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/band_slice_ss.lib $(PARTITION_VIEWS)/adaptation_ss.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/band_slice_ff.lib \
+  $(PARTITION_VIEWS)/adaptation_ff.lib
+
+# FLOORPLAN
+# A rectangular die with the recombiner's notch in its northeast corner
+# (x above 155.52, y above 151.74). The core is the L alone, so no row
+# enters the notch. The outline is derived in the floorplan document.
+export DIE_AREA = 0 0 280.584 0 280.584 271.89 0 271.89
+export CORE_AREA = 1.08 1.08 279.504 1.08 279.504 150.66 154.44 150.66 154.44 270.81 1.08 270.81
+export MACRO_PLACEMENT_TCL = $(ROOT)/flow/lockhart_nlc/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_MACRO_PLACE_TCL = $(ROOT)/flow/lockhart_nlc/blockages.tcl
+export IO_CONSTRAINTS = $(ROOT)/flow/lockhart_nlc/pins.tcl
+export PDN_TCL = $(ROOT)/flow/lockhart_nlc/pdn.tcl
+export POST_PDN_TCL = $(ROOT)/flow/lockhart_nlc/bumps.tcl
+
+# ROUTING
+# Signals up to M7, the only layer free over the partitions. M8 and M9 carry
+# the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# The top's own chains are 20 to 23, and chains 0 to 19 pass through the
+# partitions by the RTL's wiring. The shared stitcher numbers chains from 0,
+# so the top's flops are swapped but not yet stitched.
+export SCAN_CHAINS = 4
+export POST_GLOBAL_PLACE_TCL =
+
+# PLACEMENT
+# No buffers at the ports. The band inputs face their slices' pins across
+# the 1 um core margin, with no row between them, so a port buffer would sit
+# in the inner strip and double the wire. Long nets from the other ports get
+# buffers from the design repair.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.50

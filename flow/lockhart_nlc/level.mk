@@ -1,0 +1,83 @@
+# PARTITION VIEWS
+# The top reads each partition as a LEF abstract and a Liberty view for each
+# corner, written from the partition's database at VIEW_STAGE with its
+# views.sdc. Each corner is written in a session of its own.
+VIEW_STAGE ?= 3_place
+PARTITION_VIEWS = $(BUILD)/lockhart_nlc/partitions
+
+# The platform's own library releases for each corner. The library folder
+# also holds a later SIMPLE release for RVT at FF, which the flow never reads.
+view_libs = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+VIEW_SLOW_LIBS := $(call view_libs,SS)
+VIEW_FAST_LIBS := $(call view_libs,FF)
+
+# The top's own runs repeat exactly at four threads.
+TOP_THREADS := 4
+
+# $(call view_command,LEVEL,CORNER,LIBS,LEF)
+view_command = VIEW_NAME=$(1)_$(2) \
+  VIEW_DB=$(call orfs_results,$(1))/$(VIEW_STAGE).odb \
+  VIEW_SDC=$(ROOT)/constraints/$(1)/views.sdc \
+  VIEW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$($(1)_MACROS))" \
+  VIEW_LIBS="$(3) $(call macro_libs,$($(1)_MACROS))" \
+  VIEW_SPEF="$(if $(filter 6_final,$(VIEW_STAGE)),$(call orfs_results,$(1))/6_final.spef)" \
+  VIEW_PROPAGATED=$(if $(filter 4_cts 5_route 6_final,$(VIEW_STAGE)),1,0) \
+  VIEW_LIB=$(PARTITION_VIEWS)/$(1)_$(2).lib VIEW_LEF=$(4) \
+  $(OPENROAD_EXE) -threads $(TOP_THREADS) -exit $(ROOT)/flow/lockhart_nlc/abstract.tcl \
+  > $(PARTITION_VIEWS)/$(1)_$(2).log 2>&1 || { tail -20 $(PARTITION_VIEWS)/$(1)_$(2).log; exit 1; }
+
+# $(call partition_view_rules,LEVEL)
+define partition_view_rules
+$(1)-views: $(1)-place
+	@mkdir -p $(PARTITION_VIEWS)
+	@$(STAGE) $(1)-views-ss --stamp $(BUILD)/lockhart_nlc/stamps/$(1)-views-ss \
+	  --inputs $(call orfs_results,$(1))/$(VIEW_STAGE).odb $(ROOT)/constraints/$(1) \
+	    $(ROOT)/flow/lockhart_nlc/abstract.tcl \
+	  --outputs $(PARTITION_VIEWS)/$(1).lef $(PARTITION_VIEWS)/$(1)_ss.lib \
+	  -- '$$(call view_command,$(1),ss,$(VIEW_SLOW_LIBS),$(PARTITION_VIEWS)/$(1).lef)'
+	@$(STAGE) $(1)-views-ff --stamp $(BUILD)/lockhart_nlc/stamps/$(1)-views-ff \
+	  --inputs $(call orfs_results,$(1))/$(VIEW_STAGE).odb $(ROOT)/constraints/$(1) \
+	    $(ROOT)/flow/lockhart_nlc/abstract.tcl \
+	  --outputs $(PARTITION_VIEWS)/$(1)_ff.lib \
+	  -- '$$(call view_command,$(1),ff,$(VIEW_FAST_LIBS),)'
+
+.PHONY: $(1)-views
+endef
+
+$(eval $(call partition_view_rules,band_slice))
+$(eval $(call partition_view_rules,adaptation))
+
+# TOP LEVEL
+lockhart_nlc_FLOORPLAN_FILES := $(ROOT)/flow/lockhart_nlc/macros.tcl $(ROOT)/flow/lockhart_nlc/pins.tcl \
+  $(ROOT)/flow/lockhart_nlc/pdn.tcl $(ROOT)/flow/lockhart_nlc/bumps.tcl \
+  $(ROOT)/flow/lockhart_nlc/blockages.tcl \
+  $(addprefix $(PARTITION_VIEWS)/,band_slice.lef band_slice_ss.lib band_slice_ff.lib \
+    adaptation.lef adaptation_ss.lib adaptation_ff.lib)
+lockhart_nlc_PLACE_FILES :=
+
+$(eval $(call layout_rules,lockhart_nlc))
+
+# The import already reads the partitions' timing views.
+lockhart_nlc-import: band_slice-views adaptation-views
+
+# CHIP ABSTRACT
+# The LEF that the chip places, with the notch open for the recombiner.
+TOP_ABSTRACT_STAGE ?= 3_place
+TOP_ABSTRACT = $(BUILD)/lockhart_nlc/abstract/lockhart_nlc.lef
+
+lockhart_nlc-abstract: lockhart_nlc-place
+	@mkdir -p $(dir $(TOP_ABSTRACT))
+	@$(STAGE) lockhart_nlc-abstract --stamp $(BUILD)/lockhart_nlc/stamps/abstract \
+	  --inputs $(call orfs_results,lockhart_nlc)/$(TOP_ABSTRACT_STAGE).odb \
+	    $(ROOT)/flow/lockhart_nlc/handoff_lef.tcl \
+	  --outputs $(TOP_ABSTRACT) \
+	  -- 'ABSTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_VIEWS)/band_slice.lef $(PARTITION_VIEWS)/adaptation.lef" \
+	      ABSTRACT_DB=$(call orfs_results,lockhart_nlc)/$(TOP_ABSTRACT_STAGE).odb \
+	      ABSTRACT_LEF=$(TOP_ABSTRACT) ABSTRACT_NOTCH="155.52 151.74" \
+	      $(OPENROAD_EXE) -threads $(TOP_THREADS) -exit $(ROOT)/flow/lockhart_nlc/handoff_lef.tcl \
+	      > $(dir $(TOP_ABSTRACT))abstract.log 2>&1 || { tail -20 $(dir $(TOP_ABSTRACT))abstract.log; exit 1; }'
+
+.PHONY: lockhart_nlc-abstract
