@@ -1,0 +1,81 @@
+{
+  "top": "adaptation",
+  "files": [
+    "rtl/common/nlc_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_basis.sv",
+    "rtl/common/sram_residual.sv",
+    "rtl/common/sram_coef.sv",
+    "rtl/adapt/adapt_config.sv",
+    "rtl/adapt/adapt_sequencer.sv",
+    "rtl/adapt/adapt_window.sv",
+    "rtl/adapt/adapt_capture.sv",
+    "rtl/adapt/adapt_lane.sv",
+    "rtl/adapt/adapt_correlator.sv",
+    "rtl/adapt/adapt_coef_banks.sv",
+    "rtl/adapt/adaptation.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tb",
+    "files": [
+      "rtl/common/sync_cell.sv",
+      "rtl/common/sram_deskew.sv",
+      "rtl/slice/deskew_line.sv",
+      "rtl/slice/term_generator.sv",
+      "rtl/slice/coef_registers.sv",
+      "rtl/slice/kernel_filter.sv",
+      "rtl/slice/band_slice.sv",
+      "rtl/top/lockhart_nlc.sv",
+      "tb/tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_adapt",
+    "plusargs": [
+      "+test=workload",
+      "+test=band_gaps",
+      "+test=deskew",
+      "+test=rails",
+      "+test=capture_discard",
+      "+test=capture_stop",
+      "+test=range_update",
+      "+test=registers",
+      "+test=reset_traffic",
+      "+test=reset_random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nlc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,308 @@
+Lockhart-NLC verification
+=========================
+
+Lockhart-NLC is verified at its top ports by one self-checking testbench,
+``tb``, which replays cases written by a cycle-accurate reference model. The
+model is written from the Lockhart-NLC interface, the Lockhart-NLC
+specification and the Adaptation sequence timing note, and never from the
+RTL. The same bench tests the band slice and the adaptation partition where
+they stand (``dut.u_slice0`` and ``dut.u_adapt``), so all three levels share
+its runs.
+
+Reference model
+---------------
+
+``model/nlc_model.py`` (Python with NumPy) steps the whole engine one clock
+cycle at a time. Every cycle it takes the inputs of the top (``rst_n``, the
+band pairs, the residual beat or packet) and gives the ``corr_out`` and
+``status_out`` values that the ports must show in that cycle. It holds:
+
+- the reset synchronizer delay, after which every pipeline, valid shift
+  register and the status stream are cleared;
+- per band, the input register, the deskew line with its valid shift
+  register, the half-sample shift, the clear of a DESKEW write in cycle p+4,
+  the clamped terms, the two kernel filters with 26 fractional bits, the
+  enables and the set in use at the multiply, and the saturated subtraction;
+- the top's packet decoder, its registers and status codes, and the answer
+  in cycle p+8;
+- the adaptation partition as the sequence-timing note gives it: the zero
+  writes and the first load after reset, the bank schedule with host cycles
+  ahead of every other step, capture attempts with their verdict, discard and
+  retry, the correlation in 40-bit sums, the update with MU_SHIFT and the
+  clamp, the kept host write, the dropped update, load restarts and commits,
+  continuous capture and STOP.
+
+Every cycle offset that the model uses stands in its ``Timing`` class. The
+event trace of the adaptation (verdicts, drops, kept host writes, restarts,
+commits) lets each scenario assert that it reached the case it was written
+for, so a change of timing that moves a packet out of its window fails the
+generator instead of quietly testing something else.
+
+Where the documents leave a choice, the model takes these readings:
+
+- An invalid pair of band b-1 still has a fold estimate, computed from its
+  zero samples and the history before them, and it is subtracted from band b.
+- With ``DESKEW_HALF`` set, each sample keeps the valid of its own input cycle
+  in the filters. Only the output pair's valid is the AND of the two.
+- A STOP in the commit cycle of a continuous sequence also ends the repeat.
+  No run drives this case.
+
+Cases
+-----
+
+``model/generate_cases.py`` builds each run's stimulus, runs the model over
+it and writes ``tests/cases/NAME.hex``:
+
+.. code-block:: sh
+
+   python3 model/generate_cases.py             # every run
+   python3 model/generate_cases.py deskew      # one run
+
+A case file begins with two comment lines that name the script, then a header
+word (``4e4c4331`` and the number of cycles), then one line per cycle. The
+fields, from the most significant end, are separated by underscores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Contents
+   * - inputs
+     - 8
+     - latency probe, ``rst_n``, ``resid_in_config``, ``resid_in_valid``,
+       ``band_in_valid[3:0]``
+   * - ``band_in_data``
+     - 128
+     - as driven
+   * - ``resid_in_data``
+     - 128
+     - as driven
+   * - outputs
+     - 8
+     - checked, throughput window, line present, ``status_out_valid``,
+       ``corr_out_valid[3:0]``
+   * - ``corr_out_data``
+     - 128
+     - expected
+   * - ``status_out_data``
+     - 32
+     - expected
+
+Every read packet carries random bits in its data field, which a read must
+ignore, and every configuration beat random words in the rest of
+``resid_in_data``.
+
+The bench drives a line's inputs at the falling edge of ``clk`` and compares
+the expected outputs in the same cycle. Outputs are judged from the fifth
+cycle after ``rst_n`` first falls, when the reset has cleared every output
+register. A comparison is four-state (``!==``), so an unknown output fails.
+The cases take 2.0 MB.
+
+In the workload run the residual comes from a recombiner loop in the model:
+the residual of each corrected pair is the pair itself, returned four cycles
+after it leaves ``corr_out``, with ``RESID_DELAY`` = 10. The adaptation then
+learns the square component that the band signals carry.
+
+Testbench
+---------
+
+``tb/tb.sv`` instantiates ``lockhart_nlc`` once as ``dut`` and takes two
+plusargs, ``+test=NAME`` and ``+period_ns=NS``. It has no parameters, DPI or
+file writes and reaches nothing inside ``dut``. A run ends with ``BENCH PASS``,
+or with ``$error`` and ``BENCH FAIL`` on a mismatch, a missing or truncated case
+file, a missing plusarg or the watchdog (100 cycles past the case). The first
+20 mismatches are printed with their cycle, signal, expected and actual value.
+
+The workload run prints two figures that the bench measures on the DUT's
+outputs:
+
+- ``samples_per_band_cycle``, the valid ``corr_out`` samples per band and cycle
+  over the window in which all four bands run at full rate;
+- ``latency_beyond_deskew_cycles``, the largest over the bands of the cycles
+  from the first valid ``band_in`` pair after the probe to the first valid
+  ``corr_out`` pair, less the DESKEW that the run programmed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - four bands at full rate with DESKEW 1, 12, 20 and 31, continuous
+       adaptation on the recombiner loop, two updates
+     - every output, both figures
+     - throughput and latency goals, R11 (latency at DESKEW 1 and 31),
+       activity for power
+   * - ``band_gaps``
+     - random valid gaps on each band (single cycles and bursts), gaps on all
+       bands together, random data in invalid cycles, one sample in ten at or
+       next to a rail, a coefficient set
+       written by host writes into the active range, writes to an inactive
+       range, enable changes in mid-stream
+     - corrected pairs, coefficient and enable read-back
+     - R15, R3 (coefficient read-back), host write to the active range starting
+       a load, invalid cycles as zero samples
+   * - ``deskew``
+     - DESKEW from 1 to 31 and back, 30 and 19 with HALF, changes two cycles
+       apart, a repeated value, DESKEW 0, over 32 cycles of distinct data at
+       DESKEW 31 on every band
+     - corrected pairs around every change, DESKEW read-back
+     - R2 (changes in both directions), R3 (data through the whole line), the
+       DESKEW write rule
+   * - ``rails``
+     - inputs at -32768 and +32767, coefficients at both ends of their range,
+       two capture blocks at the positive and negative rails with the
+       residual at full scale and MU_SHIFT 0
+     - saturated estimates and corrected pairs, clamped coefficients read back
+     - R1
+   * - ``capture_discard``
+     - a packet, a residual gap and a band gap each inside a capture window,
+       packets before the residual window, RESID_DELAY changed between
+       attempts, two kept captures in a row (the second updated with MU_SHIFT 0
+       and a residual of a few LSB, so every bit of the gradient reaches the
+       coefficients), RANGE in the commit cycle of a continuous sequence, STOP
+       during a capture with a held load
+     - DISCARD_COUNT, ADAPT_STATUS in every state, UPDATE_COUNT, coefficients
+     - R4, R3 (two captures in a row)
+   * - ``capture_stop``
+     - STOP at residual row 100 and START two cycles later, a continuous
+       sequence updated with MU_SHIFT 0, STOP in the first cycle of the
+       continuous attempt that follows
+     - ADAPT_STATUS, DISCARD_COUNT, every word of the updated range
+     - capture windows after STOP, continuous capture
+   * - ``range_update``
+     - RANGE 8 and 15 (BAD_VALUE), RANGE changes during a correlate pass,
+       during an update before and after the drop decision and during loads,
+       host writes before, inside and after an update's read and write of one
+       word (14 words kept over all four banks), host reads between the
+       update's reads and after its first write
+     - DROP_COUNT, UPDATE_COUNT, ADAPT_STATUS, words read back, commits seen in
+       ``corr_out``
+     - R5, R6, requests that meet on one bank
+   * - ``registers``
+     - every register read and written, read-only writes, BAD_VALUE, BUSY before
+       the first commit and during a capture, 14 unknown addresses, 6 unknown
+       opcodes, packets in every cycle alternating between the top, the
+       adaptation's registers and its banks, START during a load begun from
+       idle, STOP in the verdict cycle of a failing attempt
+     - every answer in order, read-back after each write, no discard counted
+       after that STOP
+     - R14, register map and status codes
+   * - ``reset_traffic``
+     - three resets of three or four cycles in mid-traffic at DESKEW 31, one
+       during a capture and one during a correlate pass, packets in flight at
+       each, RANGE writes during the zero writes and during the first load,
+       which restart it one, two, three and seven cycles before the commit it
+       would have made
+     - lost answers, cleared pipelines, the zero set after reset, accesses in
+       the first accepted cycle after each reset (interface, Reset), BUSY up to
+       the moved first commit
+     - R2, R12
+   * - ``reset_random``
+     - random packets of every kind and random band and residual gaps, seven
+       resets of minimum length at seeded random cycles, two of them back to
+       back
+     - every output
+     - R12, resets from a random state
+
+Results
+-------
+
+Every run passes on the RTL at all three levels. The sign-off command's
+design and bench checks give SIGNOFF PARTIAL for ``lockhart_nlc``,
+``band_slice`` and ``adaptation``, where the slice and the adaptation
+partition are tested in place as ``dut.u_slice0`` and ``dut.u_adapt``. The
+figures below were measured in Verilator (``--binary --timing``, one thread).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Checked
+     - Answers
+     - Simulation (s)
+   * - ``workload``
+     - 1,790
+     - 1,785
+     - 7
+     - 0.023
+   * - ``band_gaps``
+     - 1,300
+     - 1,295
+     - 105
+     - 0.015
+   * - ``deskew``
+     - 1,100
+     - 1,095
+     - 88
+     - 0.014
+   * - ``rails``
+     - 2,240
+     - 2,235
+     - 100
+     - 0.026
+   * - ``capture_discard``
+     - 2,950
+     - 2,945
+     - 97
+     - 0.035
+   * - ``range_update``
+     - 3,100
+     - 3,095
+     - 279
+     - 0.038
+   * - ``registers``
+     - 760
+     - 755
+     - 355
+     - 0.009
+   * - ``reset_traffic``
+     - 2,300
+     - 2,295
+     - 244
+     - 0.027
+   * - ``reset_random``
+     - 2,600
+     - 2,595
+     - 257
+     - 0.033
+
+The nine runs take 0.22 s of simulation together, and about 25 s with the
+Verilator build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured
+     - Run
+   * - ``samples_per_band_cycle``
+     - at least 2.0
+     - 2.000
+     - ``workload``
+   * - ``latency_beyond_deskew_cycles``
+     - at most 16
+     - 14 on every band, at DESKEW 1, 12, 20 and 31
+     - ``workload``
+
+We also ran:
+
+- every run in the four-state simulator with seeds 1 and 2, and
+  ``reset_random`` with a random two-state start of the top (seeds 1 to 3). All
+  pass, so no checked output is unknown from the fifth cycle of the first
+  reset on;
+- ``reset_random``, ``reset_traffic`` and ``workload`` in Verilator from random
+  initial values (``--x-initial unique``, ``+verilator+rand+reset+2``, seeds 1
+  to 3). All pass;
+- the bench on a case with one corrupted corrected sample, a truncated case, a
+  missing case, and without ``+period_ns`` or ``+test``. Each fails with
+  ``BENCH FAIL`` and exit code 1 in both simulators, the first at the corrupted
+  cycle (697) and signal.

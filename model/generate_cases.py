@@ -1,0 +1,843 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from nlc_model import (  # noqa: E402
+    ADDR_ADAPT_CTRL, ADDR_ADAPT_STATUS, ADDR_COEF, ADDR_COEF_HIGH, ADDR_DESKEW,
+    ADDR_DISCARD_COUNT, ADDR_DROP_COUNT, ADDR_ENABLE, ADDR_ID, ADDR_MU_SHIFT,
+    ADDR_RANGE, ADDR_RESID_DELAY, ADDR_UPDATE_COUNT, BANDS, BANK_WORDS,
+    CONTINUOUS, COEF_MASK, Cycle, Engine, OP_READ, OP_WRITE, SET_WORDS, START,
+    STOP, Timing, join_pair, packet, word_index,
+)
+
+MAGIC = 0x4E4C4331
+MAX_CYCLES = 8192
+SCRIPT = "model/generate_cases.py"
+
+# First packet cycle, counted from the cycle in which rst_n rises, whose
+# coefficient access or START the adaptation accepts after initialization.
+READY = (Timing.RESET_DELAY + Timing.FIRST_ZERO_WRITE + Timing.ZERO_WRITES + SET_WORDS - 1
+         + Timing.COMMIT - Timing.ADAPT_CFG_IN)
+
+
+class Scenario:
+    def __init__(self, name, seed, length):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.cycles = [Cycle() for _ in range(length)]
+        self.feedback = None
+        self.engine = None
+        self.outputs = None
+
+    def __len__(self):
+        return len(self.cycles)
+
+    # RESET
+    def reset(self, start, length):
+        for cycle in range(start, start + length):
+            self.cycles[cycle].rst_n = 0
+        return start + length
+
+    # BANDS
+    def band(self, band, start, stop, samples=None, valid=None):
+        """Band pairs in start..stop-1; samples(cycle) gives a pair of samples."""
+        for cycle in range(start, min(stop, len(self))):
+            entry = self.cycles[cycle]
+            if valid is not None and not valid(cycle):
+                entry.band_valid &= ~(1 << band)
+                entry.band_data[band] = self.rng.getrandbits(32)
+                continue
+            early, late = samples(cycle) if samples else self.noise()
+            entry.band_valid |= 1 << band
+            entry.band_data[band] = join_pair(early, late)
+
+    def noise(self, scale=32767):
+        return (self.rng.randint(-scale - 1, scale), self.rng.randint(-scale - 1, scale))
+
+    def tone(self, band, amplitude=20000, square=0.08):
+        """A two-tone signal with a second-order product of its own."""
+        frequency = (0.031 + 0.017 * band, 0.113 - 0.011 * band)
+
+        def samples(cycle):
+            pair = []
+            for n in (2 * cycle, 2 * cycle + 1):
+                x = amplitude * (0.6 * math.sin(2 * math.pi * frequency[0] * n)
+                                 + 0.4 * math.sin(2 * math.pi * frequency[1] * n + band))
+                x += square * x * x / 32768 + self.rng.gauss(0, 300)
+                pair.append(int(max(-32768, min(32767, round(x)))))
+            return tuple(pair)
+        return samples
+
+    def gaps(self, probability, burst=4):
+        """Valid pattern with single-cycle and short gaps."""
+        pattern = {}
+
+        def valid(cycle):
+            if cycle not in pattern:
+                if self.rng.random() < probability:
+                    length = 1 if self.rng.random() < 0.6 else self.rng.randint(2, burst)
+                    for offset in range(length):
+                        pattern[cycle + offset] = False
+                pattern.setdefault(cycle, True)
+            return pattern[cycle]
+        return valid
+
+    # RESIDUAL LINK
+    def resid(self, start, stop, scale=12000, valid=None):
+        for cycle in range(start, min(stop, len(self))):
+            entry = self.cycles[cycle]
+            if entry.resid_config:
+                continue
+            if valid is not None and not valid(cycle):
+                entry.resid_valid = 0
+                entry.resid_data = [self.rng.getrandbits(32) for _ in range(BANDS)]
+                continue
+            entry.resid_valid = 1
+            entry.resid_data = [join_pair(*self.noise(scale)) for _ in range(BANDS)]
+
+    def recombiner(self, delay):
+        """Residual = the corrected pair that left corr_out delay cycles earlier."""
+        self.feedback = delay
+
+    # PACKETS
+    def packet(self, cycle, word):
+        entry = self.cycles[cycle]
+        assert not entry.resid_config, (self.name, cycle)
+        entry.resid_config = 1
+        entry.resid_valid = self.rng.getrandbits(1)
+        entry.resid_data = [word] + [self.rng.getrandbits(32) for _ in range(BANDS - 1)]
+        return cycle + 1
+
+    def write(self, cycle, address, data):
+        return self.packet(cycle, packet(OP_WRITE, address, data))
+
+    def read(self, cycle, address):
+        return self.packet(cycle, packet(OP_READ, address, self.rng.getrandbits(16)))
+
+    def coef(self, cycle, band, word, value):
+        """COEF_HIGH then the word; returns the next free cycle."""
+        value &= COEF_MASK
+        cycle = self.write(cycle, ADDR_COEF_HIGH, value >> 16)
+        return self.write(cycle, ADDR_COEF + 64 * band + word, value & 0xFFFF)
+
+    def coef_set(self, cycle, coefficients, active_range=0):
+        """Writes a set for every band into one range, the active one last."""
+        for band in range(BANDS):
+            for word in range(SET_WORDS):
+                cycle = self.coef(cycle, band, SET_WORDS * active_range + word,
+                                  coefficients[band][word])
+        return cycle
+
+    def random_set(self, scale):
+        limit = int(scale * (1 << 26))
+        return [[self.rng.randint(-limit, limit) for _ in range(SET_WORDS)]
+                for _ in range(BANDS)]
+
+    # BENCH MARKERS
+    def mark(self, cycle):
+        self.cycles[cycle].mark = 1
+
+    def measure(self, start, stop):
+        for cycle in range(start, min(stop, len(self))):
+            self.cycles[cycle].measure = 1
+
+    # RUN
+    def run(self):
+        engine = Engine()
+        outputs = []
+        for cycle, stimulus in enumerate(self.cycles):
+            if self.feedback is not None and not stimulus.resid_config:
+                source = cycle - self.feedback
+                if source >= 0 and outputs[source].corr_valid == (1 << BANDS) - 1:
+                    stimulus.resid_valid = 1
+                    stimulus.resid_data = list(outputs[source].corr_data)
+                else:
+                    stimulus.resid_valid = 0
+                    stimulus.resid_data = [0] * BANDS
+            outputs.append(engine.step(cycle, stimulus))
+        self.engine = engine
+        self.outputs = outputs
+        return outputs
+
+    def events(self, kind):
+        return [e for e in self.engine.adaptation.trace if e[0] == kind]
+
+    def statuses(self):
+        return [(c, o.status_data) for c, o in enumerate(self.outputs) if o.status_valid]
+
+    # FILE
+    def write_file(self, folder):
+        assert len(self) <= MAX_CYCLES
+        lines = [f"// Generated by {SCRIPT} from the reference model; do not edit.",
+                 f"// Run {self.name}: {len(self)} cycles.",
+                 f"{MAGIC:08x}_{len(self):08x}"]
+        for stimulus, output in zip(self.cycles, self.outputs):
+            control_in = (stimulus.mark << 7 | stimulus.rst_n << 6 | stimulus.resid_config << 5
+                          | stimulus.resid_valid << 4 | stimulus.band_valid)
+            control_out = (output.check << 7 | output.measure << 6 | 1 << 5
+                           | output.status_valid << 4 | output.corr_valid)
+            band = sum((stimulus.band_data[b] & 0xFFFFFFFF) << (32 * b) for b in range(BANDS))
+            resid = sum((stimulus.resid_data[b] & 0xFFFFFFFF) << (32 * b) for b in range(BANDS))
+            corr = sum((output.corr_data[b] & 0xFFFFFFFF) << (32 * b) for b in range(BANDS))
+            lines.append(f"{control_in:02x}_{band:032x}_{resid:032x}_"
+                         f"{control_out:02x}_{corr:032x}_{output.status_data:08x}")
+        path = folder / f"{self.name}.hex"
+        path.write_text("\n".join(lines) + "\n")
+        return path
+
+
+def start_of(scenario, packet_cycle, resid_delay):
+    """Adaptation cycles A and E of a START packet's first attempt."""
+    first = packet_cycle + Timing.ADAPT_CFG_IN + Timing.REGISTER_CYCLE
+    return first, first + resid_delay + Timing.CAPTURE_ROWS - 1
+
+
+def expect(condition, message):
+    if not condition:
+        raise SystemExit(f"generate_cases: {message}")
+
+
+# SCENARIOS
+def workload():
+    """All bands at full rate with continuous adaptation on a recombiner loop."""
+    s = Scenario("workload", 1, 1790)
+    released = s.reset(0, 8)
+    deskew = [1, 12, 20, 31]
+    cycle = released + 4
+    for band in range(BANDS):
+        cycle = s.write(cycle, ADDR_DESKEW + band, deskew[band])
+    loop = 4
+    cycle = s.write(cycle, ADDR_MU_SHIFT, 12)
+    cycle = s.write(cycle, ADDR_RESID_DELAY, loop + 6)
+
+    first = 40
+    for band in range(BANDS):
+        s.band(band, first, len(s), s.tone(band))
+    s.mark(first)
+    s.measure(first + Timing.CORR_OUT + max(deskew), len(s))
+    s.recombiner(loop)
+
+    start = released + READY + 2
+    s.write(start, ADDR_ADAPT_CTRL, START | CONTINUOUS)
+    s.run()
+    expect(len(s.events("update")) == 2, "workload: two updates expected")
+    expect(not [e for e in s.events("verdict") if e[2]], "workload: a capture was discarded")
+    return s
+
+
+def band_gaps():
+    """Valid gaps on every band, coefficient loads and enable changes."""
+    s = Scenario("band_gaps", 2, 1300)
+    released = s.reset(0, 6)
+    cycle = s.write(released + 4, ADDR_DESKEW + 2, 5)
+    cycle = s.write(cycle, ADDR_DESKEW + 3, 2)
+
+    rails = (-32768, -32767, 32766, 32767)
+
+    def samples(cycle):
+        return tuple(s.rng.choice(rails) if s.rng.random() < 0.1 else s.rng.randint(-32768, 32767)
+                     for _ in range(2))
+
+    for band, probability in enumerate((0.05, 0.15, 0.3, 0.02)):
+        s.band(band, 20, len(s) - 30, samples, valid=s.gaps(probability, burst=3 + band))
+    # Single-cycle gaps on every band at the same time.
+    for cycle in range(700, 760, 7):
+        s.cycles[cycle].band_valid = 0
+
+    # Coefficient set in range 0 by host writes; each write restarts the load.
+    cycle = released + READY + 1
+    cycle = s.coef_set(cycle, s.random_set(0.08))
+    # Words of range 1 are not active and start no load.
+    for word in (0, 5, 7):
+        cycle = s.coef(cycle, 1, SET_WORDS + word, s.rng.randint(-(1 << 27), (1 << 27) - 1))
+    for band in range(BANDS):
+        for word in (0, 3, SET_WORDS + 5, 63):
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
+
+    # Enable changes in mid-stream, band 3's fold enable is refused.
+    cycle += 40
+    for band, value in enumerate((0x1, 0x2, 0x0, 0x3)):
+        cycle = s.write(cycle, ADDR_ENABLE + band, value)
+    for band in range(BANDS):
+        cycle = s.read(cycle, ADDR_ENABLE + band)
+    cycle += 60
+    for band in range(BANDS):
+        cycle = s.write(cycle, ADDR_ENABLE + band, 0x3)
+        cycle += 3
+
+    # A single host write into the active range while traffic runs.
+    cycle += 50
+    cycle = s.coef(cycle, 1, 2, 0x0BADC0D)
+    cycle = s.read(cycle, ADDR_COEF + 64 + 2)
+    cycle += 200
+    cycle = s.coef(cycle, 2, 6, -(1 << 26))
+    s.run()
+    expect(len(s.events("restart")) >= 30, "band_gaps: host writes restarted too few loads")
+    return s
+
+
+def deskew():
+    """DESKEW from 1 to 31 and back in mid-stream, with HALF."""
+    s = Scenario("deskew", 3, 1100)
+    released = s.reset(0, 6)
+    cycle = released + 4
+    for band, (cycles, half) in enumerate(((1, 0), (31, 1), (7, 0), (31, 0))):
+        cycle = s.write(cycle, ADDR_DESKEW + band, cycles | half << 5)
+
+    for band in range(BANDS):
+        s.band(band, 30, len(s) - 20)
+    s.band(2, 500, 520, valid=s.gaps(0.3))
+
+    cycle = released + READY + 1
+    cycle = s.coef_set(cycle, s.random_set(0.1))
+
+    # Changes in both directions while data flows.
+    plan = [
+        (300, 0, 31, 0), (300 + 2, 3, 1, 0), (300 + 4, 2, 19, 1),
+        (420, 0, 1, 1), (424, 1, 31, 0), (428, 3, 30, 1),
+        (560, 2, 31, 0), (561, 1, 1, 0), (640, 0, 31, 1),
+        (700, 1, 31, 1), (703, 3, 0, 0), (660, 2, 3, 0), (760, 2, 19, 0),
+        (761, 2, 19, 0), (840, 0, 1, 0), (900, 3, 31, 0),
+    ]
+    for cycle, band, cycles, half in plan:
+        s.write(cycle, ADDR_DESKEW + band, cycles | half << 5)
+    cycle = 960
+    for band in range(BANDS):
+        cycle = s.read(cycle, ADDR_DESKEW + band)
+    s.run()
+    return s
+
+
+def rails():
+    """Clipped inputs at both rails, saturating estimates and a full-scale residual block."""
+    s = Scenario("rails", 4, 2240)
+    released = s.reset(0, 6)
+    cycle = s.write(released + 4, ADDR_MU_SHIFT, 0)
+    cycle = s.write(cycle, ADDR_RESID_DELAY, 0)
+
+    low, high = -32768, 32767
+
+    def rail_pattern(cycle):
+        phase = (cycle // 9) % 4
+        if phase == 0:
+            return low, low
+        if phase == 1:
+            return high, high
+        if phase == 2:
+            return low, high
+        return s.rng.choice((low, high, -32767, 0)), s.rng.choice((low, high, 32766))
+
+    for band in range(BANDS):
+        s.band(band, 20, 150, rail_pattern)
+
+    # Coefficients at both ends of the range make every estimate saturate.
+    top, bottom = (1 << 27) - 1, -(1 << 27)
+    coefficients = [[top if (band + word) % 2 else bottom for word in range(SET_WORDS)]
+                    for band in range(BANDS)]
+    coefficients[0][word_index(0, 0, 0)] = 0
+    cycle = released + READY + 1
+    cycle = s.coef_set(cycle, coefficients)
+    for band in range(BANDS):
+        s.band(band, cycle + 20, cycle + 200, rail_pattern)
+
+    # Full-scale block: every input and residual at the positive rail, then a
+    # block at the negative rail, each updated with MU_SHIFT 0.
+    start = cycle + 40
+    first, end = start_of(s, start, 0)
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    for band in range(BANDS):
+        s.band(band, cycle + 200, first + 300, lambda c: (high, high))
+    s.resid(first - 10, end + 10, valid=None)
+    for entry in s.cycles[first - 10:end + 10]:
+        if not entry.resid_config:
+            entry.resid_data = [join_pair(high, high)] * BANDS
+    commit = end + 545
+    start = commit + 10
+    first, end = start_of(s, start, 0)
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    for band in range(BANDS):
+        s.band(band, first - 40, first + 300, lambda c: (low, low))
+    s.resid(first - 10, end + 10)
+    for entry in s.cycles[first - 10:end + 10]:
+        if not entry.resid_config:
+            entry.resid_data = [join_pair(low, low)] * BANDS
+    commit = end + 545
+    cycle = commit + 4
+    for band in range(BANDS):
+        for word in range(SET_WORDS):
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
+    for band in range(BANDS):
+        s.band(band, first + 300, len(s) - 10, rail_pattern)
+    s.run()
+    expect(len(s.events("update")) == 2, "rails: two updates expected")
+    return s
+
+
+def capture_discard():
+    """A packet, a residual gap and a band gap in the capture windows, then two captures."""
+    s = Scenario("capture_discard", 5, 2950)
+    released = s.reset(0, 6)
+    delay = 40
+    cycle = s.write(released + 4, ADDR_RESID_DELAY, delay)
+    cycle = s.write(cycle, ADDR_MU_SHIFT, 10)
+    for band in range(BANDS):
+        s.band(band, 20, len(s))
+    s.resid(20, len(s))
+
+    cycle = released + READY + 1
+    cycle = s.coef_set(cycle, s.random_set(0.05))
+    start = cycle + 30
+    s.write(start, ADDR_ADAPT_CTRL, START | CONTINUOUS)
+    first, end = start_of(s, start, delay)
+    s.read(first - 2, ADDR_ADAPT_STATUS)
+
+    # Attempt 1: a packet in the residual window.
+    s.read(first + delay + 100 - Timing.RESID_PORT, ADDR_ADAPT_STATUS)
+    s.read(end - 1, ADDR_DISCARD_COUNT)
+    s.read(end + 1, ADDR_DISCARD_COUNT)
+    # Attempt 2: a gap in the residual stream; RESID_DELAY changes for attempt 3.
+    first, end = end + 1, end + 1 + delay + 255
+    s.write(first + 2, ADDR_RESID_DELAY, delay - 8)
+    gap = first + delay + 77 - Timing.RESID_PORT
+    s.cycles[gap].resid_valid = 0
+    # Attempt 3: a gap in band 2 that reaches the basis window.
+    first, end = end + 1, end + 1 + delay - 8 + 255
+    s.read(first + 3, ADDR_DISCARD_COUNT)
+    s.write(first + 5, ADDR_RESID_DELAY, delay)
+    band_cycle = first + 5 + 130 - Timing.CORR_OUT - 1
+    s.band(2, band_cycle, band_cycle + 1, valid=lambda c: False)
+    # Attempt 4 is kept, and the continuous repeat captures again.
+    first, end = end + 1, end + 1 + delay + 255
+    s.read(first + 1, ADDR_DISCARD_COUNT)
+    s.read(first + 2, ADDR_ADAPT_STATUS)
+    s.read(end + 10, ADDR_ADAPT_STATUS)
+    s.read(end + 520, ADDR_ADAPT_STATUS)
+    s.read(end + 527, ADDR_ADAPT_STATUS)
+    s.read(end + 535, ADDR_ADAPT_STATUS)
+    s.read(end + 539, ADDR_UPDATE_COUNT)
+    commit = end + 544
+    # RANGE 1 in the commit cycle is held, since the continuous capture
+    # begins in the next cycle, and is served by that sequence's load.
+    s.write(commit - 4, ADDR_RANGE, 1)
+    first, end = commit + 1, commit + 1 + delay + 255
+    s.read(first - 1, ADDR_ADAPT_STATUS)
+    s.read(end + 20, ADDR_ADAPT_STATUS)
+    # MU_SHIFT 0 and a residual of a few LSB keep every bit of the gradient.
+    s.write(end + 21, ADDR_MU_SHIFT, 0)
+    s.resid(first + delay - Timing.RESID_PORT - 2, end + 2, scale=3)
+    commit = end + 544
+    # The third continuous capture is stopped in its basis-only part, with a
+    # host write to the active range held since the capture began.
+    s.read(commit + 3, ADDR_ADAPT_STATUS)
+    stop = commit + 10
+    s.write(stop - 5, ADDR_COEF_HIGH, 0x0AB)
+    s.write(stop - 4, ADDR_COEF + 64 * 2 + SET_WORDS + 6, 0xCDEF)
+    s.write(stop, ADDR_ADAPT_CTRL, STOP)
+    s.read(stop + 1, ADDR_ADAPT_STATUS)
+    s.read(stop + 2, ADDR_UPDATE_COUNT)
+    s.read(stop + 3, ADDR_DISCARD_COUNT)
+    s.read(stop + 11, ADDR_ADAPT_STATUS)
+    s.read(stop + 12, ADDR_ADAPT_STATUS)
+    for band in range(BANDS):
+        s.read(stop + 20 + band, ADDR_COEF + 64 * band + SET_WORDS + 1)
+    s.run()
+    commits = [e[2] for e in s.events("commit")]
+    expect(commits[-3:] == ["sequence", "sequence", "host"], f"capture_discard: commits {commits}")
+    verdicts = [e[2] for e in s.events("verdict")]
+    expect(verdicts == [True, True, True, False, False], f"capture_discard: verdicts {verdicts}")
+    return s
+
+
+def capture_stop():
+    """STOP inside the residual window, an immediate new capture, and STOP as a continuous capture begins."""
+    s = Scenario("capture_stop", 10, 1500)
+    released = s.reset(0, 4)
+    delay = 40
+    cycle = s.write(released + 4, ADDR_RESID_DELAY, delay)
+    cycle = s.write(cycle, ADDR_MU_SHIFT, 0)
+    for band in range(BANDS):
+        s.band(band, 10, len(s))
+    s.resid(10, len(s), scale=4)
+
+    cycle = released + READY + 1
+    cycle = s.coef_set(cycle, s.random_set(0.03)) + 20
+    s.write(cycle, ADDR_ADAPT_CTRL, START)
+    first, end = start_of(s, cycle, delay)
+
+    # STOP at residual row 100; the next START finds the partition idle.
+    stop = first + delay + 100 - Timing.ADAPT_CFG_IN - Timing.REGISTER_CYCLE
+    s.write(stop, ADDR_ADAPT_CTRL, STOP)
+    s.read(stop + 1, ADDR_ADAPT_STATUS)
+    start = stop + 2
+    s.write(start, ADDR_ADAPT_CTRL, START | CONTINUOUS)
+    s.read(start + 1, ADDR_ADAPT_STATUS)
+    first, end = start_of(s, start, delay)
+    s.read(end + 10, ADDR_DISCARD_COUNT)
+    commit = end + 544
+
+    # STOP in the first cycle of the continuous attempt ends it at once.
+    s.write(commit + 1 - Timing.ADAPT_CFG_IN - Timing.REGISTER_CYCLE, ADDR_ADAPT_CTRL, STOP)
+    s.read(commit - 2, ADDR_ADAPT_STATUS)
+    s.read(commit - 1, ADDR_ADAPT_STATUS)
+    s.read(commit + 1, ADDR_ADAPT_STATUS)
+    cycle = commit + 10
+    for band in range(BANDS):
+        for word in range(SET_WORDS):
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
+    cycle = s.read(cycle, ADDR_UPDATE_COUNT)
+    s.read(cycle + 300, ADDR_ADAPT_STATUS)
+    s.run()
+    verdicts = [e[2] for e in s.events("verdict")]
+    expect(verdicts == [False], f"capture_stop: verdicts {verdicts}")
+    expect(len(s.events("update")) == 1, "capture_stop: one update expected")
+    return s
+
+
+def range_update():
+    """Range changes during updates and loads, dropped updates and host writes meeting an update."""
+    s = Scenario("range_update", 6, 3100)
+    released = s.reset(0, 6)
+    cycle = s.write(released + 4, ADDR_MU_SHIFT, 9)
+    cycle = s.write(cycle, ADDR_RESID_DELAY, 0)
+    # The first range past the last, and one whose low bits name a range.
+    cycle = s.write(cycle, ADDR_RANGE, 8)
+    cycle = s.read(cycle, ADDR_RANGE)
+    cycle = s.write(cycle, ADDR_RANGE, 15)
+    cycle = s.read(cycle, ADDR_RANGE)
+    cycle = s.write(cycle, ADDR_RANGE, 0)
+    for band in range(BANDS):
+        s.band(band, 20, len(s), valid=None)
+    s.resid(20, len(s), scale=20000)
+
+    cycle = released + READY + 1
+    for active in (2, 1, 0):
+        cycle = s.coef_set(cycle, s.random_set(0.05), active_range=active)
+
+    # Sequence 1: RANGE 2 during the correlate pass drops the update.
+    start = cycle + 20
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    first, end = start_of(s, start, 0)
+    s.write(end + 100, ADDR_RANGE, 2)
+    s.read(end + 520 - 4, ADDR_ADAPT_STATUS)
+    s.read(end + 526 - 4, ADDR_DROP_COUNT)
+    s.read(end + 527 - 4, ADDR_DROP_COUNT)
+    s.read(end + 527 - 4 + 1, ADDR_ADAPT_STATUS)
+
+    # Sequence 2 on range 2: host writes meet the update on single words, and
+    # a RANGE write after the drop decision lets the update complete.
+    start = end + 560
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    first, end = start_of(s, start, 0)
+    base = 2 * SET_WORDS
+    s.write(end + 100, ADDR_COEF_HIGH, 0x012)
+    # A packet in cycle p has bank cycle p+4. The update reads word j in
+    # E+518+j and writes it in E+526+j, each step pushed one cycle by every
+    # host cycle before it. Four writes land before the reads, sixteen between
+    # the last read and the first write, one after the write of its word.
+    before = [(0, 7), (1, 5), (2, 2), (3, 0)]
+    between = [(0, 0), (0, 2), (0, 4), (0, 6), (1, 1), (1, 3), (1, 5), (1, 7),
+               (2, 0), (2, 3), (2, 5), (2, 6), (3, 1), (3, 2), (3, 4), (3, 7)]
+    cycle = end + 517 - 4
+    for band, word in before:
+        cycle = s.write(cycle, ADDR_COEF + 64 * band + base + word, 0x1000 + 16 * band + word)
+    inside = [(0, 3), (3, 6)]
+    s.read(end + 517 + len(before) + 2 - 4, ADDR_COEF + 64 * 0 + base + 3)
+    s.read(end + 517 + len(before) + 5 - 4, ADDR_COEF + 64 * 3 + base + 6)
+    cycle = end + 517 + len(before) + len(inside) + SET_WORDS - 4
+    for band, word in between:
+        cycle = s.write(cycle, ADDR_COEF + 64 * band + base + word, 0x2000 + 16 * band + word)
+    first_write = end + 526 + len(before) + len(inside) + len(between)
+    s.write(first_write - 4, ADDR_RANGE, 1)
+    s.read(first_write + 1 - 4, ADDR_COEF + 64 * 1 + base + 0)
+    s.write(first_write + 3 - 4, ADDR_COEF + 64 * 0 + base + 1, 0x1111)
+    s.read(first_write + 12 - 4, ADDR_ADAPT_STATUS)
+    s.read(first_write + 13 - 4, ADDR_UPDATE_COUNT)
+    cycle = first_write + 40
+    for band in range(BANDS):
+        for word in range(SET_WORDS):
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + base + word)
+
+    # Sequence 3 on range 1: RANGE 0 during the update, before the drop decision.
+    start = cycle + 10
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    first, end = start_of(s, start, 0)
+    s.write(end + 522 - 4, ADDR_RANGE, 0)
+    s.read(end + 524 - 4, ADDR_ADAPT_STATUS)
+    s.read(end + 527 - 4, ADDR_DROP_COUNT)
+    s.read(end + 528 - 4, ADDR_ADAPT_STATUS)
+
+    # Loads restarted by RANGE writes and by a host write in the active range.
+    cycle = end + 560
+    cycle = s.write(cycle, ADDR_RANGE, 2)
+    cycle = s.read(cycle + 3, ADDR_ADAPT_STATUS)
+    cycle = s.write(cycle + 2, ADDR_RANGE, 1)
+    cycle = s.write(cycle + 4, ADDR_COEF + 64 * 3 + SET_WORDS + 2, 0x7777)
+    cycle = s.read(cycle + 12, ADDR_ADAPT_STATUS)
+    cycle = s.read(cycle + 1, ADDR_ADAPT_STATUS)
+    cycle = s.write(cycle + 20, ADDR_RANGE, 3)
+    cycle = s.write(cycle + 11, ADDR_RANGE, 1)
+    cycle = s.read(cycle + 30, ADDR_DROP_COUNT)
+    cycle = s.read(cycle, ADDR_UPDATE_COUNT)
+    s.run()
+    expect(len(s.events("drop")) == 2, f"range_update: drops {s.events('drop')}")
+    kept = {(e[2], e[3] % SET_WORDS) for e in s.events("kept")}
+    expect(kept == set(between) - {(3, 4), (3, 7)}, f"range_update: kept {sorted(kept)}")
+    expect(len(s.events("update")) == 1, "range_update: one update expected")
+    return s
+
+
+def registers():
+    """Every register, refused requests and back-to-back packets to both responders."""
+    s = Scenario("registers", 7, 760)
+    released = s.reset(0, 5)
+    for band in range(BANDS):
+        s.band(band, 10, len(s), valid=s.gaps(0.1))
+
+    cycle = released + 4
+    # Coefficient accesses and START before the initial commit are BUSY.
+    cycle = s.read(cycle, ADDR_ADAPT_STATUS)
+    cycle = s.read(cycle, ADDR_COEF + 5)
+    cycle = s.write(cycle, ADDR_ADAPT_CTRL, START)
+    cycle = s.write(cycle, ADDR_COEF + 64 * 2 + 7, 0x1234)
+    cycle = s.write(cycle, ADDR_ADAPT_CTRL, CONTINUOUS)
+    cycle = s.read(cycle, ADDR_ADAPT_CTRL)
+    cycle = s.write(cycle, ADDR_ADAPT_CTRL, 0)
+    cycle = s.read(cycle, ADDR_ID)
+    cycle = s.write(cycle, ADDR_ID, 0xFFFF)
+    for address in (ADDR_ADAPT_STATUS, ADDR_DISCARD_COUNT, ADDR_DROP_COUNT, ADDR_UPDATE_COUNT):
+        cycle = s.write(cycle, address, 0x5)
+    cycle = s.write(cycle, ADDR_DESKEW + 1, 0)
+    cycle = s.write(cycle, ADDR_DESKEW + 1, 0xFFE0)
+    cycle = s.read(cycle, ADDR_DESKEW + 1)
+    cycle = s.write(cycle, ADDR_DESKEW + 1, 0xFFFF)
+    cycle = s.read(cycle, ADDR_DESKEW + 1)
+    for value in (39, 40, 63, 0xFFC0 | 17):
+        cycle = s.write(cycle, ADDR_MU_SHIFT, value)
+        cycle = s.read(cycle, ADDR_MU_SHIFT)
+    cycle = s.write(cycle, ADDR_RESID_DELAY, 0xAB55)
+    cycle = s.read(cycle, ADDR_RESID_DELAY)
+    cycle = s.write(cycle, ADDR_COEF_HIGH, 0xFABC)
+    cycle = s.read(cycle, ADDR_COEF_HIGH)
+    cycle = s.write(cycle, ADDR_ENABLE + 3, 0xFFFF)
+    cycle = s.read(cycle, ADDR_ENABLE + 3)
+
+    # Unknown addresses, read and written, and unknown opcodes.
+    unknown = [0x001, 0x00F, 0x014, 0x01F, 0x024, 0x0FF, 0x109, 0x10F, 0x1FF,
+               0x200, 0x3FF, 0x500, 0x7FF, 0xFFF]
+    for address in unknown:
+        cycle = s.read(cycle, address)
+        cycle = s.write(cycle, address, 0x1)
+    for opcode in (0, 3, 4, 7, 8, 15):
+        cycle = s.packet(cycle, packet(opcode, ADDR_DESKEW, 0x3))
+        cycle = s.packet(cycle, packet(opcode, ADDR_COEF + 3, 0x3))
+        cycle = s.packet(cycle, packet(opcode, ADDR_RANGE, 0x3))
+    cycle = s.read(cycle, ADDR_DESKEW)
+    cycle = s.read(cycle, ADDR_RANGE)
+
+    # Back-to-back packets alternating between the top, the adaptation's
+    # registers and its banks, writes followed at once by reads.
+    cycle = max(cycle, released + READY + 1)
+    for band in range(BANDS):
+        for word in range(0, BANK_WORDS, 9):
+            value = s.rng.getrandbits(28)
+            cycle = s.write(cycle, ADDR_COEF_HIGH, value >> 16)
+            cycle = s.write(cycle, ADDR_COEF + 64 * band + word, value & 0xFFFF)
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
+            cycle = s.read(cycle, ADDR_DESKEW + band)
+            cycle = s.write(cycle, ADDR_DESKEW + band, 1 + (word % 31))
+            cycle = s.read(cycle, ADDR_DESKEW + band)
+            cycle = s.read(cycle, ADDR_COEF_HIGH)
+    for band in range(BANDS):
+        for word in range(BANK_WORDS - 3, BANK_WORDS):
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
+    for address in (ADDR_ADAPT_CTRL, ADDR_RANGE, ADDR_MU_SHIFT, ADDR_RESID_DELAY,
+                    ADDR_ADAPT_STATUS, ADDR_DISCARD_COUNT, ADDR_DROP_COUNT,
+                    ADDR_UPDATE_COUNT, ADDR_COEF_HIGH):
+        cycle = s.read(cycle, address)
+        cycle = s.read(cycle, ADDR_ID)
+
+    # START during a load begun from idle is BUSY.
+    cycle = s.write(cycle + 20, ADDR_RANGE, 4)
+    cycle = s.write(cycle, ADDR_ADAPT_CTRL, START)
+    cycle = s.read(cycle, ADDR_ADAPT_STATUS)
+    cycle = s.write(cycle + 8, ADDR_ADAPT_CTRL, START)
+    cycle = s.read(cycle, ADDR_ADAPT_STATUS)
+    cycle = s.write(cycle + 20, ADDR_RANGE, 0) + 20
+
+    # START while a capture runs is BUSY and leaves CONTINUOUS alone.
+    cycle = s.write(cycle + 5, ADDR_ADAPT_CTRL, START)
+    cycle = s.write(cycle + 3, ADDR_ADAPT_CTRL, START | CONTINUOUS)
+    cycle = s.read(cycle, ADDR_ADAPT_CTRL)
+    cycle = s.read(cycle, ADDR_ADAPT_STATUS)
+    cycle = s.write(cycle, ADDR_ADAPT_CTRL, STOP)
+    cycle = s.read(cycle, ADDR_ADAPT_STATUS)
+    cycle = s.write(cycle, ADDR_ADAPT_CTRL, STOP)
+    cycle = s.read(cycle + 2, ADDR_ADAPT_STATUS)
+
+    # STOP in the verdict cycle of an attempt that would be discarded (the
+    # residual link is idle) ends the capture without a count.
+    cycle = s.write(cycle + 5, ADDR_RESID_DELAY, 0)
+    start = cycle + 2
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    first, end = start_of(s, start, 0)
+    s.read(end - 30, ADDR_DISCARD_COUNT)
+    s.write(end + 1 - 4, ADDR_ADAPT_CTRL, STOP)
+    s.read(end + 1 - 4 + 1, ADDR_ADAPT_STATUS)
+    s.read(end + 1 - 4 + 2, ADDR_DISCARD_COUNT)
+    s.read(end + 1 - 4 + 3, ADDR_ADAPT_STATUS)
+    s.run()
+    expect(not s.events("verdict"), "registers: the stopped attempt reached a verdict")
+    answered = len(s.statuses())
+    sent = sum(c.resid_config for c in s.cycles)
+    expect(answered == sent, f"registers: {sent} packets, {answered} answers")
+    return s
+
+
+def reset_traffic():
+    """Resets in mid-traffic at DESKEW 31, and accesses in the first cycle after each."""
+    s = Scenario("reset_traffic", 8, 2300)
+    released = s.reset(0, 6)
+    cycle = released + 4
+    for band in range(BANDS):
+        cycle = s.write(cycle, ADDR_DESKEW + band, 31 if band != 2 else 31 | 1 << 5)
+    for band in range(BANDS):
+        s.band(band, 15, len(s) - 20, valid=s.gaps(0.03))
+    s.resid(15, len(s))
+    cycle = released + READY + 1
+    cycle = s.coef_set(cycle, s.random_set(0.1))
+    cycle = s.write(cycle, ADDR_RESID_DELAY, 0)
+
+    def after_reset(released):
+        """Packets in the first accepted cycle after a reset and just after it."""
+        first = released + Timing.RESET_DELAY
+        cycle = s.read(first, ADDR_DESKEW + 0)
+        cycle = s.write(cycle, ADDR_DESKEW + 0, 31)
+        cycle = s.read(cycle, ADDR_ADAPT_STATUS)
+        cycle = s.read(cycle, ADDR_COEF + 1)
+        cycle = s.write(cycle, ADDR_ADAPT_CTRL, START)
+        cycle = s.read(cycle, ADDR_UPDATE_COUNT)
+        cycle = s.write(cycle, ADDR_DESKEW + 1, 31)
+        cycle = s.write(cycle, ADDR_DESKEW + 2, 31 | 1 << 5)
+        cycle = s.write(cycle, ADDR_DESKEW + 3, 31)
+        return cycle
+
+    def restart_initial_load(released, before_commit, probes):
+        """RANGE 0 in register cycle C0 - before_commit restarts the first load."""
+        first_commit = released + READY + Timing.ADAPT_CFG_IN
+        s.write(first_commit - before_commit - Timing.ADAPT_CFG_IN - Timing.REGISTER_CYCLE,
+                ADDR_RANGE, 0)
+        for offset in probes:
+            s.read(released + READY + offset, ADDR_COEF + 64 * 2 + 9)
+
+    # Reset of minimum length with packets in flight and pairs in every line.
+    cycle += 60
+    for offset in range(8):
+        s.read(cycle + offset, ADDR_ID if offset % 2 else ADDR_DESKEW + 1)
+    released = s.reset(cycle + 5, 3)
+    # A packet in the last cycle before the logic leaves reset is dropped.
+    s.read(released + Timing.RESET_DELAY - 1, ADDR_ID)
+    cycle = after_reset(released)
+    restart_initial_load(released, 1, (-1, 0, 10, 11))
+
+    # Reset during a capture, then during the correlate pass.
+    cycle = released + READY + 20
+    cycle = s.coef_set(cycle, s.random_set(0.1)) + 20
+    s.write(cycle, ADDR_ADAPT_CTRL, START)
+    first, end = start_of(s, cycle, 6)
+    released = s.reset(first + 100, 3)
+    cycle = after_reset(released)
+    restart_initial_load(released, 2, (0, 9, 10))
+    cycle = released + READY + 20
+    s.write(cycle, ADDR_ADAPT_CTRL, START)
+    first, end = start_of(s, cycle, 6)
+    released = s.reset(end + 300, 4)
+    cycle = after_reset(released)
+    # RANGE during the zero writes, then twice during the initial load: in its
+    # fourth read and in the last read of the restarted load.
+    s.write(released + 30, ADDR_RANGE, 3)
+    restart = released + Timing.RESET_DELAY + Timing.ZERO_WRITES + 4 - 4
+    s.write(restart, ADDR_RANGE, 5)
+    s.read(restart + 1, ADDR_ADAPT_STATUS)
+    s.write(restart + 9, ADDR_RANGE, 5)
+    for offset in (3, 4, 5, 13, 14):
+        s.read(released + READY + offset, ADDR_COEF + 64 + 5 * SET_WORDS)
+    s.write(released + READY + 24, ADDR_RANGE, 0)
+    cycle = released + READY + 40
+    cycle = s.coef_set(cycle, s.random_set(0.1))
+    for band in range(BANDS):
+        cycle = s.read(cycle, ADDR_COEF + 64 * band + 3)
+    s.run()
+    restarts = [e for e in s.events("restart") if e[2] == "init"]
+    expect(len(restarts) == 4, f"reset_traffic: restarts of the initial load {restarts}")
+    expect(len(s.events("reset")) >= 4, "reset_traffic: resets missing")
+    return s
+
+
+def reset_random():
+    """Random traffic with resets of minimum length at seeded random cycles."""
+    s = Scenario("reset_random", 9, 2600)
+    rng = s.rng
+    released = s.reset(0, 3)
+    resets = sorted(rng.sample(range(150, len(s) - 100), 6))
+    resets.append(resets[2] + 7)      # a second reset just after the first ends
+    resets = sorted(resets)
+    for band in range(BANDS):
+        s.band(band, 5, len(s), valid=s.gaps(0.08))
+    s.resid(5, len(s), valid=s.gaps(0.02))
+    for start in resets:
+        s.reset(start, 3)
+
+    choices = [
+        lambda: packet(OP_READ, rng.choice((ADDR_ID, ADDR_DESKEW + rng.randrange(4),
+                                            ADDR_ENABLE + rng.randrange(4),
+                                            ADDR_ADAPT_CTRL + rng.randrange(9)))),
+        lambda: packet(OP_WRITE, ADDR_DESKEW + rng.randrange(4), rng.randrange(64)),
+        lambda: packet(OP_WRITE, ADDR_ENABLE + rng.randrange(4), rng.randrange(4)),
+        lambda: packet(OP_WRITE, ADDR_RANGE, rng.randrange(16)),
+        lambda: packet(OP_WRITE, ADDR_MU_SHIFT, rng.randrange(8, 48)),
+        lambda: packet(OP_WRITE, ADDR_RESID_DELAY, rng.randrange(16)),
+        lambda: packet(OP_WRITE, ADDR_COEF_HIGH, rng.getrandbits(12)),
+        lambda: packet(OP_WRITE, ADDR_COEF + rng.randrange(256), rng.getrandbits(16)),
+        lambda: packet(OP_READ, ADDR_COEF + rng.randrange(256)),
+        lambda: packet(OP_WRITE, ADDR_ADAPT_CTRL, rng.choice((START, START | CONTINUOUS,
+                                                             STOP, CONTINUOUS, 0))),
+        lambda: packet(rng.choice((0, 3, 9)), rng.getrandbits(12), rng.getrandbits(16)),
+    ]
+    weights = [4, 2, 1, 2, 1, 1, 2, 3, 3, 1, 1]
+    cycle = 10
+    while cycle < len(s) - 20:
+        s.packet(cycle, rng.choices(choices, weights)[0]())
+        cycle += 1 if rng.random() < 0.3 else rng.randint(2, 25)
+    s.run()
+    expect(not s.events("stop_at_commit"), "reset_random: STOP met a commit; change the seed")
+    return s
+
+
+SCENARIOS = [workload, band_gaps, deskew, rails, capture_discard, capture_stop, range_update,
+             registers, reset_traffic, reset_random]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench's cases from the reference model.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    folder = pathlib.Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    chosen = [f for f in SCENARIOS if not arguments.names or f.__name__ in arguments.names]
+    if arguments.names and len(chosen) != len(arguments.names):
+        raise SystemExit(f"generate_cases: unknown run in {arguments.names}")
+    for make in chosen:
+        scenario = make()
+        path = scenario.write_file(folder)
+        statuses = len(scenario.statuses())
+        print(f"{path}: {len(scenario)} cycles, {statuses} answers")
+
+
+if __name__ == "__main__":
+    main()
