@@ -28,6 +28,14 @@ set_dont_use [setting SYNTH_DONT_USE]
 set_tie_cells -high [setting SYNTH_TIE_HIGH] -low [setting SYNTH_TIE_LOW]
 set_port_buffer [setting SYNTH_PORT_BUFFER]
 
+# LAYOUT ESTIMATE
+# A level may give figures of its own, such as a derate and an aim below the
+# whole period, where the default estimate leaves out what its layout adds.
+set figures [optional SYNTH_ESTIMATE]
+if { $figures ne "" } {
+  set_layout_estimate -figures $figures
+}
+
 # REGISTERS
 # Registers keep their names and are never joined, dropped as constant or
 # stored inverted: the floorplan, the scan swap and the register checks of
