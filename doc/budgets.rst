@@ -54,8 +54,13 @@ Port budgets of the partitions
      -
      - 750 ps
    * - adaptation
-     - ``basis_in_*``, ``resid_in_*``, ``cfg_in_*``
+     - ``basis_in_*``, ``resid_in_*``
      - 700 ps
+     - -40 ps
+     -
+   * - adaptation
+     - ``cfg_in_*``
+     - 450 ps
      - -40 ps
      -
    * - adaptation
@@ -72,6 +77,14 @@ SS the channel between two partitions then has
 setup uncertainty. The slice's ``band_in`` comes straight from the top's west
 pins, so its budget is the top's 550 ps plus 50 ps for the short run from the
 pin to the slice's west edge.
+
+The adaptation partition's ``cfg_in_*`` budget is shorter, because its paths
+from the port decode the address and reach the coefficient banks' write
+registers through about 230 ps of logic. The top's forward register for
+``cfg_in`` stands in the link strip right above the partition's north pins,
+with no channel between them. We give that register and its output buffer
+250 ps and the short run to the pins a margin of 200 ps, which leaves the
+partition 550 ps.
 
 The basis and coefficient buses run up to 200 um between the west arm and the
 south arm. Each has a pipeline register in the top, so each half of the path

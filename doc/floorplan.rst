@@ -23,46 +23,49 @@ Outline
    * - Item
      - Value
    * - die
-     - 123.984 x 134.46 (2296 sites by 498 rows)
+     - 159.408 x 134.46 (2952 sites by 498 rows)
    * - core
-     - 121.824 x 132.30 = 16,117 um2 (2256 sites by 490 rows)
+     - 157.248 x 132.30 = 20,804 um2 (2912 sites by 490 rows)
    * - core margin
      - 1.08 on every side
    * - routing
      - M2 to M6; the top reaches the partition on M6 at most
 
-The width is fixed by the south arm of the top, which is as wide as the
-notch above it. We derived the height from the synthesized netlist, so that
-the cells after routing fill 52% of the core that the SRAMs leave free:
+The height is held by the top. The partition fills the south arm, whose
+height also sets the notch's, and the notch must stay at least 120 tall for
+the recombiner, so the core keeps its 490 rows. We derived the width from the
+synthesized netlist, so that the cells after routing, the taps and the SRAMs
+fill 52% of the core, as sign-off counts utilization:
 
 .. list-table::
    :header-rows: 1
 
    * - Term
      - um2
-   * - synthesized cells, without the SRAMs (34,525 cells, 4,435 registers)
-     - 4,768
+   * - synthesized cells, without the SRAMs (35,336 cells, 4,435 registers)
+     - 4,875
    * - scan swap, 4,435 flops at 0.073 each (SDFHx1 over DFFHQNx1)
      - 324
-   * - clock tree and repair, 15%
-     - 764
+   * - clock tree and repair, 15% of the synthesized cells
+     - 731
    * - hold buffers at the SRAM inputs, 578 inputs with five BUFx2 each
      - 251
+   * - taps, 3,209 at 0.029 each
+     - 94
    * - cells after routing
-     - 6,107
+     - 6,275
    * - SRAMs (four 256x64, one 256x128, four 64x28)
      - 4,565
-   * - core for 52% of the free area, 4,565 + 6,107 / 0.52
-     - 16,309
+   * - core for 52%, (4,565 + 6,275) / 0.52
+     - 20,846
 
-At the fixed width that is 133.9 of core height. The outline was set at 132.3
-from the first netlist of the partition, whose cells were 3% smaller, and
-the current netlist stands at 53% of the free area, so we kept it. The plan's
-124 x 115 would have put the placed cells at 81% of the rows outside the pin
-channels.
-
-Counted as sign-off counts it (cells, taps and SRAMs over the core), the
-placed partition is at 62%, and about 67% is expected after routing.
+At 132.3 of core height that is 157.6 of core width. We kept the 2912 sites
+(157.248) derived from the netlist before the ``cfg_in_*`` budget was cut,
+since the final netlist is 0.7% larger and the outline then stands at 52.1%.
+The outline before, 123.984 wide, was sized for 52% of the area that the
+SRAMs leave free. Counted as sign-off counts it, that partition stood at 62%
+after placement and would have reached about 67% after routing. The placed
+partition now stands at 48.1%.
 
 SRAMs
 ~~~~~
@@ -79,15 +82,15 @@ M4, so the orientation decides which way the pins face.
      - Orientation
    * - residual, ``fakeram_256x128``
      - 16.72 x 84
-     - 52.744, 1.104
+     - 88.168, 1.104
      - R0
    * - basis bands 0 and 1, ``fakeram_256x64``
      - 16.72 x 42 each
-     - 79.464, 1.104 and 79.464, 43.104
+     - 114.888, 1.104 and 114.888, 43.104
      - R0
    * - basis bands 2 and 3, ``fakeram_256x64``
      - 16.72 x 42 each
-     - 106.184, 1.104 and 106.184, 43.104
+     - 141.608, 1.104 and 141.608, 43.104
      - R0
    * - coefficients bands 0 to 3, ``fakeram7_64x28``
      - 14.63 x 6 each
@@ -184,32 +187,38 @@ Placed results
 ~~~~~~~~~~~~~~
 
 SS is the slow corner (setup) and FF the fast one (hold), with the flow's
-constraints and ideal clocks, before any timing repair.
+constraints and ideal clocks, after the placement's design repair and before
+any timing repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - placed cells (scan flops, taps and port buffers included)
-     - 5,316 um2, 60.5% of the rows outside the channels
+   * - placed cells (scan flops, port buffers and repair included, taps not)
+     - 5,351 um2, 40% of the free rows as the placer counts them
    * - utilization (cells, taps and SRAMs over the core)
-     - 62.1%
+     - 48.1%
    * - global routing estimate
-     - routable; the fullest gcell asks for 101% of its easy capacity
+     - routable; the fullest 1% of the placer's estimate asks for 96% of the
+       target
    * - setup WNS, TNS at SS
-     - -225.5 ps, -150,041 ps
+     - +35.3 ps, 0 ps
    * - hold WNS, TNS at FF
-     - -25.1 ps, -6,084 ps
-   * - run time, floorplan and placement, 4 threads
-     - 20 s (global placement 8 s), 0.9 GB
+     - -29.7 ps, -6,037 ps
+   * - run time, floorplan and placement, 6 threads
+     - 20 s (global placement 6 s), 0.9 GB
 
-The late ends are the correlator's accumulators and partial products. Their
-logic alone takes 860 to 1,013 ps at SS, and wire adds 30 to 90 ps. Synthesis already misses these by 350 ps, so
-the outline cannot recover them. The scan outputs miss by 150 ps, because
-the chains end near the east edge while the scan ports sit on the west edge.
-The register paths from ``cfg_in_*`` spend 230 ps of logic behind a 700 ps
-input budget.
+Synthesis now aims at 95% of the period and adds a 5% derate, since its
+estimate counts neither the clock uncertainty nor the derate, and it may use
+LVT and SLVT flops only. Into 9 fF at SS an RVT scan flop has 136 ps of
+clock-to-output and 42 ps of setup, against 104 and 28 for the LVT one, and
+the correlator's one-cycle accumulate has no room for the difference. The worst
+ends are the scan output of the northern chain (+35.3 ps), then the
+accumulators and the partial products of the correlator lanes (+43.7 ps and
+more). Each chain now ends at the corner of its band that lies nearest its
+own ``scan_out`` pin. The register paths from ``cfg_in_*`` meet their 450 ps
+budget with 62.6 ps to spare.
 
 Top level
 ---------
@@ -223,11 +232,11 @@ Outline
    * - Item
      - Value
    * - die
-     - 280.584 x 271.89 rectangle (5196 sites)
+     - 316.008 x 271.89 rectangle (5852 sites)
    * - notch
-     - x 155.52 to 280.584, y 151.74 to 271.89 (125.064 x 120.15)
+     - x 155.52 to 316.008, y 151.74 to 271.89 (160.488 x 120.15)
    * - core
-     - the L, 1.08 inside the die and the notch; 60,073 um2
+     - the L, 1.08 inside the die and the notch; 65,372 um2
    * - routing
      - M2 to M7 for signals; M8 and M9 for the supply mesh
 
@@ -242,7 +251,7 @@ The sizes follow from the partitions and the notch:
      - 1.08 + 131.436 + 2 + 19 + 2 = 155.52
    * - south arm: notch width, as wide as the adaptation partition and its
        east margin
-     - 123.984 + 1.08 = 125.064
+     - 159.408 + 1.08 = 160.488
    * - south arm: core margin, adaptation, row halo, link strip rows, core
        margin
      - 1.08 + 134.46 + 2 + 13.12 + 1.08 = 151.74
@@ -253,9 +262,10 @@ The sizes follow from the partitions and the notch:
      - 246.36, leaving about 21 of rows to the north
 
 The plan's 256 x 250 assumed slices about 108 wide and an adaptation
-partition 115 tall. The slices came out 131.436 wide and the partition
-134.46 tall, so the die grew by 24.6 in width and 21.9 in height, and the
-notch kept its size.
+partition 124 x 115. The slices came out 131.436 wide and the partition
+159.408 x 134.46, so the die grew by 60.0 in width and 21.9 in height. The
+notch grew with the partition's width and keeps 22% of the die, with its
+height unchanged.
 
 The inner strip (x 134.5 to 153.5, full height) holds the subtraction and
 ``corr_out`` registers, the slices' configuration registers and the clock
@@ -424,33 +434,37 @@ Placed results
    * - Figure
      - Value
    * - top cells after placement, taps excluded
-     - 663 um2 (3,622 cells synthesized, 1,088 registers)
+     - 673 um2 (3,622 cells synthesized, 1,088 registers)
+   * - scan chains 20 to 23
+     - 272 flops each, stitched by location
    * - global routing estimate
-     - routable; the fullest gcell asks for 94%
+     - routable; the fullest 1% of the placer's estimate asks for 96% of the
+       target
    * - setup WNS, TNS at SS
-     - +67.1 ps, 0 ps
-   * - worst register path of the top's own logic at SS
-     - +122.1 ps (subtraction register)
+     - +74.3 ps, 0 ps
+   * - worst scan output at SS
+     - +141.7 ps (``scan_out[15]``, through band slice 3)
    * - hold WNS at FF, ideal clocks
-     - +11.8 ps
-   * - run time, floorplan and placement, 4 threads
-     - 8 s
+     - +12.1 ps
+   * - run time, floorplan and placement, 6 threads
+     - 11 s
 
-The worst setup end is ``scan_out[19]``, whose chain ends deep inside the
-adaptation partition (375 ps of clock-to-output in its view).
+The worst setup end is now the top's own subtraction register
+(``corr_out_data[96]``), whose difference is a ripple chain of 16 full
+adders. The top's own chains are stitched by the shared stitcher from port
+20 on, each turned to end next to its ``scan_out`` pin on the south edge.
+The partition views are written from the placed partitions.
 
 Open items
 ----------
 
-- The adaptation partition's correlator misses by up to 225 ps before repair,
-  from its logic depth. The outline does not change that.
-- The shared scan stitcher ends every chain at the east edge. The adaptation
-  partition's scan ports are on its west edge, and the top's own chains are
-  20 to 23, which it cannot number, so the top's flops are swapped but not
-  stitched.
-- The shared floorplan check counts one macro per master, so it fails the
-  adaptation partition's nine SRAMs, and its ``scan_en`` tree has one net of
-  43 loads against a target of 40.
+- The 52% utilization of the routed partition rests on the estimate above.
+  The clock tree, hold repair and routing of the new outline have not run
+  yet, and hold at FF misses by up to 29.7 ps before repair.
+- Sign-off's early run reads the top's synthesized netlist only. On the
+  placed DEF it stops at the partitions' supply pins, because it builds the
+  partitions from their ports until the top's sign-off configuration names
+  their abstracts.
 - The chip's LEF is written from the placed top; it follows the later
   stages once they exist.
 - IR drop of the partition and of the top is not analyzed yet.

@@ -123,10 +123,26 @@ if {[catch {
   verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f%% of %.0f um2 core, target %s to %s%%" $utilization $core_area $low $high]
 
-  # MACROS: ORIENTATION, PIN SIDE AND KEEP-OUT
+  # MACROS: COUNT, ORIENTATION, PIN SIDE AND KEEP-OUT
+  # A target gives a master's orientation, pin side and, where there is more
+  # than one instance, the instance count.
   set expected [dict get $targets macros]
-  verdict macro_count [expr {[llength $macros] == [dict size $expected]}] \
-    "[llength $macros] macros, [dict size $expected] expected"
+  set expected_count 0
+  set found {}
+  foreach macro $macros {
+    dict incr found [[$macro getMaster] getName]
+  }
+  set wrong_counts {}
+  dict for {master target} $expected {
+    set count [expr {[llength $target] > 2 ? [lindex $target 2] : 1}]
+    incr expected_count $count
+    set placed [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    if {$placed != $count} {
+      lappend wrong_counts "$master $placed of $count"
+    }
+  }
+  verdict macro_count [expr {[llength $macros] == $expected_count && ![llength $wrong_counts]}] \
+    "[llength $macros] macros, $expected_count expected [join $wrong_counts {, }]"
   set halo_dbu [expr {round([dict get $targets macro_halo] * [$block getDbUnitsPerMicron])}]
   foreach macro $macros {
     set name [$macro getName]

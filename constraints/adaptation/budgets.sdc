@@ -9,10 +9,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# TERMS, RESIDUALS, REGISTER ACCESS AND RESET FROM THE TOP'S REGISTERS
-set from_top [get_ports {rst_n basis_in_* resid_in_* cfg_in_*}]
+# TERMS, RESIDUALS AND RESET FROM THE TOP'S REGISTERS
+set from_top [get_ports {rst_n basis_in_* resid_in_*}]
 set_input_delay {*}$outside -max 700 $from_top
 set_input_delay {*}$outside -min -40 $from_top
+
+# REGISTER ACCESS
+# The top's forward register for cfg_in sits in the link strip right above
+# the north pins, so the run to the partition is short and the partition
+# gets the time that a channel would take.
+set register_access [get_ports {cfg_in_*}]
+set_input_delay {*}$outside -max 450 $register_access
+set_input_delay {*}$outside -min -40 $register_access
 
 # RESPONSES AND COEFFICIENT LOAD TO THE TOP
 set to_top [get_ports {cfg_out_* coef_out_*}]

@@ -16,3 +16,8 @@ source $here/budgets.sdc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 # Hold of the same paths stays at the launching edge.
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# FANOUT
+# Repair splits every net above 40 loads, which gives the scan_en tree the
+# fanout that the floorplan check holds it to.
+set_max_fanout 40 [current_design]

@@ -3,8 +3,8 @@ LEVEL := adaptation
 BUILD ?= $(ROOT)/build
 include $(ROOT)/flow/common/orfs.mk
 
-# Runs of this level repeat exactly at four threads.
-export NUM_CORES = 4
+# Runs of this level repeat exactly at six threads.
+export NUM_CORES = 6
 
 # SRAMS
 SRAM_MASTERS = fakeram_256x64 fakeram_256x128 fakeram7_64x28
@@ -13,8 +13,8 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap
 
 # FLOORPLAN
 # The outline is derived in the floorplan document.
-export DIE_AREA = 0 0 123.984 134.46
-export CORE_AREA = 1.08 1.08 122.904 133.38
+export DIE_AREA = 0 0 159.408 134.46
+export CORE_AREA = 1.08 1.08 158.328 133.38
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/adaptation/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -28,6 +28,11 @@ export PDN_TCL = $(ROOT)/flow/adaptation/pdn.tcl
 # the partition's M6 straps.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# SCAN
+# The scan pins are on the west edge, so each chain is turned to end next to
+# its own scan_out pin.
+export SCAN_END_AT_OUTPUT = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

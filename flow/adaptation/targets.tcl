@@ -1,12 +1,14 @@
 # FLOORPLAN AND SCAN TARGETS OF THE ADAPTATION PARTITION
-# Utilization counts cells, taps and the nine SRAMs over the core.
+# Utilization counts cells, taps and the nine SRAMs over the core. The
+# routed partition aims at 52%, so the placed one must leave room for the
+# clock tree, hold buffers and timing repair.
 set targets {
-  utilization {55 66}
+  utilization {44 50}
   macro_halo 2
   macros {
-    fakeram_256x64 {R0 west}
-    fakeram_256x128 {R0 west}
-    fakeram7_64x28 {MY east}
+    fakeram_256x64 {R0 west 4}
+    fakeram_256x128 {R0 west 1}
+    fakeram7_64x28 {MY east 4}
   }
   pin_sides {
     clk west

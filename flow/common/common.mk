@@ -41,7 +41,8 @@ $(1)-synth: check-tools
 	SYNTH_MACRO_LIBS="$$(call macro_libs,$$($(1)_MACROS)) $$($(1)_BOX_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS))" \
 	SYNTH_RC_TCL="$(PLATFORM_DIR)/setRC.tcl" \
-	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_DONT_USE="$$(strip $(DONT_USE) $$($(1)_DONT_USE))" \
+	SYNTH_ESTIMATE="$$($(1)_SYNTH_ESTIMATE)" \
 	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" \
 	SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
 	SYNTH_PORT_BUFFER="BUFx2_ASAP7_75t_L" \
@@ -50,7 +51,7 @@ $(1)-synth: check-tools
 	SYNTH_OUT="$(BUILD)/$(1)/synth" \
 	$(STAGE) $(1)-synth --stamp $(BUILD)/$(1)/stamps/synth \
 	  --inputs $$($(1)_RTL) $(ROOT)/constraints/$(1) $(SYNTH_FILES) \
-	  --variables SYNTH_TOP SYNTH_BLACKBOXES SYNTH_CELL_LIBS SYNTH_MACRO_LIBS SYNTH_DONT_USE NUM_CORES \
+	  --variables SYNTH_TOP SYNTH_BLACKBOXES SYNTH_CELL_LIBS SYNTH_MACRO_LIBS SYNTH_DONT_USE SYNTH_ESTIMATE NUM_CORES \
 	  --outputs $(BUILD)/$(1)/synth/netlist.v \
 	  -- "$(call synth_command,$(BUILD)/$(1)/synth) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }"
 	@$(PYTHON) $(ROOT)/scripts/check_cells.py --netlist $(BUILD)/$(1)/synth/netlist.v \
@@ -110,6 +111,63 @@ $(1)-place: $(1)-floorplan
 	@cp $(call orfs_results,$(1))/2_floorplan.sdc $(call orfs_results,$(1))/3_place.sdc
 
 .PHONY: $(1)-import $(1)-floorplan $(1)-place
+endef
+
+# LATER LAYOUT STAGES
+# $(call backend_rules,LEVEL): LEVEL-cts, -grt, -route, -final, -gds and
+# -handoff (the abstract and timing views). Detailed routing starts only
+# from clean global routes (flow/common/route_gate.tcl). The route stage ends
+# with a timing ECO on the routed database (flow/common/eco.tcl), which
+# passes it through unchanged where nothing misses.
+BACKEND_FILES := $(ROOT)/flow/common/stage_report.tcl
+results_of = $(addprefix $(call orfs_results,$(1))/,$(2))
+VIEW_CORNERS := slow:ss typ:tt fast:ff
+
+define backend_rules
+$(1)-cts: $(1)-place
+	@$(call orfs_step,$(1),4_1_cts,4_1_cts.odb 4_cts.sdc,$(call results_of,$(1),3_place.odb 3_place.sdc) $(ROOT)/constraints/$(1) $(BACKEND_FILES) $(ROOT)/flow/common/cts_prepare.tcl $(ROOT)/flow/common/cts_repair.tcl)
+	@cp $(call results_of,$(1),4_1_cts.odb) $(call results_of,$(1),4_cts.odb)
+
+$(1)-grt: $(1)-cts
+	@$(call orfs_step,$(1),5_1_grt,5_1_grt.odb 5_1_grt.sdc,$(call results_of,$(1),4_cts.odb 4_cts.sdc) $(BACKEND_FILES) $(ROOT)/flow/common/route_report.tcl)
+
+$(1)-route: $(1)-grt
+	@$(call orfs_step,$(1),5_2_route,5_2_route.odb,$(call results_of,$(1),5_1_grt.odb 5_1_grt.sdc) $(ROOT)/flow/common/route_gate.tcl)
+	@$(call orfs_step,$(1),5_3_fillcell,5_3_fillcell.odb,$(call results_of,$(1),5_2_route.odb))
+	@$(STAGE) $(1)-5_4_eco --stamp $(BUILD)/$(1)/stamps/5_4_eco \
+	  --inputs $(call results_of,$(1),5_3_fillcell.odb 5_1_grt.sdc) $(ROOT)/constraints/$(1) $(BACKEND_FILES) \
+	    $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk \
+	  --outputs $(call results_of,$(1),5_4_eco.odb) \
+	  -- '$(call orfs_command,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
+	      > $(BUILD)/$(1)/orfs/5_4_eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/orfs/5_4_eco.log; exit 1; }'
+	@cp $(call results_of,$(1),5_4_eco.odb) $(call results_of,$(1),5_route.odb)
+	@cp $(call results_of,$(1),5_1_grt.sdc) $(call results_of,$(1),5_route.sdc)
+
+$(1)-final: $(1)-route
+	@$(call orfs_step,$(1),6_1_fill,6_1_fill.odb,$(call results_of,$(1),5_route.odb 5_route.sdc))
+	@cp $(call results_of,$(1),5_route.sdc) $(call results_of,$(1),6_1_fill.sdc)
+	@cp $(call results_of,$(1),5_route.sdc) $(call results_of,$(1),6_final.sdc)
+	@$(call orfs_step,$(1),6_report,6_final.odb 6_final.def 6_final.v 6_final.spef,$(call results_of,$(1),6_1_fill.odb 6_1_fill.sdc) $(BACKEND_FILES) $(ROOT)/flow/common/final_timing.tcl)
+
+$(1)-gds: $(1)-final
+	@$(call orfs_step,$(1),gds,6_final.gds,$(call results_of,$(1),6_final.def 6_final.odb))
+
+# One session for each corner; the slow one also writes the abstract.
+$(1)-handoff: $(1)-gds
+	@mkdir -p $(BUILD)/$(1)/views
+	@$$(foreach view,$(VIEW_CORNERS),$(STAGE) $(1)-handoff-$$(word 2,$$(subst :, ,$$(view))) \
+	  --stamp $(BUILD)/$(1)/stamps/views_$$(word 2,$$(subst :, ,$$(view))) \
+	  --inputs $(call results_of,$(1),6_final.odb 6_final.spef) $(ROOT)/constraints/$(1) $(ROOT)/flow/common/views.tcl \
+	    $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk \
+	  --outputs $(BUILD)/$(1)/views/$(1)_$$(word 2,$$(subst :, ,$$(view))).lib \
+	    $$(if $$(filter slow:%,$$(view)),$(BUILD)/$(1)/views/$(1).lef) \
+	  -- '$(call orfs_command,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl \
+	      RUN_LOG_NAME_STEM=views_$$(word 2,$$(subst :, ,$$(view))) CORNERS=$$(word 1,$$(subst :, ,$$(view))) \
+	      VIEWS_TAG=$$(word 2,$$(subst :, ,$$(view))) VIEWS_DIR=$(BUILD)/$(1)/views \
+	      VIEWS_SDC=$(ROOT)/constraints/$(1)/views.sdc VIEWS_LEF=$$(if $$(filter slow:%,$$(view)),1,0)) \
+	      > $(BUILD)/$(1)/views/$$(word 2,$$(subst :, ,$$(view))).log 2>&1 || { tail -20 $(BUILD)/$(1)/views/$$(word 2,$$(subst :, ,$$(view))).log; exit 1; }' &&) true
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-handoff
 endef
 
 # CHECKS

@@ -8,9 +8,21 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
+# SCAN_FIRST_CHAIN numbers a level's chains from a later port than 0, where
+# the lower ports belong to chains through other blocks.
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)] && $::env(SCAN_FIRST_CHAIN) ne ""} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
+}
 set max_length $::env(SCAN_MAX_LENGTH)
 set stripes_per_band 4
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+
+# With SCAN_END_AT_OUTPUT set, each serpentine is turned so that it ends at
+# the corner of its band nearest to its own scan_out pin, wherever the pins
+# lie. The default keeps both ends at the east edge.
+set end_at_output [expr {[info exists ::env(SCAN_END_AT_OUTPUT)] && $::env(SCAN_END_AT_OUTPUT) ne "" &&
+                         $::env(SCAN_END_AT_OUTPUT) != 0}]
 
 proc ::scan_centre { inst } {
   set box [$inst getBBox]
@@ -74,37 +86,65 @@ set per_chain [expr {int(ceil($flop_count / double($chain_count)))}]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set port [expr {$first_chain + $chain}]
   if {![llength $band]} {
-    error "scan_stitch: chain $chain is empty"
+    error "scan_stitch: chain $port is empty"
   }
   set bottom [lindex $band 0 2]
   set top [lindex $band end 2]
   set stripe_height [expr {max(1, ($top - $bottom + 1) / double($stripes_per_band))}]
-  set order {}
+
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan_stitch: no ports for chain $port"
+  }
+
+  # Stripe order and the direction of the last stripe.
+  set stripes {}
   for {set stripe 0} {$stripe < $stripes_per_band} {incr stripe} {
+    lappend stripes $stripe
+  }
+  set last_direction "-increasing"
+  if {$end_at_output} {
+    lassign [$scan_out getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      error "scan_stitch: scan_out\[$port\] has no placed pin"
+    }
+    if {abs($pin_y - $bottom) < abs($pin_y - $top)} {
+      set stripes [lreverse $stripes]
+    }
+    set west [tcl::mathfunc::min {*}[lmap flop $band {lindex $flop 1}]]
+    set east [tcl::mathfunc::max {*}[lmap flop $band {lindex $flop 1}]]
+    if {abs($pin_x - $west) < abs($pin_x - $east)} {
+      set last_direction "-decreasing"
+    }
+  }
+  set order {}
+  set position 0
+  foreach stripe $stripes {
     set members [lmap flop $band {
       set index [expr {min($stripes_per_band - 1, int(([lindex $flop 2] - $bottom) / $stripe_height))}]
       if {$index != $stripe} continue
       set flop
     }]
-    set direction [expr {$stripe % 2 ? "-increasing" : "-decreasing"}]
+    set direction $last_direction
+    if {($stripes_per_band - 1 - $position) % 2} {
+      set direction [expr {$last_direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+    }
     lappend order {*}[lsort -integer $direction -index 1 $members]
+    incr position
   }
 
   # Scan input port, through a buffer, to the first flop.
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    error "scan_stitch: no ports for chain $chain"
-  }
   set in_net [$scan_in getNet]
   if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
     $scan_in connect $in_net
   }
   set first [lindex $order 0 0]
-  set previous [odb::dbNet_create $block "scan_chain${chain}_head"]
-  ::scan_port_buffer $block $port_buffer "scan_in_buffer_$chain" [$first getLocation] $in_net $previous
+  set previous [odb::dbNet_create $block "scan_chain${port}_head"]
+  ::scan_port_buffer $block $port_buffer "scan_in_buffer_$port" [$first getLocation] $in_net $previous
 
   # Flop to flop.
   set wire 0
@@ -128,17 +168,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_out disconnect
     ::scan_remove_dead_driver $old_net
   }
-  set out_name "scan_out\[$chain\]"
+  set out_name "scan_out\[$port\]"
   if {[$block findNet $out_name] ne "NULL"} {
     append out_name _port
   }
   set out_net [odb::dbNet_create $block $out_name]
   $scan_out connect $out_net
   set last [lindex $order end 0]
-  ::scan_port_buffer $block $port_buffer "scan_out_buffer_$chain" [$last getLocation] $previous $out_net
+  ::scan_port_buffer $block $port_buffer "scan_out_buffer_$port" [$last getLocation] $previous $out_net
 
   set dbu [$block getDbUnitsPerMicron]
-  puts $report [format "chain %d flops %d first %s last %s wire_um %.0f" $chain [llength $order] \
+  puts $report [format "chain %d flops %d first %s last %s wire_um %.0f" $port [llength $order] \
     [$first getName] [$last getName] [expr {$wire / double($dbu)}]]
 }
 close $report

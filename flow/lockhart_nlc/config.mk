@@ -3,8 +3,8 @@ LEVEL := lockhart_nlc
 BUILD ?= $(ROOT)/build
 include $(ROOT)/flow/common/orfs.mk
 
-# Runs of this level repeat exactly at four threads.
-export NUM_CORES = 4
+# Runs of this level repeat exactly at six threads.
+export NUM_CORES = 6
 
 # PARTITIONS
 # Abstracts and timing views written by the partition view targets. Each
@@ -20,8 +20,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/band_slice_ff.li
 # A rectangular die with the recombiner's notch in its northeast corner
 # (x above 155.52, y above 151.74). The core is the L alone, so no row
 # enters the notch. The outline is derived in the floorplan document.
-export DIE_AREA = 0 0 280.584 0 280.584 271.89 0 271.89
-export CORE_AREA = 1.08 1.08 279.504 1.08 279.504 150.66 154.44 150.66 154.44 270.81 1.08 270.81
+export DIE_AREA = 0 0 316.008 0 316.008 271.89 0 271.89
+export CORE_AREA = 1.08 1.08 314.928 1.08 314.928 150.66 154.44 150.66 154.44 270.81 1.08 270.81
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/lockhart_nlc/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -39,10 +39,10 @@ export MAX_ROUTING_LAYER = M7
 
 # SCAN
 # The top's own chains are 20 to 23, and chains 0 to 19 pass through the
-# partitions by the RTL's wiring. The shared stitcher numbers chains from 0,
-# so the top's flops are swapped but not yet stitched.
+# partitions by the RTL's wiring.
 export SCAN_CHAINS = 4
-export POST_GLOBAL_PLACE_TCL =
+export SCAN_FIRST_CHAIN = 20
+export SCAN_END_AT_OUTPUT = 1
 
 # PLACEMENT
 # No buffers at the ports. The band inputs face their slices' pins across

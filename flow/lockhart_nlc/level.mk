@@ -14,8 +14,8 @@ view_libs = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
 VIEW_SLOW_LIBS := $(call view_libs,SS)
 VIEW_FAST_LIBS := $(call view_libs,FF)
 
-# The top's own runs repeat exactly at four threads.
-TOP_THREADS := 4
+# The top's own runs repeat exactly at six threads.
+TOP_THREADS := 6
 
 # $(call view_command,LEVEL,CORNER,LIBS,LEF)
 view_command = VIEW_NAME=$(1)_$(2) \

@@ -1,0 +1,61 @@
+include = "signoff/adaptation.limits.toml"
+design = "designs/adaptation.json"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# Sign-off modes: functional, and scan shift under the test clock
+[[mode]]
+name = "func"
+sdc = ["constraints/adaptation/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adaptation/shift.sdc"]
+
+[files]
+synth = "build/adaptation/synth/netlist.v"
+
+# Port budgets, from the chip's timing budgets: the top's registers launch
+# every input and capture every output. Register access comes from the
+# forward register right above the north edge and has the shortest budget.
+[[timing.port]]
+name = "*"
+input_ns = [-0.04, 0.45]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "basis_in_*"
+input_ns = [-0.04, 0.7]
+
+[[timing.port]]
+name = "resid_in_*"
+input_ns = [-0.04, 0.7]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.04, 0.7]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [-0.04, 0.7]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.04, 0.7]
