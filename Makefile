@@ -27,3 +27,39 @@ test-flow:
 	BUILD=$(BUILD) bash $(ROOT)/tests/floorplan/run.sh
 
 .PHONY: test-flow
+
+# CONTINUOUS INTEGRATION
+# Function checks of every level side by side, then the placed slice with its
+# checks and proof, the project's own checks, and the early constraint runs.
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+CI_LEVELS := band_slice adaptation lockhart_nlc
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*-function -j 4
+
+ci-function:
+	$(MAKE) -j 3 $(addprefix ci-function-,$(CI_LEVELS))
+
+ci-early-band_slice: band_slice-place
+	$(SIGNOFF) run signoff/band_slice.toml --early $(call orfs_results,band_slice)/3_place.def --out $(CI_OUT)/band_slice-early -j 4
+
+ci-early-adaptation: adaptation-synth
+	$(SIGNOFF) run signoff/adaptation.toml --early $(BUILD)/adaptation/synth/netlist.v --out $(CI_OUT)/adaptation-early -j 4
+
+ci-early-lockhart_nlc: lockhart_nlc-synth
+	$(SIGNOFF) run signoff/lockhart_nlc.toml --early $(BUILD)/lockhart_nlc/synth/netlist.v --out $(CI_OUT)/lockhart_nlc-early -j 4
+
+ci-checks: test-checks lockhart_nlc-xcheck band_slice-scancheck
+
+ci: ci-function ci-flow ci-checks
+	$(MAKE) -j 3 $(addprefix ci-early-,$(CI_LEVELS))
+
+.PHONY: ci ci-function ci-checks
+
+# README PICTURE
+# A small copy of the placed top's picture, made by the level's check target.
+readme-image: lockhart_nlc-check
+	convert $(BUILD)/lockhart_nlc/checks/placed.png -resize 640x640 $(ROOT)/doc/images/lockhart_nlc.png
+
+.PHONY: readme-image
