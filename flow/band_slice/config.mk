@@ -20,3 +20,11 @@ export PDN_TCL = $(ROOT)/flow/band_slice/pdn.tcl
 # The top reaches the slice on M6 at most, and drops its own grid on the
 # slice's M6 straps.
 export MAX_ROUTING_LAYER = M6
+
+# CLOCK TREE
+# Latency from the slice's clk pin to its flops and the deskew line at SS.
+export CLOCK_LATENCY_TARGET = 190
+
+# The first routed slice read 10.5 ps less latency after extraction than the
+# placement estimate of the same tree (179.2 against 189.7 ps).
+export CLOCK_LATENCY_ESTIMATE_GAP = 10

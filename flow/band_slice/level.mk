@@ -6,3 +6,4 @@ band_slice_PLACE_FILES :=
 $(eval $(call layout_rules,band_slice))
 $(eval $(call check_rules,band_slice))
 $(eval $(call equivalence_rules,band_slice))
+$(eval $(call backend_rules,band_slice))

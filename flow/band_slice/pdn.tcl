@@ -17,7 +17,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # DESKEW LINE
-# Its supply pins are level bars on M4, reached from the M5 straps above.
+# Its supply pins are level bars on M4, thin enough that a bar drops several
+# millivolts along its length. Upright M5 straps at a fifth of the core's
+# pitch cross every bar near wherever the line draws its current.
 define_pdn_grid -name line -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid line -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid line -layers {M4 M5}
+add_pdn_connect -grid line -layers {M5 M6}

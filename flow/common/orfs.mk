@@ -28,3 +28,40 @@ export TAP_DISTANCE ?= 25
 
 # PLACEMENT
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/placed_report.tcl
+
+# CLOCK TREE
+# Timing repair after the tree runs in the hook, once the constraints are
+# read again against the built tree. The flow unsets SDC_FILE by then.
+export FLOW_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(ROOT)/flow/common/cts_prepare.tcl
+export POST_CTS_TCL = $(ROOT)/flow/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+  -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
+export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R \
+  BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R
+export CLOCK_MACRO_CELL = BUFx12_ASAP7_75t_SL
+export HOLD_BUFFER_NAMES = hold*
+
+# Hold is repaired at SS and FF. The margin covers the few picoseconds by
+# which hold inside a block reads worse in flat timing at the top.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/common/route_report.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/common/route_gate.tcl
+export ROUTE_GATE_SETUP_PS ?= 20
+export ROUTE_GATE_HOLD_PS ?= 5
+
+# ROUTED ECO
+# Ends under the floor get hold buffers up to the margin, in picoseconds.
+export ECO_HOLD_FLOOR_PS ?= 0
+export ECO_HOLD_MARGIN_PS ?= 5
+
+# FINAL
+# The deskew line and the other fake memories have no layout.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(ROOT)/flow/common/final_timing.tcl
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,22 @@
+# CLOCK WIRE ESTIMATE
+# The platform's clock wire figure is about 51 ohm/um. The tree's upper nets
+# run on M5, so the tree is sized against that layer.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros' clock pins a tree of their own,
+# clocked well ahead of the flops. They are taken off the clock net here and
+# hung on the register tree in cts_repair.tcl.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || ![get_property $pin is_clock]} continue
+    lappend ::macro_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 911 "cts_prepare: [llength $::macro_clock_pins] macro clock pins taken off their nets"

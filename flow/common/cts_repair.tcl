@@ -1,0 +1,166 @@
+source [file join [file dirname [info script]] stage_report.tcl]
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# A macro clock pin loads 25 fF, as much as a whole leaf of flops, so each
+# macro gets a leaf buffer of its own (CLOCK_MACRO_CELL). It hangs on the
+# branch that feeds the leaf of the nearest flop, so the macro is clocked
+# within the flops' latency window.
+set flops {}
+foreach pin [all_registers -clock_pins] {
+  set clock_iterm [$block findITerm [get_full_name $pin]]
+  set inst [$clock_iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lappend flops [list $inst [$clock_iterm getNet]]
+}
+
+proc ::net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts_repair: net [$net getName] has no driving cell"
+}
+
+set macro_pins {}
+foreach entry $::macro_clock_pins {
+  dict lappend macro_pins [[lindex $entry 0] getInst] [lindex $entry 0]
+}
+dict for {macro iterms} $macro_pins {
+  set box [[lindex $iterms 0] getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set nearest ""
+  set distance inf
+  foreach flop $flops {
+    lassign $flop inst net
+    lassign [$inst getLocation] fx fy
+    set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest $net
+    }
+  }
+  set leaf_buffer [[::net_driver $nearest] getInst]
+  set branch ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
+  }
+  set names {}
+  foreach iterm $iterms {
+    $iterm connect $branch
+    lappend names [$macro getName]/[[$iterm getMTerm] getName]
+  }
+  set macro_box [$macro getBBox]
+  if {$x > [$macro_box xCenter]} {
+    set buffer_x [expr {([$macro_box xMax] + 2 * $dbu) / double($dbu)}]
+  } else {
+    set buffer_x [expr {([$macro_box xMin] - 2 * $dbu) / double($dbu)}]
+  }
+  insert_buffer -load_pins [get_pins $names] -buffer_cell $::env(CLOCK_MACRO_CELL) \
+    -buffer_name clock_macro -net_name clock_macro -location [list $buffer_x [expr {$y / double($dbu)}]]
+  utl::info FLW 912 [format "cts_repair: %s on a leaf of its own under %s" [$macro getName] [$branch getName]]
+}
+
+# LATENCY PADDING
+# The tree is padded at its root up to the level's latency target at SS, so
+# that every level's sinks see about the same delay from the chip's pin. The
+# extracted tree comes out faster than this estimate, by the level's
+# CLOCK_LATENCY_ESTIMATE_GAP, so the padding aims that much higher.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [expr {$::env(CLOCK_LATENCY_TARGET) + $::env(CLOCK_LATENCY_ESTIMATE_GAP)}]
+set port_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set pad_x [expr {min(max([$port_box xCenter], [$core xMin]), [$core xMax]) / double($dbu) - 2.0}]
+set pad_y [expr {[$port_box yCenter] / double($dbu)}]
+
+proc ::add_clock_pad { cell x y } {
+  set net [get_full_name [get_nets -of_objects [get_ports clk]]]
+  insert_buffer -net $net -buffer_cell $cell -buffer_name clock_pad -net_name clock_pad -location [list $x $y]
+  estimate_parasitics -placement
+}
+
+proc ::mean_latency { } {
+  lindex [::clock_sink_statistics slow] 1
+}
+
+set mean [::mean_latency]
+set unpadded $mean
+if {$mean < $target} {
+  ::add_clock_pad $::env(CLOCK_PAD_CELL) $pad_x $pad_y
+  set step [expr {[::mean_latency] - $mean}]
+  set mean [::mean_latency]
+  while {$target - $mean > $step / 2.0} {
+    ::add_clock_pad $::env(CLOCK_PAD_CELL) $pad_x $pad_y
+    set mean [::mean_latency]
+  }
+}
+set pads [lmap inst [$block getInsts] {
+  if {![string match clock_pad* [$inst getName]]} continue
+  set inst
+}]
+
+# The pad next to the tree takes the cell of CLOCK_PAD_TRIM_CELLS that lands
+# nearest the target, since one pad step is about 20 ps.
+if {[llength $pads]} {
+  set trimmed ""
+  foreach pad $pads {
+    foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
+      if {![string match clock_pad* [[$iterm getInst] getName]]} {
+        set trimmed $pad
+      }
+    }
+  }
+  if {$trimmed eq ""} {
+    set trimmed [lindex $pads end]
+  }
+  set best [[$trimmed getMaster] getName]
+  set best_gap [expr {abs($mean - $target)}]
+  foreach cell $::env(CLOCK_PAD_TRIM_CELLS) {
+    $trimmed swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [::mean_latency]
+    if {abs($trial - $target) < $best_gap} {
+      set best $cell
+      set best_gap [expr {abs($trial - $target)}]
+    }
+  }
+  $trimmed swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  set mean [::mean_latency]
+}
+foreach pad $pads {
+  set_dont_touch [get_cells [$pad getName]]
+}
+utl::info FLW 913 [format "cts_repair: tree %.1f ps, %d pad buffers, mean latency at SS %.1f ps for %.1f" \
+  $unpadded [llength $pads] $mean $target]
+
+# PORT BUDGETS AGAINST THE TREE
+# The constraints are read again now that the tree stands, so the port
+# delays count from the register nearest the mean arrival.
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+::write_stage_summary $::env(REPORTS_DIR)/4_cts_before_repair.rpt
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} \
+  -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/4_cts_hold.rpt
+report_clock_skew -scenes slow -digits 1 > $reports/4_cts_skew.rpt
+report_clock_skew -scenes fast -digits 1 >> $reports/4_cts_skew.rpt
+::write_stage_summary $reports/4_cts_summary.rpt
