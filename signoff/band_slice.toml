@@ -92,3 +92,10 @@ input_ns = [-0.04, 0.70]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 0.75]
+
+# The squares' sign bits are constant by the specification (Lockhart-NLC
+# interface, Terms), so synthesis ties those two outputs low.
+[[allow]]
+what = "constant_output"
+names = ["basis_out_data[15]", "basis_out_data[31]"]
+reason = "sign bits of the two squares, which are never negative"
