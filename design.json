@@ -48,7 +48,8 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/nlc_model.py",
-  "macros": ["fakeregfile_32x46", "fakeram_256x64", "fakeram_256x128", "fakeram7_64x28"],
+  "macros": ["band_slice", "adaptation", "fakeregfile_32x46", "fakeram_256x64", "fakeram_256x128",
+             "fakeram7_64x28"],
   "platform": "asap7",
   "flow": null,
   "goal": {"figure": null, "claimed": null},

@@ -97,7 +97,7 @@ The bench drives a line's inputs at the falling edge of ``clk`` and compares
 the expected outputs in the same cycle. Outputs are judged from the fifth
 cycle after ``rst_n`` first falls, when the reset has cleared every output
 register. A comparison is four-state (``!==``), so an unknown output fails.
-The cases take 2.0 MB.
+The cases take 2.2 MB.
 
 In the workload run the residual comes from a recombiner loop in the model:
 the residual of each corrected pair is the pair itself, returned four cycles
@@ -145,7 +145,8 @@ Runs
        next to a rail, a coefficient set
        written by host writes into the active range, writes to an inactive
        range, enable changes in mid-stream
-     - corrected pairs, coefficient and enable read-back
+     - corrected pairs, coefficient and enable read-back, filters enabled
+       for a single pair
      - R15, R3 (coefficient read-back), host write to the active range starting
        a load, invalid cycles as zero samples
    * - ``deskew``
@@ -232,49 +233,54 @@ figures below were measured in Verilator (``--binary --timing``, one thread).
      - 1,790
      - 1,785
      - 7
-     - 0.023
+     - 0.014
    * - ``band_gaps``
      - 1,300
      - 1,295
-     - 105
-     - 0.015
+     - 118
+     - 0.010
    * - ``deskew``
      - 1,100
      - 1,095
      - 88
-     - 0.014
+     - 0.008
    * - ``rails``
      - 2,240
      - 2,235
      - 100
-     - 0.026
+     - 0.015
    * - ``capture_discard``
      - 2,950
      - 2,945
-     - 97
-     - 0.035
+     - 98
+     - 0.023
+   * - ``capture_stop``
+     - 1,500
+     - 1,495
+     - 110
+     - 0.022
    * - ``range_update``
      - 3,100
      - 3,095
-     - 279
-     - 0.038
+     - 281
+     - 0.032
    * - ``registers``
      - 760
      - 755
      - 355
-     - 0.009
+     - 0.006
    * - ``reset_traffic``
      - 2,300
      - 2,295
-     - 244
-     - 0.027
+     - 251
+     - 0.025
    * - ``reset_random``
      - 2,600
      - 2,595
      - 257
-     - 0.033
+     - 0.023
 
-The nine runs take 0.22 s of simulation together, and about 25 s with the
+The ten runs take 0.18 s of simulation together, and about 20 s with the
 Verilator build.
 
 .. list-table::
@@ -306,3 +312,68 @@ We also ran:
   missing case, and without ``+period_ns`` or ``+test``. Each fails with
   ``BENCH FAIL`` and exit code 1 in both simulators, the first at the corrupted
   cycle (697) and signal.
+
+Coverage and mutants
+--------------------
+
+The sign-off command's coverage and mutant checks pass at every level with the
+ten runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught
+     - Control mutants caught
+   * - ``lockhart_nlc``
+     - 99.2 %
+     - 98.3 %
+     - 28 of 30
+     - 20 of 20
+   * - ``band_slice``
+     - 97.8 %
+     - 95.0 %
+     - 28 of 30
+     - 18 of 20
+   * - ``adaptation``
+     - 99.5 %
+     - 99.5 %
+     - 29 of 30
+     - 17 of 20
+
+The lines and branches that no run reaches are the saturation arms of the
+square and the cube, which the input clamp makes unreachable, and the default
+arm of the sequencer's state decode.
+
+Each survivor was planted by hand where a test could reach it. Those left are:
+
+- bit 7 of UPDATE_COUNT stuck at 0, which needs 128 updates;
+- the residual SRAM's clock inverted, which zero-delay simulation cannot tell
+  apart because the correlate pass holds each row for two cycles;
+- the commit pipeline without its reset, which any reset of three cycles or
+  more flushes;
+- the write enable of RESID_DELAY forced, which changes nothing because the
+  configuration registers are clocked through a gate that opens only on an
+  accepted write;
+- shadow word 7 of a slice written in every cycle, which always holds the last
+  beat of a load;
+- a low bit of a fold partial product and an upper bit of the square sum,
+  which the rounding of the estimate hides on all but rare data;
+- the update-read flag of the banks and the row load of the correlate pass,
+  which were not analysed further.
+
+Open items
+----------
+
+- The Register access section of the sequence-timing note still takes RANGE
+  from ``data[2:0]`` and MU_SHIFT from ``data[5:0]``. The interface judges the
+  whole 16-bit value, and the model and the RTL follow the interface.
+- No run drives a STOP in the commit cycle of a continuous sequence, or a load
+  restart during a sequence's own load with CONTINUOUS set. The documents do
+  not say whether the commit of such a restarted load starts the next capture.
+- ``scan_out`` is not checked, since every run is in functional mode.
+- The bench has not yet run on a synthesized or routed netlist.
+- Nothing in CI regenerates the cases. After a change to the model, run the
+  generator and commit ``tests/cases`` with it.

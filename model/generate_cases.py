@@ -266,6 +266,16 @@ def band_gaps():
     for band in range(BANDS):
         cycle = s.read(cycle, ADDR_ENABLE + band)
     cycle += 60
+    for band, value in enumerate((0x2, 0x1, 0x3, 0x0)):
+        cycle = s.write(cycle, ADDR_ENABLE + band, value)
+    cycle += 60
+    for band, value in enumerate((0x0, 0x3, 0x1, 0x1)):
+        cycle = s.write(cycle, ADDR_ENABLE + band, value)
+    # Band 0's filters enabled for exactly one pair.
+    cycle += 20
+    for value in (0x3, 0x0, 0x0, 0x3, 0x0):
+        cycle = s.write(cycle, ADDR_ENABLE, value)
+    cycle += 60
     for band in range(BANDS):
         cycle = s.write(cycle, ADDR_ENABLE + band, 0x3)
         cycle += 3
@@ -477,6 +487,10 @@ def capture_stop():
     s.write(start, ADDR_ADAPT_CTRL, START | CONTINUOUS)
     s.read(start + 1, ADDR_ADAPT_STATUS)
     first, end = start_of(s, start, delay)
+    # A packet and a residual gap before the new residual window discard
+    # nothing, whatever the stopped window would have done with them.
+    s.read(first + 10 - Timing.RESID_PORT, ADDR_ADAPT_STATUS)
+    s.cycles[first + 20 - Timing.RESID_PORT].resid_valid = 0
     s.read(end + 10, ADDR_DISCARD_COUNT)
     commit = end + 544
 
