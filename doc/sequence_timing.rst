@@ -78,8 +78,9 @@ ADAPT_CTRL writes are handled as follows:
 - START = 0 writes CONTINUOUS, and STOP = 1 acts in cycle Y as described under
   "Stop".
 
-RANGE takes ``cfg_in_data[2:0]``; a value of NRANGES or more is BAD_VALUE.
-MU_SHIFT takes ``[5:0]``; a value above 39 is BAD_VALUE. Writes to 0x104 to
+RANGE takes ``cfg_in_data[2:0]``, and a write whose whole 16-bit value is
+NRANGES or more is BAD_VALUE. MU_SHIFT takes ``[5:0]``, and a write whose whole
+value is above 39 is BAD_VALUE. Writes to 0x104 to
 0x107 are READ_ONLY, and addresses 0x109 to 0x1FF are UNKNOWN_ADDRESS for
 reads and writes.
 
