@@ -50,12 +50,18 @@ ci-early-adaptation: adaptation-synth
 ci-early-lockhart_nlc: lockhart_nlc-synth
 	$(SIGNOFF) run signoff/lockhart_nlc.toml --early $(BUILD)/lockhart_nlc/synth/netlist.v --out $(CI_OUT)/lockhart_nlc-early -j 4
 
-ci-checks: test-checks lockhart_nlc-xcheck band_slice-scancheck
+ci-checks: ci-cases test-checks lockhart_nlc-xcheck band_slice-scancheck
+
+# The committed cases must be what the reference model writes now.
+ci-cases:
+	rm -rf $(CI_OUT)/cases && mkdir -p $(CI_OUT)
+	$(PYTHON) model/generate_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/cases.log
+	diff -r -q $(CI_OUT)/cases tests/cases
 
 ci: ci-function ci-flow ci-checks
 	$(MAKE) -j 3 $(addprefix ci-early-,$(CI_LEVELS))
 
-.PHONY: ci ci-function ci-checks
+.PHONY: ci ci-function ci-checks ci-cases
 
 # README PICTURE
 # A small copy of the placed top's picture, made by the level's check target.
