@@ -231,3 +231,54 @@ Every SRAM is instantiated in a wrapper (``sram_deskew``, ``sram_basis``,
 them and ORs each write into the old word in the others, so simulation uses
 the project's own models, with a plain write and a registered read. The kit's
 Verilog is in no file list.
+
+Floorplan
+---------
+
+The die is an L around the recombiner, which holds the notch in the northeast
+corner. The outlines below are the ones drawn from the first synthesis of
+each level, replacing the plan's first cut of 256 x 250 um. Their derivation,
+the macro placement and the power grids are in the Lockhart-NLC floorplan
+note and the band slice's flow notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Target utilization
+     - Sized from
+   * - band slice
+     - 131.436 x 58.59
+     - 55%
+     - 3,304 um2 of synthesized cells, scan, 15% for the tree and repair, the
+       deskew line and its halo
+   * - adaptation
+     - 159.408 x 134.46
+     - 52%
+     - 4,565 um2 of SRAMs and 6,275 um2 of cells after scan, tree, repair and
+       hold buffers at the SRAM inputs
+   * - top
+     - 316.008 x 271.89, notch 160.488 x 120.15
+     -
+     - four slices stacked in the west arm with 4 um channels, the
+       adaptation partition in the south arm, the inner strip and the link
+       strip
+
+Band inputs enter on the west edge, each band facing its slice. The corrected
+outputs leave on the notch's vertical inner edge, and the residual link and
+the status stream use its horizontal inner edge. Clock, reset and scan enter
+on the south edge below the inner corner. The notch is blocked for
+placement, for routing on every layer and for the grid. The partitions route
+on M1 to M6, the top up to M7, and M8 and M9 carry the top's power mesh.
+
+Clocking
+--------
+
+There is one functional clock, ``clk``, at 1.0 GHz, and scan shift runs at
+100 MHz as its own mode on the same port. Each partition pads its own tree to
+190 ps at SS from its clock pin, the top's trunk brings 290 ps to every
+partition clock pin, and the top's own flops are balanced to 480 ps, so every
+sink lies between 445 and 515 ps. The budgets and their windows are given in
+Lockhart-NLC timing budgets. The SRAM clock pins hang on the register tree of
+their partition and are budgeted like flops.
