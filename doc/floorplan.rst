@@ -86,15 +86,15 @@ M4, so the orientation decides which way the pins face.
      - R0
    * - basis bands 0 and 1, ``fakeram_256x64``
      - 16.72 x 42 each
-     - 114.888, 1.104 and 114.888, 43.104
+     - 114.888, 1.104 and 114.888, 43.344
      - R0
    * - basis bands 2 and 3, ``fakeram_256x64``
      - 16.72 x 42 each
-     - 141.608, 1.104 and 141.608, 43.104
+     - 141.608, 1.104 and 141.608, 43.344
      - R0
    * - coefficients bands 0 to 3, ``fakeram7_64x28``
      - 14.63 x 6 each
-     - 1.08, 109.344 upwards, abutted
+     - 1.08, 108.624 upwards, 6.24 apart
      - MY
 
 The capture banks stand in three columns of 84, on the south and east core
@@ -111,6 +111,12 @@ and the coefficient bus pins on the west edge. We first had the column in
 the middle of the west edge. On the same netlist the corner shortened the
 path from ``cfg_in_*`` to the banks' write data from 105 to 56 um, and took
 the placed WNS from -277 to -243 ps and the TNS from -195 to -149 ns.
+
+Stacked banks stand 0.24 (five M4 tracks) apart. Every bank has a pin on
+M4 only 0.048 above its lower edge, and with the banks abutted the router
+left a spacing violation between the wire to that pin and the bank below,
+on three coefficient banks and on both upper basis banks. With the gap the
+routed partition has none.
 
 Macros are placed by query: each master's instances are sorted by their
 path, which gives band order, and a count other than the expected one stops
@@ -167,9 +173,13 @@ Power grid
      - 0.018
      - 0.54
    * - M5
-     - straps, upright, also over the SRAMs
+     - straps, upright, also over the capture banks
      - 0.12
      - 2.16
+   * - M5
+     - straps over the coefficient banks
+     - 0.12
+     - 1.08
    * - M6
      - straps, level; the partition's supply pins
      - 0.288
@@ -177,11 +187,13 @@ Power grid
 
 The SRAMs' supply pins are M4 bars across their full width. A macro grid
 puts M5 straps at the core pitch over each SRAM and joins them to the bars
-and to the M6 straps. That grid has no halo: with a 2 halo, the abutted
-coefficient banks and the stacked basis banks overlapped each other's grid
-areas, one coefficient bank was cut off and vias at the basis banks' joint
-were dropped. There is no ring, since the top's M7 straps cross the
-partition.
+and to the M6 straps. Each coefficient bank draws 2 mW through its thin
+bars, which dropped 7.6 mV (1.09%) at the core pitch, so those banks have a
+grid of their own with straps at half the pitch. The SRAM grids have no
+halo: with a 2 halo, the stacked coefficient banks and the stacked basis
+banks overlapped each other's grid areas, one coefficient bank was cut off
+and vias at the basis banks' joint were dropped. There is no ring, since the
+top's M7 straps cross the partition.
 
 Placed results
 ~~~~~~~~~~~~~~
@@ -219,6 +231,82 @@ accumulators and the partial products of the correlator lanes (+43.7 ps and
 more). Each chain now ends at the corner of its band that lies nearest its
 own ``scan_out`` pin. The register paths from ``cfg_in_*`` meet their 450 ps
 budget with 62.6 ps to spare.
+
+Clock tree
+~~~~~~~~~~
+
+The partition uses the slice's tree stages. The tree is built of SLVT
+buffers against M5's resistance, with a skew bound of 25 ps, and is padded
+at its root to 190 ps at SS from ``clk`` to every flop and SRAM clock pin,
+aiming 10 ps higher on placement estimates. The bare tree already reads
+203 ps on estimates, so it gets no pad buffer, and extraction brings its mean
+to about 195 ps.
+
+- The nine SRAM clock pins are taken off ``clk`` before the tree is built and
+  each gets a ``BUFx12`` leaf afterwards. Only a branch whose flops take
+  their clock from ``clk`` through tree buffers alone is used, because most
+  of the partition's flops sit behind clock gates.
+- Only a few branches of ``clk`` reach ungated flops, so a branch takes two
+  banks (``CLOCK_MACROS_PER_BRANCH``), and once all are full the nearest
+  branch takes the rest.
+- After the tree the constraints are read again and setup and hold are
+  repaired at SS and FF, with 10 ps of hold margin and -40 ps of minimum
+  input delay. The SRAM inputs need about 50 ps of hold at every corner.
+
+Routed results
+~~~~~~~~~~~~~~
+
+Figures of the final report, on the flow's extraction with each corner read
+on its own, and of sign-off where marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - clock latency, min / mean / max
+     - 183.5 / 194.8 / 229.5 ps
+     - 122.2 / 130.3 / 158.7 ps
+   * - setup WNS, TNS
+     - +2.9 ps, 0 ps
+     - +127.0 ps, 0 ps
+   * - hold WNS, TNS
+     - +20.7 ps, 0 ps
+     - +8.8 ps, 0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells without fill and taps
+     - 42,300, of which 197 clock buffers (9 SRAM leaves) and no pad buffer
+   * - hold buffers
+     - 4,367 (3,489 after the tree, 878 at global route), 365 um2, 6.3% of
+       the standard-cell area of 5,793 um2
+   * - utilization (cells, taps and SRAMs over the core, sign-off)
+     - 50.2%
+   * - sign-off setup and hold slack, clock skew
+     - +8.6 ps at SS, +6.3 ps at FF, 27.8 ps
+   * - static drop on VDD (sign-off)
+     - 5.34 mV (0.76%), at the coefficient banks
+   * - global route overflow
+     - 0
+   * - router violations
+     - 0
+   * - run time, floorplan to views, 6 threads
+     - 72 s (tree 13 s, global route 9 s, detailed route 6 s, final 8 s,
+       GDS 8 s, views 10 s)
+   * - peak memory
+     - 1.2 GB (tree and repair)
+
+The latest sinks are the two eastern basis banks and the coefficient write
+registers, on branches that a ``BUFx4`` drives over a long wire. They stand
+up to 20 ps beyond the window, while the mean and the earliest sinks are
+inside it. The setup margin is thin at the ``resid_in_*`` inputs, where six
+hold buffers take about 175 ps at SS. The run record of the first
+routed partition is in ``runs/``.
 
 Top level
 ---------
@@ -291,6 +379,13 @@ rectangular die with the notch closed:
   router nor the grid enters it;
 - the notch's pins are placed one by one on their tracks, with their outer
   edge on the notch's line.
+
+Each layer's obstruction stands 0.1 back from the notch edge that its own
+wires end against: the horizontal layers from the upright edge, where the M4
+pins are, and the upright layers from the level edge, where the M5 pins are.
+Flush with the line, every one of the 295 notch pins routed with a short and
+an end-of-line fault against the obstruction. The 0.1 strip is too narrow
+for a wire in its layer's direction.
 
 The abstract that OpenROAD writes closes every layer over the whole
 rectangle. ``make lockhart_nlc-abstract`` writes the chip's LEF into
@@ -418,12 +513,17 @@ Partition views
 ~~~~~~~~~~~~~~~
 
 The top reads each partition as a LEF abstract and a Liberty view for SS
-and for FF. ``make LEVEL-views`` writes them for ``band_slice`` and
-``adaptation`` into ``build/lockhart_nlc/partitions/``, from the partition's
-database at ``VIEW_STAGE`` (``3_place`` by default; ``6_final`` reads its
-SPEF and propagates the clock). Each corner is written in a session of its
-own, with the partition's ``views.sdc``, which has no driving cell. The
-libraries are the platform's own releases for each corner.
+and for FF, from ``build/lockhart_nlc/partitions/``. ``make LEVEL-views``
+copies there the routed views that the partition's handoff target has
+written, as soon as they exist. Until then it writes them from the
+partition's database at ``VIEW_STAGE`` (``3_place`` by default), each corner
+in a session of its own, with the partition's ``views.sdc``, which has no
+driving cell, and the platform's own library releases for the corner. A
+placed partition has an ideal clock, so its view carries the latency that
+its tree will be padded to: 190 ps at SS and 115 ps at FF. Without it, the
+placed adaptation view asked the top for 65 ps too much hold at FF. The
+views only read the partitions' results, and every later stage of the top
+reruns when a view changes.
 
 Placed results
 ~~~~~~~~~~~~~~

@@ -91,6 +91,87 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - not routed
      - not routed
      - 673 um2
+   * - adaptation-first-route
+     - adaptation, SRAM leaves on the nearest flop's branch, banks abutted
+     - route, ECO
+     - -1.6 ps
+     - -2.3 ps
+     - +7.7 ps
+     - 0
+     - 5
+     - 5,748 um2
+   * - adaptation-first-route
+     - adaptation, ungated branches only, banks 0.24 apart
+     - route, ECO
+     - +7.6 ps
+     - 0 ps
+     - +1.7 ps
+     - 0
+     - 0
+     - 5,803 um2
+   * - adaptation-first-route
+     - adaptation, two SRAM leaves a branch
+     - final, GDS, views, sign-off
+     - +3.8 ps
+     - 0 ps
+     - +3.0 ps
+     - 0
+     - 0
+     - 5,801 um2
+   * - adaptation-first-route
+     - adaptation, coefficient bank grid at 1.08
+     - final, GDS, views, sign-off
+     - +2.9 ps
+     - 0 ps
+     - +8.8 ps
+     - 0
+     - 0
+     - 5,793 um2
+   * - top-first-route
+     - top, placed adaptation view, at the tree
+     - clock tree
+     - +46.7 ps
+     - 0 ps
+     - -42.2 ps
+     - not routed
+     - not routed
+     - 798 um2
+   * - top-first-route
+     - top, trunk on the signal estimate
+     - final
+     - +51.4 ps
+     - 0 ps
+     - +12.4 ps
+     - 0
+     - 0
+     - 809 um2
+   * - top-first-route
+     - top, trunk as clock nets, hold margin 5 ps
+     - final
+     - +58.9 ps
+     - 0 ps
+     - +9.2 ps
+     - 0
+     - 0
+     - 825 um2
+   * - top-first-route
+     - top, hold repaired only where it fails at global route
+     - final
+     - +59.0 ps
+     - 0 ps
+     - +0.8 ps
+     - 0
+     - 0
+     - 783 um2
+   * - top-first-route
+     - top, with the ECO under 3 ps
+     - final, GDS, sign-off
+     - +58.0 ps
+     - 0 ps
+     - +11.1 ps
+     - 0
+     - 0
+     - 788 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.

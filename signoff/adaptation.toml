@@ -26,8 +26,18 @@ sdc = ["constraints/adaptation/func.sdc"]
 name = "shift"
 sdc = ["constraints/adaptation/shift.sdc"]
 
+# Scan is put in by the layout flow: the flops are swapped for scan flops
+# after the floorplan and stitched into four chains after global placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout, after synthesis"
+
 [files]
 synth = "build/adaptation/synth/netlist.v"
+def = "build/adaptation/orfs/results/asap7/adaptation/base/6_final.def"
+gds = "build/adaptation/orfs/results/asap7/adaptation/base/6_final.gds"
 
 # Port budgets, from the chip's timing budgets: the top's registers launch
 # every input and capture every output. Register access comes from the

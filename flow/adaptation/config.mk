@@ -36,3 +36,11 @@ export SCAN_END_AT_OUTPUT = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# Latency from the partition's clk pin to every flop and SRAM clock pin at SS.
+export CLOCK_LATENCY_TARGET = 190
+export CLOCK_LATENCY_ESTIMATE_GAP = 10
+# Only three to five branches of the tree reach the partition's ungated
+# flops, so each takes up to two of the nine SRAM clock leaves.
+export CLOCK_MACROS_PER_BRANCH = 2

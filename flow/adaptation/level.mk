@@ -13,3 +13,4 @@ adaptation_PLACE_FILES :=
 $(eval $(call layout_rules,adaptation))
 $(eval $(call check_rules,adaptation))
 $(eval $(call equivalence_rules,adaptation))
+$(eval $(call backend_rules,adaptation))

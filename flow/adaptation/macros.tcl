@@ -26,6 +26,11 @@ set channel 10.0
 set bank_width 16.72
 set bank_height 42.0
 
+# Stacked banks stand five M4 tracks apart. Each bank has a pin 0.048 from
+# its lower edge, and abutted, the wire to it came within M4 spacing of the
+# bank below, which the router could not mend.
+set bank_gap 0.24
+
 set basis [sram_instances fakeram_256x64 4]
 set residual [sram_instances fakeram_256x128 1]
 
@@ -35,12 +40,12 @@ set column_x1 [expr { $column_x2 - $channel - $bank_width }]
 
 place_macro -macro_name [lindex $residual 0] -location [list $column_x1 $core_ly] -orientation R0
 place_macro -macro_name [lindex $basis 0] -location [list $column_x2 $core_ly] -orientation R0
-place_macro -macro_name [lindex $basis 1] -location [list $column_x2 [expr { $core_ly + $bank_height }]] -orientation R0
+place_macro -macro_name [lindex $basis 1] -location [list $column_x2 [expr { $core_ly + $bank_height + $bank_gap }]] -orientation R0
 place_macro -macro_name [lindex $basis 2] -location [list $column_x3 $core_ly] -orientation R0
-place_macro -macro_name [lindex $basis 3] -location [list $column_x3 [expr { $core_ly + $bank_height }]] -orientation R0
+place_macro -macro_name [lindex $basis 3] -location [list $column_x3 [expr { $core_ly + $bank_height + $bank_gap }]] -orientation R0
 
 # COEFFICIENT BANKS
-# One abutted column in the northwest corner of the core, band 0 at the
+# One column in the northwest corner of the core, band 0 at the
 # bottom, between the register access pins on the north edge and the
 # coefficient bus pins on the west edge. MY turns the pins east, towards the
 # update and load logic.
@@ -48,10 +53,10 @@ set coef [sram_instances fakeram7_64x28 4]
 # One M4 pitch below the core edge, because place_macro moves each bank onto
 # the nearest M4 track and could push the top bank out of the core.
 set core_uy [ord::dbu_to_microns [$core yMax]]
-set coef_y [expr { $core_uy - 4 * 6.0 - 0.048 }]
+set coef_y [expr { $core_uy - 4 * 6.0 - 3 * $bank_gap - 0.048 }]
 foreach name $coef {
   place_macro -macro_name $name -location [list $core_lx $coef_y] -orientation MY
-  set coef_y [expr { $coef_y + 6.0 }]
+  set coef_y [expr { $coef_y + 6.0 + $bank_gap }]
 }
 
 foreach inst [[ord::get_db_block] getInsts] {

@@ -19,7 +19,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAMs' supply pins are M4 bars across their full width. M5 straps at
 # the core pitch pick them up and carry them to the M6 straps above.
 define_pdn_grid -name sram -macro -voltage_domains CORE \
-  -cells {fakeram_256x64 fakeram_256x128 fakeram7_64x28} -halo {0 0 0 0}
+  -cells {fakeram_256x64 fakeram_256x128} -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# COEFFICIENT BANK GRID
+# Each small bank draws 2 mW through its 0.096 wide M4 bars, which dropped
+# 7.6 mV (1.09%) with straps at the core pitch. Straps at half that pitch
+# cross every bar twice as often.
+define_pdn_grid -name coefficient -macro -voltage_domains CORE \
+  -cells {fakeram7_64x28} -halo {0 0 0 0}
+add_pdn_stripe -grid coefficient -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.08
+add_pdn_connect -grid coefficient -layers {M4 M5}
+add_pdn_connect -grid coefficient -layers {M5 M6}

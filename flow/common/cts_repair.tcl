@@ -25,32 +25,102 @@ proc ::net_driver { net } {
   error "cts_repair: net [$net getName] has no driving cell"
 }
 
+# Name of the net that a clock net descends from through tree buffers, which
+# stops at a port or at a cell with more than one input, such as a clock gate.
+proc ::clock_source { net } {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [$net getName]
+    }
+    set net [lindex $inputs 0]
+  }
+}
+
 set macro_pins {}
+set macro_nets {}
 foreach entry $::macro_clock_pins {
   dict lappend macro_pins [[lindex $entry 0] getInst] [lindex $entry 0]
+  dict set macro_nets [[lindex $entry 0] getInst] [lindex $entry 1]
+}
+
+# Only flops on the macro's own clock net are candidates. A flop behind a
+# clock gate can lie nearer, and its branch would gate the macro's clock.
+# Each branch takes at most CLOCK_MACROS_PER_BRANCH macros, one unless the
+# level sets it, because five macro leaves on one branch held every flop
+# below it 20 ps late.
+proc ::leaf_branch { net } {
+  set branch ""
+  foreach iterm [[[::net_driver $net] getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
+  }
+  return $branch
+}
+
+set leaf_sources {}
+set leaf_branches {}
+set used_branches {}
+set macros_per_branch 1
+if {[info exists ::env(CLOCK_MACROS_PER_BRANCH)]} {
+  set macros_per_branch $::env(CLOCK_MACROS_PER_BRANCH)
 }
 dict for {macro iterms} $macro_pins {
   set box [[lindex $iterms 0] getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
-  set nearest ""
+  set branch ""
   set distance inf
+  set nearest_branch ""
+  set nearest_distance inf
   foreach flop $flops {
     lassign $flop inst net
+    set leaf [$net getName]
+    if {![dict exists $leaf_sources $leaf]} {
+      dict set leaf_sources $leaf [::clock_source $net]
+    }
+    if {[dict get $leaf_sources $leaf] ne [dict get $macro_nets $macro]} continue
+    if {![dict exists $leaf_branches $leaf]} {
+      dict set leaf_branches $leaf [::leaf_branch $net]
+    }
+    set flop_branch [dict get $leaf_branches $leaf]
     lassign [$inst getLocation] fx fy
     set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$gap < $nearest_distance} {
+      set nearest_distance $gap
+      set nearest_branch $flop_branch
+    }
+    if {[dict exists $used_branches [$flop_branch getName]]
+        && [dict get $used_branches [$flop_branch getName]] >= $macros_per_branch} continue
     if {$gap < $distance} {
       set distance $gap
-      set nearest $net
+      set branch $flop_branch
     }
   }
-  set leaf_buffer [[::net_driver $nearest] getInst]
-  set branch ""
-  foreach iterm [$leaf_buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set branch [$iterm getNet]
-    }
+  if {$nearest_branch eq ""} {
+    error "cts_repair: no flop of [$macro getName] on clock net [dict get $macro_nets $macro]"
   }
+  # With every branch full, the nearest one takes another macro.
+  if {$branch eq ""} {
+    utl::warn FLW 914 "cts_repair: every branch of [dict get $macro_nets $macro] is full, [$macro getName] joins the nearest"
+    set branch $nearest_branch
+  }
+  dict incr used_branches [$branch getName]
   set names {}
   foreach iterm $iterms {
     $iterm connect $branch
