@@ -36,7 +36,7 @@ CI_OUT := $(BUILD)/ci
 CI_LEVELS := band_slice adaptation lockhart_nlc
 
 ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*-function -j 4
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*-function -j 4
 
 ci-function:
 	$(MAKE) -j 3 $(addprefix ci-function-,$(CI_LEVELS))
@@ -69,3 +69,28 @@ readme-image: lockhart_nlc-check
 	convert $(BUILD)/lockhart_nlc/checks/placed.png -resize 640x640 $(ROOT)/doc/images/lockhart_nlc.png
 
 .PHONY: readme-image
+
+# FULL SIGN-OFF
+# Every level from its RTL to GDS and views, the sign-off command at every
+# level (partitions first, into build/signoff/ where the top's levels check
+# finds their verdicts), then the project's own scripts. Every step runs, and
+# the target fails at the end if any of them failed.
+SIGNOFF_LEVELS := band_slice adaptation lockhart_nlc
+SIGNOFF_SCRIPTS := flat-timing flat-clock test-flat test-checks test-flow \
+  lockhart_nlc-xcheck lockhart_nlc-xcheck-gates \
+  $(addsuffix -scancheck,$(SIGNOFF_LEVELS)) $(addsuffix -figures,$(SIGNOFF_LEVELS)) \
+  band_slice-equiv
+
+signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS))
+
+signoff: signoff-layouts
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j 6 || failed="$$failed $$level"; \
+	done; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+.PHONY: signoff signoff-layouts

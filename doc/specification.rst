@@ -282,3 +282,40 @@ partition clock pin, and the top's own flops are balanced to 480 ps, so every
 sink lies between 445 and 515 ps. The budgets and their windows are given in
 Lockhart-NLC timing budgets. The SRAM clock pins hang on the register tree of
 their partition and are budgeted like flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 275e0ed, the last change under rtl/. Every level
+was routed and signed off on it. A later change to the RTL needs a reason
+from a report, a review or a failing test, and the testbench's coverage runs
+in CI with its mutants from the freeze on.
+
+The routed partitions, as the sign-off command measures them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area
+     - Core
+     - Die
+     - Utilization
+     - Core at the target
+   * - band slice
+     - 3,609 um2
+     - 7,567 um2
+     - 7,701 um2
+     - 49.4%
+     - 6,797 um2 at 55%
+   * - adaptation
+     - 5,793 um2 and 4,565 um2 of SRAMs
+     - 20,804 um2
+     - 21,434 um2
+     - 50.2%
+     - 20,084 um2 at 52%
+
+Utilization counts cells, taps and macros over the core. Both partitions stay
+under their targets, with the allowances for the clock tree and repair that
+routing did not use. The last column is the core at which the same layout
+would reach its target.
