@@ -528,32 +528,87 @@ reruns when a view changes.
 Placed results
 ~~~~~~~~~~~~~~
 
+Figures on the partitions' routed views, whose clock pins carry the
+partitions' own trees, with the top's clock still ideal.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - top cells after placement, taps excluded
-     - 673 um2 (3,622 cells synthesized, 1,088 registers)
+   * - top cells after placement
+     - 678 um2 (3,617 cells synthesized, 1,088 registers, 215 port buffers)
    * - scan chains 20 to 23
      - 272 flops each, stitched by location
-   * - global routing estimate
-     - routable; the fullest 1% of the placer's estimate asks for 96% of the
-       target
    * - setup WNS, TNS at SS
-     - +74.3 ps, 0 ps
+     - +11.4 ps, 0 ps
    * - worst scan output at SS
-     - +141.7 ps (``scan_out[15]``, through band slice 3)
+     - +156.0 ps (``scan_out[15]``, through band slice 3)
    * - hold WNS at FF, ideal clocks
-     - +12.1 ps
+     - +15.4 ps
    * - run time, floorplan and placement, 6 threads
-     - 11 s
+     - 19 s
 
-The worst setup end is now the top's own subtraction register
-(``corr_out_data[96]``), whose difference is a ripple chain of 16 full
-adders. The top's own chains are stitched by the shared stitcher from port
-20 on, each turned to end next to its ``scan_out`` pin on the south edge.
-The partition views are written from the placed partitions.
+The worst setup end is the top's own subtraction register
+(``corr_out_data[88]``, from the fold estimate register), whose difference
+is a ripple chain of 16 full adders. The top's own chains are stitched by
+the shared stitcher from port 20 on, each turned to end next to its
+``scan_out`` pin on the south edge.
+
+Every port but ``clk`` and the band inputs gets a buffer next to its pin
+after global placement (``flow/lockhart_nlc/place_ports.tcl``). Sign-off
+asks for one at every port that switches. The band inputs keep none, for the
+reason given under Pins.
+
+Routed results
+~~~~~~~~~~~~~~
+
+Figures of the final report, on the flow's extraction with each corner read
+on its own. The clock figures and the trunk are in the clock plan note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - setup WNS, TNS
+     - +59.0 ps, 0 ps
+     - +248.6 ps, 0 ps
+   * - hold WNS, TNS
+     - +23.7 ps, 0 ps
+     - +6.8 ps, 0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells without fill and taps
+     - 776 um2, of which 370 hold buffers (31.4 um2, 4.0%)
+   * - global route overflow
+     - 0, after two extra rounds
+   * - router violations
+     - 0
+   * - routed wire
+     - 92,800 um, signals on M2 to M7
+   * - run time, import to final report, 6 threads
+     - 45 s of tool time (tree 12 s, global route 6 s, detailed route
+       2 s); GDS merge 22 s
+
+The worst setup ends are the band inputs of slice 3, whose paths run from
+the west pins straight into the slice (+59.0 ps). The worst hold end at FF
+is the first register of scan chain 20 (+6.8 ps).
+
+Bumps stand where each rail's own M8 and M9 straps cross, so a bump's
+current goes straight down the via stack. Standing 7.5 um short of those
+crossings, every bump fed its current along the thin M9 strap, and sign-off
+read a drop of 32 mV (4.6%) at slice 0.
+
+The top's GDS merges each partition's GDS from a copy in which the
+partition's via cells are renamed (``lockhart_nlc-partition-gds``). The merge
+joins cells by name, and the top's grid makes via cells of the same names
+with other shapes, so the merged slice was no longer drawn as its own GDS.
 
 Open items
 ----------
@@ -561,10 +616,7 @@ Open items
 - The 52% utilization of the routed partition rests on the estimate above.
   The clock tree, hold repair and routing of the new outline have not run
   yet, and hold at FF misses by up to 29.7 ps before repair.
-- Sign-off's early run reads the top's synthesized netlist only. On the
-  placed DEF it stops at the partitions' supply pins, because it builds the
-  partitions from their ports until the top's sign-off configuration names
-  their abstracts.
-- The chip's LEF is written from the placed top; it follows the later
-  stages once they exist.
-- IR drop of the partition and of the top is not analyzed yet.
+- The band inputs have no port buffers, which sign-off's electrical check
+  asks for.
+- The chip's LEF is written from the final top.
+- IR drop of the partition is not analyzed yet.

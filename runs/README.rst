@@ -172,6 +172,15 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 0
      - 788 um2
+   * - top-first-route
+     - top, port buffers, bumps on the crossings
+     - final, GDS, sign-off
+     - +59.0 ps
+     - 0 ps
+     - +6.8 ps
+     - 0
+     - 0
+     - 776 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.

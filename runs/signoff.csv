@@ -27,3 +27,18 @@ band_slice,setup_slack_ns,0.004115
 band_slice,synth_cells,23078
 band_slice,timed_endpoints,10372
 band_slice,wire_length_um,131264
+lockhart_nlc,bench_latency_beyond_deskew_cycles,14
+lockhart_nlc,bench_samples_per_band_cycle,2
+lockhart_nlc,cell_area_um2,776.429
+lockhart_nlc,core_area_um2,84654.2
+lockhart_nlc,die_area_um2,85919.4
+lockhart_nlc,excepted_endpoints,4
+lockhart_nlc,exceptions,4
+lockhart_nlc,hold_slack_ns,0.007221
+lockhart_nlc,max_delays_ns,0.5
+lockhart_nlc,period_ns,1
+lockhart_nlc,power_mw,81.1168
+lockhart_nlc,setup_slack_ns,0.060734
+lockhart_nlc,synth_cells,3617
+lockhart_nlc,timed_endpoints,6236
+lockhart_nlc,wire_length_um,92388

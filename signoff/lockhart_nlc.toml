@@ -1,12 +1,21 @@
-include = "signoff/lockhart_nlc.limits.toml"
+# The bump list is written by the top's grid step, so it follows the layout.
+include = ["signoff/lockhart_nlc.limits.toml",
+           "build/lockhart_nlc/orfs/results/asap7/lockhart_nlc/base/power_sources.toml"]
 design = "design.json"
 
-# Hardened partitions, tested as their RTL and placed as blocks
+# Hardened partitions, tested as their RTL and placed as blocks, with their
+# routed hand-off views and each partition's own full sign-off run
 [[macro]]
 name = "band_slice"
+lef = "build/band_slice/views/band_slice.lef"
+gds = "build/band_slice/orfs/results/asap7/band_slice/base/6_final.gds"
+lib = { slow = "build/band_slice/views/band_slice_ss.lib", typical = "build/band_slice/views/band_slice_tt.lib", fast = "build/band_slice/views/band_slice_ff.lib" }
 
 [[macro]]
 name = "adaptation"
+lef = "build/adaptation/views/adaptation.lef"
+gds = "build/adaptation/orfs/results/asap7/adaptation/base/6_final.gds"
+lib = { slow = "build/adaptation/views/adaptation_ss.lib", typical = "build/adaptation/views/adaptation_tt.lib", fast = "build/adaptation/views/adaptation_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -33,8 +42,36 @@ sdc = ["constraints/lockhart_nlc/func.sdc"]
 name = "shift"
 sdc = ["constraints/lockhart_nlc/shift.sdc"]
 
+# Scan is put in by the layout flow: the top's own flops are swapped for scan
+# flops after the floorplan and stitched into chains 20 to 23 after global
+# placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout, after synthesis"
+
+# Asynchronous reset, synchronized in the top (Lockhart-NLC interface,
+# top-level ports)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+modes = ["func"]
+reason = "rst_n enters the two-stage reset synchronizer and nothing else"
+
+# The slices tie the sign bits of the squares low, so their views give these
+# outputs no timing arc.
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.basis_out_data"]
+to = ["basis_forward_data"]
+reason = "basis_out_data[15] and [31] are the squares' sign bits, constant low (Lockhart-NLC interface, Terms)"
+
 [files]
 synth = "build/lockhart_nlc/synth/netlist.v"
+def = "build/lockhart_nlc/orfs/results/asap7/lockhart_nlc/base/6_final.def"
+gds = "build/lockhart_nlc/orfs/results/asap7/lockhart_nlc/base/6_final.gds"
 
 # Scan ports, budgeted like the notch-side ports in both modes
 [[timing.port]]

@@ -14,7 +14,9 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # PARASITICS
 # A routed partition brings its extracted parasitics, a placed one its
-# placement estimate. Clocks are propagated once the tree is built.
+# placement estimate. Clocks are propagated once the tree is built. Before
+# that the ideal clock takes the latency that the tree will be padded to, so
+# the top times the partition's ports as they will stand.
 if { $::env(VIEW_SPEF) ne "" } {
   read_spef $::env(VIEW_SPEF)
 } else {
@@ -22,6 +24,8 @@ if { $::env(VIEW_SPEF) ne "" } {
 }
 if { $::env(VIEW_PROPAGATED) } {
   set_propagated_clock [all_clocks]
+} else {
+  set_clock_latency $::env(VIEW_IDEAL_LATENCY) [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 

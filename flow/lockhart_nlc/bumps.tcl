@@ -1,28 +1,39 @@
 # BUMPS
-# One bump of each rail every 30 um along its own M9 straps, the VSS bumps
-# half a pitch above the VDD ones, none over the notch. The list is sign-off's
-# power.sources: the grid is fed at these points alone.
+# One bump of each rail where its own M9 and M8 straps cross, which is every
+# 30 um along each M9 strap, the VSS bumps 15 um above the VDD ones, none over
+# the notch. On the crossing a bump's current goes straight down the via
+# stack, not along the thin M9 strap. The list is sign-off's power.sources:
+# the grid is fed at these points alone.
 set block [ord::get_db_block]
 set notch_x [ord::microns_to_dbu 155.52]
 set notch_y [ord::microns_to_dbu 151.74]
-set pitch [ord::microns_to_dbu 30.0]
-set first [dict create VDD [ord::microns_to_dbu 15.0] VSS [ord::microns_to_dbu 30.0]]
+
+proc ::strap_boxes { net layer } {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq $layer } {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
 
 set lines [list "\[power\]"]
 foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set rows [lsort -integer -unique [lmap box [::strap_boxes $net M8] {
+    expr { ([$box yMin] + [$box yMax]) / 2 }
+  }]]
   set points {}
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if { [$box isVia] || [[$box getTechLayer] getName] ne "M9" } {
+  foreach box [::strap_boxes $net M9] {
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    foreach y $rows {
+      if { $y <= [$box yMin] || $y >= [$box yMax] || ($x >= $notch_x && $y >= $notch_y) } {
         continue
       }
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      for { set y [dict get $first $name] } { $y < [$box yMax] } { incr y $pitch } {
-        if { $y <= [$box yMin] || ($x >= $notch_x && $y >= $notch_y) } {
-          continue
-        }
-        lappend points [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      }
+      lappend points [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
   }
   if { [llength $points] == 0 } {

@@ -45,9 +45,51 @@ export SCAN_FIRST_CHAIN = 20
 export SCAN_END_AT_OUTPUT = 1
 
 # PLACEMENT
-# No buffers at the ports. The band inputs face their slices' pins across
-# the 1 um core margin, with no row between them, so a port buffer would sit
-# in the inner strip and double the wire. Long nets from the other ports get
-# buffers from the design repair.
+# No buffers at the band inputs. They face their slices' pins across the
+# 1 um core margin, with no row between them, so a port buffer would sit in
+# the inner strip and double the wire.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.50
+
+# The other ports get their buffers after global placement, next to their
+# pins.
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/lockhart_nlc/place_ports.tcl
+
+# CLOCK TREE
+# The top builds its own trunk from the south clk pin. Each partition's clk
+# pin and the top's own flops are padded to their latency at SS, and the
+# tree builder makes only the leaves under the trunk's taps.
+export PRE_CTS_TCL = $(ROOT)/flow/lockhart_nlc/clock_trunk.tcl
+export POST_CTS_TCL = $(ROOT)/flow/lockhart_nlc/clock_balance.tcl
+export CLOCK_PARTITION_TARGET = 290
+export CLOCK_FLOP_TARGET = 480
+# The first routed top read 3 to 11 ps less latency after extraction than
+# the placement estimate of the same trunk.
+export CLOCK_LATENCY_ESTIMATE_GAP = 5
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TAP_CELL = BUFx12_ASAP7_75t_SL
+
+# GLOBAL ROUTE
+# The shared reports, and the partition pins and the top's own registers
+# apart.
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/lockhart_nlc/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/lockhart_nlc/route_report.tcl
+
+# FINAL
+export POST_FINAL_REPORT_TCL = $(ROOT)/flow/lockhart_nlc/final_report.tcl
+export PRE_FINAL_REPORT_TCL = $(ROOT)/flow/lockhart_nlc/final_rc.tcl
+# The partitions' GDS, with their via cells renamed for the merge.
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/band_slice.gds $(PARTITION_VIEWS)/adaptation.gds
+
+# HOLD
+# The top's own paths time alike in flat timing, so they keep half the shared
+# margin. At 10 ps the repair at global route alone added 473 buffers to
+# ends that met hold by 6 ps or more.
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTED ECO
+# Hold at FF reads within a picosecond of met after extraction, less than the
+# 2 ps by which sign-off's extraction differed on the slice, so the ECO pads
+# ends under 3 ps.
+export ECO_HOLD_FLOOR_PS = 3
+export ECO_HOLD_MARGIN_PS = 3

@@ -1,0 +1,176 @@
+Lockhart-NLC clock plan
+=======================
+
+Lockhart-NLC has one clock, ``clk``, which enters on the south edge below the
+inner strip. The top builds its own trunk from that pin to the five partition
+clock pins and to the leaves of its own registers. Each partition pads its own
+tree to 190 ps at SS, so the trunk brings every partition pin to 290 ps and
+the top's own registers to 480 ps, and every sink of the flat design sees
+about 480 ps. The budgets behind these figures are in the timing budgets
+note.
+
+Trunk
+-----
+
+The trunk is placed by the clock tree hook of the top
+(``flow/lockhart_nlc/clock_trunk.tcl``), before the tree builder runs. It
+climbs the middle of the inner strip (x = 144) as a chain of four nodes, one
+level with each slice's clk pin, and turns east into the link strip at the
+node of slice 2, which lies just above the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place
+     - Drives
+   * - root, ``BUFx16f`` SLVT
+     - beside the clk pin, y = 3, behind the root pads
+     - node 0
+   * - node b, ``BUFx16f`` SLVT
+     - x = 144, level with slice b's clk pin (y = 30, 93, 155, 218)
+     - node b+1, the tap of slice b and the leaf tap of its zone
+   * - slice tap, ``BUFx12`` SLVT
+     - 2 um east of the slice's clk pin
+     - that pin alone
+   * - adaptation tap, ``BUFx12`` SLVT
+     - 2 um west of the partition's clk pin (y = 13), on node 0
+     - that pin alone
+   * - leaf tap, ``BUFx12`` SLVT
+     - on the trunk for the four inner zones, at the middle of the registers
+       for the two link strip zones
+     - the leaf tree of its zone
+   * - clock gate tap, ``BUFx12`` SLVT
+     - at the middle of the eight clock gates, on node 2
+     - the gates' clock pins
+
+The top's registers are gathered into six zones: the inner strip in four
+bands of the slice pitch, and the link strip west and east of x = 235.5.
+The eight clock gates of the slice registers stand together by node 2 and
+get a tap of their own, so their registers can be padded for the gate's
+delay. With the gates on the zone's tap, their registers ran 40 ps late
+(528 ps against the 515 ps edge of the window).
+
+The tree builder then works on the seven leaf nets and the eight gated nets
+alone (``-clk_nets``), with the SLVT buffers ``BUFx4`` to ``BUFx16f`` and a
+skew bound of 25 ps, so it leaves the trunk as it stands. The leaf trees are
+one level deep and take 32 to 48 ps at SS.
+
+Padding
+-------
+
+After the tree is built, ``flow/lockhart_nlc/clock_balance.tcl`` pads the
+trunk on placement estimates, at SS:
+
+- Pads in front of the root delay every group alike, so they take the
+  smallest shortfall of all groups.
+- Each group then gets pads of its own in front of its tap, until it lies
+  within half a pad step of its target: 290 ps for a partition tap (at its
+  clk pin), 480 ps for a leaf tap (the mean of its registers).
+- The pad next to each tap takes the size and flavour of
+  ``CLOCK_PAD_TRIM_CELLS`` that lands nearest the target. A pad is one
+  ``BUFx4`` LVT, about 20 ps at SS.
+
+Every trunk, tap and pad cell is then set dont-touch, so timing repair leaves
+the tree alone. The last run used 5 root pads and 69 pads in all.
+
+The trunk's nets are marked as clock nets. Left as signal nets, they took
+the signal wire estimate, and the north end of the trunk read 35 ps later on
+estimates than after extraction (slice 3's pin 287 against 252 ps). Marked,
+the estimates came within 3 to 11 ps of extraction, and the padding aims
+5 ps high (``CLOCK_LATENCY_ESTIMATE_GAP``). The routed trunk runs on M7
+upright and M6 across.
+
+Measured latencies
+------------------
+
+Figures of the routed top on its own extraction, midway between early and
+late arrival, so the derates cancel. The partitions' own figures are those
+of their final reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget at SS
+     - SS
+     - FF
+   * - top pin to ``u_slice0`` to ``u_slice3`` clk pins
+     - 290 +-15 ps
+     - 284.2 to 292.1 ps
+     - 173.1 to 179.6 ps
+   * - top pin to ``u_adapt`` clk pin
+     - 290 +-15 ps
+     - 290.9 ps
+     - 173.1 ps
+   * - top pin to the top's 1,088 registers, min / mean / max
+     - 480 +-35 ps
+     - 468.6 / 477.1 / 486.1 ps
+     - 281.9 / 288.0 / 292.3 ps
+   * - band slice clk pin to its sinks, mean
+     - 190 +-20 ps
+     - 189.9 ps
+     - 114.8 ps
+   * - adaptation clk pin to its sinks, mean
+     - 190 +-20 ps
+     - 194.8 ps
+     - 130.3 ps
+
+The flat clock report (``make flat-clock``) reads every level's netlist and
+extraction and times the chip flat, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - insertion delay, min / mean / max over 15,508 sinks
+     - 600 ps
+     - 468.3 / 477.5 / 515.7 ps
+     - 281.7 / 293.7 / 329.5 ps
+   * - skew, the spread of those arrivals
+     - 100 ps
+     - 47.4 ps
+     - 47.7 ps
+
+Sign-off's own figures over the top's registers agree: a mean arrival of
+477.3 ps at SS and 288.6 ps at FF, 15.4 ps of skew, 8.0 ps of spread over
+the port registers and 27.8 ps of clock slew at TT.
+
+The latest sinks at both corners are the basis SRAMs' clock pins in the
+adaptation partition (515.7 ps at SS), whose macro leaves run up to 35 ps
+behind its flops.
+
+FF against SS
+-------------
+
+The trunk is balanced at SS. A group whose path holds more wire and fewer
+pads comes out later at FF, since wire delay scales less than cell delay
+between the corners. The partition pins spread over 6.5 ps at FF against
+7.9 ps at SS, with slice 3, at the far end of the trunk, the latest at FF and
+the earliest at SS. The spread stays far inside the skew limit, so the trunk
+is not balanced at FF as well.
+
+Hold margins
+------------
+
+The top's inputs are budgeted from the mean clock arrival, and the derates
+act on the whole 480 ps of the capturing register's latency without credit
+for the shared trunk. Each ``resid_in`` bit therefore needs about 25 ps at FF
+before its link register, which its port buffer and about two hold buffers
+give. The tree's repair keeps 5 ps of hold margin at the top, half the
+shared one, because the top's own paths time alike in flat timing. At global
+route, hold is repaired only where it fails
+(``flow/lockhart_nlc/route_prepare.tcl``), and the routed ECO pads the ends
+that read under 3 ps after extraction up to 3 ps. The final top has 370 hold
+buffers, 4.0% of its cell area.
+
+Open items
+----------
+
+- The partition pins are judged on the top's extraction. The flat report
+  measures them at the first cells inside each partition, with the top's and
+  the partition's parasitics read apart.
+- Latency at FF is reported, not balanced.

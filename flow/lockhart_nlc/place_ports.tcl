@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# PORT BUFFERS
+# Every port that meets logic or a partition pin gets a buffer next to its
+# pin, except clk, which the trunk's root takes, and the band inputs. Those
+# face their slices' pins across the 1.08 um core margin, with no row
+# between, so their buffers would stand in the inner strip, 130 um away.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set notch_x [ord::microns_to_dbu 155.52]
+set notch_y [ord::microns_to_dbu 151.74]
+set row_gap [ord::microns_to_dbu 1.35]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if { $net eq "NULL" || $name eq "clk" || [string match band_in_* $name] || [$net isSpecial] } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { set iterm }]
+  if { [llength $loads] == 1 } {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if { ![$master isBlock] && [string match BUF* [$master getName]] } {
+      continue
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max([$box xCenter], [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max([$box yCenter], [$core yMin]), [$core yMax]) }]
+  # A notch pin's buffer goes to the first row of the arm below or beside it.
+  if { $x >= $notch_x && $y >= $notch_y - $row_gap } {
+    set y [expr { $notch_y - $row_gap }]
+  } elseif { $x >= $notch_x - $row_gap && $y >= $notch_y } {
+    set x [expr { $notch_x - $row_gap }]
+  }
+  insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $name]]] \
+    -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr buffered
+}
+utl::info FLW 9121 "place_ports: $buffered port buffers"
