@@ -126,8 +126,12 @@ confirmed this in a trial repair on the placed slice with a raised hold
 uncertainty, where the check found all 254 inserted cells. A flow that
 renames them can pass a list in ``HOLD_LIST``.
 
-A gap that the top's cells fill to 30% or more is taken as a strip of top
-logic, not a plain channel, and is listed without a width limit. The
+A gap that lies inside a strip of top logic drawn by the floorplan (the
+inner strip between the slices and the adaptation partition, given to the
+check as a rectangle), or that the top's cells fill to 30% or more, is not a
+plain channel and is listed without a width limit. The routed top's inner
+strip is 23 um wide and 8 to 15% filled, so it is the first rule that
+applies to it. The
 utilization targets hold for the routed layout, so a placed figure close to
 its target already leaves no room for the tree and hold repair.
 

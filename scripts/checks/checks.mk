@@ -98,7 +98,11 @@ lockhart_nlc-figures:
 	@$(call figures_command,$(CHECKS_BUILD)/lockhart_nlc/figures.rpt, \
 	  $(LEFS) $(lockhart_nlc_PARTITION_LEFS),$(call latest_def,lockhart_nlc), \
 	  CHECKS="slvt hold channels" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 CHANNEL_MAX_UM=12 \
-	  PARTITION_MASTERS="band_slice adaptation")
+	  PARTITION_MASTERS="band_slice adaptation" TOP_STRIPS_UM="$(LOCKHART_INNER_STRIP_UM)")
+
+# The inner strip of top logic between the slices' east edge and the
+# adaptation partition's west edge, full height (Lockhart-NLC floorplan, Top).
+LOCKHART_INNER_STRIP_UM := 132.5 0 155.6 271.89
 
 .PHONY: band_slice-figures adaptation-figures lockhart_nlc-figures
 

@@ -178,6 +178,12 @@ if {[catch {
   if {"channels" in $checks} {
     set limit [setting CHANNEL_MAX_UM]
     set strip_density [optional STRIP_DENSITY_PCT 30]
+    # Strips of top logic that the floorplan draws between partitions, as
+    # rectangles in um (x0 y0 x1 y1 ...); a gap inside one is no channel.
+    set strips [optional TOP_STRIPS_UM ""]
+    if {[llength $strips] % 4 != 0} {
+      error "TOP_STRIPS_UM needs four numbers a strip: $strips"
+    }
     set partition_masters [setting PARTITION_MASTERS]
     set partitions {}
     foreach inst [$block getInsts] {
@@ -255,6 +261,16 @@ if {[catch {
         set density [expr {$gap_area > 0 ? 100.0 * $filled / $gap_area : 0.0}]
         incr channels
         set text [format "%s to %s: %.2f um wide, %.0f%% filled" $name_a $name_b $width $density]
+        set in_strip 0
+        foreach {sx0 sy0 sx1 sy1} $strips {
+          if {[microns $gx0] >= $sx0 && [microns $gy0] >= $sy0 && [microns $gx1] <= $sx1 && [microns $gy1] <= $sy1} {
+            set in_strip 1
+          }
+        }
+        if {$in_strip} {
+          lappend lines "note channel $text, inside a strip of top logic that the floorplan draws"
+          continue
+        }
         if {$density >= $strip_density && $width > $limit} {
           lappend lines "note channel $text, a strip of top logic"
           continue
