@@ -76,12 +76,18 @@ readme-image: lockhart_nlc-check
 # finds their verdicts), then the project's own scripts. Every step runs, and
 # the target fails at the end if any of them failed.
 SIGNOFF_LEVELS := band_slice adaptation lockhart_nlc
-SIGNOFF_SCRIPTS := flat-timing flat-clock test-flat test-checks test-flow \
+SIGNOFF_SCRIPTS := bumps-check flat-timing flat-clock test-flat test-checks test-flow \
   lockhart_nlc-xcheck lockhart_nlc-xcheck-gates \
   $(addsuffix -scancheck,$(SIGNOFF_LEVELS)) $(addsuffix -figures,$(SIGNOFF_LEVELS)) \
   band_slice-equiv
 
 signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS))
+
+# The committed bump list must be the one that the top's grid step wrote.
+bumps-check:
+	tail -n +2 signoff/lockhart_nlc_bumps.toml | diff - $(call orfs_results,lockhart_nlc)/power_sources.toml
+
+.PHONY: bumps-check
 
 signoff: signoff-layouts
 	@failed=""; \

@@ -1,6 +1,6 @@
-# The bump list is written by the top's grid step, so it follows the layout.
-include = ["signoff/lockhart_nlc.limits.toml",
-           "build/lockhart_nlc/orfs/results/asap7/lockhart_nlc/base/power_sources.toml"]
+# The bump list is written by the top's grid step and committed beside this
+# file; make bumps-check holds it equal to the built one.
+include = ["signoff/lockhart_nlc.limits.toml", "signoff/lockhart_nlc_bumps.toml"]
 design = "design.json"
 
 # Hardened partitions, tested as their RTL and placed as blocks, with their
