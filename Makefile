@@ -64,9 +64,14 @@ ci: ci-function ci-flow ci-checks
 .PHONY: ci ci-function ci-checks ci-cases
 
 # README PICTURE
-# A small copy of the placed top's picture, made by the level's check target.
-readme-image: lockhart_nlc-check
-	convert $(BUILD)/lockhart_nlc/checks/placed.png -resize 640x640 $(ROOT)/doc/images/lockhart_nlc.png
+# The routed top, with the partitions as their abstracts, drawn small.
+readme-image:
+	@mkdir -p $(BUILD)/lockhart_nlc/checks
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD)/runtime \
+	LEFS="$(LEFS) $(lockhart_nlc_PARTITION_LEFS)" \
+	DEF=$(call orfs_results,lockhart_nlc)/6_final.def IMAGE=$(BUILD)/lockhart_nlc/checks/routed.png \
+	timeout 300 openroad -exit -no_splash $(ROOT)/flow/common/layout_image.tcl > $(BUILD)/lockhart_nlc/checks/routed_image.log 2>&1
+	convert $(BUILD)/lockhart_nlc/checks/routed.png -resize 640x640 $(ROOT)/doc/images/lockhart_nlc.png
 
 .PHONY: readme-image
 
