@@ -315,6 +315,10 @@ The routed partitions, as the sign-off command measures them:
      - 50.2%
      - 20,084 um2 at 52%
 
+The routed top has 776 um2 of its own cells in a core of 84,654 um2 and a die
+of 85,919 um2 (316.008 x 271.89 um), of which the partitions take 52,237 um2.
+It has no utilization target of its own.
+
 Utilization counts cells, taps and macros over the core. Both partitions stay
 under their targets, with the allowances for the clock tree and repair that
 routing did not use. The last column is the core at which the same layout
