@@ -35,23 +35,23 @@ view_command = VIEW_NAME=$(1)_$(2) \
   $(OPENROAD_EXE) -threads $(TOP_THREADS) -exit $(ROOT)/flow/lockhart_nlc/abstract.tcl \
   > $(PARTITION_VIEWS)/$(1)_$(2).log 2>&1 || { tail -20 $(PARTITION_VIEWS)/$(1)_$(2).log; exit 1; }
 
-# A partition's routed hand-off views replace the placed ones as soon as
-# its handoff target has written them. A placed partition has an ideal
-# clock, so its view carries the latency that its tree is padded to.
+# The top is built on each partition's routed hand-off views, so a clean
+# build routes the partitions first. Views of a placed partition can still be
+# written for early work on the top (LEVEL-placed-views); a placed partition
+# has an ideal clock, so its view carries the latency that its tree is padded
+# to.
 handoff_views = $(BUILD)/$(1)/views
-routed_views = $(wildcard $(call handoff_views,$(1))/$(1)_ss.lib)
 
 # $(call partition_view_rules,LEVEL)
 define partition_view_rules
-ifneq ($$(call routed_views,$(1)),)
-$(1)-views:
+$(1)-views: $(1)-handoff
 	@mkdir -p $(PARTITION_VIEWS)
 	@$(STAGE) $(1)-views-routed --stamp $(BUILD)/lockhart_nlc/stamps/$(1)-views-routed \
 	  --inputs $(addprefix $(call handoff_views,$(1))/,$(1).lef $(1)_ss.lib $(1)_ff.lib) \
 	  --outputs $(PARTITION_VIEWS)/$(1).lef $(PARTITION_VIEWS)/$(1)_ss.lib $(PARTITION_VIEWS)/$(1)_ff.lib \
 	  -- 'cp $(addprefix $(call handoff_views,$(1))/,$(1).lef $(1)_ss.lib $(1)_ff.lib) $(PARTITION_VIEWS)/'
-else
-$(1)-views:
+
+$(1)-placed-views:
 	@mkdir -p $(PARTITION_VIEWS)
 	@$(STAGE) $(1)-views-ss --stamp $(BUILD)/lockhart_nlc/stamps/$(1)-views-ss \
 	  --inputs $(call orfs_results,$(1))/$(VIEW_STAGE).odb $(ROOT)/constraints/$(1) \
@@ -63,9 +63,8 @@ $(1)-views:
 	    $(ROOT)/flow/lockhart_nlc/abstract.tcl \
 	  --outputs $(PARTITION_VIEWS)/$(1)_ff.lib \
 	  -- '$$(call view_command,$(1),ff,$(VIEW_FAST_LIBS),)'
-endif
 
-.PHONY: $(1)-views
+.PHONY: $(1)-views $(1)-placed-views
 endef
 
 $(eval $(call partition_view_rules,band_slice))
