@@ -1,6 +1,8 @@
 # PORT ENVIRONMENT
 # The chip's limits: a BUFx4 drives every input, and every port carries 5 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists without_driving_cell]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
