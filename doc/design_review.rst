@@ -5,8 +5,8 @@ The plan was reviewed twice against the requirements by reviewers outside its
 design, who worked concrete cases through it. Each fault that they showed is
 below, with the fix that the specification took and the test or run that
 covers it. Bench runs are those of the top-level testbench (see the
-Lockhart-NLC verification note). Runs marked "not yet run" belong to the
-routed layouts and sign-off, which have not been made.
+Lockhart-NLC verification note). Layout figures come from the routed levels
+and their sign-off runs, recorded in runs/.
 
 First review
 ------------
@@ -71,29 +71,31 @@ First review
      - Skew is the spread of propagated arrivals without derates, at SS and
        FF; derates act in the checks, and inter-arm buses have pipeline
        registers.
-     - flat clock report and flat setup and hold at SS and FF (not yet run)
+     - flat clock report (skew 47.4 ps at SS, 47.7 ps at FF) and flat setup
+       and hold at SS and FF (all positive)
    * - R8
      - The adaptation SRAMs cannot stand in one column, and MY turns their
        pins to the die edge.
      - serious
      - Three columns at the east side, R0 or MX only, with a 10 um pin
        channel west of each.
-     - floorplan check on the placed adaptation partition; its global route
-       (not yet run)
+     - floorplan check on the placed adaptation partition (nine macros, R0
+       columns); its global route with no overflow
    * - R9
      - The top's 2% drop share cannot hold over the SRAMs with bumps at
        40 um.
      - serious
      - Bumps at 30 um for each rail, denser M8 and M9 straps over the south
        arm.
-     - sign-off ``ir`` at the top and the adaptation partition (not yet run)
+     - sign-off ``ir``: adaptation 0.76% (passes); top 3.24% on VDD, open in
+       the pending list
    * - R10
      - Outlines drawn at exactly the target utilization overflow it once
        scan, the tree, repair and hold buffers are in.
      - serious
      - Each outline is sized for the routed cells from the first synthesis
        (the slice is 131.4 x 58.6 um).
-     - utilization check on each routed partition (not yet run)
+     - utilization of each routed partition: slice 49.4%, adaptation 50.2%
    * - R11
      - The latency table missed the deskew line's write cycle.
      - minor
@@ -112,7 +114,8 @@ First review
        ``scan_en`` leaves the shift paths without hold repair.
      - minor
      - The flow's own constraints leave ``scan_en`` free.
-     - sign-off slack in the shift mode at FF (not yet run)
+     - sign-off slack in the shift mode at FF at every level (passes); flat
+       hold in shift at FF +7.8 ps
    * - R14
      - Two responders of different latency share one status stream, so a
        fast answer can overtake a slow one.
@@ -147,8 +150,8 @@ Second review
        clock arrival at the port registers, so the tree's latency is not
        taken from them (Lockhart-NLC timing budgets, Reference of a port
        budget).
-     - sign-off setup on ``corr_out`` and ``status_out`` after the tree (not
-       yet run)
+     - sign-off setup of the routed top with propagated clocks (+60.7 ps at
+       SS, ports included)
    * - S2
      - ``band_in`` and ``resid_in`` could change about 480 ps before the
        capturing edge if their 0 ps minimum input delay counted from the pin.
@@ -156,7 +159,8 @@ Second review
      - No fix, for the same reason: the minimum delay counts from the mean
        arrival, and the slice's -40 ps budget covers the spread of its flops
        around the top's mean.
-     - flat hold at FF on ``band_in`` and ``resid_in`` (not yet run)
+     - flat hold at FF (+7.8 ps worst, TNS 0) and the top's sign-off hold
+       (+7.2 ps)
    * - S3
      - Host writes to the active range were never loaded, and after reset the
        banks held one set and the slices another, so the first update added
