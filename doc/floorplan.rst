@@ -335,8 +335,9 @@ The sizes follow from the partitions and the notch:
 
    * - Term
      - Value
-   * - west arm: core margin, slice, row halo, inner strip, row halo
-     - 1.08 + 131.436 + 2 + 19 + 2 = 155.52
+   * - west arm: core margin, port buffer column, row halo, slice, row
+       halo, inner strip, row halo
+     - 1.08 + 2.32 + 2 + 131.436 + 2 + 14.684 + 2 = 155.52
    * - south arm: notch width, as wide as the adaptation partition and its
        east margin
      - 159.408 + 1.08 = 160.488
@@ -355,13 +356,13 @@ partition 124 x 115. The slices came out 131.436 wide and the partition
 notch grew with the partition's width and keeps 22% of the die, with its
 height unchanged.
 
-The inner strip (x 134.5 to 153.5, full height) holds the subtraction and
+The inner strip (x 138.836 to 153.52, full height) holds the subtraction and
 ``corr_out`` registers, the slices' configuration registers and the clock
 and reset trunk. The link strip above the adaptation partition holds the
 residual link's input registers. The top's own cells take 663 um2 after
 placement, so the strips are set by their wires: between slices 1 and 2 about
-280 signals cross the inner strip upright, against about 900 free tracks on
-M3, M5 and M7.
+280 signals cross the inner strip upright, on M3, M5 and M7. The column at
+the west edge holds the band inputs' port buffers.
 
 L-shaped die
 ~~~~~~~~~~~~
@@ -405,7 +406,7 @@ Partitions
      - Place (lower left)
      - Orientation
    * - ``u_slice0`` to ``u_slice3``
-     - 1.08, 1.104 + 62.592 b, for band b
+     - 5.40, 1.104 + 62.592 b, for band b
      - R0
    * - ``u_adapt``
      - 155.52, 1.104
@@ -447,10 +448,12 @@ Pins
      - x 183 to 278
      - M5
 
-The top's ports get no port buffers. A band input pin and its slice's pin
-are 1.08 apart with no row between them, so a buffer would have to stand in
-the inner strip, 130 away. With buffers, the band inputs of slices 0 and 1
-missed by 92 ps; without them, the top's placement meets.
+Every port but ``clk`` gets a buffer next to its pin after global
+placement. The band inputs' buffers stand in the column of rows between the
+west edge and the slices. With the slices on the core edge there was no row
+there, and buffers in the inner strip, 130 away, missed setup by 92 ps.
+Every port buffer is marked not to be touched, because a later repair took
+out the buffer of ``rst_n``, whose only load is the reset synchronizer.
 
 Power grid
 ~~~~~~~~~~
@@ -479,17 +482,17 @@ Power grid
      - 4.32
      - the top's rows
    * - M7
-     - upright straps, VDD and VSS 5.4 apart
+     - upright straps, VDD and VSS 2.7 apart
      - 0.544
-     - 10.8
+     - 5.4
      - whole L, partitions included
    * - M8
-     - level straps, VDD and VSS 15 apart
+     - level straps, VDD and VSS 3 apart
      - 1.6
-     - 30
+     - 6
      - whole L
    * - M9
-     - upright straps, VDD and VSS 15 apart; the top's supply pins
+     - upright straps in pairs, VDD and VSS 4 apart; the top's supply pins
      - 1.6
      - 30
      - whole L
@@ -505,9 +508,21 @@ platform gives M8 and M9 no resistance, so the final report needs a
 ``set_layer_rc`` for them before its drop analysis.
 
 Bumps stand on the M9 straps, one of each rail every 30 along its straps,
-with the VSS bumps 15 above the VDD ones, and none over the notch. The grid's
-last step writes their feed points (65 on VDD, 70 on VSS) as sign-off's
-``power.sources`` to ``power_sources.toml`` in the top's results.
+on every fifth M8 strap of the rail, with the VSS bumps 15 above and 4 beside
+the VDD ones, and none over the notch. The grid's last step writes their
+feed points (70 on each rail) as sign-off's ``power.sources`` to
+``power_sources.toml`` in the top's results.
+
+Sign-off draws each partition's power at the nodes of its M6 straps on its
+centre line, 19.2 mW for a slice and 77.1 mW for the adaptation partition.
+The drop then sits in the M6 strap between that line and the nearest M7
+strap, and in the M8 straps between the M7 straps and the bump columns. The
+M7 straps therefore stand 1.35 on either side of the slices' centre line
+(x 71.118), the M8 straps of a rail are 6 apart, and an M9 pair stands on
+the adaptation partition's centre line (x 235.224). The gap between M8
+straps is 1.4, since the kit asks 1.0 beside wide M8, and a 0.9 gap left
+106 router violations. On a 30 pitch with 1.6 straps, the drop was 3.24% at
+the slices.
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -555,10 +570,9 @@ is a ripple chain of 16 full adders. The top's own chains are stitched by
 the shared stitcher from port 20 on, each turned to end next to its
 ``scan_out`` pin on the south edge.
 
-Every port but ``clk`` and the band inputs gets a buffer next to its pin
-after global placement (``flow/lockhart_nlc/place_ports.tcl``). Sign-off
-asks for one at every port that switches. The band inputs keep none, for the
-reason given under Pins.
+Every port but ``clk`` gets a buffer next to its pin after global placement
+(``flow/lockhart_nlc/place_ports.tcl``), 355 in all. Sign-off asks for one at
+every port that switches.
 
 Routed results
 ~~~~~~~~~~~~~~
@@ -573,11 +587,11 @@ on its own. The clock figures and the trunk are in the clock plan note.
      - SS
      - FF
    * - setup WNS, TNS
-     - +59.0 ps, 0 ps
-     - +248.6 ps, 0 ps
+     - +26.4 ps, 0 ps
+     - +236.2 ps, 0 ps
    * - hold WNS, TNS
-     - +23.7 ps, 0 ps
-     - +6.8 ps, 0 ps
+     - +26.5 ps, 0 ps
+     - +2.2 ps, 0 ps
 
 .. list-table::
    :header-rows: 1
@@ -585,20 +599,23 @@ on its own. The clock figures and the trunk are in the clock plan note.
    * - Figure
      - Value
    * - cells without fill and taps
-     - 776 um2, of which 370 hold buffers (31.4 um2, 4.0%)
+     - 790 um2, of which 366 hold buffers (31.1 um2, 3.9%)
    * - global route overflow
      - 0, after two extra rounds
    * - router violations
      - 0
    * - routed wire
-     - 92,800 um, signals on M2 to M7
+     - 89,800 um, signals on M2 to M7
    * - run time, import to final report, 6 threads
      - 45 s of tool time (tree 12 s, global route 6 s, detailed route
        2 s); GDS merge 22 s
 
 The worst setup ends are the band inputs of slice 3, whose paths run from
-the west pins straight into the slice (+59.0 ps). The worst hold end at FF
-is the first register of scan chain 20 (+6.8 ps).
+the west pins through their port buffers into the slice (+26.4 ps). Sign-off
+reads +33.9 ps of setup at SS and +1.9 ps of hold at FF (``scan_in[20]`` into
+the first register of its chain), and a static drop
+of 1.81% on VDD and 1.71% on VSS, both at the adaptation partition's
+centre.
 
 Bumps stand where each rail's own M8 and M9 straps cross, so a bump's
 current goes straight down the via stack. Standing 7.5 um short of those
@@ -616,7 +633,5 @@ Open items
 - The 52% utilization of the routed partition rests on the estimate above.
   The clock tree, hold repair and routing of the new outline have not run
   yet, and hold at FF misses by up to 29.7 ps before repair.
-- The band inputs have no port buffers, which sign-off's electrical check
-  asks for.
 - The chip's LEF is written from the final top.
 - IR drop of the partition is not analyzed yet.

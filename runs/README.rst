@@ -181,6 +181,15 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 0
      - 776 um2
+   * - top-grid-port-buffers
+     - top, denser grid, port buffer column
+     - final, GDS
+     - +26.4 ps
+     - 0 ps
+     - +2.2 ps
+     - 0
+     - 0
+     - 790 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.

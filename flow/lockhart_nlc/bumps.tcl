@@ -1,12 +1,15 @@
 # BUMPS
-# One bump of each rail where its own M9 and M8 straps cross, which is every
-# 30 um along each M9 strap, the VSS bumps 15 um above the VDD ones, none over
-# the notch. On the crossing a bump's current goes straight down the via
-# stack, not along the thin M9 strap. The list is sign-off's power.sources:
-# the grid is fed at these points alone.
+# One bump of each rail on each of its M9 straps every 30 um, on a crossing
+# with its own M8 strap, none over the notch. The VDD rows start at y 6.08
+# and the VSS rows at 21.08, so a VSS bump stands 15 um above and 4 um
+# beside its VDD neighbour. On the crossing a bump's current goes straight
+# down the via stack, not along the thin M9 strap. The list is sign-off's
+# power.sources: the grid is fed at these points alone.
 set block [ord::get_db_block]
 set notch_x [ord::microns_to_dbu 155.52]
 set notch_y [ord::microns_to_dbu 151.74]
+set bump_pitch [ord::microns_to_dbu 30.0]
+set bump_start [dict create VDD [ord::microns_to_dbu 6.08] VSS [ord::microns_to_dbu 21.08]]
 
 proc ::strap_boxes { net layer } {
   set boxes {}
@@ -26,10 +29,16 @@ foreach name {VDD VSS} {
   set rows [lsort -integer -unique [lmap box [::strap_boxes $net M8] {
     expr { ([$box yMin] + [$box yMax]) / 2 }
   }]]
+  set bump_rows {}
+  foreach y $rows {
+    if { ($y - [dict get $bump_start $name]) % $bump_pitch == 0 } {
+      lappend bump_rows $y
+    }
+  }
   set points {}
   foreach box [::strap_boxes $net M9] {
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    foreach y $rows {
+    foreach y $bump_rows {
       if { $y <= [$box yMin] || $y >= [$box yMax] || ($x >= $notch_x && $y >= $notch_y) } {
         continue
       }

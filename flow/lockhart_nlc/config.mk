@@ -45,14 +45,10 @@ export SCAN_FIRST_CHAIN = 20
 export SCAN_END_AT_OUTPUT = 1
 
 # PLACEMENT
-# No buffers at the band inputs. They face their slices' pins across the
-# 1 um core margin, with no row between them, so a port buffer would sit in
-# the inner strip and double the wire.
+# The flow's own port buffering is off. The hook below buffers the ports
+# after global placement, next to their pins.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.50
-
-# The other ports get their buffers after global placement, next to their
-# pins.
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/lockhart_nlc/place_ports.tcl
 
 # CLOCK TREE

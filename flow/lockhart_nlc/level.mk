@@ -76,7 +76,7 @@ TOP_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/,band_slice.lef band_slice_ss.l
 lockhart_nlc_FLOORPLAN_FILES := $(ROOT)/flow/lockhart_nlc/macros.tcl $(ROOT)/flow/lockhart_nlc/pins.tcl \
   $(ROOT)/flow/lockhart_nlc/pdn.tcl $(ROOT)/flow/lockhart_nlc/bumps.tcl \
   $(ROOT)/flow/lockhart_nlc/blockages.tcl $(TOP_VIEW_FILES)
-lockhart_nlc_PLACE_FILES := $(TOP_VIEW_FILES)
+lockhart_nlc_PLACE_FILES := $(TOP_VIEW_FILES) $(ROOT)/flow/lockhart_nlc/place_ports.tcl
 
 $(eval $(call layout_rules,lockhart_nlc))
 

@@ -21,13 +21,16 @@ set core_ly [ord::dbu_to_microns [$core yMin]]
 set core_ux [ord::dbu_to_microns [$core xMax]]
 
 # BAND SLICES
-# Stacked in band order on the west core edge, band 0 at the bottom, with
-# 4 um channels. R0 keeps each slice's band input on the die's west edge and
-# its other ports towards the inner strip.
+# Stacked in band order 4.32 um inside the west core edge, band 0 at the
+# bottom, with 4 um channels. Beside the 2 um row halo that leaves a column
+# of rows 2.32 um wide between the band input pins and the slices, where the
+# band inputs' port buffers stand. R0 keeps each slice's band input towards
+# the die's west edge and its other ports towards the inner strip.
 set slice_height [ord::dbu_to_microns [[[ord::get_db] findMaster band_slice] getHeight]]
+set slice_x [expr { $core_lx + 4.32 }]
 set slice_y $core_ly
 foreach name [partition_instances band_slice 4] {
-  place_macro -macro_name $name -location [list $core_lx $slice_y] -orientation R0
+  place_macro -macro_name $name -location [list $slice_x $slice_y] -orientation R0
   set slice_y [expr { $slice_y + $slice_height + 4.0 }]
 }
 

@@ -6,15 +6,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and the M5 and M6 straps feed the top's own rows. M7 straps cross
 # the whole die, the partitions included, and M8 and M9 form the mesh under
-# the bumps, each rail's straps 30 um apart.
+# the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 7.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 7.5
+
+# Each slice draws its power along the M6 straps from the M7 straps next to
+# its centre line (x = 71.118). The M7 straps of each rail are 5.4 um apart,
+# and the offset puts a VDD strap 1.35 um west of that line and a VSS strap
+# 1.35 um east of it.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.188
+
+# The M8 straps of each rail are 6 um apart, since the partitions' current
+# runs along M8 to the bump columns. The 1.4 um gap is the kit's spacing for
+# wide M8 (1.0 um) with margin. The M9 straps stand in pairs, VDD and VSS
+# 4 um apart, one pair every 30 um, with the pair at x 229.224 and 233.224
+# over the adaptation partition's centre line.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 30.0 -offset 18.144
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

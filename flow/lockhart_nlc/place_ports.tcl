@@ -2,9 +2,8 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # PORT BUFFERS
 # Every port that meets logic or a partition pin gets a buffer next to its
-# pin, except clk, which the trunk's root takes, and the band inputs. Those
-# face their slices' pins across the 1.08 um core margin, with no row
-# between, so their buffers would stand in the inner strip, 130 um away.
+# pin, except clk, which the trunk's root takes. The band inputs' buffers
+# stand in the column of rows between the west edge and the slices.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set notch_x [ord::microns_to_dbu 155.52]
@@ -14,7 +13,7 @@ set buffered 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if { $net eq "NULL" || $name eq "clk" || [string match band_in_* $name] || [$net isSpecial] } {
+  if { $net eq "NULL" || $name eq "clk" || [$net isSpecial] } {
     continue
   }
   set loads [lmap iterm [$net getITerms] { set iterm }]
@@ -36,6 +35,14 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $name]]] \
     -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+  # Later repair took out the buffer of rst_n, whose only load is the reset
+  # synchronizer, so every port buffer is kept from removal and resizing.
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
   incr buffered
 }
 utl::info FLW 9121 "place_ports: $buffered port buffers"
