@@ -130,8 +130,8 @@ A gap that lies inside a strip of top logic drawn by the floorplan (the
 inner strip between the slices and the adaptation partition, given to the
 check as a rectangle), or that the top's cells fill to 30% or more, is not a
 plain channel and is listed without a width limit. The routed top's inner
-strip is 23 um wide and 8 to 15% filled, so it is the first rule that
-applies to it. The
+strip is 18.7 um wide between the partitions' edges and 8 to 15% filled, so
+it is the first rule that applies to it. The
 utilization targets hold for the routed layout, so a placed figure close to
 its target already leaves no room for the tree and hold repair.
 

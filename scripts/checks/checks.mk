@@ -102,7 +102,7 @@ lockhart_nlc-figures:
 
 # The inner strip of top logic between the slices' east edge and the
 # adaptation partition's west edge, full height (Lockhart-NLC floorplan, Top).
-LOCKHART_INNER_STRIP_UM := 132.5 0 155.6 271.89
+LOCKHART_INNER_STRIP_UM := 136.8 0 155.6 271.89
 
 .PHONY: band_slice-figures adaptation-figures lockhart_nlc-figures
 
