@@ -1,0 +1,43 @@
+Top sign-off
+============
+
+The routed top was signed off in full three times at 6 threads, each run
+about 24 to 33 minutes at about 7 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Failed checks
+   * - first
+     - first routed top, bumps on the strap crossings
+     - FAIL, 23 passed
+     - crossings, ir (4.61%), drc and lvs (slice via cells renamed in the
+       merge), electrical (port buffers), levels, record
+   * - second, recording figures
+     - crossings listed, partition GDS merged with renamed vias
+     - FAIL, 26 passed
+     - ir (3.24% on VDD), electrical (133 ports without a buffer), levels
+       (the adaptation partition's GDS newer than its run)
+   * - third
+     - denser M7, M8 and M9 over the partitions, band-input buffers in a
+       west column of rows, both partitions signed off again in their own
+       folders
+     - FAIL, 29 passed
+     - record only
+
+The third run's ``record`` failure is the figures that the grid and port
+buffer change moved, against those the second run recorded::
+
+    fail power_mw: 158.22, recorded as 81.117 (within 1.62)
+    fail setup_slack_ns: 0.033897, recorded as 0.060734 (within 0.02)
+    fail wire_length_um: 89756, recorded as 92388 (within 1.85e+03)
+
+The power doubled because sign-off now draws the adaptation partition's own
+77.1 mW at the top, where the second run had it at 0 mW. The setup slack
+fell with the band-input buffers (worst end ``band_in_data[126]`` into
+slice 3), and the wire length with the shorter inner strip. A fourth run,
+recording these figures, was started on the same layout. The third run's
+verdict lines are in ``runs/excerpts/lockhart_nlc-signoff.txt``.
