@@ -119,7 +119,7 @@ lockhart_nlc-abstract: lockhart_nlc-final
 PARTITION_GDS := band_slice adaptation
 partition_gds_source = $(call orfs_results,$(1))/6_final.gds
 
-lockhart_nlc-partition-gds:
+lockhart_nlc-partition-gds: $(addsuffix -gds,$(PARTITION_GDS))
 	@mkdir -p $(PARTITION_VIEWS)
 	@$(foreach level,$(PARTITION_GDS),$(STAGE) $(level)-gds-copy --stamp $(BUILD)/lockhart_nlc/stamps/$(level)-gds-copy \
 	  --inputs $(call partition_gds_source,$(level)) $(ROOT)/flow/lockhart_nlc/partition_gds.py \
