@@ -171,3 +171,29 @@ Second review
        host write to the active range restarts the load.
      - bench ``band_gaps`` (host writes into the active range),
        ``reset_traffic`` (zero set and BUSY before the first commit)
+   * - S4
+     - A capture could begin while the slices still used the previous set.
+       A continuous repeat began in the cycle after the commit, whose set
+       reaches the multiply three cycles later, so the first four rows and
+       their residuals were made with the old set. A RANGE write in the
+       commit cycle was held, and the repeat then latched the new range while
+       the slices kept the old range's set for the whole capture.
+     - serious
+     - The state stays in load for four cycles after every commit, and a
+       capture or a START can begin only after that. A trigger in the commit
+       cycle or the settle restarts the load, and the repeat follows the
+       restarted load. Every load trigger during a sequence is held, so no
+       commit takes effect inside a capture.
+     - case check of every accepted capture against the set in use at each
+       row's multiply (all runs); bench ``capture_discard``,
+       ``range_update``, ``workload``
+   * - S5
+     - With the half-sample shift, a pair could pair a stale line sample with
+       the first sample after a reset, and the samples dropped at the start
+       and end of a run were not stated.
+     - minor
+     - No design change. An output pair is valid only when both source cycles
+       were valid, and the line's valids are cleared by reset and by a DESKEW
+       write. The specification now states which samples are dropped.
+     - case check of every band's output valids and shifted samples against
+       the input stream (all runs); bench ``deskew``

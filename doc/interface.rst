@@ -119,7 +119,15 @@ has no fold term. ``aligned[b]`` is the band's own deskewed sample, unchanged.
 in which ``band_in_valid[b]`` is low enters the line and the filters as two
 zero samples and leaves ``corr_out`` with valid low and data zero. With
 ``DESKEW_HALF`` set, an output pair is valid only when both cycles that it
-draws on were valid.
+draws on were valid, and it then leaves with valid low and data zero like any
+invalid pair. So with the shift, at the start of a run of valid cycles (after
+reset, after a gap, or after a DESKEW write, which clears the line's valids)
+the earlier sample of the run's first cycle is dropped from ``corr_out``, and
+at its end the later sample of its last cycle is dropped: a run of n valid
+cycles gives n-1 valid output pairs. No sample written before a reset or a
+DESKEW write is ever sent as valid. The filters see every sample as it is,
+and a sample of an invalid cycle as zero, so the dropped samples still enter
+the filter history.
 
 Terms
 ~~~~~
@@ -356,12 +364,16 @@ Adaptation sequence
 After reset the partition initializes its four coefficient banks to zero,
 which takes 64 cycles, then loads range 0 into the slices and commits it. Its
 state reads 1 (init) and then 5 (load) meanwhile. Until that commit a
-coefficient access and a START are answered BUSY and have no effect.
+coefficient access is answered BUSY and has no effect; a START is answered
+BUSY until the state is idle, from the fifth cycle after the commit (below).
 
 START in the idle state latches RANGE and begins a capture. START in any other
 state is answered BUSY. One sequence is: capture (with retries), correlate
 (one pass over the 256 rows), update, load and commit. With CONTINUOUS set, a
-new capture starts in the cycle after each commit. STOP ends a capture or
+new capture starts when the sequence's load has committed and settled (five
+cycles after its commit). A RANGE write or a host write to the active range in
+the commit cycle or the four after it restarts the load, and the new capture
+follows that load instead. STOP ends a capture or
 retry in progress and stops CONTINUOUS repeats; a correlate, update or load
 that has begun completes.
 
@@ -385,7 +397,11 @@ Loads and commits
 
 A load reads the 4 x TAPS words of the active range from each bank, sends them
 to the slices' shadow registers, and then commits, which swaps every slice to
-the new set in the same cycle. A load starts:
+the new set in the same cycle. The state stays 5 (load) for four cycles after
+each commit, until the first pair filtered wholly with the new set reaches
+``basis_in``; a capture begins only after that, so every row of a capture and
+its residual were made with the set of the latched range, and no commit takes
+effect inside a capture. A load starts:
 
 - at the end of every update;
 - after every accepted RANGE write (a load in progress restarts with the new

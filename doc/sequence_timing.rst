@@ -39,6 +39,8 @@ We use these names throughout.
        E = s + 256 + RD
    * - C
      - cycle in which ``coef_out_commit`` is high
+   * - K = C+4
+     - settle cycle of that commit: the last cycle of its state 5
 
 Register access
 ---------------
@@ -72,7 +74,8 @@ every other bank cycle free.
 ADAPT_CTRL writes are handled as follows:
 
 - START = 1 with the state idle in cycle Y begins a sequence (A = Y), and the
-  STOP bit of that write is ignored;
+  STOP bit of that write is ignored. The state is idle only from K+1 of the
+  last commit (see "Settle"), so a START in register cycle C to K is BUSY;
 - START = 1 in any other state is answered BUSY and changes nothing, not even
   CONTINUOUS;
 - START = 0 writes CONTINUOUS, and STOP = 1 acts in cycle Y as described under
@@ -120,15 +123,19 @@ out of reset. While ``rst_n`` is low, and in R, ADAPT_STATUS reads 1 (init).
      - 5
    * - C0 = F+75
      - R+76
-     - ``coef_out_commit``; coefficient accesses and START accepted from
-       ``cfg_in`` cycle C0 on
+     - ``coef_out_commit``; coefficient accesses accepted from ``cfg_in``
+       cycle C0 on
      - 5
-   * - F+76
-     - R+77
-     - idle
+   * - C0+1 to C0+4
+     - R+77 to R+80
+     - settle; the last of them is K0 = F+79
+     - 5
+   * - F+80
+     - R+81
+     - idle; START accepted from register cycle F+80 (``cfg_in`` cycle F+79)
      - 0
 
-With any ``TAPS``, C0 = F + 67 + SW. No host cycle can fall inside the
+With any ``TAPS``, C0 = F + 67 + SW and K0 = C0 + 4. No host cycle can fall inside the
 initialization, because coefficient accesses are refused until C0. A RANGE
 write during the zero writes changes only the range that the load reads. A
 RANGE write during the load restarts it as described under "Loads", which moves
@@ -229,10 +236,14 @@ With no host cycle and no dropped update, at TAPS = 2:
      - 5
    * - E+544
      - E+520+3SW
-     - ``coef_out_commit``
+     - ``coef_out_commit`` (C)
      - 5
-   * - E+545
-     - E+521+3SW
+   * - E+545 to E+548
+     - E+521+3SW to E+524+3SW
+     - settle (K = E+548)
+     - 5
+   * - E+549
+     - E+525+3SW
      - idle, or the next attempt's A with CONTINUOUS
      - 0 or 2
 
@@ -291,22 +302,42 @@ cycle Y, while the state is 5 (load) or 0 (idle):
 - a commit that had not yet appeared by cycle Y is cancelled;
 - from idle the state reads 5 from Y+1.
 
-A trigger in the commit cycle itself (Y = C) comes after the commit. It starts
-a new load, unless CONTINUOUS begins a capture in C+1; it is then held as for
-a capture.
+A trigger in the commit cycle itself or in its settle (Y = C to K) comes after
+the commit and restarts the load in the same way; the commit's settle ends
+without effect, and what it would have begun (the idle state or a continuous
+attempt) follows the restarted load's own settle instead.
 
 The same triggers while the state is 2, 3 or 4 are held and served by the load
 that ends the sequence. A trigger while the state is 1 (init) is served by the
 initialization's own load, which always reads the active range.
 
+Settle
+~~~~~~
+
+A committed set reaches the slices' ``coef_in_commit`` in C+1, through one
+register in the top, and is used for the pairs that enter the coefficient
+multiply from C+3. The pair multiplied in cycle m has its terms on
+``basis_in`` in m+2, and its corrected pair is the one whose residual the
+recombiner returns. So C+5 is the first ``basis_in`` cycle whose row, and the
+residual that goes with it, were made wholly with the new set. The state
+therefore stays 5 for the four cycles after every commit (the settle, C+1 to
+K = C+4) and a capture can begin at A = K+1 = C+5 at the earliest.
+
+Since every load trigger in state 2, 3 or 4 is held until the sequence's own
+load, and a START is accepted only in the idle state, the slices use one set
+through every capture: the set of the latched range as committed before A. No
+commit takes effect inside a capture.
+
 Continuous capture
 ~~~~~~~~~~~~~~~~~~
 
-With CONTINUOUS set in cycle C of a sequence's commit, and no STOP since its
-START, the next attempt begins at A = C+1, with the state 2 from C+1. RANGE and
+With CONTINUOUS set in the settle cycle K of a sequence's load (the load at
+the end of its update or after its dropped update, or a load that restarted
+one of these before its settle ended), and no STOP since its START, the next
+attempt begins at A = K+1 = C+5, with the state 2 from A. RANGE and
 RESID_DELAY are latched again at A, and the drop rule starts again from A. The
-commit of a load that only followed a RANGE write or a host write starts no
-capture.
+commit of a load that only followed a RANGE write or a host write in the idle
+state starts no capture.
 
 Stop
 ----
@@ -317,8 +348,8 @@ A STOP acts in its register cycle Y.
   ends without a verdict and without a count. The state is 0 from Y+1, or 5
   when a load trigger was held, with the load's first read in the first free
   bank cycle from Y+2 on.
-- State 3, 4 or 5 of a sequence: the sequence completes and no continuous
-  attempt follows it.
+- State 3, 4 or 5 of a sequence, its settle included: the sequence completes
+  and no continuous attempt follows it.
 - Idle or init: no effect.
 
 ADAPT_STATUS
@@ -333,21 +364,21 @@ ADAPT_STATUS, read by a packet in cycle t, gives the state in cycle t+1.
      - State
    * - reset to F+63
      - 1 (init)
-   * - F+64 to C0
+   * - F+64 to K0 = C0+4
      - 5 (load)
    * - A of a START (its register cycle)
      - 0 (idle)
-   * - A+1 to E+1 of the last attempt, or C+1 to E+1 for a continuous attempt
+   * - A+1 to E+1 of the last attempt, or A to E+1 for a continuous attempt
      - 2 (capture)
    * - E+2 to E+516
      - 3 (correlate)
    * - E+517 to the cycle before the last write's bank cycle, or to D
      - 4 (update)
-   * - the last write's bank cycle (or D+1) to C
+   * - the last write's bank cycle (or D+1) to K = C+4
      - 5 (load)
-   * - C+1 on
+   * - K+1 on
      - 0, or 2 with CONTINUOUS
-   * - Y+1 to C for a load from idle
+   * - Y+1 to K = C+4 for a load from idle
      - 5 (load)
 
 Counters

@@ -44,8 +44,28 @@ Where the documents leave a choice, the model takes these readings:
   zero samples and the history before them, and it is subtracted from band b.
 - With ``DESKEW_HALF`` set, each sample keeps the valid of its own input cycle
   in the filters. Only the output pair's valid is the AND of the two.
-- A STOP in the commit cycle of a continuous sequence also ends the repeat.
-  No run drives this case.
+- A load trigger in the settle of the initialization's load restarts that
+  load but leaves C0 where it was, so coefficient accesses stay accepted.
+- CONTINUOUS in the settle cycle K is taken as it was before K's own
+  register write.
+
+Case checks
+~~~~~~~~~~~
+
+After each run the generator checks two rules of the documents directly on
+the run, from the stimulus and the model's record of the set in use at the
+multiply, and fails when one is broken:
+
+- every kept capture was made with one coefficient set, the latched range's
+  as committed before the sequence began. From the pair of the sequence's
+  first row to the kept attempt's last row no commit and no enable change
+  takes effect. This check fails on the design before the commit settle
+  (a commit took effect in cycle 90 inside the workload's first capture);
+- every band's ``corr_out`` valid is the valid of its input cycle, or with
+  ``DESKEW_HALF`` the AND of two input cycles, wherever DESKEW has been stable
+  for 8 cycles. Where the estimates are zero, the valid pairs hold the
+  input's samples in the shifted order. Swapping the halves or dropping the
+  AND of the valids in a scratch copy of the model makes it fail.
 
 Cases
 -----
@@ -167,10 +187,13 @@ Runs
        packets before the residual window, RESID_DELAY changed between
        attempts, two kept captures in a row (the second updated with MU_SHIFT 0
        and a residual of a few LSB, so every bit of the gradient reaches the
-       coefficients), RANGE in the commit cycle of a continuous sequence, STOP
-       during a capture with a held load
+       coefficients), RANGE in the commit cycle of a continuous sequence, a
+       host write to the active range in the settle of the restarted load's
+       sequence and RANGE in the settle cycle of the load that it restarted,
+       STOP during a capture with a held load
      - DISCARD_COUNT, ADAPT_STATUS in every state, UPDATE_COUNT, coefficients
-     - R4, R3 (two captures in a row)
+     - R4, R3 (two captures in a row), S4 (restarts in the commit cycle and
+       the settle, the repeat after the restarted load)
    * - ``capture_stop``
      - STOP at residual row 100 and START two cycles later, a continuous
        sequence updated with MU_SHIFT 0, STOP in the first cycle of the
@@ -182,7 +205,8 @@ Runs
        during an update before and after the drop decision and during loads,
        host writes before, inside and after an update's read and write of one
        word (14 words kept over all four banks), host reads between the
-       update's reads and after its first write
+       update's reads and after its first write, STOP with CONTINUOUS in the
+       settle cycle after a dropped update
      - DROP_COUNT, UPDATE_COUNT, ADAPT_STATUS, words read back, commits seen in
        ``corr_out``
      - R5, R6, requests that meet on one bank
@@ -191,20 +215,22 @@ Runs
        the first commit and during a capture, 14 unknown addresses, 6 unknown
        opcodes, packets in every cycle alternating between the top, the
        adaptation's registers and its banks, START during a load begun from
-       idle, STOP in the verdict cycle of a failing attempt
+       idle, START in the settle cycle of that load (BUSY), STOP in the verdict
+       cycle of a failing attempt
      - every answer in order, read-back after each write, no discard counted
        after that STOP
      - R14, register map and status codes
    * - ``reset_traffic``
      - three resets of three or four cycles in mid-traffic at DESKEW 31, one
-       during a capture and one during a correlate pass, packets in flight at
-       each, RANGE writes during the zero writes and during the first load,
-       which restart it one, two, three and seven cycles before the commit it
-       would have made
+       during a capture retry, packets in flight at each, RANGE writes during
+       the zero writes and during the first load, which restart it one, two,
+       three and seven cycles before the commit it would have made, and after
+       a last reset band 1 at DESKEW 3 with HALF in runs of 6, 3, 1 and 8
+       valid cycles under the zero set
      - lost answers, cleared pipelines, the zero set after reset, accesses in
        the first accepted cycle after each reset (interface, Reset), BUSY up to
        the moved first commit
-     - R2, R12
+     - R2, R12, S5 (5, 2, 0 and 7 valid pairs from those runs)
    * - ``reset_random``
      - random packets of every kind and random band and residual gaps, seven
        resets of minimum length at seeded random cycles, two of them back to
@@ -233,52 +259,52 @@ figures below were measured in Verilator (``--binary --timing``, one thread).
      - 1,790
      - 1,785
      - 7
-     - 0.014
+     - 0.023
    * - ``band_gaps``
      - 1,300
      - 1,295
      - 118
-     - 0.010
+     - 0.016
    * - ``deskew``
      - 1,100
      - 1,095
      - 88
-     - 0.008
+     - 0.014
    * - ``rails``
      - 2,240
      - 2,235
      - 100
-     - 0.015
+     - 0.025
    * - ``capture_discard``
      - 2,950
      - 2,945
-     - 98
-     - 0.023
+     - 105
+     - 0.060
    * - ``capture_stop``
      - 1,500
      - 1,495
      - 110
-     - 0.022
+     - 0.040
    * - ``range_update``
      - 3,100
      - 3,095
-     - 281
-     - 0.032
+     - 285
+     - 0.038
    * - ``registers``
      - 760
      - 755
-     - 355
-     - 0.006
+     - 357
+     - 0.009
    * - ``reset_traffic``
      - 2,300
      - 2,295
-     - 251
-     - 0.025
+     - 252
+     - 0.028
    * - ``reset_random``
      - 2,600
      - 2,595
      - 257
-     - 0.023
+     - 0.031
 
 The ten runs take 0.18 s of simulation together, and about 20 s with the
 Verilator build.
@@ -299,17 +325,22 @@ Verilator build.
      - 14 on every band, at DESKEW 1, 12, 20 and 31
      - ``workload``
 
-We also ran:
+We also ran, on the RTL with the commit settle:
 
-- every run in the four-state simulator with seeds 1 and 2, and
-  ``reset_random`` with a random two-state start of the top (seeds 1 to 3). All
-  pass, so no checked output is unknown from the fifth cycle of the first
-  reset on;
-- ``reset_random``, ``reset_traffic`` and ``workload`` in Verilator from random
-  initial values (``--x-initial unique``, ``+verilator+rand+reset+2``, seeds 1
-  to 3). All pass;
+- every run in the four-state simulator with seeds 1 and 2. All pass, so no
+  checked output is unknown from the fifth cycle of the first reset on;
+- ``workload`` and ``capture_discard`` with the sequencer from before the
+  commit settle. Both fail, at cycles 1723 and 1922, where the updated
+  coefficients first show in ``corr_out``.
+
+On the RTL before the settle, and not repeated since:
+
+- ``reset_random`` in the four-state simulator with a random two-state start
+  of the top (seeds 1 to 3), and ``reset_random``, ``reset_traffic`` and
+  ``workload`` in Verilator from random initial values (``--x-initial
+  unique``, ``+verilator+rand+reset+2``, seeds 1 to 3). All passed;
 - the bench on a case with one corrupted corrected sample, a truncated case, a
-  missing case, and without ``+period_ns`` or ``+test``. Each fails with
+  missing case, and without ``+period_ns`` or ``+test``. Each failed with
   ``BENCH FAIL`` and exit code 1 in both simulators, the first at the corrupted
   cycle (697) and signal.
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import math
 import pathlib
 import random
@@ -10,19 +11,21 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from nlc_model import (  # noqa: E402
     ADDR_ADAPT_CTRL, ADDR_ADAPT_STATUS, ADDR_COEF, ADDR_COEF_HIGH, ADDR_DESKEW,
     ADDR_DISCARD_COUNT, ADDR_DROP_COUNT, ADDR_ENABLE, ADDR_ID, ADDR_MU_SHIFT,
-    ADDR_RANGE, ADDR_RESID_DELAY, ADDR_UPDATE_COUNT, BANDS, BANK_WORDS,
+    ADDR_RANGE, ADDR_RESID_DELAY, ADDR_UPDATE_COUNT, BANDS, BANK_WORDS, BUSY,
     CONTINUOUS, COEF_MASK, Cycle, Engine, OP_READ, OP_WRITE, SET_WORDS, START,
-    STOP, Timing, join_pair, packet, word_index,
+    STOP, TAPS, Timing, join_pair, packet, word_index,
 )
 
 MAGIC = 0x4E4C4331
 MAX_CYCLES = 8192
 SCRIPT = "model/generate_cases.py"
 
-# First packet cycle, counted from the cycle in which rst_n rises, whose
-# coefficient access or START the adaptation accepts after initialization.
+# First packet cycles, counted from the cycle in which rst_n rises, whose
+# coefficient access and whose START the adaptation accepts after
+# initialization. START waits for the initial commit's settle.
 READY = (Timing.RESET_DELAY + Timing.FIRST_ZERO_WRITE + Timing.ZERO_WRITES + SET_WORDS - 1
          + Timing.COMMIT - Timing.ADAPT_CFG_IN)
+START_READY = READY + Timing.SETTLE
 
 
 class Scenario:
@@ -197,9 +200,150 @@ def start_of(scenario, packet_cycle, resid_delay):
     return first, first + resid_delay + Timing.CAPTURE_ROWS - 1
 
 
+def restarted_commit(register_cycle):
+    """Commit of a load restarted in a register cycle, with no host cycle after it."""
+    return register_cycle + Timing.RESTART_FIRST_READ + SET_WORDS - 1 + Timing.COMMIT
+
+
+def next_attempt(commit):
+    """A of the continuous attempt that follows a commit's settle."""
+    return commit + Timing.SETTLE + Timing.NEXT_ATTEMPT
+
+
 def expect(condition, message):
     if not condition:
         raise SystemExit(f"generate_cases: {message}")
+
+
+def check_captures(s):
+    """Every accepted capture was made with one set, the latched range's.
+
+    Row i of an attempt holds the terms of the pair that entered the
+    coefficient multiply in cycle A+i-2, and its residual is that pair's
+    corrected output. At the sequence's first row the set in use must equal
+    the latched range's words, and from there to the accepted attempt's last
+    row no commit nor enable change may take effect. Retries count from the
+    sequence's first attempt, since host writes held during a sequence change
+    the bank but not the slices.
+    """
+    engine = s.engine
+    lag = Timing.BASIS_IN - Timing.MULTIPLY
+    attempts = s.events("attempt")
+    accepted = 0
+    misses = []
+
+    def expect(condition, message):
+        if not condition:
+            misses.append(message)
+
+    for _, verdict, bad in s.events("verdict"):
+        if bad:
+            continue
+        _, start, latched, _, sequence_start = [a for a in attempts if a[1] < verdict][-1]
+        _, _, _, words, _ = [a for a in attempts if a[1] == sequence_start][-1]
+        first = sequence_start - lag
+        last = start + Timing.CAPTURE_ROWS - 1 - lag
+        for band in range(BANDS):
+            in_use = engine.in_use[band]
+            expect(in_use.at(first) == words[band],
+                   f"{s.name}: capture from cycle {sequence_start} used another set than range "
+                   f"{latched}'s in band {band}")
+            changes = [c for c, value in in_use.changes[1:] if first < c <= last]
+            expect(not changes, f"{s.name}: a commit took effect in cycle {changes[:1]} inside "
+                   f"the capture from cycle {sequence_start}")
+            changes = [c for c, value in engine.enables[band].changes[1:] if first < c <= last]
+            expect(not changes, f"{s.name}: an enable change took effect in cycle {changes[:1]} "
+                   f"inside the capture from cycle {sequence_start}")
+        accepted += 1
+    if misses:
+        raise SystemExit("generate_cases: " + "\n  ".join(misses))
+    return accepted
+
+
+def check_half_shift(s):
+    """Every band's output valid, and its samples under a zero estimate, from its input.
+
+    The pair that entered band_in in cycle c leaves corr_out in c+14+D. With
+    DESKEW_HALF it is valid only when cycles c-1 and c were, and holds the
+    later sample of c-1 low and the earlier sample of c high. Only input
+    cycles whose DESKEW setting held, without a reset, from a margin before
+    c to a margin after the output are compared.
+    """
+    margin = 8
+    length = len(s)
+    in_reset = [c < Timing.RESET_DELAY or s.cycles[c - Timing.RESET_DELAY].rst_n == 0
+                for c in range(length)]
+    lag = Timing.CORR_OUT - Timing.MULTIPLY
+    pairs = 0
+    values = 0
+    misses = []
+    for band in range(BANDS):
+        # Setting in force per input cycle
+        setting = []
+        changed = []
+        pending = {}
+        current = (1, 0)
+        for cycle, entry in enumerate(s.cycles):
+            if in_reset[cycle]:
+                current = (1, 0)
+                pending = {}
+                changed.append(cycle)
+            elif cycle in pending:
+                current = pending.pop(cycle)
+                changed.append(cycle)
+            if not in_reset[cycle] and entry.resid_config:
+                word = entry.resid_data[0]
+                if (word >> 28 == OP_WRITE and (word >> 16) & 0xFFF == ADDR_DESKEW + band
+                        and word & 0x1F):
+                    pending[cycle + Timing.DESKEW_CLEAR] = (word & 0x1F, (word >> 5) & 1)
+            setting.append(current)
+
+        # Expected outputs
+        valid = [(entry.band_valid >> band) & 1 for entry in s.cycles]
+        data = [entry.band_data[band] & 0xFFFFFFFF for entry in s.cycles]
+        for cycle in range(1, length):
+            cycles, half = setting[cycle]
+            out = cycle + Timing.CORR_OUT + cycles
+            if out >= length:
+                continue
+            near = bisect.bisect_left(changed, cycle - margin)
+            if near < len(changed) and changed[near] <= out + margin:
+                continue
+            if half:
+                expected = valid[cycle - 1] & valid[cycle]
+                word = (data[cycle - 1] >> 16) | ((data[cycle] & 0xFFFF) << 16)
+            else:
+                expected = valid[cycle]
+                word = data[cycle]
+            output = s.outputs[out]
+            got = (output.corr_valid >> band) & 1
+            value = output.corr_data[band] & 0xFFFFFFFF
+            pairs += 1
+            if got != expected:
+                misses.append(f"{s.name}: band {band} input cycle {cycle} (DESKEW {cycles}, "
+                              f"HALF {half}): corr_out valid {got} in cycle {out}, "
+                              f"expected {expected}")
+                continue
+            if not expected:
+                if value:
+                    misses.append(f"{s.name}: band {band} corr_out {value:08x} while invalid "
+                                  f"in cycle {out}")
+                continue
+            multiply = out - lag
+            own = s.engine.in_use[band].at(multiply)[:2 * TAPS]
+            silent = not any(own) or not s.engine.enables[band].at(multiply)[0]
+            if band > 0:
+                fold = s.engine.in_use[band - 1].at(multiply)[2 * TAPS:]
+                silent &= not any(fold) or not s.engine.enables[band - 1].at(multiply)[1]
+            if not silent:
+                continue
+            values += 1
+            if value != word:
+                misses.append(f"{s.name}: band {band} corr_out {value:08x} in cycle {out}, "
+                              f"expected {word:08x} from input cycle {cycle} (HALF {half})")
+    if misses:
+        raise SystemExit("generate_cases: " + "\n  ".join(misses[:20]))
+    return pairs, values
 
 
 # SCENARIOS
@@ -222,7 +366,7 @@ def workload():
     s.measure(first + Timing.CORR_OUT + max(deskew), len(s))
     s.recombiner(loop)
 
-    start = released + READY + 2
+    start = released + START_READY + 2
     s.write(start, ADDR_ADAPT_CTRL, START | CONTINUOUS)
     s.run()
     expect(len(s.events("update")) == 2, "workload: two updates expected")
@@ -389,7 +533,8 @@ def rails():
 
 
 def capture_discard():
-    """A packet, a residual gap and a band gap in the capture windows, then two captures."""
+    """A packet, a residual gap and a band gap in the capture windows, then two captures
+    whose loads restart in their settle."""
     s = Scenario("capture_discard", 5, 2950)
     released = s.reset(0, 6)
     delay = 40
@@ -431,22 +576,44 @@ def capture_discard():
     s.read(end + 535, ADDR_ADAPT_STATUS)
     s.read(end + 539, ADDR_UPDATE_COUNT)
     commit = end + 544
-    # RANGE 1 in the commit cycle is held, since the continuous capture
-    # begins in the next cycle, and is served by that sequence's load.
+    # RANGE 1 in the commit cycle restarts the load, and the continuous
+    # capture follows the restarted load's settle.
     s.write(commit - 4, ADDR_RANGE, 1)
-    first, end = commit + 1, commit + 1 + delay + 255
+    timeline = [("commit", commit), ("restart", commit)]
+    commit = restarted_commit(commit)
+    first = next_attempt(commit)
+    end = first + delay + 255
+    timeline += [("commit", commit), ("attempt", first)]
     s.read(first - 1, ADDR_ADAPT_STATUS)
     s.read(end + 20, ADDR_ADAPT_STATUS)
     # MU_SHIFT 0 and a residual of a few LSB keep every bit of the gradient.
     s.write(end + 21, ADDR_MU_SHIFT, 0)
     s.resid(first + delay - Timing.RESID_PORT - 2, end + 2, scale=3)
     commit = end + 544
+    # A host write to the active range in the first settle cycle, and RANGE 0
+    # in the last settle cycle of the load that it restarts, each restart the
+    # load again. The third continuous capture follows the second restart.
+    restart = commit + 1
+    s.write(restart - 5, ADDR_COEF_HIGH, 0x012)
+    s.write(restart - 4, ADDR_COEF + 64 * 1 + SET_WORDS + 1, 0x3456)
+    timeline += [("commit", commit), ("restart", restart)]
+    commit = restarted_commit(restart)
+    restart = commit + Timing.SETTLE
+    s.read(restart - 5, ADDR_ADAPT_STATUS)
+    s.write(restart - 4, ADDR_RANGE, 0)
+    s.read(restart - 3, ADDR_ADAPT_STATUS)
+    timeline += [("commit", commit), ("restart", restart)]
+    commit = restarted_commit(restart)
+    first = next_attempt(commit)
+    timeline += [("commit", commit), ("attempt", first)]
+    s.read(first - 5, ADDR_ADAPT_STATUS)
+    s.read(first - 4, ADDR_ADAPT_STATUS)
     # The third continuous capture is stopped in its basis-only part, with a
     # host write to the active range held since the capture began.
-    s.read(commit + 3, ADDR_ADAPT_STATUS)
-    stop = commit + 10
+    s.read(first + 2, ADDR_ADAPT_STATUS)
+    stop = first + 9
     s.write(stop - 5, ADDR_COEF_HIGH, 0x0AB)
-    s.write(stop - 4, ADDR_COEF + 64 * 2 + SET_WORDS + 6, 0xCDEF)
+    s.write(stop - 4, ADDR_COEF + 64 * 2 + 6, 0xCDEF)
     s.write(stop, ADDR_ADAPT_CTRL, STOP)
     s.read(stop + 1, ADDR_ADAPT_STATUS)
     s.read(stop + 2, ADDR_UPDATE_COUNT)
@@ -457,7 +624,10 @@ def capture_discard():
         s.read(stop + 20 + band, ADDR_COEF + 64 * band + SET_WORDS + 1)
     s.run()
     commits = [e[2] for e in s.events("commit")]
-    expect(commits[-3:] == ["sequence", "sequence", "host"], f"capture_discard: commits {commits}")
+    expect(commits[-6:] == ["sequence"] * 5 + ["host"], f"capture_discard: commits {commits}")
+    seen = [e[:2] for e in s.engine.adaptation.trace
+            if e[0] in ("commit", "restart", "attempt") and e[1] >= timeline[0][1]]
+    expect(seen[:len(timeline)] == timeline, f"capture_discard: commits and restarts {seen}")
     verdicts = [e[2] for e in s.events("verdict")]
     expect(verdicts == [True, True, True, False, False], f"capture_discard: verdicts {verdicts}")
     return s
@@ -492,14 +662,14 @@ def capture_stop():
     s.read(first + 10 - Timing.RESID_PORT, ADDR_ADAPT_STATUS)
     s.cycles[first + 20 - Timing.RESID_PORT].resid_valid = 0
     s.read(end + 10, ADDR_DISCARD_COUNT)
-    commit = end + 544
+    repeat = next_attempt(end + 544)
 
     # STOP in the first cycle of the continuous attempt ends it at once.
-    s.write(commit + 1 - Timing.ADAPT_CFG_IN - Timing.REGISTER_CYCLE, ADDR_ADAPT_CTRL, STOP)
-    s.read(commit - 2, ADDR_ADAPT_STATUS)
-    s.read(commit - 1, ADDR_ADAPT_STATUS)
-    s.read(commit + 1, ADDR_ADAPT_STATUS)
-    cycle = commit + 10
+    s.write(repeat - Timing.ADAPT_CFG_IN - Timing.REGISTER_CYCLE, ADDR_ADAPT_CTRL, STOP)
+    s.read(repeat - 5, ADDR_ADAPT_STATUS)
+    s.read(repeat - 3, ADDR_ADAPT_STATUS)
+    s.read(repeat, ADDR_ADAPT_STATUS)
+    cycle = repeat + 9
     for band in range(BANDS):
         for word in range(SET_WORDS):
             cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
@@ -509,11 +679,14 @@ def capture_stop():
     verdicts = [e[2] for e in s.events("verdict")]
     expect(verdicts == [False], f"capture_stop: verdicts {verdicts}")
     expect(len(s.events("update")) == 1, "capture_stop: one update expected")
+    attempts = [e[1] for e in s.events("attempt")]
+    expect(attempts[-1] == repeat, f"capture_stop: attempts {attempts}")
     return s
 
 
 def range_update():
-    """Range changes during updates and loads, dropped updates and host writes meeting an update."""
+    """Range changes during updates and loads, dropped updates, host writes meeting an update
+    and STOP in a settle."""
     s = Scenario("range_update", 6, 3100)
     released = s.reset(0, 6)
     cycle = s.write(released + 4, ADDR_MU_SHIFT, 9)
@@ -576,14 +749,22 @@ def range_update():
         for word in range(SET_WORDS):
             cycle = s.read(cycle, ADDR_COEF + 64 * band + base + word)
 
-    # Sequence 3 on range 1: RANGE 0 during the update, before the drop decision.
+    # Sequence 3 on range 1, continuous: RANGE 0 during the update, before
+    # the drop decision. STOP in the settle cycle of the load that follows the
+    # drop ends the repeat, while CONTINUOUS stays set.
     start = cycle + 10
-    s.write(start, ADDR_ADAPT_CTRL, START)
+    s.write(start, ADDR_ADAPT_CTRL, START | CONTINUOUS)
     first, end = start_of(s, start, 0)
     s.write(end + 522 - 4, ADDR_RANGE, 0)
     s.read(end + 524 - 4, ADDR_ADAPT_STATUS)
     s.read(end + 527 - 4, ADDR_DROP_COUNT)
     s.read(end + 528 - 4, ADDR_ADAPT_STATUS)
+    commit = end + 537
+    settled = commit + Timing.SETTLE
+    s.read(settled - 5, ADDR_ADAPT_STATUS)
+    s.write(settled - 4, ADDR_ADAPT_CTRL, STOP | CONTINUOUS)
+    s.read(settled - 3, ADDR_ADAPT_STATUS)
+    s.read(settled - 2, ADDR_ADAPT_CTRL)
 
     # Loads restarted by RANGE writes and by a host write in the active range.
     cycle = end + 560
@@ -602,6 +783,10 @@ def range_update():
     kept = {(e[2], e[3] % SET_WORDS) for e in s.events("kept")}
     expect(kept == set(between) - {(3, 4), (3, 7)}, f"range_update: kept {sorted(kept)}")
     expect(len(s.events("update")) == 1, "range_update: one update expected")
+    expect(("commit", commit, "sequence") in s.events("commit"),
+           f"range_update: no commit of sequence 3 in cycle {commit}")
+    attempts = [e[1] for e in s.events("attempt")]
+    expect(attempts[-1] == first, f"range_update: attempts {attempts} after STOP in the settle")
     return s
 
 
@@ -675,11 +860,15 @@ def registers():
         cycle = s.read(cycle, address)
         cycle = s.read(cycle, ADDR_ID)
 
-    # START during a load begun from idle is BUSY.
-    cycle = s.write(cycle + 20, ADDR_RANGE, 4)
+    # START during a load begun from idle is BUSY, in its settle cycle too.
+    loaded = cycle + 20
+    cycle = s.write(loaded, ADDR_RANGE, 4)
     cycle = s.write(cycle, ADDR_ADAPT_CTRL, START)
     cycle = s.read(cycle, ADDR_ADAPT_STATUS)
     cycle = s.write(cycle + 8, ADDR_ADAPT_CTRL, START)
+    cycle = s.read(cycle, ADDR_ADAPT_STATUS)
+    in_settle = restarted_commit(loaded + 4) + Timing.SETTLE - 4
+    cycle = s.write(in_settle, ADDR_ADAPT_CTRL, START)
     cycle = s.read(cycle, ADDR_ADAPT_STATUS)
     cycle = s.write(cycle + 20, ADDR_RANGE, 0) + 20
 
@@ -706,6 +895,8 @@ def registers():
     s.read(end + 1 - 4 + 3, ADDR_ADAPT_STATUS)
     s.run()
     expect(not s.events("verdict"), "registers: the stopped attempt reached a verdict")
+    answer = dict(s.statuses()).get(in_settle + Timing.RESPONSE, 0) >> 28
+    expect(answer == BUSY, f"registers: START in the settle cycle answered {answer}")
     answered = len(s.statuses())
     sent = sum(c.resid_config for c in s.cycles)
     expect(answered == sent, f"registers: {sent} packets, {answered} answers")
@@ -713,7 +904,8 @@ def registers():
 
 
 def reset_traffic():
-    """Resets in mid-traffic at DESKEW 31, and accesses in the first cycle after each."""
+    """Resets in mid-traffic at DESKEW 31, accesses in the first cycle after each, and a
+    burst with HALF after the last."""
     s = Scenario("reset_traffic", 8, 2300)
     released = s.reset(0, 6)
     cycle = released + 4
@@ -785,10 +977,23 @@ def reset_traffic():
     cycle = s.coef_set(cycle, s.random_set(0.1))
     for band in range(BANDS):
         cycle = s.read(cycle, ADDR_COEF + 64 * band + 3)
+
+    # Band 1 at DESKEW 3 with HALF from the first packet after a last reset,
+    # under the zero set: runs of 6, 3, 1 and 8 valid cycles, then a long gap.
+    released = s.reset(cycle + 40, 3)
+    s.write(released + Timing.RESET_DELAY, ADDR_DESKEW + 1, 3 | 1 << 5)
+    burst = released + 40
+    pattern = [1] * 6 + [0] + [1] * 3 + [0, 0] + [1] + [0] + [1] * 8
+    s.band(1, released, burst + len(pattern) + 60,
+           valid=lambda c: burst <= c < burst + len(pattern) and pattern[c - burst])
+    s.band(1, burst + len(pattern) + 60, len(s) - 20, valid=s.gaps(0.03))
     s.run()
     restarts = [e for e in s.events("restart") if e[2] == "init"]
     expect(len(restarts) == 4, f"reset_traffic: restarts of the initial load {restarts}")
-    expect(len(s.events("reset")) >= 4, "reset_traffic: resets missing")
+    expect(len(s.events("reset")) >= 5, "reset_traffic: resets missing")
+    out = burst + Timing.CORR_OUT + 3
+    pairs = sum((o.corr_valid >> 1) & 1 for o in s.outputs[out - 5:out + len(pattern) + 5])
+    expect(pairs == 5 + 2 + 0 + 7, f"reset_traffic: {pairs} valid pairs from the burst on band 1")
     return s
 
 
@@ -828,7 +1033,6 @@ def reset_random():
         s.packet(cycle, rng.choices(choices, weights)[0]())
         cycle += 1 if rng.random() < 0.3 else rng.randint(2, 25)
     s.run()
-    expect(not s.events("stop_at_commit"), "reset_random: STOP met a commit; change the seed")
     return s
 
 
@@ -848,9 +1052,12 @@ def main():
         raise SystemExit(f"generate_cases: unknown run in {arguments.names}")
     for make in chosen:
         scenario = make()
+        captures = check_captures(scenario)
+        pairs, values = check_half_shift(scenario)
         path = scenario.write_file(folder)
         statuses = len(scenario.statuses())
-        print(f"{path}: {len(scenario)} cycles, {statuses} answers")
+        print(f"{path}: {len(scenario)} cycles, {statuses} answers, {captures} captures, "
+              f"{pairs} pairs of which {values} with their samples checked")
 
 
 if __name__ == "__main__":

@@ -88,10 +88,11 @@ class Timing:
     ZERO_WRITES = BANK_WORDS
     BEAT = 2                       # load read in bank cycle X, beat in X+2
     COMMIT = 3                     # commit in X+3 after the last load read
+    SETTLE = 4                     # state 5 through K = C+4 after every commit
     RESTART_FIRST_READ = 2         # restarted load reads from Y+2
     CAPTURE_ROWS = 256
     VERDICT = 1                    # verdict on an attempt in E+1
-    NEXT_ATTEMPT = 1               # retry in E+1, continuous attempt in C+1
+    NEXT_ATTEMPT = 1               # retry in E+1, continuous attempt in K+1
     CORRELATE_STATE = 2            # state 3 from E+2
     MU_LATCH = 516                 # MU_SHIFT taken as in E+516
     UPDATE_BEGIN = 517             # state 4 in E+517
@@ -312,7 +313,7 @@ class Adaptation:
         self.held = False
         self.sequence = None
         self.attempt = None
-        self.commit_here = None
+        self.settle = None
 
     # BANK SCHEDULE
     def queue_load(self, kind, earliest):
@@ -409,6 +410,11 @@ class Adaptation:
 
     # CAPTURE
     def begin_attempt(self, cycle, resid_delay):
+        latched = self.sequence["range"]
+        self.trace.append(("attempt", cycle, latched,
+                           tuple(tuple(self.banks[b][SET_WORDS * latched:SET_WORDS * (latched + 1)])
+                                 for b in range(BANDS)),
+                           self.sequence["start"]))
         self.attempt = {
             "start": cycle,
             "delay": resid_delay,
@@ -445,15 +451,15 @@ class Adaptation:
 
     # LOAD TRIGGERS AND STOP
     def trigger(self, cycle):
-        if self.commit_here is not None:
-            kind, continuing = self.commit_here
-            if continuing:
-                self.held = True
-            else:
-                self.queue_load("host", cycle + Timing.RESTART_FIRST_READ)
-                self.state_next[cycle + 1] = LOAD
-            return
-        if self.state == LOAD:
+        if self.state == LOAD and self.settle is not None:
+            # A trigger in C..K ends the settle without effect. A sequence's
+            # load keeps its kind, so the continuous repeat follows the
+            # restarted load's settle. Any other becomes a host load, which
+            # leaves C0 where it was.
+            kind = "sequence" if self.settle["kind"] == "sequence" else "host"
+            self.settle = None
+            self.restart_load(cycle, kind)
+        elif self.state == LOAD:
             self.restart_load(cycle, self.load_kind)
         elif self.state == IDLE:
             self.restart_load(cycle, "host")
@@ -474,12 +480,6 @@ class Adaptation:
                 self.state_next[cycle + 1] = IDLE
         elif self.state in (CORRELATE, UPDATE, LOAD) and self.sequence is not None:
             self.sequence["stopped"] = True
-        elif self.commit_here is not None and self.commit_here[1]:
-            # STOP in the commit cycle itself also ends the continuous repeat.
-            self.trace.append(("stop_at_commit", cycle))
-            self.events.pop(cycle + 1, None)
-            self.held = False
-            self.state_next[cycle + 1] = IDLE
 
     # REGISTERS
     def access(self, cycle, request, during, accepted, host_data):
@@ -579,28 +579,31 @@ class Adaptation:
         # Beats and commits
         beat = self.beats.pop(cycle, None)
         commit = self.commits.pop(cycle, None)
-        self.commit_here = None
         if commit is not None:
             self.trace.append(("commit", cycle, commit))
-            continuing = False
             if commit == "init":
                 self.c0 = cycle
-            if commit == "sequence":
-                stopped = self.sequence["stopped"]
-                self.sequence = None
-                continuing = during["continuous"] and not stopped
-            self.held = False if not continuing else self.held
-            if continuing:
-                self.events[cycle + Timing.NEXT_ATTEMPT] = "attempt"
-                self.state_next[cycle + Timing.NEXT_ATTEMPT] = CAPTURE
-            else:
-                self.state_next[cycle + 1] = IDLE
-            self.commit_here = (commit, continuing)
+            self.settle = {"end": cycle + Timing.SETTLE, "kind": commit}
 
         # Register cycle of a packet
         response = None
         if request is not None:
             response = self.access(cycle, request, during, host is not None, host_data)
+
+        # End of the settle
+        # It follows the packet because a trigger or a STOP in K still counts.
+        # CONTINUOUS is taken as it was before K's own write.
+        if self.settle is not None and cycle == self.settle["end"]:
+            continuing = False
+            if self.settle["kind"] == "sequence":
+                continuing = during["continuous"] and not self.sequence["stopped"]
+                self.sequence = None
+            self.settle = None
+            if continuing:
+                self.events[cycle + Timing.NEXT_ATTEMPT] = "attempt"
+                self.state_next[cycle + Timing.NEXT_ATTEMPT] = CAPTURE
+            else:
+                self.state_next[cycle + 1] = IDLE
 
         # Capture rows and the verdict
         if self.attempt is not None:

@@ -75,6 +75,7 @@ module adapt_sequencer
   logic [INDEX_BITS:0]     load_step_q;
   logic [2:0]              commit_pipe_q;
   logic                    commit_q;
+  logic [3:0]              settle_q;            // cycles after a commit
   logic [3:0][SET_WORDS-1:0] kill_q;
   logic [15:0]             discard_count_q;
   logic [15:0]             drop_count_q;
@@ -103,13 +104,21 @@ module adapt_sequencer
   assign go = ~host_access;
   assign load_trigger = range_write | host_write_active;
 
+  // SETTLE
+  // The state stays in load for four cycles after a commit. The new set reaches
+  // the multiply in C+3 and that pair's terms reach basis_in in C+5, so no
+  // captured row or its residual is ever made with the previous set.
+  logic settled;
+
+  assign settled = settle_q[3];
+
   // CAPTURE ATTEMPTS
   logic repeat_now;
   logic retry;
   logic sequence_begin;
   logic pass_begin;
 
-  assign repeat_now = commit_q & seq_active_q & continuous & ~stop_request;
+  assign repeat_now = settled & seq_active_q & continuous & ~stop_request & ~load_trigger;
   assign retry = in_capture & window_done & window_discard & ~stop_request;
   assign sequence_begin = start_accept | (repeat_q & ~stop_request);
   assign capture_begin = sequence_begin | retry;
@@ -238,7 +247,7 @@ module adapt_sequencer
         end
       end
       STATE_LOAD: begin
-        if (commit_q) begin
+        if (settled) begin
           if (repeat_now) begin
             state_next = STATE_CAPTURE;
           end else if (load_trigger) begin
@@ -274,6 +283,7 @@ module adapt_sequencer
       load_step_q <= '0;
       commit_pipe_q <= '0;
       commit_q <= 1'b0;
+      settle_q <= '0;
       kill_q <= '0;
     end else begin
       state_q <= state_next;
@@ -284,14 +294,14 @@ module adapt_sequencer
 
       if (start_accept) begin
         seq_active_q <= 1'b1;
-      end else if (stop_request || (commit_q && !repeat_now)) begin
+      end else if (stop_request || (settled && !repeat_now && !load_trigger)) begin
         seq_active_q <= 1'b0;
       end
       repeat_q <= repeat_now;
 
       if (load_entry) begin
         pending_q <= 1'b0;
-      end else if (load_trigger && (in_capture || in_correlate || in_update || repeat_now)) begin
+      end else if (load_trigger && (in_capture || in_correlate || in_update)) begin
         pending_q <= 1'b1;
       end
 
@@ -339,6 +349,7 @@ module adapt_sequencer
       commit_pipe_q[1] <= commit_pipe_q[0] & ~load_restart;
       commit_pipe_q[2] <= commit_pipe_q[1] & ~load_restart;
       commit_q <= commit_pipe_q[2] & ~load_restart;
+      settle_q <= {settle_q[2:0], commit_q} & {4{~load_restart}};
       init_done_q <= init_done_q | (commit_pipe_q[2] & ~load_restart);
     end
   end
