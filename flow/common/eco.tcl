@@ -37,8 +37,8 @@ if {$misses} {
     dict set before [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
-  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
   detailed_placement
 
   # NETS TO ROUTE AGAIN

@@ -59,6 +59,9 @@ export ROUTE_GATE_HOLD_PS ?= 5
 # Ends under the floor get hold buffers up to the margin, in picoseconds.
 export ECO_HOLD_FLOOR_PS ?= 0
 export ECO_HOLD_MARGIN_PS ?= 5
+# The final extraction, after metal fill, read setup up to 2.1 ps below the
+# ECO's own on the adaptation partition, so the repairs keep 5 ps in hand.
+export ECO_SETUP_MARGIN_PS ?= 5
 
 # FINAL
 # The deskew line and the other fake memories have no layout.
