@@ -348,7 +348,7 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage and mutant checks pass at every level with the
-ten runs:
+ten runs (the CI function runs of the RTL with the commit settle):
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +361,7 @@ ten runs:
    * - ``lockhart_nlc``
      - 99.2 %
      - 98.3 %
-     - 28 of 30
+     - 27 of 30
      - 20 of 20
    * - ``band_slice``
      - 97.8 %
@@ -371,29 +371,43 @@ ten runs:
    * - ``adaptation``
      - 99.5 %
      - 99.5 %
-     - 29 of 30
-     - 17 of 20
+     - 30 of 30
+     - 18 of 20
 
 The lines and branches that no run reaches are the saturation arms of the
 square and the cube, which the input clamp makes unreachable, and the default
 arm of the sequencer's state decode.
 
-Each survivor was planted by hand where a test could reach it. Those left are:
+The mutants are drawn again whenever the RTL changes. The survivors of the
+current draw, on the RTL with the commit settle, are listed below. The first
+four kinds were planted by hand in the RTL before the settle, where a test
+could reach them. The last three were analysed by reading the RTL only.
 
-- bit 7 of UPDATE_COUNT stuck at 0, which needs 128 updates;
+- bit 7 of UPDATE_COUNT stuck at 0, which needs 128 updates (top);
 - the residual SRAM's clock inverted, which zero-delay simulation cannot tell
-  apart because the correlate pass holds each row for two cycles;
-- the commit pipeline without its reset, which any reset of three cycles or
-  more flushes;
-- the write enable of RESID_DELAY forced, which changes nothing because the
-  configuration registers are clocked through a gate that opens only on an
-  accepted write;
-- shadow word 7 of a slice written in every cycle, which always holds the last
-  beat of a load;
+  apart because the correlate pass holds each row for two cycles (top);
+- a shadow word of a slice written in every cycle, which always holds the
+  last beat of a load (slice, two mutants);
 - a low bit of a fold partial product and an upper bit of the square sum,
-  which the rounding of the estimate hides on all but rare data;
-- the update-read flag of the banks and the row load of the correlate pass,
-  which were not analysed further.
+  which the rounding of the estimate hides on all but rare data (slice);
+- the update-read flag of the banks forced on every bank operation, which
+  only loads the accumulators during loads and the zero writes, while they
+  hold no live sum (every pass clears them, and no load or zero write falls
+  between a pass and its update) (adaptation);
+- the row load of the correlate pass held on after the last row, which
+  reloads the row register with the same data, because no capture bank is
+  read or written between the last row read and the end of the pass
+  (adaptation);
+- bit 18 of the reset value of the correlator's selected gradient, which
+  reaches only the shifted gradient of the first update read's own cycle,
+  and that value is replaced before any sum is loaded (top).
+
+The commit pipeline without its reset survived the earlier draws, since a
+reset of three cycles or more flushes it unless its first cycle is the issue
+cycle of a load's last read. ``reset_traffic`` now places a reset there and
+checks that a coefficient access during the next initialization is BUSY. With
+the mutant planted by hand the run fails at cycle 1501, and the adaptation's draw
+catches it.
 
 Open items
 ----------
@@ -401,10 +415,8 @@ Open items
 - The Register access section of the sequence-timing note still takes RANGE
   from ``data[2:0]`` and MU_SHIFT from ``data[5:0]``. The interface judges the
   whole 16-bit value, and the model and the RTL follow the interface.
-- No run drives a STOP in the commit cycle of a continuous sequence, or a load
-  restart during a sequence's own load with CONTINUOUS set. The documents do
-  not say whether the commit of such a restarted load starts the next capture.
 - ``scan_out`` is not checked, since every run is in functional mode.
 - The bench has not yet run on a synthesized or routed netlist.
-- Nothing in CI regenerates the cases. After a change to the model, run the
-  generator and commit ``tests/cases`` with it.
+- CI regenerates the cases and fails when they differ from ``tests/cases``,
+  so after a change to the model the generator's output must be committed
+  with it.

@@ -978,6 +978,15 @@ def reset_traffic():
     for band in range(BANDS):
         cycle = s.read(cycle, ADDR_COEF + 64 * band + 3)
 
+    # A reset whose first cycle in the logic is the issue cycle of the initial
+    # load's last read, so that read's commit must not appear after the reset.
+    released = s.reset(cycle + 40, 3)
+    cut_commit = released + READY + Timing.ADAPT_CFG_IN
+    released = s.reset(cut_commit - Timing.COMMIT - 1 - Timing.RESET_DELAY, 3)
+    busy_probe = released + Timing.RESET_DELAY + 20
+    s.read(busy_probe, ADDR_COEF + 64 * 3 + 2)
+    cycle = s.read(released + READY, ADDR_COEF + 64 * 3 + 2) + 40
+
     # Band 1 at DESKEW 3 with HALF from the first packet after a last reset,
     # under the zero set: runs of 6, 3, 1 and 8 valid cycles, then a long gap.
     released = s.reset(cycle + 40, 3)
@@ -991,6 +1000,11 @@ def reset_traffic():
     restarts = [e for e in s.events("restart") if e[2] == "init"]
     expect(len(restarts) == 4, f"reset_traffic: restarts of the initial load {restarts}")
     expect(len(s.events("reset")) >= 5, "reset_traffic: resets missing")
+    commits = [e[1] for e in s.events("commit")]
+    expect(cut_commit not in commits, "reset_traffic: the cut initial load committed")
+    answers = dict(s.statuses())
+    expect(answers.get(busy_probe + Timing.RESPONSE, 0) >> 28 == BUSY,
+           "reset_traffic: access during the initialization after the cut load not BUSY")
     out = burst + Timing.CORR_OUT + 3
     pairs = sum((o.corr_valid >> 1) & 1 for o in s.outputs[out - 5:out + len(pattern) + 5])
     expect(pairs == 5 + 2 + 0 + 7, f"reset_traffic: {pairs} valid pairs from the burst on band 1")
