@@ -40,7 +40,16 @@ export PLACE_DENSITY = 0.62
 # CLOCK TREE
 # Latency from the partition's clk pin to every flop and SRAM clock pin at SS.
 export CLOCK_LATENCY_TARGET = 190
-export CLOCK_LATENCY_ESTIMATE_GAP = 10
+export CLOCK_LATENCY_ESTIMATE_GAP = 7
+# The tree alone lands within a pad step of the target, so the root buffer is
+# trimmed instead.
+export CLOCK_ROOT_TRIM_CELLS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 # Only three to five branches of the tree reach the partition's ungated
 # flops, so each takes up to two of the nine SRAM clock leaves.
 export CLOCK_MACROS_PER_BRANCH = 2
+# Those branches are sized up once they carry their SRAM leaves. The eastern
+# basis banks still sit 145 um of wire from their branch, so each SRAM leaf
+# takes the largest buffer.
+export CLOCK_MACRO_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_SL

@@ -137,6 +137,22 @@ dict for {macro iterms} $macro_pins {
   utl::info FLW 912 [format "cts_repair: %s on a leaf of its own under %s" [$macro getName] [$branch getName]]
 }
 
+# BRANCHES THAT TAKE MACROS
+# The tree builder sized every branch for its flop leaves alone. Where a level
+# sets CLOCK_MACRO_BRANCH_CELL, a branch that now also drives macro leaves
+# gets that cell if it is the larger, because a BUFx4 with two 25 fF leaves
+# on long wires clocked its basis banks 45 ps after the mean.
+if {[info exists ::env(CLOCK_MACRO_BRANCH_CELL)]} {
+  set branch_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BRANCH_CELL)]
+  foreach name [dict keys $used_branches] {
+    set driver [[::net_driver [$block findNet $name]] getInst]
+    set master [$driver getMaster]
+    if {[$master getWidth] >= [$branch_master getWidth]} continue
+    utl::info FLW 916 "cts_repair: [$driver getName] from [$master getName] to [$branch_master getName]"
+    $driver swapMaster $branch_master
+  }
+}
+
 # LATENCY PADDING
 # The tree is padded at its root up to the level's latency target at SS, so
 # that every level's sinks see about the same delay from the chip's pin. The
@@ -206,6 +222,59 @@ if {[llength $pads]} {
   estimate_parasitics -placement
   set mean [::mean_latency]
 }
+# A pad is about 14 ps, so one that overshoots further than the unpadded
+# tree fell short is taken out again.
+if {[llength $pads] && abs($mean - $target) >= abs($unpadded - $target)} {
+  foreach pad $pads {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $pad} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+  }
+  set pads {}
+  estimate_parasitics -placement
+  set mean [::mean_latency]
+}
+
+# ROOT TRIM
+# Where a level sets CLOCK_ROOT_TRIM_CELLS, the first buffer below the port
+# takes the one of them that lands nearest the target, for steps finer than
+# a pad.
+if {[info exists ::env(CLOCK_ROOT_TRIM_CELLS)]} {
+  set port_net [[$block findBTerm clk] getNet]
+  foreach pad $pads {
+    set port_net [[$pad findITerm Y] getNet]
+  }
+  set loads [lmap iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    error "cts_repair: [llength $loads] loads on [$port_net getName], no single root buffer to trim"
+  }
+  set root [[lindex $loads 0] getInst]
+  set best [[$root getMaster] getName]
+  set best_gap [expr {abs($mean - $target)}]
+  foreach cell $::env(CLOCK_ROOT_TRIM_CELLS) {
+    $root swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [::mean_latency]
+    if {abs($trial - $target) < $best_gap} {
+      set best $cell
+      set best_gap [expr {abs($trial - $target)}]
+    }
+  }
+  $root swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  set mean [::mean_latency]
+  utl::info FLW 917 [format "cts_repair: root buffer %s as %s" [$root getName] $best]
+}
+
 foreach pad $pads {
   set_dont_touch [get_cells [$pad getName]]
 }
