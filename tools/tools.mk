@@ -9,6 +9,11 @@ SIM_EXE := $(shell command -v poppy)
 # commands and the flow's scripts unchanged.
 export OPENROAD_EXE := $(PNR_EXE)
 
+# The flat timing and clock reports run in the same tool's timer, which links
+# the three levels' netlists and extractions in about 20 s a session where
+# OpenROAD's sta took about five minutes.
+TIMER_EXE := $(PNR_EXE)
+
 TOOLS_DIR := $(ROOT)/tools
 
 # SYNTHESIS
