@@ -1,9 +1,9 @@
 # FLAT TIMING AND CLOCK REPORTS
-# Every level's final netlist and extraction, linked flat in OpenROAD's
-# static timer, one session for each corner and mode. The partitions'
+# Every level's final netlist and extraction, linked flat in the layout
+# tool's static timer, one session for each corner and mode. The partitions'
 # results are only read.
 FLAT_OUT ?= $(BUILD)/lockhart_nlc/flat
-STA_EXE ?= sta
+STA_EXE ?= $(TIMER_EXE)
 FLAT_TIMEOUT ?= 1800
 FLAT_LEVELS := lockhart_nlc band_slice adaptation
 FLAT_NETLISTS ?= $(foreach level,$(FLAT_LEVELS),$(call orfs_results,$(level))/6_final.v)
