@@ -1,18 +1,18 @@
 name,figure,value
 adaptation,bench_latency_beyond_deskew_cycles,14
 adaptation,bench_samples_per_band_cycle,2
-adaptation,cell_area_um2,5793.29
+adaptation,cell_area_um2,5710.55
 adaptation,core_area_um2,20803.9
 adaptation,die_area_um2,21434
 adaptation,excepted_endpoints,0
 adaptation,exceptions,2
-adaptation,hold_slack_ns,0.006289
+adaptation,hold_slack_ns,0.000224
 adaptation,period_ns,1
-adaptation,power_mw,77.0694
-adaptation,setup_slack_ns,0.008604
-adaptation,synth_cells,35327
-adaptation,timed_endpoints,19198
-adaptation,wire_length_um,306384
+adaptation,power_mw,76.9693
+adaptation,setup_slack_ns,0.00632
+adaptation,synth_cells,35133
+adaptation,timed_endpoints,19214
+adaptation,wire_length_um,307446
 band_slice,bench_latency_beyond_deskew_cycles,14
 band_slice,bench_samples_per_band_cycle,2
 band_slice,cell_area_um2,3609.4
@@ -29,16 +29,16 @@ band_slice,timed_endpoints,10372
 band_slice,wire_length_um,131264
 lockhart_nlc,bench_latency_beyond_deskew_cycles,14
 lockhart_nlc,bench_samples_per_band_cycle,2
-lockhart_nlc,cell_area_um2,776.429
+lockhart_nlc,cell_area_um2,821.729
 lockhart_nlc,core_area_um2,84654.2
 lockhart_nlc,die_area_um2,85919.4
 lockhart_nlc,excepted_endpoints,4
 lockhart_nlc,exceptions,4
-lockhart_nlc,hold_slack_ns,0.007221
+lockhart_nlc,hold_slack_ns,0.010207
 lockhart_nlc,max_delays_ns,0.5
 lockhart_nlc,period_ns,1
-lockhart_nlc,power_mw,81.1168
-lockhart_nlc,setup_slack_ns,0.060734
+lockhart_nlc,power_mw,158.114
+lockhart_nlc,setup_slack_ns,0.033796
 lockhart_nlc,synth_cells,3617
 lockhart_nlc,timed_endpoints,6236
-lockhart_nlc,wire_length_um,92388
+lockhart_nlc,wire_length_um,90795
