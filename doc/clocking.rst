@@ -97,24 +97,24 @@ of their final reports.
      - FF
    * - top pin to ``u_slice0`` to ``u_slice3`` clk pins
      - 290 +-15 ps
-     - 284.2 to 292.1 ps
-     - 173.1 to 179.6 ps
+     - 283.9 to 293.6 ps
+     - 173.5 to 178.5 ps
    * - top pin to ``u_adapt`` clk pin
      - 290 +-15 ps
-     - 290.9 ps
-     - 173.1 ps
+     - 292.6 ps
+     - 172.9 ps
    * - top pin to the top's 1,088 registers, min / mean / max
      - 480 +-35 ps
-     - 468.6 / 477.1 / 486.1 ps
-     - 281.9 / 288.0 / 292.3 ps
-   * - band slice clk pin to its sinks, mean
+     - 469.8 / 481.3 / 498.8 ps
+     - 281.0 / 290.1 / 298.9 ps
+   * - band slice clk pin to its sinks, min / mean / max
      - 190 +-20 ps
-     - 189.9 ps
-     - 114.8 ps
-   * - adaptation clk pin to its sinks, mean
+     - 186.9 / 189.9 / 202.9 ps
+     - 110.2 / 114.8 / 124.3 ps
+   * - adaptation clk pin to its sinks, min / mean / max
      - 190 +-20 ps
-     - 194.8 ps
-     - 130.3 ps
+     - 176.5 / 190.5 / 207.4 ps
+     - 120.5 / 127.4 / 147.5 ps
 
 The flat clock report (``make flat-clock``) reads every level's netlist and
 extraction and times the chip flat, without derates:
@@ -126,22 +126,23 @@ extraction and times the chip flat, without derates:
      - Limit
      - SS
      - FF
-   * - insertion delay, min / mean / max over 15,508 sinks
+   * - insertion delay, min / mean / max over 15,512 sinks
      - 600 ps
-     - 468.3 / 477.5 / 515.7 ps
-     - 281.7 / 293.7 / 329.5 ps
+     - 467.0 / 478.7 / 498.5 ps
+     - 280.8 / 293.0 / 319.6 ps
    * - skew, the spread of those arrivals
      - 100 ps
-     - 47.4 ps
-     - 47.7 ps
+     - 31.5 ps
+     - 38.8 ps
 
 Sign-off's own figures over the top's registers agree: a mean arrival of
-477.3 ps at SS and 288.6 ps at FF, 15.4 ps of skew, 8.0 ps of spread over
-the port registers and 27.8 ps of clock slew at TT.
+481.7 ps at SS and 290.8 ps at FF, 28.9 ps of skew, 17.9 ps of spread over
+the port registers and 25.6 ps of clock slew at TT.
 
-The latest sinks at both corners are the basis SRAMs' clock pins in the
-adaptation partition (515.7 ps at SS), whose macro leaves run up to 35 ps
-behind its flops.
+The latest sinks at SS are the top's own band input registers (498.5 ps).
+At FF they are the clock pins of the two eastern basis SRAMs in the
+adaptation partition (319.6 ps), whose leaves sit about 145 um of wire from
+their branch.
 
 FF against SS
 -------------

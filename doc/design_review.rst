@@ -71,7 +71,7 @@ First review
      - Skew is the spread of propagated arrivals without derates, at SS and
        FF; derates act in the checks, and inter-arm buses have pipeline
        registers.
-     - flat clock report (skew 47.4 ps at SS, 47.7 ps at FF) and flat setup
+     - flat clock report (skew 31.5 ps at SS, 38.8 ps at FF) and flat setup
        and hold at SS and FF (all positive)
    * - R8
      - The adaptation SRAMs cannot stand in one column, and MY turns their
@@ -150,7 +150,7 @@ Second review
        clock arrival at the port registers, so the tree's latency is not
        taken from them (Lockhart-NLC timing budgets, Reference of a port
        budget).
-     - sign-off setup of the routed top with propagated clocks (+60.7 ps at
+     - sign-off setup of the routed top with propagated clocks (+33.8 ps at
        SS, ports included)
    * - S2
      - ``band_in`` and ``resid_in`` could change about 480 ps before the
@@ -159,8 +159,8 @@ Second review
      - No fix, for the same reason: the minimum delay counts from the mean
        arrival, and the slice's -40 ps budget covers the spread of its flops
        around the top's mean.
-     - flat hold at FF (+7.8 ps worst, TNS 0) and the top's sign-off hold
-       (+7.2 ps)
+     - flat hold at FF (+9.1 ps worst, TNS 0) and the top's sign-off hold
+       (+10.2 ps)
    * - S3
      - Host writes to the active range were never loaded, and after reset the
        banks held one set and the slices another, so the first update added

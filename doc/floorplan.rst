@@ -238,12 +238,15 @@ Clock tree
 The partition uses the slice's tree stages. The tree is built of SLVT
 buffers against M5's resistance, with a skew bound of 25 ps, and is padded
 at its root to 190 ps at SS from ``clk`` to every flop and SRAM clock pin,
-aiming 10 ps higher on placement estimates. The bare tree already reads
-203 ps on estimates, so it gets no pad buffer, and extraction brings its mean
-to about 195 ps.
+aiming 7 ps higher on placement estimates, which is what extraction took off
+the estimate after the tree in earlier runs. The bare tree reads 191.3 ps on
+estimates, and one pad of about 14 ps would overshoot, so the root buffer is
+trimmed to a ``BUFx8`` instead (198.3 ps), and extraction brings the mean to
+190.5 ps.
 
 - The nine SRAM clock pins are taken off ``clk`` before the tree is built and
-  each gets a ``BUFx12`` leaf afterwards. Only a branch whose flops take
+  each gets a ``BUFx16f`` leaf afterwards, and each branch that takes them is
+  sized up to a ``BUFx12f``. Only a branch whose flops take
   their clock from ``clk`` through tree buffers alone is used, because most
   of the partition's flops sit behind clock gates.
 - Only a few branches of ``clk`` reach ungated flops, so a branch takes two
@@ -266,14 +269,14 @@ on its own, and of sign-off where marked.
      - SS
      - FF
    * - clock latency, min / mean / max
-     - 183.5 / 194.8 / 229.5 ps
-     - 122.2 / 130.3 / 158.7 ps
+     - 176.5 / 190.5 / 207.4 ps
+     - 120.5 / 127.4 / 147.5 ps
    * - setup WNS, TNS
-     - +2.9 ps, 0 ps
-     - +127.0 ps, 0 ps
+     - +8.0 ps, 0 ps
+     - +121.9 ps, 0 ps
    * - hold WNS, TNS
-     - +20.7 ps, 0 ps
-     - +8.8 ps, 0 ps
+     - +26.6 ps, 0 ps
+     - +0.9 ps, 0 ps
 
 .. list-table::
    :header-rows: 1
@@ -281,32 +284,34 @@ on its own, and of sign-off where marked.
    * - Figure
      - Value
    * - cells without fill and taps
-     - 42,300, of which 197 clock buffers (9 SRAM leaves) and no pad buffer
+     - 41,493, of which 192 clock buffers (9 SRAM leaves) and no pad buffer
    * - hold buffers
-     - 4,367 (3,489 after the tree, 878 at global route), 365 um2, 6.3% of
-       the standard-cell area of 5,793 um2
+     - 3,841 (2,787 after the tree, 921 at global route, 133 in the routed
+       ECO), 323 um2, 5.7% of the standard-cell area of 5,710 um2
    * - utilization (cells, taps and SRAMs over the core, sign-off)
-     - 50.2%
+     - 49.8%
    * - sign-off setup and hold slack, clock skew
-     - +8.6 ps at SS, +6.3 ps at FF, 27.8 ps
+     - +6.3 ps at SS, +0.2 ps at FF, 24.1 ps
    * - static drop on VDD (sign-off)
      - 5.34 mV (0.76%), at the coefficient banks
    * - global route overflow
      - 0
    * - router violations
      - 0
-   * - run time, floorplan to views, 6 threads
-     - 72 s (tree 13 s, global route 9 s, detailed route 6 s, final 8 s,
-       GDS 8 s, views 10 s)
+   * - run time, floorplan to views, 6 threads beside other runs
+     - 184 s (tree 30 s, global route 24 s, detailed route 14 s, ECO 18 s,
+       final 10 s, GDS 14 s, views 15 s)
    * - peak memory
-     - 1.2 GB (tree and repair)
+     - 1.2 GB
 
-The latest sinks are the two eastern basis banks and the coefficient write
-registers, on branches that a ``BUFx4`` drives over a long wire. They stand
-up to 20 ps beyond the window, while the mean and the earliest sinks are
-inside it. The setup margin is thin at the ``resid_in_*`` inputs, where six
-hold buffers take about 175 ps at SS. The run record of the first
-routed partition is in ``runs/``.
+The tree builder sizes each branch for its flop leaves, so the branches that
+take SRAM leaves are sized up to ``BUFx12f`` afterwards and each SRAM leaf is
+a ``BUFx16f``. The latest sinks are then the two eastern basis banks (207.4
+and 203.4 ps), whose leaves sit about 145 um of wire from their branch. The
+root buffer is trimmed to bring the mean to the target, since one pad would
+overshoot it. The worst hold end is the residual capture register's input
+against the -40 ps minimum input budget. The run records of the first routed
+partition and of its clock window are in ``runs/``.
 
 Top level
 ---------
@@ -587,11 +592,11 @@ on its own. The clock figures and the trunk are in the clock plan note.
      - SS
      - FF
    * - setup WNS, TNS
-     - +26.4 ps, 0 ps
-     - +236.2 ps, 0 ps
+     - +26.2 ps, 0 ps
+     - +235.3 ps, 0 ps
    * - hold WNS, TNS
-     - +26.5 ps, 0 ps
-     - +2.2 ps, 0 ps
+     - +28.0 ps, 0 ps
+     - +10.4 ps, 0 ps
 
 .. list-table::
    :header-rows: 1
@@ -599,23 +604,26 @@ on its own. The clock figures and the trunk are in the clock plan note.
    * - Figure
      - Value
    * - cells without fill and taps
-     - 790 um2, of which 366 hold buffers (31.1 um2, 3.9%)
+     - 822 um2, of which 697 hold buffers (58.9 um2, 7.2%)
    * - global route overflow
      - 0, after two extra rounds
    * - router violations
      - 0
    * - routed wire
-     - 89,800 um, signals on M2 to M7
+     - 90,800 um, signals on M2 to M7
    * - run time, import to final report, 6 threads
      - 45 s of tool time (tree 12 s, global route 6 s, detailed route
        2 s); GDS merge 22 s
 
 The worst setup ends are the band inputs of slice 3, whose paths run from
-the west pins through their port buffers into the slice (+26.4 ps). Sign-off
-reads +33.9 ps of setup at SS and +1.9 ps of hold at FF (``scan_in[20]`` into
-the first register of its chain), and a static drop
-of 1.81% on VDD and 1.71% on VSS, both at the adaptation partition's
-centre.
+the west pins through their port buffers into the slice (+26.2 ps). Sign-off
+reads +33.8 ps of setup at SS (``band_in_data[126]`` into slice 3) and
++10.2 ps of hold at FF (the fold estimate register into ``corr_out_data``),
+and a static drop of 1.81% on VDD and 1.70% on VSS, both at the adaptation
+partition's centre. The hold buffers rose from 419 to 697 between the
+top's first build on the settle RTL and the signed-off one, which differ in
+the routed ECO's setup margin and in the adaptation partition's tree (9 ps
+earlier); they stay under the 8% limit.
 
 Bumps stand where each rail's own M8 and M9 straps cross, so a bump's
 current goes straight down the via stack. Standing 7.5 um short of those
@@ -630,8 +638,8 @@ with other shapes, so the merged slice was no longer drawn as its own GDS.
 Open items
 ----------
 
-- The 52% utilization of the routed partition rests on the estimate above.
-  The clock tree, hold repair and routing of the new outline have not run
-  yet, and hold at FF misses by up to 29.7 ps before repair.
-- The chip's LEF is written from the final top.
-- IR drop of the partition is not analyzed yet.
+None of the floorplan's own targets is open. The routed partitions stay
+under their utilization targets (49.4% and 49.8%), the plain channels are
+4 um wide, and the static drop is 0.71% in the slice, 0.76% in the
+adaptation partition and under 2% at the top. The chip's LEF is written from
+the final top.

@@ -286,10 +286,13 @@ their partition and are budgeted like flops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 275e0ed, the last change under rtl/. Every level
-was routed and signed off on it. A later change to the RTL needs a reason
-from a report, a review or a failing test, and the testbench's coverage runs
-in CI with its mutants from the freeze on.
+The RTL was frozen at commit 275e0ed. One change followed, at commit 9ae32f7,
+for the second review's finding S4 (a capture could begin while the slices
+still used the previous coefficient set): the adaptation sequencer now holds
+its load state for four cycles after every commit. That is the last change
+under rtl/, and every level was routed and signed off on it. A later change to
+the RTL needs a reason from a report, a review or a failing test, and the
+testbench's coverage runs in CI with its mutants.
 
 The routed partitions, as the sign-off command measures them:
 
@@ -303,19 +306,19 @@ The routed partitions, as the sign-off command measures them:
      - Utilization
      - Core at the target
    * - band slice
-     - 3,609 um2
+     - 3,611 um2
      - 7,567 um2
      - 7,701 um2
      - 49.4%
-     - 6,797 um2 at 55%
+     - 6,801 um2 at 55%
    * - adaptation
-     - 5,793 um2 and 4,565 um2 of SRAMs
+     - 5,711 um2 and 4,565 um2 of SRAMs
      - 20,804 um2
      - 21,434 um2
-     - 50.2%
-     - 20,084 um2 at 52%
+     - 49.8%
+     - 19,940 um2 at 52%
 
-The routed top has 776 um2 of its own cells in a core of 84,654 um2 and a die
+The routed top has 822 um2 of its own cells in a core of 84,654 um2 and a die
 of 85,919 um2 (316.008 x 271.89 um), of which the partitions take 52,237 um2.
 It has no utilization target of its own.
 

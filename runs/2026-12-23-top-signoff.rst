@@ -39,5 +39,46 @@ The power doubled because sign-off now draws the adaptation partition's own
 77.1 mW at the top, where the second run had it at 0 mW. The setup slack
 fell with the band-input buffers (worst end ``band_in_data[126]`` into
 slice 3), and the wire length with the shorter inner strip. A fourth run,
-recording these figures, was started on the same layout. The third run's
-verdict lines are in ``runs/excerpts/lockhart_nlc-signoff.txt``.
+recording these figures, was started on the same layout, and its outcome was
+lost with the machine.
+
+Sign-off on the settle RTL
+--------------------------
+
+After the commit settle, the ECO's setup margin and the adaptation
+partition's new tree, every level was built again from a clean build folder
+and signed off in order: the band slice (SIGNOFF PASS, 28 checks), the
+adaptation partition with ``--record`` (SIGNOFF PASS, 27 checks, ``record``
+not applicable) and then the top with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+     - Run on the settle RTL
+   * - verdict
+     - FAIL (record), 29 passed
+     - PASS, 29 passed, ``record`` not applicable
+   * - setup at SS
+     - +33.9 ps
+     - +33.8 ps (``band_in_data[126]`` into slice 3)
+   * - hold at FF
+     - +1.9 ps
+     - +10.2 ps (fold estimate register into ``corr_out_data[96]``)
+   * - static drop, VDD and VSS
+     - 1.81%, 1.71%
+     - 1.81%, 1.70%
+   * - power
+     - 158.22 mW
+     - 158.11 mW
+   * - wire length
+     - 89,756 um
+     - 90,795 um
+   * - run time at 6 threads
+     - about 24 minutes
+     - 55 minutes, of which drc 52 beside other runs
+
+The verdict lines are in ``runs/excerpts/lockhart_nlc-signoff.txt``. A run
+without ``--record``, which would judge ``record`` against these figures, was
+started last on the same layouts; its verdict is not part of these results.

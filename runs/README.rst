@@ -190,6 +190,78 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 0
      - 790 um2
+   * - commit-settle
+     - adaptation, settle RTL, ECO without setup margin
+     - final, sign-off slack only
+     - -2.0 ps
+     - -2.8 ps
+     - +5.2 ps
+     - 0
+     - 0
+     - 5,730 um2
+   * - commit-settle
+     - band slice, ECO with 5 ps setup margin
+     - final, GDS, views, sign-off
+     - +3.4 ps
+     - 0 ps
+     - +8.6 ps
+     - 0
+     - 0
+     - 3,608 um2
+   * - commit-settle
+     - adaptation, ECO with 5 ps setup margin
+     - final, GDS, views
+     - +2.7 ps
+     - 0 ps
+     - +5.2 ps
+     - 0
+     - 0
+     - 5,730 um2
+   * - adaptation-clock-window
+     - adaptation, SRAM leaves one level up
+     - global route (stopped)
+     - +0.2 ps
+     - 0 ps
+     - -5.1 ps
+     - 0
+     - not routed
+     - 5,722 um2
+   * - adaptation-clock-window
+     - adaptation, SRAM branches at BUFx12f
+     - final
+     - +4.7 ps
+     - 0 ps
+     - +0.8 ps
+     - 0
+     - 0
+     - 5,688 um2
+   * - adaptation-clock-window
+     - adaptation, root trim, estimate gap 7 ps
+     - final
+     - +0.6 ps
+     - 0 ps
+     - +5.1 ps
+     - 0
+     - 0
+     - 5,767 um2
+   * - adaptation-clock-window
+     - adaptation, BUFx16f SRAM leaves (kept)
+     - final, GDS, views, sign-off
+     - +8.0 ps
+     - 0 ps
+     - +0.9 ps
+     - 0
+     - 0
+     - 5,710 um2
+   * - top-signoff
+     - top on the kept partitions
+     - final, GDS, sign-off
+     - +26.2 ps
+     - 0 ps
+     - +10.4 ps
+     - 0
+     - 0
+     - 822 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.
