@@ -415,6 +415,11 @@ Open items
 - The Register access section of the sequence-timing note still takes RANGE
   from ``data[2:0]`` and MU_SHIFT from ``data[5:0]``. The interface judges the
   whole 16-bit value, and the model and the RTL follow the interface.
+- A BAND_ENABLE write whose packet comes between a START and the start of
+  the residual window changes the estimates of rows that the capture keeps,
+  since only configuration beats inside the residual window discard it. No
+  run does this. The capture check would fail on such a run, but the design
+  has no rule against it.
 - ``scan_out`` is not checked, since every run is in functional mode.
 - The bench has not yet run on a synthesized or routed netlist.
 - CI regenerates the cases and fails when they differ from ``tests/cases``,
