@@ -79,6 +79,6 @@ not applicable) and then the top with ``--record``:
      - about 24 minutes
      - 55 minutes, of which drc 52 beside other runs
 
-The verdict lines are in ``runs/excerpts/lockhart_nlc-signoff.txt``. A run
-without ``--record``, which would judge ``record`` against these figures, was
-started last on the same layouts; its verdict is not part of these results.
+A run without ``--record`` followed on the same layouts and gave SIGNOFF
+PASS with 30 checks, ``record`` among them (17 of 17 figures within their
+bounds). Its verdict lines are in ``runs/excerpts/lockhart_nlc-signoff.txt``.
