@@ -26,3 +26,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specification's 52% utilization: cells, taps and SRAMs of
+# the frozen RTL's routed partition (10,360 um2) over a 19,940 um2 core,
+# with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 20600

@@ -24,3 +24,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specification's 55% utilization: cells, taps and the
+# deskew line of the frozen RTL's routed slice (3,738 um2) over a 6,800 um2
+# core, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 6950
