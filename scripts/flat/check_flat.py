@@ -2,11 +2,15 @@
 """Judge the flat timing or clock summaries of every corner and mode."""
 
 import argparse
+import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 TIMING_KEYS = ["setup_wns_ps", "setup_tns_ps", "setup_failing_ends",
-               "hold_wns_ps", "hold_tns_ps", "hold_failing_ends", "unannotated_drivers"]
+               "hold_wns_ps", "hold_tns_ps", "hold_failing_ends", "unannotated_drivers",
+               "partially_annotated_drivers", "boundary_setup_wns_ps", "boundary_hold_wns_ps"]
+CAP_UNITS = {"PF": 1000.0, "FF": 1.0}
 CLOCK_KEYS = ["sinks", "insertion_min_ps", "insertion_mean_ps", "insertion_max_ps", "skew_ps"]
 
 
@@ -43,20 +47,180 @@ def read_summary(path, keys):
     return figures, partitions, sinks
 
 
-def judge_timing(folder, runs):
-    lines = ["| run | setup WNS | setup TNS | failing | hold WNS | hold TNS | failing | unannotated |",
-             "|---|---|---|---|---|---|---|---|"]
+def read_accounted(path):
+    if not path.is_file():
+        raise SummaryError(f"{path} is missing")
+    entries = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split(None, 1)
+        if len(words) != 2:
+            raise SummaryError(f"{path}:{number}: no reason in '{line}'")
+        try:
+            entries.append((re.compile(words[0]), words[1].strip()))
+        except re.error as error:
+            raise SummaryError(f"{path}:{number}: bad pattern '{words[0]}': {error}")
+    if not entries:
+        raise SummaryError(f"{path} lists no driver")
+    return entries
+
+
+def read_annotation(path, figures):
+    if not path.is_file():
+        raise SummaryError(f"{path} is missing")
+    drivers = {"unannotated": [], "partial": []}
+    boundary = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            if len(words) != 5:
+                raise ValueError
+            if words[0] in drivers:
+                drivers[words[0]].append((words[1], words[2], int(words[3]), words[4]))
+            elif words[0] == "boundary":
+                boundary.append((words[1], words[2], words[3], float(words[4])))
+            else:
+                raise ValueError
+        except ValueError:
+            raise SummaryError(f"{path}:{number}: cannot parse '{line}'")
+    for kind, key in (("unannotated", "unannotated_drivers"), ("partial", "partially_annotated_drivers")):
+        if len(drivers[kind]) != figures[key]:
+            raise SummaryError(f"{path} lists {len(drivers[kind])} {kind} drivers, the summary counts "
+                               f"{figures[key]:.0f}")
+    if not boundary:
+        raise SummaryError(f"{path} has no partition pin nets")
+    return drivers, boundary
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_spef(path):
+    """Total capacitance in fF of every D_NET, the D_NET of every port and of every instance pin."""
+    if not path.is_file():
+        raise SummaryError(f"SPEF {path} is missing")
+    names = {}
+    totals = {}
+    ports = {}
+    pins = {}
+    scale = None
+    delimiter = ":"
+    section = None
+    net = None
+    with path.open() as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("*NAME_MAP", "*PORTS", "*D_NET"):
+                section = words[0]
+            if words[0] == "*C_UNIT" and len(words) == 3 and words[2] in CAP_UNITS:
+                scale = float(words[1]) * CAP_UNITS[words[2]]
+            elif words[0] == "*DELIMITER" and len(words) == 2:
+                delimiter = words[1]
+            elif words[0] == "*D_NET":
+                if scale is None:
+                    raise SummaryError(f"SPEF {path} has no *C_UNIT ahead of its nets")
+                net = unescape(names.get(words[1], words[1]))
+                totals[net] = float(words[2]) * scale
+            elif words[0] == "*P" and section == "*D_NET":
+                ports[unescape(names.get(words[1], words[1]))] = net
+            elif words[0] == "*I" and section == "*D_NET":
+                instance, _, pin = words[1].rpartition(delimiter)
+                pins[unescape(names.get(instance, instance)) + "/" + unescape(pin)] = net
+            elif section == "*NAME_MAP" and len(words) == 2:
+                names[words[0]] = words[1]
+    if not totals:
+        raise SummaryError(f"SPEF {path} has no D_NET")
+    return totals, ports, pins
+
+
+def audit_boundary(run, boundary, spefs, top, tolerance):
+    """Hold each partition pin net against the D_NETs that reach its pins.
+
+    The top's D_NET is found by its connection to the partition pin and the
+    partition's by its port, so a name that the timer fails to match shows as
+    missing capacitance."""
+    if top not in spefs:
+        raise SummaryError(f"no SPEF for the top {top}")
+    nets = defaultdict(list)
+    wire = {}
+    for pin, module, net, capacitance in boundary:
+        if module not in spefs:
+            raise SummaryError(f"{run}: no SPEF for {module} of {pin}")
+        key = pin if net == "-" else net
+        nets[key].append((pin, module))
+        wire[key] = capacitance
     failures = []
+    worst = 0.0
+    top_totals, _, top_pins = spefs[top]
+    for key, pins in sorted(nets.items()):
+        top_nets = {top_pins[pin] for pin, _ in pins if pin in top_pins}
+        expected = sum(top_totals[net] for net in top_nets)
+        for pin, module in pins:
+            totals, ports, _ = spefs[module]
+            port = pin.split("/", 1)[1]
+            if port not in ports:
+                failures.append(f"{run}: no D_NET for port {port} of {pin} in the {module} SPEF")
+                continue
+            expected += totals[ports[port]]
+        difference = wire[key] - expected
+        worst = max(worst, abs(difference))
+        if abs(difference) > tolerance:
+            failures.append(f"{run}: net {key} of {', '.join(pin for pin, _ in pins)} has {wire[key]:.3f} fF "
+                            f"of wire, its D_NETs {expected:.3f} fF")
+    return len(nets), worst, failures
+
+
+def judge_timing(folder, runs, arguments):
+    lines = ["| run | setup WNS | setup TNS | failing | hold WNS | hold TNS | failing "
+             "| partition pins setup / hold | unannotated | partial |",
+             "|---|---|---|---|---|---|---|---|---|---|"]
+    failures = []
+    accounted = read_accounted(arguments.accounted)
+    if len(arguments.spefs) % 2:
+        raise SummaryError("--spefs must hold module and file pairs")
+    spefs = {module: read_spef(Path(spef)) for module, spef in zip(arguments.spefs[::2], arguments.spefs[1::2])}
+    counts = defaultdict(lambda: defaultdict(int))
+    audits = []
     for run in runs:
         figures, _, _ = read_summary(folder / f"summary_{run}.txt", TIMING_KEYS)
-        lines.append("| {} | {:+.1f} ps | {:.1f} ps | {:.0f} | {:+.1f} ps | {:.1f} ps | {:.0f} | {:.0f} |".format(
-            run, figures["setup_wns_ps"], figures["setup_tns_ps"], figures["setup_failing_ends"],
-            figures["hold_wns_ps"], figures["hold_tns_ps"], figures["hold_failing_ends"],
-            figures["unannotated_drivers"]))
+        drivers, boundary = read_annotation(folder / f"annotation_{run}.txt", figures)
+        lines.append("| {} | {:+.1f} ps | {:.1f} ps | {:.0f} | {:+.1f} ps | {:.1f} ps | {:.0f} "
+                     "| {:+.1f} / {:+.1f} ps | {:.0f} | {:.0f} |".format(
+                         run, figures["setup_wns_ps"], figures["setup_tns_ps"], figures["setup_failing_ends"],
+                         figures["hold_wns_ps"], figures["hold_tns_ps"], figures["hold_failing_ends"],
+                         figures["boundary_setup_wns_ps"], figures["boundary_hold_wns_ps"],
+                         figures["unannotated_drivers"], figures["partially_annotated_drivers"]))
         for check in ("setup", "hold"):
             if figures[f"{check}_wns_ps"] < 0:
                 failures.append(f"{run}: {check} misses by {figures[f'{check}_wns_ps']:.1f} ps "
                                 f"at {figures[f'{check}_failing_ends']:.0f} ends")
+
+        for name, cell, loads, net in drivers["unannotated"]:
+            entry = next((entry for entry in accounted if entry[0].fullmatch(name)), None)
+            if entry is None:
+                failures.append(f"{run}: unannotated driver {name} ({cell}, {loads} loads on {net}) "
+                                f"is not in {arguments.accounted.name}")
+            elif loads:
+                failures.append(f"{run}: unannotated driver {name} ({cell}) has {loads} loads on {net}")
+            else:
+                counts[entry[0].pattern][run] += 1
+        for name, cell, loads, net in drivers["partial"]:
+            failures.append(f"{run}: driver {name} ({cell}, {loads} loads on {net}) is annotated in part")
+
+        nets, worst, mismatches = audit_boundary(run, boundary, spefs, arguments.top, arguments.boundary_tolerance)
+        failures += mismatches
+        audits.append(f"{run}: {nets} partition pin nets, worst difference to the SPEFs {worst:.4f} fF")
+
+    lines += ["", "| accounted driver | " + " | ".join(runs) + " | reason |",
+              "|---|" + "---|" * (len(runs) + 1)]
+    for pattern, reason in accounted:
+        lines.append("| ``{}`` | ".format(pattern.pattern.replace("|", "\\|")) + " | ".join(str(counts[pattern.pattern][run]) for run in runs)
+                     + f" | {reason} |")
+    lines += [""] + audits
     return lines, failures
 
 
@@ -98,10 +262,16 @@ def main():
     parser.add_argument("--partition-window", type=float, default=15.0)
     parser.add_argument("--insertion-max", type=float, default=600.0)
     parser.add_argument("--skew-max", type=float, default=100.0)
+    parser.add_argument("--accounted", type=Path, help="drivers that may stay unannotated, for timing")
+    parser.add_argument("--spefs", nargs="+", default=[], help="MODULE SPEF pairs, for timing")
+    parser.add_argument("--top", default="lockhart_nlc")
+    parser.add_argument("--boundary-tolerance", type=float, default=0.002, help="fF")
     arguments = parser.parse_args()
+    if arguments.kind == "timing" and (arguments.accounted is None or not arguments.spefs):
+        parser.error("timing needs --accounted and --spefs")
     try:
         if arguments.kind == "timing":
-            lines, failures = judge_timing(arguments.folder, arguments.runs)
+            lines, failures = judge_timing(arguments.folder, arguments.runs, arguments)
         else:
             lines, failures = judge_clock(arguments.folder, arguments.runs, arguments)
     except SummaryError as error:

@@ -5,6 +5,8 @@
 FLAT_OUT ?= $(BUILD)/lockhart_nlc/flat
 STA_EXE ?= $(TIMER_EXE)
 FLAT_TIMEOUT ?= 1800
+FLAT_THREADS ?= 2
+FLAT_ACCOUNTED ?= $(ROOT)/scripts/flat/unannotated.txt
 FLAT_LEVELS := lockhart_nlc band_slice adaptation
 FLAT_NETLISTS ?= $(foreach level,$(FLAT_LEVELS),$(call orfs_results,$(level))/6_final.v)
 FLAT_SPEFS ?= $(foreach level,$(FLAT_LEVELS),$(level) $(call orfs_results,$(level))/6_final.spef)
@@ -14,7 +16,7 @@ flat_libs = $(if $(filter ss,$(1)),$(VIEW_SLOW_LIBS),$(VIEW_FAST_LIBS)) $(FLAT_M
 # $(call flat_session,SCRIPT,TAG,CORNER,SDC)
 flat_session = FLAT_LIBS="$(call flat_libs,$(3))" FLAT_TOP=lockhart_nlc FLAT_NETLISTS="$(FLAT_NETLISTS)" \
   FLAT_SPEFS="$(FLAT_SPEFS)" FLAT_SDC=$(4) FLAT_OUT=$(FLAT_OUT) FLAT_TAG=$(2) \
-  timeout $(FLAT_TIMEOUT) $(STA_EXE) -no_splash -exit $(ROOT)/scripts/flat/$(1) > $(FLAT_OUT)/$(2).log 2>&1 \
+  timeout $(FLAT_TIMEOUT) $(STA_EXE) -no_splash -threads $(FLAT_THREADS) -exit $(ROOT)/scripts/flat/$(1) > $(FLAT_OUT)/$(2).log 2>&1 \
   || { grep 'flat: FAIL' $(FLAT_OUT)/$(2).log || tail -5 $(FLAT_OUT)/$(2).log; exit 1; }
 
 FLAT_TIMING_RUNS := ss_func ss_shift ff_func ff_shift
@@ -25,7 +27,7 @@ FLAT_CHECK = $(PYTHON) $(ROOT)/scripts/flat/check_flat.py --folder $(FLAT_OUT)
 # early leaves none behind.
 flat-timing-%:
 	@mkdir -p $(FLAT_OUT)
-	@rm -f $(FLAT_OUT)/summary_$*.txt
+	@rm -f $(FLAT_OUT)/summary_$*.txt $(FLAT_OUT)/annotation_$*.txt
 	@$(call flat_session,flat_timing.tcl,$*,$(word 1,$(subst _, ,$*)),$(ROOT)/constraints/lockhart_nlc/$(word 2,$(subst _, ,$*)).sdc)
 
 flat-clock-%:
@@ -33,13 +35,17 @@ flat-clock-%:
 	@rm -f $(FLAT_OUT)/summary_clock_$*.txt
 	@$(call flat_session,flat_clock.tcl,$*,$*,$(ROOT)/constraints/lockhart_nlc/func.sdc)
 
+# The timing check also judges every unannotated driver against the
+# accounted list, and each partition pin net against the SPEFs.
 flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
-	@$(FLAT_CHECK) --kind timing --runs $(FLAT_TIMING_RUNS) --report $(FLAT_OUT)/timing.rpt
+	@$(FLAT_CHECK) --kind timing --runs $(FLAT_TIMING_RUNS) --report $(FLAT_OUT)/timing.rpt \
+	  --accounted $(FLAT_ACCOUNTED) --spefs $(FLAT_SPEFS)
 
 flat-clock: $(addprefix flat-clock-,$(FLAT_CLOCK_RUNS))
 	@$(FLAT_CHECK) --kind clock --runs $(FLAT_CLOCK_RUNS) --report $(FLAT_OUT)/clock.rpt
 
-# The flat runs must fail a missing SPEF and a summary without a section.
+# The flat runs must fail a missing SPEF, a summary without a section and an
+# unannotated driver that the list does not account for.
 test-flat:
 	BUILD=$(BUILD) ROOT=$(ROOT) bash $(ROOT)/tests/flat/run.sh
 

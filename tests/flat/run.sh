@@ -2,7 +2,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=${ROOT:-$here/../..}
-out=${BUILD:-$root/build}/tests/flat
+out=${FLAT_TEST_OUT:-${BUILD:-$root/build}/tests/flat}
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
@@ -32,17 +32,93 @@ expect_failure missing_spef "flat: FAIL SPEF .*none.spef is missing" "$out/missi
 expect_failure missing_netlist "flat: FAIL netlist .*none.v is missing" "$out/missing_netlist.log" \
   make -C "$root" --no-print-directory flat-clock-ss FLAT_OUT="$out/missing_netlist" FLAT_NETLISTS="$out/none.v"
 
+# SMALL TIMING INPUTS
+# One partition pin net of 2 fF at the top and 3 fF in the slice, and one
+# unused full adder output on the accounted list.
+fixture=$out/fixture
+mkdir -p "$fixture"
+printf '*SPEF "ieee 1481-1999"\n*C_UNIT 1 PF\n*NAME_MAP\n*1 net_a\n*D_NET *1 0.002\n*CONN\n*I u_slice0:est_out_fold[0] O\n*END\n' \
+  > "$fixture/top.spef"
+printf '*SPEF "ieee 1481-1999"\n*C_UNIT 1 PF\n*D_NET est_out_fold[0] 0.003\n*CONN\n*P est_out_fold[0] O\n*END\n' \
+  > "$fixture/slice.spef"
+printf '# FULL ADDERS\nu_slice0/_\\d+_/CON  full adder output that synthesis left unused\n' > "$fixture/accounted.txt"
+
+# $1 folder, $2 unannotated count, $3 partial count, then the annotation lines
+write_run() {
+  local folder=$1 unannotated=$2 partial=$3
+  shift 3
+  mkdir -p "$folder"
+  printf 'run ss_func\nsetup_wns_ps 10.0\nsetup_tns_ps 0.0\nsetup_failing_ends 0\nhold_wns_ps 5.0\n' > "$folder/summary_ss_func.txt"
+  printf 'hold_tns_ps 0.0\nhold_failing_ends 0\nunannotated_drivers %s\npartially_annotated_drivers %s\n' \
+    "$unannotated" "$partial" >> "$folder/summary_ss_func.txt"
+  printf 'boundary_setup_wns_ps 400.0\nboundary_hold_wns_ps 40.0\n' >> "$folder/summary_ss_func.txt"
+  printf '%s\n' "$@" > "$folder/annotation_ss_func.txt"
+}
+
+check_timing() {
+  local folder=$1
+  shift
+  python3 "$root/scripts/flat/check_flat.py" --kind timing --folder "$folder" --runs ss_func \
+    --report "$folder/timing.rpt" --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef" "$@"
+}
+
+unused="unannotated u_slice0/_27009_/CON FAx1_ASAP7_75t_R 0 u_slice0/_02558_"
+pin_net="boundary u_slice0/est_out_fold[0] band_slice net_a 5.0"
+
+write_run "$out/good" 1 0 "$unused" "$pin_net"
+if check_timing "$out/good" --accounted "$fixture/accounted.txt" > "$out/good.log" 2>&1; then
+  echo "good: passes as it should"
+  passed=$((passed + 1))
+else
+  echo "good: failed a good input, see $out/good.log"
+  failed=$((failed + 1))
+fi
+
 # A summary without its hold section, and one with a line that does not parse.
 mkdir -p "$out/sections"
 printf 'run ss_func\nsetup_wns_ps 10.0\nsetup_tns_ps 0.0\nsetup_failing_ends 0\nunannotated_drivers 0\n' \
   > "$out/sections/summary_ss_func.txt"
 expect_failure missing_section "has no hold_wns_ps" "$out/missing_section.log" \
-  python3 "$root/scripts/flat/check_flat.py" --kind timing --folder "$out/sections" --runs ss_func \
-  --report "$out/sections/timing.rpt"
+  check_timing "$out/sections" --accounted "$fixture/accounted.txt"
 printf 'run ss_func\nsetup_wns_ps ten\n' > "$out/sections/summary_ss_shift.txt"
 expect_failure unparsed_line "cannot parse 'setup_wns_ps ten'" "$out/unparsed_line.log" \
   python3 "$root/scripts/flat/check_flat.py" --kind timing --folder "$out/sections" --runs ss_shift \
-  --report "$out/sections/timing.rpt"
+  --report "$out/sections/timing.rpt" --accounted "$fixture/accounted.txt" \
+  --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef"
+
+# ANNOTATION
+# A register output without parasitics that the list does not name.
+write_run "$out/extra_driver" 2 0 "$unused" \
+  'unannotated u_slice0/u_coef.data_q[3]$_SDFF_PP0_/QN SDFHx1_ASAP7_75t_R 2 u_slice0/_07714_' "$pin_net"
+expect_failure extra_driver 'unannotated driver u_slice0/u_coef.data_q\[3\]$_SDFF_PP0_/QN .* is not in accounted.txt' \
+  "$out/extra_driver.log" check_timing "$out/extra_driver" --accounted "$fixture/accounted.txt"
+
+# A listed driver whose net has loads after all.
+write_run "$out/loaded_driver" 1 0 "unannotated u_slice0/_27009_/CON FAx1_ASAP7_75t_R 3 u_slice0/_02558_" "$pin_net"
+expect_failure loaded_driver "u_slice0/_27009_/CON (FAx1_ASAP7_75t_R) has 3 loads" "$out/loaded_driver.log" \
+  check_timing "$out/loaded_driver" --accounted "$fixture/accounted.txt"
+
+# A driver annotated in part.
+write_run "$out/partial_driver" 1 1 "$unused" "partial u_slice0/output250/Y BUFx2_ASAP7_75t_SL 1 _01370_" "$pin_net"
+expect_failure partial_driver "driver u_slice0/output250/Y .* is annotated in part" "$out/partial_driver.log" \
+  check_timing "$out/partial_driver" --accounted "$fixture/accounted.txt"
+
+# A missing list, and a list line without a reason.
+expect_failure missing_list "none.txt is missing" "$out/missing_list.log" \
+  check_timing "$out/good" --accounted "$fixture/none.txt"
+printf 'u_slice0/_\\d+_/CON\n' > "$fixture/no_reason.txt"
+expect_failure no_reason "no_reason.txt:1: no reason" "$out/no_reason.log" \
+  check_timing "$out/good" --accounted "$fixture/no_reason.txt"
+
+# An annotation line that does not parse.
+write_run "$out/unparsed_driver" 1 0 "unannotated u_slice0/_27009_/CON FAx1_ASAP7_75t_R" "$pin_net"
+expect_failure unparsed_driver "cannot parse 'unannotated u_slice0/_27009_/CON FAx1_ASAP7_75t_R'" \
+  "$out/unparsed_driver.log" check_timing "$out/unparsed_driver" --accounted "$fixture/accounted.txt"
+
+# A partition pin net that kept only the top's half.
+write_run "$out/half_net" 1 0 "$unused" "boundary u_slice0/est_out_fold[0] band_slice net_a 2.0"
+expect_failure half_net "net net_a of u_slice0/est_out_fold\[0\] has 2.000 fF of wire, its D_NETs 5.000 fF" \
+  "$out/half_net.log" check_timing "$out/half_net" --accounted "$fixture/accounted.txt"
 
 # A partition clock pin outside its window at SS.
 printf 'run clock_ss\nsinks 1000\ninsertion_min_ps 450\ninsertion_mean_ps 480\ninsertion_max_ps 520\nskew_ps 70\n' \
