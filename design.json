@@ -43,7 +43,9 @@
       "+test=range_update",
       "+test=registers",
       "+test=reset_traffic",
-      "+test=reset_random"
+      "+test=reset_random",
+      "+test=capture_enable",
+      "+test=capture_config"
     ]
   },
   "spec": "doc/specification.rst",

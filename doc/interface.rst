@@ -185,21 +185,50 @@ sample order as the bands. Each residual sample is clamped to -32767 to
 +32767 before it is used.
 
 A capture takes 256 rows of basis terms (the four terms of every band) and
-256 rows of residuals. For a capture started by a packet in cycle p:
+256 rows of residuals. We call r the cycle in which a capture attempt's first
+basis row leaves ``corr_out``, and e the cycle of its last residual row on
+``resid_in``. For an attempt begun by a START packet in cycle p:
 
 - the first basis row belongs to the aligned pairs that leave ``corr_out`` in
-  cycle p+9;
+  cycle r = p+9;
 - the first residual row is the ``resid_in`` beat of cycle
   ``p + 3 + RESID_DELAY``;
-- each window then runs 256 consecutive cycles.
+- each window then runs 256 consecutive cycles, so e = p + 258 + RESID_DELAY.
 
-With a recombiner that returns the residual of a corrected pair L cycles after
-it leaves ``corr_out``, ``RESID_DELAY = L + 6`` aligns the two windows. A
-capture is discarded, counted in ``DISCARD_COUNT`` and started again when any
-cycle of the basis window has a band's aligned valid low, or any cycle of the
-residual window has ``resid_in_valid`` low or ``resid_in_config`` high. The new
-attempt starts in the cycle after the discarded attempt's last window ends.
-Only a ``STOP`` command ends the retries.
+The rows enter the coefficient multiply in cycles r-7 to r+248. With a
+recombiner that returns the residual of a corrected pair L cycles after it
+leaves ``corr_out``, ``RESID_DELAY = L + 6`` aligns the two windows.
+
+An attempt is discarded, counted in ``DISCARD_COUNT`` and started again when:
+
+- any cycle of the basis window has a band's aligned valid low;
+- any cycle of the residual window has ``resid_in_valid`` low or
+  ``resid_in_config`` high;
+- a write packet to a ``BAND_ENABLE`` register (opcode 1, addresses 0x020 to
+  0x023) is on ``resid_in`` in any cycle from r-10 to e.
+
+A ``BAND_ENABLE`` write in cycle q changes the estimates from the pair that
+enters the multiply in q+4, so a write in r-10 to r+244 would leave rows
+corrected with two enable settings. Every write in the span counts, whatever
+its value and even when the register keeps its value, while reads and packets
+with other opcodes do not. Every kept block is therefore corrected with one
+enable setting.
+
+The new attempt starts in the cycle after the discarded attempt's last window
+ends, and its own first basis row leaves ``corr_out`` in e+7. Retries and
+continuous repeats follow the same rules with their own r and e. Only a
+``STOP`` command ends the retries.
+
+Each attempt takes ``RESID_DELAY`` as written by the packets up to cycle r-10,
+so a write inside an attempt applies from the next one.
+
+A ``BAND_DESKEW`` write to band b in cycle p clears the band's valids (see
+Deskew), and band b's pairs leave ``corr_out`` invalid in cycles p+17 to
+p+17+D, where D is the new ``DESKEW_CYCLES`` (to p+18+D with
+``DESKEW_HALF``). An attempt whose basis window meets one of these cycles is
+discarded by the valid rule. When they end before r or begin after r+255, the
+rows all have one delay and the attempt is kept, unless the packet itself falls
+in the residual window.
 
 Configuration packets
 ---------------------
@@ -389,8 +418,10 @@ range,
 
     C_new = clamp( C_old + (G >>> MU_SHIFT), -2^27, 2^27 - 1 )
 
-where MU_SHIFT is the value at the start of the update. The fold coefficients
-of band 3 are never updated. UPDATE_COUNT counts each completed update.
+where MU_SHIFT is the value at the start of the update, as written by the
+packets up to cycle e+512 of the kept attempt. A later write applies to the
+next update. The fold coefficients of band 3 are never updated. UPDATE_COUNT
+counts each completed update.
 
 Loads and commits
 ~~~~~~~~~~~~~~~~~
@@ -424,11 +455,16 @@ initialization wait for that cycle.
   according to which reached the bank first; the order between them is free.
 - A host write and a load: the load restarts after the write, as above, so the
   committed set holds the host's value.
+- A host write to the active range during a capture changes the bank only.
+  Its load waits for the load at the end of the sequence, so the slices keep
+  their set through the capture, and the update adds to the host's value.
 - A RANGE write between START and the first write of the update drops the
   update: no word is written, DROP_COUNT counts it, and the load of the new
-  range follows. A RANGE write after the update's first write lets the update
+  range follows. For a continuous repeat the span begins in cycle r-9 of its
+  first attempt. A RANGE write after the update's first write lets the update
   complete on the latched range; the load of the new range follows it.
-- A configuration beat inside a capture window discards the capture, as above.
+- A configuration beat inside the residual window discards the capture
+  attempt, and so does a ``BAND_ENABLE`` write from r-10 to e, as above.
 
 Reset
 -----

@@ -210,21 +210,33 @@ def next_attempt(commit):
     return commit + Timing.SETTLE + Timing.NEXT_ATTEMPT
 
 
+def row_out(first):
+    """Cycle r in which row 0 of an attempt begun in A leaves corr_out."""
+    return first + Timing.ROW_TO_CORR_OUT
+
+
+def last_row_in(end):
+    """resid_in cycle e of an attempt's last residual row."""
+    return end - Timing.RESID_PORT
+
+
 def expect(condition, message):
     if not condition:
         raise SystemExit(f"generate_cases: {message}")
 
 
 def check_captures(s):
-    """Every accepted capture was made with one set, the latched range's.
+    """Every accepted capture was made with one set, the latched range's, and one enable
+    setting.
 
     Row i of an attempt holds the terms of the pair that entered the
     coefficient multiply in cycle A+i-2, and its residual is that pair's
     corrected output. At the sequence's first row the set in use must equal
     the latched range's words, and from there to the accepted attempt's last
-    row no commit nor enable change may take effect. Retries count from the
-    sequence's first attempt, since host writes held during a sequence change
-    the bank but not the slices.
+    row no commit may take effect. Retries count from the sequence's first
+    attempt, since host writes held during a sequence change the bank but not
+    the slices. The enables of all bands must be the same at every row of the
+    accepted attempt.
     """
     engine = s.engine
     lag = Timing.BASIS_IN - Timing.MULTIPLY
@@ -251,9 +263,14 @@ def check_captures(s):
             changes = [c for c, value in in_use.changes[1:] if first < c <= last]
             expect(not changes, f"{s.name}: a commit took effect in cycle {changes[:1]} inside "
                    f"the capture from cycle {sequence_start}")
-            changes = [c for c, value in engine.enables[band].changes[1:] if first < c <= last]
-            expect(not changes, f"{s.name}: an enable change took effect in cycle {changes[:1]} "
-                   f"inside the capture from cycle {sequence_start}")
+        settings = [tuple(engine.enables[band].at(start - lag + row) for band in range(BANDS))
+                    for row in range(Timing.CAPTURE_ROWS)]
+        mixed = [row for row, setting in enumerate(settings) if setting != settings[0]]
+        if mixed:
+            row = mixed[0]
+            misses.append(f"{s.name}: the capture from cycle {start} multiplied row {row} in "
+                          f"cycle {start - lag + row} with enables {settings[row]}, row 0 with "
+                          f"{settings[0]}")
         accepted += 1
     if misses:
         raise SystemExit("generate_cases: " + "\n  ".join(misses))
@@ -1050,8 +1067,192 @@ def reset_random():
     return s
 
 
+def capture_enable():
+    """BAND_ENABLE writes at the edges of the capture span, on STARTs, continuous repeats and
+    retries."""
+    s = Scenario("capture_enable", 11, 4250)
+    released = s.reset(0, 6)
+    delay = 24
+    cycle = s.write(released + 4, ADDR_RESID_DELAY, delay)
+    cycle = s.write(cycle, ADDR_MU_SHIFT, 14)
+    for band in range(BANDS):
+        s.band(band, 20, len(s))
+    s.resid(20, len(s))
+    cycle = released + READY + 1
+    cycle = s.coef_set(cycle, s.random_set(0.1))
+    discards = []
+
+    def retry(end, resid_delay):
+        return end + 1, end + 1 + resid_delay + 255
+
+    # Sequence 1, attempt 1: a write in r-10, the packet before the START.
+    start = cycle + 20
+    first, end = start_of(s, start, delay)
+    s.write(row_out(first) - 10, ADDR_ENABLE + 0, 0x1)
+    s.write(start, ADDR_ADAPT_CTRL, START | CONTINUOUS)
+    s.read(last_row_in(end) + 1, ADDR_DISCARD_COUNT)
+    discards.append(first)
+    # Attempt 2: a write of the value in force, inside the basis window and
+    # before the residual window. RESID_DELAY 255 is taken by attempt 3.
+    first, end = retry(end, delay)
+    s.write(row_out(first) + 5, ADDR_ENABLE + 1, 0x3)
+    s.write(row_out(first) + 8, ADDR_RESID_DELAY, 255)
+    s.read(last_row_in(end) + 1, ADDR_DISCARD_COUNT)
+    discards.append(first)
+    # Attempt 3: a write after the multiply of the last row and before the
+    # first residual row, which changes no row but still discards.
+    first, end = retry(end, 255)
+    between = row_out(first) + 245
+    expect(between < last_row_in(end) - 255, "capture_enable: no cycle between the windows")
+    s.write(row_out(first) + 10, ADDR_RESID_DELAY, delay)
+    s.write(between, ADDR_ENABLE + 3, 0x2)
+    discards.append(first)
+    # Attempt 4: a write in the last residual cycle, which also lies in the
+    # span of attempt 5.
+    first, end = retry(end, delay)
+    s.write(last_row_in(end), ADDR_ENABLE + 2, 0x1)
+    discards.append(first)
+    first, end = retry(end, delay)
+    s.read(last_row_in(end) + 1, ADDR_DISCARD_COUNT)
+    discards.append(first)
+    # Attempt 6 is kept: a read, an unknown opcode and an unknown address next
+    # to the enables inside its span, and a write one cycle after it.
+    first, end = retry(end, delay)
+    s.read(row_out(first) + 3, ADDR_ENABLE + 2)
+    s.packet(row_out(first) + 4, packet(3, ADDR_ENABLE + 1, 0x0))
+    s.write(row_out(first) + 5, ADDR_ENABLE + BANDS, 0x0)
+    s.write(last_row_in(end) + 1, ADDR_ENABLE + 3, 0x1)
+    s.read(last_row_in(end) + 2, ADDR_DISCARD_COUNT)
+
+    # Sequence 2, the continuous repeat: a write in r-11, in the settle of
+    # the previous load, changes every row, so the attempt is kept.
+    first = next_attempt(end + 544)
+    end = first + delay + 255
+    s.write(row_out(first) - 11, ADDR_ENABLE + 0, 0x3)
+
+    # Sequence 3, the next repeat: a write in r-10 discards it, and STOP ends
+    # the retry before its residual window.
+    first = next_attempt(end + 544)
+    end = first + delay + 255
+    s.write(row_out(first) - 10, ADDR_ENABLE + 1, 0x2)
+    discards.append(first)
+    first, end = retry(end, delay)
+    s.write(row_out(first) + 2, ADDR_ADAPT_CTRL, STOP)
+    cycle = row_out(first) + 10
+    for band in range(BANDS):
+        for word in range(SET_WORDS):
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
+    cycle = s.read(cycle, ADDR_UPDATE_COUNT)
+    cycle = s.read(cycle, ADDR_DISCARD_COUNT)
+
+    # Sequence 4: a write in r-11, two packets before the START, leaves the
+    # attempt kept. The run ends in its correlate pass.
+    start = cycle + 10
+    first, end = start_of(s, start, delay)
+    s.write(row_out(first) - 11, ADDR_ENABLE + 2, 0x3)
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    kept = first
+    cycle = s.read(last_row_in(end) + 1, ADDR_ADAPT_STATUS)
+    cycle = s.read(cycle, ADDR_DISCARD_COUNT)
+    expect(cycle + 20 <= len(s), "capture_enable: the run ends too early")
+    s.run()
+
+    verdicts = [e[2] for e in s.events("verdict")]
+    expect(verdicts == [True] * 5 + [False, False, True, False],
+           f"capture_enable: verdicts {verdicts}")
+    mixed = [e[1] for e in s.events("enable")]
+    expect(len(mixed) == 6, f"capture_enable: enable discards in {mixed}")
+    attempts = [e[1] for e in s.events("attempt")]
+    expect(set(discards) <= set(attempts) and attempts[-1] == kept,
+           f"capture_enable: attempts {attempts}")
+    expect(len(s.events("update")) == 2, "capture_enable: two updates expected")
+    return s
+
+
+def capture_config():
+    """DESKEW, RESID_DELAY, host coefficient, MU_SHIFT and RANGE writes inside captures."""
+    s = Scenario("capture_config", 12, 2500)
+    released = s.reset(0, 6)
+    cycle = s.write(released + 4, ADDR_MU_SHIFT, 14)
+    for band in range(BANDS):
+        s.band(band, 20, len(s))
+    s.resid(20, len(s))
+    cycle = released + READY + 1
+    cycle = s.coef_set(cycle, s.random_set(0.1), active_range=1)
+    cycle = s.coef_set(cycle, s.random_set(0.1))
+
+    # Sequence 1. A DESKEW write whose gap ends in r-1 leaves the attempt
+    # kept. RESID_DELAY written in r-10 is taken, the one in r-8 is not, and a
+    # residual gap lies in the window that the second value would give.
+    delay = 8
+    start = cycle + 30
+    first, end = start_of(s, start, delay)
+    r = row_out(first)
+    gap_end = r - 1
+    deskew_write = gap_end - 17 - 5
+    s.write(deskew_write, ADDR_DESKEW + 1, 5)
+    s.write(r - 10, ADDR_RESID_DELAY, delay)
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    s.write(r - 8, ADDR_RESID_DELAY, 30)
+    s.cycles[last_row_in(end) + 4].resid_valid = 0
+    # Host writes to the active range before the residual window and during
+    # the correlate pass are added to by the update, and the slices keep
+    # their set. MU_SHIFT is taken from packets up to e+512.
+    s.coef(r - 7, 0, word_index(0, 1, 1), 0x0123456)
+    s.coef(r - 2, 3, word_index(1, 0, 0), 0x0654321)
+    s.write(r + 1, ADDR_MU_SHIFT, 16)
+    e = last_row_in(end)
+    s.coef(e + 100, 2, word_index(1, 1, 0), -0x0345678)
+    s.write(e + 512, ADDR_MU_SHIFT, 11)
+    s.write(e + 513, ADDR_MU_SHIFT, 25)
+    commit = end + 544
+    cycle = commit + 10
+    for band in range(BANDS):
+        for word in range(SET_WORDS):
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
+    cycle = s.read(cycle, ADDR_UPDATE_COUNT)
+    cycle = s.read(cycle, ADDR_DISCARD_COUNT)
+    cycle = s.read(cycle, ADDR_MU_SHIFT)
+
+    # Sequence 2. Attempt 1 meets a DESKEW gap whose last pair is row 0, and
+    # RANGE written after the START drops the update. RESID_DELAY written in
+    # the attempt is taken by the retry.
+    delay = 30
+    start = cycle + 20
+    first, end = start_of(s, start, delay)
+    r = row_out(first)
+    s.write(r - 17 - 7, ADDR_DESKEW + 2, 7)
+    s.write(start, ADDR_ADAPT_CTRL, START)
+    s.write(r - 8, ADDR_RANGE, 1)
+    s.write(r - 7, ADDR_RESID_DELAY, 255)
+    s.read(last_row_in(end) + 1, ADDR_DISCARD_COUNT)
+    # Attempt 2: a DESKEW write whose gap begins after the basis window and
+    # before the residual window.
+    first, end = end + 1, end + 1 + 255 + 255
+    r = row_out(first)
+    s.write(r + 239, ADDR_DESKEW + 3, 4)
+    drop = end + 525
+    s.read(drop - 4, ADDR_DROP_COUNT)
+    s.read(drop - 3, ADDR_DROP_COUNT)
+    cycle = drop + 20
+    for band in range(BANDS):
+        for word in range(2 * TAPS):
+            cycle = s.read(cycle, ADDR_COEF + 64 * band + word)
+    cycle = s.read(cycle, ADDR_UPDATE_COUNT)
+    cycle = s.read(cycle, ADDR_DISCARD_COUNT)
+    s.run()
+
+    verdicts = [e[2] for e in s.events("verdict")]
+    expect(verdicts == [False, True, False], f"capture_config: verdicts {verdicts}")
+    expect([e[1] for e in s.events("drop")] == [drop], f"capture_config: drops {s.events('drop')}")
+    expect(len(s.events("update")) == 1, "capture_config: one update expected")
+    kept = [e for e in s.events("kept")]
+    expect(not kept, f"capture_config: host values kept {kept}")
+    return s
+
+
 SCENARIOS = [workload, band_gaps, deskew, rails, capture_discard, capture_stop, range_update,
-             registers, reset_traffic, reset_random]
+             registers, reset_traffic, reset_random, capture_enable, capture_config]
 
 
 def main():

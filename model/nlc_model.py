@@ -92,6 +92,8 @@ class Timing:
     RESTART_FIRST_READ = 2         # restarted load reads from Y+2
     CAPTURE_ROWS = 256
     VERDICT = 1                    # verdict on an attempt in E+1
+    ROW_TO_CORR_OUT = CORR_OUT - BASIS_IN   # row 0 on basis_in in A leaves corr_out in r = A+5
+    ENABLE_SPAN = 10               # BAND_ENABLE writes from packet cycle r-10 discard
     NEXT_ATTEMPT = 1               # retry in E+1, continuous attempt in K+1
     CORRELATE_STATE = 2            # state 3 from E+2
     MU_LATCH = 516                 # MU_SHIFT taken as in E+516
@@ -142,6 +144,10 @@ def join_pair(early, late):
 
 def packet(opcode, address, data=0):
     return ((opcode & 0xF) << 28) | ((address & 0xFFF) << 16) | (data & 0xFFFF)
+
+
+def is_enable_write(word):
+    return word >> 28 == OP_WRITE and ADDR_ENABLE <= (word >> 16) & 0xFFF < ADDR_ENABLE + BANDS
 
 
 # STIMULUS AND RESULTS
@@ -314,6 +320,7 @@ class Adaptation:
         self.sequence = None
         self.attempt = None
         self.settle = None
+        self.enable_writes = []
 
     # BANK SCHEDULE
     def queue_load(self, kind, earliest):
@@ -439,7 +446,7 @@ class Adaptation:
     def capture(self, cycle, basis, resid):
         attempt = self.attempt
         basis_valid, basis_rows = basis
-        resid_valid, resid_config, resid_rows = resid
+        resid_valid, resid_config, resid_rows, _ = resid
         row = cycle - attempt["start"]
         if 0 <= row < Timing.CAPTURE_ROWS:
             attempt["bad"] |= basis_valid != (1 << BANDS) - 1
@@ -552,6 +559,12 @@ class Adaptation:
             self.steps = [["zero", w] for w in range(Timing.ZERO_WRITES)]
             self.step_floor = cycle + Timing.FIRST_ZERO_WRITE
 
+        # BAND_ENABLE writes seen on the residual link
+        # A span is at most 4 + 255 + 256 cycles long, so older writes are let go.
+        _, resid_config, _, resid_word = resid
+        if resid_config and is_enable_write(resid_word):
+            self.enable_writes = [c for c in self.enable_writes if c > cycle - 1024] + [cycle]
+
         during = {"range": self.range, "resid_delay": self.resid_delay,
                   "mu_shift": self.mu_shift, "continuous": self.continuous}
 
@@ -608,6 +621,13 @@ class Adaptation:
         # Capture rows and the verdict
         if self.attempt is not None:
             if cycle == self.attempt["end"] + Timing.VERDICT:
+                # The span opens at r-10 in packet cycles, which the partition
+                # sees one cycle later, and closes with the last residual row.
+                opens = (self.attempt["start"] + Timing.ROW_TO_CORR_OUT - Timing.ENABLE_SPAN
+                         + Timing.RESID_PORT)
+                if any(opens <= c <= self.attempt["end"] for c in self.enable_writes):
+                    self.trace.append(("enable", cycle))
+                    self.attempt["bad"] = True
                 self.trace.append(("verdict", cycle, self.attempt["bad"]))
                 if self.attempt["bad"]:
                     self.discard_count = (self.discard_count + 1) & 0xFFFF
@@ -778,12 +798,13 @@ class Engine:
                 basis_valid |= 1 << band
             basis_rows.append(slice_.pair_terms(read_cycle) if not killed else ((0, 0), (0, 0)))
         pin = cycle - Timing.RESID_PORT
-        resid = (0, 0, [(0, 0)] * BANDS)
+        resid = (0, 0, [(0, 0)] * BANDS, 0)
         if pin >= 0 and not self.reset_history[pin]:
             source = self.stimulus[pin]
             rows = [tuple(clamp(s, -SAMPLE_MAX, SAMPLE_MAX) for s in split_pair(word))
                     for word in source.resid_data]
-            resid = (source.resid_valid, source.resid_config, rows)
+            resid = (source.resid_valid, source.resid_config, rows,
+                     source.resid_data[0] & 0xFFFFFFFF)
         response, beat, commit = self.adaptation.step(cycle, in_reset, request,
                                                       (basis_valid, basis_rows), resid)
         if response is not None:
