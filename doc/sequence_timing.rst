@@ -21,7 +21,7 @@ We use these names throughout.
      - Meaning
    * - t
      - cycle of a packet on ``cfg_in`` (``cfg_in_valid`` high)
-   * - Y = t+1
+   * - Y = t+2
      - register cycle of that packet: its register is read and written in
        this cycle, so a write shows from Y+1
    * - bank cycle
@@ -36,7 +36,7 @@ We use these names throughout.
      - RESID_DELAY as latched at A
    * - E = A + RD + 255
      - ``resid_in`` cycle of the attempt's last residual row; for a START,
-       E = s + 256 + RD
+       E = s + 257 + RD
    * - C
      - cycle in which ``coef_out_commit`` is high
    * - K = C+4
@@ -45,7 +45,9 @@ We use these names throughout.
 Register access
 ---------------
 
-Every ``cfg_in`` beat in cycle t is answered on ``cfg_out`` in cycle t+3.
+Every ``cfg_in`` beat in cycle t is answered on ``cfg_out`` in cycle t+4. The
+four ``cfg_in`` ports go straight into a register at the port, and every step
+below works from that register.
 
 .. list-table::
    :header-rows: 1
@@ -53,29 +55,33 @@ Every ``cfg_in`` beat in cycle t is answered on ``cfg_out`` in cycle t+3.
    * - Cycle
      - Step
    * - t
-     - packet on ``cfg_in``; a coefficient access is accepted or refused here
-   * - t+1 (Y)
+     - packet on ``cfg_in``
+   * - t+1
+     - packet in the port register; a coefficient access is accepted or
+       refused here
+   * - t+2 (Y)
      - register read and write; a coefficient access has its bank cycle
-   * - t+2
-     - a write shows in the register; bank read data leave the macro
    * - t+3
+     - a write shows in the register; bank read data leave the macro
+   * - t+4
      - response on ``cfg_out``
 
 Read-only registers (ADAPT_STATUS and the three counters) return their value
-in cycle t+1. A coefficient write stores ``{COEF_HIGH, cfg_in_data}`` with
+in cycle Y. A coefficient write stores ``{COEF_HIGH, cfg_in_data}`` with
 COEF_HIGH as left by every earlier packet, the packet in cycle t-1 included.
 
-A coefficient access (read or write) is refused with BUSY when its cycle t is
-earlier than the commit C0 of the load that ends initialization, and is
-accepted from t = C0 on. An accepted coefficient access owns bank cycle t+1 on
-all four banks, whichever bank it addresses. We call that a host cycle and
+A coefficient access (read or write) is refused with BUSY when its cycle t+1
+is earlier than the commit C0 of the load that ends initialization, and is
+accepted from t = C0-1 on. An accepted coefficient access owns bank cycle t+2
+on all four banks, whichever bank it addresses. We call that a host cycle and
 every other bank cycle free.
 
 ADAPT_CTRL writes are handled as follows:
 
-- START = 1 with the state idle in cycle Y begins a sequence (A = Y), and the
-  STOP bit of that write is ignored. The state is idle only from K+1 of the
-  last commit (see "Settle"), so a START in register cycle C to K is BUSY;
+- START = 1 with the state idle in cycle Y begins a sequence (A = Y) and
+  writes CONTINUOUS, and the STOP bit of that write is ignored. The state is
+  idle only from K+1 of the last commit (see "Settle"), so a START in register
+  cycle C to K is BUSY;
 - START = 1 in any other state is answered BUSY and changes nothing, not even
   CONTINUOUS;
 - START = 0 writes CONTINUOUS, and STOP = 1 acts in cycle Y as described under
@@ -83,9 +89,8 @@ ADAPT_CTRL writes are handled as follows:
 
 RANGE takes ``cfg_in_data[2:0]``, and a write whose whole 16-bit value is
 NRANGES or more is BAD_VALUE. MU_SHIFT takes ``[5:0]``, and a write whose whole
-value is above 39 is BAD_VALUE. Writes to 0x104 to
-0x107 are READ_ONLY, and addresses 0x109 to 0x1FF are UNKNOWN_ADDRESS for
-reads and writes.
+value is above 39 is BAD_VALUE. Writes to 0x104 to 0x107 are READ_ONLY, and
+addresses 0x109 to 0x1FF are UNKNOWN_ADDRESS for reads and writes.
 
 Reset and initialization
 ------------------------
@@ -124,7 +129,7 @@ out of reset. While ``rst_n`` is low, and in R, ADAPT_STATUS reads 1 (init).
    * - C0 = F+75
      - R+76
      - ``coef_out_commit``; coefficient accesses accepted from ``cfg_in``
-       cycle C0 on
+       cycle C0-1 on
      - 5
    * - C0+1 to C0+4
      - R+77 to R+80
@@ -132,7 +137,7 @@ out of reset. While ``rst_n`` is low, and in R, ADAPT_STATUS reads 1 (init).
      - 5
    * - F+80
      - R+81
-     - idle; START accepted from register cycle F+80 (``cfg_in`` cycle F+79)
+     - idle; START accepted from register cycle F+80 (``cfg_in`` cycle F+78)
      - 0
 
 With any ``TAPS``, C0 = F + 67 + SW and K0 = C0 + 4. No host cycle can fall inside the
@@ -144,9 +149,9 @@ C0 later.
 Capture
 -------
 
-For START in cycle s the first attempt begins at A = s+1. RANGE and
+For START in cycle s the first attempt begins at A = s+2. RANGE and
 RESID_DELAY are latched at A, with their values in cycle A (so a write in
-register cycle s, from a packet in cycle s-1, is included).
+register cycle s+1, from a packet in cycle s-1, is included).
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +159,7 @@ register cycle s, from a packet in cycle s-1, is included).
    * - Cycle
      - Step
      - ADAPT_STATUS
-   * - s+1 = A
+   * - s+2 = A
      - START in its register cycle, basis row 0 on ``basis_in``
      - 0
    * - A+i, i = 0 to 255
@@ -171,13 +176,38 @@ register cycle s, from a packet in cycle s-1, is included).
      - 2
 
 An attempt is discarded when any basis row has a bit of ``basis_in_valid``
-low, or any residual row has ``resid_in_valid`` low or ``resid_in_config``
-high. The verdict is taken in E+1:
+low, any residual row has ``resid_in_valid`` low or ``resid_in_config`` high,
+or a BAND_ENABLE write is on ``resid_in`` in any cycle from A-4 to E (see
+"Enable writes"). The verdict is taken in E+1:
 
 - discarded: DISCARD_COUNT shows the increment from E+2, and the next attempt
   begins at A' = E+1 with RD' = RESID_DELAY in cycle E+1, so its last residual
   row is E' = E + 256 + RD'. The state stays 2 and RANGE is not latched again;
 - kept: the correlate pass begins, with the state 3 from E+2.
+
+Enable writes
+~~~~~~~~~~~~~
+
+A BAND_ENABLE write is a configuration beat on ``resid_in`` with opcode 1
+(``resid_in_data[31:28]``) and an address of 0x020 to 0x023
+(``resid_in_data[27:18]`` = 0x008). A write whose beat is in cycle q changes the
+estimates from the pair multiplied in q+3, whose terms are on ``basis_in`` in
+q+5, so a write from A-4 to A+250 leaves the attempt with rows corrected with
+two enable settings. The rule takes the whole span from A-4 to E, and every
+write in it discards the attempt, whatever its value and even when it leaves
+the register as it was. Reads and packets with other opcodes do not count.
+
+- The beat of the START itself is on ``resid_in`` in A-3, so a BAND_ENABLE
+  write in the packet just before the START discards the first attempt.
+- A retry begins at A' = E+1, so a write in E-3 to E discards both the attempt
+  that ends in E and the retry.
+- A continuous attempt begins at A = K+1, so a write in K-3 to K counts
+  against it.
+
+The partition registers the opcode and address at the port and decodes them
+a cycle later, and in A it takes the decoded beats of A-4 to A-1. A write in E
+is decoded only in E+1, after the verdict is formed, but as a configuration
+beat inside the residual window it discards the attempt there.
 
 Correlate, update and load
 --------------------------
@@ -355,7 +385,7 @@ A STOP acts in its register cycle Y.
 ADAPT_STATUS
 ------------
 
-ADAPT_STATUS, read by a packet in cycle t, gives the state in cycle t+1.
+ADAPT_STATUS, read by a packet in cycle t, gives the state in cycle t+2.
 
 .. list-table::
    :header-rows: 1

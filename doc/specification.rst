@@ -132,7 +132,8 @@ later in [63:48].
    * - ``cfg_in_valid``, ``cfg_in_write``
      - 1, 1
      - in
-     - forwarded packet in cycle p+3 (write 1, read 0)
+     - forwarded packet in cycle p+2 (write 1, read 0), from the top's
+       forward register
    * - ``cfg_in_address``, ``cfg_in_data``
      - 9, 16
      - in
@@ -140,7 +141,7 @@ later in [63:48].
    * - ``cfg_out_valid``, ``cfg_out_status``, ``cfg_out_data``
      - 1, 4, 28
      - out
-     - response in cycle p+6, exactly three cycles after ``cfg_in_valid``
+     - response in cycle p+6, exactly four cycles after ``cfg_in_valid``
    * - ``coef_out_valid``, ``coef_out_index``, ``coef_out_data``
      - 1, 4, 112
      - out
@@ -152,8 +153,13 @@ later in [63:48].
      - one-cycle strobe after the last word of a load, at the slices one
        cycle later
 
-A START taken from ``cfg_in`` in cycle s captures ``basis_in`` from cycle s+1
-and ``resid_in`` from cycle ``s + 1 + RESID_DELAY``, 256 cycles each.
+A START taken from ``cfg_in`` in cycle s captures ``basis_in`` from cycle s+2
+and ``resid_in`` from cycle ``s + 2 + RESID_DELAY``, 256 cycles each. An
+attempt whose row 0 is on ``basis_in`` in cycle A and whose last residual row
+is on ``resid_in`` in cycle E is discarded when a BAND_ENABLE write is on
+``resid_in`` in any cycle from A-4 to E. Such a write changes the estimates
+from the ``basis_in`` row five cycles after its beat, so a kept capture never
+holds rows corrected with two enable settings.
 
 Pipeline
 --------
@@ -187,13 +193,14 @@ Top, for the same pair: subtraction register loaded in cycle 12+D and
 14+D.
 
 Top configuration path, for a packet in cycle p: input register (p), decode
-register (p+1), top register write and forward register (p+2), so a top
+register and forward register (p+1), top register write (p+2), so a top
 register and the slices' configuration ports change in cycle p+3 and the
-adaptation partition sees the packet in cycle p+3. The adaptation partition
-registers it (p+3), accesses its register or bank (p+4, the SRAM read data in
-p+5), and registers its response (p+5). The top registers that response (p+6)
-and loads ``status_out`` (p+7). The top's own responses are delayed to the
-same cycle, so every answer is in ``status_out`` in cycle p+8.
+adaptation partition sees the packet on its ports in cycle p+2. The adaptation
+partition registers it at the port (p+2), registers it again with its address
+decode (p+3), accesses its register or bank (p+4, the SRAM read data in p+5),
+and registers its response (p+5). The top registers that response (p+6) and
+loads ``status_out`` (p+7). The top's own responses are delayed to the same
+cycle, so every answer is in ``status_out`` in cycle p+8.
 
 Reset
 -----
@@ -289,12 +296,21 @@ RTL freeze
 The RTL was frozen at commit 275e0ed. One change followed, at commit 9ae32f7,
 for the second review's finding S4 (a capture could begin while the slices
 still used the previous coefficient set): the adaptation sequencer now holds
-its load state for four cycles after every commit. That is the last change
-under rtl/, and every level was routed and signed off on it. A later change to
-the RTL needs a reason from a report, a review or a failing test, and the
-testbench's coverage runs in CI with its mutants.
+its load state for four cycles after every commit. Every level was routed and
+signed off on that RTL. A later change to the RTL needs a reason from a
+report, a review or a failing test, and the testbench's coverage runs in CI
+with its mutants.
 
-The routed partitions, as the sign-off command measures them:
+Two such changes followed, in the adaptation partition and in the top's
+forwarding. A BAND_ENABLE write whose packet came between a START and the
+residual window changed the estimates of rows that the capture kept, so a
+BAND_ENABLE write from A-4 to E now discards the attempt. The partition also
+decoded its ``cfg_in`` ports through logic, although every partition port is
+meant to be registered, so those ports now enter a plain register and the top
+forwards each request a cycle earlier. The levels have not been routed on
+these changes.
+
+The routed partitions of 9ae32f7, as the sign-off command measures them:
 
 .. list-table::
    :header-rows: 1

@@ -8,9 +8,9 @@ module adapt_coef_banks
 
   // HOST ACCESS
   input  logic                       host_access,
-  input  logic                       cfg_in_write,
-  input  logic [7:0]                 cfg_in_address,
-  input  logic [15:0]                cfg_in_data,
+  input  logic                       request_write,
+  input  logic [7:0]                 request_address,
+  input  logic [15:0]                request_data,
   input  logic [11:0]                coef_high_next,
 
   // SEQUENCE ACCESS
@@ -55,11 +55,11 @@ module adapt_coef_banks
       update_read_q <= 1'b0;
       index_q <= '0;
     end else if (host_access) begin
-      enable_q <= 4'b0001 << cfg_in_address[7:6];
-      write_q <= cfg_in_write;
-      address_q <= cfg_in_address[5:0];
+      enable_q <= 4'b0001 << request_address[7:6];
+      write_q <= request_write;
+      address_q <= request_address[5:0];
       for (int band = 0; band < 4; band++) begin
-        write_data_q[band] <= {coef_high_next, cfg_in_data};
+        write_data_q[band] <= {coef_high_next, request_data};
       end
       load_read_q <= 1'b0;
       update_read_q <= 1'b0;

@@ -1,4 +1,4 @@
-// Adaptation registers, answered on cfg_out three cycles after each request.
+// Adaptation registers, answered on cfg_out three cycles after the request register.
 module adapt_config
   import nlc_pkg::*;
 #(
@@ -9,10 +9,10 @@ module adapt_config
   input  logic                        scan_en,
 
   // REQUESTS AND RESPONSES
-  input  logic                        cfg_in_valid,
-  input  logic                        cfg_in_write,
-  input  logic [8:0]                  cfg_in_address,
-  input  logic [15:0]                 cfg_in_data,
+  input  logic                        request_valid,
+  input  logic                        request_write,
+  input  logic [8:0]                  request_address,
+  input  logic [15:0]                 request_data,
   output logic                        cfg_out_valid,
   output logic [3:0]                  cfg_out_status,
   output logic [27:0]                 cfg_out_data,
@@ -41,7 +41,7 @@ module adapt_config
 
   localparam int WORD_BITS = 6;
 
-  // REQUEST REGISTER
+  // REGISTER CYCLE
   logic        req_valid;
   logic        req_write;
   logic [8:0]  req_address;
@@ -56,11 +56,11 @@ module adapt_config
       req_data <= '0;
       req_busy <= 1'b0;
     end else begin
-      req_valid <= cfg_in_valid;
-      req_write <= cfg_in_write;
-      req_address <= cfg_in_address;
-      req_data <= cfg_in_data;
-      req_busy <= cfg_in_address[8] & ~init_done;
+      req_valid <= request_valid;
+      req_write <= request_write;
+      req_address <= request_address;
+      req_data <= request_data;
+      req_busy <= request_address[8] & ~init_done;
     end
   end
 
@@ -246,7 +246,8 @@ module adapt_config
   end
 
   // The bank's read data leave the macro in this cycle and pass one select
-  // before the response register, which keeps the answer at three cycles.
+  // before the response register, which keeps the answer three cycles after
+  // the request register.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_out_valid <= 1'b0;

@@ -8,9 +8,9 @@ module adapt_sequencer
   input  logic                   reset_n,
 
   // REQUESTS ON THEIR WAY TO THE BANKS
-  input  logic                   cfg_in_valid,
-  input  logic                   cfg_in_write,
-  input  logic [8:0]             cfg_in_address,
+  input  logic                   request_valid,
+  input  logic                   request_write,
+  input  logic [8:0]             request_address,
 
   // REGISTERS AND THEIR EVENTS
   input  logic                   continuous,
@@ -100,7 +100,7 @@ module adapt_sequencer
   logic go;
   logic load_trigger;
 
-  assign host_access = cfg_in_valid & cfg_in_address[8] & init_done_q;
+  assign host_access = request_valid & request_address[8] & init_done_q;
   assign go = ~host_access;
   assign load_trigger = range_write | host_write_active;
 
@@ -177,8 +177,8 @@ module adapt_sequencer
   logic [WORD_BITS-1:0] host_offset;
   logic                 host_in_update;
 
-  assign host_offset = cfg_in_address[WORD_BITS-1:0] - update_base;
-  assign host_in_update = in_update & host_access & cfg_in_write & (32'(host_offset) < SET_WORDS);
+  assign host_offset = request_address[WORD_BITS-1:0] - update_base;
+  assign host_in_update = in_update & host_access & request_write & (32'(host_offset) < SET_WORDS);
 
   // LOAD STEPS
   logic [WORD_BITS-1:0] load_base;
@@ -331,7 +331,7 @@ module adapt_sequencer
         end
         for (int band = 0; band < 4; band++) begin
           for (int j = 0; j < SET_WORDS; j++) begin
-            if (host_in_update && cfg_in_address[7:6] == 2'(band) && 32'(host_offset) == j
+            if (host_in_update && request_address[7:6] == 2'(band) && 32'(host_offset) == j
                 && 32'(update_step_q) > j && 32'(update_step_q) <= SET_WORDS + j) begin
               kill_q[band][j] <= 1'b1;
             end

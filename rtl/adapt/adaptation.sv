@@ -42,6 +42,28 @@ module adaptation
     reset_n <= rst_n;
   end
 
+  // REQUEST PORT REGISTER
+  // The top loads its forward register from the link register, beside its
+  // decode register, so this stage adds no latency to the answer.
+  logic        request_valid;
+  logic        request_write;
+  logic [8:0]  request_address;
+  logic [15:0] request_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_data <= '0;
+    end else begin
+      request_valid <= cfg_in_valid;
+      request_write <= cfg_in_write;
+      request_address <= cfg_in_address;
+      request_data <= cfg_in_data;
+    end
+  end
+
   // REGISTERS
   logic                        continuous;
   logic [RANGE_BITS-1:0]       active_range;
@@ -65,10 +87,10 @@ module adaptation
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .cfg_in_valid(cfg_in_valid),
-    .cfg_in_write(cfg_in_write),
-    .cfg_in_address(cfg_in_address),
-    .cfg_in_data(cfg_in_data),
+    .request_valid(request_valid),
+    .request_write(request_write),
+    .request_address(request_address),
+    .request_data(request_data),
     .cfg_out_valid(cfg_out_valid),
     .cfg_out_status(cfg_out_status),
     .cfg_out_data(cfg_out_data),
@@ -118,9 +140,9 @@ module adaptation
   ) u_sequencer (
     .clk(clk),
     .reset_n(reset_n),
-    .cfg_in_valid(cfg_in_valid),
-    .cfg_in_write(cfg_in_write),
-    .cfg_in_address(cfg_in_address),
+    .request_valid(request_valid),
+    .request_write(request_write),
+    .request_address(request_address),
     .continuous(continuous),
     .active_range(active_range),
     .mu_shift(mu_shift),
@@ -175,6 +197,8 @@ module adaptation
     .basis_in_valid(basis_in_valid),
     .resid_in_valid(resid_in_valid),
     .resid_in_config(resid_in_config),
+    .resid_in_opcode(resid_in_data[31:28]),
+    .resid_in_address(resid_in_data[27:18]),
     .basis_write(basis_write),
     .basis_address(basis_address),
     .resid_write(resid_write),
@@ -231,9 +255,9 @@ module adaptation
     .reset_n(reset_n),
     .scan_en(scan_en),
     .host_access(host_access),
-    .cfg_in_write(cfg_in_write),
-    .cfg_in_address(cfg_in_address[7:0]),
-    .cfg_in_data(cfg_in_data),
+    .request_write(request_write),
+    .request_address(request_address[7:0]),
+    .request_data(request_data),
     .coef_high_next(coef_high_next),
     .op_valid(op_valid),
     .op_write(op_write),

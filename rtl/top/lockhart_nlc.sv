@@ -322,9 +322,15 @@ module lockhart_nlc
   // PACKET DECODE
   logic [3:0]  link_opcode;
   logic [11:0] link_address;
+  logic        link_write;
+  logic        link_known_opcode;
+  logic        link_selects_adaptation;
 
   assign link_opcode = link_data[31:28];
   assign link_address = link_data[27:16];
+  assign link_write = link_opcode == OP_WRITE;
+  assign link_known_opcode = link_opcode == OP_WRITE || link_opcode == OP_READ;
+  assign link_selects_adaptation = link_address[11:8] == 4'h1 || link_address[11:8] == 4'h4;
 
   logic        packet_valid;
   logic        packet_write;
@@ -333,9 +339,8 @@ module lockhart_nlc
   logic        packet_selects_deskew;
   logic        packet_selects_enable;
   logic        packet_selects_adaptation;
-  logic [8:0]  packet_adapt_address;
-  logic [15:0] packet_data;
   logic [1:0]  packet_band;
+  logic [5:0]  packet_data;    // the widest top register field
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
@@ -346,24 +351,20 @@ module lockhart_nlc
       packet_selects_deskew <= 1'b0;
       packet_selects_enable <= 1'b0;
       packet_selects_adaptation <= 1'b0;
-      packet_adapt_address <= '0;
+      packet_band <= '0;
       packet_data <= '0;
     end else begin
       packet_valid <= link_config;
-      packet_write <= link_opcode == OP_WRITE;
-      packet_known_opcode <= link_opcode == OP_WRITE || link_opcode == OP_READ;
+      packet_write <= link_write;
+      packet_known_opcode <= link_known_opcode;
       packet_selects_id <= link_address == 12'h000;
       packet_selects_deskew <= link_address[11:2] == 10'h004;
       packet_selects_enable <= link_address[11:2] == 10'h008;
-      packet_selects_adaptation <= link_address[11:8] == 4'h1 || link_address[11:8] == 4'h4;
-      packet_adapt_address <= {link_address[10], link_address[7:0]};
-      packet_data <= link_data[15:0];
+      packet_selects_adaptation <= link_selects_adaptation;
+      packet_band <= link_address[1:0];
+      packet_data <= link_data[5:0];
     end
   end
-
-  // The band of a top register is in the low address bits, which the
-  // forwarded address already holds.
-  assign packet_band = packet_adapt_address[1:0];
 
   // TOP REGISTER WRITES
   logic                  register_write;
@@ -445,6 +446,9 @@ module lockhart_nlc
   end
 
   // FORWARDING TO THE ADAPTATION PARTITION
+  // This register loads from the link register, beside the decode register,
+  // because the partition registers each request again at its port and the
+  // answer must still reach status_out in p+8.
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
       adapt_request_valid <= 1'b0;
@@ -452,10 +456,10 @@ module lockhart_nlc
       adapt_request_address <= '0;
       adapt_request_data <= '0;
     end else begin
-      adapt_request_valid <= packet_valid && packet_known_opcode && packet_selects_adaptation;
-      adapt_request_write <= packet_write;
-      adapt_request_address <= packet_adapt_address;
-      adapt_request_data <= packet_data;
+      adapt_request_valid <= link_config && link_known_opcode && link_selects_adaptation;
+      adapt_request_write <= link_write;
+      adapt_request_address <= {link_address[10], link_address[7:0]};
+      adapt_request_data <= link_data[15:0];
     end
   end
 
