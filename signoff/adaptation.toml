@@ -40,11 +40,11 @@ def = "build/adaptation/orfs/results/asap7/adaptation/base/6_final.def"
 gds = "build/adaptation/orfs/results/asap7/adaptation/base/6_final.gds"
 
 # Port budgets, from the chip's timing budgets: the top's registers launch
-# every input and capture every output. Register access comes from the
-# forward register right above the north edge and has the shortest budget.
+# every input and capture every output, and every input is registered at
+# the port.
 [[timing.port]]
 name = "*"
-input_ns = [-0.04, 0.45]
+input_ns = [-0.04, 0.7]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

@@ -9,18 +9,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# TERMS, RESIDUALS AND RESET FROM THE TOP'S REGISTERS
-set from_top [get_ports {rst_n basis_in_* resid_in_*}]
+# TERMS, RESIDUALS, REGISTER ACCESS AND RESET FROM THE TOP'S REGISTERS
+# Every one of these ports is registered inside the partition.
+set from_top [get_ports {rst_n basis_in_* resid_in_* cfg_in_*}]
 set_input_delay {*}$outside -max 700 $from_top
 set_input_delay {*}$outside -min -40 $from_top
-
-# REGISTER ACCESS
-# The top's forward register for cfg_in sits in the link strip right above
-# the north pins, so the run to the partition is short and the partition
-# gets the time that a channel would take.
-set register_access [get_ports {cfg_in_*}]
-set_input_delay {*}$outside -max 450 $register_access
-set_input_delay {*}$outside -min -40 $register_access
 
 # RESPONSES AND COEFFICIENT LOAD TO THE TOP
 set to_top [get_ports {cfg_out_* coef_out_*}]
@@ -28,6 +21,8 @@ set_output_delay {*}$outside -max 750 $to_top
 set_output_delay {*}$outside -min 0 $to_top
 
 # SCAN
+# At sign-off the budget of scan_en is timed in the shift mode alone, since
+# the functional mode and the views hold it at 0.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 700 $scan_inputs
 set_input_delay {*}$outside -min -40 $scan_inputs
