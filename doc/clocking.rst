@@ -168,6 +168,103 @@ route, hold is repaired only where it fails
 that read under 3 ps after extraction up to 3 ps. The final top has 370 hold
 buffers, 4.0% of its cell area.
 
+Scan shift
+----------
+
+Scan shift runs on ``clk`` at 10 ns (100 MHz) through the functional tree,
+and is signed off as its own mode at every level. ``scan_en`` drives the SE
+pin of every scan flop and the test enable of every clock gate, so every gate
+is open while it is high. The functional mode and the partitions' timing
+views hold ``scan_en`` at 0. The shift mode times it as data from its port
+budget, against the mean clock arrival at the level's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``scan_en`` budget, min / max
+     - SE pins
+     - Clock gate test enables
+   * - band slice
+     - -40 / 700 ps
+     - 2,493
+     - 2
+   * - adaptation
+     - -40 / 700 ps
+     - 4,439
+     - 9
+   * - top
+     - 0 / 400 ps
+     - 1,088
+     - 8
+
+The shift mode thus times the ``scan_en`` tree, the chains from ``scan_in``
+through every SI pin to ``scan_out``, and the functional D paths at 10 ns,
+which is capture at the shift clock.
+
+The test protocol keeps ``scan_en`` steady for a whole shift cycle on both
+sides of every capture edge: it falls at least 10 ns before the capture edge
+and rises at least 10 ns after it. The scan shift simulation loads every
+chain, drops ``scan_en`` in a dead cycle, captures, waits a second dead cycle
+and unloads, and it fails on any capture edge or ``scan_en`` change that
+breaks the rule. Its own test moves the fall of ``scan_en`` onto the capture
+edge and must fail.
+
+The protocol is what lets the layout flow give the paths from ``scan_en``
+ten functional cycles for setup (``set_multicycle_path -setup 10``, with hold
+back at the launching edge). Ten cycles of 1 ns are the shift mode's one
+cycle of 10 ns, and the flow's hold check is the shift mode's, so the flow
+builds the tree for load and slew and still repairs its hold against the
+same budget that sign-off times.
+
+Sign-off slack of the paths from ``scan_en`` in the shift mode, on the routed
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+     - Worst hold end at FF
+   * - band slice
+     - 8,076.4 ps
+     - 116.4 ps
+     - 8,674.4 ps
+     - 25.6 ps
+     - ``u_terms.g_sample[1].cube_q[11]`` SE
+   * - adaptation
+     - 8,079.8 ps
+     - 130.7 ps
+     - 8,651.7 ps
+     - 39.4 ps
+     - ``u_correlator.selected_q[0][30]`` SE
+   * - top, own flops and gates
+     - 8,530.6 ps
+     - 105.3 ps
+     - 9,059.7 ps
+     - 41.4 ps
+     - ``basis_forward_data[191]`` SE
+
+Hold is the figure that matters. At the top at FF, ``scan_en`` leaves the
+port at the reference register's clock arrival (275 ps early), and its tree,
+which holds three hold buffers from the flow's repair, brings it to the SE
+pin at 365 ps. The capturing register's clock comes at 307 ps late, and with
+uncertainty and the hold time the pin needs 320 ps. Flat timing in the shift
+mode agrees (+44.4 ps at FF on the same end), and it reaches the
+partitions' trees from the top's port too, with +164.6 ps of hold at FF
+(``u_slice1``) and +7,536 ps of setup at SS (``u_adapt``).
+
+Note that the budget counts from the mean clock arrival and not from the
+``clk`` pin. At the top this asks the tester to hold ``scan_en`` for the
+mean arrival of the top's registers after each ``clk`` edge at the pin
+(482 ps at SS, 291 ps at FF). Launched at the pin instead, the worst end
+above would miss hold by about 230 ps at FF. The protocol changes
+``scan_en`` only in dead cycles, at least 10 ns from any edge, so it meets
+the budget by far.
+
 Open items
 ----------
 
@@ -175,3 +272,7 @@ Open items
   measures them at the first cells inside each partition, with the top's and
   the partition's parasitics read apart.
 - Latency at FF is reported, not balanced.
+- The partitions' views are written with ``scan_en`` at 0 and carry no arc
+  from it, so the top's shift mode times ``scan_en`` only to the top's own
+  flops and gates. Each partition times its own tree against its budget, and
+  flat timing in the shift mode covers the whole chip.

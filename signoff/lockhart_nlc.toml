@@ -78,6 +78,11 @@ gds = "build/lockhart_nlc/orfs/results/asap7/lockhart_nlc/base/6_final.gds"
 name = "scan_in*"
 input_ns = [0.0, 0.40]
 
+# Timed as data in the shift mode alone; the functional mode holds it at 0
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.40]
+
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.40]

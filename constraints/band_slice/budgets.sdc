@@ -27,6 +27,8 @@ set_output_delay {*}$outside -max 750 $to_top
 set_output_delay {*}$outside -min 0 $to_top
 
 # SCAN
+# At sign-off the budget of scan_en is timed in the shift mode alone, since
+# the functional mode and the views hold it at 0.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 700 $scan_inputs
 set_input_delay {*}$outside -min -40 $scan_inputs

@@ -23,6 +23,8 @@ set_input_delay {*}$outside -max 400 $resid_in
 set_input_delay {*}$outside -min 0 $resid_in
 
 # SCAN
+# At sign-off the budget of scan_en is timed in the shift mode alone, since
+# the functional mode and the views hold it at 0.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 400 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

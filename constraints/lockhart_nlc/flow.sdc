@@ -8,11 +8,14 @@ source $here/derates.sdc
 source $here/budgets.sdc
 
 # SCAN ENABLE
-# scan_en stays free here, so that hold repair sees the shift paths. It is
-# held in functional mode and in shift, and changes only between
-# test phases, under the 10 ns test clock. Its paths to the scan flops' SE
-# pins get that clock's ten cycles here, so that the flow builds its tree for
-# load and slew and spends no fast cells on it.
+# scan_en stays free here, so that hold repair sees the shift paths. Its
+# paths to the SE pins and the clock gates' test enables get ten functional
+# cycles for setup, the one 10 ns cycle that the shift mode times at sign-off,
+# so the flow builds the tree for load and slew and spends no fast cells on
+# it. This is safe because scan_en is 0 throughout functional operation, and
+# the test protocol keeps it steady for a whole 10 ns shift cycle before and
+# after every capture edge, which the scan shift simulation asserts
+# (Lockhart-NLC clock plan, Scan shift).
 set_multicycle_path -setup 10 -from [get_ports scan_en]
-# Hold of the same paths stays at the launching edge.
+# Hold stays at the launching edge, as in the shift mode.
 set_multicycle_path -hold 9 -from [get_ports scan_en]

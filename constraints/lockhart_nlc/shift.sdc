@@ -6,8 +6,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set here [file dirname [info script]]
 source $here/derates.sdc
 
-# MODE
-# Scan shift: every scan flop loads its SI input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
+# SCAN ENABLE
+# scan_en is left free and timed as data from its budget, so that its tree
+# to every SE pin and clock gate test enable is checked under the test clock.
 source $here/budgets.sdc
