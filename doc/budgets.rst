@@ -5,8 +5,9 @@ Every partition port is registered on its own side of the boundary, so each
 path between levels is one register-to-register path that crosses one channel.
 We split the 1,000 ps period of ``clk`` at SS between the launching partition,
 the channel and the receiving partition, and give each partition its share as
-port delays in its own constraints. These are first budgets from the plan.
-They are replaced by the measured figures of the first routed partitions.
+port delays in its own constraints. The budget report sets every budget
+beside its figure on the routed layouts (see Budget report below), so the
+figures come from that report and are not repeated here.
 
 Reference of a port budget
 --------------------------
@@ -35,39 +36,62 @@ Port budgets of the partitions
 
    * - Level
      - Ports
+     - Mode
      - Input delay max
      - Input delay min
      - Output delay max
    * - band slice
      - ``band_in_*``
+     - func
      - 600 ps
      - -40 ps
      -
    * - band slice
-     - ``cfg_in_*``, ``coef_in_*``
+     - ``cfg_in_*``, ``coef_in_*``, ``rst_n``
+     - func
      - 700 ps
      - -40 ps
      -
    * - band slice
      - ``est_out_*``, ``basis_out_*``
+     - func
      -
      -
      - 750 ps
    * - adaptation
-     - ``basis_in_*``, ``resid_in_*``
+     - ``basis_in_*``, ``resid_in_*``, ``rst_n``
+     - func
      - 700 ps
      - -40 ps
      -
    * - adaptation
      - ``cfg_in_*``
+     - func
      - 450 ps
      - -40 ps
      -
    * - adaptation
      - ``cfg_out_*``, ``coef_out_*``
+     - func
      -
      -
      - 750 ps
+   * - both partitions
+     - ``scan_en``, ``scan_in*``
+     - shift
+     - 700 ps
+     - -40 ps
+     -
+   * - both partitions
+     - ``scan_out*``
+     - shift
+     -
+     -
+     - 750 ps
+
+Every output also has a minimum output delay of 0 ps. The ``[[timing.port]]``
+entries of each partition's sign-off settings hold these budgets, and the
+budget report reads them from there.
 
 An output budget of 750 ps means that the value leaves the partition's edge
 within 250 ps of the clock at its registers. An input budget of 700 ps leaves
@@ -128,3 +152,115 @@ budgeted like flops, because they hang on the register tree and not on a
 separate macro tree. Skew is the spread of propagated arrivals over every flop
 and SRAM clock pin of the flat design, without derates, at SS and at FF. The
 5% derates act in the setup and hold checks.
+
+Budget report
+-------------
+
+``make budgets`` measures every budget above on the routed layouts, at SS and
+FF, and writes ``budgets.rpt`` to ``build/lockhart_nlc/budgets/`` (the make
+variable ``BUDGET_OUT``). Every table row carries its budget, its figure and
+``ok`` or ``FAIL``, and the report ends with one ``FAIL`` line for each figure
+outside its budget and a ``PASS budgets`` or ``FAIL budgets`` line, which
+make's exit code follows. The whole run takes about 40 s.
+
+Port figures
+~~~~~~~~~~~~
+
+The port figures are timed on each partition's own routed netlist and
+extraction with its sign-off SDC, one session for each corner and mode.
+Every port is timed in the functional mode except the scan ports, which are
+timed in the shift mode because the functional mode holds ``scan_en`` at 0.
+We chose the partition's own database over the flat chip for three reasons:
+
+- A budget is a figure at the partition's pin, under the driver and load
+  that the partition is signed off with. In the flat chip the pin is a point
+  inside one net that joins the two extractions, and the timer gives it no
+  arrival of its own.
+- The top's SDC constrains the top's ports, not the partitions' pins.
+- The four slices are one layout, so one set of slice figures stands for all
+  four instances.
+
+Each figure counts from the mean clock arrival at the partition's registers:
+the mean rising arrival of ``clk`` over every register and SRAM clock pin,
+midway between early and late arrival. The derates of the SDC stay in. The
+clock uncertainty is taken off, because the budget split above charges it
+once, to the channel, and clock reconvergence pessimism removal is turned off
+so the worst path to an output is also its latest one. Sign-off is stricter
+than the report, because it keeps the uncertainty (30 ps for setup, 8 ps for
+hold) and counts from the derated arrival at its reference register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Passes when
+   * - input, edge to register
+     - period + mean - required time at the pin, worst path from each pin
+     - at most period - max input budget
+   * - input, earliest arrival that meets hold
+     - hold required time at the pin - mean
+     - at most the min input budget (-40 ps)
+   * - output, latest arrival
+     - arrival at the pin - mean, clock to output and wire
+     - at most period - max output budget
+   * - output, earliest arrival
+     - arrival at the pin - mean, on the shortest path
+     - at least the min output budget (0 ps)
+
+The budget of each pin is read from the partition's ``[[timing.port]]``
+entries for the mode in which it is timed, with the largest maximum and the
+smallest minimum of all matching entries binding, since a named entry can
+only tighten ``*``. Pins are grouped by the first two words of their name
+(``band_in_*``, ``coef_out_*``, ``rst_n``). The "timed" column counts the
+pins of a group that have a path. The two constant sign bits of
+``basis_out_data`` have none.
+
+Clock figures
+~~~~~~~~~~~~~
+
+The clock figures come from the flat clock run (``make flat-clock``), which
+writes the latency of every sink from the top's ``clk`` pin and of every
+partition clock pin, at SS and FF without derates. The report judges them at
+SS, where the tree is balanced, and lists FF beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget at SS
+   * - each partition clock pin, from ``clk``
+     - 290 +-15 ps
+   * - each SRAM clock pin, from ``clk``
+     - 480 +-35 ps (445 to 515 ps)
+   * - each SRAM clock pin, from its partition's clock pin
+     - 190 +-20 ps
+   * - every sink of a partition, from its clock pin
+     - 190 +-20 ps
+   * - every register of the top, from ``clk``
+     - 480 +-35 ps
+
+The SRAM clock pins are found in the port sessions as the register clock
+pins of cells whose Liberty view is a memory, and each partition instance is
+found by its module name in the top's netlist. A listing of the 13 SRAM pins
+(one deskew line in each slice, nine banks in the adaptation partition)
+therefore follows a new floorplan or new instance names without change.
+
+Failures
+~~~~~~~~
+
+Beside a figure outside its budget, the report fails on:
+
+- a missing, cut short or unparsed port listing, clock summary or sink list
+- a session that fails or runs longer than ``BUDGET_TIMEOUT`` (600 s)
+- a pin without a budget, or a group in which no pin has a path
+- a partition or SRAM clock pin that the flat run does not list
+
+The sessions run with ``make -k``, so the report is still written when one of
+them fails, and names the listing that it lacks. ``BUILD``, ``FLAT_OUT`` and
+``BUDGET_OUT`` can be set on the make command line. ``BUDGET_FLAT_SESSIONS=``
+reads a flat clock run that is already in ``FLAT_OUT`` instead of running it
+again. ``make test-budgets`` runs the report on small doctored inputs (a late
+SRAM clock pin, an early partition pin, a late output, an early hold, a
+longer budget, a missing or cut listing, a bad sink line), on missing
+layouts and on a one-second time-out, and fails if any of them passes.

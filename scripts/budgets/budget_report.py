@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+"""Set the measured port and clock figures of Lockhart-NLC beside their budgets."""
+
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+from collections import defaultdict
+from pathlib import Path
+
+
+class InputError(Exception):
+    pass
+
+
+def number_or_none(word):
+    return None if word == "-" else float(word)
+
+
+# PARTITION SESSIONS
+
+def read_ports(path):
+    if not path.is_file():
+        raise InputError(f"{path} is missing, so its timing session failed or did not run")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise InputError(f"{path} stops before its end line")
+    header = {}
+    memories = []
+    figures = []
+    for number, line in enumerate(lines[:-1], 1):
+        words = line.split()
+        try:
+            if words[0] == "run" and len(words) == 4:
+                header["run"] = words[1:]
+            elif words[0] in ("period_ps", "mean_clock_ps") and len(words) == 2:
+                header[words[0]] = float(words[1])
+            elif words[0] == "registers" and len(words) == 2:
+                header[words[0]] = int(words[1])
+            elif words[0] == "memory" and len(words) == 3:
+                memories.append((words[1], words[2]))
+            elif words[0] in ("input", "output") and len(words) == 5 and words[2] in ("max", "min"):
+                figures.append((words[0], words[1], words[2], number_or_none(words[3]), words[4]))
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise InputError(f"{path}:{number}: cannot parse '{line}'")
+    missing = [key for key in ("run", "period_ps", "mean_clock_ps", "registers") if key not in header]
+    if missing:
+        raise InputError(f"{path} has no {', '.join(missing)}")
+    if not figures:
+        raise InputError(f"{path} lists no port")
+    return header, memories, figures
+
+
+# BUDGETS OF THE SIGN-OFF SETTINGS
+# Every [[timing.port]] entry whose name matches the port and which applies
+# in the mode counts. A named entry can only tighten "*", so the largest
+# maximum and the smallest minimum bind.
+
+def read_budgets(path):
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    try:
+        settings = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise InputError(f"{path}: {error}")
+    entries = settings.get("timing", {}).get("port", [])
+    if not entries:
+        raise InputError(f"{path} has no [[timing.port]] entry")
+    for entry in entries:
+        if not isinstance(entry.get("name"), str):
+            raise InputError(f"{path}: a [[timing.port]] entry has no name")
+        for key in ("input_ns", "output_ns"):
+            if key in entry and (len(entry[key]) != 2 or not all(isinstance(v, (int, float)) for v in entry[key])):
+                raise InputError(f"{path}: {key} of '{entry.get('name')}' is not a minimum and a maximum")
+    return entries
+
+
+def port_budget(entries, port, direction, mode):
+    key = f"{direction}_ns"
+    found = [entry[key] for entry in entries
+             if key in entry and fnmatch.fnmatchcase(port, entry["name"]) and mode in entry.get("modes", [mode])]
+    if not found:
+        return None
+    return (min(pair[0] for pair in found) * 1000.0, max(pair[1] for pair in found) * 1000.0)
+
+
+def port_group(name):
+    words = re.sub(r"\[.*\]$", "", name).split("_")
+    return "_".join(words[:2])
+
+
+def judge_ports(arguments, failures):
+    rows = {"input": [], "output": [], "sessions": []}
+    memories = {}
+    for level, settings in arguments.levels:
+        entries = read_budgets(Path(settings))
+        for corner in arguments.corners:
+            for mode in arguments.modes:
+                run = f"{level}-{corner}-{mode}"
+                header, found, figures = read_ports(arguments.sessions / f"ports_{run}.txt")
+                if header["run"] != [level, corner, mode]:
+                    raise InputError(f"ports_{run}.txt holds the run {' '.join(header['run'])}")
+                if memories.setdefault(level, found) != found:
+                    raise InputError(f"ports_{run}.txt lists other memories than the first run of {level}")
+                period = header["period_ps"]
+                rows["sessions"].append([level, corner, mode, f"{period:.0f}", str(header["registers"]),
+                                         f"{header['mean_clock_ps']:.1f}", str(len(found))])
+
+                groups = defaultdict(lambda: defaultdict(list))
+                for direction, port, check, figure, other in figures:
+                    budget = port_budget(entries, port, direction, mode)
+                    if budget is None:
+                        raise InputError(f"{port} of {level} has no {direction} budget in {settings} for {mode}")
+                    groups[(direction, port_group(port), budget)][check].append((figure, port, other))
+
+                for (direction, group, (least, most)), checks in sorted(groups.items()):
+                    ports = sorted({port for _, port, _ in checks["max"] + checks["min"]})
+                    name = group if ports == [group] else group + "*"
+                    timed = {check: [item for item in checks[check] if item[0] is not None] for check in ("max", "min")}
+                    if not timed["max"]:
+                        failures.append(f"{run}: no port of {name} has a timed setup path")
+                    if not timed["min"]:
+                        failures.append(f"{run}: no port of {name} has a timed hold path")
+                    allowed = period - most
+                    worst_max = max(timed["max"], default=None)
+                    if direction == "input":
+                        worst_min = max(timed["min"], default=None)
+                        min_ok = worst_min is None or worst_min[0] <= least
+                    else:
+                        worst_min = min(timed["min"], default=None)
+                        min_ok = worst_min is None or worst_min[0] >= least
+                    max_ok = worst_max is None or worst_max[0] <= allowed
+                    if not max_ok:
+                        what = "needs" if direction == "input" else "arrives at"
+                        failures.append(f"{run}: {direction} {worst_max[1]} {what} {worst_max[0]:.1f} ps, "
+                                        f"budget {allowed:.0f} ps ({name} {most:.0f} ps)")
+                    if not min_ok:
+                        what = "meets hold only from" if direction == "input" else "leaves at"
+                        failures.append(f"{run}: {direction} {worst_min[1]} {what} {worst_min[0]:+.1f} ps, "
+                                        f"budget {least:+.0f} ps ({name})")
+                    rows[direction].append([
+                        level, f"``{name}``", mode, corner,
+                        f"{len(timed['max'])}/{len(ports)}",
+                        f"{most:.0f}", f"{allowed:.0f}", figure_text(worst_max), end_text(worst_max),
+                        f"{least:+.0f}", figure_text(worst_min, sign=True), end_text(worst_min),
+                        "ok" if max_ok and min_ok and timed["max"] and timed["min"] else "FAIL"])
+    return rows, memories
+
+
+def figure_text(item, sign=False):
+    if item is None:
+        return "-"
+    return f"{item[0]:+.1f}" if sign else f"{item[0]:.1f}"
+
+
+def end_text(item):
+    return "-" if item is None else f"{item[1]} ({item[2]})"
+
+
+# FLAT CLOCK RUN
+
+def read_clock_summary(path):
+    if not path.is_file():
+        raise InputError(f"{path} is missing, so the flat clock session failed or did not run")
+    figures = {}
+    partitions = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "partition_ps" and len(words) == 3:
+                partitions[words[1]] = float(words[2])
+            elif words[0] == "sinks" and len(words) == 2:
+                figures["sinks"] = int(words[1])
+        except ValueError:
+            raise InputError(f"{path}:{number}: cannot parse '{line}'")
+    if "sinks" not in figures:
+        raise InputError(f"{path} has no sink count")
+    if not partitions:
+        raise InputError(f"{path} has no partition clock pin")
+    return figures["sinks"], partitions
+
+
+def read_sinks(path, count):
+    if not path.is_file():
+        raise InputError(f"{path} is missing, so the flat clock session failed or did not run")
+    sinks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            if len(words) != 2:
+                raise ValueError
+            sinks[words[0]] = float(words[1])
+        except ValueError:
+            raise InputError(f"{path}:{number}: cannot parse '{line}'")
+    if len(sinks) != count:
+        raise InputError(f"{path} lists {len(sinks)} sinks, the summary counts {count}")
+    return sinks
+
+
+def read_instances(path, levels):
+    if not path.is_file():
+        raise InputError(f"top netlist {path} is missing")
+    pattern = re.compile(r"^\s*(" + "|".join(map(re.escape, levels)) + r")\s+\\?(\S+)\s*\(")
+    instances = {}
+    with path.open() as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                instances[match.group(2)] = match.group(1)
+    if not instances:
+        raise InputError(f"{path} holds no instance of {', '.join(levels)}")
+    return instances
+
+
+def window(values):
+    return min(values), sum(values) / len(values), max(values)
+
+
+def spread_text(values):
+    return "{:.1f} / {:.1f} / {:.1f}".format(*window(values)) if values else "-"
+
+
+def judge_clock(arguments, memories, failures):
+    instances = read_instances(arguments.top_netlist, [level for level, _ in arguments.levels])
+    pins = {}
+    sinks = {}
+    for corner in arguments.corners:
+        count, pins[corner] = read_clock_summary(arguments.flat / f"summary_clock_{corner}.txt")
+        if set(pins[corner]) != set(instances):
+            raise InputError(f"summary_clock_{corner}.txt gives clk pins of {', '.join(sorted(pins[corner]))}, "
+                             f"the top holds {', '.join(sorted(instances))}")
+        sinks[corner] = read_sinks(arguments.flat / f"sinks_{corner}.txt", count)
+    judged = arguments.clock_corner
+    pin_target, pin_window = arguments.partition_pin
+    tree_target, tree_window = arguments.partition_tree
+    top_target, top_window = arguments.top_registers
+    sink_target, sink_window = pin_target + tree_target, pin_window + tree_window
+
+    def inside(value, target, limit):
+        return abs(value - target) <= limit
+
+    tables = {"pins": [], "memories": [], "trees": [], "top": []}
+    for instance in sorted(instances):
+        values = [pins[corner][instance] for corner in arguments.corners]
+        ok = inside(pins[judged][instance], pin_target, pin_window)
+        if not ok:
+            failures.append(f"clock: {instance}/clk at {pins[judged][instance]:.1f} ps at {judged}, "
+                            f"budget {pin_target:.0f} +-{pin_window:.0f} ps")
+        tables["pins"].append([f"``{instance}/clk``", instances[instance], f"{pin_target:.0f} +-{pin_window:.0f}"]
+                              + [f"{value:.1f}" for value in values] + ["ok" if ok else "FAIL"])
+
+    for instance in sorted(instances):
+        level = instances[instance]
+        if level not in memories:
+            raise InputError(f"no port session of {level} for the memories of {instance}")
+        for pin, cell in memories[level]:
+            name = f"{instance}/{pin}"
+            for corner in arguments.corners:
+                if name not in sinks[corner]:
+                    raise InputError(f"sinks_{corner}.txt has no {name}")
+            from_top = [sinks[corner][name] for corner in arguments.corners]
+            from_pin = [sinks[corner][name] - pins[corner][instance] for corner in arguments.corners]
+            top_ok = inside(sinks[judged][name], sink_target, sink_window)
+            pin_ok = inside(sinks[judged][name] - pins[judged][instance], tree_target, tree_window)
+            if not top_ok:
+                failures.append(f"clock: {name} at {sinks[judged][name]:.1f} ps from clk at {judged}, "
+                                f"budget {sink_target:.0f} +-{sink_window:.0f} ps")
+            if not pin_ok:
+                failures.append(f"clock: {name} at {sinks[judged][name] - pins[judged][instance]:.1f} ps from "
+                                f"{instance}/clk at {judged}, budget {tree_target:.0f} +-{tree_window:.0f} ps")
+            tables["memories"].append(
+                [f"``{name}``", cell, f"{sink_target:.0f} +-{sink_window:.0f}"] + [f"{value:.1f}" for value in from_top]
+                + [f"{tree_target:.0f} +-{tree_window:.0f}"] + [f"{value:.1f}" for value in from_pin]
+                + ["ok" if top_ok and pin_ok else "FAIL"])
+
+    for instance in sorted(instances):
+        spreads = []
+        for corner in arguments.corners:
+            prefix = instance + "/"
+            spreads.append([value - pins[corner][instance] for name, value in sinks[corner].items()
+                            if name.startswith(prefix)])
+        judged_values = spreads[arguments.corners.index(judged)]
+        if not judged_values:
+            raise InputError(f"sinks_{judged}.txt has no sink in {instance}")
+        outside = [value for value in judged_values if not inside(value, tree_target, tree_window)]
+        if outside:
+            failures.append(f"clock: {len(outside)} sinks of {instance} outside {tree_target:.0f} "
+                            f"+-{tree_window:.0f} ps from its clk pin at {judged}, "
+                            f"{min(judged_values):.1f} to {max(judged_values):.1f} ps")
+        tables["trees"].append([f"``{instance}``", str(len(judged_values)), f"{tree_target:.0f} +-{tree_window:.0f}"]
+                               + [spread_text(values) for values in spreads] + ["FAIL" if outside else "ok"])
+
+    prefixes = tuple(instance + "/" for instance in instances)
+    spreads = [[value for name, value in sinks[corner].items() if not name.startswith(prefixes)]
+               for corner in arguments.corners]
+    judged_values = spreads[arguments.corners.index(judged)]
+    if not judged_values:
+        raise InputError(f"sinks_{judged}.txt has no register of the top")
+    outside = [value for value in judged_values if not inside(value, top_target, top_window)]
+    if outside:
+        failures.append(f"clock: {len(outside)} registers of the top outside {top_target:.0f} +-{top_window:.0f} ps "
+                        f"at {judged}, {min(judged_values):.1f} to {max(judged_values):.1f} ps")
+    tables["top"].append([str(len(judged_values)), f"{top_target:.0f} +-{top_window:.0f}"]
+                         + [spread_text(values) for values in spreads] + ["FAIL" if outside else "ok"])
+    return tables
+
+
+# REPORT
+
+def table(header, rows):
+    lines = ["| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
+    return lines + ["| " + " | ".join(row) + " |" for row in rows]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--levels", nargs="+", required=True, help="LEVEL=SETTINGS pairs")
+    parser.add_argument("--sessions", type=Path, required=True, help="folder of the ports_LEVEL-CORNER-MODE.txt files")
+    parser.add_argument("--flat", type=Path, required=True, help="folder of the flat clock run")
+    parser.add_argument("--top-netlist", type=Path, required=True)
+    parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--clock-corner", default="ss")
+    parser.add_argument("--partition-pin", nargs=2, type=float, default=[290.0, 15.0], metavar=("TARGET", "WINDOW"))
+    parser.add_argument("--partition-tree", nargs=2, type=float, default=[190.0, 20.0], metavar=("TARGET", "WINDOW"))
+    parser.add_argument("--top-registers", nargs=2, type=float, default=[480.0, 35.0], metavar=("TARGET", "WINDOW"))
+    parser.add_argument("--report", type=Path, required=True)
+    arguments = parser.parse_args()
+    arguments.levels = [tuple(pair.split("=", 1)) for pair in arguments.levels]
+    if any(len(pair) != 2 for pair in arguments.levels):
+        parser.error("--levels takes LEVEL=SETTINGS pairs")
+    if arguments.clock_corner not in arguments.corners:
+        parser.error("--clock-corner must be one of --corners")
+
+    failures = []
+    lines = ["Lockhart-NLC timing budgets", "",
+             f"Port figures: {arguments.sessions}, each partition's routed netlist and extraction "
+             "under its sign-off SDC, with derates and without clock uncertainty",
+             f"Clock figures: {arguments.flat}, the flat clock run, without derates", ""]
+    try:
+        ports, memories = judge_ports(arguments, failures)
+        clocks = judge_clock(arguments, memories, failures)
+    except InputError as error:
+        failures.append(str(error))
+    else:
+        corners = [corner.upper() for corner in arguments.corners]
+        judged = arguments.clock_corner.upper()
+        lines += ["PARTITION SESSIONS, ps", ""]
+        lines += table(["level", "corner", "mode", "period", "registers", "mean clock arrival", "SRAMs"],
+                       ports["sessions"])
+        lines += ["", "PARTITION INPUTS", "Time from the edge to the first register, setup included, and the earliest "
+                  "arrival that meets hold, in ps after the mean clock arrival at the partition's registers.", ""]
+        lines += table(["level", "ports", "mode", "corner", "timed", "max budget", "edge to register allowed",
+                        "worst", "port (end)", "min budget", "earliest arrival met", "port (end)", ""], ports["input"])
+        lines += ["", "PARTITION OUTPUTS", "Arrival at the edge, clock to output and wire, in ps after the mean clock "
+                  "arrival at the partition's registers.", ""]
+        lines += table(["level", "ports", "mode", "corner", "timed", "max budget", "arrival allowed", "latest",
+                        "port (start)", "min budget", "earliest", "port (start)", ""], ports["output"])
+        lines += ["", f"PARTITION CLOCK PINS, ps from the top's clk pin, judged at {judged}", ""]
+        lines += table(["pin", "level", f"budget at {judged}"] + corners + [""], clocks["pins"])
+        lines += ["", f"SRAM CLOCK PINS, ps, judged at {judged}", ""]
+        lines += table(["pin", "memory", "from clk, budget"] + [f"from clk {corner}" for corner in corners]
+                       + ["from partition clk, budget"] + [f"from partition clk {corner}" for corner in corners]
+                       + [""], clocks["memories"])
+        lines += ["", f"PARTITION SINKS, ps from the partition's clk pin, min / mean / max, judged at {judged}", ""]
+        lines += table(["partition", "sinks", f"budget at {judged}"] + corners + [""], clocks["trees"])
+        lines += ["", f"TOP REGISTERS, ps from the top's clk pin, min / mean / max, judged at {judged}", ""]
+        lines += table(["registers", f"budget at {judged}"] + corners + [""], clocks["top"])
+
+    lines += [""] + [f"FAIL {failure}" for failure in failures]
+    lines.append(f"{'FAIL' if failures else 'PASS'} budgets")
+    arguments.report.parent.mkdir(parents=True, exist_ok=True)
+    arguments.report.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,74 @@
+# TIMING BUDGET REPORT
+BUDGET_OUT ?= $(BUILD)/lockhart_nlc/budgets
+BUDGET_TIMEOUT ?= 600
+BUDGET_THREADS ?= 2
+BUDGET_JOBS ?= 2
+BUDGET_LEVELS := band_slice adaptation
+BUDGET_CORNERS := ss ff
+BUDGET_MODES := func shift
+
+# The functional mode holds scan_en at 0, so the scan ports are timed in the
+# shift mode and every other port in the functional mode.
+BUDGET_SHIFT_PORTS := scan_*
+budget_ports = $(if $(filter shift,$(1)),$(BUDGET_SHIFT_PORTS),*)
+budget_skip = $(if $(filter shift,$(1)),,$(BUDGET_SHIFT_PORTS))
+
+# Clock budgets at SS, target and window in ps
+BUDGET_PARTITION_PIN := 290 15
+BUDGET_PARTITION_TREE := 190 20
+BUDGET_TOP_REGISTERS := 480 35
+
+# Set BUDGET_FLAT_SESSIONS empty to read a flat clock run already in FLAT_OUT.
+BUDGET_FLAT_SESSIONS ?= $(addprefix flat-clock-,$(BUDGET_CORNERS))
+BUDGET_PORT_SESSIONS := $(foreach level,$(BUDGET_LEVELS),$(foreach corner,$(BUDGET_CORNERS), \
+  $(foreach mode,$(BUDGET_MODES),budget-ports-$(level)-$(corner)-$(mode))))
+
+# PORT SESSIONS
+# budget-ports-LEVEL-CORNER-MODE. Each session starts without its old
+# listing, and writes the new one only at its end.
+budget_part = $(word $(1),$(subst -, ,$*))
+
+budget-ports-%:
+	@mkdir -p $(BUDGET_OUT)
+	@rm -f $(BUDGET_OUT)/ports_$*.txt
+	@FLAT_LIBS="$(call flat_libs,$(call budget_part,2))" FLAT_TOP=$(call budget_part,1) \
+	FLAT_NETLISTS=$(call orfs_results,$(call budget_part,1))/6_final.v \
+	FLAT_SPEFS="$(call budget_part,1) $(call orfs_results,$(call budget_part,1))/6_final.spef" \
+	BUDGET_SDC=$(ROOT)/constraints/$(call budget_part,1)/$(call budget_part,3).sdc \
+	BUDGET_TAG="$(call budget_part,2) $(call budget_part,3)" \
+	BUDGET_PORTS="$(call budget_ports,$(call budget_part,3))" BUDGET_SKIP="$(call budget_skip,$(call budget_part,3))" \
+	BUDGET_OUT=$(BUDGET_OUT)/ports_$*.txt \
+	timeout $(BUDGET_TIMEOUT) $(TIMER_EXE) -no_splash -threads $(BUDGET_THREADS) -exit \
+	  $(ROOT)/scripts/budgets/port_budgets.tcl > $(BUDGET_OUT)/ports_$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "budgets: FAIL session $* timed out after $(BUDGET_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then grep 'FAIL' $(BUDGET_OUT)/ports_$*.log || tail -5 $(BUDGET_OUT)/ports_$*.log; exit 1; fi
+
+# REPORT
+# The sessions run with -k, so the report is written even when one of them
+# fails, and names the listing that it lacks.
+BUDGET_REPORT = $(PYTHON) $(ROOT)/scripts/budgets/budget_report.py \
+  --levels $(foreach level,$(BUDGET_LEVELS),$(level)=$(ROOT)/signoff/$(level).toml) \
+  --sessions $(BUDGET_OUT) --flat $(FLAT_OUT) \
+  --top-netlist $(call orfs_results,lockhart_nlc)/6_final.v \
+  --corners $(BUDGET_CORNERS) --modes $(BUDGET_MODES) --clock-corner ss \
+  --partition-pin $(BUDGET_PARTITION_PIN) --partition-tree $(BUDGET_PARTITION_TREE) \
+  --top-registers $(BUDGET_TOP_REGISTERS)
+
+budgets:
+	@mkdir -p $(BUDGET_OUT)
+	@$(MAKE) --no-print-directory -k -j $(BUDGET_JOBS) $(BUDGET_FLAT_SESSIONS) $(BUDGET_PORT_SESSIONS); \
+	sessions=$$?; \
+	$(BUDGET_REPORT) --report $(BUDGET_OUT)/budgets.rpt; \
+	report=$$?; \
+	if [ $$sessions -ne 0 ]; then echo "FAIL budgets: a timing session failed, see $(BUDGET_OUT) and $(FLAT_OUT)"; exit 1; fi; \
+	exit $$report
+
+# The report must fail a doctored sinks listing, clock summary and port
+# listing, and a missing session.
+BUDGET_TEST_OUT ?= $(BUILD)/tests/budgets
+
+test-budgets:
+	BUILD=$(BUILD) ROOT=$(ROOT) BUDGET_TEST_OUT=$(BUDGET_TEST_OUT) bash $(ROOT)/tests/budgets/run.sh
+
+.PHONY: budgets test-budgets

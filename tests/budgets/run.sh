@@ -1,0 +1,150 @@
+#!/bin/bash
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=${ROOT:-$here/../..}
+out=${BUDGET_TEST_OUT:-${BUILD:-$root/build}/tests/budgets}
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+expect_failure() {
+  local name=$1 text=$2
+  shift 2
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "$name: passed a bad input"
+    failed=$((failed + 1))
+  elif grep -q -- "$text" "$out/$name.log"; then
+    echo "$name: fails as it should: $(grep -m 1 -- "$text" "$out/$name.log")"
+    passed=$((passed + 1))
+  else
+    echo "$name: failed without '$text', see $out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# SMALL INPUTS
+# One slice with its deskew line, one register in the slice and one at the
+# top, timed at SS and FF in the functional mode.
+good=$out/good
+mkdir -p "$good"
+cat > "$good/band_slice.toml" <<'EOF'
+[[timing.port]]
+name = "*"
+input_ns = [-0.04, 0.60]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "cfg_in_*"
+modes = ["func"]
+input_ns = [-0.04, 0.70]
+EOF
+printf 'module lockhart_nlc (clk);\n band_slice u_slice0 (.clk(clk));\nendmodule\n' > "$good/top.v"
+
+scaled() {
+  awk -v value="$1" -v scale="$2" 'BEGIN { printf "%.1f", value * scale }'
+}
+
+# $1 corner, $2 scale of the figures
+write_corner() {
+  local corner=$1 scale=$2
+  {
+    printf 'run band_slice %s func\nperiod_ps 1000.0\nregisters 2\nmean_clock_ps 190.0\n' "$corner"
+    printf 'memory u_deskew.u_line.u_mem/rclk fakeregfile_32x46\n'
+    printf 'input band_in_data[0] max %s u_deskew.in_data_q[0]/D\n' "$(scaled 295.8 "$scale")"
+    printf 'input band_in_data[0] min %s u_deskew.in_data_q[0]/D\n' "$(scaled -174.6 "$scale")"
+    printf 'input cfg_in_enable max %s enable_q/D\n' "$(scaled 242.8 "$scale")"
+    printf 'input cfg_in_enable min %s enable_q/D\n' "$(scaled -131.6 "$scale")"
+    printf 'output est_out_fold[0] max %s estimate_q[0]/QN\n' "$(scaled 171.0 "$scale")"
+    printf 'output est_out_fold[0] min %s estimate_q[0]/QN\n' "$(scaled 72.6 "$scale")"
+    printf 'end\n'
+  } > "$good/ports_band_slice-$corner-func.txt"
+  printf 'run clock_%s\nsinks 3\npartition_ps u_slice0 %s\n' "$corner" "$(scaled 290.0 "$scale")" \
+    > "$good/summary_clock_$corner.txt"
+  printf 'u_slice0/u_deskew.u_line.u_mem/rclk %s\nu_slice0/data_q/CLK %s\ntop_q/CLK %s\n' \
+    "$(scaled 481.2 "$scale")" "$(scaled 478.0 "$scale")" "$(scaled 480.0 "$scale")" \
+    > "$good/sinks_$corner.txt"
+}
+write_corner ss 1.0
+write_corner ff 0.6
+
+# $1 folder
+report() {
+  python3 "$root/scripts/budgets/budget_report.py" --levels "band_slice=$1/band_slice.toml" \
+    --sessions "$1" --flat "$1" --top-netlist "$1/top.v" --modes func --report "$1/budgets.rpt"
+}
+
+if report "$good" > "$out/good.log" 2>&1 && grep -q '^PASS budgets' "$good/budgets.rpt"; then
+  echo "good: passes as it should"
+  passed=$((passed + 1))
+else
+  echo "good: failed a good input, see $out/good.log"
+  failed=$((failed + 1))
+fi
+
+# $1 case, then a file of the good inputs and a sed expression for it
+doctor() {
+  rm -rf "$out/$1"
+  cp -r "$good" "$out/$1"
+  if [ $# -eq 3 ]; then
+    sed -i "$3" "$out/$1/$2"
+  fi
+}
+
+# DOCTORED FIGURES
+doctor late_memory sinks_ss.txt 's|^\(u_slice0/u_deskew.u_line.u_mem/rclk\) .*|\1 530.0|'
+expect_failure late_memory "FAIL clock: u_slice0/u_deskew.u_line.u_mem/rclk at 530.0 ps from clk" report "$out/late_memory"
+
+doctor early_pin summary_clock_ss.txt 's|^partition_ps u_slice0 .*|partition_ps u_slice0 270.0|'
+expect_failure early_pin "FAIL clock: u_slice0/clk at 270.0 ps at ss" report "$out/early_pin"
+
+doctor late_register sinks_ss.txt 's|^top_q/CLK .*|top_q/CLK 520.0|'
+expect_failure late_register "FAIL clock: 1 registers of the top outside 480 +-35" report "$out/late_register"
+
+doctor late_output ports_band_slice-ss-func.txt 's|^output est_out_fold\[0\] max [^ ]*|output est_out_fold[0] max 262.0|'
+expect_failure late_output "FAIL band_slice-ss-func: output est_out_fold\[0\] arrives at 262.0 ps" report "$out/late_output"
+
+doctor early_hold ports_band_slice-ff-func.txt 's|^input band_in_data\[0\] min [^ ]*|input band_in_data[0] min -20.0|'
+expect_failure early_hold "FAIL band_slice-ff-func: input band_in_data\[0\] meets hold only from -20.0 ps" \
+  report "$out/early_hold"
+
+# A longer input budget for cfg_in leaves 150 ps, less than the 242.8 ps
+# that the listing needs, so the budget must come from the settings.
+doctor longer_budget band_slice.toml 's|^input_ns = \[-0.04, 0.70\]|input_ns = [-0.04, 0.85]|'
+expect_failure longer_budget "FAIL band_slice-ss-func: input cfg_in_enable needs 242.8 ps, budget 150 ps" \
+  report "$out/longer_budget"
+
+# BROKEN INPUTS
+doctor no_listing
+rm -f "$out/no_listing/ports_band_slice-ff-func.txt"
+expect_failure no_listing "FAIL .*ports_band_slice-ff-func.txt is missing" report "$out/no_listing"
+
+doctor cut_listing ports_band_slice-ss-func.txt '/^end$/d'
+expect_failure cut_listing "FAIL .*ports_band_slice-ss-func.txt stops before its end line" report "$out/cut_listing"
+
+doctor bad_sink sinks_ff.txt 's|^top_q/CLK .*|top_q/CLK late|'
+expect_failure bad_sink "FAIL .*sinks_ff.txt:3: cannot parse" report "$out/bad_sink"
+
+doctor lost_sink sinks_ss.txt '/u_mem/d'
+expect_failure lost_sink "FAIL .*sinks_ss.txt lists 2 sinks, the summary counts 3" report "$out/lost_sink"
+
+# SESSIONS
+# Partition layouts that are not there stop every port session, and the
+# report must still be written and name a missing listing.
+expect_failure no_layouts "FAIL budgets: a timing session failed" \
+  make -C "$root" --no-print-directory budgets BUILD="$out/none" BUDGET_OUT="$out/no_layouts" \
+  FLAT_OUT="$good" BUDGET_FLAT_SESSIONS=
+if grep -q "^FAIL .*ports_band_slice-ss-func.txt is missing" "$out/no_layouts/budgets.rpt" 2>/dev/null; then
+  echo "no_layouts: the report names the missing listing"
+  passed=$((passed + 1))
+else
+  echo "no_layouts: no report that names the missing listing"
+  failed=$((failed + 1))
+fi
+
+# One second is too short to read the partition's libraries and extraction.
+expect_failure timeout "FAIL session adaptation-ss-func timed out" \
+  make -C "$root" --no-print-directory budget-ports-adaptation-ss-func BUDGET_OUT="$out/timeout" BUDGET_TIMEOUT=1
+
+echo "budgets tests: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
