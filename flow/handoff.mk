@@ -1,0 +1,119 @@
+# CHIP HAND-OFF
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LEVELS := band_slice adaptation lockhart_nlc
+HANDOFF_CORNERS := ss ff
+HANDOFF_MODES := func shift
+HANDOFF_BUDGETS ?= $(or $(BUDGET_OUT),$(BUILD)/lockhart_nlc/budgets)/budgets.rpt
+
+# PARASITICS
+# The flow's final extraction by default, which the Liberty views and the
+# flat reports were computed on. HANDOFF_PARASITICS = signoff takes the
+# sign-off command's extraction instead, once it has run at every level. The
+# kit has one set of extraction rules, so every corner gets the same file.
+HANDOFF_PARASITICS ?= flow
+signoff_corner = $(subst s,S,$(subst f,F,$(1)))
+handoff_spef = $(if $(filter signoff,$(HANDOFF_PARASITICS)), \
+  $(BUILD)/signoff/$(1)/parasitics/$(call signoff_corner,$(2)).spef, \
+  $(call orfs_results,$(1))/6_final.spef)
+handoff_spef_target = $(if $(filter signoff,$(HANDOFF_PARASITICS)),signoff,$(1)-final)
+
+# FILES
+# Each entry is NAME:SOURCE:TARGET, with NAME inside the hand-off folder and
+# TARGET the make target that writes SOURCE. The top's LEF is the chip
+# abstract with the notch open, not the closed one of its views.
+handoff_lef = $(if $(filter lockhart_nlc,$(1)),$(TOP_ABSTRACT):lockhart_nlc-abstract,$(BUILD)/$(1)/views/$(1).lef:$(1)-handoff)
+
+handoff_level_files = \
+  $(1)/$(1).gds:$(call orfs_results,$(1))/6_final.gds:$(1)-gds \
+  $(1)/$(1).lef:$(call handoff_lef,$(1)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib:$(BUILD)/$(1)/views/$(1)_$(corner).lib:$(1)-handoff) \
+  $(1)/$(1).v:$(call orfs_results,$(1))/6_final.v:$(1)-final \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef:$(strip $(call handoff_spef,$(1),$(corner))):$(call handoff_spef_target,$(1))) \
+  $(foreach sdc,$(HANDOFF_MODES) derates budgets,$(1)/sdc/$(sdc).sdc:$(ROOT)/constraints/$(1)/$(sdc).sdc:source)
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level))) \
+  lockhart_nlc/bumps.toml:$(call orfs_results,lockhart_nlc)/power_sources.toml:lockhart_nlc-floorplan \
+  reports/flat_timing.rpt:$(FLAT_OUT)/timing.rpt:flat-timing \
+  reports/flat_clock.rpt:$(FLAT_OUT)/clock.rpt:flat-clock \
+  reports/budgets.rpt:$(HANDOFF_BUDGETS):budgets \
+  reports/scan_chains.json:$(CHECKS_BUILD)/lockhart_nlc/scan/chains.json:lockhart_nlc-scancheck
+
+# THE L
+# The top's LEF must keep the notch open, and the pins of the notch's two
+# edges must stand on its lines. A notch corner that does not follow the
+# outline leaves the pins off the L, and the chip would place the recombiner
+# over the top's metal.
+define handoff_notch_check
+/^ *SIZE / { width = $$2; height = $$4 }
+/^ *PIN / { pin = $$2 }
+/^ *OBS/ { obs = 1 }
+/^ *RECT/ && obs {
+  if ($$2 == 0 && $$3 == 0 && $$4 == width && $$5 == height) closed++
+  else if ($$2 == 0 && $$3 == 0 && $$5 == height) notch_x = $$4
+  else if ($$3 == 0 && $$4 == width && $$2 > 0) notch_y = $$5
+}
+/^ *RECT/ && !obs && pin ~ /^corr_out/ { upright[++uprights] = $$4 }
+/^ *RECT/ && !obs && pin ~ /^(resid_in|status_out)/ { level[++levels] = $$5 }
+END {
+  if (width == "") { print "handoff: FAIL no SIZE in the top LEF"; exit 1 }
+  if (closed) { print "handoff: FAIL the top LEF closes the notch on " closed " layers"; exit 1 }
+  if (notch_x == "" || notch_y == "") { print "handoff: FAIL no L among the top LEF's obstructions"; exit 1 }
+  if (!uprights || !levels) { print "handoff: FAIL no notch pins in the top LEF"; exit 1 }
+  for (i = 1; i <= uprights; i++) off += (upright[i] < notch_x - 0.2 || upright[i] > notch_x + 0.2)
+  for (i = 1; i <= levels; i++) off += (level[i] < notch_y - 0.2 || level[i] > notch_y + 0.2)
+  if (off) { print "handoff: FAIL " off " notch pins lie off the notch from (" notch_x ", " notch_y ")"; exit 1 }
+  print "handoff: top LEF is an L, notch from (" notch_x ", " notch_y "), " uprights + levels " pins on its edges"
+}
+endef
+
+# TARGETS
+# The layouts first, then the reports, which read them. A fresh make runs the
+# reports, so that the netlists that they look for are seen as built.
+HANDOFF_LAYOUTS ?= signoff-layouts lockhart_nlc-abstract
+HANDOFF_REPORTS ?= flat-timing flat-clock lockhart_nlc-scancheck
+
+# The budget report reads the flat clock run made just before it, so that it
+# and the flat clock report give the same latencies.
+handoff: BUDGET_FLAT_SESSIONS :=
+handoff: $(HANDOFF_LAYOUTS) .WAIT handoff-reports .WAIT budgets
+	@$(MAKE) --no-print-directory handoff-folder
+
+handoff-reports:
+	@$(if $(strip $(HANDOFF_REPORTS)),$(MAKE) --no-print-directory $(HANDOFF_REPORTS),true)
+
+# The folder is filled in a scratch copy that replaces the old one only when
+# every file is there, so a hand-off folder is never partial.
+handoff-folder: export HANDOFF_NOTCH_CHECK = $(handoff_notch_check)
+handoff-folder:
+	@test -n "$(strip $(HANDOFF_DIR))" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).partial && mkdir -p $(HANDOFF_DIR).partial
+	@missing=0; \
+	for entry in $(HANDOFF_FILES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; source=$${rest%:*}; target=$${rest##*:}; \
+	  if [ ! -s "$$source" ]; then \
+	    echo "handoff: missing $$source (make $$target)"; missing=$$((missing + 1)); continue; \
+	  fi; \
+	  mkdir -p $(HANDOFF_DIR).partial/$$(dirname $$name) && cp $$source $(HANDOFF_DIR).partial/$$name || exit 1; \
+	  digest=$$(sha256sum $(HANDOFF_DIR).partial/$$name | cut -c1-64); \
+	  printf '%s  %-38s %-24s %s\n' $$digest $$name $$target $${source#$(ROOT)/} >> $(HANDOFF_DIR).partial/files.txt; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: FAIL $$missing files missing, see $(HANDOFF_DIR).partial"; exit 1; fi
+	@awk "$$HANDOFF_NOTCH_CHECK" $(HANDOFF_DIR).partial/lockhart_nlc/lockhart_nlc.lef
+	@{ commit=$$(git -C $(ROOT) rev-parse HEAD 2>/dev/null) || commit="unknown, not a git checkout"; \
+	  changes=$$(git -C $(ROOT) --no-optional-locks status --porcelain 2>/dev/null); \
+	  tracked=$$(printf '%s\n' "$$changes" | grep -c -v -e '^??' -e '^$$'); \
+	  untracked=$$(printf '%s\n' "$$changes" | grep -c '^??'); \
+	  echo "commit $$commit"; \
+	  if [ -n "$$changes" ]; then \
+	    echo "tree   dirty: $$tracked tracked files differ from the commit, $$untracked untracked files"; \
+	  else echo "tree   clean"; fi; \
+	  echo "built  $$(date -u +%Y-%m-%dT%H:%M:%SZ) from BUILD $(BUILD)"; \
+	  echo "parasitics $(HANDOFF_PARASITICS)"; \
+	  echo; \
+	  printf '%-64s  %-38s %-24s %s\n' sha256 file target source; \
+	  cat $(HANDOFF_DIR).partial/files.txt; } > $(HANDOFF_DIR).partial/manifest.txt
+	@rm $(HANDOFF_DIR).partial/files.txt
+	@mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)
+	@echo "handoff: $$(grep -c '^[0-9a-f]\{64\} ' $(HANDOFF_DIR)/manifest.txt) files in $(HANDOFF_DIR)"
+
+.PHONY: handoff handoff-reports handoff-folder
