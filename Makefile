@@ -8,6 +8,8 @@ include $(ROOT)/flow/common/common.mk
 include $(ROOT)/flow/common/levels.mk
 include $(sort $(wildcard $(ROOT)/flow/*/level.mk))
 include $(ROOT)/scripts/checks/checks.mk
+include $(ROOT)/flow/handoff.mk
+include $(ROOT)/scripts/budgets/budgets.mk
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-check LEVEL-equiv ci-flow test-flow"
@@ -78,8 +80,9 @@ readme-image:
 # FULL SIGN-OFF
 # Every level from its RTL to GDS and views, the sign-off command at every
 # level (partitions first, into build/signoff/ where the top's levels check
-# finds their verdicts), then the project's own scripts. Every step runs, and
-# the target fails at the end if any of them failed.
+# finds their verdicts), then the project's own scripts and the record of
+# their results. Every step runs, and the target fails at the end if any of
+# them failed.
 SIGNOFF_LEVELS := band_slice adaptation lockhart_nlc
 SIGNOFF_SCRIPTS := bumps-check flat-timing flat-clock test-flat test-checks test-flow \
   lockhart_nlc-xcheck lockhart_nlc-xcheck-gates \
@@ -99,9 +102,31 @@ signoff: signoff-layouts
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j 6 || failed="$$failed $$level"; \
 	done; \
-	for target in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
+	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-.PHONY: signoff signoff-layouts
+# Each script's output and exit status go to CHECKS_LOGS, and the record of
+# the checks is written from them and from the reports last of all.
+CHECKS_LOGS = $(CHECKS_BUILD)/logs
+CHECKS_RECORD ?= $(ROOT)/runs/checks.rst
+
+signoff-scripts:
+	@failed=""; rm -rf $(CHECKS_LOGS); mkdir -p $(CHECKS_LOGS); touch $(CHECKS_LOGS)/started; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target > $(CHECKS_LOGS)/$$target.log 2>&1; status=$$?; \
+	  cat $(CHECKS_LOGS)/$$target.log; echo "exit $$status" >> $(CHECKS_LOGS)/$$target.log; \
+	  [ $$status -eq 0 ] || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory checks-record || failed="$$failed checks-record"; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi
+
+# RECORD OF THE CHECKS
+# Fails on a failed check, and on a log or report that is missing, older
+# than the run's start or unreadable, so a check that could not run never
+# shows as passed.
+checks-record:
+	@$(PYTHON) $(ROOT)/scripts/checks/record.py --root $(ROOT) --logs $(CHECKS_LOGS) \
+	  --checks $(CHECKS_BUILD) --flat $(FLAT_OUT) --timing-runs $(FLAT_TIMING_RUNS) \
+	  --clock-runs $(FLAT_CLOCK_RUNS) --targets $(SIGNOFF_SCRIPTS) --out $(CHECKS_RECORD)
+
+.PHONY: signoff signoff-layouts signoff-scripts checks-record

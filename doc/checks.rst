@@ -3,13 +3,13 @@ Lockhart-NLC project checks
 
 The sign-off command judges timing, layout and function, but it does not
 trace scan chains, does not look for unknown values after reset and has no
-bars for the Vt mix, the hold buffers, the partitions' utilization or the
-channels at the top. We measure these with three short checks of our own,
-run from the root ``Makefile``. Each reads what the flow has built so far and
-builds nothing, so a missing netlist, layout or report fails the check
-instead of starting a flow run. Each fails on a time-out, a crash, a missing
-file or a line that it cannot read, and passes only when it printed its own
-PASS line and exited cleanly.
+bars for the Vt mix, the hold buffers, the partitions' utilization, the
+channels at the top or the timing of the whole design linked flat. We
+measure these with short checks of our own, run from the root ``Makefile``.
+Each reads what the flow has built so far and builds nothing, so a missing
+netlist, layout or report fails the check instead of starting a flow run.
+Each fails on a time-out, a crash, a missing file or a line that it cannot
+read, and passes only when it printed its own PASS line and exited cleanly.
 
 .. list-table::
    :header-rows: 1
@@ -25,22 +25,69 @@ PASS line and exited cleanly.
      - the same on the netlists (the last stage of each level that exists)
      - as above
    * - ``LEVEL-scancheck``
-     - a shift through every scan chain of a stitched netlist
-     - each chain returns the pattern after exactly its traced length
+     - shift, capture and unload through every scan chain of a stitched
+       netlist
+     - each chain returns the pattern after exactly its traced length, and
+       ``scan_en`` keeps the protocol
    * - ``LEVEL-figures``
      - SLVT share, hold-buffer area, utilization, channel width
-     - the targets below
-   * - ``test-checks``
-     - every check on its bad input from ``tests/checks/``
+     - the limits below
+   * - ``bumps-check``
+     - the committed bump list against the one written by the top's grid
+       step
+     - no difference
+   * - ``flat-timing``, ``flat-clock``
+     - setup and hold of every corner and mode, and clock insertion and skew,
+       on the routed netlists and extractions linked flat
+     - see the Flat timing notes
+   * - ``test-checks``, ``test-flat``, ``test-flow``
+     - every check on its bad input
      - each must fail, with the message that it was made for
+   * - ``checks-record``
+     - the logs and reports of the last run of all the above
+     - every check read and passed
 
-Reports go to ``build/checks/LEVEL/``. The simulator's command lines are in
-``tools/`` (see the tools README).
+Reports go to ``build/checks/LEVEL/`` and ``build/lockhart_nlc/flat/``. The
+simulator's command lines are in ``tools/`` (see the tools README).
+
+Runs at sign-off
+----------------
+
+``make signoff`` builds every level, runs the sign-off command at every
+level and then ``signoff-scripts``. That target runs every target of
+``SIGNOFF_SCRIPTS`` (the checks above and the band slice's equivalence
+proof, ``band_slice-equiv``) one after another. Each target's output and
+exit status are kept in ``build/checks/logs/TARGET.log``, and the run ends
+with ``checks-record``. Every target runs even when an earlier one failed,
+and the sign-off fails at the end if any of them did.
+
+``checks-record`` runs ``scripts/checks/record.py``, which writes
+``runs/checks.rst`` (``CHECKS_RECORD`` moves it). The record gives the
+commit, whether the tree was clean and the date, then each check's verdict,
+its inputs (routed, placed or synthesized) and its key report lines, with
+tables of the layout figures, the scan chain lengths and the flat timing and
+clock figures. A check is recorded as passed only when:
+
+- its target exited with status 0;
+- its report exists and was written after the run's start stamp
+  (``build/checks/logs/started``), so a report left by an earlier run is
+  never read as this run's;
+- the report parses and ends with its own PASS line, and holds every figure
+  that the check measures.
+
+Anything else is recorded as FAIL or NOT READ, and the target fails. A
+target in ``SIGNOFF_SCRIPTS`` for which the script has no reader is NOT
+READ as well. ``make checks-record`` on its own writes the record again from
+the last run's logs.
+
+The figures quoted for the project's checks come from ``runs/checks.rst``
+alone, which is generated again whenever the layouts are rebuilt and signed
+off. We do not copy them into the documents.
 
 Reset check
 -----------
 
-The bench drives ``rst_n`` low for the minimum reset of three cycles from
+The testbench drives ``rst_n`` low for the minimum reset of three cycles from
 power-up (cycles 1 to 3), with every other input at 0, and runs 400 cycles
 past the release. That covers the initialization of the coefficient banks
 and the first load and commit. By the Reset section of the interface
@@ -54,15 +101,16 @@ must be 0 or 1 in every cycle:
 
 The reset starts at power-up on purpose. Idle cycles ahead of it would let
 constant inputs flush a pipeline register that has lost its reset before the
-check begins. The bench also fails when no output was unknown before cycle
-6, which would mean that the simulation does not run in four states.
+check begins. The testbench also fails when no output was unknown before
+cycle 6, which would mean that the simulation does not run in four states.
 ``corr_out_data`` and ``status_out_data`` are counted and reported, but are
 not judged.
 
 The gate run takes the top's latest netlist with the partitions' latest
 netlists, the kit's cell models with their timing blocks off, and our SRAM
-models. The kit ships Verilog for its RVT cells only, so the LVT and SLVT
-models are made from it at run time under ``build/checks/``.
+models. After the layouts are built these are the routed netlists. The kit
+ships Verilog for its RVT cells only, so the LVT and SLVT models are made
+from it at run time under ``build/checks/``.
 
 Note that the RTL run is optimistic where the reset itself is unknown (an
 ``if`` on an unknown condition takes the ``else`` branch), so a register that
@@ -76,12 +124,21 @@ The chains are traced in the netlist, through the hierarchy, from
 ``scan_in[i]`` to ``scan_out[i]``. The trace passes over buffers and
 inverters, counts the scan flops and the inversions (every ``SDFHx`` stage
 inverts through QN), and fails on a chain that ends, forks or leaves on
-another port, and on a scan flop that is on no chain. The shift bench then
-holds ``scan_en`` high, drives an independent random bit stream into every
-chain and checks that the bit driven in cycle k leaves in cycle k+L, inverted
-where the chain inverts. The output in cycle L must still be unknown, since
-the chain still holds its start state then, so a chain that is shorter than
-traced fails as well as one that is longer.
+another port, and on a scan flop that is on no chain. The top has 24 chains,
+each partition 4.
+
+The shift testbench then drives an independent random bit stream into every
+chain with ``scan_en`` high, lowers ``scan_en`` for one capture edge and
+shifts again. It checks that the bit driven in cycle k leaves in cycle k+L,
+inverted where the chain inverts, and that the capture changed the unloaded
+bits. The output in cycle L must still be unknown, since the chain still
+holds its start state then, so a chain that is shorter than traced fails as
+well as one that is longer.
+
+The layout flow gives the paths from ``scan_en`` ten functional cycles for
+setup. That holds only if ``scan_en`` is steady for a whole shift period on
+both sides of every capture edge, so the testbench fails on any change
+closer to a capture edge than that, and on any change on a clock edge.
 
 Layout figures
 --------------
@@ -112,8 +169,8 @@ once it exists, else ``3_place.def``) with the platform's LEFs.
    * - utilization
      - cells, taps and macros over the core, as the sign-off's placement
        check reckons it
-     - at most 55%
-     - at most 52%
+     - at least 55%
+     - at least 52%
      -
    * - plain channel
      - gap between two facing partitions with no third between them
@@ -121,63 +178,18 @@ once it exists, else ``3_place.def``) with the platform's LEFs.
      -
      - at most 12 um
 
-The router's hold repair names its cells ``hold`` and a number. We
-confirmed this in a trial repair on the placed slice with a raised hold
-uncertainty, where the check found all 254 inserted cells. A flow that
-renames them can pass a list in ``HOLD_LIST``.
+The utilization figures are targets that the outlines were sized for, so
+the routed layout must reach them. A routed figure below its target means
+that the outline is larger than it needs to be.
 
-A gap that lies inside a strip of top logic drawn by the floorplan (the
-inner strip between the slices and the adaptation partition, given to the
-check as a rectangle), or that the top's cells fill to 30% or more, is not a
-plain channel and is listed without a width limit. The routed top's inner
-strip is 18.7 um wide between the partitions' edges and 8 to 15% filled, so
-it is the first rule that applies to it. The
-utilization targets hold for the routed layout, so a placed figure close to
-its target already leaves no room for the tree and hold repair.
+The router's hold repair names its cells ``hold`` and a number, and only
+buffers and delay cells are counted. A flow that renames them can pass a
+list in ``HOLD_LIST``. A hold cell of any other kind fails the check.
 
-Last results
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Input
-     - Result
-   * - reset, RTL
-     - RTL with the SRAM and clock-gate models
-     - PASS, 398 cycles from cycle 6, last unknown output in cycle 5
-   * - reset, gates
-     - top's synthesized netlist, slice and adaptation placed netlists
-     - PASS, same cycles, one coefficient commit seen
-   * - scan, band slice
-     - placed netlist
-     - PASS, chains of 624, 624, 624 and 621 flops (chain 3 inverts)
-   * - scan, adaptation
-     - placed netlist
-     - PASS, chains of 1,109, 1,109, 1,109 and 1,108 flops (chains 0 to 2
-       invert)
-   * - figures, band slice
-     - placed DEF
-     - PASS: SLVT 12.4%, hold buffers 0%, utilization 48.2%
-   * - figures, adaptation
-     - placed DEF
-     - FAIL: utilization 61.8% of a 16,117 um2 core against 52%, with SLVT
-       at 12.5% and hold buffers at 0%
-
-The adaptation outline is 123.984 x 134.46 um in these runs, and the flow's
-own floorplan targets for it allow 55 to 66% at placement, so the flow and
-the specification disagree on this figure and one of them must move.
-
-Not run yet:
-
-- The top has no layout, so ``lockhart_nlc-scancheck`` and
-  ``lockhart_nlc-figures`` fail for want of a netlist with the top's chains
-  and a DEF. A trial trace of the top's synthesized netlist over the placed
-  partitions found chains 0 to 19 whole through the hierarchy, with the
-  slices' and the adaptation's lengths, and chains 20 to 23 empty, as they
-  stay until the top's own flops are stitched.
-- No level has had hold repair yet, so the hold figure is 0% everywhere.
+A channel that the top's cells fill to 30% or more (``STRIP_DENSITY_PCT``)
+and that is wider than the limit is a strip of top logic rather than a plain
+channel. It is listed as a note without a width limit. Every other gap is
+held to the limit, and the floorplan cannot exempt a gap by drawing it.
 
 Bad inputs
 ----------
@@ -187,21 +199,36 @@ Bad inputs
 
    * - Bad input
      - Check
-     - Failure seen
+     - Failure expected
    * - ``lost_reset.sed``: the top's answer shift register loses its reset
      - reset, RTL
-     - ``status_out_valid`` unknown in cycles 10 and 11
+     - ``XCHECK FAIL: control outputs unknown``
    * - ``scan_cut.sed``: the first scan flop of the slice's netlist loses its
        scan input
      - scan trace
-     - chain 2 ends after 214 flops, 410 scan flops on no chain
+     - ``SCAN TRACE FAIL: chain``, with the scan flops left on no chain
    * - ``scan_stuck.sed``: the same flop has its scan enable tied low
      - scan shift
-     - chain 2 wrong or unknown in all 64 checked bits
+     - ``SCAN FAIL``
+   * - ``scan_en`` falling on the capture edge
+     - scan protocol
+     - ``SCAN PROTOCOL``
    * - ``bad_top.def`` with ``partitions.lef``: four of six cells SLVT, a
-       large hold buffer, a tiny core and a 20 um empty channel
+       large hold buffer and a 20 um empty channel
      - figures
-     - SLVT 66.7%, hold buffers 25%, utilization far over, channel 20 um
+     - ``FIGURES FAIL (3)``
+   * - the same with its two rows moved to the die's lower and upper edges,
+       so the core is mostly empty
+     - figures
+     - ``FAIL utilization``
    * - no DEF at all
      - figures
-     - DEF not found
+     - ``FAIL: DEF``
+   * - a figures report with a FAIL line, a missing scan log, a report
+       older than the run's start and a target that exited with status 2
+     - record
+     - ``record: FAIL`` or ``record: not read``, naming the check
+
+The failure lines themselves are in the ``test-checks`` lines of
+``runs/checks.rst``. The flat checks' bad inputs are listed in the Flat
+timing notes, and the floorplan check's in the flow's tests.

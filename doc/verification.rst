@@ -28,7 +28,8 @@ band pairs, the residual beat or packet) and gives the ``corr_out`` and
 - the adaptation partition as the sequence-timing note gives it: the zero
   writes and the first load after reset, the bank schedule with host cycles
   ahead of every other step, capture attempts with their verdict, discard and
-  retry, the correlation in 40-bit sums, the update with MU_SHIFT and the
+  retry (``BAND_ENABLE`` writes on the residual link from r-10 to e among the
+  causes), the correlation in 40-bit sums, the update with MU_SHIFT and the
   clamp, the kept host write, the dropped update, load restarts and commits,
   continuous capture and STOP.
 
@@ -52,15 +53,20 @@ Where the documents leave a choice, the model takes these readings:
 Case checks
 ~~~~~~~~~~~
 
-After each run the generator checks two rules of the documents directly on
-the run, from the stimulus and the model's record of the set in use at the
-multiply, and fails when one is broken:
+After each run the generator checks three rules of the documents directly on
+the run, from the stimulus and the model's record of the set and the enables
+in use at the multiply, and fails when one is broken:
 
 - every kept capture was made with one coefficient set, the latched range's
   as committed before the sequence began. From the pair of the sequence's
-  first row to the kept attempt's last row no commit and no enable change
-  takes effect. This check fails on the design before the commit settle
-  (a commit took effect in cycle 90 inside the workload's first capture);
+  first row to the kept attempt's last row no commit takes effect. This check
+  fails on the design before the commit settle (a commit took effect in cycle
+  90 inside the workload's first capture);
+- every kept capture was made with one enable setting. The enables of all
+  four bands are compared at the multiply of each of the kept attempt's 256
+  rows. In a scratch copy of the model without the enable rule,
+  ``capture_enable`` fails this check: row 1 of the attempt from cycle 171 was
+  multiplied in cycle 170 with band 0's fold filter off, row 0 with it on;
 - every band's ``corr_out`` valid is the valid of its input cycle, or with
   ``DESKEW_HALF`` the AND of two input cycles, wherever DESKEW has been stable
   for 8 cycles. Where the estimates are zero, the valid pairs hold the
@@ -117,7 +123,7 @@ The bench drives a line's inputs at the falling edge of ``clk`` and compares
 the expected outputs in the same cycle. Outputs are judged from the fifth
 cycle after ``rst_n`` first falls, when the reset has cleared every output
 register. A comparison is four-state (``!==``), so an unknown output fails.
-The cases take 2.2 MB.
+The cases take 3.0 MB.
 
 In the workload run the residual comes from a recombiner loop in the model:
 the residual of each corrected pair is the pair itself, returned four cycles
@@ -237,15 +243,35 @@ Runs
        back
      - every output
      - R12, resets from a random state
+   * - ``capture_enable``
+     - ``BAND_ENABLE`` writes at r-11 and r-10 of a START and of a continuous
+       repeat, in the basis window, after the last row's multiply and before
+       the residual window (``RESID_DELAY`` 255), in the last residual cycle
+       (which also discards the retry) and in e+1, a write of the value in
+       force, a read, an unknown opcode and address 0x024 inside a kept span,
+       STOP in a retry, two updates
+     - ``DISCARD_COUNT`` after each discard, ADAPT_STATUS, UPDATE_COUNT, every
+       word of the updated range, corrected pairs under both updates
+     - the enable rule
+   * - ``capture_config``
+     - DESKEW gaps that end in r-1, reach r and begin in r+256,
+       ``RESID_DELAY`` written at r-10 and at r-8 with a residual gap in the
+       window of the second value, host writes to the active range before
+       the residual window and in the correlate pass (one to a fold word of
+       band 3), MU_SHIFT written in the capture, at e+512 and at e+513, RANGE
+       in the first cycle after START with the retry kept
+     - verdicts, ``DISCARD_COUNT``, DROP_COUNT, UPDATE_COUNT, MU_SHIFT and
+       every word of the updated range read back, the dropped range's words
+     - configuration writes during a capture
 
 Results
 -------
 
-Every run passes on the RTL at all three levels. The sign-off command's
-design and bench checks give SIGNOFF PARTIAL for ``lockhart_nlc``,
-``band_slice`` and ``adaptation``, where the slice and the adaptation
-partition are tested in place as ``dut.u_slice0`` and ``dut.u_adapt``. The
-figures below were measured in Verilator (``--binary --timing``, one thread).
+Every run passes at all three levels on the RTL with the enable rule, in a
+run of the sign-off command's design and bench checks alone at each level.
+The slice and the adaptation partition are tested in place as
+``dut.u_slice0`` and ``dut.u_adapt``. The figures below were measured in
+Verilator (``--binary --timing``, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +331,21 @@ figures below were measured in Verilator (``--binary --timing``, one thread).
      - 2,595
      - 257
      - 0.031
+   * - ``capture_enable``
+     - 4,250
+     - 4,245
+     - 122
+     - 0.096
+   * - ``capture_config``
+     - 2,500
+     - 2,495
+     - 203
+     - 0.064
 
-The ten runs take 0.18 s of simulation together, and about 20 s with the
-Verilator build.
+The first ten runs take 0.18 s of simulation together, and about 20 s with
+the Verilator build. The two new runs were timed later on a busier machine,
+where the ten others took 0.52 s together and the bench check 40 s with its
+build.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +362,13 @@ Verilator build.
      - at most 16
      - 14 on every band, at DESKEW 1, 12, 20 and 31
      - ``workload``
+
+On the RTL before the enable rule, with the two new cases, the top's bench
+check fails on ``capture_enable`` alone. The first mismatch is the
+``DISCARD_COUNT`` read answered in cycle 458 (expected 1, got 0), because the
+attempt with the write in r-10 is kept. Its update then shows in
+``corr_out`` from cycle 1004, and the run stops after 500 mismatches.
+``capture_config`` passes there, as do the ten other runs.
 
 We also ran, on the RTL with the commit settle:
 
@@ -343,6 +388,26 @@ On the RTL before the settle, and not repeated since:
   missing case, and without ``+period_ns`` or ``+test``. Each failed with
   ``BENCH FAIL`` and exit code 1 in both simulators, the first at the corrupted
   cycle (697) and signal.
+
+Netlist runs
+------------
+
+The sign-off command's gatesim check runs every run of the testbench on the
+synthesized netlist and on the final netlist of each level, from three
+random starts and from all ones, with the cells' functions taken from
+Liberty and no delays. Inputs that only the netlist has (the scan ports) are
+held low. The last full sign-off of each level, on the layouts of commit
+b195102 and the RTL with the commit settle, gave SIGNOFF PASS at all three
+levels, with gatesim passing 20 of 20 items at each (Top sign-off run
+record, Sign-off on the settle RTL). Those runs had the first ten cases.
+The enable rule and the two runs that test it reach the netlists when the
+layouts are rebuilt on this RTL.
+
+Two of the project's own checks also run on the netlists: the four-state
+reset check on the top with both partitions, and the scan shift through
+every chain (Lockhart-NLC project checks, Reset check and Scan check). Their
+last results are in the Project checks record that ``make signoff`` writes
+into the run records.
 
 Coverage and mutants
 --------------------
@@ -415,13 +480,11 @@ Open items
 - The Register access section of the sequence-timing note still takes RANGE
   from ``data[2:0]`` and MU_SHIFT from ``data[5:0]``. The interface judges the
   whole 16-bit value, and the model and the RTL follow the interface.
-- A BAND_ENABLE write whose packet comes between a START and the start of
-  the residual window changes the estimates of rows that the capture keeps,
-  since only configuration beats inside the residual window discard it. No
-  run does this. The capture check would fail on such a run, but the design
-  has no rule against it.
-- ``scan_out`` is not checked, since every run is in functional mode.
-- The bench has not yet run on a synthesized or routed netlist.
+- No directed run writes RANGE inside the capture of a continuous repeat,
+  where the drop span begins in r-9 of the repeat's first attempt.
+- The testbench never checks ``scan_out``, since every run is in functional
+  mode. The scan chains are covered on the netlists by the project's scan
+  check alone.
 - CI regenerates the cases and fails when they differ from ``tests/cases``,
   so after a change to the model the generator's output must be committed
   with it.

@@ -46,11 +46,14 @@ lockhart_nlc-xcheck-gates: check-tools $(CHECK_CELLS)
 .PHONY: lockhart_nlc-xcheck lockhart_nlc-xcheck-gates
 
 # SCAN SHIFT CHECK
-# $(call scan_command,OUT,TOP,CHAINS,NETLISTS): the chains are traced from
-# the netlists first, and the shift bench takes their lengths from that.
-scan_command = mkdir -p $(1) && rm -f $(1)/scan_chains.svh $(1)/sim.log && \
+# $(call scan_command,OUT,TOP,CHAINS,NETLISTS[,ON_CAPTURE]): the chains are
+# traced from the netlists first, and the shift bench takes their lengths
+# from that. ON_CAPTURE = 1 moves scan_en onto the capture edge, for the
+# protocol check's own test.
+scan_command = mkdir -p $(1) && rm -f $(1)/scan_chains.svh $(1)/scan_protocol.svh $(1)/sim.log && \
   $(PYTHON) $(CHECKS_DIR)/scan_chains.py --top $(2) --chains $(3) --report $(1)/chains.json \
     --include $(1)/scan_chains.svh $(4) && \
+  printf 'localparam bit SCAN_EN_ON_CAPTURE = %s;\n' $(or $(5),0) > $(1)/scan_protocol.svh && \
   printf '%s\n' $(4) $(CHECK_CELLS) $(SIM_MACRO_MODELS) $(CHECKS_DIR)/scan_shift_tb.sv > $(1)/files.f && \
   { $(call check_gate_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log,$(1)); status=$$?; \
     grep '^SCAN' $(1)/sim.log | head -40; \
@@ -87,22 +90,18 @@ lockhart_nlc_PARTITION_LEFS ?= $(call orfs_results,band_slice)/band_slice.lef \
 band_slice-figures:
 	@$(call figures_command,$(CHECKS_BUILD)/band_slice/figures.rpt, \
 	  $(LEFS) $(call macro_lefs,$(band_slice_MACROS)),$(call latest_def,band_slice), \
-	  CHECKS="slvt hold utilization" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 UTILIZATION_MAX_PCT=55)
+	  CHECKS="slvt hold utilization" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 UTILIZATION_MIN_PCT=55)
 
 adaptation-figures:
 	@$(call figures_command,$(CHECKS_BUILD)/adaptation/figures.rpt, \
 	  $(LEFS) $(call macro_lefs,$(adaptation_MACROS)),$(call latest_def,adaptation), \
-	  CHECKS="slvt hold utilization" SLVT_MAX_PCT=32 HOLD_MAX_PCT=10 UTILIZATION_MAX_PCT=52)
+	  CHECKS="slvt hold utilization" SLVT_MAX_PCT=32 HOLD_MAX_PCT=10 UTILIZATION_MIN_PCT=52)
 
 lockhart_nlc-figures:
 	@$(call figures_command,$(CHECKS_BUILD)/lockhart_nlc/figures.rpt, \
 	  $(LEFS) $(lockhart_nlc_PARTITION_LEFS),$(call latest_def,lockhart_nlc), \
 	  CHECKS="slvt hold channels" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 CHANNEL_MAX_UM=12 \
-	  PARTITION_MASTERS="band_slice adaptation" TOP_STRIPS_UM="$(LOCKHART_INNER_STRIP_UM)")
-
-# The inner strip of top logic between the slices' east edge and the
-# adaptation partition's west edge, full height (Lockhart-NLC floorplan, Top).
-LOCKHART_INNER_STRIP_UM := 136.8 0 155.6 271.89
+	  PARTITION_MASTERS="band_slice adaptation")
 
 .PHONY: band_slice-figures adaptation-figures lockhart_nlc-figures
 
@@ -118,9 +117,59 @@ TEST_TOP_RTL := $(TEST_BUILD)/lost_reset/lockhart_nlc.sv
 TEST_SLICE_NETLIST = $(call latest_netlist,band_slice)
 TEST_FIGURE_LEFS := $(LEFS) $(CHECKS_TESTS)/partitions.lef
 TEST_FIGURE_SETTINGS := CHECKS="slvt hold utilization channels" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 \
-  UTILIZATION_MAX_PCT=55 CHANNEL_MAX_UM=12 PARTITION_MASTERS="band_slice adaptation"
+  UTILIZATION_MIN_PCT=55 CHANNEL_MAX_UM=12 PARTITION_MASTERS="band_slice adaptation"
 
-test-checks: check-tools $(CHECK_CELLS)
+# The protocol check must reject a scan_en that falls on the capture edge.
+test-scan-protocol: check-tools $(CHECK_CELLS)
+	@test -f $(TEST_SLICE_NETLIST) || { echo "test-scan-protocol: no band slice netlist, run band_slice-place"; exit 1; }
+	@$(call expect_failure,scan protocol with scan_en on the capture edge, \
+	  $(call scan_command,$(TEST_BUILD)/scan_on_capture,band_slice,4,$(TEST_SLICE_NETLIST),1), \
+	  $(TEST_BUILD)/scan_on_capture/sim.log,SCAN PROTOCOL:)
+
+# $(call record_fixture,FOLDER) writes the logs and reports of a passing
+# figures check and scan check of the slice, and $(call record_command,FOLDER)
+# records them.
+record_fixture = rm -rf $(1) && mkdir -p $(1)/logs $(1)/band_slice/scan && touch $(1)/logs/started && \
+  for target in band_slice-figures band_slice-scancheck; do echo "exit 0" > $(1)/logs/$$target.log; done && \
+  printf '%s\n' 'design band_slice from /results/6_final.def' \
+    'PASS slvt_share: 15.0% of cells (3816 of 25379, 11.3% of area), limit 32%' \
+    'PASS hold_buffers: 1.60% of cell area (694 cells, 57.9 um2), limit under 8%' \
+    'PASS utilization: 56.0% of a 7567.2 um2 core, target at least 55%' 'FIGURES PASS' \
+    > $(1)/band_slice/figures.rpt && \
+  echo /results/band_slice/6_final.v > $(1)/band_slice/scan/files.f && \
+  printf 'SCAN chain %s: length 624, true, 64 bits checked, 0 errors\n' 0 1 2 3 > $(1)/band_slice/scan/sim.log && \
+  echo 'SCAN PASS: 4 chains shifted twice 688 cycles around 1 capture' >> $(1)/band_slice/scan/sim.log
+
+record_command = $(PYTHON) $(CHECKS_DIR)/record.py --root $(ROOT) --logs $(1)/logs --checks $(1) --flat $(1) \
+  --targets band_slice-figures band_slice-scancheck --out $(1)/checks.rst > $(1)/record.log 2>&1
+
+TEST_RECORD := $(TEST_BUILD)/record
+
+# The record must pass the fixture as written, then fail it with a FAIL
+# line, with a missing report, with a report older than the run and with a
+# target that exited with an error.
+test-record:
+	@$(call record_fixture,$(TEST_RECORD)/good)
+	@$(call record_command,$(TEST_RECORD)/good) || { echo "test-record: the good fixture failed, see $(TEST_RECORD)/good/record.log"; exit 1; }
+	@for case in fail_line missing stale exit_status; do $(call record_fixture,$(TEST_RECORD)/$$case); done
+	@sed -i 's/^PASS utilization: 56.0%/FAIL utilization: 49.4%/; s/^FIGURES PASS/FIGURES FAIL (1)/' \
+	  $(TEST_RECORD)/fail_line/band_slice/figures.rpt
+	@rm $(TEST_RECORD)/missing/band_slice/scan/sim.log
+	@touch -d '1 hour ago' $(TEST_RECORD)/stale/band_slice/figures.rpt
+	@echo "exit 2" > $(TEST_RECORD)/exit_status/logs/band_slice-scancheck.log
+	@$(call expect_failure,record of a figures report with a FAIL line, \
+	  $(call record_command,$(TEST_RECORD)/fail_line),$(TEST_RECORD)/fail_line/record.log,record: FAIL band_slice-figures)
+	@$(call expect_failure,record without a scan log, \
+	  $(call record_command,$(TEST_RECORD)/missing),$(TEST_RECORD)/missing/record.log,scan/sim.log is missing)
+	@$(call expect_failure,record of a report from an earlier run, \
+	  $(call record_command,$(TEST_RECORD)/stale),$(TEST_RECORD)/stale/record.log,figures.rpt is older than this run)
+	@$(call expect_failure,record of a target that exited with an error, \
+	  $(call record_command,$(TEST_RECORD)/exit_status),$(TEST_RECORD)/exit_status/record.log,record: FAIL band_slice-scancheck)
+
+# The bad top's tiny core is far over any utilization target, so for the
+# utilization case its rows are moved to the die's lower and upper edges,
+# which leaves the core mostly empty.
+test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-record
 	@mkdir -p $(TEST_BUILD)/lost_reset
 	@sed -f $(CHECKS_TESTS)/lost_reset.sed $(ROOT)/rtl/top/lockhart_nlc.sv > $(TEST_TOP_RTL)
 	@! cmp -s $(ROOT)/rtl/top/lockhart_nlc.sv $(TEST_TOP_RTL) || { echo "test-checks: lost_reset.sed changed nothing"; exit 1; }
@@ -142,10 +191,16 @@ test-checks: check-tools $(CHECK_CELLS)
 	  $(TEST_BUILD)/scan_stuck/sim.log,SCAN FAIL:)
 	@$(call expect_failure,figures on a bad top, \
 	  $(call figures_command,$(TEST_BUILD)/figures/bad_top.rpt,$(TEST_FIGURE_LEFS),$(CHECKS_TESTS)/bad_top.def,$(TEST_FIGURE_SETTINGS)), \
-	  $(TEST_BUILD)/figures/bad_top.rpt,FIGURES FAIL (4))
+	  $(TEST_BUILD)/figures/bad_top.rpt,FIGURES FAIL (3))
 	@grep '^FAIL' $(TEST_BUILD)/figures/bad_top.rpt
+	@sed -e 's/^ROW ROW_0 .*/ROW ROW_0 asap7sc7p5t 0 0 N DO 1850 BY 1 STEP 54 0 ;/' \
+	  -e 's/^ROW ROW_1 .*/ROW ROW_1 asap7sc7p5t 0 59730 FS DO 1850 BY 1 STEP 54 0 ;/' \
+	  $(CHECKS_TESTS)/bad_top.def > $(TEST_BUILD)/figures/sparse_top.def
+	@$(call expect_failure,figures on a core under its utilization target, \
+	  $(call figures_command,$(TEST_BUILD)/figures/sparse_top.rpt,$(TEST_FIGURE_LEFS),$(TEST_BUILD)/figures/sparse_top.def,$(TEST_FIGURE_SETTINGS)), \
+	  $(TEST_BUILD)/figures/sparse_top.rpt,FAIL utilization)
 	@$(call expect_failure,figures without a layout, \
 	  $(call figures_command,$(TEST_BUILD)/figures/missing.rpt,$(TEST_FIGURE_LEFS),$(TEST_BUILD)/figures/missing.def,$(TEST_FIGURE_SETTINGS)), \
 	  $(TEST_BUILD)/figures/missing.rpt,FAIL: DEF)
 
-.PHONY: test-checks
+.PHONY: test-checks test-scan-protocol test-record

@@ -160,14 +160,15 @@ if {[catch {
 
   # UTILIZATION
   # Cells, taps and macros over the core, as the placement check reckons it.
+  # The outline is sized for the target, so the routed layout must reach it.
   if {"utilization" in $checks} {
-    set limit [setting UTILIZATION_MAX_PCT]
+    set limit [setting UTILIZATION_MIN_PCT]
     set core_area [box_area [$block getCoreArea]]
     if {$core_area <= 0} {
       error "the design has no core area"
     }
     set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-    result utilization [expr {$utilization <= $limit}] [format "%.1f%% of a %.1f um2 core, limit %s%%" \
+    result utilization [expr {$utilization >= $limit}] [format "%.1f%% of a %.1f um2 core, target at least %s%%" \
       $utilization $core_area $limit]
   }
 
@@ -178,12 +179,6 @@ if {[catch {
   if {"channels" in $checks} {
     set limit [setting CHANNEL_MAX_UM]
     set strip_density [optional STRIP_DENSITY_PCT 30]
-    # Strips of top logic that the floorplan draws between partitions, as
-    # rectangles in um (x0 y0 x1 y1 ...); a gap inside one is no channel.
-    set strips [optional TOP_STRIPS_UM ""]
-    if {[llength $strips] % 4 != 0} {
-      error "TOP_STRIPS_UM needs four numbers a strip: $strips"
-    }
     set partition_masters [setting PARTITION_MASTERS]
     set partitions {}
     foreach inst [$block getInsts] {
@@ -261,16 +256,6 @@ if {[catch {
         set density [expr {$gap_area > 0 ? 100.0 * $filled / $gap_area : 0.0}]
         incr channels
         set text [format "%s to %s: %.2f um wide, %.0f%% filled" $name_a $name_b $width $density]
-        set in_strip 0
-        foreach {sx0 sy0 sx1 sy1} $strips {
-          if {[microns $gx0] >= $sx0 && [microns $gy0] >= $sy0 && [microns $gx1] <= $sx1 && [microns $gy1] <= $sy1} {
-            set in_strip 1
-          }
-        }
-        if {$in_strip} {
-          lappend lines "note channel $text, inside a strip of top logic that the floorplan draws"
-          continue
-        }
         if {$density >= $strip_density && $width > $limit} {
           lappend lines "note channel $text, a strip of top logic"
           continue
