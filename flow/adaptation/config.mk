@@ -13,8 +13,8 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap
 
 # FLOORPLAN
 # The outline is derived in the floorplan document.
-export DIE_AREA = 0 0 159.408 134.46
-export CORE_AREA = 1.08 1.08 158.328 133.38
+export DIE_AREA = 0 0 151.200 134.460
+export CORE_AREA = 1.080 1.080 150.120 133.380
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/adaptation/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -53,3 +53,11 @@ export CLOCK_MACROS_PER_BRANCH = 2
 # takes the largest buffer.
 export CLOCK_MACRO_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_SL
+
+# ROUTED ECO
+# Flat timing read the correlator's 40-bit accumulate loop 8 ps worse than
+# the partition's own final report (-2.5 against +5.4 ps at SS), across the
+# product and accumulator clock gates' branches, so the ECO keeps 12 ps of
+# setup on its own extraction.
+export ECO_SETUP_FLOOR_PS = 12
+export ECO_SETUP_MARGIN_PS = 12

@@ -4,8 +4,16 @@ proc port_names { patterns } {
 
 # WEST EDGE
 # The band input comes straight from the top's pins west of the slice. It
-# stays clear of the deskew line, which covers the middle of the west edge.
-set_io_pin_constraint -pin_names [port_names {band_in_valid band_in_data[*]}] -region left:40-58
+# stays clear of the deskew line, which is centred on the west edge, and takes
+# the edge above it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set line_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_32x46] getHeight]]
+set line_top [expr { $core_bottom + ($core_top - $core_bottom + $line_height) / 2 }]
+set_io_pin_constraint -pin_names [port_names {band_in_valid band_in_data[*]}] \
+  -region left:[expr { $line_top + 1.5 }]-[expr { $core_top - 1.0 }]
 
 # EAST EDGE
 # Every other port faces the top's inner strip.

@@ -25,8 +25,9 @@ proc ::read_extraction { spef } {
 ::read_extraction $results/5_4_eco_before.spef
 ::write_stage_summary $reports/5_4_eco_before.rpt
 set hold_floor $::env(ECO_HOLD_FLOOR_PS)
+set setup_floor $::env(ECO_SETUP_FLOOR_PS)
 set misses [expr {[worst_slack -min -scene fast] < $hold_floor || [worst_slack -min -scene slow] < $hold_floor
-  || [worst_slack -max -scene slow] < 0 || [worst_slack -max -scene fast] < 0}]
+  || [worst_slack -max -scene slow] < $setup_floor || [worst_slack -max -scene fast] < $setup_floor}]
 
 if {$misses} {
   # Fillers go first, so that new cells find room; the placement of every

@@ -57,11 +57,16 @@ export ROUTE_GATE_HOLD_PS ?= 5
 
 # ROUTED ECO
 # Ends under the floor get hold buffers up to the margin, in picoseconds.
-export ECO_HOLD_FLOOR_PS ?= 0
+# Sign-off's extraction after metal fill read hold up to 2 ps away from the
+# ECO's own, and the adaptation partition once signed off at +0.2 ps, so
+# every level keeps at least 3 ps of hold out of the ECO.
+export ECO_HOLD_FLOOR_PS ?= 3
 export ECO_HOLD_MARGIN_PS ?= 5
 # The final extraction, after metal fill, read setup up to 2.1 ps below the
 # ECO's own on the adaptation partition, so the repairs keep 5 ps in hand.
 export ECO_SETUP_MARGIN_PS ?= 5
+# Ends under the setup floor start the ECO too.
+export ECO_SETUP_FLOOR_PS ?= 0
 
 # FINAL
 # The deskew line and the other fake memories have no layout.

@@ -2,10 +2,11 @@
 # The recombiner sits in the notch. No row enters it, since the core is the
 # L alone; every layer is closed there for routing, and a hard blockage keeps
 # repair and legalization out.
+source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set notch_x [ord::microns_to_dbu 155.52]
-set notch_y [ord::microns_to_dbu 151.74]
+set notch_x [ord::microns_to_dbu $::notch_x]
+set notch_y [ord::microns_to_dbu $::notch_y]
 odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
 
 # The notch pins end on the notch's line, so each layer's obstruction stands

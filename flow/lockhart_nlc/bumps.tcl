@@ -5,9 +5,10 @@
 # beside its VDD neighbour. On the crossing a bump's current goes straight
 # down the via stack, not along the thin M9 strap. The list is sign-off's
 # power.sources: the grid is fed at these points alone.
+source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
-set notch_x [ord::microns_to_dbu 155.52]
-set notch_y [ord::microns_to_dbu 151.74]
+set notch_x [ord::microns_to_dbu $::notch_x]
+set notch_y [ord::microns_to_dbu $::notch_y]
 set bump_pitch [ord::microns_to_dbu 30.0]
 set bump_start [dict create VDD [ord::microns_to_dbu 6.08] VSS [ord::microns_to_dbu 21.08]]
 

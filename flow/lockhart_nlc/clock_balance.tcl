@@ -68,8 +68,12 @@ foreach entry $::clock_partition_taps {
     target [expr { $::env(CLOCK_PARTITION_TARGET) + $gap }]]
 }
 foreach tap $::clock_taps {
+  set target $::env(CLOCK_FLOP_TARGET)
+  if { [string match *clock_tap_input_* $tap] } {
+    set target $::env(CLOCK_INPUT_TARGET)
+  }
   dict set ::balance_groups $tap [dict create pins [::leaf_sinks $tap] \
-    target [expr { $::env(CLOCK_FLOP_TARGET) + $gap }]]
+    target [expr { $target + $gap }]]
 }
 
 # PADDING
@@ -146,6 +150,13 @@ foreach cell $trunk_cells {
 }
 utl::info FLW 9113 "clock_balance: $::pad_count pad buffers"
 detailed_placement
+
+# The trunk keeps the places that it was balanced in. Left movable, the
+# repairs at global route moved slice 0's tap and trunk node 31 um away, and
+# its clk pin then read 311 ps against 290.
+foreach cell $trunk_cells {
+  [$block findInst $cell] setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 ::write_top_clock_report $::env(REPORTS_DIR)/4_cts_clock_balanced.rpt
 

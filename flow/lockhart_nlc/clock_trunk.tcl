@@ -34,14 +34,64 @@ proc ::clock_buffer { loads cell name location } {
 }
 
 # TRUNK GEOMETRY
-# The trunk climbs the middle of the inner strip. Its nodes face the four
+# The trunk climbs the middle of the inner channel. Its nodes face the four
 # slices' clk pins, and the link strip's taps hang on the node of slice 2,
 # which lies just above the strip.
-set spine_x 144.0
-set link_split 235.5
-set notch_x 155.52
+source [file join [file dirname [info script]] geometry.tcl]
+set spine_x [expr { ($::slice_east + $::adaptation_x) / 2.0 }]
+set link_floor [expr { $::adaptation_y + $::adaptation_height }]
 set ::clock_taps {}
 set ::clock_partition_taps {}
+
+# INPUT REGISTERS
+# Registers that capture a top input port through its port buffer and the
+# reset gate get a tap of their own, padded to an earlier target. Their hold
+# against the port's zero minimum delay then needs no chain of hold buffers,
+# and their setup keeps the 400 ps that the port's budget leaves.
+proc ::input_registers { } {
+  set found [dict create]
+  foreach bterm [$::top_block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [regexp {^(clk|rst_n|scan_)} [$bterm getName]] } {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for { set depth 0 } { $depth < 3 && [llength $nets] } { incr depth } {
+      set next {}
+      foreach net $nets {
+        if { $net eq "NULL" } {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if { [$master isBlock] } {
+            continue
+          }
+          if { [$inst findITerm CLK] ne "NULL" } {
+            if { [[$iterm getMTerm] getName] eq "D" } {
+              dict set found "[$inst getName]/CLK" 1
+            }
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $found
+}
+set input_pins [::input_registers]
+if { ![dict size $input_pins] } {
+  utl::error FLW 9104 "clock_trunk: no register captures a top input port"
+}
 
 set clock_net [[$block findBTerm clk] getNet]
 set partition_pins {}
@@ -59,20 +109,31 @@ foreach iterm [$clock_net getITerms] {
   lassign [::pin_center $iterm] x y
   if { [$inst findITerm GCLK] ne "NULL" } {
     set zone gated
-  } elseif { $x >= $notch_x } {
-    set zone [expr { $x < $link_split ? "link_west" : "link_east" }]
+  } elseif { $x >= $::adaptation_x && $y >= $link_floor } {
+    set zone [expr { [dict exists $input_pins $name] ? "input" : "link" }]
   } else {
-    set zone "inner[expr { min(3, max(0, int(($y - 1.104) / 62.592))) }]"
+    set band [expr { int(($y - $::core_ly + $::env(TOP_SLICE_CHANNEL) / 2.0) / $::slice_pitch) }]
+    set zone "inner[expr { min(3, max(0, $band)) }]"
   }
   dict lappend zone_pins $zone [list $name $x $y]
 }
 if { [llength $partition_pins] != 5 } {
   utl::error FLW 9101 "clock_trunk: [llength $partition_pins] partition clock pins on clk, expected 5"
 }
-foreach zone {inner0 inner1 inner2 inner3 link_west link_east} {
+foreach zone {inner0 inner1 inner2 inner3 link input} {
   if { ![dict exists $zone_pins $zone] } {
     utl::error FLW 9102 "clock_trunk: no register clock pin in zone $zone"
   }
+}
+
+# The link strip's registers split at their median x, east and west, so
+# each tap drives half the strip.
+foreach zone {link input} {
+  set entries [lsort -real -index 1 [dict get $zone_pins $zone]]
+  set half [expr { [llength $entries] / 2 }]
+  dict set zone_pins ${zone}_west [lrange $entries 0 [expr { $half - 1 }]]
+  dict set zone_pins ${zone}_east [lrange $entries $half end]
+  dict unset zone_pins $zone
 }
 
 # PARTITION TAPS

@@ -17,11 +17,26 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/band_slice_ff.li
   $(PARTITION_VIEWS)/adaptation_ff.lib
 
 # FLOORPLAN
-# A rectangular die with the recombiner's notch in its northeast corner
-# (x above 155.52, y above 151.74). The core is the L alone, so no row
-# enters the notch. The outline is derived in the floorplan document.
-export DIE_AREA = 0 0 316.008 0 316.008 271.89 0 271.89
-export CORE_AREA = 1.08 1.08 314.928 1.08 314.928 150.66 154.44 150.66 154.44 270.81 1.08 270.81
+# The die follows from the partitions' outlines and the top's own strips: a
+# column of rows west of the slices for the band inputs' port buffers, plain
+# channels between the slices and between the slices and the adaptation
+# partition, and the link strip above the adaptation partition. The west arm
+# sets the height, and the notch takes the northeast corner above the link
+# strip. The core is the L alone, so no row enters the notch. The outline is
+# derived in the floorplan document.
+export TOP_MARGIN = 1.08
+export TOP_WEST_COLUMN = 4.32
+export TOP_SLICE_CHANNEL = 4.32
+export TOP_INNER_CHANNEL = 10.8
+export TOP_LINK_STRIP = 16.2
+TOP_OUTLINE = python3 $(ROOT)/flow/lockhart_nlc/outline.py --margin $(TOP_MARGIN) \
+  --west-column $(TOP_WEST_COLUMN) --slice-channel $(TOP_SLICE_CHANNEL) \
+  --inner-channel $(TOP_INNER_CHANNEL) --link-strip $(TOP_LINK_STRIP) --min-notch-height 120
+export DIE_AREA := $(shell $(TOP_OUTLINE) die)
+export CORE_AREA := $(shell $(TOP_OUTLINE) core)
+ifeq ($(strip $(DIE_AREA)),)
+$(error the top's outline could not be derived; run flow/lockhart_nlc/outline.py report)
+endif
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/lockhart_nlc/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -59,9 +74,16 @@ export PRE_CTS_TCL = $(ROOT)/flow/lockhart_nlc/clock_trunk.tcl
 export POST_CTS_TCL = $(ROOT)/flow/lockhart_nlc/clock_balance.tcl
 export CLOCK_PARTITION_TARGET = 290
 export CLOCK_FLOP_TARGET = 480
-# The first routed top read 3 to 11 ps less latency after extraction than
-# the placement estimate of the same trunk.
-export CLOCK_LATENCY_ESTIMATE_GAP = 5
+# The registers that capture the residual link from its pins are clocked
+# 25 ps early, inside the top's 480 +-35 ps window, because the port's zero
+# minimum delay against the mean arrival, with the derates, asked for about
+# 30 ps of hold buffers on every bit (443 of the top's 697 hold buffers).
+export CLOCK_INPUT_TARGET = 455
+# With the trunk held in place after the balance, the routed top read the
+# partitions' clk pins within 4 ps of the placement estimate of the same
+# trunk. Left movable, the repairs at global route had moved slice 0's tap
+# and trunk node 31 um, and the pins read 13 to 28 ps late.
+export CLOCK_LATENCY_ESTIMATE_GAP = 0
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_CELL = BUFx12_ASAP7_75t_SL
 
@@ -82,10 +104,3 @@ export ADDITIONAL_GDS = $(PARTITION_VIEWS)/band_slice.gds $(PARTITION_VIEWS)/ada
 # margin. At 10 ps the repair at global route alone added 473 buffers to
 # ends that met hold by 6 ps or more.
 export HOLD_SLACK_MARGIN = 5
-
-# ROUTED ECO
-# Hold at FF reads within a picosecond of met after extraction, less than the
-# 2 ps by which sign-off's extraction differed on the slice, so the ECO pads
-# ends under 3 ps.
-export ECO_HOLD_FLOOR_PS = 3
-export ECO_HOLD_MARGIN_PS = 3

@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
-lassign $::env(ABSTRACT_NOTCH) notch_x notch_y
+source [file join [file dirname [info script]] notch.tcl]
+set notch_x $::notch_x
+set notch_y $::notch_y
 if { $notch_x <= 0 || $notch_x >= $width || $notch_y <= 0 || $notch_y >= $height } {
   utl::error FLW 9008 "notch corner $notch_x $notch_y is not inside the die $width x $height"
 }

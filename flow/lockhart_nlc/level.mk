@@ -73,10 +73,12 @@ $(eval $(call partition_view_rules,adaptation))
 # TOP LEVEL
 TOP_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/,band_slice.lef band_slice_ss.lib band_slice_ff.lib \
   adaptation.lef adaptation_ss.lib adaptation_ff.lib)
-lockhart_nlc_FLOORPLAN_FILES := $(ROOT)/flow/lockhart_nlc/macros.tcl $(ROOT)/flow/lockhart_nlc/pins.tcl \
+TOP_GEOMETRY_FILES := $(ROOT)/flow/lockhart_nlc/geometry.tcl $(ROOT)/flow/lockhart_nlc/notch.tcl $(ROOT)/flow/lockhart_nlc/outline.py \
+  $(ROOT)/flow/band_slice/config.mk $(ROOT)/flow/adaptation/config.mk
+lockhart_nlc_FLOORPLAN_FILES := $(TOP_GEOMETRY_FILES) $(ROOT)/flow/lockhart_nlc/macros.tcl $(ROOT)/flow/lockhart_nlc/pins.tcl \
   $(ROOT)/flow/lockhart_nlc/pdn.tcl $(ROOT)/flow/lockhart_nlc/bumps.tcl \
   $(ROOT)/flow/lockhart_nlc/blockages.tcl $(TOP_VIEW_FILES)
-lockhart_nlc_PLACE_FILES := $(TOP_VIEW_FILES) $(ROOT)/flow/lockhart_nlc/place_ports.tcl
+lockhart_nlc_PLACE_FILES := $(TOP_VIEW_FILES) $(TOP_GEOMETRY_FILES) $(ROOT)/flow/lockhart_nlc/place_ports.tcl
 
 $(eval $(call layout_rules,lockhart_nlc))
 
@@ -88,7 +90,8 @@ lockhart_nlc-import: band_slice-views adaptation-views
 # and the partitions' timing views among the inputs of each.
 TOP_BACKEND_FILES := $(ROOT)/flow/lockhart_nlc/clock_trunk.tcl $(ROOT)/flow/lockhart_nlc/clock_balance.tcl \
   $(ROOT)/flow/lockhart_nlc/clock_report.tcl $(ROOT)/flow/lockhart_nlc/route_prepare.tcl $(ROOT)/flow/lockhart_nlc/route_report.tcl \
-  $(ROOT)/flow/lockhart_nlc/final_rc.tcl $(ROOT)/flow/lockhart_nlc/final_report.tcl $(TOP_VIEW_FILES)
+  $(ROOT)/flow/lockhart_nlc/final_rc.tcl $(ROOT)/flow/lockhart_nlc/final_report.tcl $(TOP_VIEW_FILES) \
+  $(TOP_GEOMETRY_FILES)
 SHARED_BACKEND_FILES := $(BACKEND_FILES)
 BACKEND_FILES += $(TOP_BACKEND_FILES)
 $(eval $(call backend_rules,lockhart_nlc))
@@ -103,11 +106,11 @@ lockhart_nlc-abstract: lockhart_nlc-final
 	@mkdir -p $(dir $(TOP_ABSTRACT))
 	@$(STAGE) lockhart_nlc-abstract --stamp $(BUILD)/lockhart_nlc/stamps/abstract \
 	  --inputs $(call orfs_results,lockhart_nlc)/$(TOP_ABSTRACT_STAGE).odb \
-	    $(ROOT)/flow/lockhart_nlc/handoff_lef.tcl \
+	    $(ROOT)/flow/lockhart_nlc/handoff_lef.tcl $(ROOT)/flow/lockhart_nlc/notch.tcl \
 	  --outputs $(TOP_ABSTRACT) \
 	  -- 'ABSTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_VIEWS)/band_slice.lef $(PARTITION_VIEWS)/adaptation.lef" \
 	      ABSTRACT_DB=$(call orfs_results,lockhart_nlc)/$(TOP_ABSTRACT_STAGE).odb \
-	      ABSTRACT_LEF=$(TOP_ABSTRACT) ABSTRACT_NOTCH="155.52 151.74" \
+	      ABSTRACT_LEF=$(TOP_ABSTRACT) \
 	      $(OPENROAD_EXE) -threads $(TOP_THREADS) -exit $(ROOT)/flow/lockhart_nlc/handoff_lef.tcl \
 	      > $(dir $(TOP_ABSTRACT))abstract.log 2>&1 || { tail -20 $(dir $(TOP_ABSTRACT))abstract.log; exit 1; }'
 

@@ -14,18 +14,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 
 # Each slice draws its power along the M6 straps from the M7 straps next to
-# its centre line (x = 71.118). The M7 straps of each rail are 5.4 um apart,
-# and the offset puts a VDD strap 1.35 um west of that line and a VSS strap
-# 1.35 um east of it.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.188
+# its centre line. The M7 straps of each rail are 5.4 um apart, and the
+# offset puts a VDD strap 1.35 um west of that line and a VSS strap 1.35 um
+# east of it. Each pitch starts with the VSS strap.
+source [file join [file dirname [info script]] geometry.tcl]
+set slice_centre [expr { $::slice_x + $::slice_width / 2.0 }]
+set m7_offset [expr { fmod($slice_centre - 1.35 - 2.7 - $::core_lx + 5.4 * 100, 5.4) }]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $m7_offset
 
 # The M8 straps of each rail are 6 um apart, since the partitions' current
 # runs along M8 to the bump columns. The 1.4 um gap is the kit's spacing for
 # wide M8 (1.0 um) with margin. The M9 straps stand in pairs, VDD and VSS
-# 4 um apart, one pair every 30 um, with the pair at x 229.224 and 233.224
-# over the adaptation partition's centre line.
+# 4 um apart, one pair every 30 um, with one pair centred over the
+# adaptation partition's centre line.
+set adaptation_centre [expr { $::adaptation_x + $::adaptation_width / 2.0 }]
+set m9_offset [expr { fmod($adaptation_centre - 2.0 - $::core_lx + 30.0 * 100, 30.0) }]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 30.0 -offset 18.144
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 30.0 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

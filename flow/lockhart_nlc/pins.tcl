@@ -1,21 +1,22 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
 # BAND INPUTS
-# Each band's pins face the band input pins of its own slice, which lie 40 to
-# 58 um above the slice's lower edge. The slices stack from the core's lower
-# edge with 4 um channels.
-set slice_pitch [expr { 58.59 + 4.0 }]
+# Each band's pins face the band input pins of its own slice.
+lassign [::pin_span band_slice {band_in_valid band_in_data*} y 0.0] band_low band_high
 for { set band 0 } { $band < 4 } { incr band } {
-  set low [expr { 1.08 + $band * $slice_pitch + 39.0 }]
+  set low [expr { [::slice_y $band] + $band_low - 1.0 }]
+  set high [expr { [::slice_y $band] + $band_high + 1.0 }]
   set ports [list "band_in_valid\[$band\]"]
   for { set bit [expr { 32 * $band }] } { $bit < 32 * $band + 32 } { incr bit } {
     lappend ports "band_in_data\[$bit\]"
   }
-  set_io_pin_constraint -region left:$low-[expr { $low + 20.0 }] -pin_names [get_ports $ports]
+  set_io_pin_constraint -region left:$low-$high -pin_names [get_ports $ports]
 }
 
 # CLOCK, RESET AND SCAN
-# On the south edge below the inner strip, between the slices and the
-# adaptation partition.
-set_io_pin_constraint -region bottom:134-154 \
+# On the south edge below the inner channel, between the slices and the
+# adaptation partition, where the trunk starts.
+set_io_pin_constraint -region bottom:[expr { $::slice_east - 5.0 }]-[expr { $::adaptation_x + 5.0 }] \
   -pin_names [get_ports {clk rst_n scan_en scan_in[*] scan_out[*]}]
 
 # NOTCH EDGES
@@ -53,12 +54,18 @@ proc bus_ports { valid data width count } {
   return $ports
 }
 
-# Corrected bands on the vertical edge, band 0 lowest.
-place_edge_pins [bus_ports corr_out_valid corr_out_data 32 4] M4 vertical 155.52 154.0 269.0
+# Corrected bands on the vertical edge, band 0 lowest, clear of the corners.
+place_edge_pins [bus_ports corr_out_valid corr_out_data 32 4] M4 vertical $::notch_x \
+  [expr { $::notch_y + 2.2 }] [expr { $::die_uy - 2.9 }]
 
-# Status stream at the west end of the horizontal edge, over the register
-# access pins of the adaptation partition, and the residual link east of it.
+# Status stream over the adaptation partition's register access pins, and the
+# residual link over its residual pins.
 set status [concat status_out_valid [bus_ports "" status_out_data 32 1]]
 set residual [concat resid_in_valid resid_in_config [bus_ports "" resid_in_data 128 1]]
-place_edge_pins $status M5 horizontal 151.74 157.0 181.0
-place_edge_pins $residual M5 horizontal 151.74 183.0 278.0
+lassign [::pin_span adaptation {cfg_*} x $::adaptation_x] status_low status_high
+lassign [::pin_span adaptation {resid_in_*} x $::adaptation_x] residual_low residual_high
+if { $status_high + 1.0 > $residual_low - 1.0 } {
+  utl::error FLW 9137 "pins: the adaptation partition's register access pins overlap its residual pins"
+}
+place_edge_pins $status M5 horizontal $::notch_y [expr { $status_low - 1.0 }] [expr { $status_high + 1.0 }]
+place_edge_pins $residual M5 horizontal $::notch_y [expr { $residual_low - 1.0 }] [expr { $residual_high + 1.0 }]

@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 # stand in the column of rows between the west edge and the slices.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set notch_x [ord::microns_to_dbu 155.52]
-set notch_y [ord::microns_to_dbu 151.74]
+source [file join [file dirname [info script]] geometry.tcl]
+set notch_x [ord::microns_to_dbu $::notch_x]
+set notch_y [ord::microns_to_dbu $::notch_y]
 set row_gap [ord::microns_to_dbu 1.35]
 set buffered 0
 foreach bterm [$block getBTerms] {
