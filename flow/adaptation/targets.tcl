@@ -1,9 +1,10 @@
 # FLOORPLAN AND SCAN TARGETS OF THE ADAPTATION PARTITION
 # Utilization counts cells, taps and the nine SRAMs over the core. The
-# routed partition aims at 52%, so the placed one must leave room for the
-# clock tree, hold buffers and timing repair.
+# routed partition must reach 52%, and the tree, hold buffers and repair
+# added about two points after placement on this outline (50.7% placed,
+# 52.9% routed).
 set targets {
-  utilization {44 50}
+  utilization {47 53}
   macro_halo 2
   macros {
     fakeram_256x64 {R0 west 4}
