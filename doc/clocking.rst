@@ -2,7 +2,7 @@ Lockhart-NLC clock plan
 =======================
 
 Lockhart-NLC has one clock, ``clk``, which enters on the south edge below the
-inner strip. The top builds its own trunk from that pin to the five partition
+inner channel. The top builds its own trunk from that pin to the five partition
 clock pins and to the leaves of its own registers. Each partition pads its own
 tree to 190 ps at SS, so the trunk brings every partition pin to 290 ps and
 the top's own registers to 480 ps, and every sink of the flat design sees
@@ -14,9 +14,11 @@ Trunk
 
 The trunk is placed by the clock tree hook of the top
 (``flow/lockhart_nlc/clock_trunk.tcl``), before the tree builder runs. It
-climbs the middle of the inner strip (x = 144) as a chain of four nodes, one
-level with each slice's clk pin, and turns east into the link strip at the
-node of slice 2, which lies just above the strip.
+climbs the middle of the inner channel (x = 117.72, halfway between the
+slices' east edge and the adaptation partition's west edge, both found from
+the placed partitions) as a chain of four nodes, one level with each slice's
+clk pin, and turns east into the link strip at the node of slice 2, which
+lies just above the strip.
 
 .. list-table::
    :header-rows: 1
@@ -28,24 +30,31 @@ node of slice 2, which lies just above the strip.
      - beside the clk pin, y = 3, behind the root pads
      - node 0
    * - node b, ``BUFx16f`` SLVT
-     - x = 144, level with slice b's clk pin (y = 30, 93, 155, 218)
+     - in the channel, level with slice b's clk pin
      - node b+1, the tap of slice b and the leaf tap of its zone
    * - slice tap, ``BUFx12`` SLVT
      - 2 um east of the slice's clk pin
      - that pin alone
    * - adaptation tap, ``BUFx12`` SLVT
-     - 2 um west of the partition's clk pin (y = 13), on node 0
+     - 2 um west of the partition's clk pin, on node 0
      - that pin alone
    * - leaf tap, ``BUFx12`` SLVT
      - on the trunk for the four inner zones, at the middle of the registers
-       for the two link strip zones
+       for the four link strip zones
      - the leaf tree of its zone
    * - clock gate tap, ``BUFx12`` SLVT
      - at the middle of the eight clock gates, on node 2
      - the gates' clock pins
 
-The top's registers are gathered into six zones: the inner strip in four
-bands of the slice pitch, and the link strip west and east of x = 235.5.
+The top's registers are gathered into eight zones: the inner channel in four
+bands of the slice pitch, and in the link strip the input registers and the
+others, each split west and east at their median x. The input registers are
+those that capture a top input port through its port buffer and reset gate
+(the residual link's 131 registers). Their taps are balanced to 455 ps
+instead of 480 ps, inside the window. With the port's zero minimum delay
+counted from the mean arrival, the derates and the 8 ps uncertainty, those
+registers had asked for about 30 ps of hold buffers on every bit (443 of the
+top's 697); clocked early they need about one.
 The eight clock gates of the slice registers stand together by node 2 and
 get a tap of their own, so their registers can be padded for the gate's
 delay. With the gates on the zone's tap, their registers ran 40 ps late
@@ -71,15 +80,18 @@ trunk on placement estimates, at SS:
   ``CLOCK_PAD_TRIM_CELLS`` that lands nearest the target. A pad is one
   ``BUFx4`` LVT, about 20 ps at SS.
 
-Every trunk, tap and pad cell is then set dont-touch, so timing repair leaves
-the tree alone. The last run used 5 root pads and 69 pads in all.
+Every trunk, tap and pad cell is then set dont-touch and held in place
+(``FIRM``), so timing repair neither changes nor moves the tree. Left
+movable, the repairs at global route moved slice 0's tap and node 31 um along
+the crowded inner channel, and its clk pin read 311 ps after extraction.
 
 The trunk's nets are marked as clock nets. Left as signal nets, they took
 the signal wire estimate, and the north end of the trunk read 35 ps later on
 estimates than after extraction (slice 3's pin 287 against 252 ps). Marked,
-the estimates came within 3 to 11 ps of extraction, and the padding aims
-5 ps high (``CLOCK_LATENCY_ESTIMATE_GAP``). The routed trunk runs on M7
-upright and M6 across.
+the estimates came within a few ps of extraction, and with the trunk held in
+place the padding aims at the targets themselves
+(``CLOCK_LATENCY_ESTIMATE_GAP`` = 0). The router keeps the clock nets on M5
+to M7, the layers whose resistance the estimate uses.
 
 Measured latencies
 ------------------
@@ -97,24 +109,25 @@ of their final reports.
      - FF
    * - top pin to ``u_slice0`` to ``u_slice3`` clk pins
      - 290 +-15 ps
-     - 283.9 to 293.6 ps
-     - 173.5 to 178.5 ps
+     - 288.6 to 296.5 ps
+     - 168.3 to 186.2 ps
    * - top pin to ``u_adapt`` clk pin
      - 290 +-15 ps
-     - 292.6 ps
-     - 172.9 ps
-   * - top pin to the top's 1,088 registers, min / mean / max
+     - 289.6 ps
+     - 169.7 ps
+   * - top pin to the top's 1,071 registers, min / mean / max (the input
+       registers at 455 ps)
      - 480 +-35 ps
-     - 469.8 / 481.3 / 498.8 ps
-     - 281.0 / 290.1 / 298.9 ps
+     - 449.7 / 481.8 / 489.9 ps
+     - 277.4 / 292.8 / 301.4 ps
    * - band slice clk pin to its sinks, min / mean / max
      - 190 +-20 ps
-     - 186.9 / 189.9 / 202.9 ps
-     - 110.2 / 114.8 / 124.3 ps
+     - 189.0 / 192.9 / 205.1 ps
+     - 112.1 / 115.2 / 122.6 ps
    * - adaptation clk pin to its sinks, min / mean / max
      - 190 +-20 ps
-     - 176.5 / 190.5 / 207.4 ps
-     - 120.5 / 127.4 / 147.5 ps
+     - 179.6 / 190.0 / 201.4 ps
+     - 121.5 / 127.2 / 134.5 ps
 
 The flat clock report (``make flat-clock``) reads every level's netlist and
 extraction and times the chip flat, without derates:
@@ -126,47 +139,41 @@ extraction and times the chip flat, without derates:
      - Limit
      - SS
      - FF
-   * - insertion delay, min / mean / max over 15,512 sinks
+   * - insertion delay, min / mean / max over 15,545 sinks
      - 600 ps
-     - 467.0 / 478.7 / 498.5 ps
-     - 280.8 / 293.0 / 319.6 ps
+     - 449.4 / 480.5 / 499.9 ps
+     - 277.2 / 292.9 / 308.1 ps
    * - skew, the spread of those arrivals
      - 100 ps
-     - 31.5 ps
-     - 38.8 ps
+     - 50.5 ps
+     - 30.9 ps
 
-Sign-off's own figures over the top's registers agree: a mean arrival of
-481.7 ps at SS and 290.8 ps at FF, 28.9 ps of skew, 17.9 ps of spread over
-the port registers and 25.6 ps of clock slew at TT.
-
-The latest sinks at SS are the top's own band input registers (498.5 ps).
-At FF they are the clock pins of the two eastern basis SRAMs in the
-adaptation partition (319.6 ps), whose leaves sit about 145 um of wire from
-their branch.
+These are the figures of the layouts of commit 6b72642 (flow reports and
+``make flat-clock``). The earliest sinks at SS are the input registers of the
+residual link, which are clocked early on purpose.
 
 FF against SS
 -------------
 
 The trunk is balanced at SS. A group whose path holds more wire and fewer
 pads comes out later at FF, since wire delay scales less than cell delay
-between the corners. The partition pins spread over 6.5 ps at FF against
-7.9 ps at SS, with slice 3, at the far end of the trunk, the latest at FF and
-the earliest at SS. The spread stays far inside the skew limit, so the trunk
+between the corners. The partition pins spread over 17.9 ps at FF against
+7.9 ps at SS, with slice 3, at the far end of the trunk, the latest at FF. The spread stays far inside the skew limit, so the trunk
 is not balanced at FF as well.
 
 Hold margins
 ------------
 
 The top's inputs are budgeted from the mean clock arrival, and the derates
-act on the whole 480 ps of the capturing register's latency without credit
-for the shared trunk. Each ``resid_in`` bit therefore needs about 25 ps at FF
-before its link register, which its port buffer and about two hold buffers
-give. The tree's repair keeps 5 ps of hold margin at the top, half the
+act on the whole latency of the capturing register without credit for the
+shared trunk. Each ``resid_in`` bit therefore needed about 30 ps at FF before
+its link register, which is why the input registers are clocked 25 ps early
+(see Trunk). The tree's repair keeps 5 ps of hold margin at the top, half the
 shared one, because the top's own paths time alike in flat timing. At global
 route, hold is repaired only where it fails
 (``flow/lockhart_nlc/route_prepare.tcl``), and the routed ECO pads the ends
-that read under 3 ps after extraction up to 3 ps. The final top has 370 hold
-buffers, 4.0% of its cell area.
+that read under 3 ps after extraction up to 5 ps, as at every level. The
+final top has 303 hold buffers, 2.45% of its cell area.
 
 Scan shift
 ----------

@@ -197,3 +197,103 @@ Second review
        write. The specification now states which samples are dropped.
      - case check of every band's output valids and shifted samples against
        the input stream (all runs); bench ``deskew``
+
+Review after the first full pass
+--------------------------------
+
+The first signed-off layouts and their documents were read against the
+requirements once more. Row S6 changed the design, and rows F1 to F8 the
+floorplan, the flow and the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S6
+     - A BAND_ENABLE write whose packet lands between a START and the
+       residual window changes the estimates of rows that the capture keeps,
+       so the update adds a gradient measured against two correction states.
+     - serious
+     - A write to any BAND_ENABLE register from r-10 to the last cycle of the
+       attempt's residual window discards the attempt, which is counted and
+       retried. DESKEW, RANGE, MU_SHIFT, RESID_DELAY and coefficient writes
+       during a capture have their stated outcome in the interface note.
+     - bench ``capture_enable`` (fails on the earlier RTL at cycle 458) and
+       ``capture_config``; case check of one enable setting at every kept
+       row's multiply
+   * - F1
+     - The flat timing reported 107 unannotated drivers and judged none, so
+       a missing extraction on a net between partitions would have gone
+       unseen.
+     - serious
+     - Every unannotated driver is listed and must match a named class with
+       a reason and have no load. Every partition pin net is compared with
+       the top's and the partition's extraction. All unannotated drivers are
+       unloaded full-adder outputs and unused read bits of the deskew lines.
+     - ``make flat-timing`` (the listing and the pin nets at both corners);
+       ``make test-flat`` (seven bad inputs)
+   * - F2
+     - ``scan_en`` was case-set in both sign-off modes, so its tree was never
+       timed, and the flow's multicycle on it had no proof.
+     - serious
+     - The shift mode times ``scan_en`` as data from its port budget at
+       every level. The scan shift simulation asserts that ``scan_en`` is
+       steady for a whole 10 ns shift cycle on both sides of every capture
+       edge, which is what the multicycle assumes.
+     - sign-off slack in the shift mode at every level; ``LEVEL-scancheck``
+       with a capture; ``test-scan-protocol`` (``scan_en`` on the capture
+       edge fails)
+   * - F3
+     - The top's and the adaptation partition's scripts typed the slice
+       pitch, the notch, the trunk's position and the SRAM sizes, so a new
+       outline would have broken them silently.
+     - serious
+     - The top's die comes from the partitions' outlines, and every position
+       is derived from the die, the core's rows and the partitions' and
+       SRAMs' masters. The scripts stop when a partition, the notch or a
+       channel is not where the floorplan puts it.
+     - the new outlines built from a clean folder with no script edited for
+       their sizes; floorplan stage messages FLW-9003 and FLW-9130 to 9137
+   * - F4
+     - The adaptation partition signed off with +0.2 ps of hold.
+     - minor
+     - The routed ECO repairs every end under 3 ps of hold up to 5 ps, at
+       every level.
+     - sign-off hold at FF of each level (table in the README)
+   * - F5
+     - The top's hold buffers stood at 7.2% of its cells against 8%. 443 of
+       the 697 sat on the residual link's input registers, whose zero minimum
+       input delay against the mean arrival, with the derates, asked for
+       about 30 ps on every bit.
+     - minor
+     - The registers that capture a top input are clocked 25 ps early, from
+       taps of their own, inside the top's window.
+     - the top's figures check (hold buffers)
+   * - F6
+     - The 18.7 um inner strip was 8 to 15% filled, so it was a plain channel
+       over the 12 um limit, and the channel check skipped it by a drawn
+       exemption.
+     - serious
+     - The exemption is gone and the inner channel is 10.8 um wide.
+     - the top's figures check (every gap judged by its rule)
+   * - F7
+     - The README cited check results that no record supported.
+     - minor
+     - ``make signoff`` runs the project's checks and writes their report
+       lines to a record, which the README cites.
+     - ``runs/checks.rst``; ``test-record``
+   * - F8
+     - The adaptation partition decoded ``cfg_in`` through logic, and its
+       shortened 450 ps budget rested on a placement that nothing fixed.
+     - minor
+     - ``cfg_in`` and the window's valid and configuration qualifiers are
+       registered at the port, the top forwards register access a cycle
+       earlier so the interface timing is unchanged, and the budget is back
+       to 700 ps.
+     - the adaptation partition's sign-off port budgets; bench
+       ``registers``

@@ -23,9 +23,9 @@ Outline
    * - Item
      - Value
    * - die
-     - 159.408 x 134.46 (2952 sites by 498 rows)
+     - 151.2 x 134.46 = 20,330 um2 (2800 sites by 498 rows)
    * - core
-     - 157.248 x 132.30 = 20,804 um2 (2912 sites by 490 rows)
+     - 149.04 x 132.30 = 19,718 um2 (2760 sites by 490 rows)
    * - core margin
      - 1.08 on every side
    * - routing
@@ -33,39 +33,14 @@ Outline
 
 The height is held by the top. The partition fills the south arm, whose
 height also sets the notch's, and the notch must stay at least 120 tall for
-the recombiner, so the core keeps its 490 rows. We derived the width from the
-synthesized netlist, so that the cells after routing, the taps and the SRAMs
-fill 52% of the core, as sign-off counts utilization:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - um2
-   * - synthesized cells, without the SRAMs (35,336 cells, 4,435 registers)
-     - 4,875
-   * - scan swap, 4,435 flops at 0.073 each (SDFHx1 over DFFHQNx1)
-     - 324
-   * - clock tree and repair, 15% of the synthesized cells
-     - 731
-   * - hold buffers at the SRAM inputs, 578 inputs with five BUFx2 each
-     - 251
-   * - taps, 3,209 at 0.029 each
-     - 94
-   * - cells after routing
-     - 6,275
-   * - SRAMs (four 256x64, one 256x128, four 64x28)
-     - 4,565
-   * - core for 52%, (4,565 + 6,275) / 0.52
-     - 20,846
-
-At 132.3 of core height that is 157.6 of core width. We kept the 2912 sites
-(157.248) derived from the netlist before the ``cfg_in_*`` budget was cut,
-since the final netlist is 0.7% larger and the outline then stands at 52.1%.
-The outline before, 123.984 wide, was sized for 52% of the area that the
-SRAMs leave free. Counted as sign-off counts it, that partition stood at 62%
-after placement and would have reached about 67% after routing. The placed
-partition now stands at 48.1%.
+the recombiner, so the core keeps its 490 rows. The width comes from the
+routed partition at the RTL freeze, whose cells, taps and SRAMs took
+10,360 um2. At 52% that asks for a core of at most 19,923 um2, so 150.6 of
+core width; we took 149.04, which leaves a little margin for repair. The
+routed partition on this outline stands at 52.6% (runs/, closure on the
+specified outlines). The earlier outline, 159.408 wide, was derived from the
+synthesized netlist with an allowance for scan, the tree and repair, and the
+routed partition stood at 49.8% in it.
 
 SRAMs
 ~~~~~
@@ -82,15 +57,15 @@ M4, so the orientation decides which way the pins face.
      - Orientation
    * - residual, ``fakeram_256x128``
      - 16.72 x 84
-     - 88.168, 1.104
+     - 79.96, 1.104
      - R0
    * - basis bands 0 and 1, ``fakeram_256x64``
      - 16.72 x 42 each
-     - 114.888, 1.104 and 114.888, 43.344
+     - 106.68, 1.104 and 106.68, 43.344
      - R0
    * - basis bands 2 and 3, ``fakeram_256x64``
      - 16.72 x 42 each
-     - 141.608, 1.104 and 141.608, 43.344
+     - 133.40, 1.104 and 133.40, 43.344
      - R0
    * - coefficients bands 0 to 3, ``fakeram7_64x28``
      - 14.63 x 6 each
@@ -120,7 +95,9 @@ routed partition has none.
 
 Macros are placed by query: each master's instances are sorted by their
 path, which gives band order, and a count other than the expected one stops
-the floorplan. ``place_macro`` moves each bank onto an M4 track, so the top
+the floorplan. The sizes come from the masters, and the floorplan stops when
+the columns leave less than 20 of logic east of the coefficient banks or do
+not fit the core's height. ``place_macro`` moves each bank onto an M4 track, so the top
 coefficient bank is placed one M4 pitch low to stay inside the core. Rows
 are cut 2 around every SRAM.
 
@@ -140,21 +117,23 @@ Pins
      - M4
    * - ``basis_in_*``
      - west
-     - 13 to 78
+     - 13 to 79.4
      - M4
    * - ``coef_out_*``
      - west
-     - 80 to 106, below the coefficient banks
+     - 81.4 to 107.4, below the coefficient banks
      - M4
    * - ``cfg_in_*``, ``cfg_out_*``
      - north
-     - 2 to 30
+     - 2 to 29.6, over the coefficient banks
      - M5
    * - ``resid_in_*``
      - north
-     - 32 to 120
+     - 31.6 to 121.2
      - M5
 
+The spans follow from the die and the coefficient banks' column, which
+blocks M4 at the west edge above 107.4.
 At the top, the west edge faces the inner strip and the north edge the link
 strip.
 
@@ -325,49 +304,74 @@ Outline
    * - Item
      - Value
    * - die
-     - 316.008 x 271.89 rectangle (5852 sites)
+     - 275.4 x 272.16 rectangle (5100 sites by 1008 rows) = 74,953 um2
    * - notch
-     - x 155.52 to 316.008, y 151.74 to 271.89 (160.488 x 120.15)
+     - x 123.12 to 275.4, y 151.74 to 272.16 (152.28 x 120.42) = 18,338 um2,
+       24.5% of the box
    * - core
-     - the L, 1.08 inside the die and the notch; 65,372 um2
+     - the L, 1.08 inside the die and the notch
    * - routing
      - M2 to M7 for signals; M8 and M9 for the supply mesh
 
-The sizes follow from the partitions and the notch:
+The top's die follows from its partitions. ``flow/lockhart_nlc/outline.py``
+reads the partitions' outlines from their configurations and the strip
+widths from the top's, and the floorplan's make step takes the die and the
+core from it. It stops when the notch would be under 120 tall or an edge
+would leave the site and row grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
      - Value
-   * - west arm: core margin, port buffer column, row halo, slice, row
-       halo, inner strip, row halo
-     - 1.08 + 2.32 + 2 + 131.436 + 2 + 14.684 + 2 = 155.52
-   * - south arm: notch width, as wide as the adaptation partition and its
-       east margin
-     - 159.408 + 1.08 = 160.488
-   * - south arm: core margin, adaptation, row halo, link strip rows, core
-       margin
-     - 1.08 + 134.46 + 2 + 13.12 + 1.08 = 151.74
+   * - west arm width: core margin, port buffer column, slice
+     - 1.08 + 4.32 + 106.92 = 112.32
+   * - inner channel, a plain channel
+     - 10.8
+   * - south arm width: adaptation partition and east margin
+     - 151.2 + 1.08 = 152.28
+   * - height: margin, four slices of 64.26 with three 4.32 channels, margin
+     - 1.08 + 257.04 + 12.96 + 1.08 = 272.16
+   * - south arm: margin, adaptation partition, link strip
+     - 1.08 + 134.46 + 16.2 = 151.74
    * - notch height, at least the recombiner's 120
-     - 120.15
-   * - west arm: four slices of 58.59 with 4 channels, from the core's south
-       edge
-     - 246.36, leaving about 21 of rows to the north
+     - 272.16 - 151.74 = 120.42
 
-The plan's 256 x 250 assumed slices about 108 wide and an adaptation
-partition 124 x 115. The slices came out 131.436 wide and the partition
-159.408 x 134.46, so the die grew by 60.0 in width and 21.9 in height. The
-notch grew with the partition's width and keeps 22% of the die, with its
-height unchanged.
+The slices were made taller and narrower than before (64.26 against 58.59)
+so that the west arm and the south arm with the notch have the same height,
+and no empty rows stand above the top slice.
 
-The inner strip (x 138.836 to 153.52, full height) holds the subtraction and
-``corr_out`` registers, the slices' configuration registers and the clock
-and reset trunk. The link strip above the adaptation partition holds the
-residual link's input registers. The top's own cells take 663 um2 after
-placement, so the strips are set by their wires: between slices 1 and 2 about
-280 signals cross the inner strip upright, on M3, M5 and M7. The column at
-the west edge holds the band inputs' port buffers.
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the L
+     - um2
+   * - four slices
+     - 27,483
+   * - adaptation partition
+     - 20,330
+   * - west column of port-buffer rows and its margin (5.4 wide, full height)
+     - 1,470
+   * - three channels between slices (4.32 wide)
+     - 1,386
+   * - inner channel (10.8 wide, full height, beside the notch above the
+       south arm)
+     - 2,939
+   * - link strip above the adaptation partition (16.2 tall)
+     - 2,449
+   * - margins at the south, north and east
+     - 558
+   * - the L
+     - 56,615
+
+The top's own cells (916 um2 after routing, 303 of them hold buffers, and
+121 um2 of taps) stand in the inner channel, the link strip and the west
+column. The inner channel holds the subtraction and ``corr_out`` registers,
+the slices' configuration and coefficient forwarding registers and the clock
+trunk. The link strip holds the residual link's input registers, the packet
+decoder and the status stream. The inner channel is filled to 8% beside
+slice 0 and 41% beside slice 1 (the top's figures check), and is a plain
+channel under the 12 limit either way.
 
 L-shaped die
 ~~~~~~~~~~~~
@@ -411,16 +415,29 @@ Partitions
      - Place (lower left)
      - Orientation
    * - ``u_slice0`` to ``u_slice3``
-     - 5.40, 1.104 + 62.592 b, for band b
+     - 5.40, 1.08 + 68.58 b, for band b
      - R0
    * - ``u_adapt``
-     - 155.52, 1.104
+     - 123.12, 1.08
      - R0
 
+``flow/lockhart_nlc/geometry.tcl`` derives every position of the top's
+floorplan. The notch comes from the core's rows (the rows that reach the
+core's east edge end at the top of the south arm, and the longest row above
+them ends on the notch's line), the partitions' sizes from their masters,
+and the strips from the configuration. The macro placement, the pins, the
+notch blockage, the port buffers, the grid's strap offsets, the bumps and the
+clock trunk all read it, and the floorplan stops when the slices do not
+fill the west arm, the adaptation partition's west edge is off the notch's
+line, the inner channel differs from its setting, or a partition lands more
+than 0.05 from its planned place (``place_macro`` snaps it to the tracks).
+The chip's LEF finds the notch from the rows in the same way.
+
 In R0 each slice has its band input on the die's west edge and its other
-ports towards the inner strip, and the adaptation partition has its west
-and north pins towards the strips. The 4 channels between the slices carry
-no rows, because rows are cut 2 around every partition.
+ports towards the inner channel, and the adaptation partition has its west
+and north pins towards the channel and the link strip. Rows are cut 2
+around every partition, so the 4.32 channels between the slices carry no
+rows.
 
 Pins
 ~~~~
@@ -434,31 +451,30 @@ Pins
      - Layer
    * - ``band_in_valid[b]``, ``band_in_data[32b+31:32b]``
      - west
-     - 39 to 59 above slice b's lower edge, facing its band input
+     - the span of slice b's own band input pins, 1 wider at each end
      - M4
    * - ``clk``, ``rst_n``, ``scan_*``
      - south
-     - x 134 to 154, below the inner strip
+     - x 107.32 to 128.12, below the inner channel
      - M5
    * - ``corr_out_*``
-     - notch, upright edge (x = 155.52)
-     - y 154 to 269, band 0 lowest, 0.864 apart
+     - notch, upright edge (x = 123.12)
+     - y 153.94 to 269.26, band 0 lowest
      - M4
    * - ``status_out_*``
      - notch, level edge (y = 151.74)
-     - x 157 to 181
+     - over the adaptation partition's register access pins
      - M5
    * - ``resid_in_*``
      - notch, level edge (y = 151.74)
-     - x 183 to 278
+     - over the adaptation partition's residual pins
      - M5
 
 Every port but ``clk`` gets a buffer next to its pin after global
 placement. The band inputs' buffers stand in the column of rows between the
-west edge and the slices. With the slices on the core edge there was no row
-there, and buffers in the inner strip, 130 away, missed setup by 92 ps.
-Every port buffer is marked not to be touched, because a later repair took
-out the buffer of ``rst_n``, whose only load is the reset synchronizer.
+west edge and the slices. Every port buffer is marked not to be touched,
+because a later repair took out the buffer of ``rst_n``, whose only load is
+the reset synchronizer.
 
 Power grid
 ~~~~~~~~~~
@@ -515,7 +531,7 @@ platform gives M8 and M9 no resistance, so the final report needs a
 Bumps stand on the M9 straps, one of each rail every 30 along its straps,
 on every fifth M8 strap of the rail, with the VSS bumps 15 above and 4 beside
 the VDD ones, and none over the notch. The grid's last step writes their
-feed points (70 on each rail) as sign-off's ``power.sources`` to
+feed points (61 on each rail) as sign-off's ``power.sources`` to
 ``power_sources.toml`` in the top's results.
 
 Sign-off draws each partition's power at the nodes of its M6 straps on its
@@ -523,8 +539,9 @@ centre line, 19.2 mW for a slice and 77.1 mW for the adaptation partition.
 The drop then sits in the M6 strap between that line and the nearest M7
 strap, and in the M8 straps between the M7 straps and the bump columns. The
 M7 straps therefore stand 1.35 on either side of the slices' centre line
-(x 71.118), the M8 straps of a rail are 6 apart, and an M9 pair stands on
-the adaptation partition's centre line (x 235.224). The gap between M8
+(x 58.86, derived from the placed slices), the M8 straps of a rail are 6
+apart, and an M9 pair is centred on the adaptation partition's centre line
+(x 198.72). The gap between M8
 straps is 1.4, since the kit asks 1.0 beside wide M8, and a 0.9 gap left
 106 router violations. On a 30 pitch with 1.6 straps, the drop was 3.24% at
 the slices.

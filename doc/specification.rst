@@ -243,10 +243,10 @@ Floorplan
 ---------
 
 The die is an L around the recombiner, which holds the notch in the northeast
-corner. The outlines below are the ones drawn from the first synthesis of
-each level, replacing the plan's first cut of 256 x 250 um. Their derivation,
-the macro placement and the power grids are in the Lockhart-NLC floorplan
-note and the band slice's flow notes.
+corner. The partitions' outlines below are sized from their routed areas at
+the RTL freeze, for their utilization targets, and the top's die follows
+from them. Their derivation, the macro placement and the power grids are in
+the Lockhart-NLC floorplan note and the band slice's flow notes.
 
 .. list-table::
    :header-rows: 1
@@ -256,21 +256,20 @@ note and the band slice's flow notes.
      - Target utilization
      - Sized from
    * - band slice
-     - 131.436 x 58.59
+     - 106.92 x 64.26
      - 55%
-     - 3,304 um2 of synthesized cells, scan, 15% for the tree and repair, the
-       deskew line and its halo
+     - 3,738 um2 of routed cells, taps and the deskew line, at most
+       6,950 um2 of die
    * - adaptation
-     - 159.408 x 134.46
+     - 151.2 x 134.46
      - 52%
-     - 4,565 um2 of SRAMs and 6,275 um2 of cells after scan, tree, repair and
-       hold buffers at the SRAM inputs
+     - 10,360 um2 of routed cells, taps and SRAMs, at most 20,600 um2 of die
    * - top
-     - 316.008 x 271.89, notch 160.488 x 120.15
+     - 275.4 x 272.16, notch 152.28 x 120.42
      -
-     - four slices stacked in the west arm with 4 um channels, the
-       adaptation partition in the south arm, the inner strip and the link
-       strip
+     - four slices stacked in the west arm with 4.32 um channels, a 10.8 um
+       inner channel, the adaptation partition in the south arm and a
+       16.2 um link strip above it
 
 Band inputs enter on the west edge, each band facing its slice. The corrected
 outputs leave on the notch's vertical inner edge, and the residual link and
@@ -306,9 +305,10 @@ forwarding. A BAND_ENABLE write whose packet came between a START and the
 residual window changed the estimates of rows that the capture kept, so a
 BAND_ENABLE write from A-4 to E now discards the attempt. The partition also
 decoded its ``cfg_in`` ports through logic, although every partition port is
-meant to be registered, so those ports now enter a plain register and the top
-forwards each request a cycle earlier. The levels have not been routed on
-these changes.
+meant to be registered, so those ports and the capture window's valid and
+configuration qualifiers now enter a plain register and the top forwards
+each request a cycle earlier. The RTL is frozen again at commit b4eb509,
+and every level was routed on it on the outlines below.
 
 The routed partitions of 9ae32f7, as the sign-off command measures them:
 
@@ -334,11 +334,32 @@ The routed partitions of 9ae32f7, as the sign-off command measures them:
      - 49.8%
      - 19,940 um2 at 52%
 
-The routed top has 822 um2 of its own cells in a core of 84,654 um2 and a die
-of 85,919 um2 (316.008 x 271.89 um), of which the partitions take 52,237 um2.
-It has no utilization target of its own.
+The outlines were then sized from those areas. On b4eb509 the routed levels
+stand as follows (runs/, closure on the specified outlines):
 
-Utilization counts cells, taps and macros over the core. Both partitions stay
-under their targets, with the allowances for the clock tree and repair that
-routing did not use. The last column is the core at which the same layout
-would reach its target.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area
+     - Core
+     - Die
+     - Utilization
+     - Goal on the die
+   * - band slice
+     - 3,595 um2
+     - 6,744 um2
+     - 6,871 um2
+     - 55.2%
+     - at most 6,950 um2
+   * - adaptation
+     - 5,721 um2 and 4,565 um2 of SRAMs
+     - 19,718 um2
+     - 20,330 um2
+     - 52.6%
+     - at most 20,600 um2
+
+The routed top has 916 um2 of its own cells in a die of 74,953 um2
+(275.4 x 272.16 um), of which the notch takes 18,338 um2 and the partitions
+47,813 um2. It has no utilization target of its own. Utilization counts
+cells, taps and macros over the core.
