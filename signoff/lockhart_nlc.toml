@@ -57,8 +57,8 @@ reason = "scan flops and chains are added in the layout, after synthesis"
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.first_stage"]
-modes = ["func"]
-reason = "rst_n enters the two-stage reset synchronizer and nothing else"
+modes = ["func", "shift"]
+reason = "rst_n enters the two-stage reset synchronizer and nothing else; the shift mode times scan_en as data, so the synchronizer's D path is live there too"
 
 # The slices tie the sign bits of the squares low, so their views give these
 # outputs no timing arc.
