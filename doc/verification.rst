@@ -477,9 +477,14 @@ catches it.
 Open items
 ----------
 
-- The Register access section of the sequence-timing note still takes RANGE
-  from ``data[2:0]`` and MU_SHIFT from ``data[5:0]``. The interface judges the
-  whole 16-bit value, and the model and the RTL follow the interface.
+- The bench holds twelve runs, the sign-off command's limit, so the
+  specification's reset tests (each reset at its minimum length in each
+  cycle of every transfer between the partitions, from a random start) are
+  not all in CI. ``reset_traffic`` and ``reset_random`` cover a part of them.
+- The reference model's timing constants still name the adaptation's
+  ``cfg_in`` cycle as it was before the port register. The interface timing
+  did not change, so every case is written the same, but the names lag the
+  sequence-timing note.
 - No directed run writes RANGE inside the capture of a continuous repeat,
   where the drop span begins in r-9 of the repeat's first attempt.
 - The testbench never checks ``scan_out``, since every run is in functional

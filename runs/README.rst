@@ -262,6 +262,51 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 0
      - 822 um2
+   * - specified-outlines
+     - band slice, 106.92 x 64.26 um
+     - final, GDS
+     - +2.5 ps
+     - 0 ps
+     - +7.7 ps
+     - 0
+     - 0
+     - 3,592 um2
+   * - specified-outlines
+     - adaptation, 151.2 x 134.46 um, qualifiers from the ports
+     - global route, stopped at the route gate
+     - 0.0 ps
+     - 0 ps
+     - -17.7 ps
+     - 0
+     - not routed
+     - 5,761 um2
+   * - specified-outlines
+     - adaptation, qualifiers registered, ECO keeps 12 ps of setup
+     - final, GDS
+     - +5.4 ps
+     - 0 ps
+     - +3.9 ps
+     - 0
+     - 0
+     - 5,721 um2
+   * - specified-outlines
+     - top on the new die, trunk movable, gap +5 ps
+     - final, GDS
+     - +54.6 ps
+     - 0 ps
+     - +4.2 ps
+     - 0
+     - 0
+     - 907 um2
+   * - specified-outlines
+     - top, trunk held in place, gap 0
+     - final, GDS
+     - +53.0 ps
+     - 0 ps
+     - +9.1 ps
+     - 2,031 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 916 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.
