@@ -413,7 +413,8 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage and mutant checks pass at every level with the
-ten runs (the CI function runs of the RTL with the commit settle):
+twelve runs, on the frozen RTL of commit b4eb509 (the full sign-off runs of
+the layouts on the specified outlines):
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +426,8 @@ ten runs (the CI function runs of the RTL with the commit settle):
      - Control mutants caught
    * - ``lockhart_nlc``
      - 99.2 %
-     - 98.3 %
-     - 27 of 30
+     - 98.4 %
+     - 28 of 30
      - 20 of 20
    * - ``band_slice``
      - 97.8 %
@@ -437,14 +438,15 @@ ten runs (the CI function runs of the RTL with the commit settle):
      - 99.5 %
      - 99.5 %
      - 30 of 30
-     - 18 of 20
+     - 19 of 20
 
 The lines and branches that no run reaches are the saturation arms of the
 square and the cube, which the input clamp makes unreachable, and the default
 arm of the sequencer's state decode.
 
 The mutants are drawn again whenever the RTL changes. The survivors of the
-current draw, on the RTL with the commit settle, are listed below. The first
+current draw, on the frozen RTL, are among those listed below, all analysed
+before (top 17 and 23, slice 8, 20, 98 and 104, adaptation 108). The first
 four kinds were planted by hand in the RTL before the settle, where a test
 could reach them. The last three were analysed by reading the RTL only.
 

@@ -29,16 +29,16 @@ band_slice,timed_endpoints,12867
 band_slice,wire_length_um,140437
 lockhart_nlc,bench_latency_beyond_deskew_cycles,14
 lockhart_nlc,bench_samples_per_band_cycle,2
-lockhart_nlc,cell_area_um2,821.729
-lockhart_nlc,core_area_um2,84654.2
-lockhart_nlc,die_area_um2,85919.4
+lockhart_nlc,cell_area_um2,915.741
+lockhart_nlc,core_area_um2,73774.8
+lockhart_nlc,die_area_um2,74952.9
 lockhart_nlc,excepted_endpoints,4
-lockhart_nlc,exceptions,4
-lockhart_nlc,hold_slack_ns,0.010207
+lockhart_nlc,exceptions,3
+lockhart_nlc,hold_slack_ns,0.008971
 lockhart_nlc,max_delays_ns,0.5
 lockhart_nlc,period_ns,1
-lockhart_nlc,power_mw,158.114
-lockhart_nlc,setup_slack_ns,0.033796
-lockhart_nlc,synth_cells,3617
-lockhart_nlc,timed_endpoints,6236
-lockhart_nlc,wire_length_um,90795
+lockhart_nlc,power_mw,159.114
+lockhart_nlc,setup_slack_ns,0.055525
+lockhart_nlc,synth_cells,3579
+lockhart_nlc,timed_endpoints,7247
+lockhart_nlc,wire_length_um,104831
