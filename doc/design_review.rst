@@ -114,8 +114,8 @@ First review
        ``scan_en`` leaves the shift paths without hold repair.
      - minor
      - The flow's own constraints leave ``scan_en`` free.
-     - sign-off slack in the shift mode at FF at every level (passes); flat
-       hold in shift at FF +7.8 ps
+     - sign-off slack in the shift mode at FF at every level, with
+       ``scan_en`` timed as data (passes); flat hold in shift at FF +9.1 ps
    * - R14
      - Two responders of different latency share one status stream, so a
        fast answer can overtake a slow one.
