@@ -10,6 +10,7 @@ include $(sort $(wildcard $(ROOT)/flow/*/level.mk))
 include $(ROOT)/scripts/checks/checks.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/budgets/budgets.mk
+-include $(ROOT)/tests/resets/resets.mk
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-check LEVEL-equiv ci-flow test-flow"
@@ -87,7 +88,7 @@ SIGNOFF_LEVELS := band_slice adaptation lockhart_nlc
 SIGNOFF_SCRIPTS := bumps-check flat-timing flat-clock test-flat test-checks test-flow \
   lockhart_nlc-xcheck lockhart_nlc-xcheck-gates \
   $(addsuffix -scancheck,$(SIGNOFF_LEVELS)) $(addsuffix -figures,$(SIGNOFF_LEVELS)) \
-  band_slice-equiv
+  band_slice-equiv budgets
 
 signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS))
 
@@ -97,11 +98,25 @@ bumps-check:
 
 .PHONY: bumps-check
 
-signoff: signoff-layouts
+# The partitions are signed off side by side, then the top, whose levels
+# check reads their verdicts. RELEASE=1 applies the release bars. Each run's
+# output goes to SIGNOFF_LOGS, since a run empties its own folder first.
+SIGNOFF_PARTITIONS := band_slice adaptation
+SIGNOFF_THREADS ?= 6
+SIGNOFF_LOGS = $(BUILD)/signoff-logs
+SIGNOFF_FLAGS ?= $(if $(filter 1,$(RELEASE)),--release)
+
+signoff-level-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff $*: started $$(date -u +%H:%M:%S)"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	status=$$?; tail -n 1 $(SIGNOFF_LOGS)/$*.log; echo "signoff $*: exit $$status at $$(date -u +%H:%M:%S)"; \
+	exit $$status
+
+signoff: signoff-layouts views
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j 6 || failed="$$failed $$level"; \
-	done; \
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-level-,$(SIGNOFF_PARTITIONS)) || failed="$$failed partitions"; \
+	$(MAKE) --no-print-directory signoff-level-lockhart_nlc || failed="$$failed lockhart_nlc"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
@@ -127,6 +142,6 @@ signoff-scripts:
 checks-record:
 	@$(PYTHON) $(ROOT)/scripts/checks/record.py --root $(ROOT) --logs $(CHECKS_LOGS) \
 	  --checks $(CHECKS_BUILD) --flat $(FLAT_OUT) --timing-runs $(FLAT_TIMING_RUNS) \
-	  --clock-runs $(FLAT_CLOCK_RUNS) --targets $(SIGNOFF_SCRIPTS) --out $(CHECKS_RECORD)
+	  --clock-runs $(FLAT_CLOCK_RUNS) --budgets $(BUDGET_OUT)/budgets.rpt --targets $(SIGNOFF_SCRIPTS) --out $(CHECKS_RECORD)
 
 .PHONY: signoff signoff-layouts signoff-scripts checks-record

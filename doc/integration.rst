@@ -361,6 +361,14 @@ The levels are ``band_slice``, ``adaptation`` and ``lockhart_nlc``. The
 chip needs the partitions' files only for flat analysis, since the top's
 views already hold them.
 
+The LEF and the SS and FF Liberty views of every level are also committed
+under ``views/LEVEL/``, written by ``make views`` from the routed levels, so
+that an integrator can read them without a build. Each level's sign-off
+configuration names them, and the sign-off command's ``rebuilt`` check
+compares them with the views of the build that it signs off. The GDS,
+netlists and extractions are built and not committed. The hand-off folder's
+LEF and Liberty files are the same files as ``views/``.
+
 SS is the slow corner, for setup, and FF the fast corner, for hold. Each
 Liberty view is written from the routed level on its final extraction, in a
 session of its own for its corner, with ``scan_en`` at 0 and no driving

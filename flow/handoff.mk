@@ -17,16 +17,44 @@ handoff_spef = $(if $(filter signoff,$(HANDOFF_PARASITICS)), \
   $(call orfs_results,$(1))/6_final.spef)
 handoff_spef_target = $(if $(filter signoff,$(HANDOFF_PARASITICS)),signoff,$(1)-final)
 
+# VIEWS
+# The abstracts and timing views at SS and FF that are committed under
+# views/, written from the routed levels with a first line of the project's.
+# The top's LEF is the chip abstract with the notch open, not the closed one
+# of its views. Sign-off compares the committed files with these.
+BUILT_VIEWS := $(BUILD)/views
+VIEW_LEVELS := band_slice adaptation lockhart_nlc
+COMMITTED_VIEW_CORNERS := ss ff
+view_lef = $(if $(filter lockhart_nlc,$(1)),$(TOP_ABSTRACT),$(BUILD)/$(1)/views/$(1).lef)
+corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,$(1)))
+
+views: $(addsuffix -handoff,$(VIEW_LEVELS)) lockhart_nlc-abstract
+	@$(foreach level,$(VIEW_LEVELS), \
+	  $(PYTHON) $(ROOT)/flow/write_view.py --source $(call view_lef,$(level)) \
+	    --output $(BUILT_VIEWS)/$(level)/$(level).lef \
+	    --title "Abstract of the routed $(level), written by make views; do not edit." && \
+	  $(foreach corner,$(COMMITTED_VIEW_CORNERS), \
+	    $(PYTHON) $(ROOT)/flow/write_view.py --source $(BUILD)/$(level)/views/$(level)_$(corner).lib \
+	      --output $(BUILT_VIEWS)/$(level)/$(level)_$(corner).lib \
+	      --title "Timing view of the routed $(level) at $(call corner_name,$(corner)), written by make views; do not edit." &&)) true
+	@echo "views: $$(ls $(BUILT_VIEWS)/*/* | wc -l) files in $(BUILT_VIEWS)"
+
+# After a layout change, the new views are copied into the repository and
+# committed with it.
+views-update: views
+	@$(foreach level,$(VIEW_LEVELS),mkdir -p $(ROOT)/views/$(level) && \
+	  cp $(BUILT_VIEWS)/$(level)/* $(ROOT)/views/$(level)/ &&) true
+
+.PHONY: views views-update
+
 # FILES
 # Each entry is NAME:SOURCE:TARGET, with NAME inside the hand-off folder and
 # TARGET the make target that writes SOURCE. The top's LEF is the chip
 # abstract with the notch open, not the closed one of its views.
-handoff_lef = $(if $(filter lockhart_nlc,$(1)),$(TOP_ABSTRACT):lockhart_nlc-abstract,$(BUILD)/$(1)/views/$(1).lef:$(1)-handoff)
-
 handoff_level_files = \
   $(1)/$(1).gds:$(call orfs_results,$(1))/6_final.gds:$(1)-gds \
-  $(1)/$(1).lef:$(call handoff_lef,$(1)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib:$(BUILD)/$(1)/views/$(1)_$(corner).lib:$(1)-handoff) \
+  $(1)/$(1).lef:$(BUILT_VIEWS)/$(1)/$(1).lef:views \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib:$(BUILT_VIEWS)/$(1)/$(1)_$(corner).lib:views) \
   $(1)/$(1).v:$(call orfs_results,$(1))/6_final.v:$(1)-final \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef:$(strip $(call handoff_spef,$(1),$(corner))):$(call handoff_spef_target,$(1))) \
   $(foreach sdc,$(HANDOFF_MODES) derates budgets,$(1)/sdc/$(sdc).sdc:$(ROOT)/constraints/$(1)/$(sdc).sdc:source)
@@ -69,7 +97,7 @@ endef
 # TARGETS
 # The layouts first, then the reports, which read them. A fresh make runs the
 # reports, so that the netlists that they look for are seen as built.
-HANDOFF_LAYOUTS ?= signoff-layouts lockhart_nlc-abstract
+HANDOFF_LAYOUTS ?= signoff-layouts views
 HANDOFF_REPORTS ?= flat-timing flat-clock lockhart_nlc-scancheck
 
 # The budget report reads the flat clock run made just before it, so that it

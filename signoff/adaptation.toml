@@ -69,3 +69,8 @@ input_ns = [-0.04, 0.7]
 [[timing.port]]
 name = "scan_in*"
 input_ns = [-0.04, 0.7]
+
+# Committed abstracts and timing views, written by make views
+[[rebuilt]]
+committed = "views/adaptation/*"
+built = "build/views/adaptation/*"

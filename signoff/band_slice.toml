@@ -99,3 +99,8 @@ output_ns = [0.0, 0.75]
 what = "constant_output"
 names = ["basis_out_data[15]", "basis_out_data[31]"]
 reason = "sign bits of the two squares, which are never negative"
+
+# Committed abstracts and timing views, written by make views
+[[rebuilt]]
+committed = "views/band_slice/*"
+built = "build/views/band_slice/*"

@@ -107,3 +107,8 @@ output_ns = [0.0, 0.40]
 name = "status_out_*"
 modes = ["shift"]
 output_ns = [0.0, 0.40]
+
+# Committed abstracts and timing views, written by make views
+[[rebuilt]]
+committed = "views/lockhart_nlc/*"
+built = "build/views/lockhart_nlc/*"

@@ -130,7 +130,7 @@ test-scan-protocol: check-tools $(CHECK_CELLS)
 # figures check and scan check of the slice, and $(call record_command,FOLDER)
 # records them.
 record_fixture = rm -rf $(1) && mkdir -p $(1)/logs $(1)/band_slice/scan && touch $(1)/logs/started && \
-  for target in band_slice-figures band_slice-scancheck; do echo "exit 0" > $(1)/logs/$$target.log; done && \
+  for target in band_slice-figures band_slice-scancheck budgets; do echo "exit 0" > $(1)/logs/$$target.log; done && \
   printf '%s\n' 'design band_slice from /results/6_final.def' \
     'PASS slvt_share: 15.0% of cells (3816 of 25379, 11.3% of area), limit 32%' \
     'PASS hold_buffers: 1.60% of cell area (694 cells, 57.9 um2), limit under 8%' \
@@ -138,25 +138,31 @@ record_fixture = rm -rf $(1) && mkdir -p $(1)/logs $(1)/band_slice/scan && touch
     > $(1)/band_slice/figures.rpt && \
   echo /results/band_slice/6_final.v > $(1)/band_slice/scan/files.f && \
   printf 'SCAN chain %s: length 624, true, 64 bits checked, 0 errors\n' 0 1 2 3 > $(1)/band_slice/scan/sim.log && \
-  echo 'SCAN PASS: 4 chains shifted twice 688 cycles around 1 capture' >> $(1)/band_slice/scan/sim.log
+  echo 'SCAN PASS: 4 chains shifted twice 688 cycles around 1 capture' >> $(1)/band_slice/scan/sim.log && \
+  printf '%s\n' '| level | corner | period | registers |' '| band_slice | ss | 1000 | 2494 |' \
+    '| band_slice | ``band_in*`` | func | ss | 600 | 273.7 | -40 | -163.1 | ok |' \
+    '| 1071 | 480 +-35 | 449.4 / 481.5 / 489.6 | 277.2 / 292.7 / 301.2 | ok |' '' 'PASS budgets' \
+    > $(1)/budgets.rpt
 
 record_command = $(PYTHON) $(CHECKS_DIR)/record.py --root $(ROOT) --logs $(1)/logs --checks $(1) --flat $(1) \
-  --targets band_slice-figures band_slice-scancheck --out $(1)/checks.rst > $(1)/record.log 2>&1
+  --budgets $(1)/budgets.rpt \
+  --targets band_slice-figures band_slice-scancheck budgets --out $(1)/checks.rst > $(1)/record.log 2>&1
 
 TEST_RECORD := $(TEST_BUILD)/record
 
 # The record must pass the fixture as written, then fail it with a FAIL
 # line, with a missing report, with a report older than the run and with a
-# target that exited with an error.
+# target that exited with an error, and with a budget row marked FAIL.
 test-record:
 	@$(call record_fixture,$(TEST_RECORD)/good)
 	@$(call record_command,$(TEST_RECORD)/good) || { echo "test-record: the good fixture failed, see $(TEST_RECORD)/good/record.log"; exit 1; }
-	@for case in fail_line missing stale exit_status; do $(call record_fixture,$(TEST_RECORD)/$$case); done
+	@for case in fail_line missing stale exit_status budget_row; do $(call record_fixture,$(TEST_RECORD)/$$case); done
 	@sed -i 's/^PASS utilization: 56.0%/FAIL utilization: 49.4%/; s/^FIGURES PASS/FIGURES FAIL (1)/' \
 	  $(TEST_RECORD)/fail_line/band_slice/figures.rpt
 	@rm $(TEST_RECORD)/missing/band_slice/scan/sim.log
 	@touch -d '1 hour ago' $(TEST_RECORD)/stale/band_slice/figures.rpt
 	@echo "exit 2" > $(TEST_RECORD)/exit_status/logs/band_slice-scancheck.log
+	@sed -i 's/| -163.1 | ok |/| -12.5 | FAIL |/' $(TEST_RECORD)/budget_row/budgets.rpt
 	@$(call expect_failure,record of a figures report with a FAIL line, \
 	  $(call record_command,$(TEST_RECORD)/fail_line),$(TEST_RECORD)/fail_line/record.log,record: FAIL band_slice-figures)
 	@$(call expect_failure,record without a scan log, \
@@ -165,6 +171,8 @@ test-record:
 	  $(call record_command,$(TEST_RECORD)/stale),$(TEST_RECORD)/stale/record.log,figures.rpt is older than this run)
 	@$(call expect_failure,record of a target that exited with an error, \
 	  $(call record_command,$(TEST_RECORD)/exit_status),$(TEST_RECORD)/exit_status/record.log,record: FAIL band_slice-scancheck)
+	@$(call expect_failure,record of a budget row outside its budget, \
+	  $(call record_command,$(TEST_RECORD)/budget_row),$(TEST_RECORD)/budget_row/record.log,record: FAIL budgets)
 
 # The bad top's tiny core is far over any utilization target, so for the
 # utilization case its rows are moved to the die's lower and upper edges,

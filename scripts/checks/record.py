@@ -40,6 +40,7 @@ class Record:
         self.flat = arguments.flat
         self.timing_runs = arguments.timing_runs
         self.clock_runs = arguments.clock_runs
+        self.budgets = arguments.budgets
         stamp = self.logs / "started"
         self.started = stamp.stat().st_mtime if stamp.is_file() else None
 
@@ -231,6 +232,27 @@ class Record:
         elif ending != f"PASS flat {kind}":
             check.unread.append(f"{kind} report has no closing verdict")
 
+    # Every row of the budget report ends in its verdict, ok or FAIL.
+    def budget_report(self, check):
+        check.inputs.append("routed netlists and SPEFs, flat clock run")
+        lines = self.report(check, self.budgets)
+        if lines is None:
+            return
+        rows = [line for line in lines if line.startswith("| ") and not line.startswith("| level")
+                and not line.startswith("| registers")]
+        verdicts = [line.rstrip(" |").rsplit("|", 1)[-1].strip() for line in rows]
+        judged = [verdict for verdict in verdicts if verdict in ("ok", "FAIL")]
+        failed = [row for row, verdict in zip(rows, verdicts) if verdict == "FAIL"]
+        check.lines += failed[:8]
+        ending = lines[-1].strip() if lines else ""
+        if ending == "FAIL budgets" or failed:
+            check.failed = True
+        elif ending != "PASS budgets":
+            check.unread.append("budget report has no closing verdict")
+        if not judged:
+            check.unread.append("budget report has no judged row")
+        check.result = f"{len(judged) - len(failed)} of {len(judged)} budget rows within budget"
+
     # The tests of the checks and the bump list write no report of their
     # own, so their logs are read instead.
     def tests(self, check, log):
@@ -279,6 +301,8 @@ class Record:
             self.flat_clock(check)
         elif target.startswith("test-"):
             self.tests(check, log)
+        elif target == "budgets":
+            self.budget_report(check)
         elif target == "bumps-check":
             self.bumps(check, log)
         elif target.endswith("-equiv") and level in LEVELS:
@@ -373,6 +397,7 @@ def main():
     parser.add_argument("--flat", type=Path, required=True)
     parser.add_argument("--timing-runs", nargs="+", default=["ss_func", "ss_shift", "ff_func", "ff_shift"])
     parser.add_argument("--clock-runs", nargs="+", default=["ss", "ff"])
+    parser.add_argument("--budgets", type=Path, required=True)
     parser.add_argument("--targets", nargs="+", required=True)
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
