@@ -10,7 +10,7 @@ include $(sort $(wildcard $(ROOT)/flow/*/level.mk))
 include $(ROOT)/scripts/checks/checks.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/budgets/budgets.mk
--include $(ROOT)/tests/resets/resets.mk
+include $(ROOT)/tests/resets/resets.mk
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-check LEVEL-equiv ci-flow test-flow"
@@ -53,7 +53,7 @@ ci-early-adaptation: adaptation-synth
 ci-early-lockhart_nlc: lockhart_nlc-synth
 	$(SIGNOFF) run signoff/lockhart_nlc.toml --early $(BUILD)/lockhart_nlc/synth/netlist.v --out $(CI_OUT)/lockhart_nlc-early -j 4
 
-ci-checks: ci-cases test-checks lockhart_nlc-xcheck band_slice-scancheck
+ci-checks: ci-cases test-checks lockhart_nlc-xcheck band_slice-scancheck test-resets-all
 
 # The committed cases must be what the reference model writes now.
 ci-cases:

@@ -378,16 +378,12 @@ We also ran, on the RTL with the commit settle:
   commit settle. Both fail, at cycles 1723 and 1922, where the updated
   coefficients first show in ``corr_out``.
 
-On the RTL before the settle, and not repeated since:
-
-- ``reset_random`` in the four-state simulator with a random two-state start
-  of the top (seeds 1 to 3), and ``reset_random``, ``reset_traffic`` and
-  ``workload`` in Verilator from random initial values (``--x-initial
-  unique``, ``+verilator+rand+reset+2``, seeds 1 to 3). All passed;
-- the bench on a case with one corrupted corrected sample, a truncated case, a
-  missing case, and without ``+period_ns`` or ``+test``. Each failed with
-  ``BENCH FAIL`` and exit code 1 in both simulators, the first at the corrupted
-  cycle (697) and signal.
+On the RTL before the settle, the bench also ran in Verilator from random
+initial values (``--x-initial unique``, ``+verilator+rand+reset+2``, seeds 1
+to 3) on ``reset_random``, ``reset_traffic`` and ``workload``, and all passed.
+Those Verilator runs were not repeated. Their four-state counterparts, from
+random two-state starts of the whole top, and the bench on bad cases now run
+in CI on the frozen RTL (Reset runs).
 
 Netlist runs
 ------------
@@ -470,19 +466,190 @@ could reach them. The last three were analysed by reading the RTL only.
   and that value is replaced before any sum is loaded (top).
 
 The commit pipeline without its reset survived the earlier draws, since a
-reset of three cycles or more flushes it unless its first cycle is the issue
-cycle of a load's last read. ``reset_traffic`` now places a reset there and
-checks that a coefficient access during the next initialization is BUSY. With
-the mutant planted by hand the run fails at cycle 1501, and the adaptation's draw
-catches it.
+reset of three cycles or more flushes it unless it begins while a commit is
+in the pipeline, in C0-3 to C0-1 of a load that commits in C0.
+``reset_traffic`` places a reset whose first cycle in the logic is C0-2 of
+the initial load and checks that a coefficient access during the next
+initialization is BUSY. With the pipeline's reset removed
+(``tests/resets/commit_pipe.sed``) the run fails at cycle 1503, where a
+coefficient read is answered OK instead of BUSY. Until the frozen RTL's
+reset sweeps showed otherwise, that reset was in C0-4, the issue cycle of the
+load's last read, where the pipeline is still empty, and the run passed the
+broken copy.
+
+Reset runs
+----------
+
+Lockhart-NLC has exactly one reset input. Every partition takes its
+``rst_n`` from the top's reset register, so the slices and the adaptation
+partition are never reset alone, and every reset below is the reset of all
+of them together. Each reset is three cycles of ``rst_n`` low, the minimum,
+with band and residual traffic running. We name a reset by the first cycle in
+which the logic is in reset (cycle c+4 for ``rst_n`` low from cycle c), and
+give that cycle in the model's numbering.
+
+``model/reset_sweeps.py`` writes the sweep cases from the reference model:
+
+.. code-block:: sh
+
+   python3 model/reset_sweeps.py --out DIR             # every sweep
+   python3 model/reset_sweeps.py --out DIR capture     # one sweep
+
+A sweep places one reset, runs the initialization that follows, and places
+the next reset one cycle further on, until the case reaches the bench's limit
+of 8,192 cycles and the next case continues. After each reset a packet is
+sent in the last cycle of reset (d+3), which must be dropped, and one in the
+first accepted cycle (d+4). Where the second is a read of the register that
+the first would have written, it also shows the reset value. After the
+model's run the generator checks from its trace that every reset fell where
+it was planned, and fails otherwise. The capture cases also pass the two
+capture rules and the output valid rule of the sign-off cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Resets placed in
+     - Generator checks
+     - Cases
+     - Cycles
+     - Resets
+   * - ``load``
+     - every cycle from C0-12 to C0+11 of the initial load (C0 its commit),
+       from the last zero writes through the settle and the commit's first
+       pairs in ``corr_out``, with coefficient reads in the initialization
+       (BUSY) and around C0
+     - commit in C0 only when the reset comes after it
+     - 1
+     - 1,926
+     - 24
+   * - ``host_load``
+     - every cycle from Y to C+11 of the load that the last of 64 host writes
+       (a random set, up to 0.2 in magnitude) restarts, Y being that write's
+       register cycle and C the commit
+     - the restart in Y and the host commit in C only when the reset comes
+       after them, the nonzero set in use before a reset after C+3
+     - 1
+     - 3,774
+     - 24
+   * - ``capture``
+     - every cycle from the START packet s to E+8 of a capture with
+       RESID_DELAY 1 (written at d+4), past the verdict in E+1 and the first
+       rows of the correlate pass; each case ends with a kept capture, its
+       update and every word of range 0 read back
+     - the attempt in A, the kept verdict in E+1 and the update only when
+       the reset comes after them
+     - 9
+     - 66,439
+     - 269
+   * - ``pass``
+     - E+2, E+3, E+100, E+300, E+511, E+515 to E+518, E+522, E+525, E+526,
+       E+530, E+533, E+534 and E+544, in the correlate pass, the update's
+       reads and writes (the last write in E+533) and the load after it
+     - as for ``capture``
+     - 2
+     - 12,284
+     - 16
+   * - ``fold1``
+     - every cycle from b-1 to b+18 of a burst of three valid pairs on every
+       band, entering ``band_in`` from cycle b at DESKEW 1 and isolated by 40
+       idle cycles before it, under a random set (up to 0.25)
+     - a nonzero set in every band before the burst, and the burst's pairs
+       sent before the reset
+     - 1
+     - 4,536
+     - 20
+   * - ``fold12``
+     - the same at DESKEW 12, from b-1 to b+29
+     - as for ``fold1``
+     - 1
+     - 7,165
+     - 31
+   * - ``packet``
+     - every cycle from p-1 to p+9 of one packet in p, for a DESKEW write and
+       read, a MU_SHIFT write, a RESID_DELAY read, a coefficient read, a
+       coefficient write to an inactive range and a RANGE write
+     - the answer in p+8 only when the reset is in p+8 or later, and the
+       packets at d+3 and d+4 dropped and answered
+     - 1
+     - 6,303
+     - 77
+
+In all, the sweeps are 16 cases of 102,427 cycles with 461 resets.
+``make test-resets`` writes them under ``$(BUILD)/resets/sweeps`` and runs
+each in the four-state simulator from X and from random two-state starts of
+``lockhart_nlc`` (every register and memory of the top and both partitions)
+with seeds 1, 2 and 3. It also runs ``reset_traffic``, ``reset_random`` and
+``workload`` from ``tests/cases`` from the same three random starts. A run
+passes only with a zero exit and ``BENCH PASS`` as the last line of its log,
+and a missing log or exit status fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Number
+     - Result
+     - Simulation (s)
+   * - sweep cases from X and from seeds 1 to 3
+     - 64
+     - all pass
+     - 9.9
+   * - sign-off reset cases from seeds 1 to 3
+     - 9
+     - all pass
+     - 1.2
+
+``make test-resets`` takes 23 s on 2 threads, about 12 s of it in the
+generator, and ``make test-resets-all`` takes 27 s.
+
+``make test-resets-fail`` shows that the sweeps catch a lost reset.
+``tests/resets/commit_pipe.sed`` removes the reset of the sequencer's commit
+pipeline (``commit_pipe_q``) in a copy of ``adapt_sequencer.sv``. A reset in
+C0-3, C0-2 or C0-1 of the initial load then leaves ``init_done`` set, and
+coefficient accesses in the next initialization are accepted. On that copy
+``reset_load_0`` fails at cycle 723 and ``reset_packet_0`` at cycle 3658,
+each on a coefficient read answered OK where BUSY was expected, and both
+fail again after each of those three resets. The target fails if the sed
+script changes nothing or if a run passes. With ``reset_traffic``'s reset in
+C0-4, as it was, all twelve sign-off cases passed on the same copy
+(four-state, seed 1). With that reset moved to C0-2, ``reset_traffic``
+fails the copy at cycle 1503 as well.
+
+``make test-bench-faults`` runs the bench on bad inputs, each of which must
+give ``BENCH FAIL``, a non-zero exit and the bench's own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``workload`` with bit 0 of band 0's expected pair flipped in cycle 697
+     - mismatch at cycle 697 on ``corr_out_data[band 0]``, exit 1
+   * - ``workload`` cut after 1,000 of its 1,790 cycles
+     - ``ends at line 1000``, exit 1
+   * - a case that does not exist
+     - ``is missing or not a case file``, exit 1
+   * - no ``+period_ns``
+     - ``no clock period``, exit 1
+   * - no ``+test``
+     - ``no run named``, exit 1
+
+``make test-resets-all`` runs the three targets, and ``make ci`` runs it.
+The simulator's command lines are in ``tools/checks.mk``.
+
+Not run: the sweeps on the netlists, resets longer than the minimum or
+whose edge misses the synchronizer's set-up window, the fold sweep with
+``DESKEW_HALF``, and captures with a RESID_DELAY other than 1 in the
+sweeps. The sweeps are outside the sign-off command, whose bench holds
+twelve runs.
 
 Open items
 ----------
 
 - The bench holds twelve runs, the sign-off command's limit, so the
-  specification's reset tests (each reset at its minimum length in each
-  cycle of every transfer between the partitions, from a random start) are
-  not all in CI. ``reset_traffic`` and ``reset_random`` cover a part of them.
+  specification's reset tests run in CI as ``make test-resets`` (Reset runs)
+  and not in the sign-off command. They have not been run on the netlists.
 - The reference model's timing constants still name the adaptation's
   ``cfg_in`` cycle as it was before the port register. The interface timing
   did not change, so every case is written the same, but the names lag the

@@ -995,11 +995,12 @@ def reset_traffic():
     for band in range(BANDS):
         cycle = s.read(cycle, ADDR_COEF + 64 * band + 3)
 
-    # A reset whose first cycle in the logic is the issue cycle of the initial
-    # load's last read, so that read's commit must not appear after the reset.
+    # A reset whose first cycle in the logic is two cycles before the initial
+    # load's commit, while the commit is in its pipeline, so that commit must
+    # not appear after the reset.
     released = s.reset(cycle + 40, 3)
     cut_commit = released + READY + Timing.ADAPT_CFG_IN
-    released = s.reset(cut_commit - Timing.COMMIT - 1 - Timing.RESET_DELAY, 3)
+    released = s.reset(cut_commit - 2 - Timing.RESET_DELAY, 3)
     busy_probe = released + Timing.RESET_DELAY + 20
     s.read(busy_probe, ADDR_COEF + 64 * 3 + 2)
     cycle = s.read(released + READY, ADDR_COEF + 64 * 3 + 2) + 40
