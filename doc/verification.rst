@@ -170,9 +170,10 @@ Runs
        bands together, random data in invalid cycles, one sample in ten at or
        next to a rail, a coefficient set
        written by host writes into the active range, writes to an inactive
-       range, enable changes in mid-stream
+       range, enable changes in mid-stream, a fold set and four band 0 pairs
+       whose exact fold sums lie less than 64 above a rounding step
      - corrected pairs, coefficient and enable read-back, filters enabled
-       for a single pair
+       for a single pair, the fold filter's low partial-product bits
      - R15, R3 (coefficient read-back), host write to the active range starting
        a load, invalid cycles as zero samples
    * - ``deskew``
@@ -289,7 +290,7 @@ Verilator (``--binary --timing``, one thread).
    * - ``band_gaps``
      - 1,300
      - 1,295
-     - 118
+     - 126
      - 0.016
    * - ``deskew``
      - 1,100
@@ -451,8 +452,17 @@ could reach them. The last three were analysed by reading the RTL only.
   apart because the correlate pass holds each row for two cycles (top);
 - a shadow word of a slice written in every cycle, which always holds the
   last beat of a load (slice, two mutants);
-- a low bit of a fold partial product and an upper bit of the square sum,
-  which the rounding of the estimate hides on all but rare data (slice);
+- a low bit of a fold partial product and an upper bit of the square sum
+  (slice). Bit 6 of a lower partial product in phase 0 of the fold filter,
+  stuck at 0 and planted by hand in each of its four terms and taps, now fails
+  band_gaps from cycle 875 (band 1's corr_out one too high). Band 0's fold set
+  and pairs in that run put three exact sums less than 64 above a rounding
+  step, with bit 6 set in all four lower products. Bit 23 of the earlier
+  sample's square sum stuck at 1 cannot be caught. That sum is below 2^23 for
+  every sample, and the forced bit only sets bit 16 of the shifted square,
+  which the signed compare with 32767 sees as negative and the 15-bit square
+  drops. All 65536 samples gave the same terms in the RTL and in the planted
+  copy;
 - the update-read flag of the banks forced on every bank operation, which
   only loads the accumulators during loads and the zero writes, while they
   hold no live sum (every pass clears them, and no load or zero write falls

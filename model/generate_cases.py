@@ -12,8 +12,8 @@ from nlc_model import (  # noqa: E402
     ADDR_ADAPT_CTRL, ADDR_ADAPT_STATUS, ADDR_COEF, ADDR_COEF_HIGH, ADDR_DESKEW,
     ADDR_DISCARD_COUNT, ADDR_DROP_COUNT, ADDR_ENABLE, ADDR_ID, ADDR_MU_SHIFT,
     ADDR_RANGE, ADDR_RESID_DELAY, ADDR_UPDATE_COUNT, BANDS, BANK_WORDS, BUSY,
-    CONTINUOUS, COEF_MASK, Cycle, Engine, OP_READ, OP_WRITE, SET_WORDS, START,
-    STOP, TAPS, Timing, join_pair, packet, word_index,
+    CONTINUOUS, COEF_MASK, Cycle, Engine, OP_READ, OP_WRITE, ROUND_SHIFT, SET_WORDS,
+    START, STOP, TAPS, Timing, join_pair, packet, terms, word_index,
 )
 
 MAGIC = 0x4E4C4331
@@ -447,8 +447,39 @@ def band_gaps():
     cycle = s.read(cycle, ADDR_COEF + 64 + 2)
     cycle += 200
     cycle = s.coef(cycle, 2, 6, -(1 << 26))
+
+    # Fold estimates at a rounding step
+    # Band 0's fold set and pairs 1 to 3 below put the exact sum of each earlier
+    # sample less than 64 above a step, with bit 6 set in all four lower partial
+    # products (coefficient bits 13:0 times the term), so losing that bit in any
+    # one of them lowers the estimate by one. Band 1 carries zeros meanwhile, so
+    # its corr_out is the negated fold estimate.
+    fold = (-3114452, 4180947, -4309953, -1089361)
+    pairs = [(0, -19784), (-32743, -14632), (-32477, -11670), (-32243, 0)]
+    cycle += 100
+    for word, value in enumerate(fold):
+        cycle = s.coef(cycle, 0, 2 * TAPS + word, value)
+    directed = cycle + 50
+    s.band(0, directed, directed + len(pairs), lambda c: pairs[c - directed])
+    s.band(1, directed - 1, directed + len(pairs), lambda c: (0, 0))
     s.run()
     expect(len(s.events("restart")) >= 30, "band_gaps: host writes restarted too few loads")
+
+    multiply = directed + Timing.MULTIPLY + 1  # DESKEW 1 on band 0
+    in_use = s.engine.in_use[0]
+    expect(in_use.at(multiply) == in_use.at(multiply + len(pairs)) and
+           in_use.at(multiply)[2 * TAPS:] == tuple(v & COEF_MASK for v in fold),
+           "band_gaps: the directed fold set is not in use for the directed pairs")
+    for before, pair in zip(pairs, pairs[1:]):
+        total = 1 << (ROUND_SHIFT - 1)
+        bits = 0
+        for term, (now, back) in enumerate(zip(terms(pair[0]), terms(before[1]))):
+            for tap, value in enumerate((now, back)):
+                coefficient = fold[TAPS * term + tap]
+                total += coefficient * value
+                bits += ((coefficient & 0x3FFF) * value) >> 6 & 1
+        expect(total % (1 << ROUND_SHIFT) < 64 and bits == 4,
+               f"band_gaps: the fold estimate of {pair} is off a rounding step")
     return s
 
 
