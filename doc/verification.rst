@@ -231,9 +231,10 @@ Runs
      - three resets of three or four cycles in mid-traffic at DESKEW 31, one
        during a capture retry, packets in flight at each, RANGE writes during
        the zero writes and during the first load, which restart it one, two,
-       three and seven cycles before the commit it would have made, and after
-       a last reset band 1 at DESKEW 3 with HALF in runs of 6, 3, 1 and 8
-       valid cycles under the zero set
+       three and seven cycles before the commit it would have made, two
+       resets that cut the initial load in C0-4 and C0-2, and after a last
+       reset band 1 at DESKEW 3 with HALF in runs of 6, 3, 1 and 8 valid
+       cycles under the zero set
      - lost answers, cleared pipelines, the zero set after reset, accesses in
        the first accepted cycle after each reset (interface, Reset), BUSY up to
        the moved first commit
@@ -323,9 +324,9 @@ Verilator (``--binary --timing``, one thread).
      - 357
      - 0.009
    * - ``reset_traffic``
-     - 2,300
-     - 2,295
-     - 252
+     - 2,550
+     - 2,545
+     - 256
      - 0.028
    * - ``reset_random``
      - 2,600
@@ -475,17 +476,18 @@ could reach them. The last three were analysed by reading the RTL only.
   reaches only the shifted gradient of the first update read's own cycle,
   and that value is replaced before any sum is loaded (top).
 
-The commit pipeline without its reset survived the earlier draws, since a
-reset of three cycles or more flushes it unless it begins while a commit is
-in the pipeline, in C0-3 to C0-1 of a load that commits in C0.
-``reset_traffic`` places a reset whose first cycle in the logic is C0-2 of
-the initial load and checks that a coefficient access during the next
-initialization is BUSY. With the pipeline's reset removed
-(``tests/resets/commit_pipe.sed``) the run fails at cycle 1503, where a
-coefficient read is answered OK instead of BUSY. Until the frozen RTL's
-reset sweeps showed otherwise, that reset was in C0-4, the issue cycle of the
-load's last read, where the pipeline is still empty, and the run passed the
-broken copy.
+The commit pipeline's reset is reached only by a reset that begins while a
+commit is entering or inside the pipeline, since a reset of three cycles or
+more flushes it otherwise. ``reset_traffic`` cuts the initial load twice,
+with resets whose first cycle in the logic is C0-4 (the issue cycle of the
+load's last read) and C0-2 of a load that commits in C0, and checks that a
+coefficient access during each following initialization is BUSY. Planted by
+hand on the frozen RTL, the pipeline without a reset branch (it keeps
+shifting in reset) fails the run at cycle 1501, after the C0-4 cut, and the
+pipeline whose reset line is deleted (it holds its value in reset,
+``tests/resets/commit_pipe.sed``) fails at cycle 1737, after the C0-2 cut.
+The run had the C0-4 cut alone until the reset sweeps showed that the second
+form passed it.
 
 Reset runs
 ----------
@@ -621,10 +623,10 @@ coefficient accesses in the next initialization are accepted. On that copy
 ``reset_load_0`` fails at cycle 723 and ``reset_packet_0`` at cycle 3658,
 each on a coefficient read answered OK where BUSY was expected, and both
 fail again after each of those three resets. The target fails if the sed
-script changes nothing or if a run passes. With ``reset_traffic``'s reset in
-C0-4, as it was, all twelve sign-off cases passed on the same copy
-(four-state, seed 1). With that reset moved to C0-2, ``reset_traffic``
-fails the copy at cycle 1503 as well.
+script changes nothing or if a run passes. When ``reset_traffic`` cut the load in
+C0-4 alone, all twelve sign-off cases passed on the same copy (four-state,
+seed 1). With a second cut in C0-2, ``reset_traffic`` fails the copy at
+cycle 1737 as well.
 
 ``make test-bench-faults`` runs the bench on bad inputs, each of which must
 give ``BENCH FAIL``, a non-zero exit and the bench's own reason:

@@ -954,7 +954,7 @@ def registers():
 def reset_traffic():
     """Resets in mid-traffic at DESKEW 31, accesses in the first cycle after each, and a
     burst with HALF after the last."""
-    s = Scenario("reset_traffic", 8, 2300)
+    s = Scenario("reset_traffic", 8, 2550)
     released = s.reset(0, 6)
     cycle = released + 4
     for band in range(BANDS):
@@ -1026,15 +1026,19 @@ def reset_traffic():
     for band in range(BANDS):
         cycle = s.read(cycle, ADDR_COEF + 64 * band + 3)
 
-    # A reset whose first cycle in the logic is two cycles before the initial
-    # load's commit, while the commit is in its pipeline, so that commit must
-    # not appear after the reset.
-    released = s.reset(cycle + 40, 3)
-    cut_commit = released + READY + Timing.ADAPT_CFG_IN
-    released = s.reset(cut_commit - 2 - Timing.RESET_DELAY, 3)
-    busy_probe = released + Timing.RESET_DELAY + 20
-    s.read(busy_probe, ADDR_COEF + 64 * 3 + 2)
-    cycle = s.read(released + READY, ADDR_COEF + 64 * 3 + 2) + 40
+    # Resets that cut the initial load's commit. The first begins in the issue
+    # cycle of the load's last read (C0-4), when that read is still entering
+    # the commit pipeline, and the second in C0-2, while the commit is inside
+    # it. Neither commit may appear after its reset.
+    cuts = []
+    for before_commit in (4, 2):
+        released = s.reset(cycle + 40, 3)
+        cut_commit = released + READY + Timing.ADAPT_CFG_IN
+        released = s.reset(cut_commit - before_commit - Timing.RESET_DELAY, 3)
+        busy_probe = released + Timing.RESET_DELAY + 20
+        s.read(busy_probe, ADDR_COEF + 64 * 3 + 2)
+        cycle = s.read(released + READY, ADDR_COEF + 64 * 3 + 2) + 40
+        cuts.append((cut_commit, busy_probe))
 
     # Band 1 at DESKEW 3 with HALF from the first packet after a last reset,
     # under the zero set: runs of 6, 3, 1 and 8 valid cycles, then a long gap.
@@ -1050,10 +1054,11 @@ def reset_traffic():
     expect(len(restarts) == 4, f"reset_traffic: restarts of the initial load {restarts}")
     expect(len(s.events("reset")) >= 5, "reset_traffic: resets missing")
     commits = [e[1] for e in s.events("commit")]
-    expect(cut_commit not in commits, "reset_traffic: the cut initial load committed")
     answers = dict(s.statuses())
-    expect(answers.get(busy_probe + Timing.RESPONSE, 0) >> 28 == BUSY,
-           "reset_traffic: access during the initialization after the cut load not BUSY")
+    for cut_commit, busy_probe in cuts:
+        expect(cut_commit not in commits, "reset_traffic: the cut initial load committed")
+        expect(answers.get(busy_probe + Timing.RESPONSE, 0) >> 28 == BUSY,
+               "reset_traffic: access during the initialization after the cut load not BUSY")
     out = burst + Timing.CORR_OUT + 3
     pairs = sum((o.corr_valid >> 1) & 1 for o in s.outputs[out - 5:out + len(pattern) + 5])
     expect(pairs == 5 + 2 + 0 + 7, f"reset_traffic: {pairs} valid pairs from the burst on band 1")
