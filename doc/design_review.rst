@@ -108,7 +108,10 @@ First review
      - minor
      - Every level enters and leaves reset in the same cycle; the interface
        gives entry and exit cycles and the minimum length.
-     - bench ``reset_traffic``, ``reset_random``
+     - bench ``reset_traffic``, ``reset_random``; reset sweeps in CI
+       (``make test-resets``: 461 minimum-length resets in every cycle of a
+       load, a capture, a fold burst and seven packet kinds, from X and from
+       random starts)
    * - R13
      - In shift mode every clock gate is open, and a flow that fixes
        ``scan_en`` leaves the shift paths without hold repair.

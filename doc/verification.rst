@@ -411,8 +411,9 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage and mutant checks pass at every level with the
-twelve runs, on the frozen RTL of commit b4eb509 (the full sign-off runs of
-the layouts on the specified outlines):
+twelve runs, on the frozen RTL of commit b4eb509 and the cases of commit
+e1626ef (function checks of each level, ``--only
+lock,design,bench,coverage,mutants``):
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +431,7 @@ the layouts on the specified outlines):
    * - ``band_slice``
      - 97.8 %
      - 95.0 %
-     - 28 of 30
+     - 29 of 30
      - 18 of 20
    * - ``adaptation``
      - 99.5 %
@@ -443,10 +444,13 @@ square and the cube, which the input clamp makes unreachable, and the default
 arm of the sequencer's state decode.
 
 The mutants are drawn again whenever the RTL changes. The survivors of the
-current draw, on the frozen RTL, are among those listed below, all analysed
-before (top 17 and 23, slice 8, 20, 98 and 104, adaptation 108). The first
-four kinds were planted by hand in the RTL before the settle, where a test
-could reach them. The last three were analysed by reading the RTL only.
+current draw are top 17 and 23, slice 20, 98 and 104, and adaptation 108.
+Slice 8 survived until ``band_gaps`` took the directed fold data below, and
+adaptation 27 (the commit pipeline's reset branch) survived one CI run in
+which ``reset_traffic`` had lost its C0-4 cut. The list below holds every
+survivor of this and earlier draws. The first four kinds were planted by hand
+in the RTL, where a test could reach them, and the last three were analysed
+by reading the RTL only.
 
 - bit 7 of UPDATE_COUNT stuck at 0, which needs 128 updates (top);
 - the residual SRAM's clock inverted, which zero-delay simulation cannot tell
