@@ -666,10 +666,6 @@ Open items
 - The bench holds twelve runs, the sign-off command's limit, so the
   specification's reset tests run in CI as ``make test-resets`` (Reset runs)
   and not in the sign-off command. They have not been run on the netlists.
-- The reference model's timing constants still name the adaptation's
-  ``cfg_in`` cycle as it was before the port register. The interface timing
-  did not change, so every case is written the same, but the names lag the
-  sequence-timing note.
 - No directed run writes RANGE inside the capture of a continuous repeat,
   where the drop span begins in r-9 of the repeat's first attempt.
 - The testbench never checks ``scan_out``, since every run is in functional

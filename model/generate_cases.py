@@ -24,7 +24,7 @@ SCRIPT = "model/generate_cases.py"
 # coefficient access and whose START the adaptation accepts after
 # initialization. START waits for the initial commit's settle.
 READY = (Timing.RESET_DELAY + Timing.FIRST_ZERO_WRITE + Timing.ZERO_WRITES + SET_WORDS - 1
-         + Timing.COMMIT - Timing.ADAPT_CFG_IN)
+         + Timing.COMMIT - Timing.ADAPT_PORT_REGISTER)
 START_READY = READY + Timing.SETTLE
 
 
@@ -196,7 +196,7 @@ class Scenario:
 
 def start_of(scenario, packet_cycle, resid_delay):
     """Adaptation cycles A and E of a START packet's first attempt."""
-    first = packet_cycle + Timing.ADAPT_CFG_IN + Timing.REGISTER_CYCLE
+    first = packet_cycle + Timing.ADAPT_PORT_REGISTER + Timing.REGISTER_CYCLE
     return first, first + resid_delay + Timing.CAPTURE_ROWS - 1
 
 
@@ -698,7 +698,7 @@ def capture_stop():
     first, end = start_of(s, cycle, delay)
 
     # STOP at residual row 100; the next START finds the partition idle.
-    stop = first + delay + 100 - Timing.ADAPT_CFG_IN - Timing.REGISTER_CYCLE
+    stop = first + delay + 100 - Timing.ADAPT_PORT_REGISTER - Timing.REGISTER_CYCLE
     s.write(stop, ADDR_ADAPT_CTRL, STOP)
     s.read(stop + 1, ADDR_ADAPT_STATUS)
     start = stop + 2
@@ -713,7 +713,7 @@ def capture_stop():
     repeat = next_attempt(end + 544)
 
     # STOP in the first cycle of the continuous attempt ends it at once.
-    s.write(repeat - Timing.ADAPT_CFG_IN - Timing.REGISTER_CYCLE, ADDR_ADAPT_CTRL, STOP)
+    s.write(repeat - Timing.ADAPT_PORT_REGISTER - Timing.REGISTER_CYCLE, ADDR_ADAPT_CTRL, STOP)
     s.read(repeat - 5, ADDR_ADAPT_STATUS)
     s.read(repeat - 3, ADDR_ADAPT_STATUS)
     s.read(repeat, ADDR_ADAPT_STATUS)
@@ -982,8 +982,8 @@ def reset_traffic():
 
     def restart_initial_load(released, before_commit, probes):
         """RANGE 0 in register cycle C0 - before_commit restarts the first load."""
-        first_commit = released + READY + Timing.ADAPT_CFG_IN
-        s.write(first_commit - before_commit - Timing.ADAPT_CFG_IN - Timing.REGISTER_CYCLE,
+        first_commit = released + READY + Timing.ADAPT_PORT_REGISTER
+        s.write(first_commit - before_commit - Timing.ADAPT_PORT_REGISTER - Timing.REGISTER_CYCLE,
                 ADDR_RANGE, 0)
         for offset in probes:
             s.read(released + READY + offset, ADDR_COEF + 64 * 2 + 9)
@@ -1033,7 +1033,7 @@ def reset_traffic():
     cuts = []
     for before_commit in (4, 2):
         released = s.reset(cycle + 40, 3)
-        cut_commit = released + READY + Timing.ADAPT_CFG_IN
+        cut_commit = released + READY + Timing.ADAPT_PORT_REGISTER
         released = s.reset(cut_commit - before_commit - Timing.RESET_DELAY, 3)
         busy_probe = released + Timing.RESET_DELAY + 20
         s.read(busy_probe, ADDR_COEF + 64 * 3 + 2)

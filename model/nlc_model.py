@@ -58,9 +58,9 @@ class Timing:
     """Cycle offsets, counted as the interface counts them.
 
     Band offsets count from the pair in band_in (D is its DESKEW_CYCLES) and
-    packet offsets from the packet in resid_in (p). The adaptation's offsets
-    count at its own ports, where the packet is on cfg_in in t = p+3 and in
-    its register cycle in Y = t+1.
+    packet offsets from the packet in resid_in (p). The packet is on the
+    adaptation's cfg_in in p+2, in its port register in p+3 and in its
+    register cycle in Y = p+4.
     """
 
     # RESET
@@ -78,8 +78,8 @@ class Timing:
     ENABLE_MULTIPLY = 4            # enables reach the multiply in p+4
 
     # PACKETS
-    ADAPT_CFG_IN = 3               # cfg_in of the adaptation in p+3
-    REGISTER_CYCLE = 1             # Y = t+1
+    ADAPT_PORT_REGISTER = 3        # adaptation's cfg_in port register in p+3
+    REGISTER_CYCLE = 1             # Y, one cycle after the port register
     RESPONSE = 8                   # status_out in p+8
 
     # ADAPTATION
@@ -741,7 +741,7 @@ class Engine:
                                         (value & 1, (value >> 1) & 1))
             return OK, 0
         if 0x100 <= address < 0x200 or 0x400 <= address < 0x500:
-            register_cycle = cycle + Timing.ADAPT_CFG_IN + Timing.REGISTER_CYCLE
+            register_cycle = cycle + Timing.ADAPT_PORT_REGISTER + Timing.REGISTER_CYCLE
             self.adapt_requests[register_cycle] = (cycle, (int(write), address, data))
             return None
         return UNKNOWN_ADDRESS, 0

@@ -101,10 +101,10 @@ def traffic(s, start, stop, probability=0.05):
 # A. COEFFICIENT LOAD
 def initial_load(offsets):
     def length(offset):
-        return READY + Timing.ADAPT_CFG_IN + offset
+        return READY + Timing.ADAPT_PORT_REGISTER + offset
 
     def layout(s, released, offset):
-        commit = released + READY + Timing.ADAPT_CFG_IN
+        commit = released + READY + Timing.ADAPT_PORT_REGISTER
         logic = commit + offset
         limit = logic + 2
         traffic(s, released, limit + 1)
@@ -122,7 +122,7 @@ def initial_load(offsets):
         return logic, check
 
     def check(s, released, logic, offset):
-        commit = released + READY + Timing.ADAPT_CFG_IN
+        commit = released + READY + Timing.ADAPT_PORT_REGISTER
         seen = [e[1] for e in events(s, "commit", released, logic + 3)]
         expect(seen == ([commit] if commit < logic else []),
                f"{s.name}: reset in C0{offset:+d}, commits {seen}, C0 {commit}")
@@ -134,10 +134,10 @@ def host_load(offsets):
     last_write = READY + 1 + 2 * BANDS * SET_WORDS - 1
 
     def length(offset):
-        return restarted_commit(last_write + Timing.ADAPT_CFG_IN + Timing.REGISTER_CYCLE) + offset
+        return restarted_commit(last_write + Timing.ADAPT_PORT_REGISTER + Timing.REGISTER_CYCLE) + offset
 
     def layout(s, released, offset):
-        register = released + last_write + Timing.ADAPT_CFG_IN + Timing.REGISTER_CYCLE
+        register = released + last_write + Timing.ADAPT_PORT_REGISTER + Timing.REGISTER_CYCLE
         commit = restarted_commit(register)
         logic = commit + offset
         limit = logic + 2
@@ -154,13 +154,13 @@ def host_load(offsets):
         return logic, check
 
     def check(s, released, logic, offset):
-        register = released + last_write + Timing.ADAPT_CFG_IN + Timing.REGISTER_CYCLE
+        register = released + last_write + Timing.ADAPT_PORT_REGISTER + Timing.REGISTER_CYCLE
         commit = restarted_commit(register)
         restarts = [e[1] for e in events(s, "restart", released, logic + 3)]
         expect((register in restarts) == (register < logic),
                f"{s.name}: reset in C{offset:+d}, restarts {restarts}")
         seen = [e[1:] for e in events(s, "commit", released, logic + 3)]
-        expected = [(released + READY + Timing.ADAPT_CFG_IN, "init")]
+        expected = [(released + READY + Timing.ADAPT_PORT_REGISTER, "init")]
         if commit < logic:
             expected.append((commit, "host"))
         expect(seen == expected, f"{s.name}: reset in C{offset:+d}, commits {seen}")
@@ -271,7 +271,7 @@ FOLD_LEAD = 60
 
 def fold(deskew, offsets):
     last_write = READY + 1 + 2 * BANDS * SET_WORDS - 1
-    register = last_write + Timing.ADAPT_CFG_IN + Timing.REGISTER_CYCLE
+    register = last_write + Timing.ADAPT_PORT_REGISTER + Timing.REGISTER_CYCLE
     burst = restarted_commit(register) + FOLD_LEAD
 
     def length(offset):
