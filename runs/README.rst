@@ -307,6 +307,33 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 2,031 tracks over the adjusted capacity, all with free tracks
      - 0
      - 916 um2
+   * - release-1.0
+     - band slice, clean checkout of e1626ef
+     - final, GDS, views, release sign-off
+     - +2.5 ps
+     - 0 ps
+     - +7.7 ps
+     - 0
+     - 0
+     - 3,592 um2
+   * - release-1.0
+     - adaptation, clean checkout of e1626ef
+     - final, GDS, views, release sign-off
+     - +5.4 ps
+     - 0 ps
+     - +3.9 ps
+     - 0
+     - 0
+     - 5,721 um2
+   * - release-1.0
+     - top, clean checkout of e1626ef
+     - final, GDS, views, release sign-off
+     - +53.0 ps
+     - 0 ps
+     - +9.1 ps
+     - 2,031 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 916 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.
