@@ -134,6 +134,7 @@ handoff-folder:
 	  echo "commit $$commit"; \
 	  if [ -n "$$changes" ]; then \
 	    echo "tree   dirty: $$tracked tracked files differ from the commit, $$untracked untracked files"; \
+	    printf '%s\n' "$$changes" | grep -v -e '^??' -e '^$$' | sed 's/^.../       changed: /'; \
 	  else echo "tree   clean"; fi; \
 	  echo "built  $$(date -u +%Y-%m-%dT%H:%M:%SZ) from BUILD $(BUILD)"; \
 	  echo "parasitics $(HANDOFF_PARASITICS)"; \

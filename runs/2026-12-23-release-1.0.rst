@@ -39,6 +39,10 @@ run.
      - 75 s
      - 38 files, top LEF an L with the notch from (123.12, 151.74)
 
+The hand-off manifest names commit e1626ef and a tree with one tracked file
+changed, ``runs/checks.rst``, which ``make signoff`` rewrites with the
+record of the project's checks. Manifests now list the changed files by name.
+
 The verdict lines::
 
     SIGNOFF PASS band_slice: 30 passed; not applicable: frozen, antenna, levels, faults
