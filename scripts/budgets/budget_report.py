@@ -36,7 +36,7 @@ def read_ports(path):
                 header["run"] = words[1:]
             elif words[0] in ("period_ps", "mean_clock_ps") and len(words) == 2:
                 header[words[0]] = float(words[1])
-            elif words[0] == "registers" and len(words) == 2:
+            elif words[0] in ("clock_sinks", "sram_clock_pins") and len(words) == 2:
                 header[words[0]] = int(words[1])
             elif words[0] == "memory" and len(words) == 3:
                 memories.append((words[1], words[2]))
@@ -46,7 +46,8 @@ def read_ports(path):
                 raise ValueError
         except (ValueError, IndexError):
             raise InputError(f"{path}:{number}: cannot parse '{line}'")
-    missing = [key for key in ("run", "period_ps", "mean_clock_ps", "registers") if key not in header]
+    missing = [key for key in ("run", "period_ps", "mean_clock_ps", "clock_sinks", "sram_clock_pins")
+               if key not in header]
     if missing:
         raise InputError(f"{path} has no {', '.join(missing)}")
     if not figures:
@@ -95,6 +96,7 @@ def port_group(name):
 def judge_ports(arguments, failures):
     rows = {"input": [], "output": [], "sessions": []}
     memories = {}
+    design_pins = {}
     for level, settings in arguments.levels:
         entries = read_budgets(Path(settings))
         for corner in arguments.corners:
@@ -103,11 +105,17 @@ def judge_ports(arguments, failures):
                 header, found, figures = read_ports(arguments.sessions / f"ports_{run}.txt")
                 if header["run"] != [level, corner, mode]:
                     raise InputError(f"ports_{run}.txt holds the run {' '.join(header['run'])}")
+                if len(found) != header["sram_clock_pins"]:
+                    failures.append(f"{run}: {len(found)} SRAM clock pins listed, the SRAM masters of {level} "
+                                    f"give {header['sram_clock_pins']}")
                 if memories.setdefault(level, found) != found:
                     raise InputError(f"ports_{run}.txt lists other memories than the first run of {level}")
+                if design_pins.setdefault(level, header["sram_clock_pins"]) != header["sram_clock_pins"]:
+                    raise InputError(f"ports_{run}.txt counts other SRAM clock pins than the first run of {level}")
                 period = header["period_ps"]
-                rows["sessions"].append([level, corner, mode, f"{period:.0f}", str(header["registers"]),
-                                         f"{header['mean_clock_ps']:.1f}", str(len(found))])
+                rows["sessions"].append([level, corner, mode, f"{period:.0f}", str(header["clock_sinks"]),
+                                         f"{header['mean_clock_ps']:.1f}",
+                                         f"{len(found)} of {header['sram_clock_pins']}"])
 
                 groups = defaultdict(lambda: defaultdict(list))
                 for direction, port, check, figure, other in figures:
@@ -147,7 +155,7 @@ def judge_ports(arguments, failures):
                         f"{most:.0f}", f"{allowed:.0f}", figure_text(worst_max), end_text(worst_max),
                         f"{least:+.0f}", figure_text(worst_min, sign=True), end_text(worst_min),
                         "ok" if max_ok and min_ok and timed["max"] and timed["min"] else "FAIL"])
-    return rows, memories
+    return rows, memories, design_pins
 
 
 def figure_text(item, sign=False):
@@ -174,15 +182,17 @@ def read_clock_summary(path):
         try:
             if words[0] == "partition_ps" and len(words) == 3:
                 partitions[words[1]] = float(words[2])
-            elif words[0] == "sinks" and len(words) == 2:
-                figures["sinks"] = int(words[1])
+            elif words[0] in ("sinks", "sram_clock_pins_design") and len(words) == 2:
+                figures[words[0]] = int(words[1])
         except ValueError:
             raise InputError(f"{path}:{number}: cannot parse '{line}'")
     if "sinks" not in figures:
         raise InputError(f"{path} has no sink count")
+    if "sram_clock_pins_design" not in figures:
+        raise InputError(f"{path} has no SRAM clock pin count")
     if not partitions:
         raise InputError(f"{path} has no partition clock pin")
-    return figures["sinks"], partitions
+    return figures["sinks"], figures["sram_clock_pins_design"], partitions
 
 
 def read_sinks(path, count):
@@ -225,12 +235,14 @@ def spread_text(values):
     return "{:.1f} / {:.1f} / {:.1f}".format(*window(values)) if values else "-"
 
 
-def judge_clock(arguments, memories, failures):
+def judge_clock(arguments, memories, design_pins, failures):
     instances = read_instances(arguments.top_netlist, [level for level, _ in arguments.levels])
     pins = {}
     sinks = {}
+    flat_design_pins = {}
     for corner in arguments.corners:
-        count, pins[corner] = read_clock_summary(arguments.flat / f"summary_clock_{corner}.txt")
+        count, flat_design_pins[corner], pins[corner] = read_clock_summary(
+            arguments.flat / f"summary_clock_{corner}.txt")
         if set(pins[corner]) != set(instances):
             raise InputError(f"summary_clock_{corner}.txt gives clk pins of {', '.join(sorted(pins[corner]))}, "
                              f"the top holds {', '.join(sorted(instances))}")
@@ -254,15 +266,34 @@ def judge_clock(arguments, memories, failures):
         tables["pins"].append([f"``{instance}/clk``", instances[instance], f"{pin_target:.0f} +-{pin_window:.0f}"]
                               + [f"{value:.1f}" for value in values] + ["ok" if ok else "FAIL"])
 
+    # The design's count of SRAM clock pins is the sum over the partition
+    # instances of their SRAM masters' clock pins, and each of these pins
+    # must be a sink of the flat clock run at every corner.
+    design = 0
+    for instance, level in instances.items():
+        if level not in design_pins:
+            raise InputError(f"no port session of {level} for the SRAMs of {instance}")
+        design += design_pins[level]
+    if design != arguments.sram_clock_pins:
+        failures.append(f"clock: the SRAM masters give {design} clock pins, the flat design holds "
+                        f"{arguments.sram_clock_pins}")
+    for corner in arguments.corners:
+        if flat_design_pins[corner] != design:
+            failures.append(f"clock: summary_clock_{corner}.txt counts {flat_design_pins[corner]} SRAM clock pins, "
+                            f"the port sessions {design}")
+    found = {corner: 0 for corner in arguments.corners}
     for instance in sorted(instances):
         level = instances[instance]
-        if level not in memories:
-            raise InputError(f"no port session of {level} for the memories of {instance}")
         for pin, cell in memories[level]:
             name = f"{instance}/{pin}"
+            missing = [corner for corner in arguments.corners if name not in sinks[corner]]
             for corner in arguments.corners:
-                if name not in sinks[corner]:
-                    raise InputError(f"sinks_{corner}.txt has no {name}")
+                found[corner] += corner not in missing
+            for corner in missing:
+                failures.append(f"clock: SRAM clock pin {name} is not in sinks_{corner}.txt")
+            if missing:
+                tables["memories"].append([f"``{name}``", cell] + ["-"] * (2 * len(arguments.corners) + 2) + ["FAIL"])
+                continue
             from_top = [sinks[corner][name] for corner in arguments.corners]
             from_pin = [sinks[corner][name] - pins[corner][instance] for corner in arguments.corners]
             top_ok = inside(sinks[judged][name], sink_target, sink_window)
@@ -277,6 +308,10 @@ def judge_clock(arguments, memories, failures):
                 [f"``{name}``", cell, f"{sink_target:.0f} +-{sink_window:.0f}"] + [f"{value:.1f}" for value in from_top]
                 + [f"{tree_target:.0f} +-{tree_window:.0f}"] + [f"{value:.1f}" for value in from_pin]
                 + ["ok" if top_ok and pin_ok else "FAIL"])
+    for corner in arguments.corners:
+        if found[corner] != design:
+            failures.append(f"clock: {found[corner]} SRAM clock pins found in sinks_{corner}.txt, "
+                            f"the SRAM masters give {design}")
 
     for instance in sorted(instances):
         spreads = []
@@ -329,6 +364,7 @@ def main():
     parser.add_argument("--partition-pin", nargs=2, type=float, default=[290.0, 15.0], metavar=("TARGET", "WINDOW"))
     parser.add_argument("--partition-tree", nargs=2, type=float, default=[190.0, 20.0], metavar=("TARGET", "WINDOW"))
     parser.add_argument("--top-registers", nargs=2, type=float, default=[480.0, 35.0], metavar=("TARGET", "WINDOW"))
+    parser.add_argument("--sram-clock-pins", type=int, required=True, help="SRAM clock pins of the flat design")
     parser.add_argument("--report", type=Path, required=True)
     arguments = parser.parse_args()
     arguments.levels = [tuple(pair.split("=", 1)) for pair in arguments.levels]
@@ -343,15 +379,15 @@ def main():
              "under its sign-off SDC, with derates and without clock uncertainty",
              f"Clock figures: {arguments.flat}, the flat clock run, without derates", ""]
     try:
-        ports, memories = judge_ports(arguments, failures)
-        clocks = judge_clock(arguments, memories, failures)
+        ports, memories, design_pins = judge_ports(arguments, failures)
+        clocks = judge_clock(arguments, memories, design_pins, failures)
     except InputError as error:
         failures.append(str(error))
     else:
         corners = [corner.upper() for corner in arguments.corners]
         judged = arguments.clock_corner.upper()
         lines += ["PARTITION SESSIONS, ps", ""]
-        lines += table(["level", "corner", "mode", "period", "registers", "mean clock arrival", "SRAMs"],
+        lines += table(["level", "corner", "mode", "period", "clock sinks", "mean clock arrival", "SRAM clock pins"],
                        ports["sessions"])
         lines += ["", "PARTITION INPUTS", "Time from the edge to the first register, setup included, and the earliest "
                   "arrival that meets hold, in ps after the mean clock arrival at the partition's registers.", ""]

@@ -34,6 +34,7 @@ budget-ports-%:
 	@FLAT_LIBS="$(call flat_libs,$(call budget_part,2))" FLAT_TOP=$(call budget_part,1) \
 	FLAT_NETLISTS=$(call orfs_results,$(call budget_part,1))/6_final.v \
 	FLAT_SPEFS="$(call budget_part,1) $(call orfs_results,$(call budget_part,1))/6_final.spef" \
+	FLAT_SRAM_MASTERS="$($(call budget_part,1)_MACROS)" \
 	BUDGET_SDC=$(ROOT)/constraints/$(call budget_part,1)/$(call budget_part,3).sdc \
 	BUDGET_TAG="$(call budget_part,2) $(call budget_part,3)" \
 	BUDGET_PORTS="$(call budget_ports,$(call budget_part,3))" BUDGET_SKIP="$(call budget_skip,$(call budget_part,3))" \
@@ -53,7 +54,7 @@ BUDGET_REPORT = $(PYTHON) $(ROOT)/scripts/budgets/budget_report.py \
   --top-netlist $(call orfs_results,lockhart_nlc)/6_final.v \
   --corners $(BUDGET_CORNERS) --modes $(BUDGET_MODES) --clock-corner ss \
   --partition-pin $(BUDGET_PARTITION_PIN) --partition-tree $(BUDGET_PARTITION_TREE) \
-  --top-registers $(BUDGET_TOP_REGISTERS)
+  --top-registers $(BUDGET_TOP_REGISTERS) --sram-clock-pins $(FLAT_SRAM_CLOCK_PINS)
 
 budgets:
 	@mkdir -p $(BUDGET_OUT)
@@ -65,7 +66,7 @@ budgets:
 	exit $$report
 
 # The report must fail a doctored sinks listing, clock summary and port
-# listing, and a missing session.
+# listing, a lost SRAM clock pin and a missing session.
 BUDGET_TEST_OUT ?= $(BUILD)/tests/budgets
 
 test-budgets:

@@ -35,24 +35,35 @@ proc ::rise_latency { pin } {
 }
 
 # MEAN CLOCK ARRIVAL
-# Every register and memory clock pin, midway between early and late
-# arrival, so the derates cancel.
+# Every register clock pin and every SRAM clock pin, midway between early
+# and late arrival, so the derates cancel. The SRAM pins are taken by name
+# from their masters, because all_registers leaves out a clock pin without
+# a clocked output arc (wclk of the deskew line).
 set latencies {}
-set memories {}
-array set is_memory {}
+array set listed {}
 foreach pin [all_registers -clock_pins -rise_clock clk] {
   lappend latencies [::rise_latency $pin]
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if { ![info exists is_memory($cell)] } {
-    set is_memory($cell) [get_property [lindex [get_lib_cells */$cell] 0] is_memory]
-  }
-  if { $is_memory($cell) } {
-    lappend memories [list [get_full_name $pin] $cell]
-  }
+  set listed([get_full_name $pin]) 1
 }
 if { ![llength $latencies] } {
   ::budget_fail "no register clocked by clk"
 }
+
+set memories {}
+set sram_design_pins 0
+foreach inst [::flat_srams] {
+  lassign [::sram_clock_pins $inst] count pins
+  incr sram_design_pins $count
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    lappend memories [list $name [get_property $inst ref_name]]
+    if { ![info exists listed($name)] } {
+      lappend latencies [::rise_latency $pin]
+      set listed($name) 1
+    }
+  }
+}
+
 set mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
 
 # PORTS OF THIS MODE
@@ -126,8 +137,9 @@ foreach port $ports {
 set listing [open $out.part w]
 puts $listing "run [::flat_env FLAT_TOP] [::flat_env BUDGET_TAG]"
 puts $listing [format "period_ps %.1f" $period]
-puts $listing "registers [llength $latencies]"
+puts $listing "clock_sinks [llength $latencies]"
 puts $listing [format "mean_clock_ps %.1f" $mean]
+puts $listing "sram_clock_pins $sram_design_pins"
 foreach memory $memories {
   puts $listing "memory [join $memory]"
 }

@@ -200,7 +200,7 @@ class Record:
         rows = self.flat_table(check, lines, "run", self.timing_runs)
         check.lines += [line for line in lines if re.match(r"\w+: \d+ partition pin nets", line)]
         self.flat_verdict(check, lines, "timing")
-        columns = ("setup WNS", "setup TNS", "hold WNS", "hold TNS", "unannotated")
+        columns = ("setup WNS", "setup TNS", "hold WNS", "hold TNS", "unannotated", "SRAMs derated")
         for run, row in rows.items():
             missing = [column for column in columns if column not in row]
             if missing:
@@ -215,7 +215,7 @@ class Record:
             return
         rows = self.flat_table(check, lines, "corner", self.clock_runs)
         self.flat_verdict(check, lines, "clock")
-        columns = ("sinks", "insertion min / mean / max", "skew", "partition clk pins")
+        columns = ("sinks", "insertion min / mean / max", "skew", "partition clk pins", "SRAM clock pins")
         for corner, row in rows.items():
             missing = [column for column in columns if column not in row]
             if missing:
@@ -364,12 +364,13 @@ def write(arguments, record, checks, source):
     timing = by_target.get("flat-timing")
     if timing and timing.figures:
         text += ["Flat timing", "-----------", ""]
-        text += table(["Run", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS", "Unannotated drivers"],
+        text += table(["Run", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS", "Unannotated drivers", "SRAMs derated"],
                       [[run] + row for run, row in timing.figures.items()])
     clock = by_target.get("flat-clock")
     if clock and clock.figures:
         text += ["Flat clock", "----------", ""]
-        text += table(["Corner", "Sinks", "Insertion min / mean / max", "Skew", "Partition clock pins"],
+        text += table(["Corner", "Sinks", "Insertion min / mean / max", "Skew", "Partition clock pins",
+                       "SRAM clock pins"],
                       [[corner] + row for corner, row in clock.figures.items()])
 
     text += ["Report lines", "------------", ""]

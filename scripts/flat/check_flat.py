@@ -9,9 +9,12 @@ from pathlib import Path
 
 TIMING_KEYS = ["setup_wns_ps", "setup_tns_ps", "setup_failing_ends",
                "hold_wns_ps", "hold_tns_ps", "hold_failing_ends", "unannotated_drivers",
-               "partially_annotated_drivers", "boundary_setup_wns_ps", "boundary_hold_wns_ps"]
+               "partially_annotated_drivers", "boundary_setup_wns_ps", "boundary_hold_wns_ps",
+               "sram_instances", "sram_derated_instances"]
 CAP_UNITS = {"PF": 1000.0, "FF": 1.0}
-CLOCK_KEYS = ["sinks", "insertion_min_ps", "insertion_mean_ps", "insertion_max_ps", "skew_ps"]
+CLOCK_KEYS = ["sinks", "insertion_min_ps", "insertion_mean_ps", "insertion_max_ps", "skew_ps",
+              "sram_clock_pins_design", "sram_clock_pins"]
+DERATE_TOLERANCE = 0.0005
 
 
 class SummaryError(Exception):
@@ -24,6 +27,7 @@ def read_summary(path, keys):
     figures = {}
     partitions = {}
     sinks = {}
+    srams = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -35,6 +39,10 @@ def read_summary(path, keys):
                 partitions[words[1]] = float(words[2])
             elif words[0] in ("earliest_sink", "latest_sink") and len(words) == 3:
                 sinks[words[0]] = (words[1], float(words[2]))
+            elif words[0] == "sram_derate" and len(words) == 5:
+                srams[words[1]] = (words[2], float(words[3]), float(words[4]))
+            elif words[0] == "sram_clock_pin" and len(words) == 4:
+                srams[words[1]] = (words[2], float(words[3]))
             elif words[0] in keys and len(words) == 2:
                 figures[words[0]] = float(words[1])
             else:
@@ -44,7 +52,7 @@ def read_summary(path, keys):
     missing = [key for key in ["run"] + keys if key not in figures]
     if missing:
         raise SummaryError(f"{path} has no {', '.join(missing)}")
-    return figures, partitions, sinks
+    return figures, partitions, sinks, srams
 
 
 def read_accounted(path):
@@ -174,10 +182,33 @@ def audit_boundary(run, boundary, spefs, top, tolerance):
     return len(nets), worst, failures
 
 
+def judge_derates(run, figures, srams, arguments, failures):
+    """Count the SRAMs whose measured factors are the SRAM derate, and hold the counts to the design's."""
+    early, late = arguments.sram_derate
+    derated = 0
+    for name, (master, measured_early, measured_late) in sorted(srams.items()):
+        if abs(measured_early - early) <= DERATE_TOLERANCE and abs(measured_late - late) <= DERATE_TOLERANCE:
+            derated += 1
+        else:
+            failures.append(f"{run}: SRAM {name} ({master}) timed with early {measured_early:.4f} "
+                            f"and late {measured_late:.4f}, not {early:.2f} and {late:.2f}")
+    counted = figures["sram_instances"]
+    if len(srams) != counted:
+        failures.append(f"{run}: {len(srams)} SRAMs measured, the session counts {counted:.0f}")
+    if counted != arguments.sram_instances:
+        failures.append(f"{run}: {counted:.0f} SRAM instances in the flat design, expected {arguments.sram_instances}")
+    if figures["sram_derated_instances"] != derated:
+        failures.append(f"{run}: the session counts {figures['sram_derated_instances']:.0f} SRAMs derated, "
+                        f"its measurements give {derated}")
+    if derated < arguments.sram_instances:
+        failures.append(f"{run}: {derated} of {arguments.sram_instances} SRAM instances timed with the SRAM derate")
+    return derated
+
+
 def judge_timing(folder, runs, arguments):
     lines = ["| run | setup WNS | setup TNS | failing | hold WNS | hold TNS | failing "
-             "| partition pins setup / hold | unannotated | partial |",
-             "|---|---|---|---|---|---|---|---|---|---|"]
+             "| partition pins setup / hold | unannotated | partial | SRAMs derated |",
+             "|---|---|---|---|---|---|---|---|---|---|---|"]
     failures = []
     accounted = read_accounted(arguments.accounted)
     if len(arguments.spefs) % 2:
@@ -186,14 +217,16 @@ def judge_timing(folder, runs, arguments):
     counts = defaultdict(lambda: defaultdict(int))
     audits = []
     for run in runs:
-        figures, _, _ = read_summary(folder / f"summary_{run}.txt", TIMING_KEYS)
+        figures, _, _, srams = read_summary(folder / f"summary_{run}.txt", TIMING_KEYS)
         drivers, boundary = read_annotation(folder / f"annotation_{run}.txt", figures)
+        derated = judge_derates(run, figures, srams, arguments, failures)
         lines.append("| {} | {:+.1f} ps | {:.1f} ps | {:.0f} | {:+.1f} ps | {:.1f} ps | {:.0f} "
-                     "| {:+.1f} / {:+.1f} ps | {:.0f} | {:.0f} |".format(
+                     "| {:+.1f} / {:+.1f} ps | {:.0f} | {:.0f} | {} of {:.0f} |".format(
                          run, figures["setup_wns_ps"], figures["setup_tns_ps"], figures["setup_failing_ends"],
                          figures["hold_wns_ps"], figures["hold_tns_ps"], figures["hold_failing_ends"],
                          figures["boundary_setup_wns_ps"], figures["boundary_hold_wns_ps"],
-                         figures["unannotated_drivers"], figures["partially_annotated_drivers"]))
+                         figures["unannotated_drivers"], figures["partially_annotated_drivers"],
+                         derated, figures["sram_instances"]))
         for check in ("setup", "hold"):
             if figures[f"{check}_wns_ps"] < 0:
                 failures.append(f"{run}: {check} misses by {figures[f'{check}_wns_ps']:.1f} ps "
@@ -224,18 +257,62 @@ def judge_timing(folder, runs, arguments):
     return lines, failures
 
 
+def read_sinks(path, count):
+    if not path.is_file():
+        raise SummaryError(f"{path} is missing")
+    sinks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            if len(words) != 2:
+                raise ValueError
+            sinks[words[0]] = float(words[1])
+        except ValueError:
+            raise SummaryError(f"{path}:{number}: cannot parse '{line}'")
+    if len(sinks) != count:
+        raise SummaryError(f"{path} lists {len(sinks)} sinks, the summary counts {count:.0f}")
+    return sinks
+
+
+def judge_sram_pins(run, figures, srams, sinks, arguments, failures):
+    """Hold the SRAM clock pins found to the design's count, and find each among the sinks."""
+    design = figures["sram_clock_pins_design"]
+    found = figures["sram_clock_pins"]
+    if design != arguments.sram_clock_pins:
+        failures.append(f"{run}: the SRAM masters give {design:.0f} clock pins, the flat design holds "
+                        f"{arguments.sram_clock_pins}")
+    if found != design:
+        failures.append(f"{run}: {found:.0f} SRAM clock pins found, the SRAM masters give {design:.0f}")
+    if len(srams) != found:
+        failures.append(f"{run}: {len(srams)} SRAM clock pins listed, the session counts {found:.0f}")
+    for name, (master, value) in sorted(srams.items()):
+        if name not in sinks:
+            failures.append(f"{run}: SRAM clock pin {name} ({master}) is not among the sinks")
+        elif abs(sinks[name] - value) > 0.05:
+            failures.append(f"{run}: SRAM clock pin {name} at {value:.1f} ps, among the sinks at {sinks[name]:.1f} ps")
+
+
 def judge_clock(folder, runs, arguments):
-    lines = ["| corner | sinks | insertion min / mean / max | skew | partition clk pins |",
-             "|---|---|---|---|---|"]
+    lines = ["| corner | sinks | insertion min / mean / max | skew | partition clk pins | SRAM clock pins |",
+             "|---|---|---|---|---|---|"]
     failures = []
+    sram_values = defaultdict(dict)
     for run in runs:
-        figures, partitions, sinks = read_summary(folder / f"summary_clock_{run}.txt", CLOCK_KEYS)
+        figures, partitions, sinks, srams = read_summary(folder / f"summary_clock_{run}.txt", CLOCK_KEYS)
         if len(partitions) != arguments.partitions:
             raise SummaryError(f"clock {run}: {len(partitions)} partition pins, expected {arguments.partitions}")
+        listed = read_sinks(folder / f"sinks_{run}.txt", figures["sinks"])
+        for key, value in (("insertion_min_ps", min(listed.values())), ("insertion_max_ps", max(listed.values()))):
+            if abs(figures[key] - value) > 0.05:
+                failures.append(f"{run}: {key} {figures[key]:.1f}, the sinks listing gives {value:.1f}")
+        judge_sram_pins(run, figures, srams, listed, arguments, failures)
+        for name, (master, value) in srams.items():
+            sram_values[(name, master)][run] = value
         pins = ", ".join(f"{name} {value:.1f}" for name, value in sorted(partitions.items()))
-        lines.append("| {} | {:.0f} | {:.1f} / {:.1f} / {:.1f} ps | {:.1f} ps | {} |".format(
+        lines.append("| {} | {:.0f} | {:.1f} / {:.1f} / {:.1f} ps | {:.1f} ps | {} | {:.0f} of {:.0f} |".format(
             run, figures["sinks"], figures["insertion_min_ps"], figures["insertion_mean_ps"],
-            figures["insertion_max_ps"], figures["skew_ps"], pins))
+            figures["insertion_max_ps"], figures["skew_ps"], pins, figures["sram_clock_pins"],
+            figures["sram_clock_pins_design"]))
         if figures["insertion_max_ps"] > arguments.insertion_max:
             failures.append(f"{run}: insertion {figures['insertion_max_ps']:.1f} ps over {arguments.insertion_max} "
                             f"at {sinks.get('latest_sink', ('?', 0))[0]}")
@@ -247,6 +324,12 @@ def judge_clock(folder, runs, arguments):
                 if abs(value - arguments.partition_target) > arguments.partition_window:
                     failures.append(f"{run}: {name}/clk at {value:.1f} ps, outside "
                                     f"{arguments.partition_target} +-{arguments.partition_window}")
+
+    lines += ["", "| SRAM clock pin | master | " + " | ".join(f"{run} ps" for run in runs) + " |",
+              "|---|---|" + "---|" * len(runs)]
+    for (name, master), values in sorted(sram_values.items()):
+        lines.append(f"| ``{name}`` | {master} | "
+                     + " | ".join(f"{values[run]:.1f}" if run in values else "-" for run in runs) + " |")
     return lines, failures
 
 
@@ -266,9 +349,15 @@ def main():
     parser.add_argument("--spefs", nargs="+", default=[], help="MODULE SPEF pairs, for timing")
     parser.add_argument("--top", default="lockhart_nlc")
     parser.add_argument("--boundary-tolerance", type=float, default=0.002, help="fF")
+    parser.add_argument("--sram-instances", type=int, help="SRAM instances of the flat design, for timing")
+    parser.add_argument("--sram-derate", nargs=2, type=float, metavar=("EARLY", "LATE"), help="for timing")
+    parser.add_argument("--sram-clock-pins", type=int, help="SRAM clock pins of the flat design, for clock")
     arguments = parser.parse_args()
-    if arguments.kind == "timing" and (arguments.accounted is None or not arguments.spefs):
-        parser.error("timing needs --accounted and --spefs")
+    if arguments.kind == "timing" and (arguments.accounted is None or not arguments.spefs
+                                       or arguments.sram_instances is None or arguments.sram_derate is None):
+        parser.error("timing needs --accounted, --spefs, --sram-instances and --sram-derate")
+    if arguments.kind == "clock" and arguments.sram_clock_pins is None:
+        parser.error("clock needs --sram-clock-pins")
     try:
         if arguments.kind == "timing":
             lines, failures = judge_timing(arguments.folder, arguments.runs, arguments)

@@ -10,12 +10,25 @@ FLAT_ACCOUNTED ?= $(ROOT)/scripts/flat/unannotated.txt
 FLAT_LEVELS := lockhart_nlc band_slice adaptation
 FLAT_NETLISTS ?= $(foreach level,$(FLAT_LEVELS),$(call orfs_results,$(level))/6_final.v)
 FLAT_SPEFS ?= $(foreach level,$(FLAT_LEVELS),$(level) $(call orfs_results,$(level))/6_final.spef)
+
+# SRAMS
+# The SRAM views are typical only, so every SRAM instance is timed with the
+# partitions' cell derate, early and late. The sessions must find exactly
+# the flat design's SRAMs and SRAM clock pins.
+FLAT_SRAM_MASTERS := $(band_slice_MACROS) $(adaptation_MACROS)
+FLAT_SRAM_DERATE := 0.90 1.10
+FLAT_SRAM_INSTANCES := 13
+FLAT_SRAM_CLOCK_PINS := 17
+FLAT_SKIP_SRAM_DERATE ?=
+
 FLAT_MACRO_LIBS := $(call macro_libs,$(band_slice_MACROS) $(adaptation_MACROS))
 flat_libs = $(if $(filter ss,$(1)),$(VIEW_SLOW_LIBS),$(VIEW_FAST_LIBS)) $(FLAT_MACRO_LIBS)
 
 # $(call flat_session,SCRIPT,TAG,CORNER,SDC)
 flat_session = FLAT_LIBS="$(call flat_libs,$(3))" FLAT_TOP=lockhart_nlc FLAT_NETLISTS="$(FLAT_NETLISTS)" \
   FLAT_SPEFS="$(FLAT_SPEFS)" FLAT_SDC=$(4) FLAT_OUT=$(FLAT_OUT) FLAT_TAG=$(2) \
+  FLAT_SRAM_MASTERS="$(FLAT_SRAM_MASTERS)" FLAT_SRAM_DERATE="$(FLAT_SRAM_DERATE)" \
+  FLAT_SKIP_SRAM_DERATE=$(FLAT_SKIP_SRAM_DERATE) \
   timeout $(FLAT_TIMEOUT) $(STA_EXE) -no_splash -threads $(FLAT_THREADS) -exit $(ROOT)/scripts/flat/$(1) > $(FLAT_OUT)/$(2).log 2>&1 \
   || { grep 'flat: FAIL' $(FLAT_OUT)/$(2).log || tail -5 $(FLAT_OUT)/$(2).log; exit 1; }
 
@@ -36,16 +49,20 @@ flat-clock-%:
 	@$(call flat_session,flat_clock.tcl,$*,$*,$(ROOT)/constraints/lockhart_nlc/func.sdc)
 
 # The timing check also judges every unannotated driver against the
-# accounted list, and each partition pin net against the SPEFs.
+# accounted list, each partition pin net against the SPEFs, and the derate
+# measured on every SRAM.
 flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
 	@$(FLAT_CHECK) --kind timing --runs $(FLAT_TIMING_RUNS) --report $(FLAT_OUT)/timing.rpt \
-	  --accounted $(FLAT_ACCOUNTED) --spefs $(FLAT_SPEFS)
+	  --accounted $(FLAT_ACCOUNTED) --spefs $(FLAT_SPEFS) \
+	  --sram-instances $(FLAT_SRAM_INSTANCES) --sram-derate $(FLAT_SRAM_DERATE)
 
 flat-clock: $(addprefix flat-clock-,$(FLAT_CLOCK_RUNS))
-	@$(FLAT_CHECK) --kind clock --runs $(FLAT_CLOCK_RUNS) --report $(FLAT_OUT)/clock.rpt
+	@$(FLAT_CHECK) --kind clock --runs $(FLAT_CLOCK_RUNS) --report $(FLAT_OUT)/clock.rpt \
+	  --sram-clock-pins $(FLAT_SRAM_CLOCK_PINS)
 
-# The flat runs must fail a missing SPEF, a summary without a section and an
-# unannotated driver that the list does not account for.
+# The flat runs must fail a missing SPEF, a summary without a section, an
+# unannotated driver that the list does not account for, an SRAM timed
+# without its derate and a lost SRAM clock pin.
 test-flat:
 	BUILD=$(BUILD) ROOT=$(ROOT) bash $(ROOT)/tests/flat/run.sh
 

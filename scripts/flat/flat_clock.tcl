@@ -20,14 +20,34 @@ proc ::rise_latency { pin } {
 }
 
 # SINKS
-# Every register and memory clock pin, midway between early and late
-# arrival.
+# Every register clock pin and every SRAM clock pin, midway between early
+# and late arrival. The SRAM pins are taken by name from their masters,
+# because all_registers leaves out the deskew lines' wclk, which has no
+# clocked output arc.
 set sinks {}
+array set listed {}
 foreach pin [all_registers -clock_pins -rise_clock clk] {
   lappend sinks [list [get_full_name $pin] [::rise_latency $pin]]
+  set listed([get_full_name $pin]) 1
 }
 if { [llength $sinks] < 1000 } {
   ::flat_fail "only [llength $sinks] clock sinks in the flat design"
+}
+
+set sram_lines {}
+set sram_design_pins 0
+foreach inst [::flat_srams] {
+  lassign [::sram_clock_pins $inst] count pins
+  incr sram_design_pins $count
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set latency [::rise_latency $pin]
+    lappend sram_lines [format "sram_clock_pin %s %s %.1f" $name [get_property $inst ref_name] $latency]
+    if { ![info exists listed($name)] } {
+      lappend sinks [list $name $latency]
+      set listed($name) 1
+    }
+  }
 }
 set sinks [lsort -real -index 1 $sinks]
 set values [lmap sink $sinks { lindex $sink 1 }]
@@ -62,6 +82,9 @@ puts $summary [format "skew_ps %.1f" [expr { $most - $least }]]
 puts $summary [format "earliest_sink %s %.1f" {*}[lindex $sinks 0]]
 puts $summary [format "latest_sink %s %.1f" {*}[lindex $sinks end]]
 puts $summary [join $partition_lines \n]
+puts $summary "sram_clock_pins_design $sram_design_pins"
+puts $summary "sram_clock_pins [llength $sram_lines]"
+puts $summary [join $sram_lines \n]
 close $summary
 
 set listing [open $out/sinks_$tag.txt w]

@@ -67,3 +67,30 @@ foreach inst [get_cells *] {
   }
 }
 puts "flat: [llength [get_cells -hierarchical *]] cells, partitions $::flat_partitions"
+
+# SRAMS
+# The SRAM instances are found as memory cells of the libraries, and their
+# masters must be exactly those of FLAT_SRAM_MASTERS, so that neither a view
+# without its memory group nor an unlisted macro drops out unseen.
+proc ::flat_srams {} {
+  set instances [get_cells -quiet -hierarchical -filter "is_memory == 1" *]
+  set found [lsort -unique [lmap inst $instances { get_property $inst ref_name }]]
+  set named [lsort -unique [::flat_env FLAT_SRAM_MASTERS]]
+  if { $found ne $named } {
+    ::flat_fail "SRAM masters in the design: {$found}, named: {$named}"
+  }
+  return $instances
+}
+
+# The clock pins of an SRAM instance are the Liberty clock pins of its
+# master, taken by name, since all_registers misses a clock pin without a
+# clocked output arc. Returns the master's count and the pins found.
+proc ::sram_clock_pins { inst } {
+  set master [get_lib_cells -of_objects $inst]
+  set names [lmap port [get_lib_pins -of_objects $master -filter "is_clock == 1"] { get_property $port name }]
+  set pins [lmap pin [get_pins -of_objects $inst] {
+    if { [get_property $pin lib_pin_name] ni $names } continue
+    set pin
+  }]
+  list [llength $names] $pins
+}

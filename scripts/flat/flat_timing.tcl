@@ -10,6 +10,59 @@ set ::clock_tree_built 1
 read_sdc [::flat_file [::flat_env FLAT_SDC] SDC]
 set_propagated_clock [all_clocks]
 
+# SRAM DERATES
+# The top's SDC gives every cell the same derate, but the SRAM views are
+# typical only, so every SRAM instance of every level gets the partitions'
+# wider cell derate here. FLAT_SKIP_SRAM_DERATE=1 leaves it out, for the
+# test that the check fails without it.
+lassign [::flat_env FLAT_SRAM_DERATE] sram_early sram_late
+set srams [::flat_srams]
+set sram_masters [get_lib_cells -of_objects $srams]
+if { ![info exists ::env(FLAT_SKIP_SRAM_DERATE)] || $::env(FLAT_SKIP_SRAM_DERATE) ne "1" } {
+  set_timing_derate -early -cell_delay $sram_early $sram_masters
+  set_timing_derate -late -cell_delay $sram_late $sram_masters
+}
+
+proc ::rise_arrivals { pin } {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if { ![regexp {\(clk \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
+    ::flat_fail "no rising arrival from clk at [get_full_name $pin]"
+  }
+  list $early $late
+}
+
+# Each instance is measured on its first loaded clock-to-output arc. The
+# timer keeps the arc delay without derates, so the derated delay between
+# the arrivals at the clock pin and the output over that delay gives the
+# factor in effect.
+set sram_lines {}
+set sram_derated 0
+foreach inst $srams {
+  set name [get_full_name $inst]
+  set edge {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    if { ![llength [get_nets -quiet -of_objects $pin]] } continue
+    set edge [lindex [get_timing_edges -to $pin] 0]
+    if { $edge ne "" } break
+  }
+  if { $edge eq "" } {
+    ::flat_fail "no clock-to-output arc on a loaded output of SRAM $name"
+  }
+  lassign [::rise_arrivals [get_property $edge from_pin]] clock_early clock_late
+  lassign [::rise_arrivals [get_property $edge to_pin]] output_early output_late
+  set arc_late [get_property $edge delay_max_rise]
+  set arc_early [get_property $edge delay_min_rise]
+  if { $arc_late <= 0 || $arc_early <= 0 } {
+    ::flat_fail "no arc delay from [get_full_name [get_property $edge from_pin]] on SRAM $name"
+  }
+  set early [expr { ($output_early - $clock_early) / $arc_early }]
+  set late [expr { ($output_late - $clock_late) / $arc_late }]
+  if { abs($early - $sram_early) <= 0.0005 && abs($late - $sram_late) <= 0.0005 } {
+    incr sram_derated
+  }
+  lappend sram_lines [format "sram_derate %s %s %.4f %.4f" $name [get_property $inst ref_name] $early $late]
+}
+
 # PATHS
 # The report must hold paths of both checks, or the run fails. The paths
 # through the partition pins get a report of their own, because the worst
@@ -131,5 +184,8 @@ puts $summary "unannotated_drivers $unannotated"
 puts $summary "partially_annotated_drivers $partial"
 puts $summary [format "boundary_setup_wns_ps %.1f" $boundary_slack(max)]
 puts $summary [format "boundary_hold_wns_ps %.1f" $boundary_slack(min)]
+puts $summary "sram_instances [llength $srams]"
+puts $summary "sram_derated_instances $sram_derated"
+puts $summary [join $sram_lines \n]
 close $summary
 puts "flat: wrote $out/summary_$tag.txt"

@@ -24,8 +24,8 @@ expect_failure() {
 }
 
 # SMALL INPUTS
-# One slice with its deskew line, one register in the slice and one at the
-# top, timed at SS and FF in the functional mode.
+# One slice with its deskew line and its two clock pins, one register in the
+# slice and one at the top, timed at SS and FF in the functional mode.
 good=$out/good
 mkdir -p "$good"
 cat > "$good/band_slice.toml" <<'EOF'
@@ -49,8 +49,9 @@ scaled() {
 write_corner() {
   local corner=$1 scale=$2
   {
-    printf 'run band_slice %s func\nperiod_ps 1000.0\nregisters 2\nmean_clock_ps 190.0\n' "$corner"
+    printf 'run band_slice %s func\nperiod_ps 1000.0\nclock_sinks 3\nmean_clock_ps 190.0\nsram_clock_pins 2\n' "$corner"
     printf 'memory u_deskew.u_line.u_mem/rclk fakeregfile_32x46\n'
+    printf 'memory u_deskew.u_line.u_mem/wclk fakeregfile_32x46\n'
     printf 'input band_in_data[0] max %s u_deskew.in_data_q[0]/D\n' "$(scaled 295.8 "$scale")"
     printf 'input band_in_data[0] min %s u_deskew.in_data_q[0]/D\n' "$(scaled -174.6 "$scale")"
     printf 'input cfg_in_enable max %s enable_q/D\n' "$(scaled 242.8 "$scale")"
@@ -59,19 +60,23 @@ write_corner() {
     printf 'output est_out_fold[0] min %s estimate_q[0]/QN\n' "$(scaled 72.6 "$scale")"
     printf 'end\n'
   } > "$good/ports_band_slice-$corner-func.txt"
-  printf 'run clock_%s\nsinks 3\npartition_ps u_slice0 %s\n' "$corner" "$(scaled 290.0 "$scale")" \
-    > "$good/summary_clock_$corner.txt"
-  printf 'u_slice0/u_deskew.u_line.u_mem/rclk %s\nu_slice0/data_q/CLK %s\ntop_q/CLK %s\n' \
-    "$(scaled 481.2 "$scale")" "$(scaled 478.0 "$scale")" "$(scaled 480.0 "$scale")" \
-    > "$good/sinks_$corner.txt"
+  printf 'run clock_%s\nsinks 4\npartition_ps u_slice0 %s\nsram_clock_pins_design 2\n' "$corner" \
+    "$(scaled 290.0 "$scale")" > "$good/summary_clock_$corner.txt"
+  printf 'u_slice0/u_deskew.u_line.u_mem/rclk %s\nu_slice0/u_deskew.u_line.u_mem/wclk %s\n' \
+    "$(scaled 481.2 "$scale")" "$(scaled 481.8 "$scale")" > "$good/sinks_$corner.txt"
+  printf 'u_slice0/data_q/CLK %s\ntop_q/CLK %s\n' "$(scaled 478.0 "$scale")" "$(scaled 480.0 "$scale")" \
+    >> "$good/sinks_$corner.txt"
 }
 write_corner ss 1.0
 write_corner ff 0.6
 
-# $1 folder
+# $1 folder, then more options
 report() {
-  python3 "$root/scripts/budgets/budget_report.py" --levels "band_slice=$1/band_slice.toml" \
-    --sessions "$1" --flat "$1" --top-netlist "$1/top.v" --modes func --report "$1/budgets.rpt"
+  local folder=$1
+  shift
+  python3 "$root/scripts/budgets/budget_report.py" --levels "band_slice=$folder/band_slice.toml" \
+    --sessions "$folder" --flat "$folder" --top-netlist "$folder/top.v" --modes func --sram-clock-pins 2 \
+    --report "$folder/budgets.rpt" "$@"
 }
 
 if report "$good" > "$out/good.log" 2>&1 && grep -q '^PASS budgets' "$good/budgets.rpt"; then
@@ -123,10 +128,35 @@ doctor cut_listing ports_band_slice-ss-func.txt '/^end$/d'
 expect_failure cut_listing "FAIL .*ports_band_slice-ss-func.txt stops before its end line" report "$out/cut_listing"
 
 doctor bad_sink sinks_ff.txt 's|^top_q/CLK .*|top_q/CLK late|'
-expect_failure bad_sink "FAIL .*sinks_ff.txt:3: cannot parse" report "$out/bad_sink"
+expect_failure bad_sink "FAIL .*sinks_ff.txt:4: cannot parse" report "$out/bad_sink"
 
-doctor lost_sink sinks_ss.txt '/u_mem/d'
-expect_failure lost_sink "FAIL .*sinks_ss.txt lists 2 sinks, the summary counts 3" report "$out/lost_sink"
+doctor lost_sink sinks_ss.txt '/u_mem\/rclk/d'
+expect_failure lost_sink "FAIL .*sinks_ss.txt lists 3 sinks, the summary counts 4" report "$out/lost_sink"
+
+# SRAM CLOCK PINS
+# The write clock of the deskew line lost from the flat sinks, with the
+# sink count made to agree.
+doctor lost_sram_pin sinks_ss.txt '/u_mem\/wclk/d'
+sed -i 's|^sinks 4|sinks 3|' "$out/lost_sram_pin/summary_clock_ss.txt"
+expect_failure lost_sram_pin "FAIL clock: 1 SRAM clock pins found in sinks_ss.txt, the SRAM masters give 2" \
+  report "$out/lost_sram_pin"
+
+# The write clock left out of both corners' port listings, as all_registers
+# leaves it out.
+doctor unlisted_sram_pin ports_band_slice-ss-func.txt '/u_mem\/wclk/d'
+sed -i '/u_mem\/wclk/d' "$out/unlisted_sram_pin/ports_band_slice-ff-func.txt"
+expect_failure unlisted_sram_pin \
+  "FAIL band_slice-ss-func: 1 SRAM clock pins listed, the SRAM masters of band_slice give 2" report "$out/unlisted_sram_pin"
+
+# A flat clock run that counts other SRAM clock pins than the port sessions.
+doctor flat_sram_count summary_clock_ss.txt 's|^sram_clock_pins_design 2|sram_clock_pins_design 1|'
+expect_failure flat_sram_count "FAIL clock: summary_clock_ss.txt counts 1 SRAM clock pins, the port sessions 2" \
+  report "$out/flat_sram_count"
+
+# A design count that differs from the flat design's.
+doctor sram_count
+expect_failure sram_count "FAIL clock: the SRAM masters give 2 clock pins, the flat design holds 3" \
+  report "$out/sram_count" --sram-clock-pins 3
 
 # SESSIONS
 # Partition layouts that are not there stop every port session, and the

@@ -32,9 +32,20 @@ expect_failure missing_spef "flat: FAIL SPEF .*none.spef is missing" "$out/missi
 expect_failure missing_netlist "flat: FAIL netlist .*none.v is missing" "$out/missing_netlist.log" \
   make -C "$root" --no-print-directory flat-clock-ss FLAT_OUT="$out/missing_netlist" FLAT_NETLISTS="$out/none.v"
 
+# SRAM DERATE
+# A flat run with the SRAM derate step left out must fail its check.
+expect_failure sram_derate_off "FAIL ss_func: 0 of 13 SRAM instances timed with the SRAM derate" \
+  "$out/sram_derate_off.log" make -C "$root" --no-print-directory flat-timing FLAT_TIMING_RUNS=ss_func \
+  FLAT_OUT="$out/sram_derate_off" FLAT_SKIP_SRAM_DERATE=1
+
+# A named SRAM list without the deskew line's master.
+expect_failure sram_masters "flat: FAIL SRAM masters in the design: .*fakeregfile_32x46.*, named:" \
+  "$out/sram_masters.log" make -C "$root" --no-print-directory flat-clock-ss FLAT_OUT="$out/sram_masters" \
+  FLAT_SRAM_MASTERS="fakeram_256x64 fakeram_256x128 fakeram7_64x28"
+
 # SMALL TIMING INPUTS
-# One partition pin net of 2 fF at the top and 3 fF in the slice, and one
-# unused full adder output on the accounted list.
+# One partition pin net of 2 fF at the top and 3 fF in the slice, one
+# unused full adder output on the accounted list, and two SRAMs.
 fixture=$out/fixture
 mkdir -p "$fixture"
 printf '*SPEF "ieee 1481-1999"\n*C_UNIT 1 PF\n*NAME_MAP\n*1 net_a\n*D_NET *1 0.002\n*CONN\n*I u_slice0:est_out_fold[0] O\n*END\n' \
@@ -52,6 +63,10 @@ write_run() {
   printf 'hold_tns_ps 0.0\nhold_failing_ends 0\nunannotated_drivers %s\npartially_annotated_drivers %s\n' \
     "$unannotated" "$partial" >> "$folder/summary_ss_func.txt"
   printf 'boundary_setup_wns_ps 400.0\nboundary_hold_wns_ps 40.0\n' >> "$folder/summary_ss_func.txt"
+  printf 'sram_instances 2\nsram_derated_instances 2\n' >> "$folder/summary_ss_func.txt"
+  printf 'sram_derate u_slice0/u_deskew.u_line.u_mem fakeregfile_32x46 0.9000 1.1000\n' >> "$folder/summary_ss_func.txt"
+  printf 'sram_derate u_adapt/u_capture.u_resid_bank.u_mem fakeram_256x128 0.9000 1.1000\n' \
+    >> "$folder/summary_ss_func.txt"
   printf '%s\n' "$@" > "$folder/annotation_ss_func.txt"
 }
 
@@ -59,7 +74,8 @@ check_timing() {
   local folder=$1
   shift
   python3 "$root/scripts/flat/check_flat.py" --kind timing --folder "$folder" --runs ss_func \
-    --report "$folder/timing.rpt" --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef" "$@"
+    --report "$folder/timing.rpt" --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef" \
+    --sram-instances 2 --sram-derate 0.90 1.10 "$@"
 }
 
 unused="unannotated u_slice0/_27009_/CON FAx1_ASAP7_75t_R 0 u_slice0/_02558_"
@@ -84,7 +100,7 @@ printf 'run ss_func\nsetup_wns_ps ten\n' > "$out/sections/summary_ss_shift.txt"
 expect_failure unparsed_line "cannot parse 'setup_wns_ps ten'" "$out/unparsed_line.log" \
   python3 "$root/scripts/flat/check_flat.py" --kind timing --folder "$out/sections" --runs ss_shift \
   --report "$out/sections/timing.rpt" --accounted "$fixture/accounted.txt" \
-  --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef"
+  --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef" --sram-instances 2 --sram-derate 0.90 1.10
 
 # ANNOTATION
 # A register output without parasitics that the list does not name.
@@ -120,15 +136,99 @@ write_run "$out/half_net" 1 0 "$unused" "boundary u_slice0/est_out_fold[0] band_
 expect_failure half_net "net net_a of u_slice0/est_out_fold\[0\] has 2.000 fF of wire, its D_NETs 5.000 fF" \
   "$out/half_net.log" check_timing "$out/half_net" --accounted "$fixture/accounted.txt"
 
+# SRAMS IN THE TIMING SUMMARY
+# A summary without the SRAM counts, one that measured only one of its two
+# SRAMs, and one whose SRAM was timed with the SDC's derate alone.
+write_run "$out/no_sram_count" 1 0 "$unused" "$pin_net"
+sed -i '/^sram_/d' "$out/no_sram_count/summary_ss_func.txt"
+expect_failure no_sram_count "has no sram_instances, sram_derated_instances" "$out/no_sram_count.log" \
+  check_timing "$out/no_sram_count" --accounted "$fixture/accounted.txt"
+
+write_run "$out/short_sram_count" 1 0 "$unused" "$pin_net"
+sed -i -e '/^sram_derate u_adapt/d' -e 's/^sram_derated_instances 2/sram_derated_instances 1/' \
+  "$out/short_sram_count/summary_ss_func.txt"
+expect_failure short_sram_count "FAIL ss_func: 1 of 2 SRAM instances timed with the SRAM derate" \
+  "$out/short_sram_count.log" check_timing "$out/short_sram_count" --accounted "$fixture/accounted.txt"
+
+write_run "$out/sdc_derate_only" 1 0 "$unused" "$pin_net"
+sed -i -e 's/^\(sram_derate u_adapt.*\) 0.9000 1.1000/\1 0.9500 1.0500/' \
+  -e 's/^sram_derated_instances 2/sram_derated_instances 1/' "$out/sdc_derate_only/summary_ss_func.txt"
+expect_failure sdc_derate_only \
+  "SRAM u_adapt/u_capture.u_resid_bank.u_mem (fakeram_256x128) timed with early 0.9500 and late 1.0500" \
+  "$out/sdc_derate_only.log" check_timing "$out/sdc_derate_only" --accounted "$fixture/accounted.txt"
+
+# A session count that its own measurements do not bear out.
+write_run "$out/derated_count" 1 0 "$unused" "$pin_net"
+sed -i 's/^\(sram_derate u_adapt.*\) 0.9000 1.1000/\1 0.9500 1.0500/' "$out/derated_count/summary_ss_func.txt"
+expect_failure derated_count "FAIL ss_func: the session counts 2 SRAMs derated, its measurements give 1" \
+  "$out/derated_count.log" check_timing "$out/derated_count" --accounted "$fixture/accounted.txt"
+
+# CLOCK SUMMARIES
+# One slice with both clock pins of its deskew line, one register in it
+# and one at the top.
+# $1 folder, $2 corner, $3 u_slice3/clk latency
+write_clock() {
+  local folder=$1 corner=$2 slice3=$3
+  local summary=$folder/summary_clock_$corner.txt
+  mkdir -p "$folder"
+  printf 'run clock_%s\nsinks 4\ninsertion_min_ps 478.0\ninsertion_mean_ps 480.8\ninsertion_max_ps 483.0\n' \
+    "$corner" > "$summary"
+  printf 'skew_ps 5.0\nearliest_sink u_slice0/data_q/CLK 478.0\nlatest_sink u_slice0/u_deskew.u_line.u_mem/wclk 483.0\n' \
+    >> "$summary"
+  for pin in u_adapt:290 u_slice0:290 u_slice1:290 u_slice2:290 u_slice3:$slice3; do
+    echo "partition_ps ${pin%%:*} ${pin##*:}" >> "$summary"
+  done
+  printf 'sram_clock_pins_design 2\nsram_clock_pins 2\n' >> "$summary"
+  printf 'sram_clock_pin u_slice0/u_deskew.u_line.u_mem/rclk fakeregfile_32x46 482.0\n' >> "$summary"
+  printf 'sram_clock_pin u_slice0/u_deskew.u_line.u_mem/wclk fakeregfile_32x46 483.0\n' >> "$summary"
+  printf '%s\n' "u_slice0/u_deskew.u_line.u_mem/rclk 482.0" "u_slice0/u_deskew.u_line.u_mem/wclk 483.0" \
+    "u_slice0/data_q/CLK 478.0" "top_q/CLK 480.0" > "$folder/sinks_$corner.txt"
+}
+
+check_clock() {
+  python3 "$root/scripts/flat/check_flat.py" --kind clock --folder "$1" --runs ss --report "$1/clock.rpt" \
+    --sram-clock-pins 2
+}
+
+write_clock "$out/clock_good" ss 290
+if check_clock "$out/clock_good" > "$out/clock_good.log" 2>&1; then
+  echo "clock_good: passes as it should"
+  passed=$((passed + 1))
+else
+  echo "clock_good: failed a good input, see $out/clock_good.log"
+  failed=$((failed + 1))
+fi
+
 # A partition clock pin outside its window at SS.
-printf 'run clock_ss\nsinks 1000\ninsertion_min_ps 450\ninsertion_mean_ps 480\ninsertion_max_ps 520\nskew_ps 70\n' \
-  > "$out/sections/summary_clock_ss.txt"
-for pin in u_adapt:290 u_slice0:290 u_slice1:290 u_slice2:290 u_slice3:250; do
-  echo "partition_ps ${pin%%:*} ${pin##*:}" >> "$out/sections/summary_clock_ss.txt"
-done
+write_clock "$out/partition_window" ss 250
 expect_failure partition_window "FAIL ss: u_slice3/clk at 250.0 ps" "$out/partition_window.log" \
-  python3 "$root/scripts/flat/check_flat.py" --kind clock --folder "$out/sections" --runs ss \
-  --report "$out/sections/clock.rpt"
+  check_clock "$out/partition_window"
+
+# The write clock of the deskew line lost, as all_registers loses it.
+write_clock "$out/lost_sram_pin" ss 290
+sed -i -e '/^sram_clock_pin .*wclk/d' -e 's/^sram_clock_pins 2/sram_clock_pins 1/' \
+  "$out/lost_sram_pin/summary_clock_ss.txt"
+expect_failure lost_sram_pin "FAIL ss: 1 SRAM clock pins found, the SRAM masters give 2" "$out/lost_sram_pin.log" \
+  check_clock "$out/lost_sram_pin"
+
+# An SRAM clock pin that the sinks, and so insertion and skew, leave out.
+write_clock "$out/sram_pin_not_sink" ss 290
+sed -i '/wclk/d' "$out/sram_pin_not_sink/sinks_ss.txt"
+sed -i 's/^sinks 4/sinks 3/' "$out/sram_pin_not_sink/summary_clock_ss.txt"
+expect_failure sram_pin_not_sink "SRAM clock pin u_slice0/u_deskew.u_line.u_mem/wclk (fakeregfile_32x46) is not among the sinks" \
+  "$out/sram_pin_not_sink.log" check_clock "$out/sram_pin_not_sink"
+
+# An insertion delay that the sinks listing does not give.
+write_clock "$out/insertion" ss 290
+sed -i 's/^insertion_max_ps 483.0/insertion_max_ps 490.0/' "$out/insertion/summary_clock_ss.txt"
+expect_failure insertion "FAIL ss: insertion_max_ps 490.0, the sinks listing gives 483.0" "$out/insertion.log" \
+  check_clock "$out/insertion"
+
+# A design count that differs from the flat design's.
+write_clock "$out/sram_count" ss 290
+sed -i -e 's/^sram_clock_pins_design 2/sram_clock_pins_design 1/' "$out/sram_count/summary_clock_ss.txt"
+expect_failure sram_count "FAIL ss: the SRAM masters give 1 clock pins, the flat design holds 2" "$out/sram_count.log" \
+  check_clock "$out/sram_count"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
