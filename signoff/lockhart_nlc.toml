@@ -64,9 +64,13 @@ reason = "rst_n enters the two-stage reset synchronizer and nothing else; the sh
 # outputs no timing arc.
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.basis_out_data"]
-to = ["basis_forward_data"]
-reason = "basis_out_data[15] and [31] are the squares' sign bits, constant low (Lockhart-NLC interface, Terms)"
+from = ["u_slice0.basis_out_data[15]", "u_slice0.basis_out_data[31]",
+  "u_slice1.basis_out_data[15]", "u_slice1.basis_out_data[31]",
+  "u_slice2.basis_out_data[15]", "u_slice2.basis_out_data[31]",
+  "u_slice3.basis_out_data[15]", "u_slice3.basis_out_data[31]"]
+to = ["basis_forward_data[15]", "basis_forward_data[31]", "basis_forward_data[79]", "basis_forward_data[95]",
+  "basis_forward_data[143]", "basis_forward_data[159]", "basis_forward_data[207]", "basis_forward_data[223]"]
+reason = "basis_out_data[15] and [31] of each slice are the squares' sign bits, constant low (Lockhart-NLC interface, Terms)"
 
 [files]
 synth = "build/lockhart_nlc/synth/netlist.v"
