@@ -54,6 +54,7 @@ export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/common/route_report.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/common/route_gate.tcl
 export ROUTE_GATE_SETUP_PS ?= 20
 export ROUTE_GATE_HOLD_PS ?= 5
+export ROUTE_GATE_OVERFLOW ?= 0
 
 # ROUTED ECO
 # Ends under the floor get hold buffers up to the margin, in picoseconds.

@@ -29,4 +29,32 @@ foreach {name floor} $floors {
     error "route_gate: $name is [dict get $figures $name], under $floor"
   }
 }
-utl::info FLW 921 "route_gate: global routes pass, setup [dict get $figures setup_wns_slow_ps] ps, hold [dict get $figures hold_wns_fast_ps] ps"
+
+# OVERFLOW
+# The global router's own log gives the overflow, in tracks over the adjusted
+# capacity, as the last figure of the Total row of its final congestion
+# report.
+set log $::env(LOG_DIR)/5_1_grt.log
+if {![file exists $log]} {
+  error "route_gate: no $log"
+}
+set file [open $log]
+set lines [split [read $file] \n]
+close $file
+set report [lsearch -all -regexp $lines {Final congestion report}]
+if {![llength $report]} {
+  error "route_gate: no final congestion report in $log"
+}
+set overflow ""
+foreach line [lrange $lines [lindex $report end] end] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} {
+    break
+  }
+}
+if {$overflow eq ""} {
+  error "route_gate: no Total row after the final congestion report in $log"
+}
+if {$overflow > $::env(ROUTE_GATE_OVERFLOW)} {
+  error "route_gate: global routes end $overflow tracks over capacity, more than $::env(ROUTE_GATE_OVERFLOW)"
+}
+utl::info FLW 921 "route_gate: global routes pass, setup [dict get $figures setup_wns_slow_ps] ps, hold [dict get $figures hold_wns_fast_ps] ps, overflow $overflow"
