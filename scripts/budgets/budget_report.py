@@ -345,6 +345,136 @@ def judge_clock(arguments, memories, design_pins, failures):
     return tables
 
 
+# PARTITION INPUTS IN THE FLAT DESIGN
+
+def read_flat_inputs(path, corner, mode):
+    if not path.is_file():
+        raise InputError(f"{path} is missing, so its flat session failed or did not run")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise InputError(f"{path} stops before its end line")
+    run = None
+    partitions = {}
+    pins = defaultdict(dict)
+    for number, line in enumerate(lines[:-1], 1):
+        words = line.split()
+        try:
+            if words[0] == "run" and len(words) == 4:
+                run = words[1:]
+            elif words[0] == "partition" and len(words) == 5:
+                partitions[words[1]] = (words[2], int(words[3]), float(words[4]))
+            elif words[0] == "clock_pin" and len(words) == 3:
+                pass
+            elif words[0] == "input" and len(words) == 7:
+                pins[words[1]][words[2]] = (number_or_none(words[3]), words[4], number_or_none(words[5]), words[6])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise InputError(f"{path}:{number}: cannot parse '{line}'")
+    if run is None or run[1:] != [corner, mode]:
+        raise InputError(f"{path} holds no {mode} run at {corner}")
+    strays = sorted(set(pins) - set(partitions))
+    if strays:
+        raise InputError(f"{path} lists pins of {', '.join(strays)} without their partition line")
+    return partitions, pins
+
+
+def margin_text(value):
+    return "-" if value is None else f"{value:+.1f}"
+
+
+def judge_flat_inputs(arguments, failures):
+    mode = arguments.input_mode
+    late_corner, early_corner = arguments.input_corners
+    found = {corner: read_flat_inputs(arguments.sessions / f"inputs_{corner}.txt", corner, mode)
+             for corner in (late_corner, early_corner)}
+    instances = read_instances(arguments.top_netlist, [level for level, _ in arguments.levels])
+    budgets = {level: read_budgets(Path(settings)) for level, settings in arguments.levels}
+    for corner, (partitions, pins) in found.items():
+        path = arguments.sessions / f"inputs_{corner}.txt"
+        if set(partitions) != set(instances):
+            raise InputError(f"{path.name} lists the partitions {', '.join(sorted(partitions))}, "
+                             f"the top holds {', '.join(sorted(instances))}")
+        for instance, level in instances.items():
+            if partitions[instance][0] != level:
+                raise InputError(f"{path.name} gives {instance} as {partitions[instance][0]}, the top as {level}")
+
+    def shifted(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.shift_ports)
+
+    tables = {"means": [], "rows": [], "untimed": []}
+    for instance in sorted(instances):
+        level = instances[instance]
+        entries = budgets[level]
+        late_pins = found[late_corner][1][instance]
+        early_pins = found[early_corner][1][instance]
+        if set(late_pins) != set(early_pins):
+            raise InputError(f"inputs_{late_corner}.txt and inputs_{early_corner}.txt list other pins of {instance}")
+        tables["means"].append([f"``{instance}``", level, str(found[late_corner][0][instance][1])]
+                               + [f"{found[corner][0][instance][2]:.1f}" for corner in (late_corner, early_corner)])
+
+        # Each pin belongs to the first named entry that it matches, and to
+        # "*" when it matches none. Its budget is resolved over every entry.
+        named = [entry["name"] for entry in entries if "input_ns" in entry and entry["name"] != "*"
+                 and mode in entry.get("modes", [mode]) and not shifted(entry["name"])]
+        members = defaultdict(list)
+        for port in sorted(late_pins):
+            if shifted(port):
+                continue
+            budget = port_budget(entries, port, "input", mode)
+            if budget is None:
+                raise InputError(f"{port} of {level} has no input budget for {mode}")
+            group = next((name for name in named if fnmatch.fnmatchcase(port, name)), "*")
+            members[group].append((port, budget))
+
+        for group in named + (["*"] if "*" in members else []):
+            label = f"``{group}``"
+            if not members[group]:
+                failures.append(f"inputs: {instance} has no input pin for {group}")
+                tables["rows"].append([f"``{instance}``", label, "0/0"] + ["-"] * 8 + ["FAIL"])
+                continue
+            latest = [(late_pins[port][0], port, late_pins[port][1], budget) for port, budget in members[group]
+                      if late_pins[port][0] is not None]
+            earliest = [(early_pins[port][2], port, early_pins[port][3], budget) for port, budget in members[group]
+                        if early_pins[port][2] is not None]
+            for port, _ in members[group]:
+                missing = [corner.upper() for corner, pins, index in ((late_corner, late_pins, 0),
+                                                                       (early_corner, early_pins, 2))
+                           if pins[port][index] is None]
+                if missing:
+                    source = early_pins[port][3]
+                    tables["untimed"].append(f"{instance}/{port} at {' and '.join(missing)}, driven by {source}")
+            ok = True
+            for corner, items in ((late_corner, latest), (early_corner, earliest)):
+                if not items:
+                    ok = False
+                    failures.append(f"inputs: {instance} {group} has no pin with an arrival at {corner.upper()}")
+
+            # The worst pin is the one with the least margin to its own budget.
+            worst_late = min(latest, key=lambda item: item[3][1] - item[0], default=None)
+            worst_early = min(earliest, key=lambda item: item[0] - item[3][0], default=None)
+            late_margin = None if worst_late is None else worst_late[3][1] - worst_late[0]
+            early_margin = None if worst_early is None else worst_early[0] - worst_early[3][0]
+            if late_margin is not None and late_margin < 0:
+                ok = False
+                failures.append(f"inputs: {instance}/{worst_late[1]} arrives at {worst_late[0]:.1f} ps at "
+                                f"{late_corner.upper()}, budget {worst_late[3][1]:.0f} ps ({group})")
+            if early_margin is not None and early_margin < 0:
+                ok = False
+                failures.append(f"inputs: {instance}/{worst_early[1]} arrives from {worst_early[0]:+.1f} ps at "
+                                f"{early_corner.upper()}, budget {worst_early[3][0]:+.0f} ps ({group})")
+            timed = sum(1 for port, _ in members[group]
+                        if late_pins[port][0] is not None and early_pins[port][2] is not None)
+            tables["rows"].append([
+                f"``{instance}``", label, f"{timed}/{len(members[group])}",
+                "-" if worst_late is None else f"{worst_late[3][1]:.0f}", figure_text(worst_late),
+                margin_text(late_margin), "-" if worst_late is None else f"{worst_late[1]} ({worst_late[2]})",
+                "-" if worst_early is None else f"{worst_early[3][0]:+.0f}", figure_text(worst_early, sign=True),
+                margin_text(early_margin), "-" if worst_early is None else f"{worst_early[1]} ({worst_early[2]})",
+                "ok" if ok else "FAIL"])
+    return tables
+
+
 # REPORT
 
 def table(header, rows):
@@ -365,6 +495,11 @@ def main():
     parser.add_argument("--partition-tree", nargs=2, type=float, default=[190.0, 20.0], metavar=("TARGET", "WINDOW"))
     parser.add_argument("--top-registers", nargs=2, type=float, default=[480.0, 35.0], metavar=("TARGET", "WINDOW"))
     parser.add_argument("--sram-clock-pins", type=int, required=True, help="SRAM clock pins of the flat design")
+    parser.add_argument("--input-corners", nargs=2, default=["ss", "ff"], metavar=("LATE", "EARLY"),
+                        help="corners of the latest and of the earliest arrival at the partition inputs")
+    parser.add_argument("--input-mode", default="func", help="mode of the flat input sessions")
+    parser.add_argument("--shift-ports", nargs="*", default=["scan_*"],
+                        help="ports that are timed only in the shift mode, left out of the flat inputs")
     parser.add_argument("--report", type=Path, required=True)
     arguments = parser.parse_args()
     arguments.levels = [tuple(pair.split("=", 1)) for pair in arguments.levels]
@@ -372,12 +507,16 @@ def main():
         parser.error("--levels takes LEVEL=SETTINGS pairs")
     if arguments.clock_corner not in arguments.corners:
         parser.error("--clock-corner must be one of --corners")
+    if any(corner not in arguments.corners for corner in arguments.input_corners):
+        parser.error("--input-corners must be two of --corners")
 
     failures = []
     lines = ["Lockhart-NLC timing budgets", "",
              f"Port figures: {arguments.sessions}, each partition's routed netlist and extraction "
              "under its sign-off SDC, with derates and without clock uncertainty",
-             f"Clock figures: {arguments.flat}, the flat clock run, without derates", ""]
+             f"Clock figures: {arguments.flat}, the flat clock run, without derates",
+             f"Flat input figures: {arguments.sessions}, the flat design under the top's {arguments.input_mode} "
+             "SDC, with derates", ""]
     try:
         ports, memories, design_pins = judge_ports(arguments, failures)
         clocks = judge_clock(arguments, memories, design_pins, failures)
@@ -407,6 +546,28 @@ def main():
         lines += table(["partition", "sinks", f"budget at {judged}"] + corners + [""], clocks["trees"])
         lines += ["", f"TOP REGISTERS, ps from the top's clk pin, min / mean / max, judged at {judged}", ""]
         lines += table(["registers", f"budget at {judged}"] + corners + [""], clocks["top"])
+
+    try:
+        inputs = judge_flat_inputs(arguments, failures)
+    except InputError as error:
+        failures.append(str(error))
+    else:
+        late, early = (corner.upper() for corner in arguments.input_corners)
+        lines += ["", "PARTITION INPUTS IN THE FLAT DESIGN",
+                  f"What the top delivers to each partition's input pins in the {arguments.input_mode} mode, "
+                  "in ps after the mean clock arrival at that instance's rising-edge registers (SRAMs and clock gates left "
+                  "out), midway between early and late. The latest arrival is taken at the first cells inside the "
+                  "partition, which adds their short wire, and the earliest at the driver, which leaves out the wire "
+                  "to the pin, so both err on the safe side. "
+                  f"The scan ports ({', '.join(arguments.shift_ports)}) are left out, because they are timed in the "
+                  "shift mode.", ""]
+        lines += table(["instance", "level", "registers", f"mean clock arrival {late}", f"mean clock arrival {early}"],
+                       inputs["means"])
+        lines += [""]
+        lines += table(["instance", "ports", "timed", "max budget", f"latest at {late}", "margin", "pin (first cell)",
+                        "min budget", f"earliest at {early}", "margin", "pin (driver)", ""], inputs["rows"])
+        if inputs["untimed"]:
+            lines += ["", "Pins without an arrival:", ""] + [f"- {item}" for item in inputs["untimed"]]
 
     lines += [""] + [f"FAIL {failure}" for failure in failures]
     lines.append(f"{'FAIL' if failures else 'PASS'} budgets")

@@ -20,6 +20,7 @@ BUDGET_TOP_REGISTERS := 480 35
 
 # Set BUDGET_FLAT_SESSIONS empty to read a flat clock run already in FLAT_OUT.
 BUDGET_FLAT_SESSIONS ?= $(addprefix flat-clock-,$(BUDGET_CORNERS))
+BUDGET_INPUT_SESSIONS := $(addprefix budget-inputs-,$(BUDGET_CORNERS))
 BUDGET_PORT_SESSIONS := $(foreach level,$(BUDGET_LEVELS),$(foreach corner,$(BUDGET_CORNERS), \
   $(foreach mode,$(BUDGET_MODES),budget-ports-$(level)-$(corner)-$(mode))))
 
@@ -27,6 +28,11 @@ BUDGET_PORT_SESSIONS := $(foreach level,$(BUDGET_LEVELS),$(foreach corner,$(BUDG
 # budget-ports-LEVEL-CORNER-MODE. Each session starts without its old
 # listing, and writes the new one only at its end.
 budget_part = $(word $(1),$(subst -, ,$*))
+
+# $(call budget_status,SESSION,LOG), right after the timer's command
+budget_status = status=$$?; \
+	if [ $$status -eq 124 ]; then echo "budgets: FAIL session $(1) timed out after $(BUDGET_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then grep 'FAIL' $(2) || tail -5 $(2); exit 1; fi
 
 budget-ports-%:
 	@mkdir -p $(BUDGET_OUT)
@@ -41,32 +47,46 @@ budget-ports-%:
 	BUDGET_OUT=$(BUDGET_OUT)/ports_$*.txt \
 	timeout $(BUDGET_TIMEOUT) $(TIMER_EXE) -no_splash -threads $(BUDGET_THREADS) -exit \
 	  $(ROOT)/scripts/budgets/port_budgets.tcl > $(BUDGET_OUT)/ports_$*.log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 124 ]; then echo "budgets: FAIL session $* timed out after $(BUDGET_TIMEOUT) s"; exit 1; fi; \
-	if [ $$status -ne 0 ]; then grep 'FAIL' $(BUDGET_OUT)/ports_$*.log || tail -5 $(BUDGET_OUT)/ports_$*.log; exit 1; fi
+	$(call budget_status,$*,$(BUDGET_OUT)/ports_$*.log)
+
+# FLAT INPUT SESSIONS
+# budget-inputs-CORNER times the flat design under the top's functional SDC
+# and lists the arrivals at every partition input pin.
+budget-inputs-%:
+	@mkdir -p $(BUDGET_OUT)
+	@rm -f $(BUDGET_OUT)/inputs_$*.txt
+	@FLAT_LIBS="$(call flat_libs,$*)" FLAT_TOP=lockhart_nlc FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+	FLAT_SPEFS="$(FLAT_SPEFS)" FLAT_SRAM_MASTERS="$(FLAT_SRAM_MASTERS)" FLAT_SRAM_DERATE="$(FLAT_SRAM_DERATE)" \
+	FLAT_SDC=$(ROOT)/constraints/lockhart_nlc/func.sdc BUDGET_TAG="$* func" BUDGET_OUT=$(BUDGET_OUT)/inputs_$*.txt \
+	timeout $(BUDGET_TIMEOUT) $(TIMER_EXE) -no_splash -threads $(BUDGET_THREADS) -exit \
+	  $(ROOT)/scripts/budgets/flat_inputs.tcl > $(BUDGET_OUT)/inputs_$*.log 2>&1; \
+	$(call budget_status,inputs-$*,$(BUDGET_OUT)/inputs_$*.log)
 
 # REPORT
 # The sessions run with -k, so the report is written even when one of them
-# fails, and names the listing that it lacks.
+# fails, and names the listing that it lacks. The flat input listings are
+# judged with the latest arrival at SS and the earliest at FF.
 BUDGET_REPORT = $(PYTHON) $(ROOT)/scripts/budgets/budget_report.py \
   --levels $(foreach level,$(BUDGET_LEVELS),$(level)=$(ROOT)/signoff/$(level).toml) \
   --sessions $(BUDGET_OUT) --flat $(FLAT_OUT) \
   --top-netlist $(call orfs_results,lockhart_nlc)/6_final.v \
   --corners $(BUDGET_CORNERS) --modes $(BUDGET_MODES) --clock-corner ss \
   --partition-pin $(BUDGET_PARTITION_PIN) --partition-tree $(BUDGET_PARTITION_TREE) \
-  --top-registers $(BUDGET_TOP_REGISTERS) --sram-clock-pins $(FLAT_SRAM_CLOCK_PINS)
+  --top-registers $(BUDGET_TOP_REGISTERS) --sram-clock-pins $(FLAT_SRAM_CLOCK_PINS) \
+  --input-corners ss ff --input-mode func --shift-ports $(foreach pattern,$(BUDGET_SHIFT_PORTS),'$(pattern)')
 
 budgets:
 	@mkdir -p $(BUDGET_OUT)
-	@$(MAKE) --no-print-directory -k -j $(BUDGET_JOBS) $(BUDGET_FLAT_SESSIONS) $(BUDGET_PORT_SESSIONS); \
+	@$(MAKE) --no-print-directory -k -j $(BUDGET_JOBS) $(BUDGET_FLAT_SESSIONS) $(BUDGET_INPUT_SESSIONS) \
+	  $(BUDGET_PORT_SESSIONS); \
 	sessions=$$?; \
 	$(BUDGET_REPORT) --report $(BUDGET_OUT)/budgets.rpt; \
 	report=$$?; \
 	if [ $$sessions -ne 0 ]; then echo "FAIL budgets: a timing session failed, see $(BUDGET_OUT) and $(FLAT_OUT)"; exit 1; fi; \
 	exit $$report
 
-# The report must fail a doctored sinks listing, clock summary and port
-# listing, a lost SRAM clock pin and a missing session.
+# The report must fail a doctored sinks listing, clock summary, port listing
+# and flat input listing, a lost SRAM clock pin and a missing session.
 BUDGET_TEST_OUT ?= $(BUILD)/tests/budgets
 
 test-budgets:

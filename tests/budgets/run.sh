@@ -25,7 +25,9 @@ expect_failure() {
 
 # SMALL INPUTS
 # One slice with its deskew line and its two clock pins, one register in the
-# slice and one at the top, timed at SS and FF in the functional mode.
+# slice and one at the top, timed at SS and FF in the functional mode. In
+# the flat design, band_in_data[0] falls to "*" and cfg_in_enable to
+# cfg_in_*, and scan_en is left out.
 good=$out/good
 mkdir -p "$good"
 cat > "$good/band_slice.toml" <<'EOF'
@@ -66,6 +68,15 @@ write_corner() {
     "$(scaled 481.2 "$scale")" "$(scaled 481.8 "$scale")" > "$good/sinks_$corner.txt"
   printf 'u_slice0/data_q/CLK %s\ntop_q/CLK %s\n' "$(scaled 478.0 "$scale")" "$(scaled 480.0 "$scale")" \
     >> "$good/sinks_$corner.txt"
+  {
+    printf 'run lockhart_nlc %s func\npartition u_slice0 band_slice 1 %s\nclock_pin u_slice0 clk\n' "$corner" \
+      "$(scaled 477.5 "$scale")"
+    printf 'input u_slice0 band_in_data[0] %s u_slice0/input77/A %s port_buffer676/Y\n' \
+      "$(scaled 540.0 "$scale")" "$(scaled 20.0 "$scale")"
+    printf 'input u_slice0 cfg_in_enable %s u_slice0/input111/A %s load_slew2880/Y\n' \
+      "$(scaled 612.0 "$scale")" "$(scaled 50.0 "$scale")"
+    printf 'input u_slice0 scan_en - u_slice0/hold2768/A - load_slew1140/Y\nend\n'
+  } > "$good/inputs_$corner.txt"
 }
 write_corner ss 1.0
 write_corner ff 0.6
@@ -119,6 +130,42 @@ doctor longer_budget band_slice.toml 's|^input_ns = \[-0.04, 0.70\]|input_ns = [
 expect_failure longer_budget "FAIL band_slice-ss-func: input cfg_in_enable needs 242.8 ps, budget 150 ps" \
   report "$out/longer_budget"
 
+# FLAT ARRIVALS AT THE PARTITION PINS
+doctor late_input inputs_ss.txt 's|^\(input u_slice0 cfg_in_enable\) [^ ]*|\1 712.0|'
+expect_failure late_input "FAIL inputs: u_slice0/cfg_in_enable arrives at 712.0 ps at SS, budget 700 ps" \
+  report "$out/late_input"
+
+doctor early_input inputs_ff.txt 's|^\(input u_slice0 band_in_data\[0\] [^ ]* [^ ]*\) [^ ]*|\1 -55.0|'
+expect_failure early_input "FAIL inputs: u_slice0/band_in_data\[0\] arrives from -55.0 ps at FF, budget -40 ps" \
+  report "$out/early_input"
+
+# A "*" budget of 500 ps, below the 540 ps that band_in_data[0] arrives at.
+doctor short_budget band_slice.toml 's|^input_ns = \[-0.04, 0.60\]|input_ns = [-0.04, 0.50]|'
+expect_failure short_budget "FAIL inputs: u_slice0/band_in_data\[0\] arrives at 540.0 ps at SS, budget 500 ps" \
+  report "$out/short_budget"
+
+doctor no_pin
+printf '\n[[timing.port]]\nname = "coef_in_*"\nmodes = ["func"]\ninput_ns = [0.01, 0.60]\n' \
+  >> "$out/no_pin/band_slice.toml"
+expect_failure no_pin "FAIL inputs: u_slice0 has no input pin for coef_in_" report "$out/no_pin"
+
+doctor no_arrival inputs_ff.txt 's|^\(input u_slice0 cfg_in_enable [^ ]* [^ ]*\) [^ ]*|\1 -|'
+expect_failure no_arrival "FAIL inputs: u_slice0 cfg_in_\* has no pin with an arrival at FF" report "$out/no_arrival"
+
+doctor no_inputs
+rm -f "$out/no_inputs/inputs_ss.txt"
+expect_failure no_inputs "FAIL .*inputs_ss.txt is missing" report "$out/no_inputs"
+
+doctor cut_inputs inputs_ff.txt '/^end$/d'
+expect_failure cut_inputs "FAIL .*inputs_ff.txt stops before its end line" report "$out/cut_inputs"
+
+doctor bad_input inputs_ss.txt 's|^\(input u_slice0 cfg_in_enable\) [^ ]*|\1 late|'
+expect_failure bad_input "FAIL .*inputs_ss.txt:5: cannot parse" report "$out/bad_input"
+
+doctor lost_partition inputs_ss.txt 's|u_slice0|u_slice1|g'
+expect_failure lost_partition "FAIL inputs_ss.txt lists the partitions u_slice1, the top holds u_slice0" \
+  report "$out/lost_partition"
+
 # BROKEN INPUTS
 doctor no_listing
 rm -f "$out/no_listing/ports_band_slice-ff-func.txt"
@@ -164,17 +211,21 @@ expect_failure sram_count "FAIL clock: the SRAM masters give 2 clock pins, the f
 expect_failure no_layouts "FAIL budgets: a timing session failed" \
   make -C "$root" --no-print-directory budgets BUILD="$out/none" BUDGET_OUT="$out/no_layouts" \
   FLAT_OUT="$good" BUDGET_FLAT_SESSIONS=
-if grep -q "^FAIL .*ports_band_slice-ss-func.txt is missing" "$out/no_layouts/budgets.rpt" 2>/dev/null; then
-  echo "no_layouts: the report names the missing listing"
+if grep -q "^FAIL .*ports_band_slice-ss-func.txt is missing" "$out/no_layouts/budgets.rpt" 2>/dev/null \
+  && grep -q "^FAIL .*inputs_ss.txt is missing" "$out/no_layouts/budgets.rpt"; then
+  echo "no_layouts: the report names the missing listings"
   passed=$((passed + 1))
 else
-  echo "no_layouts: no report that names the missing listing"
+  echo "no_layouts: no report that names the missing listings"
   failed=$((failed + 1))
 fi
 
-# One second is too short to read the partition's libraries and extraction.
+# One second is too short to read the libraries and extractions of a
+# partition or of the flat design.
 expect_failure timeout "FAIL session adaptation-ss-func timed out" \
   make -C "$root" --no-print-directory budget-ports-adaptation-ss-func BUDGET_OUT="$out/timeout" BUDGET_TIMEOUT=1
+expect_failure flat_timeout "FAIL session inputs-ff timed out" \
+  make -C "$root" --no-print-directory budget-inputs-ff BUDGET_OUT="$out/flat_timeout" BUDGET_TIMEOUT=1
 
 echo "budgets tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
