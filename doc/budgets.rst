@@ -31,94 +31,103 @@ covers it.
 Port budgets of the partitions
 ------------------------------
 
+The first budgets gave every partition input a blanket 700 ps (300 ps left
+to the first register) and -40 ps for hold. Release 1.0 signed off with the
+slice's worst setup path on ``coef_in`` (+1.4 ps, 253.5 ps of the 300 ps
+used, behind hold buffers for the -40 ps) and the adaptation partition's
+worst hold path on ``basis_in`` (+3.7 ps), while the flat design had
++55.9 ps of setup and +36.0 ps of hold at those pins. The blanket figures
+asked the partitions for margin that the top never takes away. Each input
+budget now follows the arrivals that the flat design gives at the
+partition's pins, measured from the partition's own mean register clock
+arrival on the release 1.0 layouts, with margin:
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Ports
      - Mode
+     - Flat latest at SS / earliest at FF
      - Input delay max
      - Input delay min
-     - Output delay max
    * - band slice
      - ``band_in_*``
      - func
-     - 600 ps
+     - 622.8 / -11.7 ps
+     - 650 ps
      - -40 ps
-     -
    * - band slice
-     - ``cfg_in_*``, ``coef_in_*``, ``rst_n``
-     - func
-     - 700 ps
-     - -40 ps
-     -
-   * - band slice
-     - ``est_out_*``, ``basis_out_*``
-     - func
-     -
-     -
-     - 750 ps
-   * - adaptation
-     - ``basis_in_*``, ``resid_in_*``, ``rst_n``
-     - func
-     - 700 ps
-     - -40 ps
-     -
-   * - adaptation
      - ``cfg_in_*``
      - func
-     - 450 ps
-     - -40 ps
-     -
-   * - adaptation
-     - ``cfg_out_*``, ``coef_out_*``
+     - 545.1 / 34.4 ps
+     - 600 ps
+     - 10 ps
+   * - band slice
+     - ``coef_in_*``
      - func
-     -
-     -
-     - 750 ps
+     - 494.5 / 25.7 ps
+     - 600 ps
+     - 10 ps
+   * - band slice
+     - ``rst_n``
+     - func, shift
+     - 499.0 / 70.5 ps
+     - 600 ps
+     - 40 ps
+   * - adaptation
+     - ``basis_in_*``
+     - func
+     - 518.6 / 29.4 ps
+     - 600 ps
+     - 10 ps
+   * - adaptation
+     - ``resid_in_*``, ``cfg_in_*``
+     - func
+     - 228.1 / 11.7 ps
+     - 400 ps
+     - 0 ps
+   * - adaptation
+     - ``rst_n``
+     - func, shift
+     - 312.1 / 81.0 ps
+     - 400 ps
+     - 10 ps
    * - both partitions
      - ``scan_en``, ``scan_in*``
      - shift
+     -
      - 700 ps
      - -40 ps
-     -
-   * - both partitions
-     - ``scan_out*``
-     - shift
-     -
-     -
-     - 750 ps
 
-Every output also has a minimum output delay of 0 ps. The ``[[timing.port]]``
-entries of each partition's sign-off settings hold these budgets, and the
-budget report reads them from there.
+Every output keeps the first budget, 750 ps maximum and 0 ps minimum, since
+every output leaves a register and none of them was short of margin. The
+``[[timing.port]]`` entries of each partition's sign-off settings hold these
+budgets, with ``*`` at the loosest pair, and the budget report reads them
+from there.
 
 An output budget of 750 ps means that the value leaves the partition's edge
-within 250 ps of the clock at its registers. An input budget of 700 ps leaves
-300 ps for the path from the edge to the first register, setup included. At
-SS the channel between two partitions then has
-``1000 - 250 - 300 - 30 = 420 ps`` for wire and repeaters, after the 30 ps of
-setup uncertainty. The slice's ``band_in`` comes straight from the top's west
-pins, so its budget is the top's 550 ps plus 50 ps for the short run from the
-pin to the slice's west edge.
+within 250 ps of the clock at its registers. An input budget of 600 ps
+leaves 400 ps for the path from the edge to the first register, setup
+included. The slice's ``band_in`` comes straight from the top's west pins,
+so its budget is the top's 550 ps plus the port buffer and the short run
+from the pin to the slice's west edge, 73 ps in the flat design, rounded up.
+The adaptation partition's minimum for ``rst_n`` is 10 ps, below the 40 ps
+of the slices, because the top's reset buffers reach its pin sooner (31.7 ps
+at FF on the layout after the outline change, against 81.0 ps before).
 
-The adaptation partition's ``cfg_in_*`` budget is shorter, because its paths
-from the port decode the address and reach the coefficient banks' write
-registers through about 230 ps of logic. The top's forward register for
-``cfg_in`` stands in the link strip right above the partition's north pins,
-with no channel between them. We give that register and its output buffer
-250 ps and the short run to the pins a margin of 200 ps, which leaves the
-partition 550 ps.
+A budget derived this way is true only while the top delivers within it.
+The budget report therefore measures every partition input in the flat
+design and fails on an arrival outside its budget (see Flat input figures
+below). A layout change that moves the top's registers is judged there.
 
-The basis and coefficient buses run up to 200 um between the west arm and the
-south arm. Each has a pipeline register in the top, so each half of the path
-has one channel budget. Neither bus is latency-critical.
-
-For hold at FF every partition input has a minimum input delay of -40 ps: a
-launching clock early by the whole skew window and almost no wire. The
-receiving partition repairs hold at its own inputs against that figure. The
-coefficient load, basis capture and fold-estimate paths are short and are
-read first in the flat hold report at FF.
+The basis and coefficient buses run up to 200 um between the west arm and
+the south arm. Each has a pipeline register in the top, so each half of the
+path has one channel budget. Neither bus is latency-critical. The terms and
+coefficients of bands 2 and 3 enter the adaptation partition on its north
+edge, over the coefficient banks, and those of bands 0 and 1 on its west
+edge, so that the buses of slices 2 and 3 leave the inner channel at the
+link strip (Lockhart-NLC floorplan, Top).
 
 Clock latency budgets
 ---------------------
@@ -161,7 +170,7 @@ FF, and writes ``budgets.rpt`` to ``build/lockhart_nlc/budgets/`` (the make
 variable ``BUDGET_OUT``). Every table row carries its budget, its figure and
 ``ok`` or ``FAIL``, and the report ends with one ``FAIL`` line for each figure
 outside its budget and a ``PASS budgets`` or ``FAIL budgets`` line, which
-make's exit code follows. The whole run takes about 40 s.
+make's exit code follows. The whole run takes about 25 s.
 
 Port figures
 ~~~~~~~~~~~~
@@ -200,7 +209,7 @@ hold) and counts from the derated arrival at its reference register.
      - at most period - max input budget
    * - input, earliest arrival that meets hold
      - hold required time at the pin - mean
-     - at most the min input budget (-40 ps)
+     - at most the min input budget
    * - output, latest arrival
      - arrival at the pin - mean, clock to output and wire
      - at most period - max output budget
@@ -240,11 +249,26 @@ SS, where the tree is balanced, and lists FF beside them.
    * - every register of the top, from ``clk``
      - 480 +-35 ps
 
-The SRAM clock pins are found in the port sessions as the register clock
-pins of cells whose Liberty view is a memory, and each partition instance is
-found by its module name in the top's netlist. A listing of the 13 SRAM pins
-(one deskew line in each slice, nine banks in the adaptation partition)
-therefore follows a new floorplan or new instance names without change.
+The SRAM clock pins are taken by name from the SRAMs' masters: every pin
+that the Liberty view of a memory marks as a clock. Each deskew line has
+two (``wclk`` and ``rclk``) and each adaptation bank one, so the flat design
+has 17 of them, and the report fails when the count differs from the
+masters' or from 17. The ``wclk`` pins have no clocked output arc in the
+view, so a register query would miss them. Each partition instance is found
+by its module name in the top's netlist.
+
+Flat input figures
+~~~~~~~~~~~~~~~~~~
+
+Two more flat sessions, at SS and FF in the functional mode, measure every
+input pin of every partition instance from that instance's own mean clock
+arrival: the rising-edge register clock pins of the instance, midway
+between early and late, with SRAMs and clock gates left out, as the
+sign-off command defines the reference. The latest arrival at SS is read at
+the first cells inside the partition, so it includes the short wire from
+the pin, and the earliest at FF at the top's driver. Each group of pins
+must arrive within the budget that binds it. The scan ports are left out,
+since they would need two more sessions in the shift mode.
 
 Failures
 ~~~~~~~~
@@ -254,7 +278,10 @@ Beside a figure outside its budget, the report fails on:
 - a missing, cut short or unparsed port listing, clock summary or sink list
 - a session that fails or runs longer than ``BUDGET_TIMEOUT`` (600 s)
 - a pin without a budget, or a group in which no pin has a path
-- a partition or SRAM clock pin that the flat run does not list
+- a partition or SRAM clock pin that the flat run does not list, or an SRAM
+  clock pin count other than the masters' and 17
+- a partition input group without a pin or without an arrival in the flat
+  design
 
 The sessions run with ``make -k``, so the report is still written when one of
 them fails, and names the listing that it lacks. ``BUILD``, ``FLAT_OUT`` and

@@ -41,10 +41,11 @@ gds = "build/adaptation/orfs/results/asap7/adaptation/base/6_final.gds"
 
 # Port budgets, from the chip's timing budgets: the top's registers launch
 # every input and capture every output, and every input is registered at
-# the port.
+# the port. The input budgets follow the flat arrivals at the partition's
+# pins with margin, so "*" holds the loosest pair and each interface its own.
 [[timing.port]]
 name = "*"
-input_ns = [-0.04, 0.7]
+input_ns = [0.01, 0.4]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
@@ -52,15 +53,19 @@ against = "mean"
 
 [[timing.port]]
 name = "basis_in_*"
-input_ns = [-0.04, 0.7]
+input_ns = [0.01, 0.6]
 
 [[timing.port]]
 name = "resid_in_*"
-input_ns = [-0.04, 0.7]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cfg_in_*"
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.04, 0.7]
+input_ns = [0.01, 0.4]
 
 [[timing.port]]
 name = "scan_en"

@@ -41,31 +41,33 @@ gds = "build/band_slice/orfs/results/asap7/band_slice/base/6_final.gds"
 
 # Partition budgets (see the timing budgets document), against the mean clock
 # arrival at the slice's registers. The top's port buffers drive every input.
+# The input budgets follow the flat arrivals at the slices' pins with margin,
+# so "*" holds the loosest pair and each interface its own.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
-input_ns = [-0.04, 0.60]
+input_ns = [0.04, 0.60]
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "band_in_*"
 modes = ["func"]
-input_ns = [-0.04, 0.60]
+input_ns = [-0.04, 0.65]
 
 [[timing.port]]
 name = "cfg_in_*"
 modes = ["func"]
-input_ns = [-0.04, 0.70]
+input_ns = [0.01, 0.60]
 
 [[timing.port]]
 name = "coef_in_*"
 modes = ["func"]
-input_ns = [-0.04, 0.70]
+input_ns = [0.01, 0.60]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.04, 0.70]
+input_ns = [0.04, 0.60]
 
 [[timing.port]]
 name = "est_out_*"

@@ -10,10 +10,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # TERMS, RESIDUALS, REGISTER ACCESS AND RESET FROM THE TOP'S REGISTERS
-# Every one of these ports is registered inside the partition.
-set from_top [get_ports {rst_n basis_in_* resid_in_* cfg_in_*}]
-set_input_delay {*}$outside -max 700 $from_top
-set_input_delay {*}$outside -min -40 $from_top
+# Every one of these ports is registered inside the partition. The budgets
+# follow the flat arrivals at the partition's pins, each with margin
+# (Lockhart-NLC timing budgets, Partition inputs).
+set basis_in [get_ports {basis_in_*}]
+set_input_delay {*}$outside -max 600 $basis_in
+set_input_delay {*}$outside -min 10 $basis_in
+set access_in [get_ports {resid_in_* cfg_in_*}]
+set_input_delay {*}$outside -max 400 $access_in
+set_input_delay {*}$outside -min 0 $access_in
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 10 [get_ports rst_n]
 
 # RESPONSES AND COEFFICIENT LOAD TO THE TOP
 set to_top [get_ports {cfg_out_* coef_out_*}]

@@ -10,16 +10,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # BAND INPUT
-# Straight from the top's pins: 550 ps at the pin plus the top's wire to the
-# slice's west edge.
+# Straight from the top's pins: 550 ps at the pin plus the top's port buffer
+# and wire to the slice's west edge. The input budgets below follow the flat
+# arrivals at the slices' pins, each with margin (Lockhart-NLC timing
+# budgets, Partition inputs).
 set band_in [get_ports {band_in_valid band_in_data[*]}]
-set_input_delay {*}$outside -max 600 $band_in
+set_input_delay {*}$outside -max 650 $band_in
 set_input_delay {*}$outside -min -40 $band_in
 
-# CONFIGURATION, COEFFICIENT LOAD AND RESET FROM THE TOP'S REGISTERS
-set from_top [get_ports {rst_n cfg_in_* coef_in_*}]
-set_input_delay {*}$outside -max 700 $from_top
-set_input_delay {*}$outside -min -40 $from_top
+# CONFIGURATION AND COEFFICIENT LOAD FROM THE TOP'S REGISTERS
+set from_top [get_ports {cfg_in_* coef_in_*}]
+set_input_delay {*}$outside -max 600 $from_top
+set_input_delay {*}$outside -min 10 $from_top
+
+# RESET FROM THE TOP'S RESET REGISTER
+set_input_delay {*}$outside -max 600 [get_ports rst_n]
+set_input_delay {*}$outside -min 40 [get_ports rst_n]
 
 # ESTIMATES AND TERMS TO THE TOP
 set to_top [get_ports {est_out_* basis_out_*}]

@@ -28,3 +28,13 @@ export CLOCK_LATENCY_TARGET = 190
 # The first routed slice read 10.5 ps less latency after extraction than the
 # placement estimate of the same tree (179.2 against 189.7 ps).
 export CLOCK_LATENCY_ESTIMATE_GAP = 10
+
+# ROUTED ECO
+# Release 1.0 measured two gaps on this slice at SS. Sign-off's extraction
+# after metal fill read setup 2.8 ps below the ECO's own (+4.2 against
+# +1.4 ps), and flat timing read the slice's inner paths 9.0 ps below its own
+# sign-off (+19.1 against +28.1 ps). The ECO keeps 12 ps of setup, above
+# both. Hold read 1.0 ps better at sign-off and 0.4 ps better flat, so the
+# common hold floor stays.
+export ECO_SETUP_FLOOR_PS = 12
+export ECO_SETUP_MARGIN_PS = 12
