@@ -115,25 +115,37 @@ Pins
      - west
      - 1 to 12
      - M4
-   * - ``basis_in_*``
+   * - ``basis_in_*`` of band 0, then band 1
      - west
-     - 13 to 79.4
+     - 13 to 40, 41 to 68
      - M4
-   * - ``coef_out_*``
+   * - ``coef_out_data`` of band 0, then band 1 with ``coef_out_valid``,
+       ``coef_out_index`` and ``coef_out_commit``
      - west
-     - 81.4 to 107.4, below the coefficient banks
+     - 70 to 87.7, 89.7 to 107.4, below the coefficient banks
      - M4
+   * - ``basis_in_*`` and ``coef_out_data`` of bands 2 and 3
+     - north
+     - 1 to 28.6, over the coefficient banks
+     - M5
    * - ``cfg_in_*``, ``cfg_out_*``
      - north
-     - 2 to 29.6, over the coefficient banks
+     - 29.6 to 42.6
      - M5
    * - ``resid_in_*``
      - north
-     - 31.6 to 121.2
+     - 44.6 to 121.2
      - M5
 
 The spans follow from the die and the coefficient banks' column, which
-blocks M4 at the west edge above 107.4.
+blocks M4 at the west edge above 107.4. The slices stand in band order along
+the top's inner channel, band 0 lowest, and the channel is the only way to
+the west edge. Bands 0 and 1 enter there in band order, so that no bus
+crosses another in the channel. Slices 2 and 3 lie north of the partition,
+so their terms and coefficients enter on the north edge and leave the
+channel at the link strip. With every band on the west edge, as in release
+1.0, the buses of slices 2 and 3 ran down the channel past slice 1, and the
+top's global route ended 2,031 tracks over its adjusted capacity there.
 At the top, the west edge faces the inner strip and the north edge the link
 strip.
 
@@ -304,10 +316,10 @@ Outline
    * - Item
      - Value
    * - die
-     - 275.4 x 272.16 rectangle (5100 sites by 1008 rows) = 74,953 um2
+     - 276.48 x 272.16 rectangle (5120 sites by 1008 rows) = 75,247 um2
    * - notch
-     - x 123.12 to 275.4, y 151.74 to 272.16 (152.28 x 120.42) = 18,338 um2,
-       24.5% of the box
+     - x 124.2 to 276.48, y 151.74 to 272.16 (152.28 x 120.42) = 18,338 um2,
+       24.4% of the box
    * - core
      - the L, 1.08 inside the die and the notch
    * - routing
@@ -327,7 +339,7 @@ would leave the site and row grid.
    * - west arm width: core margin, port buffer column, slice
      - 1.08 + 4.32 + 106.92 = 112.32
    * - inner channel, a plain channel
-     - 10.8
+     - 11.88
    * - south arm width: adaptation partition and east margin
      - 151.2 + 1.08 = 152.28
    * - height: margin, four slices of 64.26 with three 4.32 channels, margin
@@ -354,15 +366,15 @@ and no empty rows stand above the top slice.
      - 1,470
    * - three channels between slices (4.32 wide)
      - 1,386
-   * - inner channel (10.8 wide, full height, beside the notch above the
+   * - inner channel (11.88 wide, full height, beside the notch above the
        south arm)
-     - 2,939
+     - 3,233
    * - link strip above the adaptation partition (16.2 tall)
      - 2,449
    * - margins at the south, north and east
      - 558
    * - the L
-     - 56,615
+     - 56,909
 
 The top's own cells (916 um2 after routing, 303 of them hold buffers, and
 121 um2 of taps) stand in the inner channel, the link strip and the west
@@ -418,7 +430,7 @@ Partitions
      - 5.40, 1.08 + 68.58 b, for band b
      - R0
    * - ``u_adapt``
-     - 123.12, 1.08
+     - 124.2, 1.08
      - R0
 
 ``flow/lockhart_nlc/geometry.tcl`` derives every position of the top's
@@ -455,10 +467,10 @@ Pins
      - M4
    * - ``clk``, ``rst_n``, ``scan_*``
      - south
-     - x 107.32 to 128.12, below the inner channel
+     - x 107.32 to 129.2, below the inner channel
      - M5
    * - ``corr_out_*``
-     - notch, upright edge (x = 123.12)
+     - notch, upright edge (x = 124.2)
      - y 153.94 to 269.26, band 0 lowest
      - M4
    * - ``status_out_*``

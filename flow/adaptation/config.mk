@@ -36,11 +36,19 @@ export SCAN_END_AT_OUTPUT = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Global routes ended one or two tracks over the adjusted capacity at single
+# gcell edges, each time at another place. The placer swells cells where
+# routes pass 90% of capacity, not 100%.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # CLOCK TREE
 # Latency from the partition's clk pin to every flop and SRAM clock pin at SS.
 export CLOCK_LATENCY_TARGET = 190
-export CLOCK_LATENCY_ESTIMATE_GAP = 7
+# The window is judged in flat timing, where this tree reads about 8.5 ps
+# below its placement estimate. Padded to an estimate of 209.3 ps, the sinks
+# read 185.8 to 211.7 ps flat at SS, over the window, so the padding aims
+# 9 ps above the target, which the tree meets with its root buffer alone.
+export CLOCK_LATENCY_ESTIMATE_GAP = 9
 # The tree alone lands within a pad step of the target, so the root buffer is
 # trimmed instead.
 export CLOCK_ROOT_TRIM_CELLS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
@@ -54,10 +62,21 @@ export CLOCK_MACROS_PER_BRANCH = 2
 export CLOCK_MACRO_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_MACRO_CELL = BUFx16f_ASAP7_75t_SL
 
+# ROUTING
+# Without timing weights the router may detour any net around a full gcell
+# edge, and the partition's paths keep their margin after routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+  -critical_nets_percentage 0 -verbose
+
 # ROUTED ECO
-# Flat timing read the correlator's 40-bit accumulate loop 8 ps worse than
-# the partition's own final report (-2.5 against +5.4 ps at SS), across the
-# product and accumulator clock gates' branches, so the ECO keeps 12 ps of
-# setup on its own extraction.
+# Release 1.0 measured the gaps at SS and FF. Flat timing read the
+# correlator's inner paths 10.3 ps below the partition's own sign-off
+# (+18.3 against +28.6 ps at SS; an earlier layout read the 40-bit
+# accumulate loop 8 ps worse, -2.5 against +5.4 ps), while sign-off's setup
+# read better than the ECO's own (+9.4 against +2.6 ps). Hold read 2.4 ps
+# worse at sign-off than in the ECO (+3.7 against +6.1 ps at FF). The ECO
+# keeps 12 ps of setup and 8 ps of hold, and starts below 5 ps of hold.
 export ECO_SETUP_FLOOR_PS = 12
 export ECO_SETUP_MARGIN_PS = 12
+export ECO_HOLD_FLOOR_PS = 5
+export ECO_HOLD_MARGIN_PS = 8

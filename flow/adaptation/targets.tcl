@@ -15,7 +15,16 @@ set targets {
     clk west
     rst_n west
     scan_* west
-    basis_in_* west
+    {basis_in_valid\[[01]\]} west
+    {basis_in_data\[?\]} west
+    {basis_in_data\[??\]} west
+    {basis_in_data\[1[01]?\]} west
+    {basis_in_data\[12[0-7]\]} west
+    basis_in_* north
+    {coef_out_data\[?\]} west
+    {coef_out_data\[[1-4]?\]} west
+    {coef_out_data\[5[0-5]\]} west
+    coef_out_data* north
     coef_out_* west
     resid_in_* north
     cfg_in_* north

@@ -27,7 +27,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/band_slice_ff.li
 export TOP_MARGIN = 1.08
 export TOP_WEST_COLUMN = 4.32
 export TOP_SLICE_CHANNEL = 4.32
-export TOP_INNER_CHANNEL = 10.8
+# The inner channel carries every bus between the west arm and the south
+# arm. At 10.8 um its global routes reached 98% of capacity along the
+# channel and at the notch corner, and single edges ended a track over, so
+# it takes 11.88 um, within the 12 um of a plain channel.
+export TOP_INNER_CHANNEL = 11.88
 export TOP_LINK_STRIP = 16.2
 TOP_OUTLINE = python3 $(ROOT)/flow/lockhart_nlc/outline.py --margin $(TOP_MARGIN) \
   --west-column $(TOP_WEST_COLUMN) --slice-channel $(TOP_SLICE_CHANNEL) \
@@ -44,6 +48,7 @@ export MACRO_ROWS_HALO_Y = 2
 export POST_MACRO_PLACE_TCL = $(ROOT)/flow/lockhart_nlc/blockages.tcl
 export IO_CONSTRAINTS = $(ROOT)/flow/lockhart_nlc/pins.tcl
 export PDN_TCL = $(ROOT)/flow/lockhart_nlc/pdn.tcl
+export TOP_M7_SHIFT ?= 0
 export POST_PDN_TCL = $(ROOT)/flow/lockhart_nlc/bumps.tcl
 
 # ROUTING
@@ -75,10 +80,12 @@ export POST_CTS_TCL = $(ROOT)/flow/lockhart_nlc/clock_balance.tcl
 export CLOCK_PARTITION_TARGET = 290
 export CLOCK_FLOP_TARGET = 480
 # The registers that capture the residual link from its pins are clocked
-# 25 ps early, inside the top's 480 +-35 ps window, because the port's zero
+# early, inside the top's 480 +-35 ps window, because the port's zero
 # minimum delay against the mean arrival, with the derates, asked for about
 # 30 ps of hold buffers on every bit (443 of the top's 697 hold buffers).
-export CLOCK_INPUT_TARGET = 455
+# Aimed at 455 ps, they landed at 443 to 446 ps in flat timing, below the
+# window, so they aim at 462 ps.
+export CLOCK_INPUT_TARGET = 462
 # With the trunk held in place after the balance, the routed top read the
 # partitions' clk pins within 4 ps of the placement estimate of the same
 # trunk. Left movable, the repairs at global route had moved slice 0's tap
@@ -104,3 +111,8 @@ export ADDITIONAL_GDS = $(PARTITION_VIEWS)/band_slice.gds $(PARTITION_VIEWS)/ada
 # margin. At 10 ps the repair at global route alone added 473 buffers to
 # ends that met hold by 6 ps or more.
 export HOLD_SLACK_MARGIN = 5
+
+# ROUTED ECO
+# Release 1.0 read the top's sign-off hold at FF 0.1 ps below the ECO's own
+# (+9.0 against +9.1 ps) and its setup at SS 5.7 ps above it (+55.5 against
+# +49.8 ps), so the common floors stay.

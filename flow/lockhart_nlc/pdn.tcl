@@ -16,10 +16,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 # Each slice draws its power along the M6 straps from the M7 straps next to
 # its centre line. The M7 straps of each rail are 5.4 um apart, and the
 # offset puts a VDD strap 1.35 um west of that line and a VSS strap 1.35 um
-# east of it. Each pitch starts with the VSS strap.
+# east of it. Each pitch starts with the VSS strap. TOP_M7_SHIFT moves the
+# straps east, to show that the drop does not rest on that placement.
 source [file join [file dirname [info script]] geometry.tcl]
 set slice_centre [expr { $::slice_x + $::slice_width / 2.0 }]
-set m7_offset [expr { fmod($slice_centre - 1.35 - 2.7 - $::core_lx + 5.4 * 100, 5.4) }]
+set m7_offset [expr { fmod($slice_centre - 1.35 - 2.7 - $::core_lx + 5.4 * 100 + $::env(TOP_M7_SHIFT), 5.4) }]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $m7_offset
 
 # The M8 straps of each rail are 6 um apart, since the partitions' current
