@@ -6,11 +6,13 @@ HANDOFF_MODES := func shift
 HANDOFF_BUDGETS ?= $(or $(BUDGET_OUT),$(BUILD)/lockhart_nlc/budgets)/budgets.rpt
 
 # PARASITICS
-# The flow's final extraction by default, which the Liberty views and the
-# flat reports were computed on. HANDOFF_PARASITICS = signoff takes the
-# sign-off command's extraction instead, once it has run at every level. The
-# kit has one set of extraction rules, so every corner gets the same file.
-HANDOFF_PARASITICS ?= flow
+# The sign-off command's extraction by default, so sign-off must have run at
+# every level. The shipped SDCs are checked against sign-off's port slacks,
+# which the flow's final extraction missed by 4 to 21 ps on the release.
+# HANDOFF_PARASITICS = flow takes the flow's extraction instead, which the
+# Liberty views and the flat reports were computed on. The kit has one set of
+# extraction rules, so every corner gets the same file.
+HANDOFF_PARASITICS ?= signoff
 signoff_corner = $(subst s,S,$(subst f,F,$(1)))
 handoff_spef = $(if $(filter signoff,$(HANDOFF_PARASITICS)), \
   $(BUILD)/signoff/$(1)/parasitics/$(call signoff_corner,$(2)).spef, \
@@ -47,6 +49,57 @@ views-update: views
 
 .PHONY: views views-update
 
+# STAND-ALONE CONSTRAINTS
+# The project's SDCs source the sign-off command's SDC helper, which picks
+# the reference pin of the port budgets from whatever design is loaded.
+# Sign-off times one corner a session, so its pin differs between SS and FF.
+# The hand-off SDC of each level, mode and corner has that corner's pin
+# written in instead, found on the shipped netlist and extraction.
+#
+# The sink sessions run in OpenSTA, the timer of sign-off. The layout tool's
+# timer put register clock arrivals up to 0.06 ps from sign-off's, where the
+# partitions' sinks lie about 0.001 ps apart near the mean, and it picked
+# another pin than sign-off at every partition corner of the release.
+HANDOFF_SDC_OUT ?= $(BUILD)/handoff_sdc
+HANDOFF_CONSTRAINTS ?= $(ROOT)/constraints
+HANDOFF_SDC_TIMER ?= sta
+HANDOFF_SDC_TIMEOUT ?= 600
+HANDOFF_SDC_THREADS ?= 2
+HANDOFF_SDC_JOBS ?= 2
+HANDOFF_PARTITIONS := band_slice adaptation
+handoff_cell_libs = $(if $(filter ss,$(1)),$(VIEW_SLOW_LIBS),$(VIEW_FAST_LIBS))
+handoff_macro_libs = $(if $(filter lockhart_nlc,$(1)), \
+  $(foreach partition,$(HANDOFF_PARTITIONS),$(BUILT_VIEWS)/$(partition)/$(partition)_$(2).lib), \
+  $(call macro_libs,$($(1)_MACROS)))
+HANDOFF_SINK_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(HANDOFF_CORNERS),handoff-sinks-$(level)-$(mode)-$(corner))))
+
+# handoff-sinks-LEVEL-MODE-CORNER
+handoff_part = $(word $(1),$(subst -, ,$*))
+
+handoff-sinks-%:
+	@mkdir -p $(HANDOFF_SDC_OUT)/sinks
+	@rm -f $(HANDOFF_SDC_OUT)/sinks/$*.txt
+	@FLAT_LIBS="$(strip $(call handoff_cell_libs,$(call handoff_part,3)) $(call handoff_macro_libs,$(call handoff_part,1),$(call handoff_part,3)))" \
+	FLAT_TOP=$(call handoff_part,1) FLAT_NETLISTS=$(call orfs_results,$(call handoff_part,1))/6_final.v \
+	FLAT_SPEFS="$(call handoff_part,1) $(strip $(call handoff_spef,$(call handoff_part,1),$(call handoff_part,3)))" \
+	HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(call handoff_part,1)/$(call handoff_part,2).sdc \
+	HANDOFF_TAG="$(call handoff_part,3) $(call handoff_part,2)" HANDOFF_SINKS=$(HANDOFF_SDC_OUT)/sinks/$*.txt \
+	timeout $(HANDOFF_SDC_TIMEOUT) $(HANDOFF_SDC_TIMER) -no_splash -threads $(HANDOFF_SDC_THREADS) -exit \
+	  $(ROOT)/scripts/handoff/clock_sinks.tcl > $(HANDOFF_SDC_OUT)/sinks/$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "handoff: FAIL session $* timed out after $(HANDOFF_SDC_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then grep 'FAIL' $(HANDOFF_SDC_OUT)/sinks/$*.log || tail -5 $(HANDOFF_SDC_OUT)/sinks/$*.log; exit 1; fi
+
+# The table and the list of the references go to the integration document.
+handoff-sdc:
+	@rm -rf $(HANDOFF_SDC_OUT) && mkdir -p $(HANDOFF_SDC_OUT)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_SDC_JOBS) $(HANDOFF_SINK_SESSIONS)
+	@$(PYTHON) $(ROOT)/scripts/handoff/write_sdc.py --constraints $(HANDOFF_CONSTRAINTS) \
+	  --sinks $(HANDOFF_SDC_OUT)/sinks --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --out $(HANDOFF_SDC_OUT)
+
+.PHONY: handoff-sdc
+
 # FILES
 # Each entry is NAME:SOURCE:TARGET, with NAME inside the hand-off folder and
 # TARGET the make target that writes SOURCE. The top's LEF is the chip
@@ -57,7 +110,8 @@ handoff_level_files = \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib:$(BUILT_VIEWS)/$(1)/$(1)_$(corner).lib:views) \
   $(1)/$(1).v:$(call orfs_results,$(1))/6_final.v:$(1)-final \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef:$(strip $(call handoff_spef,$(1),$(corner))):$(call handoff_spef_target,$(1))) \
-  $(foreach sdc,$(HANDOFF_MODES) derates budgets,$(1)/sdc/$(sdc).sdc:$(ROOT)/constraints/$(1)/$(sdc).sdc:source)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(1)/sdc/$(1)_$(mode)_$(corner).sdc:$(HANDOFF_SDC_OUT)/$(1)/$(1)_$(mode)_$(corner).sdc:handoff-sdc))
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level))) \
   lockhart_nlc/bumps.toml:$(call orfs_results,lockhart_nlc)/power_sources.toml:lockhart_nlc-floorplan \
@@ -103,8 +157,10 @@ HANDOFF_REPORTS ?= flat-timing flat-clock lockhart_nlc-scancheck
 # The budget report reads the flat clock run made just before it, so that it
 # and the flat clock report give the same latencies.
 handoff: BUDGET_FLAT_SESSIONS :=
-handoff: $(HANDOFF_LAYOUTS) .WAIT handoff-reports .WAIT budgets
+# The shipped constraints are checked on the finished folder last.
+handoff: $(HANDOFF_LAYOUTS) .WAIT handoff-reports .WAIT budgets .WAIT handoff-sdc
 	@$(MAKE) --no-print-directory handoff-folder
+	@$(MAKE) --no-print-directory test-handoff-sdc
 
 handoff-reports:
 	@$(if $(strip $(HANDOFF_REPORTS)),$(MAKE) --no-print-directory $(HANDOFF_REPORTS),true)
@@ -123,7 +179,7 @@ handoff-folder:
 	  fi; \
 	  mkdir -p $(HANDOFF_DIR).partial/$$(dirname $$name) && cp $$source $(HANDOFF_DIR).partial/$$name || exit 1; \
 	  digest=$$(sha256sum $(HANDOFF_DIR).partial/$$name | cut -c1-64); \
-	  printf '%s  %-38s %-24s %s\n' $$digest $$name $$target $${source#$(ROOT)/} >> $(HANDOFF_DIR).partial/files.txt; \
+	  printf '%s  %-44s %-24s %s\n' $$digest $$name $$target $${source#$(ROOT)/} >> $(HANDOFF_DIR).partial/files.txt; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "handoff: FAIL $$missing files missing, see $(HANDOFF_DIR).partial"; exit 1; fi
 	@awk "$$HANDOFF_NOTCH_CHECK" $(HANDOFF_DIR).partial/lockhart_nlc/lockhart_nlc.lef
@@ -138,11 +194,63 @@ handoff-folder:
 	  else echo "tree   clean"; fi; \
 	  echo "built  $$(date -u +%Y-%m-%dT%H:%M:%SZ) from BUILD $(BUILD)"; \
 	  echo "parasitics $(HANDOFF_PARASITICS)"; \
+	  echo "constraints $(patsubst $(ROOT)/%,%,$(HANDOFF_CONSTRAINTS))"; \
 	  echo; \
-	  printf '%-64s  %-38s %-24s %s\n' sha256 file target source; \
+	  printf '%-64s  %-44s %-24s %s\n' sha256 file target source; \
 	  cat $(HANDOFF_DIR).partial/files.txt; } > $(HANDOFF_DIR).partial/manifest.txt
 	@rm $(HANDOFF_DIR).partial/files.txt
 	@mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)
 	@echo "handoff: $$(grep -c '^[0-9a-f]\{64\} ' $(HANDOFF_DIR)/manifest.txt) files in $(HANDOFF_DIR)"
 
 .PHONY: handoff handoff-reports handoff-folder
+
+# CHECK OF THE SHIPPED CONSTRAINTS
+# handoff-check-LEVEL-MODE-CORNER times the level from the hand-off folder
+# alone and the kit's own Liberty, the top with the shipped partition views,
+# and compares the worst slack of every port with the sign-off run's. The
+# SDC's text, every message of the timer and the slacks are judged even when
+# the session fails, so that all faults show at once.
+#
+# The check runs in OpenSTA, the timer of sign-off. The layout tool's timer
+# takes an output delay's reference pin at its early arrival with pessimism
+# removal, where OpenSTA takes its late arrival without, and that put the
+# release's output slacks 11 to 42 ps from sign-off's.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_OUT ?= $(BUILD)/tests/handoff/cases
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CHECK_TIMEOUT ?= 300
+HANDOFF_CHECK_THREADS ?= 2
+HANDOFF_CHECK_TIMER ?= sta
+HANDOFF_TOLERANCE_PS ?= 1.0
+HANDOFF_KIT_MACRO_LIBS := $(call macro_libs,$(band_slice_MACROS) $(adaptation_MACROS))
+handoff_check_views = $(if $(filter lockhart_nlc,$(1)), \
+  $(foreach partition,$(HANDOFF_PARTITIONS),$(partition)/$(partition)_$(2).lib))
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(HANDOFF_CORNERS),handoff-check-$(level)-$(mode)-$(corner))))
+
+handoff_signoff_results = $(HANDOFF_SIGNOFF)/$(call handoff_part,1)/timing/$(call handoff_part,2)/$(call signoff_corner,$(call handoff_part,3))/sta.tsv
+handoff_check_sdc = $(call handoff_part,1)/sdc/$(call handoff_part,1)_$(call handoff_part,2)_$(call handoff_part,3).sdc
+
+handoff-check-%:
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@rm -f $(HANDOFF_CHECK_OUT)/$*.txt
+	@HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_LEVEL=$(call handoff_part,1) HANDOFF_MODE=$(call handoff_part,2) \
+	HANDOFF_CORNER=$(call handoff_part,3) HANDOFF_SLACKS=$(HANDOFF_CHECK_OUT)/$*.txt \
+	HANDOFF_LIBS="$(call handoff_cell_libs,$(call handoff_part,3)) $(HANDOFF_KIT_MACRO_LIBS)" \
+	HANDOFF_VIEWS="$(strip $(call handoff_check_views,$(call handoff_part,1),$(call handoff_part,3)))" \
+	timeout $(HANDOFF_CHECK_TIMEOUT) $(HANDOFF_CHECK_TIMER) -no_splash -threads $(HANDOFF_CHECK_THREADS) -exit \
+	  $(ROOT)/scripts/handoff/port_slacks.tcl > $(HANDOFF_CHECK_OUT)/$*.log 2>&1; \
+	$(PYTHON) $(ROOT)/scripts/handoff/check_handoff.py case --case "$(subst -, ,$*)" --corner $(call handoff_part,3) --status $$? \
+	  --sdc $(HANDOFF_CHECK_DIR)/$(handoff_check_sdc) \
+	  --log $(HANDOFF_CHECK_OUT)/$*.log --listing $(HANDOFF_CHECK_OUT)/$*.txt \
+	  --signoff $(handoff_signoff_results) \
+	  --accepted $(ROOT)/scripts/handoff/accepted.txt --tolerance $(HANDOFF_TOLERANCE_PS)
+
+# The check must also fail a bad copy of the folder.
+HANDOFF_TEST_OUT ?= $(BUILD)/tests/handoff
+
+test-handoff-sdc:
+	@BUILD=$(BUILD) ROOT=$(ROOT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TEST_OUT=$(HANDOFF_TEST_OUT) \
+	HANDOFF_CHECKS="$(strip $(HANDOFF_CHECKS))" bash $(ROOT)/tests/handoff/run.sh
+
+.PHONY: test-handoff-sdc
