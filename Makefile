@@ -145,3 +145,24 @@ checks-record:
 	  --clock-runs $(FLAT_CLOCK_RUNS) --budgets $(BUDGET_OUT)/budgets.rpt --targets $(SIGNOFF_SCRIPTS) --out $(CHECKS_RECORD)
 
 .PHONY: signoff signoff-layouts signoff-scripts checks-record
+
+# RELEASE FIGURES
+# The integration notes include a table written from the sign-off runs, the
+# flat clock run, the chip's abstract and the hand-off constraints of one
+# build. RELEASE_RUN names that run in the table.
+RELEASE_RUN ?= the build in $(BUILD)
+
+release-figures:
+	$(PYTHON) $(ROOT)/scripts/docs/release_figures.py --signoff $(BUILD)/signoff --flat $(FLAT_OUT) \
+	  --lef $(HANDOFF_DIR)/lockhart_nlc/lockhart_nlc.lef --references $(BUILD)/handoff_sdc/references.tsv \
+	  --run "$(RELEASE_RUN)" --out $(ROOT)/doc/release_figures.rst
+
+.PHONY: release-figures
+
+# The five worst setup and hold ends of each level, mode and corner, from
+# the sign-off runs in BUILD, as an excerpt for the run records.
+worst-paths:
+	$(PYTHON) $(ROOT)/scripts/docs/worst_paths.py --signoff $(BUILD)/signoff --run "$(RELEASE_RUN)" \
+	  --out $(ROOT)/runs/excerpts/worst-paths.txt
+
+.PHONY: worst-paths
