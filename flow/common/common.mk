@@ -73,9 +73,10 @@ orfs_command = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 # $(call orfs_step,LEVEL,STEP,RESULTS,INPUTS): a stamped ORFS step.
+# A level's LEVEL_STAGE_FILES are inputs of every one of its steps.
 define orfs_step
 $(STAGE) $(1)-$(2) --stamp $(BUILD)/$(1)/stamps/$(2) \
-  --inputs $(4) $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk \
+  --inputs $(4) $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk $($(1)_STAGE_FILES) \
   --outputs $(addprefix $(call orfs_results,$(1))/,$(3)) \
   -- '$(call orfs_command,$(1),do-$(2))'
 endef
@@ -87,7 +88,7 @@ $(1)-import: $(1)-synth
 	@mkdir -p $(call orfs_results,$(1))
 	@$(STAGE) $(1)-import --stamp $(BUILD)/$(1)/stamps/1_synth \
 	  --inputs $(BUILD)/$(1)/synth/netlist.v $(ROOT)/constraints/$(1) \
-	    $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk \
+	    $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk $$($(1)_STAGE_FILES) \
 	  --outputs $(call orfs_results,$(1))/1_synth.odb $(call orfs_results,$(1))/1_synth.sdc \
 	  -- 'cp $(BUILD)/$(1)/synth/netlist.v $(call orfs_results,$(1))/1_2_yosys.v && \
 	      echo "source $(ROOT)/constraints/$(1)/flow.sdc" > $(call orfs_results,$(1))/1_2_yosys.sdc && \

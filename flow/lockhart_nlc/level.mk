@@ -80,6 +80,12 @@ lockhart_nlc_FLOORPLAN_FILES := $(TOP_GEOMETRY_FILES) $(ROOT)/flow/lockhart_nlc/
   $(ROOT)/flow/lockhart_nlc/blockages.tcl $(TOP_VIEW_FILES)
 lockhart_nlc_PLACE_FILES := $(TOP_VIEW_FILES) $(TOP_GEOMETRY_FILES) $(ROOT)/flow/lockhart_nlc/place_ports.tcl
 
+# Every step of the top reads the partitions' views, and the timing-driven
+# placement and repair read their Liberty, so a new view reruns every step.
+# Without this the placement steps had stayed up to date on new timing views,
+# and a build of an earlier state differed from a clean one.
+lockhart_nlc_STAGE_FILES := $(TOP_VIEW_FILES)
+
 $(eval $(call layout_rules,lockhart_nlc))
 
 # The import already reads the partitions' timing views.
