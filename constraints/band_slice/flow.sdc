@@ -19,3 +19,9 @@ source $here/budgets.sdc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 # Hold stays at the launching edge, as in the shift mode.
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# FANOUT
+# Repair splits every net above 40 loads, which gives the scan_en tree the
+# fanout that the floorplan check holds it to. Without it the slice's repair
+# had left one scan_en net with 42 loads.
+set_max_fanout 40 [current_design]
