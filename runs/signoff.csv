@@ -15,30 +15,30 @@ adaptation,timed_endpoints,23912
 adaptation,wire_length_um,303312
 band_slice,bench_latency_beyond_deskew_cycles,14
 band_slice,bench_samples_per_band_cycle,2
-band_slice,cell_area_um2,3591.84
+band_slice,cell_area_um2,3599.22
 band_slice,core_area_um2,6744.12
 band_slice,die_area_um2,6870.68
 band_slice,excepted_endpoints,0
 band_slice,exceptions,1
-band_slice,hold_slack_ns,0.008033
+band_slice,hold_slack_ns,0.008414
 band_slice,period_ns,1
-band_slice,power_mw,19.1058
-band_slice,setup_slack_ns,0.013675
+band_slice,power_mw,19.0819
+band_slice,setup_slack_ns,0.022816
 band_slice,synth_cells,23129
 band_slice,timed_endpoints,12867
-band_slice,wire_length_um,131989
+band_slice,wire_length_um,133250
 lockhart_nlc,bench_latency_beyond_deskew_cycles,14
 lockhart_nlc,bench_samples_per_band_cycle,2
-lockhart_nlc,cell_area_um2,864.273
+lockhart_nlc,cell_area_um2,863.384
 lockhart_nlc,core_area_um2,74066.4
 lockhart_nlc,die_area_um2,75246.8
 lockhart_nlc,excepted_endpoints,4
 lockhart_nlc,exceptions,3
-lockhart_nlc,hold_slack_ns,0.008761
+lockhart_nlc,hold_slack_ns,0.005985
 lockhart_nlc,max_delays_ns,0.5
 lockhart_nlc,period_ns,1
-lockhart_nlc,power_mw,157.907
-lockhart_nlc,setup_slack_ns,0.049131
+lockhart_nlc,power_mw,157.813
+lockhart_nlc,setup_slack_ns,0.055002
 lockhart_nlc,synth_cells,3579
 lockhart_nlc,timed_endpoints,7247
-lockhart_nlc,wire_length_um,82380.8
+lockhart_nlc,wire_length_um,82747.4
