@@ -334,6 +334,42 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 2,031 tracks over the adjusted capacity, all with free tracks
      - 0
      - 916 um2
+   * - hand-off-corrections
+     - band slice, budgets from flat arrivals, fanout capped at 40
+     - final, GDS
+     - +23.5 ps
+     - 0 ps
+     - +9.2 ps
+     - 0
+     - 0
+     - 3,599 um2
+   * - hand-off-corrections
+     - adaptation, bands 2 and 3 on the north edge, padding 9 ps
+     - final, GDS
+     - +22.5 ps
+     - 0 ps
+     - +10.3 ps
+     - 0
+     - 0
+     - 5,712 um2
+   * - hand-off-corrections
+     - adaptation, padding 10 ps
+     - global route
+     - not read
+     - not read
+     - not read
+     - 1 track, stopped by the route gate
+     - not routed
+     - not read
+   * - hand-off-corrections
+     - top, 11.88 um inner channel
+     - final, GDS
+     - +57.1 ps
+     - 0 ps
+     - +8.9 ps
+     - 0
+     - 0
+     - 863 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.
