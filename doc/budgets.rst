@@ -31,6 +31,9 @@ covers it.
 Port budgets of the partitions
 ------------------------------
 
+Partition inputs
+~~~~~~~~~~~~~~~~
+
 The first budgets gave every partition input a blanket 700 ps (300 ps left
 to the first register) and -40 ps for hold. Release 1.0 signed off with the
 slice's worst setup path on ``coef_in`` (+1.4 ps, 253.5 ps of the 300 ps
@@ -99,6 +102,9 @@ arrival on the release 1.0 layouts, with margin:
      -
      - 700 ps
      - -40 ps
+
+Partition outputs and the channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every output keeps the first budget, 750 ps maximum and 0 ps minimum, since
 every output leaves a register and none of them was short of margin. The

@@ -50,8 +50,9 @@ The top's registers are gathered into eight zones: the inner channel in four
 bands of the slice pitch, and in the link strip the input registers and the
 others, each split west and east at their median x. The input registers are
 those that capture a top input port through its port buffer and reset gate
-(the residual link's 131 registers). Their taps are balanced to 455 ps
-instead of 480 ps, inside the window. With the port's zero minimum delay
+(the residual link's 131 registers). Their taps are balanced to 462 ps
+instead of 480 ps, inside the window (aimed at 455 ps, they had landed at
+443 to 446 ps, below it). With the port's zero minimum delay
 counted from the mean arrival, the derates and the 8 ps uncertainty, those
 registers had asked for about 30 ps of hold buffers on every bit (443 of the
 top's 697); clocked early they need about one.
@@ -96,61 +97,22 @@ to M7, the layers whose resistance the estimate uses.
 Measured latencies
 ------------------
 
-Figures of the routed top on its own extraction, midway between early and
-late arrival, so the derates cancel. The partitions' own figures are those
-of their final reports.
+The budget report (``make budgets``) sets every latency beside its window:
+each partition clock pin from the top's pin, every sink of each partition
+from its own clock pin, all 17 SRAM clock pins from both, and the top's
+1,071 registers, at SS where the tree is balanced and at FF beside it. The
+flat clock report (``make flat-clock``) gives the insertion delay and the
+skew over every sink of the three levels, without derates. Both are in the
+hand-off folder, and the integration notes carry the release's insertion
+and skew figures in a table written from the report. The earliest sinks at
+SS are the input registers of the residual link, which are clocked early on
+purpose.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Segment
-     - Budget at SS
-     - SS
-     - FF
-   * - top pin to ``u_slice0`` to ``u_slice3`` clk pins
-     - 290 +-15 ps
-     - 288.6 to 296.5 ps
-     - 168.3 to 186.2 ps
-   * - top pin to ``u_adapt`` clk pin
-     - 290 +-15 ps
-     - 289.6 ps
-     - 169.7 ps
-   * - top pin to the top's 1,071 registers, min / mean / max (the input
-       registers at 455 ps)
-     - 480 +-35 ps
-     - 449.7 / 481.8 / 489.9 ps
-     - 277.4 / 292.8 / 301.4 ps
-   * - band slice clk pin to its sinks, min / mean / max
-     - 190 +-20 ps
-     - 189.0 / 192.9 / 205.1 ps
-     - 112.1 / 115.2 / 122.6 ps
-   * - adaptation clk pin to its sinks, min / mean / max
-     - 190 +-20 ps
-     - 179.6 / 190.0 / 201.4 ps
-     - 121.5 / 127.2 / 134.5 ps
-
-The flat clock report (``make flat-clock``) reads every level's netlist and
-extraction and times the chip flat, without derates:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - SS
-     - FF
-   * - insertion delay, min / mean / max over 15,545 sinks
-     - 600 ps
-     - 449.4 / 480.5 / 499.9 ps
-     - 277.2 / 292.9 / 308.1 ps
-   * - skew, the spread of those arrivals
-     - 100 ps
-     - 50.5 ps
-     - 30.9 ps
-
-These are the figures of the layouts of commit 6b72642 (flow reports and
-``make flat-clock``). The earliest sinks at SS are the input registers of the
-residual link, which are clocked early on purpose.
+The adaptation partition's tree is judged in flat timing, where it reads
+below its own routed figure, which in turn reads below its placement
+estimate. On release 1.0.1 the padding aims 9 ps above the 190 ps target
+(``CLOCK_LATENCY_ESTIMATE_GAP``), which the tree meets with its root buffer
+alone, and its sinks read 173.9 to 200.2 ps from its pin at SS.
 
 FF against SS
 -------------
@@ -167,13 +129,48 @@ Hold margins
 The top's inputs are budgeted from the mean clock arrival, and the derates
 act on the whole latency of the capturing register without credit for the
 shared trunk. Each ``resid_in`` bit therefore needed about 30 ps at FF before
-its link register, which is why the input registers are clocked 25 ps early
-(see Trunk). The tree's repair keeps 5 ps of hold margin at the top, half the
+its link register, which is why the input registers are clocked early (see
+Trunk). The tree's repair keeps 5 ps of hold margin at the top, half the
 shared one, because the top's own paths time alike in flat timing. At global
 route, hold is repaired only where it fails
-(``flow/lockhart_nlc/route_prepare.tcl``), and the routed ECO pads the ends
-that read under 3 ps after extraction up to 5 ps, as at every level. The
-final top has 303 hold buffers, 2.45% of its cell area.
+(``flow/lockhart_nlc/route_prepare.tcl``).
+
+Margins of the routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed ECO repairs the ends under its floor up to its margin, on its
+own extraction before metal fill. Two gaps were measured on release 1.0:
+between the ECO's figure and sign-off's extraction after fill, and between
+each partition's own sign-off and the flat run on its paths. The floors
+stand above the larger gap, so sign-off keeps at least that gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gap, ECO to sign-off (setup SS / hold FF)
+     - Gap, own sign-off to flat (setup SS / hold FF)
+     - ECO floor and margin, setup / hold
+   * - band slice
+     - 2.8 / -1.0 ps
+     - 9.0 / -0.4 ps
+     - 12 and 12 / 3 and 5 ps
+   * - adaptation
+     - -6.8 / 2.4 ps
+     - 10.3 ps / (the flat hold was read at the pins)
+     - 12 and 12 / 5 and 8 ps
+   * - top
+     - -5.7 / 0.1 ps
+     -
+     - 0 and 5 / 3 and 5 ps
+
+A negative gap means that sign-off read better. The partitions' thin
+release 1.0 margins (slice setup +1.4 ps, adaptation hold +3.7 ps) sat on
+input ports whose blanket budgets the flat design never used, so their
+budgets now follow the flat arrivals (Lockhart-NLC timing budgets,
+Partition inputs). Release 1.0.1 signed off the slice at +22.8 ps of
+setup and +8.4 ps of hold, the adaptation partition at +25.5 and +9.9 ps,
+and the top at +55.0 and +6.0 ps, each above its gap.
 
 Scan shift
 ----------

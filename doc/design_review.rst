@@ -71,31 +71,38 @@ First review
      - Skew is the spread of propagated arrivals without derates, at SS and
        FF; derates act in the checks, and inter-arm buses have pipeline
        registers.
-     - flat clock report (skew 31.5 ps at SS, 38.8 ps at FF) and flat setup
-       and hold at SS and FF (all positive)
+     - flat clock report of release 1.0.1 (skew 35.1 ps at SS, 27.8 ps at
+       FF, all 17 SRAM clock pins included) and flat setup and hold at SS
+       and FF (all positive)
    * - R8
      - The adaptation SRAMs cannot stand in one column, and MY turns their
        pins to the die edge.
      - serious
-     - Three columns at the east side, R0 or MX only, with a 10 um pin
-       channel west of each.
-     - floorplan check on the placed adaptation partition (nine macros, R0
-       columns); its global route with no overflow
+     - Three columns of capture banks at the east side, in R0 so that their
+       pins face west, with a 10 um pin channel west of each. The
+       coefficient banks stand in the northwest corner in MY, which turns
+       their pins east, towards the update and load logic.
+     - floorplan check on the placed adaptation partition (nine macros,
+       capture banks R0 with pins west, coefficient banks MY with pins
+       east); its global route with no overflow, which the route gate
+       enforces
    * - R9
      - The top's 2% drop share cannot hold over the SRAMs with bumps at
        40 um.
      - serious
      - Bumps at 30 um for each rail, denser M8 and M9 straps over the south
        arm.
-     - sign-off ``ir``: adaptation 0.76% (passes); top 3.24% on VDD, open in
-       the pending list
+     - sign-off ``ir`` of release 1.0.1: slice 0.73%, adaptation 0.76%,
+       top 1.81% (limits 1%, 1% and 2%)
    * - R10
      - Outlines drawn at exactly the target utilization overflow it once
        scan, the tree, repair and hold buffers are in.
      - serious
-     - Each outline is sized for the routed cells from the first synthesis
-       (the slice is 131.4 x 58.6 um).
-     - utilization of each routed partition: slice 49.4%, adaptation 50.2%
+     - Each outline is sized for the routed cells, with the measured areas
+       at RTL freeze (the slice is 106.92 x 64.26 um, the adaptation
+       partition 151.2 x 134.46 um).
+     - utilization of each routed partition in release 1.0.1: slice 55.3%,
+       adaptation 52.6%
    * - R11
      - The latency table missed the deskew line's write cycle.
      - minor
@@ -230,7 +237,8 @@ floorplan, the flow and the checks.
        ``capture_config``; case check of one enable setting at every kept
        row's multiply
    * - F1
-     - The flat timing reported 107 unannotated drivers and judged none, so
+     - The flat timing reported unannotated drivers (107 then, 104 in release
+       1.0.1) and judged none, so
        a missing extraction on a net between partitions would have gone
        unseen.
      - serious
@@ -274,15 +282,18 @@ floorplan, the flow and the checks.
        input delay against the mean arrival, with the derates, asked for
        about 30 ps on every bit.
      - minor
-     - The registers that capture a top input are clocked 25 ps early, from
-       taps of their own, inside the top's window.
+     - The registers that capture a top input are clocked early, from taps
+       of their own, inside the top's window. Aimed 25 ps early they landed
+       below the window on the release 1.0.1 layouts, so they aim 18 ps
+       early (462 ps).
      - the top's figures check (hold buffers)
    * - F6
      - The 18.7 um inner strip was 8 to 15% filled, so it was a plain channel
        over the 12 um limit, and the channel check skipped it by a drawn
        exemption.
      - serious
-     - The exemption is gone and the inner channel is 10.8 um wide.
+     - The exemption is gone and the inner channel is a plain channel,
+       11.88 um wide since release 1.0.1 (10.8 um before).
      - the top's figures check (every gap judged by its rule)
    * - F7
      - The README cited check results that no record supported.
@@ -297,6 +308,113 @@ floorplan, the flow and the checks.
      - ``cfg_in`` and the window's valid and configuration qualifiers are
        registered at the port, the top forwards register access a cycle
        earlier so the interface timing is unchanged, and the budget is back
-       to 700 ps.
+       to 700 ps. Since release 1.0.1 it follows the flat arrivals at the
+       pins: 400 ps and 0 ps.
      - the adaptation partition's sign-off port budgets; bench
        ``registers``
+
+Review of release 1.0 as an integrator reads it
+-----------------------------------------------
+
+Release 1.0 signed off at every level. Its hand-off was then read as a chip
+team reads a block before accepting it, and rows H1 to H8 are the faults
+that no sign-off check catches. Release 1.0.1 carries the fixes. Figures
+come from the sign-off runs of release 1.0.1 and the project's checks of
+the same build (see the release record in runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The shipped SDCs source the sign-off command's SDC helper and pick
+       their clock reference at run time. In the chip's flow the helper is
+       missing, and in a flat chip run the reference would become a chip
+       register, so the 550 ps and 400 ps budgets would move unseen.
+     - serious
+     - Each level, mode and corner ships a stand-alone SDC with the
+       reference pin written in, chosen as sign-off chooses it, and the
+       mean and pin arrivals in comments. The integration notes give the
+       references.
+     - ``make test-handoff-sdc``: every level, mode and corner timed from
+       the hand-off folder alone agrees with sign-off's port slacks within
+       1 ps; it fails on an SDC that sources a file outside the folder
+   * - H2
+     - The flat timing gave the SRAMs the top's 5% derate, although each
+       partition gives its typical-only SRAMs 10%, so the acceptance run was
+       kinder than the partitions' own.
+     - serious
+     - The flat session derates every SRAM by 10% and measures the factor
+       on each instance's clock-to-output arc; the check fails unless all
+       13 carry it.
+     - ``make flat-timing`` (13 of 13 derated in all four runs);
+       ``make test-flat`` (a run without the derate fails)
+   * - H3
+     - The deskew lines' ``wclk`` pins, 4 of the 17 SRAM clock pins, were
+       missing from the flat clock and budget reports, because the write
+       clock has no clocked output arc.
+     - serious
+     - The SRAM clock pins are taken by name from the masters' Liberty
+       clock pins, and both reports fail when the count differs from the
+       masters' or from 17.
+     - ``make flat-clock`` and ``make budgets``; ``make test-flat`` and
+       ``make test-budgets`` (a lost pin fails)
+   * - H4
+     - The routed ECO started below 0 ps of setup, while sign-off's
+       extraction read up to 2.8 ps worse, so the slice signed off at
+       +1.4 ps on ``coef_in``. The adaptation partition signed off at
+       +3.7 ps of hold on ``basis_in``. Both were set by blanket input
+       budgets that the flat design never used.
+     - serious
+     - The partitions' input budgets follow the flat arrivals at their pins,
+       with margin, and the budget report checks every instance's pins
+       against them. The ECO floors stand above the measured gaps (12 ps of
+       setup at both partitions, 5 and 8 ps of hold at the adaptation
+       partition), with the figures beside them in the flow settings.
+     - sign-off setup at SS and hold at FF: slice +22.8 / +8.4 ps,
+       adaptation +25.5 / +9.9 ps, top +55.0 / +6.0 ps, each above its
+       gap; the budget report's flat input rows; the worst-path excerpts
+       in runs/
+   * - H5
+     - The top's global route ended 2,031 tracks over its adjusted capacity
+       in the inner channel by the coefficient pins, and detailed routing
+       started anyway, because the route gate checked only timing.
+     - serious
+     - Bands 2 and 3 enter the adaptation partition on its north edge and
+       bands 0 and 1 on its west edge in band order, and the inner channel
+       is 11.88 um. The adaptation partition's placement aims at 90% of
+       routing capacity. The route gate stops on any overflow.
+     - global route of every level with no overflow (the top's tightest
+       area at 89%); the gate stops the release 1.0 databases of the top
+       (2,031 tracks) and the adaptation partition (1 track)
+   * - H6
+     - The top declared all 256 ``basis_out_data`` bits static on a reason
+       that holds for eight, and a static entry is not checked.
+     - minor
+     - The entry names bits 15 and 31 of each slice and their registers.
+     - sign-off ``crossings`` at the top
+   * - H7
+     - The integration notes gave no measured figure, the budget and
+       floorplan notes the old ``cfg_in`` budget, five review rows the
+       earlier layouts, and the README a ``scan_en`` figure that was the
+       ``rst_n`` bound's path.
+     - minor
+     - The integration notes include a table written from the release's
+       reports (``make release-figures``), the notes give the current
+       budgets, and the rows and the README cite the release.
+     - the release record and the README
+   * - H8
+     - The top's M7 straps were placed from where the drop analysis draws
+       the slices' current, so the top's share might rest on that model.
+     - minor
+     - The integration notes state the current model. With the M7 straps
+       moved by half their pitch (2.7 um) the top's worst drop is 1.73%,
+       and moved by a quarter (1.35 um) 1.84%, against 1.81% as placed, so
+       the grid does not rest on the placement.
+     - sign-off ``ir`` (with ``levels`` and ``power``) on top layouts built
+       with ``TOP_M7_SHIFT`` of 2.7 and 1.35 um

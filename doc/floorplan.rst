@@ -376,8 +376,8 @@ and no empty rows stand above the top slice.
    * - the L
      - 56,909
 
-The top's own cells (916 um2 after routing, 303 of them hold buffers, and
-121 um2 of taps) stand in the inner channel, the link strip and the west
+The top's own cells (864 um2 after routing in release 1.0.1, 302 of them
+hold buffers, and the taps) stand in the inner channel, the link strip and the west
 column. The inner channel holds the subtraction and ``corr_out`` registers,
 the slices' configuration and coefficient forwarding registers and the clock
 trunk. The link strip holds the residual link's input registers, the packet

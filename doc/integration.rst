@@ -8,10 +8,9 @@ band slices in its west arm and the adaptation partition in its south arm.
 These notes give what the chip needs to place, clock, reset, test and power
 the block, and what it receives from ``make handoff``.
 
-The layouts are being rebuilt on smaller outlines, so these notes give no
-measured figure. Each one is named together with the report that gives it,
-and the hand-off folder carries those reports. Design rules, budgets and
-protocols are given in full.
+The figures of the released layouts are in Release figures below, each
+with the run that gave it. Design rules, budgets and protocols are given in
+full.
 
 Outline
 -------
@@ -30,20 +29,20 @@ derived in the Lockhart-NLC floorplan note:
    * - adaptation partition
      - 151.2 x 134.46
    * - bounding box
-     - 275.4 x 272.16
+     - 276.48 x 272.16
    * - notch
-     - from (123.12, 151.74) to the northeast corner, 152.28 x 120.42
-   * - west arm, x 0 to 123.12
+     - from (124.2, 151.74) to the northeast corner, 152.28 x 120.42
+   * - west arm, x 0 to 124.2
      - margin 1.08, port buffer column 4.32, slice 106.92, inner channel
-       10.8
+       11.88
    * - south arm, y 0 to 151.74
      - margin 1.08, adaptation 134.46, link strip 16.2
    * - height
      - margins 2 x 1.08, four slices and three 4.32 channels
 
-The notch is at least 120 um tall for the recombiner. These values may
-still move with the rebuild. The LEF in the hand-off folder gives the
-outline of the layout that it belongs to, and it prevails over this table.
+The notch is at least 120 um tall for the recombiner. The LEF in the
+hand-off folder gives the outline of the layout that it belongs to, and it
+prevails over this table.
 
 The kit's technology LEF has no overlap layer, so the LEF's ``SIZE`` is the
 bounding box. The L is drawn by the obstructions: every layer that the top
@@ -107,36 +106,31 @@ The chip's tree treats ``clk`` as a pin with the block's mean insertion
 delay and balances it against the chip's own registers that talk to the
 block. The spread around that mean is the block's own skew.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - Taken from
-   * - insertion delay at SS, min / mean / max
-     - 600 ps
-     - flat clock report, row ``ss``
-   * - insertion delay at FF, min / mean / max
-     - 600 ps
-     - flat clock report, row ``ff``
-   * - skew, spread of all sink arrivals, without derates
-     - 100 ps
-     - flat clock report, column ``skew``
-   * - mean arrival at the top's registers, SS and FF
-     -
-     - budget report, TOP REGISTERS
-
-The flat clock report times every sink of the three levels flat, on each
-level's final netlist and extraction.
+The insertion delay at SS and FF, over every flop and all 17 SRAM clock
+pins of the three levels timed flat, is given in Release figures, and its
+limit is 600 ps. The spread of those arrivals, without derates, is the
+block's skew, and its limit is 100 ps.
 
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the top's own
-registers, as the sign-off command defines it, and not from the ``clk`` pin.
-A chip whose tree meets that mean at its own registers therefore loses none
-of the block's insertion delay from the budgets. The spread of the top's
-port registers around that mean comes out of the block's share.
+Every port budget counts from the clock arrival at one named register of
+the top, the one whose arrival lies nearest the mean arrival at the top's
+registers, and not from the ``clk`` pin. A chip whose tree meets that
+arrival at its own registers therefore loses none of the block's insertion
+delay from the budgets. The spread of the top's port registers around that
+mean comes out of the block's share.
+
+The hand-off constraints name that register's clock pin in
+``set_input_delay`` and ``set_output_delay -reference_pin``, so they read no
+file and pick nothing at run time. Each level and mode has one SDC for SS
+and one for FF (``LEVEL_MODE_ss.sdc`` and ``LEVEL_MODE_ff.sdc``), because
+the register nearest the mean is chosen at each corner alone, as the
+sign-off command chooses it. Release figures gives the pins, the mean
+arrivals and the pins' own arrivals. In a flat chip run the pin must be
+prefixed with the block's instance path. A chip flow that cannot read a
+reference pin can instead add the pin's arrival at each corner to every
+delay below and time against the ideal clock edge.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every port carries a
 5 fF load, in both modes.
@@ -297,27 +291,24 @@ The static drop from the bumps to any cell may take 3% of VDD, shared as 2%
 in the top's grid and 1% inside each partition. The chip's drop up to the
 bumps is outside that share.
 
-.. list-table::
-   :header-rows: 1
+The power at the workload and the drop of each level against its share are
+given in Release figures. The workload is the testbench's ``workload`` run,
+and the top's power includes that of the partitions.
 
-   * - Figure
-     - Limit
-     - Taken from
-   * - power at the workload
-     -
-     - sign-off report of the top, ``power_mw``
-   * - current at the workload
-     -
-     - the same, divided by 0.7 V
-   * - static drop in the top's grid
-     - 2%
-     - sign-off report of the top, ``ir_drop_pct``
-   * - static drop in each partition
-     - 1%
-     - sign-off report of each partition, ``ir_drop_pct``
-
-The workload is the bench's ``workload`` test, and the top's power includes
-that of the partitions.
+The drop figures rest on the following current model. Each partition's drop
+is analysed on its own layout, with every cell drawing its own power at
+the workload and each SRAM its figure from the specification. At the top
+the analysis traces the grid down to each partition's M6 supply pins and
+does not look inside. Each partition counts as one instance that draws its
+whole power (its own sign-off run's figure at the workload), and the
+analysis lists one node for it, near its centre (58.86, 31.97 um for
+``u_slice0`` on release 1.0), rather than spreading the current over its
+cells. The top's M7 straps are placed so that one strap of each rail runs
+1.35 um from each slice's centre line, next to that node. Moved by half their
+pitch, 2.7 um, the straps gave a worst drop of 1.73%, and moved by a
+quarter, 1.35 um, 1.84%, against 1.81% as placed, so the top's share does
+not rest on that placement
+(Lockhart-NLC design review, H8).
 
 Hand-off folder
 ---------------
@@ -342,9 +333,10 @@ when every file is present, and the target fails if any is missing.
      - the final netlist; the top's instantiates the partitions
    * - ``LEVEL/LEVEL_ss.spef``, ``LEVEL/LEVEL_ff.spef``
      - the final extraction
-   * - ``LEVEL/sdc/``
-     - ``func.sdc`` and ``shift.sdc``, with the ``derates.sdc`` and
-       ``budgets.sdc`` that they read
+   * - ``LEVEL/sdc/LEVEL_MODE_CORNER.sdc``
+     - stand-alone constraints for the modes ``func`` and ``shift`` at
+       ``ss`` and ``ff``, each with its clock reference written in; they
+       read no file
    * - ``lockhart_nlc/bumps.toml``
      - bump positions of each rail
    * - ``reports/flat_timing.rpt``, ``reports/flat_clock.rpt``
@@ -370,13 +362,21 @@ netlists and extractions are built and not committed. The hand-off folder's
 LEF and Liberty files are the same files as ``views/``.
 
 SS is the slow corner, for setup, and FF the fast corner, for hold. Each
-Liberty view is written from the routed level on its final extraction, in a
-session of its own for its corner, with ``scan_en`` at 0 and no driving
-cell on any input, since the chip adds its own. The kit has one set of extraction rules, so the SS
-and FF extractions are the same file under two names. They are the flow's
-final extraction, on which the Liberty views and the flat reports were
-computed. ``HANDOFF_PARASITICS=signoff`` takes the sign-off command's own
-extraction instead, once the sign-off has run at every level.
+Liberty view is written from the routed level on the flow's final
+extraction, in a session of its own for its corner, with ``scan_en`` at 0
+and no driving cell on any input, since the chip adds its own. The shipped
+extractions are the sign-off command's own, on which the shipped
+constraints reproduce the sign-off port slacks (``make test-handoff-sdc``
+times every level, mode and corner from the hand-off folder alone and
+compares them within 1 ps). The kit has one set of extraction rules, so the
+SS and FF extractions are the same file under two names.
+``HANDOFF_PARASITICS=flow`` ships the flow's final extraction instead, on
+which the Liberty views and the flat reports were computed.
+
+Release figures
+---------------
+
+.. include:: release_figures.rst
 
 Estimates
 ---------
@@ -397,13 +397,8 @@ Some figures rest on estimates and not on the layout:
 Known limits and open items
 ---------------------------
 
-- Every figure named in these notes must be read from the reports of the
-  same hand-off folder, whose manifest gives the commit. Reports of an
-  earlier build do not apply to the new outlines.
-- ``budgets.sdc`` takes its clock reference from the sign-off command's SDC
-  helper (``at_mean_arrival``). A chip flow without it must set the same
-  reference, the mean clock arrival at the top's registers, from the budget
-  report.
+- Every report in the hand-off folder belongs to the commit that its
+  manifest gives. Reports of an earlier build do not apply.
 - The partitions' views carry no arc from ``scan_en``. The top's shift mode
   therefore times ``scan_en`` only to the top's own flops and gates, and the
   flat timing report in the shift mode covers the whole block.

@@ -265,10 +265,10 @@ the Lockhart-NLC floorplan note and the band slice's flow notes.
      - 52%
      - 10,360 um2 of routed cells, taps and SRAMs, at most 20,600 um2 of die
    * - top
-     - 275.4 x 272.16, notch 152.28 x 120.42
+     - 276.48 x 272.16, notch 152.28 x 120.42
      -
-     - four slices stacked in the west arm with 4.32 um channels, a 10.8 um
-       inner channel, the adaptation partition in the south arm and a
+     - four slices stacked in the west arm with 4.32 um channels, an
+       11.88 um inner channel, the adaptation partition in the south arm and a
        16.2 um link strip above it
 
 Band inputs enter on the west edge, each band facing its slice. The corrected
@@ -359,7 +359,8 @@ stand as follows (runs/, closure on the specified outlines):
      - 52.6%
      - at most 20,600 um2
 
-The routed top has 916 um2 of its own cells in a die of 74,953 um2
-(275.4 x 272.16 um), of which the notch takes 18,338 um2 and the partitions
-47,813 um2. It has no utilization target of its own. Utilization counts
+The routed top of b4eb509 had 916 um2 of its own cells in a die of
+74,953 um2 (275.4 x 272.16 um). Release 1.0.1 widened its inner channel to
+11.88 um, which makes the die 75,247 um2 (276.48 x 272.16 um), of which the
+notch takes 18,338 um2 and the partitions 47,813 um2. It has no utilization target of its own. Utilization counts
 cells, taps and macros over the core.
