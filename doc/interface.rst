@@ -315,6 +315,12 @@ Registers kept in the top:
      - RW
      - 0x3 (band 3: 0x1)
      - [0] INBAND_EN, [1] FOLD_EN (band 3: reads 0, a written 1 is ignored)
+   * - 0x030 + b
+     - CLIP_COUNT[b]
+     - RO
+     - 0
+     - [15:0] cycles in which band b's valid corrected pair had a sample
+       clamped, wraps (release 1.1)
 
 Registers of the adaptation partition:
 
@@ -386,6 +392,32 @@ range exist and can be written and read, but are never loaded.
 A register write to the adaptation partition takes effect in cycle p+5 for a
 packet in cycle p. A write to a top register takes effect in cycle p+3, and
 reaches the slices in cycle p+4.
+
+Clip counters
+~~~~~~~~~~~~~
+
+``CLIP_COUNT[b]`` counts the cycles in which band b's pair in ``corr_out`` is
+valid and either of its two samples was clamped by the saturation of the
+corrected pair (Band path): a difference above +32767 or below -32768. A pair
+with both samples clamped counts once. The count is 16 bits wide and wraps
+from 65535 to 0. It exists from release 1.1; release 1.0.1 answers these
+addresses with UNKNOWN_ADDRESS, so firmware can tell the two apart by the
+status of one read.
+
+- A read returns the count and leaves it unchanged: reading does not clear
+  it. Firmware takes the difference of two reads, modulo 2^16.
+- A write, whatever its data, is answered READ_ONLY and changes nothing, as
+  a write to ``ID`` is.
+- A read packet in cycle p returns the number of clamped pairs that were in
+  ``corr_out`` in cycles up to p+1, counted since the last reset. So a clamped
+  pair in ``corr_out`` in the cycle of the read packet, or in the cycle after
+  it, is in the answer, and one in cycle p+2 or later is not. Like every
+  answer, it is in ``status_out`` in cycle p+8.
+- Reset sets every count to 0. A clamped pair in ``corr_out`` in a cycle in
+  which the logic is in reset (cycles c+4 to d+3, see Reset) is not counted.
+- An invalid pair is never counted; its data are zero. Only the saturation
+  of the corrected output counts, not the clamp of a residual or of an
+  aligned sample before its terms are formed.
 
 Adaptation sequence
 -------------------

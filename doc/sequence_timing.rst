@@ -425,3 +425,39 @@ Counters
      - D+1
    * - UPDATE_COUNT
      - bank cycle of the update's last write
+
+Top registers and clip counters
+-------------------------------
+
+The top's own registers (ID, BAND_DESKEW, BAND_ENABLE and, from release 1.1,
+CLIP_COUNT) are read and written in the top, not in this partition, but their
+answers share ``status_out`` with the partition's, so their timing is given
+here too. For a packet on ``resid_in`` in cycle p:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - p
+     - packet on ``resid_in``
+   * - p+1
+     - packet in the top's link register; a packet for this partition is
+       forwarded to its ``cfg_in`` (t = p+2)
+   * - p+2
+     - packet in the top's decode register: top register read and write
+   * - p+3
+     - a write shows in the top register (and at the slices in p+4)
+   * - p+3 to p+6
+     - the top's answer waits in its answer delay, beside the partition's
+       own steps t to t+4
+   * - p+7
+     - answer in the top's response register
+   * - p+8
+     - answer in ``status_out``
+
+A clamped pair of band b in ``corr_out`` in cycle c raises the band's clip
+flag in cycle c, and its count shows the pair from cycle c+1. The count that
+a read samples in its cycle p+2 therefore holds every clamped pair in
+``corr_out`` up to cycle p+1. A write to CLIP_COUNT is answered READ_ONLY in
+p+8 and changes nothing; a read does not clear the count.

@@ -364,3 +364,26 @@ The routed top of b4eb509 had 916 um2 of its own cells in a die of
 11.88 um, which makes the die 75,247 um2 (276.48 x 272.16 um), of which the
 notch takes 18,338 um2 and the partitions 47,813 um2. It has no utilization target of its own. Utilization counts
 cells, taps and macros over the core.
+
+Release 1.1: clip counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top saturates every corrected sample to -32768..+32767, and up to release
+1.0.1 nothing counted it, so the chip's firmware could not tell when a band's
+corrected output clipped. Release 1.1 adds one read-only register for each
+band, ``CLIP_COUNT[b]`` at 0x030 + b (Lockhart-NLC interface, Clip
+counters). This is the reason for the fourth change to the frozen RTL, and
+the RTL is frozen again with it. It touches the top alone:
+
+- the saturation of each corrected sample also gives a clamp bit;
+- a clip flag register for each band, loaded beside ``corr_out`` with the
+  pair's valid and either sample's clamp bit;
+- a 16-bit count for each band that adds the flag and wraps, cleared by the
+  top's reset;
+- the decode register gains a select for 0x030 to 0x033, and the top's answer
+  path carries 16 bits of read data in place of 6, with the same cycles (a
+  write in p+3, an answer in p+8).
+
+The partitions do not change. The top of release 1.1 is release 1.0.1's
+routed top with the new logic put in by a functional ECO that moves none of
+its cells (Lockhart-NLC floorplan, Release 1.1 ECO).
