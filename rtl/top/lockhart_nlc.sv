@@ -537,12 +537,16 @@ module lockhart_nlc
 
   // ANSWER DELAY
   // Each packet holds one entry from cycle p+3 to p+6, so the top's own
-  // answers and the adaptation's leave in request order.
+  // answers and the adaptation's leave in request order. The upper ten bits
+  // of a CLIP_COUNT answer travel in answer_count, beside the six bits of
+  // release 1.0.1's answer_value, whose registers keep their names for the
+  // layout ECO.
   logic [ANSWER_STAGES-1:0]       answer_valid;
   logic [ANSWER_STAGES-1:0]       answer_forwarded;
   logic [ANSWER_STAGES-1:0][2:0]  answer_status;
   logic [ANSWER_STAGES-1:0]       answer_identity;
-  logic [ANSWER_STAGES-1:0][15:0] answer_value;
+  logic [ANSWER_STAGES-1:0][5:0]  answer_value;
+  logic [ANSWER_STAGES-1:0][9:0]  answer_count;   // CLIP_COUNT[15:6]
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
@@ -551,12 +555,14 @@ module lockhart_nlc
       answer_status <= '0;
       answer_identity <= '0;
       answer_value <= '0;
+      answer_count <= '0;
     end else begin
       answer_valid <= {answer_valid[ANSWER_STAGES-2:0], packet_valid};
       answer_forwarded <= {answer_forwarded[ANSWER_STAGES-2:0], packet_known_opcode && packet_selects_adaptation};
       answer_status <= {answer_status[ANSWER_STAGES-2:0], own_status};
       answer_identity <= {answer_identity[ANSWER_STAGES-2:0], own_identity};
-      answer_value <= {answer_value[ANSWER_STAGES-2:0], own_value};
+      answer_value <= {answer_value[ANSWER_STAGES-2:0], own_value[5:0]};
+      answer_count <= {answer_count[ANSWER_STAGES-2:0], own_value[15:6]};
     end
   end
 
@@ -577,7 +583,7 @@ module lockhart_nlc
       end else if (answer_identity[LAST]) begin
         response_next = {1'b0, answer_status[LAST], ID_VALUE};
       end else begin
-        response_next = {1'b0, answer_status[LAST], 12'd0, answer_value[LAST]};
+        response_next = {1'b0, answer_status[LAST], 12'd0, answer_count[LAST], answer_value[LAST]};
       end
     end
   end
