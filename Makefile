@@ -11,6 +11,7 @@ include $(ROOT)/scripts/checks/checks.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/budgets/budgets.mk
 include $(ROOT)/tests/resets/resets.mk
+include $(ROOT)/tests/eco/eco.mk
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-check LEVEL-equiv ci-flow test-flow"
@@ -88,9 +89,9 @@ SIGNOFF_LEVELS := band_slice adaptation lockhart_nlc
 SIGNOFF_SCRIPTS := bumps-check flat-timing flat-clock test-flat test-checks test-flow \
   lockhart_nlc-xcheck lockhart_nlc-xcheck-gates \
   $(addsuffix -scancheck,$(SIGNOFF_LEVELS)) $(addsuffix -figures,$(SIGNOFF_LEVELS)) \
-  band_slice-equiv budgets
+  band_slice-equiv budgets eco-figures test-eco-figures
 
-signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS))
+signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS)) $(if $(filter eco,$(TOP_LAYOUT)),lockhart_nlc-eco-log)
 
 # The committed bump list must be the one that the top's grid step wrote.
 bumps-check:

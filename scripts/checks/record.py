@@ -283,6 +283,14 @@ class Record:
         if not check.lines:
             check.unread.append("log shows no equivalence stage")
 
+    def eco_figures(self, check, log):
+        check.lines = [line for line in log if re.match(r"(cells|nets)_\w+ \d+$", line) or line.startswith("eco-figures:")]
+        verdicts = [line for line in log if line.startswith("eco-figures:")]
+        check.failed |= not verdicts or "PASS" not in verdicts[-1]
+        check.result = verdicts[-1] if verdicts else ""
+        if not verdicts:
+            check.unread.append("log shows no verdict of the figures")
+
     def read(self, target):
         check = Check(target)
         log = self.log(check)
@@ -307,6 +315,8 @@ class Record:
             self.bumps(check, log)
         elif target.endswith("-equiv") and level in LEVELS:
             self.equivalence(check, log)
+        elif target == "eco-figures":
+            self.eco_figures(check, log)
         else:
             check.unread.append("the record has no reader for this target")
         return check
