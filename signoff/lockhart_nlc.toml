@@ -72,6 +72,17 @@ to = ["basis_forward_data[15]", "basis_forward_data[31]", "basis_forward_data[79
   "basis_forward_data[143]", "basis_forward_data[159]", "basis_forward_data[207]", "basis_forward_data[223]"]
 reason = "basis_out_data[15] and [31] of each slice are the squares' sign bits, constant low (Lockhart-NLC interface, Terms)"
 
+# Release 1.1 is a functional ECO on release 1.0.1's routed top, built from
+# that release's commit into build/start by make lockhart_nlc-start. The new
+# cells take free sites, so every start cell, port, pin and the outline stay,
+# and the clock tree keeps its cells and places; the registers of the change
+# are new sinks on existing leaves, and frozen.except names them.
+[frozen]
+start = "build/start/frozen/lockhart_nlc.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 adds the clip counters to the routed top of release 1.0.1 without moving a cell"
+except = ["clip_flag*", "clip_count*", "packet_selects_clip*", "answer_count*"]
+
 [files]
 synth = "build/lockhart_nlc/synth/netlist.v"
 def = "build/lockhart_nlc/orfs/results/asap7/lockhart_nlc/base/6_final.def"
