@@ -25,6 +25,11 @@ band pairs, the residual beat or packet) and gives the ``corr_out`` and
   enables and the set in use at the multiply, and the saturated subtraction;
 - the top's packet decoder, its registers and status codes, and the answer
   in cycle p+8;
+- the clip counters of release 1.1. A valid pair in ``corr_out`` whose
+  difference lies outside -32768 to +32767 in either sample adds one to its
+  band's 16-bit count, every cycle in reset clears the counts, and a
+  ``CLIP_COUNT`` read in cycle p is answered with the count after cycle p+1
+  (``Timing.CLIP_SAMPLED``);
 - the adaptation partition as the sequence-timing note gives it: the zero
   writes and the first load after reset, the bank schedule with host cycles
   ahead of every other step, capture attempts with their verdict, discard and
@@ -49,6 +54,10 @@ Where the documents leave a choice, the model takes these readings:
   load but leaves C0 where it was, so coefficient accesses stay accepted.
 - CONTINUOUS in the settle cycle K is taken as it was before K's own
   register write.
+- The difference of an invalid pair is still formed, from its zero samples
+  or, with ``DESKEW_HALF``, from the one valid sample that it draws on. It
+  never counts. The model only records where it lies against the saturation,
+  so that ``rails`` can show that its invalid pairs would have clamped.
 
 Case checks
 ~~~~~~~~~~~
@@ -85,8 +94,9 @@ it and writes ``tests/cases/NAME.hex``:
    python3 model/generate_cases.py deskew      # one run
 
 A case file begins with two comment lines that name the script, then a header
-word (``4e4c4331`` and the number of cycles), then one line per cycle. The
-fields, from the most significant end, are separated by underscores:
+word (``4e4c4331`` and the number of lines that follow), then one line per
+cycle. The fields, from the most significant end, are separated by
+underscores:
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +125,13 @@ fields, from the most significant end, are separated by underscores:
      - 32
      - expected
 
+A line ``52455054_N`` stands for N more cycles that drive and expect exactly
+what the line before it does. The generator writes one only over a span that
+the run marks, and fails unless every cycle of the span is equal to the
+cycle before it. Only ``rails`` has such lines, for the 65,536 clamped cycles
+of the clip count wrap, which makes its 68,577 cycles 3,127 lines. The bench
+holds at most 8,192 lines.
+
 Every read packet carries random bits in its data field, which a read must
 ignore, and every configuration beat random words in the rest of
 ``resid_in_data``.
@@ -123,7 +140,7 @@ The bench drives a line's inputs at the falling edge of ``clk`` and compares
 the expected outputs in the same cycle. Outputs are judged from the fifth
 cycle after ``rst_n`` first falls, when the reset has cleared every output
 register. A comparison is four-state (``!==``), so an unknown output fails.
-The cases take 3.0 MB.
+The cases take 3.1 MB.
 
 In the workload run the residual comes from a recombiner loop in the model:
 the residual of each corrected pair is the pair itself, returned four cycles
@@ -135,10 +152,12 @@ Testbench
 
 ``tb/tb.sv`` instantiates ``lockhart_nlc`` once as ``dut`` and takes two
 plusargs, ``+test=NAME`` and ``+period_ns=NS``. It has no parameters, DPI or
-file writes and reaches nothing inside ``dut``. A run ends with ``BENCH PASS``,
-or with ``$error`` and ``BENCH FAIL`` on a mismatch, a missing or truncated case
-file, a missing plusarg or the watchdog (100 cycles past the case). The first
-20 mismatches are printed with their cycle, signal, expected and actual value.
+file writes and reaches nothing inside ``dut``. It expands every repeat line
+into its cycles, so every output is still compared in every cycle. A run ends
+with ``BENCH PASS``, or with ``$error`` and ``BENCH FAIL`` on a mismatch, a
+missing or truncated case file, a repeat line with no line before it, a
+missing plusarg or the watchdog (100 cycles past the case). The first 20
+mismatches are printed with their cycle, signal, expected and actual value.
 
 The workload run prints two figures that the bench measures on the DUT's
 outputs:
@@ -186,9 +205,11 @@ Runs
    * - ``rails``
      - inputs at -32768 and +32767, coefficients at both ends of their range,
        two capture blocks at the positive and negative rails with the
-       residual at full scale and MU_SHIFT 0
-     - saturated estimates and corrected pairs, clamped coefficients read back
-     - R1
+       residual at full scale and MU_SHIFT 0, then the clip counters (Clip
+       counters)
+     - saturated estimates and corrected pairs, clamped coefficients read back,
+       172 ``CLIP_COUNT`` answers
+     - R1, ``CLIP_COUNT`` (release 1.1)
    * - ``capture_discard``
      - a packet, a residual gap and a band gap each inside a capture window,
        packets before the residual window, RESID_DELAY changed between
@@ -299,10 +320,10 @@ Verilator (``--binary --timing``, one thread).
      - 88
      - 0.014
    * - ``rails``
-     - 2,240
-     - 2,235
-     - 100
-     - 0.025
+     - 68,577
+     - 68,572
+     - 375
+     - 0.39
    * - ``capture_discard``
      - 2,950
      - 2,945
@@ -347,7 +368,9 @@ Verilator (``--binary --timing``, one thread).
 The first ten runs take 0.18 s of simulation together, and about 20 s with
 the Verilator build. The two new runs were timed later on a busier machine,
 where the ten others took 0.52 s together and the bench check 40 s with its
-build.
+build. ``rails`` was timed again with the clip counters, in the sign-off
+command's bench check on the release 1.1 RTL, where it took 0.39 s and the
+whole check 20 s with its build.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +410,107 @@ Those Verilator runs were not repeated. Their four-state counterparts, from
 random two-state starts of the whole top, and the bench on bad cases now run
 in CI on the frozen RTL (Reset runs).
 
+Clip counters
+-------------
+
+Release 1.1 adds ``CLIP_COUNT[b]`` at 0x030 + b (Lockhart-NLC interface, Clip
+counters). The bench already holds twelve runs, so the counters are tested
+at the end of ``rails``, from cycle 2250, after the rails traffic and its two
+updates. A set with a single cube coefficient on tap 0 (-2^22 in-band, -2^27
+on the fold filters) makes each corrected sample depend on that sample
+alone, so every clamp can be placed on its own. Under it the samples 31028
+and 31029 give corrected values of 32767 and 32768, and -31029 and -31030
+give -32768 and -32769.
+
+On every band the run places:
+
+- reads of every count, and writes of 0x0000, 0xFFFF, 0x0001 and a random
+  value, each followed by a read (READ_ONLY, the count unchanged);
+- reads of 0x034, 0x038, 0x070, 0x0B0, 0x230 and 0x830, the addresses that one
+  flipped bit of the decode would reach (UNKNOWN_ADDRESS);
+- 14 directed pairs, one every eight cycles, each band at another point of
+  the list: a high or a low clamp in the earlier or the later sample alone,
+  both samples high, both low, one high and one low, corrected values of
+  32767 and -32768 (not counted) and of 32768 and -32769 (counted), and zeros.
+  Each band is read after every pair;
+- samples at -32768 with both filters off, which reach ``corr_out``
+  unclamped and are not counted;
+- reads in p = c-2, c-1, c and c+1 around one clamped pair in ``corr_out`` in
+  cycle c, then around two pairs in c and c+1;
+- invalid pairs that would clamp. With the fold filters on, bands 1 to 3 are
+  invalid, with rail data on ``band_in``, while the band below clamps, so
+  their difference is +32768. With ``DESKEW_HALF``, lone valid cycles leave
+  their rail samples in invalid output pairs at both rails, and two valid
+  cycles in a row give one valid pair clamped at both rails;
+- a reset in a stream of clamps on every band, with a read in its last cycle
+  (lost) and reads of 0 in the first accepted cycle and 60 cycles later;
+- after the initialization, the set written again and band b clamping in
+  every cycle from S + 8b. The counts are read as they pass 0x7FFF. At 0xFFFF
+  each band pauses for four pairs and is read twice while it holds all ones,
+  then it wraps and reads 0 and 1. After the stream the counts hold through
+  reads and writes.
+
+The pause at 0xFFFF was added after the first mutant run, in which the hold
+path of bit 12 of band 1's count stuck at 0 survived. No count had held a
+value with that bit set before. Planted by hand in the RTL, that fault now
+fails ``rails`` at cycle 68493.
+
+The generator works out the answer of every read from the pairs that the run
+places, apart from the model, and fails when the model's answer differs. It
+also fails unless every band had valid pairs at each edge of the saturation
+and invalid pairs that would clamp at either rail. In scratch copies of the
+model it fails when the count is taken at p or p+2 instead of p+1 (reads in
+cycles 2571 and 2570), when the counts survive a reset (cycle 2814) and when
+invalid pairs are counted (cycle 2706).
+
+``make test-clip-1.0.1`` copies ``rtl/`` into ``$(BUILD)/eco/clip`` twice,
+applies ``eco/clip_count.patch`` in reverse to one copy, which gives release
+1.0.1's RTL, and runs ``rails`` on both copies in the four-state simulator.
+The patch is ``git diff 7b81554 2588ff5 -- rtl/``, written by ``make
+clip-patch``, and must be written again whenever the RTL changes. The target
+fails if the patch does not apply or changes nothing, if the simulator is
+missing, if release 1.0.1's first mismatch is not the first ``CLIP_COUNT``
+answer, or if release 1.1 does not pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - First mismatch
+   * - release 1.0.1 (7b81554, rebuilt from the patch)
+     - ``BENCH FAIL``, exit 1, 172 mismatches, every one a ``CLIP_COUNT``
+       answer
+     - cycle 2258, ``status_out_data`` expected 0x00000449, got 0x10000000
+       (UNKNOWN_ADDRESS), the answer to the first read of ``CLIP_COUNT[0]``
+   * - release 1.1 (2588ff5)
+     - ``BENCH PASS``, 68,572 cycles checked
+     - none
+
+Each simulation takes 0.4 s, and the target 2 s. It was seen to fail on
+each of these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - no simulator (``SIM_EXE`` set to a missing file)
+     - ``simulator not found``
+   * - a patch with one context line changed, and one with no hunk
+     - ``does not apply in reverse to rtl/``
+   * - ``rails`` with one expected ``corr_out`` bit flipped in cycle 1000
+     - release 1.0.1's first mismatch is in cycle 1000, and release 1.1 fails
+   * - a syntax error in the RTL copies
+     - both runs end without ``BENCH FAIL`` or ``BENCH PASS``
+   * - ``CLIP_RUN=registers``, which has no ``CLIP_COUNT`` packet
+     - ``has no CLIP_COUNT packet``
+
+The bench was also run on two bad copies of ``rails``. With one expected
+``corr_out`` bit flipped in the line before the first repeat line, it fails
+from cycle 2972 in every repeated cycle and stops after 500 mismatches. With
+a repeat line first, it fails with ``repeats a line before its first``.
+
 Netlist runs
 ------------
 
@@ -411,9 +535,12 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage and mutant checks pass at every level with the
-twelve runs, on the frozen RTL of commit b4eb509 and the cases of commit
-e1626ef (function checks of each level, ``--only
-lock,design,bench,coverage,mutants``):
+twelve runs, on the release 1.1 RTL of commit 2588ff5 and the cases with the
+clip counters in ``rails`` (function checks of each level, ``--only
+lock,design,bench,coverage,mutants -j 4``, each into its own output folder).
+The partitions' figures and survivors are the same as on the frozen RTL of
+commit b4eb509 before the change. The top's check took 356 s, of which 355 s
+were mutants, the slice's 101 s and the adaptation partition's 127 s.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +567,18 @@ lock,design,bench,coverage,mutants``):
      - 19 of 20
 
 The lines and branches that no run reaches are the saturation arms of the
-square and the cube, which the input clamp makes unreachable, and the default
-arm of the sequencer's state decode.
+square and the cube, which the input clamp makes unreachable, the default
+arm of the sequencer's state decode, and in the top the empty arm of a
+forwarded answer, since the adaptation partition answers every packet that
+it is sent. Every line and branch of the clip counters is reached.
+
+Two mutants of the top's draw land in the clip counters, both in the count
+register of line 334. Top 25 (bit 1 of band 3's count stuck at 0 at the
+adder's input) is caught by ``rails``. Top 93 (bit 12 of band 1's count
+stuck at 0 in the path that holds the count when nothing clamps) survived
+the first run, on the RTL of commit 3ff2f86 with the same draw, which gave 19
+of 20 control mutants. It is caught by ``rails`` since the counts pause at
+0xFFFF (Clip counters).
 
 The mutants are drawn again whenever the RTL changes. The survivors of the
 current draw are top 17 and 23, slice 20, 98 and 104, and adaptation 108.
@@ -671,6 +808,12 @@ Open items
 - The testbench never checks ``scan_out``, since every run is in functional
   mode. The scan chains are covered on the netlists by the project's scan
   check alone.
+- ``rails`` now runs 68,577 cycles, and the sign-off command's gatesim check
+  runs it on both netlists from four starts. It has not been run on the
+  netlists with the clip counters, and its time there is not known.
+- A clamped pair in ``corr_out`` in the first cycle of a reset is not counted,
+  but no port can show it, since the reset clears the counts. Only the counts
+  of 0 after the reset are checked.
 - CI regenerates the cases and fails when they differ from ``tests/cases``,
   so after a change to the model the generator's output must be committed
   with it.
