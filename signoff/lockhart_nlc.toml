@@ -75,13 +75,20 @@ reason = "basis_out_data[15] and [31] of each slice are the squares' sign bits, 
 # Release 1.1 is a functional ECO on release 1.0.1's routed top, built from
 # that release's commit into build/start by make lockhart_nlc-start. The new
 # cells take free sites, so every start cell, port, pin and the outline stay,
-# and the clock tree keeps its cells and places; the registers of the change
-# are new sinks on existing leaves, and frozen.except names them.
+# and the clock tree keeps its cells and places. frozen.except names the
+# registers of the change, new sinks on existing leaves, and the 32 start
+# cells that fed only the replaced register inputs, which the ECO removes
+# (its log lists them).
 [frozen]
 start = "build/start/frozen/lockhart_nlc.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.1 adds the clip counters to the routed top of release 1.0.1 without moving a cell"
-except = ["clip_flag*", "clip_count*", "packet_selects_clip*", "answer_count*"]
+reason = "release 1.1 adds the clip counters to the routed top of release 1.0.1 without moving a cell; the start logic that fed only the replaced register inputs is removed"
+except = ["clip_flag*", "clip_count*", "packet_selects_clip*", "answer_count*",
+  "_05221_", "_05222_", "_05223_", "_05226_", "_05227_", "_05228_", "_05229_",
+  "_05230_", "_05231_", "_05232_", "_05279_", "_05281_", "_05282_", "_05283_",
+  "_05287_", "_05288_", "_05289_", "_05291_", "_05292_", "_05293_", "_05294_",
+  "_05295_", "_05296_", "_05297_", "_05298_", "_05299_", "_05300_", "_05301_",
+  "_05302_", "_05322_", "_05323_", "_05324_"]
 
 [files]
 synth = "build/lockhart_nlc/synth/netlist.v"

@@ -70,6 +70,18 @@ lockhart_nlc-eco: $(ECO_START_TARGET) lockhart_nlc-synth band_slice-views adapta
 	      ECO_PATCH_TCL=$(ECO_DIR)/patch.tcl ECO_LOG=$(ECO_DIR)/eco.log) \
 	      > $(BUILD)/lockhart_nlc/orfs/5_5_eco.log 2>&1 || { tail -30 $(BUILD)/lockhart_nlc/orfs/5_5_eco.log; exit 1; }'
 	@cp $(TOP_RESULTS)/5_5_eco_start.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	@$(foreach side,start:5_5_eco_start eco:6_1_fill,$(call orfs_command,lockhart_nlc,run \
+	  RUN_SCRIPT=$(ROOT)/flow/lockhart_nlc/eco_congestion.tcl RUN_LOG_NAME_STEM=5_5_congestion_$(word 1,$(subst :, ,$(side))) \
+	  CONGESTION_DB=$(word 2,$(subst :, ,$(side))).odb CONGESTION_SDC=5_5_eco_start.sdc \
+	  CONGESTION_NAME=5_5_$(word 1,$(subst :, ,$(side)))) > $(ECO_DIR)/congestion_$(word 1,$(subst :, ,$(side))).log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/congestion_$(word 1,$(subst :, ,$(side))).log; exit 1; } &&) true
+	@( for side in start eco; do \
+	  overflow=$$(awk '/Final congestion report/ {found = 1; total = ""} found && /^Total/ {total = $$NF; found = 0} END {print total}' \
+	    $(ECO_DIR)/congestion_$$side.log); \
+	  if [ -z "$$overflow" ]; then echo "lockhart_nlc-eco: no final congestion report for the $$side"; exit 1; fi; \
+	  echo "global route of the $$side: $$overflow tracks over capacity, $$(grep -m1 -o 'Tightest area.*' $(ECO_DIR)/congestion_$$side.log)"; \
+	  [ "$$overflow" -eq 0 ] || exit 1; \
+	done ) > $(ECO_DIR)/congestion.txt; status=$$?; cat $(ECO_DIR)/congestion.txt; exit $$status
 
 .PHONY: lockhart_nlc-eco
 

@@ -14,7 +14,11 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set dbu [$block getDbUnitsPerMicron]
-set log [open $::env(ECO_LOG) w]
+set ::log [open $::env(ECO_LOG) w]
+set log $::log
+
+# The global routes keep the flow's layers, clock nets on M5 to M7 among them.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 proc ::read_extraction { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -32,6 +36,21 @@ proc ::is_fill { inst } {
 ::read_extraction $results/5_5_eco_start.spef
 ::write_stage_summary $reports/5_5_eco_start.rpt
 set start_setup [worst_slack -max -scene slow]
+
+proc ::clock_sink_slew { } {
+  set worst 0
+  set where ""
+  foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+  }
+  list $worst $where
+}
+lassign [::clock_sink_slew] start_slew start_slew_pin
+utl::info FLW 945 [format "eco: worst clock edge at SS %.1f ps, at %s" $start_slew $start_slew_pin]
 set start [dict create]
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getOrient]]
@@ -39,6 +58,7 @@ foreach inst [$block getInsts] {
 
 # Mean arrival at SS of the register sinks of every ungated clock leaf.
 set leaf_arrival [dict create]
+set leaf_places [dict create]
 set leaf_sinks [dict create]
 foreach sink [::clock_sink_latencies slow] {
   lassign $sink pin latency
@@ -48,6 +68,7 @@ foreach sink [::clock_sink_latencies slow] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   if {[[[$driver getInst] getMaster] isBlock]} continue
   dict lappend leaf_arrival [$net getName] $latency
+  dict lappend leaf_places [$net getName] [[$iterm getInst] getLocation]
 }
 # A new sink delays its leaf a little, so leaves whose registers capture
 # with little hold slack take none. Nor does the leaf of the register that
@@ -106,6 +127,34 @@ proc ::eco_reconnect { inst pin old net } {
   $iterm connect [$::block findNet $net]
 }
 
+# Start logic that fed only the replaced inputs goes, and its sites are
+# filled like those of lost fill.
+proc ::eco_remove_cell { name } {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to remove"
+  }
+  set box [$inst getBBox]
+  lappend ::removed_sites [list [$box yMin] [$box xMin] [$box xMax] [[$inst getMaster] getName] [$inst getOrient]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach name [lsort -unique $nets] {
+    set net [$::block findNet $name]
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    } else {
+      lappend ::touched_nets $name
+    }
+  }
+}
+
+set ::removed_sites {}
 set ::touched_nets {}
 global_route -start_incremental
 remove_fillers
@@ -182,38 +231,143 @@ detailed_placement
 ::unlock_start
 
 # CLOCK LEAVES
-# A new register takes the nearest ungated leaf whose sinks arrive within the
-# window at SS, keeping the leaf's fanout within the tree's own largest.
+# A new register takes the ungated leaf with a sink nearest to it whose sinks
+# arrive within the window at SS, within the leaf's fanout limits. A leaf
+# whose sinks all lie far away would take a long branch and a slow clock
+# edge, so the nearest sink must lie within reach. Registers with the fewest
+# leaves in reach choose first.
 set target $::env(CLOCK_FLOP_TARGET)
 set reach [expr {$::env(ECO_CLOCK_WINDOW_PS) - $::env(ECO_CLOCK_GUARD_PS)}]
-set max_sinks $::env(ECO_LEAF_MAX_SINKS)
-set leaf_added [dict create]
-foreach name $eco_registers_added {
-  set inst [$block findInst $name]
+set reach_dbu [expr {round($::env(ECO_LEAF_REACH_UM) * $dbu)}]
+set ::leaf_added [dict create]
+set ::leaf_cap [dict create]
+set ::hung [dict create]
+dict for {leaf arrival} $leaf_arrival {
+  dict set ::leaf_added $leaf 0
+  dict set ::leaf_cap $leaf $::env(ECO_LEAF_MAX_ADDED)
+}
+
+proc ::leaf_distance { leaf x y } {
+  set distance ""
+  set places [dict get $::leaf_places $leaf]
+  dict for {name other} $::hung {
+    if {$other eq $leaf} {
+      lappend places [[$::block findInst $name] getLocation]
+    }
+  }
+  foreach place $places {
+    lassign $place lx ly
+    set gap [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance eq "" || $gap < $distance} {
+      set distance $gap
+    }
+  }
+  return $distance
+}
+
+proc ::leaf_fits { leaf } {
+  upvar #0 leaf_arrival arrival leaf_sinks sinks leaf_hold hold reference_leaves reference target target reach reach
+  expr {abs([dict get $arrival $leaf] - $target) <= $reach
+    && [dict get $sinks $leaf] < $::env(ECO_LEAF_MAX_SINKS)
+    && [dict get $hold $leaf] >= $::env(ECO_LEAF_HOLD_PS)
+    && $leaf ni $reference
+    && [dict get $::leaf_added $leaf] < [dict get $::leaf_cap $leaf]}
+}
+
+proc ::hang { name } {
+  set inst [$::block findInst $name]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
-  dict for {leaf arrival} $leaf_arrival {
-    if {abs($arrival - $target) > $reach || [dict get $leaf_sinks $leaf] >= $max_sinks} continue
-    if {[dict get $leaf_hold $leaf] < $::env(ECO_LEAF_HOLD_PS) || $leaf in $reference_leaves} continue
-    if {[dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= $::env(ECO_LEAF_MAX_ADDED)} continue
-    set driver [[[$block findNet $leaf] getFirstOutput] getInst]
-    lassign [$driver getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+  dict for {leaf arrival} $::leaf_arrival {
+    if {![::leaf_fits $leaf]} continue
+    set distance [::leaf_distance $leaf $x $y]
+    if {$distance > $::reach_dbu} continue
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "eco: no clock leaf within $target +-$reach ps for $name"
+    close $::log
+    error "eco: no clock leaf within $::target +-$::reach ps with a sink within $::env(ECO_LEAF_REACH_UM) um of $name"
   }
-  [$inst findITerm CLK] connect [$block findNet $best]
-  dict incr leaf_sinks $best
-  dict incr leaf_added $best
+  [$inst findITerm CLK] connect [$::block findNet $best]
+  dict set ::hung $name $best
+  dict incr ::leaf_sinks $best
+  dict incr ::leaf_added $best
   lappend ::touched_nets $best
-  puts $log [format "clock %s %s %.1f ps %.1f um hold %.1f ps" $name $best [dict get $leaf_arrival $best] \
-    [expr {$best_distance / double($dbu)}] [dict get $leaf_hold $best]]
+}
+
+proc ::unhang { name } {
+  set leaf [dict get $::hung $name]
+  [[$::block findInst $name] findITerm CLK] disconnect
+  dict unset ::hung $name
+  dict incr ::leaf_sinks $leaf -1
+  dict incr ::leaf_added $leaf -1
+}
+
+set order {}
+foreach name $eco_registers_added {
+  lassign [[$block findInst $name] getLocation] x y
+  set choices 0
+  dict for {leaf arrival} $leaf_arrival {
+    if {[::leaf_distance $leaf $x $y] <= $reach_dbu} {
+      incr choices
+    }
+  }
+  lappend order [list $choices $name]
+}
+foreach entry [lsort -integer -index 0 [lsort -index 1 $order]] {
+  ::hang [lindex $entry 1]
+}
+
+# A leaf whose clock edge at SS grows past the limit on placement estimates
+# gives up its farthest new sink, takes one fewer from then on, and the
+# register hangs again elsewhere.
+set slew_limit $::env(ECO_CLOCK_SLEW_PS)
+for {set round 0} {$round < 60} {incr round} {
+  estimate_parasitics -placement
+  set moved {}
+  foreach leaf [lsort -unique [dict values $::hung]] {
+    set net [$block findNet $leaf]
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $slew_limit} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    set far ""
+    set far_distance -1
+    dict for {name other} $::hung {
+      if {$other ne $leaf} continue
+      lassign [[$block findInst $name] getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $far_distance} {
+        set far $name
+        set far_distance $distance
+      }
+    }
+    ::unhang $far
+    dict set ::leaf_cap $leaf [dict get $::leaf_added $leaf]
+    lappend moved $far
+    puts $log [format "clock edge of %s at %.1f ps: %s hangs elsewhere" $leaf $worst $far]
+  }
+  if {![llength $moved]} break
+  foreach name $moved {
+    ::hang $name
+  }
+}
+if {[llength $moved]} {
+  close $log
+  error "eco: clock leaves still over $slew_limit ps after $round rounds"
+}
+dict for {name leaf} $::hung {
+  lassign [[$block findInst $name] getLocation] x y
+  puts $log [format "clock %s %s %.1f ps %.1f um hold %.1f ps" $name $leaf [dict get $leaf_arrival $leaf] \
+    [expr {[::leaf_distance $leaf $x $y] / double($dbu)}] [dict get $leaf_hold $leaf]]
 }
 
 # REPAIR
@@ -344,9 +498,10 @@ proc ::fill_gap { y x0 x1 flavour orient } {
 }
 
 set ::eco_fill_count 0
-foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $lost]] {
+foreach entry [lsort -index 0 -integer [lsort -index 1 -integer [concat $lost $::removed_sites]]] {
   lassign $entry y x0 x1 master orient
-  set flavour [lindex [split $master _] end]
+  set flavour [string index [lindex [split $master _] end] 0]
+  set flavour [dict get {L L R R S SL} $flavour]
   set gaps [list [list $x0 $x1]]
   foreach box $taken {
     lassign $box ax0 ay0 ax1 ay1
@@ -399,11 +554,27 @@ global_route -end_incremental
 detailed_route -output_drc $reports/5_5_eco_drc.rpt -verbose 1
 ::read_extraction $results/5_5_eco_after.spef
 
+# No clock edge at SS may pass the limit once extracted.
+lassign [::clock_sink_slew] slew slew_pin
+puts $log [format "clock_slew_ss_ps %.1f at %s, start %.1f" $slew $slew_pin $start_slew]
+if {$slew > $::env(ECO_CLOCK_SLEW_ROUTED_PS)} {
+  close $log
+  write_db $results/5_5_eco_failed.odb
+  error [format "eco: clock edge at SS %.1f ps at %s, over %s ps" $slew $slew_pin $::env(ECO_CLOCK_SLEW_ROUTED_PS)]
+}
+
 # LOG
-set added [expr {[llength [$block getInsts]] - [dict size $start] + $fill_lost}]
-puts $log "cells_added_with_fill $added"
-puts $log "start_fill_restored $fill_back"
-puts $log "start_fill_removed $fill_lost"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] && ![string match *FILLER_* [$inst getName]]} {
+    incr added
+  }
+}
+puts $log "cells_added $added"
+puts $log "cells_removed [llength $::removed_sites]"
+puts $log "fill_kept $fill_back"
+puts $log "fill_removed $fill_lost"
+puts $log "fill_added $::eco_fill_count"
 puts $log "cells_moved $moved"
 puts $log "cells_resized $resized"
 puts $log "nets_routed_again [dict size $touched]"

@@ -406,6 +406,37 @@ class Patch:
         return outputs
 
 
+def dead_cells(start, cells, patch):
+    """Start logic whose every output lost its loads to the patch's reconnections."""
+    used = {net for _, _, net in patch.connections} | {net for _, _, _, net in patch.reconnections}
+    gone = {(inst, pin) for inst, pin, _, _ in patch.reconnections}
+    dead = set()
+    pending = [old for _, _, old, _ in patch.reconnections]
+    while pending:
+        net = pending.pop()
+        driver = start.net_driver.get(net)
+        if driver is None or driver[0] != 'pin' or driver[1] in dead:
+            continue
+        inst = start.insts[driver[1]]
+        if cells.get(inst['master'], {}).get('kind') != 'logic':
+            continue
+        outputs = [other for pin, (direction, other) in inst['pins'].items() if direction == 'OUTPUT' and other != '-']
+        loaded = False
+        for output in outputs:
+            if output in used:
+                loaded = True
+            for load in start.net_loads.get(output, []):
+                if load[0] == 'port' or ((load[1], load[2]) not in gone and load[1] not in dead):
+                    loaded = True
+        if loaded:
+            continue
+        dead.add(inst['name'])
+        for pin, (direction, other) in inst['pins'].items():
+            if direction != 'OUTPUT' and other != '-':
+                pending.append(other)
+    return dead
+
+
 def tcl_quote(text):
     return '{' + text + '}'
 
@@ -477,6 +508,7 @@ def main():
         target = patch.realize(net)
         patch.reconnections.append((start_inst, start_pin, start_net, target))
 
+    dead = dead_cells(start, cells, patch)
     with open(args.tcl, 'w') as out:
         out.write('set eco_block [ord::get_db_block]\n')
         out.write('set eco_lib [[ord::get_db] getLibs]\n')
@@ -488,6 +520,8 @@ def main():
             out.write(f'::eco_connect {tcl_quote(inst)} {pin} {tcl_quote(net)}\n')
         for inst, pin, old, net in patch.reconnections:
             out.write(f'::eco_reconnect {tcl_quote(inst)} {pin} {tcl_quote(old)} {tcl_quote(net)}\n')
+        for name in sorted(dead):
+            out.write(f'::eco_remove_cell {tcl_quote(name)}\n')
         out.write('set eco_registers_added {' + ' '.join(tcl_quote(name) for name in patch.registers_added) + '}\n')
 
     masters = collections.Counter(master for _, master in patch.cells_added)
@@ -499,6 +533,7 @@ def main():
         'logic_cells_added': len(patch.cells_added) - len(patch.registers_added),
         'nets_added': len(patch.nets_added),
         'start_nets_reused': len(set(patch.reused.values())),
+        'dead_cells_removed': sorted(clean(name) for name in dead),
         'masters': dict(sorted(masters.items())),
     }
     with open(args.json, 'w') as out:
@@ -515,6 +550,10 @@ def main():
         for master, count in sorted(masters.items()):
             out.write(f'  {master} {count}\n')
         out.write(f'start nets reused {summary["start_nets_reused"]}\n')
+        out.write(f'dead start cells removed {len(dead)}\n')
+        for name in sorted(dead):
+            out.write(f'  {clean(name)}\n')
+    print(f'eco_patch: {len(dead)} start cells left without loads are removed')
     print(f'eco_patch: {unchanged} endpoints unchanged, {len(changed)} registers changed, '
           f'{len(patch.registers_added)} added, {summary["logic_cells_added"]} logic cells added, '
           f'{summary["start_nets_reused"]} start nets reused')
