@@ -118,7 +118,9 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(l
   reports/flat_timing.rpt:$(FLAT_OUT)/timing.rpt:flat-timing \
   reports/flat_clock.rpt:$(FLAT_OUT)/clock.rpt:flat-clock \
   reports/budgets.rpt:$(HANDOFF_BUDGETS):budgets \
-  reports/scan_chains.json:$(CHECKS_BUILD)/lockhart_nlc/scan/chains.json:lockhart_nlc-scancheck
+  reports/scan_chains.json:$(CHECKS_BUILD)/lockhart_nlc/scan/chains.json:lockhart_nlc-scancheck \
+  lockhart_nlc/registers.csv:$(HANDOFF_REGISTERS):handoff-registers \
+  reports/eco.txt:$(BUILD)/lockhart_nlc/eco/eco_report.txt:lockhart_nlc-eco-log
 
 # THE L
 # The top's LEF must keep the notch open, and the pins of the notch's two
@@ -158,12 +160,19 @@ HANDOFF_REPORTS ?= flat-timing flat-clock lockhart_nlc-scancheck
 # and the flat clock report give the same latencies.
 handoff: BUDGET_FLAT_SESSIONS :=
 # The shipped constraints are checked on the finished folder last.
-handoff: $(HANDOFF_LAYOUTS) .WAIT handoff-reports .WAIT budgets .WAIT handoff-sdc
+handoff: $(HANDOFF_LAYOUTS) .WAIT handoff-reports .WAIT budgets .WAIT handoff-sdc handoff-registers
 	@$(MAKE) --no-print-directory handoff-folder
 	@$(MAKE) --no-print-directory test-handoff-sdc
 
 handoff-reports:
 	@$(if $(strip $(HANDOFF_REPORTS)),$(MAKE) --no-print-directory $(HANDOFF_REPORTS),true)
+
+# The register map, from the interface note's tables.
+HANDOFF_REGISTERS = $(BUILD)/handoff_registers/registers.csv
+
+handoff-registers:
+	@mkdir -p $(dir $(HANDOFF_REGISTERS))
+	@$(PYTHON) $(ROOT)/scripts/handoff/registers.py --interface $(ROOT)/doc/interface.rst --out $(HANDOFF_REGISTERS)
 
 # The folder is filled in a scratch copy that replaces the old one only when
 # every file is there, so a hand-off folder is never partial.
@@ -202,7 +211,7 @@ handoff-folder:
 	@mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)
 	@echo "handoff: $$(grep -c '^[0-9a-f]\{64\} ' $(HANDOFF_DIR)/manifest.txt) files in $(HANDOFF_DIR)"
 
-.PHONY: handoff handoff-reports handoff-folder
+.PHONY: handoff handoff-reports handoff-folder handoff-registers
 
 # CHECK OF THE SHIPPED CONSTRAINTS
 # handoff-check-LEVEL-MODE-CORNER times the level from the hand-off folder
