@@ -247,11 +247,11 @@ dict for {leaf arrival} $leaf_arrival {
   dict set ::leaf_cap $leaf $::env(ECO_LEAF_MAX_ADDED)
 }
 
-proc ::leaf_distance { leaf x y } {
+proc ::leaf_distance { leaf x y {self ""} } {
   set distance ""
   set places [dict get $::leaf_places $leaf]
   dict for {name other} $::hung {
-    if {$other eq $leaf} {
+    if {$other eq $leaf && $name ne $self} {
       lappend places [[$::block findInst $name] getLocation]
     }
   }
@@ -367,7 +367,7 @@ if {[llength $moved]} {
 dict for {name leaf} $::hung {
   lassign [[$block findInst $name] getLocation] x y
   puts $log [format "clock %s %s %.1f ps %.1f um hold %.1f ps" $name $leaf [dict get $leaf_arrival $leaf] \
-    [expr {[::leaf_distance $leaf $x $y] / double($dbu)}] [dict get $leaf_hold $leaf]]
+    [expr {[::leaf_distance $leaf $x $y $name] / double($dbu)}] [dict get $leaf_hold $leaf]]
 }
 
 # REPAIR
