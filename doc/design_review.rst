@@ -418,3 +418,59 @@ the same build (see the release record in runs/).
        the grid does not rest on the placement.
      - sign-off ``ir`` (with ``levels`` and ``power``) on top layouts built
        with ``TOP_M7_SHIFT`` of 2.7 and 1.35 um
+
+Release 1.1
+-----------
+
+Release 1.1 is a late functional change to a closed block. Rows C1 to C3
+cover the change itself and the ECO that put it into release 1.0.1's routed
+top, each with the test or run that covers it. Figures come from the
+release 1.1 run recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Firmware cannot tell when a band's corrected output clips, since the
+       top saturates each corrected sample silently.
+     - moderate
+     - ``CLIP_COUNT[b]`` at 0x030 + b counts the cycles in which band b's
+       valid pair had a sample clamped, wraps, is not cleared by a read and
+       answers a write with READ_ONLY. The specification, interface and
+       sequence-timing notes give the rules, and the RTL freeze moved with
+       them.
+     - bench ``rails`` (clip section); ``make test-clip-1.0.1``, which fails
+       on release 1.0.1's RTL at cycle 2258 and passes on 1.1; sign-off
+       ``mutants`` at the top with both mutants in the new logic caught
+   * - C2
+     - Laying the top out again for a small change can move every path and
+       every clock arrival of a signed-off block, and the partitions would
+       be signed off again for nothing.
+     - serious
+     - The top is release 1.0.1's routed database with a functional patch:
+       new cells in free sites with every start cell locked, new registers
+       on existing clock leaves, incremental routes. Each partition is
+       release 1.0.1's, built from that release's commit and held to its
+       digests.
+     - sign-off ``frozen`` at all three levels; ``make eco-figures``, which
+       holds sign-off's frozen figures to the ECO log; sign-off ``equiv``
+       and ``rtl`` at the top
+   * - C3
+     - New sinks on a clock leaf slow its edge, delay its other registers
+       and, on the leaf of the register that the port budgets refer to,
+       move every port budget. The first ECO runs showed a 70 ps clock edge
+       at TT, a scan hop 1.6 ps closer to its hold limit and port slacks
+       12 ps lower.
+     - serious
+     - A new register hangs only on a leaf with a sink within 20 um, whose
+       registers hold by 15 ps or more, that is not the reference leaf, and
+       whose edge stays within 50 ps at SS on estimates. The ECO stops if an
+       extracted edge passes 55 ps.
+     - sign-off ``clocks`` and ``slack`` at the top; flat timing and clock
+       reports; the budget report's top-flop window

@@ -664,6 +664,80 @@ partition's via cells are renamed (``lockhart_nlc-partition-gds``). The merge
 joins cells by name, and the top's grid makes via cells of the same names
 with other shapes, so the merged slice was no longer drawn as its own GDS.
 
+Release 1.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds the clip counters (Lockhart-NLC specification, Release 1.1)
+to release 1.0.1's routed top without moving any of its cells. The
+partitions are not touched. ``make lockhart_nlc-start`` builds release 1.0.1
+from its commit into ``build/start`` and stops unless the DEF, netlist and
+extraction of every level carry the digests of the 1.0.1 release build.
+``make lockhart_nlc-eco`` then patches that top in five steps:
+
+- The start database and the new synthesis are written out as netlists, and
+  every register, clock gate enable, partition input and output port of the
+  new netlist is compared with the start by random simulation (4,096
+  uniform, mostly-low and mostly-high vectors). An endpoint that differs, or
+  a new register, gets its fan-in cone copied from the new netlist down to
+  nets whose function the start already has, which the patch reuses.
+- Start logic that fed only the replaced register inputs is removed.
+- The new cells start at the centre of the cells on their nets and are
+  legalized into free sites with every start cell locked. Start fill stays
+  wherever no new cell took its sites, and the sites left over get fill of
+  the same flavour.
+- Each new register hangs on an ungated clock leaf with a sink within 20 um
+  of it, whose sinks arrive within 480 +-25 ps at SS. A leaf takes none if
+  its registers hold by less than 15 ps at FF or if it clocks the register
+  that the port budgets refer to, since a new sink delays its leaf. A leaf
+  whose clock edge passes 50 ps at SS on estimates gives its farthest new
+  sink back.
+- Setup and hold are repaired on the new logic alone (start cells and the
+  nets between them are held), aiming at the start's own worst setup slack
+  plus 5 ps. The touched nets are routed again incrementally, and the whole
+  top is then routed globally from scratch once, as is the start, to read
+  the overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - endpoints compared, unchanged
+     - 2,000, 1,982
+   * - registers changed, added
+     - 18 (six ``answer_value``, two ``answer_status``, ten
+       ``response_word``), 109
+   * - cells added by the patch, of them registers
+     - 495, 109 (98 start nets reused)
+   * - cells added in all, removed, moved, resized
+     - 497, 32, 0, 0
+   * - fill kept, removed, added
+     - 19,410, 448, 374
+   * - nets routed again by the ECO, rerouted in the end
+     - 675, 716
+   * - clock leaves taken
+     - 13, with 2 to 13 new sinks each (18 sinks moved for the clock edge)
+   * - top registers' clock arrival at SS, min / mean / max
+     - 456.3 / 476.7 / 487.0 ps (start 454.9 / 474.3 / 484.7)
+   * - worst clock edge at a register at SS
+     - 51.3 ps (start 38.1 ps)
+   * - global route overflow, tightest area
+     - 0, 92% (start 0, 91%)
+   * - setup WNS at SS, hold WNS at FF (flow's extraction)
+     - +52.3 ps, +8.9 ps (start +52.3 ps, +8.9 ps)
+   * - run time, dumps to routed database, 6 threads
+     - about 30 s
+
+The ``answer_count`` registers carry the upper ten bits of a ``CLIP_COUNT``
+answer beside release 1.0.1's six-bit ``answer_value``. With the answer
+delay widened in place, the registers kept their names under new roles and
+42 start registers changed. The first ECO runs showed why the leaf rules
+are needed: hung on the nearest leaf buffer, eight registers sat 45 um from
+their leaf's other sinks and took a 70 ps clock edge at TT, over sign-off's
+60 ps; twenty new sinks on one leaf cost a scan hop there 1.6 ps of hold;
+and a loaded leaf that held the budgets' reference register moved every
+port's budget by 12 ps.
+
 Open items
 ----------
 

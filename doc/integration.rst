@@ -12,6 +12,15 @@ The figures of the released layouts are in Release figures below, each
 with the run that gave it. Design rules, budgets and protocols are given in
 full.
 
+Release 1.1 adds a read-only clip counter for each band, ``CLIP_COUNT[b]``
+at 0x030 + b, so that firmware can tell when a band's corrected output
+clips. It is defined in the Lockhart-NLC interface (Register map, Clip
+counters). Release 1.0.1 answers these addresses with UNKNOWN_ADDRESS. The
+release 1.1 top is release 1.0.1's routed top with the counters patched in
+by a functional ECO that moves none of its cells, and the partitions are
+unchanged (Lockhart-NLC floorplan, Release 1.1 ECO). Outline, pins, bumps,
+budgets and the partitions' files are those of release 1.0.1.
+
 Outline
 -------
 
@@ -237,6 +246,10 @@ The block has 24 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``:
    * - 20 to 23
      - the top's own registers
 
+The 109 registers that release 1.1 adds to the top (``clip_flag``,
+``clip_count``, ``answer_count`` and ``packet_selects_clip``) are plain
+flops on no chain, so scan does not test the clip counters.
+
 The length of each chain, and whether it inverts, is given by the scan chain
 report (``reports/scan_chains.json``, fields ``length`` and ``inverted``),
 which traces the chains in the final netlists. The scan shift simulation
@@ -345,6 +358,12 @@ when every file is present, and the target fails if any is missing.
      - partition ports and clock latencies against their budgets
    * - ``reports/scan_chains.json``
      - the traced scan chains
+   * - ``lockhart_nlc/registers.csv``
+     - the register map, written from the interface note's tables
+   * - ``reports/eco.txt``
+     - the release 1.1 ECO's log: the patch, its clock leaves, and the cells
+       added, removed, moved and resized and the nets rerouted against
+       release 1.0.1
    * - ``manifest.txt``
      - the commit, whether the tree was clean, and for each file its
        SHA-256, the target that wrote it and its source
@@ -405,3 +424,7 @@ Known limits and open items
 - The trunk is balanced at SS. At FF the spread of the partition pins is
   reported and stays well inside the skew limit.
 - The timing views at TT are written but are not handed over.
+- The clip counters of release 1.1 are not on the scan chains.
+- Release 1.1's top is built from release 1.0.1's commit and the patch, not
+  from its own netlist. ``TOP_LAYOUT=full`` lays the top out from the new
+  netlist instead, and was not run for this release.

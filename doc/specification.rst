@@ -373,7 +373,7 @@ The top saturates every corrected sample to -32768..+32767, and up to release
 corrected output clipped. Release 1.1 adds one read-only register for each
 band, ``CLIP_COUNT[b]`` at 0x030 + b (Lockhart-NLC interface, Clip
 counters). This is the reason for the fourth change to the frozen RTL, and
-the RTL is frozen again with it. It touches the top alone:
+the RTL is frozen again with it, at commit 2588ff5. It touches the top alone:
 
 - the saturation of each corrected sample also gives a clamp bit;
 - a clip flag register for each band, loaded beside ``corr_out`` with the
