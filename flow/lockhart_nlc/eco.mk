@@ -32,7 +32,8 @@ lockhart_nlc-start-digests:
 
 # FUNCTIONAL ECO
 # The start database and the new synthesis are dumped, compared and patched,
-# and the patched database takes the place of the filled route.
+# and the patched database takes the place of the filled route. The grid
+# and its bump list are the start's.
 ECO_DIR = $(BUILD)/lockhart_nlc/eco
 ECO_LIBS = $(foreach vt,$(VT_LIST),$(filter-out %FAKE.lib,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
 ECO_DUMP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PARTITION_VIEWS)/band_slice.lef $(PARTITION_VIEWS)/adaptation.lef
@@ -44,6 +45,7 @@ lockhart_nlc-eco: $(ECO_START_TARGET) lockhart_nlc-synth band_slice-views adapta
 	@mkdir -p $(ECO_DIR) $(TOP_RESULTS)
 	@cp $(call start_results,lockhart_nlc)/6_final.odb $(TOP_RESULTS)/5_5_eco_start.odb
 	@cp $(call start_results,lockhart_nlc)/6_final.sdc $(TOP_RESULTS)/5_5_eco_start.sdc
+	@cp $(call start_results,lockhart_nlc)/power_sources.toml $(TOP_RESULTS)/power_sources.toml
 	@$(STAGE) lockhart_nlc-eco-dump --stamp $(BUILD)/lockhart_nlc/stamps/eco_dump \
 	  --inputs $(TOP_RESULTS)/5_5_eco_start.odb $(BUILD)/lockhart_nlc/synth/netlist.v $(ECO_DUMP_LEFS) \
 	    $(ROOT)/flow/lockhart_nlc/eco_dump.tcl \
