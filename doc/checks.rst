@@ -34,13 +34,18 @@ read, and passes only when it printed its own PASS line and exited cleanly.
      - the limits below
    * - ``bumps-check``
      - the committed bump list against the one written by the top's grid
-       step
+       step (release 1.0.1's, which the ECO keeps)
      - no difference
+   * - ``eco-figures``
+     - the cells added, removed, moved and resized and the nets rerouted
+       between release 1.0.1's top and the ECO's, against the sign-off
+       command's ``frozen`` figures
+     - all five equal
    * - ``flat-timing``, ``flat-clock``
      - setup and hold of every corner and mode, and clock insertion and skew,
        on the routed netlists and extractions linked flat
      - see the Flat timing notes
-   * - ``test-checks``, ``test-flat``, ``test-flow``
+   * - ``test-checks``, ``test-flat``, ``test-flow``, ``test-eco-figures``
      - every check on its bad input
      - each must fail, with the message that it was made for
    * - ``checks-record``
@@ -228,6 +233,11 @@ Bad inputs
        older than the run's start and a target that exited with status 2
      - record
      - ``record: FAIL`` or ``record: not read``, naming the check
+
+``test-eco-figures`` gives the figures comparison four bad sign-off
+reports: one with a cell moved, one with a net fewer rerouted, one without
+``cells_resized`` and one that is not JSON. Each must fail. CI also runs
+``make test-clip-1.0.1``, which is described in the verification notes.
 
 The failure lines themselves are in the ``test-checks`` lines of
 ``runs/checks.rst``. The flat checks' bad inputs are listed in the Flat

@@ -370,6 +370,42 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 0
      - 863 um2
+   * - release-1.1
+     - top ECO, repairs aimed at 5 ps of setup, nearest leaf buffer
+     - ECO, routed
+     - +15.8 ps
+     - 0 ps
+     - +11.6 ps
+     - not read
+     - 0
+     - 933 um2
+   * - release-1.1
+     - top ECO, setup aimed at the start's worst, nearest leaf buffer
+     - ECO, routed
+     - +52.3 ps
+     - 0 ps
+     - +6.9 ps
+     - not read
+     - 0
+     - 932 um2
+   * - release-1.1
+     - top ECO, at most six new sinks a leaf, reference leaf loaded
+     - ECO, routed
+     - +41.6 ps
+     - 0 ps
+     - +8.9 ps
+     - not read
+     - 0
+     - 932 um2
+   * - release-1.1
+     - top ECO, release rules (reach 20 um, edge 50 ps, reference leaf free)
+     - final, GDS
+     - +52.3 ps
+     - 0 ps
+     - +8.9 ps
+     - 0
+     - 0
+     - 927 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.
