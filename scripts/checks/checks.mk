@@ -46,13 +46,16 @@ lockhart_nlc-xcheck-gates: check-tools $(CHECK_CELLS)
 .PHONY: lockhart_nlc-xcheck lockhart_nlc-xcheck-gates
 
 # SCAN SHIFT CHECK
-# $(call scan_command,OUT,TOP,CHAINS,NETLISTS[,ON_CAPTURE]): the chains are
-# traced from the netlists first, and the shift bench takes their lengths
-# from that. ON_CAPTURE = 1 moves scan_en onto the capture edge, for the
-# protocol check's own test.
-scan_command = mkdir -p $(1) && rm -f $(1)/scan_chains.svh $(1)/scan_protocol.svh $(1)/sim.log && \
+# $(call scan_command,OUT,TOP,CHAINS,NETLISTS[,ON_CAPTURE[,UNCHAINED]]): the
+# chains are traced from the netlists first, and the shift bench takes their
+# lengths from that. Every register of every netlist must be on a chain or
+# in the UNCHAINED list. ON_CAPTURE = 1 moves scan_en onto the capture edge,
+# for the protocol check's own test.
+SCAN_UNCHAINED := $(CHECKS_DIR)/unchained.txt
+
+scan_command = mkdir -p $(1) && rm -f $(1)/chains.json $(1)/scan_chains.svh $(1)/scan_protocol.svh $(1)/sim.log && \
   $(PYTHON) $(CHECKS_DIR)/scan_chains.py --top $(2) --chains $(3) --report $(1)/chains.json \
-    --include $(1)/scan_chains.svh $(4) && \
+    --include $(1)/scan_chains.svh --unchained $(or $(6),$(SCAN_UNCHAINED)) $(4) && \
   printf 'localparam bit SCAN_EN_ON_CAPTURE = %s;\n' $(or $(5),0) > $(1)/scan_protocol.svh && \
   printf '%s\n' $(4) $(CHECK_CELLS) $(SIM_MACRO_MODELS) $(CHECKS_DIR)/scan_shift_tb.sv > $(1)/files.f && \
   { $(call check_gate_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log,$(1)); status=$$?; \
@@ -72,7 +75,14 @@ adaptation-scancheck: check-tools $(CHECK_CELLS)
 lockhart_nlc-scancheck: check-tools $(CHECK_CELLS)
 	@$(call scan_command,$(CHECKS_BUILD)/lockhart_nlc/scan,lockhart_nlc,24,$(lockhart_nlc_SCAN_NETLISTS))
 
-.PHONY: band_slice-scancheck adaptation-scancheck lockhart_nlc-scancheck
+# The patched top, with the partitions that it places.
+lockhart_nlc_ECO_SCAN_NETLISTS ?= $(ECO_RESULTS)/6_final.v \
+  $(foreach level,band_slice adaptation,$(call latest_netlist,$(level)))
+
+lockhart_nlc_eco-scancheck: check-tools $(CHECK_CELLS)
+	@$(call scan_command,$(CHECKS_BUILD)/lockhart_nlc_eco/scan,lockhart_nlc,24,$(lockhart_nlc_ECO_SCAN_NETLISTS))
+
+.PHONY: band_slice-scancheck adaptation-scancheck lockhart_nlc-scancheck lockhart_nlc_eco-scancheck
 
 # LAYOUT FIGURES
 # $(call figures_command,REPORT,LEFS,DEF,SETTINGS): one OpenROAD session on
@@ -131,6 +141,7 @@ test-scan-protocol: check-tools $(CHECK_CELLS)
 # records them.
 record_fixture = rm -rf $(1) && mkdir -p $(1)/logs $(1)/band_slice/scan && touch $(1)/logs/started && \
   for target in band_slice-figures band_slice-scancheck budgets; do echo "exit 0" > $(1)/logs/$$target.log; done && \
+  printf '%s\n' 'SCAN COUNT PASS: 2493 registers, 2493 on chains, 0 listed' 'exit 0' > $(1)/logs/band_slice-scancheck.log && \
   printf '%s\n' 'design band_slice from /results/6_final.def' \
     'PASS slvt_share: 15.0% of cells (3816 of 25379, 11.3% of area), limit 32%' \
     'PASS hold_buffers: 1.60% of cell area (694 cells, 57.9 um2), limit under 8%' \
@@ -185,7 +196,7 @@ test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-record
 	  $(call xcheck_command,$(TEST_BUILD)/lost_reset,$(filter-out %/rtl/top/lockhart_nlc.sv,$(XCHECK_RTL)) $(TEST_TOP_RTL),check_sim), \
 	  $(TEST_BUILD)/lost_reset/sim.log,XCHECK FAIL: control outputs unknown)
 	@test -f $(TEST_SLICE_NETLIST) || { echo "test-checks: no band slice netlist, run band_slice-place"; exit 1; }
-	@for case in scan_cut scan_stuck; do \
+	@for case in scan_cut scan_stuck scan_unchained; do \
 	  mkdir -p $(TEST_BUILD)/$$case; \
 	  sed -f $(CHECKS_TESTS)/$$case.sed $(TEST_SLICE_NETLIST) > $(TEST_BUILD)/$$case/band_slice.v; \
 	  ! cmp -s $(TEST_SLICE_NETLIST) $(TEST_BUILD)/$$case/band_slice.v || { echo "test-checks: $$case.sed changed nothing"; exit 1; }; \
@@ -197,6 +208,15 @@ test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-record
 	@$(call expect_failure,scan shift with a flop out of shift, \
 	  $(call scan_command,$(TEST_BUILD)/scan_stuck,band_slice,4,$(TEST_BUILD)/scan_stuck/band_slice.v), \
 	  $(TEST_BUILD)/scan_stuck/sim.log,SCAN FAIL:)
+	@$(call expect_failure,scan count with a plain flop on no chain, \
+	  { $(call scan_command,$(TEST_BUILD)/scan_unchained,band_slice,4,$(TEST_BUILD)/scan_unchained/band_slice.v); } \
+	    > $(TEST_BUILD)/scan_unchained/check.log 2>&1, \
+	  $(TEST_BUILD)/scan_unchained/check.log,SCAN COUNT FAIL: band_slice has 1 register on no chain)
+	@mkdir -p $(TEST_BUILD)/scan_stale_list
+	@$(call expect_failure,scan count with a list line that matches nothing, \
+	  { $(call scan_command,$(TEST_BUILD)/scan_stale_list,band_slice,4,$(TEST_SLICE_NETLIST),0,$(CHECKS_TESTS)/unchained_stale.txt); } \
+	    > $(TEST_BUILD)/scan_stale_list/check.log 2>&1, \
+	  $(TEST_BUILD)/scan_stale_list/check.log,SCAN COUNT FAIL: unchained_stale.txt:)
 	@$(call expect_failure,figures on a bad top, \
 	  $(call figures_command,$(TEST_BUILD)/figures/bad_top.rpt,$(TEST_FIGURE_LEFS),$(CHECKS_TESTS)/bad_top.def,$(TEST_FIGURE_SETTINGS)), \
 	  $(TEST_BUILD)/figures/bad_top.rpt,FIGURES FAIL (3))

@@ -4,11 +4,21 @@ import json
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 # Cells that pass the scan data on: buffers and delay cells, and inverters.
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+
+# Every flip-flop and latch of the kit. The clock gates (ICG*) hold a latch
+# of their own but are not registers.
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+REPORTED = 8
+
+
+def registers(number):
+    return f"{number} register" if number == 1 else f"{number} registers"
 
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -52,6 +62,7 @@ class Module:
         self.widths = {}              # every declared bus: (msb, lsb)
         self.assigns = []             # (left bits, right bits)
         self.instances = []           # (type, name, {pin: bits})
+        self.source = None
 
 
 def parse(paths):
@@ -128,6 +139,10 @@ def parse(paths):
             if word != "module":
                 raise NetlistError(f"{path}: expected a module, found {word!r}")
             module = Module(take())
+            if module.name in modules:
+                raise NetlistError(f"module {module.name} is defined in {modules[module.name].source} "
+                                   f"and in {path}")
+            module.source = path
             if peek()[1] == "(":
                 while take() != ")":
                     pass
@@ -216,14 +231,29 @@ def port_bits(name, bus):
     return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
 
 
+def levels_of(modules):
+    # The level of a netlist is its top module, the one that no other module
+    # of the same file instantiates.
+    placed = {(modules[cell].source, cell)
+              for module in modules.values()
+              for cell, name, pins in module.instances
+              if cell in modules and modules[cell].source == module.source}
+    return [name for name, module in modules.items() if (module.source, name) not in placed]
+
+
 def flatten(modules, top):
     nets = Nets()
     cells = []
+    levels = [top] + [name for name in levels_of(modules) if name != top]
+    instances = defaultdict(int)
 
     def local(prefix, bit):
         return bit if bit.startswith("1'b") else prefix + bit
 
-    def walk(module, prefix, depth):
+    def walk(module, prefix, depth, level, level_prefix):
+        if module.name in levels:
+            level, level_prefix = module.name, prefix
+            instances[level] += 1
         if depth > 20:
             raise NetlistError("hierarchy deeper than 20 levels")
         for left, right in module.assigns:
@@ -243,22 +273,23 @@ def flatten(modules, top):
                                            f"connection has {len(outer)}")
                     for inside, outside in zip(inner, outer):
                         nets.join(local(prefix, outside), inside)
-                walk(child, child_prefix, depth + 1)
+                walk(child, child_prefix, depth + 1, level, level_prefix)
             else:
                 cells.append((cell, prefix + name,
-                              {pin: [local(prefix, bit) for bit in bits] for pin, bits in pins.items()}))
+                              {pin: [local(prefix, bit) for bit in bits] for pin, bits in pins.items()},
+                              level, (prefix + name)[len(level_prefix):]))
 
-    walk(modules[top], "", 0)
-    return nets, cells
+    walk(modules[top], "", 0, top, "")
+    return nets, cells, {level: instances[level] for level in levels}
 
 
 def trace(modules, top):
-    nets, cells = flatten(modules, top)
+    nets, cells, levels = flatten(modules, top)
     module = modules[top]
 
     # Scan loads and repeaters by net.
     loads = defaultdict(list)
-    for cell, name, pins in cells:
+    for cell, name, pins, level, local_name in cells:
         if SCAN_FLOP.match(cell):
             for pin in ("SI", "QN"):
                 if len(pins.get(pin, [])) != 1:
@@ -337,10 +368,70 @@ def trace(modules, top):
                 problems.append(f"chain {index} does not end")
                 break
 
-    flops = sum(1 for cell, name, pins in cells if SCAN_FLOP.match(cell))
-    if flops != len(used):
-        problems.append(f"{flops - len(used)} of {flops} scan flops are on no chain")
-    return module, chains, problems, flops, len(scan_in)
+    flops = sum(1 for cell in cells if SCAN_FLOP.match(cell[0]))
+    return module, chains, problems, flops, len(scan_in), cells, used, levels
+
+
+# UNCHAINED REGISTERS
+# A line of the list reads LEVEL PATTERN REASON, with * in the pattern for
+# any run of characters. The pattern is matched against the register's name
+# inside its level, so one line covers every placement of a partition.
+def read_unchained(path):
+    entries = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3:
+            raise NetlistError(f"{path}:{number}: expected a level, a pattern and a reason")
+        level, pattern, reason = fields
+        expression = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+        entries.append({"line": number, "level": level, "pattern": pattern, "reason": reason,
+                        "expression": expression, "matches": 0})
+    return entries
+
+
+def count(cells, used, levels, entries, list_name):
+    summary = {level: {"instances": placed, "registers": 0, "on_chains": 0, "listed": 0,
+                       "unlisted": 0, "first_unlisted": [], "unlisted_names": {}, "unlisted_cells": {}}
+               for level, placed in levels.items()}
+    for cell, name, pins, level, local_name in cells:
+        if not REGISTER.match(cell):
+            continue
+        figures = summary[level]
+        figures["registers"] += 1
+        if name in used:
+            figures["on_chains"] += 1
+            continue
+        entry = next((entry for entry in entries
+                      if entry["level"] == level and entry["expression"].fullmatch(local_name)), None)
+        if entry:
+            entry["matches"] += 1
+            figures["listed"] += 1
+        else:
+            figures["unlisted"] += 1
+            if len(figures["first_unlisted"]) < REPORTED:
+                figures["first_unlisted"].append(name)
+
+            # Bus bits and the synthesis suffix ($_SDFF_PP0_) are folded, so
+            # that the report gives one count for each register name.
+            stem = re.sub(r"\$.*", "", re.sub(r"\[\d+\]", "", local_name))
+            figures["unlisted_names"][stem] = figures["unlisted_names"].get(stem, 0) + 1
+            figures["unlisted_cells"][cell] = figures["unlisted_cells"].get(cell, 0) + 1
+
+    problems = []
+    for level, figures in summary.items():
+        if figures["instances"] == 0:
+            problems.append(f"{level} is not placed under the top")
+        if figures["unlisted"]:
+            problems.append(f"{level} has {registers(figures['unlisted'])} on no chain and not in {list_name}, "
+                            f"first {', '.join(figures['first_unlisted'])}")
+    for entry in entries:
+        if entry["level"] in summary and entry["matches"] == 0:
+            problems.append(f"{list_name}:{entry['line']}: {entry['level']} {entry['pattern']} "
+                            f"matches no register off the chains")
+    return summary, problems
 
 
 def write_include(path, module, chains):
@@ -377,6 +468,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="chains that the level must have")
     parser.add_argument("--report", required=True)
     parser.add_argument("--include", required=True, help="the bench's chain table")
+    parser.add_argument("--unchained", required=True, help="registers allowed off the chains, with reasons")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -384,10 +476,18 @@ def main():
         modules = parse(args.netlists)
         if args.top not in modules:
             raise NetlistError(f"no module {args.top} in the netlists")
-        module, chains, problems, flops, width = trace(modules, args.top)
+        module, chains, problems, flops, width, cells, used, levels = trace(modules, args.top)
     except (NetlistError, OSError, ValueError) as error:
         print(f"SCAN TRACE FAIL: {error}")
         sys.exit(1)
+
+    list_name = Path(args.unchained).name
+    try:
+        entries = read_unchained(args.unchained)
+    except (NetlistError, OSError) as error:
+        print(f"SCAN COUNT FAIL: {error}")
+        sys.exit(1)
+    summary, count_problems = count(cells, used, levels, entries, list_name)
 
     if width != args.chains:
         problems.append(f"{args.top} has {width} scan ports, {args.chains} expected")
@@ -395,17 +495,41 @@ def main():
         if chain["length"] == 0:
             problems.append(f"chain {chain['chain']} holds no flop")
 
+    unchained = [{key: entry[key] for key in ("line", "level", "pattern", "reason", "matches")}
+                 for entry in entries if entry["level"] in summary]
     with open(args.report, "w") as out:
-        json.dump({"top": args.top, "scan_flops": flops, "chains": chains, "problems": problems}, out, indent=1)
+        json.dump({"top": args.top, "scan_flops": flops, "chains": chains, "levels": summary,
+                   "unchained": unchained, "problems": problems + count_problems}, out, indent=1)
+
     for chain in chains:
         print(f"chain {chain['chain']}: {chain['length']} flops, {chain['inversions']} inversions, "
               f"{'inverted' if chain['inverted'] else 'true'}")
-    if problems:
-        for problem in problems:
-            print(f"SCAN TRACE FAIL: {problem}")
+    for problem in problems:
+        print(f"SCAN TRACE FAIL: {problem}")
+    if not problems:
+        print(f"SCAN TRACE PASS: {len(chains)} chains, {flops} scan flops")
+
+    for level, figures in summary.items():
+        placed = f" in {figures['instances']} instances" if figures["instances"] != 1 else ""
+        print(f"SCAN COUNT {level}: {registers(figures['registers'])}{placed}, {figures['on_chains']} on chains, "
+              f"{figures['listed']} listed, {figures['unlisted']} unlisted")
+    for entry in unchained:
+        print(f"SCAN COUNT listed {entry['level']} {entry['pattern']}: {registers(entry['matches'])}, {entry['reason']}")
+    for problem in count_problems:
+        print(f"SCAN COUNT FAIL: {problem}")
+    for level, figures in summary.items():
+        if figures["unlisted"]:
+            names = ", ".join(f"{name} {number}" for name, number in figures["unlisted_names"].items())
+            types = ", ".join(f"{cell} {number}" for cell, number in figures["unlisted_cells"].items())
+            print(f"SCAN COUNT unlisted in {level}: {names} (cells {types})")
+    if not count_problems:
+        total = sum(figures["registers"] for figures in summary.values())
+        listed = sum(figures["listed"] for figures in summary.values())
+        print(f"SCAN COUNT PASS: {registers(total)}, {total - listed} on chains, {listed} listed")
+
+    if problems or count_problems:
         sys.exit(1)
     write_include(args.include, module, chains)
-    print(f"SCAN TRACE PASS: {len(chains)} chains, {flops} scan flops")
 
 
 if __name__ == "__main__":
