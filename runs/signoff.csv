@@ -29,7 +29,7 @@ band_slice,timed_endpoints,12867
 band_slice,wire_length_um,133250
 lockhart_nlc,bench_latency_beyond_deskew_cycles,14
 lockhart_nlc,bench_samples_per_band_cycle,2
-lockhart_nlc,cell_area_um2,926.967
+lockhart_nlc,cell_area_um2,863.384
 lockhart_nlc,core_area_um2,74066.4
 lockhart_nlc,die_area_um2,75246.8
 lockhart_nlc,excepted_endpoints,4
@@ -37,8 +37,8 @@ lockhart_nlc,exceptions,3
 lockhart_nlc,hold_slack_ns,0.005985
 lockhart_nlc,max_delays_ns,0.5
 lockhart_nlc,period_ns,1
-lockhart_nlc,power_mw,157.998
-lockhart_nlc,setup_slack_ns,0.054228
-lockhart_nlc,synth_cells,3998
-lockhart_nlc,timed_endpoints,7465
-lockhart_nlc,wire_length_um,87842.8
+lockhart_nlc,power_mw,157.813
+lockhart_nlc,setup_slack_ns,0.055002
+lockhart_nlc,synth_cells,3579
+lockhart_nlc,timed_endpoints,7247
+lockhart_nlc,wire_length_um,82747.4

@@ -34,16 +34,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, after synthesis"
 
-# Release 1.1 changes the top alone. The partition must be release 1.0.1's,
-# built from that release's commit into build/start by make lockhart_nlc-start.
-# Its DEF there begins with a line naming its source, since sign-off refuses
-# a start that equals the final DEF byte for byte.
-[frozen]
-start = "build/start/frozen/band_slice.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "release 1.1 adds the clip counters to the top by a functional ECO; every partition stays as released in 1.0.1"
-
 [files]
 synth = "build/band_slice/synth/netlist.v"
 def = "build/band_slice/orfs/results/asap7/band_slice/base/6_final.def"

@@ -144,26 +144,10 @@ $(1)-route: $(1)-grt
 	@cp $(call results_of,$(1),5_4_eco.odb) $(call results_of,$(1),5_route.odb)
 	@cp $(call results_of,$(1),5_1_grt.sdc) $(call results_of,$(1),5_route.sdc)
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route
-
-$(if $($(1)_FILL_FROM),,$(call fill_rule,$(1)))
-$(call final_rules,$(1))
-endef
-
-# $(call fill_rule,LEVEL): the filled database from the routed one. A level
-# whose LEVEL_FILL_FROM names another target takes 6_1_fill from there.
-define fill_rule
-$(1)-fill: $(1)-route
+$(1)-final: $(1)-route
 	@$(call orfs_step,$(1),6_1_fill,6_1_fill.odb,$(call results_of,$(1),5_route.odb 5_route.sdc))
 	@cp $(call results_of,$(1),5_route.sdc) $(call results_of,$(1),6_1_fill.sdc)
-
-.PHONY: $(1)-fill
-endef
-
-# $(call final_rules,LEVEL): LEVEL-final, -gds and -handoff from 6_1_fill.
-define final_rules
-$(1)-final: $(if $($(1)_FILL_FROM),$($(1)_FILL_FROM),$(1)-fill)
-	@cp $(call results_of,$(1),6_1_fill.sdc) $(call results_of,$(1),6_final.sdc)
+	@cp $(call results_of,$(1),5_route.sdc) $(call results_of,$(1),6_final.sdc)
 	@$(call orfs_step,$(1),6_report,6_final.odb 6_final.def 6_final.v 6_final.spef,$(call results_of,$(1),6_1_fill.odb 6_1_fill.sdc) $(BACKEND_FILES) $(ROOT)/flow/common/final_timing.tcl)
 
 $(1)-gds: $(1)-final
@@ -184,7 +168,7 @@ $(1)-handoff: $(1)-gds
 	      VIEWS_SDC=$(ROOT)/constraints/$(1)/views.sdc VIEWS_LEF=$$(if $$(filter slow:%,$$(view)),1,0)) \
 	      > $(BUILD)/$(1)/views/$$(word 2,$$(subst :, ,$$(view))).log 2>&1 || { tail -20 $(BUILD)/$(1)/views/$$(word 2,$$(subst :, ,$$(view))).log; exit 1; }' &&) true
 
-.PHONY: $(1)-final $(1)-gds $(1)-handoff
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-handoff
 endef
 
 # CHECKS

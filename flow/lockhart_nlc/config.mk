@@ -116,27 +116,3 @@ export HOLD_SLACK_MARGIN = 5
 # Release 1.0 read the top's sign-off hold at FF 0.1 ps below the ECO's own
 # (+9.0 against +9.1 ps) and its setup at SS 5.7 ps above it (+55.5 against
 # +49.8 ps), so the common floors stay.
-
-# FUNCTIONAL ECO
-# Release 1.1 is release 1.0.1's routed top with the clip counters patched
-# in. New registers hang on ungated clock leaves whose sinks arrive within
-# 480 +-25 ps at SS, 10 ps inside the top's window, and no leaf takes more
-# sinks than the largest leaf of the tree (36). Each new sink delays its
-# leaf, so a leaf takes at most sixteen of them, and none where its registers
-# hold by less than 15 ps at FF. Twenty new sinks on one leaf had cost a
-# scan hop there 1.6 ps of hold.
-export ECO_CLOCK_WINDOW_PS = 35
-export ECO_LEAF_HOLD_PS = 15
-export ECO_LEAF_MAX_ADDED = 16
-# A new register hangs only on a leaf with a sink within 20 um of it. Hung
-# on the nearest leaf buffer instead, eight registers sat 45 um from the
-# leaf's other sinks and took a 70 ps clock edge at TT, over the limit of 60.
-export ECO_LEAF_REACH_UM = 20
-# Sign-off holds every clock edge to 60 ps. The tree's own worst at SS is
-# 38 ps, and 32 sinks on one of its BUFx4 leaves gave 68 ps, so a leaf
-# gives new sinks back until its edge at SS is at most 50 ps on placement
-# estimates, and the extracted ECO stops over 55 ps.
-export ECO_CLOCK_SLEW_PS = 50
-export ECO_CLOCK_SLEW_ROUTED_PS = 55
-export ECO_CLOCK_GUARD_PS = 10
-export ECO_LEAF_MAX_SINKS = 44

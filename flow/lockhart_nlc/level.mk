@@ -100,13 +100,6 @@ TOP_BACKEND_FILES := $(ROOT)/flow/lockhart_nlc/clock_trunk.tcl $(ROOT)/flow/lock
   $(TOP_GEOMETRY_FILES)
 SHARED_BACKEND_FILES := $(BACKEND_FILES)
 BACKEND_FILES += $(TOP_BACKEND_FILES)
-# Release 1.1 takes the filled top from the functional ECO on release
-# 1.0.1's routed top (eco.mk). TOP_LAYOUT=full lays the top out from its
-# netlist instead.
-TOP_LAYOUT ?= eco
-ifeq ($(TOP_LAYOUT),eco)
-lockhart_nlc_FILL_FROM := lockhart_nlc-eco
-endif
 $(eval $(call backend_rules,lockhart_nlc))
 BACKEND_FILES := $(SHARED_BACKEND_FILES)
 
@@ -154,6 +147,3 @@ lockhart_nlc_PARTITION_LEFS := $(PARTITION_VIEWS)/band_slice.lef $(PARTITION_VIE
 
 # FLAT TIMING
 include $(ROOT)/scripts/flat/flat.mk
-
-# FUNCTIONAL ECO
-include $(ROOT)/flow/lockhart_nlc/eco.mk

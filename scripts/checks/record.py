@@ -7,11 +7,12 @@ import sys
 from pathlib import Path
 
 STAGES = {"6_final": "routed", "3_place": "placed", "netlist": "synthesized"}
-LEVELS = ("band_slice", "adaptation", "lockhart_nlc")
+LEVELS = ("band_slice", "adaptation", "lockhart_nlc", "lockhart_nlc_eco")
 FIGURES = {
     "band_slice": ("slvt_share", "hold_buffers", "utilization"),
     "adaptation": ("slvt_share", "hold_buffers", "utilization"),
     "lockhart_nlc": ("slvt_share", "hold_buffers", "channel"),
+    "lockhart_nlc_eco": ("slvt_share", "hold_buffers", "channel"),
 }
 
 
@@ -126,9 +127,14 @@ class Record:
                     check.unread.append(f"figures report has no {name} line")
         check.result = ", ".join([f"{name} {value}" for name, value in check.figures.items()] + errors)
 
-    def scan(self, check, level):
+    def scan(self, check, level, log):
         folder = self.checks / level / "scan"
         self.netlists(check, folder)
+        counts = [line for line in log if line.startswith("SCAN COUNT")]
+        check.lines += counts
+        check.failed |= any(line.startswith("SCAN COUNT FAIL") for line in counts)
+        if not any(re.match(r"SCAN COUNT (PASS|FAIL)", line) for line in counts):
+            check.unread.append("log has no SCAN COUNT verdict")
         lines = self.report(check, folder / "sim.log")
         if lines is None:
             return
@@ -283,13 +289,27 @@ class Record:
         if not check.lines:
             check.unread.append("log shows no equivalence stage")
 
-    def eco_figures(self, check, log):
-        check.lines = [line for line in log if re.match(r"(cells|nets)_\w+ \d+$", line) or line.startswith("eco-figures:")]
-        verdicts = [line for line in log if line.startswith("eco-figures:")]
-        check.failed |= not verdicts or "PASS" not in verdicts[-1]
-        check.result = verdicts[-1] if verdicts else ""
+    # The digest list of the frozen design, as sha256sum prints it
+    def digests(self, check, log):
+        results = [re.match(r"(\S+): (OK|FAILED.*)$", line) for line in log]
+        results = [match for match in results if match]
+        check.lines = [match.group(0) for match in results]
+        check.failed |= any(match.group(2) != "OK" for match in results) or any("differs" in line for line in log)
+        if not results:
+            check.unread.append("log shows no digest result")
+            return
+        ok = sum(match.group(2) == "OK" for match in results)
+        check.result = f"{ok} of {len(results)} files equal to release 1.0.1's build"
+
+    def net_slack(self, check, log):
+        check.lines = [line for line in log if line.startswith(("nets compared", "untimed", "worst setup loss",
+                                                                  "worst hold loss", "nets under", "eco_net_slack:"))]
+        verdicts = [line for line in log if re.match(r"eco_net_slack: (PASS|FAIL)", line)]
         if not verdicts:
-            check.unread.append("log shows no verdict of the figures")
+            check.unread.append("log shows no verdict of the net comparison")
+            return
+        check.failed |= any("FAIL" in line for line in verdicts)
+        check.result = verdicts[-1].split(": ", 1)[1]
 
     def read(self, target):
         check = Check(target)
@@ -298,11 +318,19 @@ class Record:
         if target.endswith("-figures") and level in LEVELS:
             self.figures(check, level)
         elif target.endswith("-scancheck") and level in LEVELS:
-            self.scan(check, level)
+            self.scan(check, level, log)
         elif target == "lockhart_nlc-xcheck":
             self.xcheck(check, self.checks / "lockhart_nlc" / "xcheck_rtl")
         elif target == "lockhart_nlc-xcheck-gates":
             self.xcheck(check, self.checks / "lockhart_nlc" / "xcheck_gates")
+        elif target == "lockhart_nlc_eco-xcheck":
+            self.xcheck(check, self.checks / "lockhart_nlc_eco" / "xcheck_rtl")
+        elif target == "lockhart_nlc_eco-xcheck-gates":
+            self.xcheck(check, self.checks / "lockhart_nlc_eco" / "xcheck_gates")
+        elif target == "frozen-digests":
+            self.digests(check, log)
+        elif target == "lockhart_nlc_eco-net-slack":
+            self.net_slack(check, log)
         elif target == "flat-timing":
             self.flat_timing(check)
         elif target == "flat-clock":
@@ -315,8 +343,6 @@ class Record:
             self.bumps(check, log)
         elif target.endswith("-equiv") and level in LEVELS:
             self.equivalence(check, log)
-        elif target == "eco-figures":
-            self.eco_figures(check, log)
         else:
             check.unread.append("the record has no reader for this target")
         return check

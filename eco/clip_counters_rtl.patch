@@ -1,9 +1,8 @@
-RTL of release 1.1 against release 1.0.1, written by make clip-patch as git diff 7b81554 2588ff5 -- rtl/
-diff --git a/rtl/top/lockhart_nlc.sv b/rtl/top/lockhart_nlc.sv
-index 0361b2e..ce4877f 100644
+Clip counters, rtl: the change from the frozen design to the ECO, written by make eco-patches from an edited copy.
+diff -u a/rtl/top/lockhart_nlc.sv b/rtl/top/lockhart_nlc.sv
 --- a/rtl/top/lockhart_nlc.sv
 +++ b/rtl/top/lockhart_nlc.sv
-@@ -253,6 +253,7 @@ module lockhart_nlc
+@@ -253,6 +253,7 @@
    logic [BANDS-1:0][1:0][16:0] difference;
    logic [BANDS-2:0][31:0]      fold_below;
    logic [BANDS-1:0][31:0]      corrected;
@@ -11,7 +10,7 @@ index 0361b2e..ce4877f 100644
  
    function automatic logic [15:0] saturate(input logic signed [17:0] value);
      if (value > 18'sd32767) begin
-@@ -281,6 +282,7 @@ module lockhart_nlc
+@@ -281,6 +282,7 @@
        end
  
        assign corrected[band][16*sample +: 16] = difference_valid[band] ? saturate(remainder) : 16'h0000;
@@ -19,10 +18,13 @@ index 0361b2e..ce4877f 100644
      end
    end
  
-@@ -306,6 +308,35 @@ module lockhart_nlc
-     end
-   end
- 
+@@ -303,6 +305,35 @@
+     end else begin
+       corr_out_valid <= difference_valid;
+       corr_out_data <= corrected;
++    end
++  end
++
 +  // CLIP COUNTERS
 +  // clip_flag[b] is high in the cycle in which band b's pair in corr_out is
 +  // valid and had either sample clamped; the count takes it one cycle later
@@ -49,13 +51,10 @@ index 0361b2e..ce4877f 100644
 +          clip_count[band] <= clip_count[band] + 16'd1;
 +        end
 +      end
-+    end
-+  end
-+
-   // RESIDUAL LINK INPUT REGISTER
-   always_ff @(posedge clk) begin
-     if (!local_reset_n) begin
-@@ -338,9 +369,10 @@ module lockhart_nlc
+     end
+   end
+ 
+@@ -338,9 +369,10 @@
    logic        packet_selects_id;
    logic        packet_selects_deskew;
    logic        packet_selects_enable;
@@ -67,7 +66,7 @@ index 0361b2e..ce4877f 100644
  
    always_ff @(posedge clk) begin
      if (!local_reset_n) begin
-@@ -350,6 +382,7 @@ module lockhart_nlc
+@@ -350,6 +382,7 @@
        packet_selects_id <= 1'b0;
        packet_selects_deskew <= 1'b0;
        packet_selects_enable <= 1'b0;
@@ -75,7 +74,7 @@ index 0361b2e..ce4877f 100644
        packet_selects_adaptation <= 1'b0;
        packet_band <= '0;
        packet_data <= '0;
-@@ -360,6 +393,7 @@ module lockhart_nlc
+@@ -360,6 +393,7 @@
        packet_selects_id <= link_address == 12'h000;
        packet_selects_deskew <= link_address[11:2] == 10'h004;
        packet_selects_enable <= link_address[11:2] == 10'h008;
@@ -83,7 +82,7 @@ index 0361b2e..ce4877f 100644
        packet_selects_adaptation <= link_selects_adaptation;
        packet_band <= link_address[1:0];
        packet_data <= link_data[5:0];
-@@ -466,7 +500,7 @@ module lockhart_nlc
+@@ -466,7 +500,7 @@
    // OWN ANSWERS
    logic [2:0] own_status;     // status codes fit in three bits
    logic       own_identity;   // a read of ID, whose value is added at the end
@@ -92,7 +91,7 @@ index 0361b2e..ce4877f 100644
  
    always_comb begin
      own_status = STATUS_OK[2:0];
-@@ -484,11 +518,17 @@ module lockhart_nlc
+@@ -484,11 +518,17 @@
        if (packet_write && deskew_value_bad) begin
          own_status = STATUS_BAD_VALUE[2:0];
        end else if (!packet_write) begin
@@ -112,7 +111,7 @@ index 0361b2e..ce4877f 100644
        end
      end else if (!packet_selects_adaptation) begin
        own_status = STATUS_UNKNOWN_ADDRESS[2:0];
-@@ -497,12 +537,16 @@ module lockhart_nlc
+@@ -497,12 +537,16 @@
  
    // ANSWER DELAY
    // Each packet holds one entry from cycle p+3 to p+6, so the top's own
@@ -130,7 +129,7 @@ index 0361b2e..ce4877f 100644
  
    always_ff @(posedge clk) begin
      if (!local_reset_n) begin
-@@ -511,12 +555,14 @@ module lockhart_nlc
+@@ -511,12 +555,14 @@
        answer_status <= '0;
        answer_identity <= '0;
        answer_value <= '0;
@@ -146,7 +145,7 @@ index 0361b2e..ce4877f 100644
      end
    end
  
-@@ -537,7 +583,7 @@ module lockhart_nlc
+@@ -537,7 +583,7 @@
        end else if (answer_identity[LAST]) begin
          response_next = {1'b0, answer_status[LAST], ID_VALUE};
        end else begin

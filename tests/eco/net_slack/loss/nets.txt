@@ -1,0 +1,4 @@
+_03262_
+_03420_
+_03653_
+net496
