@@ -7,7 +7,8 @@ We split the 1,000 ps period of ``clk`` at SS between the launching partition,
 the channel and the receiving partition, and give each partition its share as
 port delays in its own constraints. The budget report sets every budget
 beside its figure on the routed layouts (see Budget report below), so the
-figures come from that report and are not repeated here.
+figures come from that report. Only the input margins are shown here, in a
+table written from it.
 
 Reference of a port budget
 --------------------------
@@ -43,65 +44,23 @@ worst hold path on ``basis_in`` (+3.7 ps), while the flat design had
 asked the partitions for margin that the top never takes away. Each input
 budget now follows the arrivals that the flat design gives at the
 partition's pins, measured from the partition's own mean register clock
-arrival on the release 1.0 layouts, with margin:
+arrival on the release 1.0 layouts, with margin. The scan inputs keep the
+first budgets of 700 ps and -40 ps under the 10 ns test clock, except the
+slices' ``scan_en``. The top's scan enable tree reaches the four slices 870
+to 1,150 ps after the edge at SS, which the first flat shift sessions showed
+over the 700 ps budget, so the slices budget it at 1,500 ps in the shift
+mode alone. Their layout constraints keep 700 ps, so the layouts are
+unchanged.
 
-.. list-table::
-   :header-rows: 1
+The table below is written by ``make budget-margins`` from the flat input
+section of the budget report on the release 1.1.1 layouts, with the ECO's
+top. It gives every
+partition instance and input group with its binding budgets, its latest
+arrival at SS and earliest arrival at FF, all in ps, and the margin to each
+budget. The margin is the maximum budget less the latest arrival, or the
+earliest arrival less the minimum budget.
 
-   * - Level
-     - Ports
-     - Mode
-     - Flat latest at SS / earliest at FF
-     - Input delay max
-     - Input delay min
-   * - band slice
-     - ``band_in_*``
-     - func
-     - 622.8 / -11.7 ps
-     - 650 ps
-     - -40 ps
-   * - band slice
-     - ``cfg_in_*``
-     - func
-     - 545.1 / 34.4 ps
-     - 600 ps
-     - 10 ps
-   * - band slice
-     - ``coef_in_*``
-     - func
-     - 494.5 / 25.7 ps
-     - 600 ps
-     - 10 ps
-   * - band slice
-     - ``rst_n``
-     - func, shift
-     - 499.0 / 70.5 ps
-     - 600 ps
-     - 40 ps
-   * - adaptation
-     - ``basis_in_*``
-     - func
-     - 518.6 / 29.4 ps
-     - 600 ps
-     - 10 ps
-   * - adaptation
-     - ``resid_in_*``, ``cfg_in_*``
-     - func
-     - 228.1 / 11.7 ps
-     - 400 ps
-     - 0 ps
-   * - adaptation
-     - ``rst_n``
-     - func, shift
-     - 312.1 / 81.0 ps
-     - 400 ps
-     - 10 ps
-   * - both partitions
-     - ``scan_en``, ``scan_in*``
-     - shift
-     -
-     - 700 ps
-     - -40 ps
+.. include:: budget_margins.rst
 
 Partition outputs and the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +135,12 @@ FF, and writes ``budgets.rpt`` to ``build/lockhart_nlc/budgets/`` (the make
 variable ``BUDGET_OUT``). Every table row carries its budget, its figure and
 ``ok`` or ``FAIL``, and the report ends with one ``FAIL`` line for each figure
 outside its budget and a ``PASS budgets`` or ``FAIL budgets`` line, which
-make's exit code follows. The whole run takes about 25 s.
+make's exit code follows. The whole run takes about 40 s.
+
+``make budget-margins`` then writes the table of input margins
+(``doc/budget_margins.rst``) from the report already in ``BUDGET_OUT``. It
+fails, and leaves the old table in place, when the report is missing, has
+failed, or lacks the flat input section or its shift rows.
 
 Port figures
 ~~~~~~~~~~~~
@@ -266,22 +230,26 @@ by its module name in the top's netlist.
 Flat input figures
 ~~~~~~~~~~~~~~~~~~
 
-Two more flat sessions, at SS and FF in the functional mode, measure every
-input pin of every partition instance from that instance's own mean clock
-arrival: the rising-edge register clock pins of the instance, midway
-between early and late, with SRAMs and clock gates left out, as the
-sign-off command defines the reference. The latest arrival at SS is read at
-the first cells inside the partition, so it includes the short wire from
-the pin, and the earliest at FF at the top's driver. Each group of pins
-must arrive within the budget that binds it. The scan ports are left out,
-since they would need two more sessions in the shift mode.
+Four more flat sessions measure every input pin of every partition
+instance, at SS and FF in the functional mode under the top's ``func.sdc``
+and in the shift mode under its ``shift.sdc``. Each figure counts from that
+instance's own mean clock arrival, taken over the rising-edge register clock
+pins of the instance midway between early and late, with SRAMs and clock
+gates left out, as the sign-off command defines the reference. The latest
+arrival at SS is read at the first cells inside the partition, so it
+includes the short wire from the pin, and the earliest at FF at the top's
+driver. The scan inputs (``scan_in*``, ``scan_en``) are judged in the shift
+mode against the partitions' scan port budgets, and every other input in the
+functional mode. Each group of pins must arrive within the budget that binds
+it.
 
 Failures
 ~~~~~~~~
 
 Beside a figure outside its budget, the report fails on:
 
-- a missing, cut short or unparsed port listing, clock summary or sink list
+- a missing, cut short or unparsed port listing, flat input listing, clock
+  summary or sink list
 - a session that fails or runs longer than ``BUDGET_TIMEOUT`` (600 s)
 - a pin without a budget, or a group in which no pin has a path
 - a partition or SRAM clock pin that the flat run does not list, or an SRAM
@@ -295,5 +263,8 @@ them fails, and names the listing that it lacks. ``BUILD``, ``FLAT_OUT`` and
 reads a flat clock run that is already in ``FLAT_OUT`` instead of running it
 again. ``make test-budgets`` runs the report on small doctored inputs (a late
 SRAM clock pin, an early partition pin, a late output, an early hold, a
-longer budget, a missing or cut listing, a bad sink line), on missing
-layouts and on a one-second time-out, and fails if any of them passes.
+longer budget, a late or early scan input, a missing or cut listing, a bad
+sink line), on missing layouts and on a one-second time-out, and fails if
+any of them passes. ``make test-budget-margins`` runs the table's generator
+on a small report and on copies of it that are missing, failed, cut or
+unparsed, and fails if any of the bad ones writes a table.

@@ -85,10 +85,11 @@ name = "scan_in*"
 modes = ["shift"]
 input_ns = [-0.04, 0.70]
 
+# The top's scan enable tree arrives up to 1.15 ns after the edge at SS
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [-0.04, 0.70]
+input_ns = [-0.04, 1.50]
 
 [[timing.port]]
 name = "scan_out*"

@@ -384,42 +384,55 @@ def margin_text(value):
 
 
 def judge_flat_inputs(arguments, failures):
-    mode = arguments.input_mode
     late_corner, early_corner = arguments.input_corners
-    found = {corner: read_flat_inputs(arguments.sessions / f"inputs_{corner}.txt", corner, mode)
-             for corner in (late_corner, early_corner)}
+    found = {(mode, corner): read_flat_inputs(arguments.sessions / f"inputs_{corner}-{mode}.txt", corner, mode)
+             for mode in arguments.input_modes for corner in (late_corner, early_corner)}
     instances = read_instances(arguments.top_netlist, [level for level, _ in arguments.levels])
     budgets = {level: read_budgets(Path(settings)) for level, settings in arguments.levels}
-    for corner, (partitions, pins) in found.items():
-        path = arguments.sessions / f"inputs_{corner}.txt"
+    for (mode, corner), (partitions, pins) in found.items():
+        name = f"inputs_{corner}-{mode}.txt"
         if set(partitions) != set(instances):
-            raise InputError(f"{path.name} lists the partitions {', '.join(sorted(partitions))}, "
+            raise InputError(f"{name} lists the partitions {', '.join(sorted(partitions))}, "
                              f"the top holds {', '.join(sorted(instances))}")
         for instance, level in instances.items():
             if partitions[instance][0] != level:
-                raise InputError(f"{path.name} gives {instance} as {partitions[instance][0]}, the top as {level}")
+                raise InputError(f"{name} gives {instance} as {partitions[instance][0]}, the top as {level}")
 
-    def shifted(name):
-        return any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.shift_ports)
+    # The scan ports are timed in the shift mode alone, every other port in
+    # each of the other modes.
+    def timed_in(name, mode):
+        shifted = any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.shift_ports)
+        return shifted == (mode == "shift")
 
+    tables = {}
+    for mode in arguments.input_modes:
+        tables[mode] = judge_mode_inputs(mode, found, instances, budgets, timed_in, arguments.input_corners,
+                                         failures)
+    return tables
+
+
+def judge_mode_inputs(mode, found, instances, budgets, timed_in, corners, failures):
+    late_corner, early_corner = corners
+    late_found, early_found = found[(mode, late_corner)], found[(mode, early_corner)]
     tables = {"means": [], "rows": [], "untimed": []}
     for instance in sorted(instances):
         level = instances[instance]
         entries = budgets[level]
-        late_pins = found[late_corner][1][instance]
-        early_pins = found[early_corner][1][instance]
+        late_pins = late_found[1][instance]
+        early_pins = early_found[1][instance]
         if set(late_pins) != set(early_pins):
-            raise InputError(f"inputs_{late_corner}.txt and inputs_{early_corner}.txt list other pins of {instance}")
-        tables["means"].append([f"``{instance}``", level, str(found[late_corner][0][instance][1])]
-                               + [f"{found[corner][0][instance][2]:.1f}" for corner in (late_corner, early_corner)])
+            raise InputError(f"inputs_{late_corner}-{mode}.txt and inputs_{early_corner}-{mode}.txt list other pins "
+                             f"of {instance}")
+        tables["means"].append([f"``{instance}``", level, str(late_found[0][instance][1])]
+                               + [f"{listing[0][instance][2]:.1f}" for listing in (late_found, early_found)])
 
         # Each pin belongs to the first named entry that it matches, and to
         # "*" when it matches none. Its budget is resolved over every entry.
         named = [entry["name"] for entry in entries if "input_ns" in entry and entry["name"] != "*"
-                 and mode in entry.get("modes", [mode]) and not shifted(entry["name"])]
+                 and mode in entry.get("modes", [mode]) and timed_in(entry["name"], mode)]
         members = defaultdict(list)
         for port in sorted(late_pins):
-            if shifted(port):
+            if not timed_in(port, mode):
                 continue
             budget = port_budget(entries, port, "input", mode)
             if budget is None:
@@ -430,7 +443,7 @@ def judge_flat_inputs(arguments, failures):
         for group in named + (["*"] if "*" in members else []):
             label = f"``{group}``"
             if not members[group]:
-                failures.append(f"inputs: {instance} has no input pin for {group}")
+                failures.append(f"inputs: {instance} has no input pin for {group} in the {mode} mode")
                 tables["rows"].append([f"``{instance}``", label, "0/0"] + ["-"] * 8 + ["FAIL"])
                 continue
             latest = [(late_pins[port][0], port, late_pins[port][1], budget) for port, budget in members[group]
@@ -448,7 +461,8 @@ def judge_flat_inputs(arguments, failures):
             for corner, items in ((late_corner, latest), (early_corner, earliest)):
                 if not items:
                     ok = False
-                    failures.append(f"inputs: {instance} {group} has no pin with an arrival at {corner.upper()}")
+                    failures.append(f"inputs: {instance} {group} has no pin with an arrival at {corner.upper()} "
+                                    f"in the {mode} mode")
 
             # The worst pin is the one with the least margin to its own budget.
             worst_late = min(latest, key=lambda item: item[3][1] - item[0], default=None)
@@ -458,11 +472,12 @@ def judge_flat_inputs(arguments, failures):
             if late_margin is not None and late_margin < 0:
                 ok = False
                 failures.append(f"inputs: {instance}/{worst_late[1]} arrives at {worst_late[0]:.1f} ps at "
-                                f"{late_corner.upper()}, budget {worst_late[3][1]:.0f} ps ({group})")
+                                f"{late_corner.upper()} in the {mode} mode, budget {worst_late[3][1]:.0f} ps ({group})")
             if early_margin is not None and early_margin < 0:
                 ok = False
                 failures.append(f"inputs: {instance}/{worst_early[1]} arrives from {worst_early[0]:+.1f} ps at "
-                                f"{early_corner.upper()}, budget {worst_early[3][0]:+.0f} ps ({group})")
+                                f"{early_corner.upper()} in the {mode} mode, budget {worst_early[3][0]:+.0f} ps "
+                                f"({group})")
             timed = sum(1 for port, _ in members[group]
                         if late_pins[port][0] is not None and early_pins[port][2] is not None)
             tables["rows"].append([
@@ -497,9 +512,10 @@ def main():
     parser.add_argument("--sram-clock-pins", type=int, required=True, help="SRAM clock pins of the flat design")
     parser.add_argument("--input-corners", nargs=2, default=["ss", "ff"], metavar=("LATE", "EARLY"),
                         help="corners of the latest and of the earliest arrival at the partition inputs")
-    parser.add_argument("--input-mode", default="func", help="mode of the flat input sessions")
+    parser.add_argument("--input-modes", nargs="+", default=["func", "shift"],
+                        help="modes of the flat input sessions, inputs_CORNER-MODE.txt")
     parser.add_argument("--shift-ports", nargs="*", default=["scan_*"],
-                        help="ports that are timed only in the shift mode, left out of the flat inputs")
+                        help="ports that are timed only in the shift mode")
     parser.add_argument("--report", type=Path, required=True)
     arguments = parser.parse_args()
     arguments.levels = [tuple(pair.split("=", 1)) for pair in arguments.levels]
@@ -515,8 +531,8 @@ def main():
              f"Port figures: {arguments.sessions}, each partition's routed netlist and extraction "
              "under its sign-off SDC, with derates and without clock uncertainty",
              f"Clock figures: {arguments.flat}, the flat clock run, without derates",
-             f"Flat input figures: {arguments.sessions}, the flat design under the top's {arguments.input_mode} "
-             "SDC, with derates", ""]
+             f"Flat input figures: {arguments.sessions}, the flat design under the top's SDC of each mode "
+             f"({', '.join(arguments.input_modes)}), with derates", ""]
     try:
         ports, memories, design_pins = judge_ports(arguments, failures)
         clocks = judge_clock(arguments, memories, design_pins, failures)
@@ -554,20 +570,23 @@ def main():
     else:
         late, early = (corner.upper() for corner in arguments.input_corners)
         lines += ["", "PARTITION INPUTS IN THE FLAT DESIGN",
-                  f"What the top delivers to each partition's input pins in the {arguments.input_mode} mode, "
-                  "in ps after the mean clock arrival at that instance's rising-edge registers (SRAMs and clock gates left "
-                  "out), midway between early and late. The latest arrival is taken at the first cells inside the "
-                  "partition, which adds their short wire, and the earliest at the driver, which leaves out the wire "
-                  "to the pin, so both err on the safe side. "
-                  f"The scan ports ({', '.join(arguments.shift_ports)}) are left out, because they are timed in the "
-                  "shift mode.", ""]
-        lines += table(["instance", "level", "registers", f"mean clock arrival {late}", f"mean clock arrival {early}"],
-                       inputs["means"])
-        lines += [""]
-        lines += table(["instance", "ports", "timed", "max budget", f"latest at {late}", "margin", "pin (first cell)",
-                        "min budget", f"earliest at {early}", "margin", "pin (driver)", ""], inputs["rows"])
-        if inputs["untimed"]:
-            lines += ["", "Pins without an arrival:", ""] + [f"- {item}" for item in inputs["untimed"]]
+                  "What the top delivers to each partition's input pins, in ps after the mean clock arrival at that "
+                  "instance's rising-edge registers (SRAMs and clock gates left out), midway between early and late. "
+                  "The latest arrival is taken at the first cells inside the partition, which adds their short wire, "
+                  "and the earliest at the driver, which leaves out the wire to the pin, so both err on the safe side. "
+                  f"The scan ports ({', '.join(arguments.shift_ports)}) are timed in the shift mode and every other "
+                  "port in the functional mode, each under the top's SDC of that mode."]
+        for mode in arguments.input_modes:
+            lines += ["", f"Mode {mode}", ""]
+            lines += table(["instance", "level", "registers", f"mean clock arrival {late}",
+                            f"mean clock arrival {early}"], inputs[mode]["means"])
+            lines += [""]
+            lines += table(["instance", "ports", "timed", "max budget", f"latest at {late}", "margin",
+                            "pin (first cell)", "min budget", f"earliest at {early}", "margin", "pin (driver)", ""],
+                           inputs[mode]["rows"])
+            if inputs[mode]["untimed"]:
+                lines += ["", f"Pins without an arrival in the {mode} mode:", ""]
+                lines += [f"- {item}" for item in inputs[mode]["untimed"]]
 
     lines += [""] + [f"FAIL {failure}" for failure in failures]
     lines.append(f"{'FAIL' if failures else 'PASS'} budgets")

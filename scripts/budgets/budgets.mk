@@ -20,7 +20,8 @@ BUDGET_TOP_REGISTERS := 480 35
 
 # Set BUDGET_FLAT_SESSIONS empty to read a flat clock run already in FLAT_OUT.
 BUDGET_FLAT_SESSIONS ?= $(addprefix flat-clock-,$(BUDGET_CORNERS))
-BUDGET_INPUT_SESSIONS := $(addprefix budget-inputs-,$(BUDGET_CORNERS))
+BUDGET_INPUT_SESSIONS := $(foreach corner,$(BUDGET_CORNERS),$(foreach mode,$(BUDGET_MODES), \
+  budget-inputs-$(corner)-$(mode)))
 BUDGET_PORT_SESSIONS := $(foreach level,$(BUDGET_LEVELS),$(foreach corner,$(BUDGET_CORNERS), \
   $(foreach mode,$(BUDGET_MODES),budget-ports-$(level)-$(corner)-$(mode))))
 
@@ -50,14 +51,15 @@ budget-ports-%:
 	$(call budget_status,$*,$(BUDGET_OUT)/ports_$*.log)
 
 # FLAT INPUT SESSIONS
-# budget-inputs-CORNER times the flat design under the top's functional SDC
-# and lists the arrivals at every partition input pin.
+# budget-inputs-CORNER-MODE times the flat design under the top's SDC of the
+# mode and lists the arrivals at every partition input pin.
 budget-inputs-%:
 	@mkdir -p $(BUDGET_OUT)
 	@rm -f $(BUDGET_OUT)/inputs_$*.txt
-	@FLAT_LIBS="$(call flat_libs,$*)" FLAT_TOP=lockhart_nlc FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+	@FLAT_LIBS="$(call flat_libs,$(call budget_part,1))" FLAT_TOP=lockhart_nlc FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 	FLAT_SPEFS="$(FLAT_SPEFS)" FLAT_SRAM_MASTERS="$(FLAT_SRAM_MASTERS)" FLAT_SRAM_DERATE="$(FLAT_SRAM_DERATE)" \
-	FLAT_SDC=$(ROOT)/constraints/lockhart_nlc/func.sdc BUDGET_TAG="$* func" BUDGET_OUT=$(BUDGET_OUT)/inputs_$*.txt \
+	FLAT_SDC=$(ROOT)/constraints/lockhart_nlc/$(call budget_part,2).sdc \
+	BUDGET_TAG="$(call budget_part,1) $(call budget_part,2)" BUDGET_OUT=$(BUDGET_OUT)/inputs_$*.txt \
 	timeout $(BUDGET_TIMEOUT) $(TIMER_EXE) -no_splash -threads $(BUDGET_THREADS) -exit \
 	  $(ROOT)/scripts/budgets/flat_inputs.tcl > $(BUDGET_OUT)/inputs_$*.log 2>&1; \
 	$(call budget_status,inputs-$*,$(BUDGET_OUT)/inputs_$*.log)
@@ -65,15 +67,16 @@ budget-inputs-%:
 # REPORT
 # The sessions run with -k, so the report is written even when one of them
 # fails, and names the listing that it lacks. The flat input listings are
-# judged with the latest arrival at SS and the earliest at FF.
+# judged with the latest arrival at SS and the earliest at FF, the scan
+# inputs in the shift mode and every other input in the functional mode.
 BUDGET_REPORT = $(PYTHON) $(ROOT)/scripts/budgets/budget_report.py \
   --levels $(foreach level,$(BUDGET_LEVELS),$(level)=$(ROOT)/signoff/$(level).toml) \
   --sessions $(BUDGET_OUT) --flat $(FLAT_OUT) \
-  --top-netlist $(call orfs_results,lockhart_nlc)/6_final.v \
+  --top-netlist $(call release_results,lockhart_nlc)/6_final.v \
   --corners $(BUDGET_CORNERS) --modes $(BUDGET_MODES) --clock-corner ss \
   --partition-pin $(BUDGET_PARTITION_PIN) --partition-tree $(BUDGET_PARTITION_TREE) \
   --top-registers $(BUDGET_TOP_REGISTERS) --sram-clock-pins $(FLAT_SRAM_CLOCK_PINS) \
-  --input-corners ss ff --input-mode func --shift-ports $(foreach pattern,$(BUDGET_SHIFT_PORTS),'$(pattern)')
+  --input-corners ss ff --input-modes $(BUDGET_MODES) --shift-ports $(foreach pattern,$(BUDGET_SHIFT_PORTS),'$(pattern)')
 
 budgets:
 	@mkdir -p $(BUDGET_OUT)
@@ -85,6 +88,15 @@ budgets:
 	if [ $$sessions -ne 0 ]; then echo "FAIL budgets: a timing session failed, see $(BUDGET_OUT) and $(FLAT_OUT)"; exit 1; fi; \
 	exit $$report
 
+# INPUT MARGINS OF THE BUDGETS NOTE
+# doc/budgets.rst includes this table, written from the report of an
+# earlier make budgets, which must have passed.
+BUDGET_MARGINS ?= $(ROOT)/doc/budget_margins.rst
+
+budget-margins:
+	@$(PYTHON) $(ROOT)/scripts/budgets/budget_margins.py --report $(BUDGET_OUT)/budgets.rpt --build $(BUILD) \
+	  --modes $(BUDGET_MODES) --out $(BUDGET_MARGINS)
+
 # The report must fail a doctored sinks listing, clock summary, port listing
 # and flat input listing, a lost SRAM clock pin and a missing session.
 BUDGET_TEST_OUT ?= $(BUILD)/tests/budgets
@@ -92,4 +104,12 @@ BUDGET_TEST_OUT ?= $(BUILD)/tests/budgets
 test-budgets:
 	BUILD=$(BUILD) ROOT=$(ROOT) BUDGET_TEST_OUT=$(BUDGET_TEST_OUT) bash $(ROOT)/tests/budgets/run.sh
 
-.PHONY: budgets test-budgets
+# The table must not be written from a missing, failed, cut or unparsed
+# report, nor from one without the scan rows.
+BUDGET_MARGINS_TEST_OUT ?= $(BUILD)/tests/budget_margins
+
+test-budget-margins:
+	BUILD=$(BUILD) ROOT=$(ROOT) BUDGET_MARGINS_TEST_OUT=$(BUDGET_MARGINS_TEST_OUT) \
+	  bash $(ROOT)/tests/budgets/margins.sh
+
+.PHONY: budgets budget-margins test-budgets test-budget-margins

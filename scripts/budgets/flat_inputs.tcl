@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flat flat_design.tcl]
 set out [::flat_env BUDGET_OUT]
 
 # CONSTRAINTS
-# The top's functional SDC with its derates, and the SRAMs' wider derate as
+# The top's SDC of the mode with its derates, and the SRAMs' wider derate as
 # in the flat timing run.
 set ::clock_tree_built 1
 read_sdc [::flat_file [::flat_env FLAT_SDC] SDC]

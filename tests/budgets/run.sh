@@ -27,7 +27,8 @@ expect_failure() {
 # One slice with its deskew line and its two clock pins, one register in the
 # slice and one at the top, timed at SS and FF in the functional mode. In
 # the flat design, band_in_data[0] falls to "*" and cfg_in_enable to
-# cfg_in_*, and scan_en is left out.
+# cfg_in_* in the functional mode, and scan_en to its own entry in the shift
+# mode.
 good=$out/good
 mkdir -p "$good"
 cat > "$good/band_slice.toml" <<'EOF'
@@ -39,6 +40,11 @@ output_ns = [0.0, 0.75]
 [[timing.port]]
 name = "cfg_in_*"
 modes = ["func"]
+input_ns = [-0.04, 0.70]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
 input_ns = [-0.04, 0.70]
 EOF
 printf 'module lockhart_nlc (clk);\n band_slice u_slice0 (.clk(clk));\nendmodule\n' > "$good/top.v"
@@ -76,7 +82,10 @@ write_corner() {
     printf 'input u_slice0 cfg_in_enable %s u_slice0/input111/A %s load_slew2880/Y\n' \
       "$(scaled 612.0 "$scale")" "$(scaled 50.0 "$scale")"
     printf 'input u_slice0 scan_en - u_slice0/hold2768/A - load_slew1140/Y\nend\n'
-  } > "$good/inputs_$corner.txt"
+  } > "$good/inputs_$corner-func.txt"
+  sed -e "1s/ func$/ shift/" \
+    -e "s|^input u_slice0 scan_en .*|input u_slice0 scan_en $(scaled 520.0 "$scale") u_slice0/hold2768/A $(scaled 30.0 "$scale") load_slew1140/Y|" \
+    "$good/inputs_$corner-func.txt" > "$good/inputs_$corner-shift.txt"
 }
 write_corner ss 1.0
 write_corner ff 0.6
@@ -131,17 +140,19 @@ expect_failure longer_budget "FAIL band_slice-ss-func: input cfg_in_enable needs
   report "$out/longer_budget"
 
 # FLAT ARRIVALS AT THE PARTITION PINS
-doctor late_input inputs_ss.txt 's|^\(input u_slice0 cfg_in_enable\) [^ ]*|\1 712.0|'
-expect_failure late_input "FAIL inputs: u_slice0/cfg_in_enable arrives at 712.0 ps at SS, budget 700 ps" \
+doctor late_input inputs_ss-func.txt 's|^\(input u_slice0 cfg_in_enable\) [^ ]*|\1 712.0|'
+expect_failure late_input "FAIL inputs: u_slice0/cfg_in_enable arrives at 712.0 ps at SS in the func mode, budget 700 ps" \
   report "$out/late_input"
 
-doctor early_input inputs_ff.txt 's|^\(input u_slice0 band_in_data\[0\] [^ ]* [^ ]*\) [^ ]*|\1 -55.0|'
-expect_failure early_input "FAIL inputs: u_slice0/band_in_data\[0\] arrives from -55.0 ps at FF, budget -40 ps" \
+doctor early_input inputs_ff-func.txt 's|^\(input u_slice0 band_in_data\[0\] [^ ]* [^ ]*\) [^ ]*|\1 -55.0|'
+expect_failure early_input \
+  "FAIL inputs: u_slice0/band_in_data\[0\] arrives from -55.0 ps at FF in the func mode, budget -40 ps" \
   report "$out/early_input"
 
 # A "*" budget of 500 ps, below the 540 ps that band_in_data[0] arrives at.
 doctor short_budget band_slice.toml 's|^input_ns = \[-0.04, 0.60\]|input_ns = [-0.04, 0.50]|'
-expect_failure short_budget "FAIL inputs: u_slice0/band_in_data\[0\] arrives at 540.0 ps at SS, budget 500 ps" \
+expect_failure short_budget \
+  "FAIL inputs: u_slice0/band_in_data\[0\] arrives at 540.0 ps at SS in the func mode, budget 500 ps" \
   report "$out/short_budget"
 
 doctor no_pin
@@ -149,22 +160,42 @@ printf '\n[[timing.port]]\nname = "coef_in_*"\nmodes = ["func"]\ninput_ns = [0.0
   >> "$out/no_pin/band_slice.toml"
 expect_failure no_pin "FAIL inputs: u_slice0 has no input pin for coef_in_" report "$out/no_pin"
 
-doctor no_arrival inputs_ff.txt 's|^\(input u_slice0 cfg_in_enable [^ ]* [^ ]*\) [^ ]*|\1 -|'
+doctor no_arrival inputs_ff-func.txt 's|^\(input u_slice0 cfg_in_enable [^ ]* [^ ]*\) [^ ]*|\1 -|'
 expect_failure no_arrival "FAIL inputs: u_slice0 cfg_in_\* has no pin with an arrival at FF" report "$out/no_arrival"
 
 doctor no_inputs
-rm -f "$out/no_inputs/inputs_ss.txt"
-expect_failure no_inputs "FAIL .*inputs_ss.txt is missing" report "$out/no_inputs"
+rm -f "$out/no_inputs/inputs_ss-func.txt"
+expect_failure no_inputs "FAIL .*inputs_ss-func.txt is missing" report "$out/no_inputs"
 
-doctor cut_inputs inputs_ff.txt '/^end$/d'
-expect_failure cut_inputs "FAIL .*inputs_ff.txt stops before its end line" report "$out/cut_inputs"
+doctor cut_inputs inputs_ff-func.txt '/^end$/d'
+expect_failure cut_inputs "FAIL .*inputs_ff-func.txt stops before its end line" report "$out/cut_inputs"
 
-doctor bad_input inputs_ss.txt 's|^\(input u_slice0 cfg_in_enable\) [^ ]*|\1 late|'
-expect_failure bad_input "FAIL .*inputs_ss.txt:5: cannot parse" report "$out/bad_input"
+doctor bad_input inputs_ss-func.txt 's|^\(input u_slice0 cfg_in_enable\) [^ ]*|\1 late|'
+expect_failure bad_input "FAIL .*inputs_ss-func.txt:5: cannot parse" report "$out/bad_input"
 
-doctor lost_partition inputs_ss.txt 's|u_slice0|u_slice1|g'
-expect_failure lost_partition "FAIL inputs_ss.txt lists the partitions u_slice1, the top holds u_slice0" \
+doctor lost_partition inputs_ss-func.txt 's|u_slice0|u_slice1|g'
+expect_failure lost_partition "FAIL inputs_ss-func.txt lists the partitions u_slice1, the top holds u_slice0" \
   report "$out/lost_partition"
+
+# SCAN INPUTS IN THE SHIFT MODE
+doctor late_scan inputs_ss-shift.txt 's|^\(input u_slice0 scan_en\) [^ ]*|\1 712.0|'
+expect_failure late_scan "FAIL inputs: u_slice0/scan_en arrives at 712.0 ps at SS in the shift mode, budget 700 ps" \
+  report "$out/late_scan"
+
+doctor early_scan inputs_ff-shift.txt 's|^\(input u_slice0 scan_en [^ ]* [^ ]*\) [^ ]*|\1 -45.0|'
+expect_failure early_scan "FAIL inputs: u_slice0/scan_en arrives from -45.0 ps at FF in the shift mode, budget -40 ps" \
+  report "$out/early_scan"
+
+doctor no_shift_inputs
+rm -f "$out/no_shift_inputs/inputs_ff-shift.txt"
+expect_failure no_shift_inputs "FAIL .*inputs_ff-shift.txt is missing" report "$out/no_shift_inputs"
+
+doctor bad_shift_input inputs_ss-shift.txt 's|^\(input u_slice0 scan_en\) [^ ]*|\1 late|'
+expect_failure bad_shift_input "FAIL .*inputs_ss-shift.txt:6: cannot parse" report "$out/bad_shift_input"
+
+doctor func_listing_as_shift
+cp "$out/func_listing_as_shift/inputs_ss-func.txt" "$out/func_listing_as_shift/inputs_ss-shift.txt"
+expect_failure func_listing_as_shift "FAIL .*inputs_ss-shift.txt holds no shift run at ss" report "$out/func_listing_as_shift"
 
 # BROKEN INPUTS
 doctor no_listing
@@ -212,7 +243,7 @@ expect_failure no_layouts "FAIL budgets: a timing session failed" \
   make -C "$root" --no-print-directory budgets BUILD="$out/none" BUDGET_OUT="$out/no_layouts" \
   FLAT_OUT="$good" BUDGET_FLAT_SESSIONS=
 if grep -q "^FAIL .*ports_band_slice-ss-func.txt is missing" "$out/no_layouts/budgets.rpt" 2>/dev/null \
-  && grep -q "^FAIL .*inputs_ss.txt is missing" "$out/no_layouts/budgets.rpt"; then
+  && grep -q "^FAIL .*inputs_ss-func.txt is missing" "$out/no_layouts/budgets.rpt"; then
   echo "no_layouts: the report names the missing listings"
   passed=$((passed + 1))
 else
@@ -224,8 +255,8 @@ fi
 # partition or of the flat design.
 expect_failure timeout "FAIL session adaptation-ss-func timed out" \
   make -C "$root" --no-print-directory budget-ports-adaptation-ss-func BUDGET_OUT="$out/timeout" BUDGET_TIMEOUT=1
-expect_failure flat_timeout "FAIL session inputs-ff timed out" \
-  make -C "$root" --no-print-directory budget-inputs-ff BUDGET_OUT="$out/flat_timeout" BUDGET_TIMEOUT=1
+expect_failure flat_timeout "FAIL session inputs-ff-shift timed out" \
+  make -C "$root" --no-print-directory budget-inputs-ff-shift BUDGET_OUT="$out/flat_timeout" BUDGET_TIMEOUT=1
 
 echo "budgets tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
