@@ -18,11 +18,18 @@ export ECO_LEAF_SINKS = 16
 export ECO_LEAF_CELL = BUFx8_ASAP7_75t_SL
 export ECO_LEAF_REACH_UM = 40
 export ECO_PARENT_SHARE_PS = 3
+# The new leaves still slow the taps that drive them, and sign-off read the
+# start registers 2 ps later on average, so the band inputs, whose budgets
+# refer to the register nearest the mean, missed release 1.0.1's setup
+# slack by 0.2 to 1.3 ps with the new leaves aimed at the start mean or
+# 6 ps early. Aimed 20 ps early, the new registers hold the mean where it
+# was.
+export ECO_CLOCK_AIM_PS = -20
 export ECO_EDGE_GUARD_PS = 3
 export ECO_LEAF_BUFFER_PREFIX = eco_clock_leaf_
 
 # PLACEMENT
-export ECO_CELL_PADDING_SITES = 3
+export ECO_CELL_PADDING_SITES = 4
 
 # REPAIR
 export ECO_AREA_PER_PERIOD = 30

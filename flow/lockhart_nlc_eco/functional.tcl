@@ -327,7 +327,7 @@ proc ::unlock_start { } {
 
 # New cells keep ECO_CELL_PADDING_SITES free on their right. Packed closer,
 # the new cones left one or two M2 tracks over capacity in a global route of
-# the whole top from scratch, in the crowded band beside the residual
+# the whole top from scratch (one to three with two or three sites), in the crowded band beside the residual
 # link's registers, where the answer multiplexers meet.
 set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -right $::env(ECO_CELL_PADDING_SITES)
 ::lock_start
@@ -453,15 +453,21 @@ dict for {port length} $chain_lengths {
 # neighbours. Each cluster's buffer copies the master of a start leaf whose
 # registers arrive within the window of the start registers' mean at SS and
 # FF and hold by the margin at FF, is driven from that leaf's parent net,
-# and stands at the centre of its registers. It is at least ECO_LEAF_CELL:
-# a BUFx4 with sixteen spread registers gave a 38.2 ps edge, past the start
-# tree's worst. Of the leaves with a sink
-# within reach, the one that arrives nearest the mean is taken, so that the
-# new leaves arrive together: hung on whatever leaf lay nearest, a clip
+# and stands midway between that leaf's own buffer and the centre of its
+# registers. At the centre, the new wires on the parents' nets made every
+# start register under those taps up to 11 ps later at sign-off, and with
+# them the mean that the port budgets refer to. Beside the model's buffer,
+# the long leaf nets gave clock edges at FF past the start tree's worst.
+# The buffer is at least ECO_LEAF_CELL, since a BUFx4 with sixteen spread
+# registers gave a 38.2 ps edge, past the start tree's worst. Of the leaves
+# with a sink within reach, the one that arrives nearest the aim is taken,
+# so that the new leaves arrive together: hung on whatever leaf lay nearest, a clip
 # counter's bits launched and captured 10 ps apart and missed setup. Each
 # new buffer on a parent net delays it a little, so a parent that already
 # drives a new leaf counts as ECO_PARENT_SHARE_PS further from the mean:
-# seven new leaves on one tap had put the new registers 8 ps late.
+# seven new leaves on one tap had put the new registers 8 ps late. The aim
+# lies ECO_CLOCK_AIM_PS from the start mean, so that the mean of all
+# registers, which sign-off refers the port budgets to, does not rise.
 set window $::env(ECO_CLOCK_WINDOW_PS)
 set window_fast [expr {$window * $start_mean_fast / $start_mean}]
 puts $log [format "clock window: %.1f +-%.1f ps at SS, %.1f +-%.1f ps at FF" $start_mean $window $start_mean_fast $window_fast]
@@ -517,7 +523,7 @@ foreach part $clusters {
     set parent_name [[[[[$block findNet $leaf] getFirstOutput] getInst] findITerm A] getNet]
     if {[dict exists $crowded_parents [$parent_name getName]]} continue
     set used [expr {[dict exists $parents_used [$parent_name getName]] ? [dict get $parents_used [$parent_name getName]] : 0}]
-    set key [expr {$distance <= $reach_dbu ? abs($arrival - $start_mean) + $::env(ECO_PARENT_SHARE_PS) * $used : 1e6 + $distance}]
+    set key [expr {$distance <= $reach_dbu ? abs($arrival - $start_mean - $::env(ECO_CLOCK_AIM_PS)) + $::env(ECO_PARENT_SHARE_PS) * $used : 1e6 + $distance}]
     if {$model eq "" || $key < $model_key} {
       set model $leaf
       set model_key $key
@@ -541,7 +547,8 @@ foreach part $clusters {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
+  lassign [$model_buffer getLocation] model_x model_y
+  $buffer setLocation [expr {($model_x + $x) / 2}] [expr {($model_y + $y) / 2}]
   $buffer setPlacementStatus PLACED
   foreach member $part {
     [[$block findInst [lindex $member 0]] findITerm CLK] connect $net
