@@ -12,8 +12,8 @@ test-clip: $(ECO_LEVEL)-source
 	@$(PYTHON) $(RESETS_DIR)/file_list.py --root $(ROOT) --out $(CLIP_OUT)/frozen/files.f \
 	  --replace tb/tb.sv=$(ECO_SOURCE)/tb/tb.sv
 	@$(PYTHON) $(RESETS_DIR)/file_list.py --root $(ROOT) --out $(CLIP_OUT)/patched/files.f --source $(ECO_SOURCE)
-	@grep -q '^$(ECO_SOURCE)/rtl/top/lockhart_nlc.sv$$' $(CLIP_OUT)/patched/files.f && \
-	  grep -q '^$(ROOT)/rtl/top/lockhart_nlc.sv$$' $(CLIP_OUT)/frozen/files.f || \
+	@grep -qx "$$(realpath $(ECO_SOURCE))/rtl/top/lockhart_nlc.sv" $(CLIP_OUT)/patched/files.f && \
+	  grep -qx "$$(realpath $(ROOT))/rtl/top/lockhart_nlc.sv" $(CLIP_OUT)/frozen/files.f || \
 	  { echo "test-clip: the file lists do not name the frozen and the patched top"; exit 1; }
 	@$(foreach side,$(CLIP_SIDES),ln -s $(ECO_SOURCE)/tests $(CLIP_OUT)/$(side)/tests &&) true
 	@cycle=$$($(PYTHON) $(ROOT)/tests/eco/first_clip.py $(ECO_SOURCE)/tests/cases/$(CLIP_RUN).hex) || exit 1; \
