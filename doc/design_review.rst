@@ -458,9 +458,8 @@ release 1.1 run recorded in runs/.
        on existing clock leaves, incremental routes. Each partition is
        release 1.0.1's, built from that release's commit and held to its
        digests.
-     - sign-off ``frozen`` at all three levels; ``make eco-figures``, which
-       holds sign-off's frozen figures to the ECO log; sign-off ``equiv``
-       and ``rtl`` at the top
+     - superseded by K2 and K3: sign-off ``frozen`` in the ECO's own
+       configuration; sign-off ``equiv`` and ``rtl`` there
    * - C3
      - New sinks on a clock leaf slow its edge, delay its other registers
        and, on the leaf of the register that the port budgets refer to,
@@ -472,5 +471,101 @@ release 1.1 run recorded in runs/.
        registers hold by 15 ps or more, that is not the reference leaf, and
        whose edge stays within 50 ps at SS on estimates. The ECO stops if an
        extracted edge passes 55 ps.
-     - sign-off ``clocks`` and ``slack`` at the top; flat timing and clock
-       reports; the budget report's top-flop window
+     - superseded by K4; sign-off ``clocks`` and ``slack`` in the ECO's
+       configuration; flat timing and clock reports; the budget report's
+       top-flop window
+
+Release 1.1.1
+-------------
+
+Release 1.1 was read as an integrator reads a release. Rows K1 to K5 are
+the faults found, K1 to K3 serious, each with the test or run that covers
+it now. Figures come from the release 1.1.1 run recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The 109 registers that release 1.1 added are plain flops on no scan
+       chain, so stuck-at faults in the clip counters and the answer logic
+       that they feed cannot be tested. The scan check passed, since it
+       checked only the chains that it traced.
+     - serious
+     - The ECO makes every new register a scan flop and puts it into the
+       top's chain (20 to 23) of its nearest chain flop, just ahead of it,
+       with the scan ports and their order kept. Hold on the new hops is
+       repaired at FF with the rest. The scan check counts every register
+       of every final netlist and fails on one that is on no chain and not
+       listed with a reason.
+     - ``make lockhart_nlc_eco-scancheck`` (shift and capture through all
+       24 chains at their traced lengths); the check fails on release 1.1's
+       top netlist with 109 registers off the chains; ``test-checks`` cases
+       ``scan_unchained`` and ``unchained_stale``
+   * - K2
+     - The ECO was not in the required form: the tree held release 1.1's
+       RTL, bench and cases with the change applied only in reverse,
+       release 1.0.1 was rebuilt from git history, the level configurations
+       carried ``[frozen]`` instead of an ECO configuration, and the start
+       DEFs gained a comment line to get past sign-off's refusal of a start
+       equal to its final layout.
+     - serious
+     - The tree holds release 1.0.1 and ``make`` rebuilds it, held to the
+       committed digests of the 1.0.1 release build. The clip counters'
+       RTL, bench, model and case changes are patches in ``eco/`` that make
+       applies to a copy under the build folder. The ECO synthesizes the
+       copy, patches the frozen top and has its own configuration
+       (``lockhart_nlc-eco``) with the top's locked limits, ``[frozen]`` on
+       the frozen top and its own goals. The level configurations carry no
+       ``[frozen]``.
+     - ``make frozen-digests``; sign-off of ``lockhart_nlc-eco`` with
+       ``frozen`` and ``goals``; the release run from a shallow clone; CI's
+       function checks of the ECO's configuration; ``make test-clip``, which
+       fails on the frozen RTL and passes on the patched copy
+   * - K3
+     - The ECO log's figures were recomputed from the start and final DEFs,
+       a copy of sign-off's frozen check, and a test compared the two, so
+       the agreement was circular. The log counted 675 nets routed where
+       sign-off counted 716 rerouted, and nothing named the 41 others.
+     - serious
+     - The copy and its test are removed. The ECO log lists what its own
+       steps did by name: cells added and removed, cells moved or resized
+       (none), nets routed, and nets that detailed routing took up beside
+       them, found by comparing each wire before and after routing. The
+       extracted slack of every rerouted start net is compared with the
+       start's.
+     - the ECO log (``make lockhart_nlc_eco-log``, in the hand-off as
+       ``reports/eco.txt``); ``make lockhart_nlc_eco-net-slack`` and its
+       bad-input test ``make test-eco-net-slack``; the floorplan note's
+       table of sign-off's figures beside the log's
+   * - K4
+     - The leaf rules had been loosened to fit (36 to 44 sinks, 8 to 16 new
+       sinks a leaf), one leaf took 13 new sinks, the worst clock edge went
+       from 38.1 to 51.3 ps at SS, and window and edge were read at SS
+       only.
+     - moderate
+     - No start leaf takes a new sink. The new registers hang on new leaf
+       buffers (``eco_clock_leaf_*``, named under ``[frozen]`` except with
+       the reason), each driven from the parent of a start leaf that
+       arrives in the window at SS and FF, with at most 16 registers. The
+       ECO stops unless every register arrives in the window at SS and FF,
+       every touched leaf's edge stays within the start tree's worst at
+       both corners, and the new leaves' registers hold by the floor at FF.
+     - the ECO's clock checks after routing (in its log); sign-off
+       ``clocks``, ``slack`` and ``frozen`` in the ECO's configuration
+   * - K5
+     - Documents disagreed with the release: the floorplan note's open items
+       gave old utilizations, channels and drop, the pending list and the
+       README gave two adaptation cell counts, the checks record miscounted
+       a test's bad inputs, and the CI time and a clock edge stood without
+       an excerpt.
+     - minor
+     - Figures are generated from the reports or name the report they come
+       from, and the stale text is corrected.
+     - the checks record and release figures written by make; review of
+       the changed notes against the release 1.1.1 reports
