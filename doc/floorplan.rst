@@ -741,8 +741,8 @@ port's budget by 12 ps.
 Open items
 ----------
 
-None of the floorplan's own targets is open. The routed partitions stay
-under their utilization targets (49.4% and 49.8%), the plain channels are
-4 um wide, and the static drop is 0.71% in the slice, 0.76% in the
-adaptation partition and under 2% at the top. The chip's LEF is written from
-the final top.
+None of the floorplan's own targets is open. The routed partitions' and the
+tops' utilization, hold buffer share, SLVT share and widest plain channel
+are in the checks record (Project checks, Layout figures), and the static
+drop of every level in its sign-off report (``ir``). The chip's LEF is
+written from the patched top.
