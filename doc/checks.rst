@@ -27,8 +27,10 @@ read, and passes only when it printed its own PASS line and exited cleanly.
    * - ``LEVEL-scancheck``
      - shift, capture and unload through every scan chain of a stitched
        netlist
-     - each chain returns the pattern after exactly its traced length, and
-       ``scan_en`` keeps the protocol
+     - each chain returns the pattern after exactly its traced length,
+       ``scan_en`` keeps the protocol, and every register of every netlist
+       is on a chain or listed with its reason in
+       ``scripts/checks/unchained.txt`` (empty)
    * - ``LEVEL-figures``
      - SLVT share, hold-buffer area, utilization, channel width
      - the limits below
@@ -36,21 +38,31 @@ read, and passes only when it printed its own PASS line and exited cleanly.
      - the committed bump list against the one written by the top's grid
        step (release 1.0.1's, which the ECO keeps)
      - no difference
-   * - ``eco-figures``
-     - the cells added, removed, moved and resized and the nets rerouted
-       between release 1.0.1's top and the ECO's, against the sign-off
-       command's ``frozen`` figures
-     - all five equal
+   * - ``frozen-digests``
+     - the routed DEF, netlist and extraction of every level of the tree
+       against the release 1.0.1 build's digests
+     - all nine equal
+   * - ``lockhart_nlc_eco-net-slack``
+     - the extracted slack of every start net that the ECO rerouted, setup
+       at SS and hold at FF, against the start's
+     - none below the ECO's margins (5 ps setup, 3 ps hold) and below its
+       start slack
    * - ``flat-timing``, ``flat-clock``
      - setup and hold of every corner and mode, and clock insertion and skew,
        on the routed netlists and extractions linked flat
      - see the Flat timing notes
-   * - ``test-checks``, ``test-flat``, ``test-flow``, ``test-eco-figures``
+   * - ``test-checks``, ``test-flat``, ``test-flow``
      - every check on its bad input
      - each must fail, with the message that it was made for
    * - ``checks-record``
      - the logs and reports of the last run of all the above
      - every check read and passed
+
+The patched top of the functional ECO gets the top's checks under the level
+name ``lockhart_nlc_eco`` (``lockhart_nlc_eco-xcheck`` on the patched copy's
+RTL, and ``-xcheck-gates``, ``-scancheck`` and ``-figures`` on its layout),
+and the flat timing, clock and budget reports run on it, since it is the
+top that the hand-off carries. The frozen top keeps its own checks.
 
 Reports go to ``build/checks/LEVEL/`` and ``build/lockhart_nlc/flat/``. The
 simulator's command lines are in ``tools/`` (see the tools README).
@@ -234,10 +246,13 @@ Bad inputs
      - record
      - ``record: FAIL`` or ``record: not read``, naming the check
 
-``test-eco-figures`` gives the figures comparison four bad sign-off
-reports: one with a cell moved, one with a net fewer rerouted, one without
-``cells_resized`` and one that is not JSON. Each must fail. CI also runs
-``make test-clip-1.0.1``, which is described in the verification notes.
+The scan check's count of registers fails on a slice netlist with a plain
+flop added off the chains and on a list line that matches nothing (both in
+``test-checks``), and on release 1.1's top, whose 109 clip counter
+registers were on no chain. CI also runs ``make test-clip`` and ``make
+test-eco-net-slack``, which gives the rerouted-net comparison a net that
+lost setup and one that lost hold below the margins, an unparsed line, an
+empty list and a missing table. Each must fail with its message.
 
 The failure lines themselves are in the ``test-checks`` lines of
 ``runs/checks.rst``. The flat checks' bad inputs are listed in the Flat

@@ -664,38 +664,73 @@ partition's via cells are renamed (``lockhart_nlc-partition-gds``). The merge
 joins cells by name, and the top's grid makes via cells of the same names
 with other shapes, so the merged slice was no longer drawn as its own GDS.
 
-Release 1.1 ECO
-~~~~~~~~~~~~~~~
+Functional ECO
+~~~~~~~~~~~~~~
 
-Release 1.1 adds the clip counters (Lockhart-NLC specification, Release 1.1)
-to release 1.0.1's routed top without moving any of its cells. The
-partitions are not touched. ``make lockhart_nlc-start`` builds release 1.0.1
-from its commit into ``build/start`` and stops unless the DEF, netlist and
-extraction of every level carry the digests of the 1.0.1 release build.
-``make lockhart_nlc-eco`` then patches that top in five steps:
+Release 1.1.1 patches the clip counters into the frozen top, release
+1.0.1's routed top, without moving or resizing any of its cells. The
+partitions are not touched. The ECO note (Clip counter ECO) gives the
+frozen design, the patches and the steps. The layout rules are these:
 
-- The start database and the new synthesis are written out as netlists, and
-  every register, clock gate enable, partition input and output port of the
-  new netlist is compared with the start by random simulation (4,096
-  uniform, mostly-low and mostly-high vectors). An endpoint that differs, or
-  a new register, gets its fan-in cone copied from the new netlist down to
-  nets whose function the start already has, which the patch reuses.
-- Start logic that fed only the replaced register inputs is removed.
-- The new cells start at the centre of the cells on their nets and are
-  legalized into free sites with every start cell locked. Start fill stays
-  wherever no new cell took its sites, and the sites left over get fill of
-  the same flavour.
-- Each new register hangs on an ungated clock leaf with a sink within 20 um
-  of it, whose sinks arrive within 480 +-25 ps at SS. A leaf takes none if
-  its registers hold by less than 15 ps at FF or if it clocks the register
-  that the port budgets refer to, since a new sink delays its leaf. A leaf
-  whose clock edge passes 50 ps at SS on estimates gives its farthest new
-  sink back.
-- Setup and hold are repaired on the new logic alone (start cells and the
-  nets between them are held), aiming at the start's own worst setup slack
-  plus 5 ps. The touched nets are routed again incrementally, and the whole
-  top is then routed globally from scratch once, as is the start, to read
-  the overflow.
+- New cells are legalized into free sites with every start cell locked, and
+  keep four sites free on their right. With one to three, a global route of
+  the whole top from scratch came out one to three tracks over capacity in
+  a single cell beside the residual link's registers, where the answer
+  multiplexers meet.
+- New registers are scan flops, each ahead of its nearest flop on the top's
+  own chains.
+- No start leaf of the clock tree gets a sink. The new registers hang on
+  new leaf buffers (``eco_clock_leaf_*``), at most 16 each, driven from the
+  parent net of a start leaf within 40 um that arrives within 474.3 +-25 ps
+  at SS (the start registers' mean) and its scaled window at FF. The buffer
+  stands midway between its model's buffer and its registers, and the model
+  is the leaf nearest to 20 ps before the mean. The ECO stops if a register
+  leaves the window at SS or FF, if a touched leaf's clock edge passes the
+  start tree's worst (38.1 ps at SS, 20.8 ps at FF), or if a new leaf's
+  registers hold by less than 3 ps at FF.
+- Setup and hold are repaired on the new logic alone, the touched nets are
+  routed incrementally, and setup is repaired again on the extracted routes.
+
+Each new leaf slows the tap that drives it a little, and sign-off read the
+start registers about 2 ps later on average. The port budgets refer to the
+register nearest the mean arrival, so with the new leaves at the mean the
+band inputs lost 0.2 to 1.3 ps of setup against release 1.0.1, which broke
+the ECO's goal. The new registers now arrive early enough to hold the mean.
+
+Sign-off's ``frozen`` figures beside the ECO log's, from the release 1.1.1
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - ECO log
+     - Difference and cause
+   * - cells added
+     - 569
+     - 495 from the patch (386 logic cells, 109 scan flops), 7 leaf
+       buffers, 65 hold buffers, 2 slew buffers
+     - none
+   * - cells removed
+     - 32
+     - 32 start cells that fed only the replaced register inputs
+     - none
+   * - cells moved, resized
+     - 0, 0
+     - 0, 0
+     - none
+   * - nets rerouted
+     - 879
+     - 819 nets routed (569 new, 218 start nets whose pins changed, 32
+       start nets of the removed cells), 60 start nets that detailed
+       routing took up beside them
+     - Sign-off counts the 32 nets of the removed cells, which no longer
+       exist, as rerouted: 569 + 218 + 60 + 32 = 879.
+
+The log names every cell and net behind these counts. The extracted slack
+of the 278 rerouted start nets (218 routed and 60 taken up) was compared
+with the start's: none lost slack below the ECO's margins.
 
 .. list-table::
    :header-rows: 1
@@ -707,36 +742,25 @@ extraction of every level carry the digests of the 1.0.1 release build.
    * - registers changed, added
      - 18 (six ``answer_value``, two ``answer_status``, ten
        ``response_word``), 109
-   * - cells added by the patch, of them registers
-     - 495, 109 (98 start nets reused)
-   * - cells added in all, removed, moved, resized
-     - 497, 32, 0, 0
+   * - scan chains 20 to 23
+     - 268, 309, 336 and 267 flops (41 and 68 new on chains 21 and 22)
+   * - new clock leaves
+     - 7, with 13 to 16 registers each
+   * - top registers' mean clock arrival at SS (flow)
+     - 474.1 ps (start 474.3 ps), the new registers' 472.0 ps
+   * - worst clock edge at a register (flow)
+     - 38.1 ps at SS, 20.8 ps at FF, as in the start
    * - fill kept, removed, added
-     - 19,410, 448, 374
-   * - nets routed again by the ECO, rerouted in the end
-     - 675, 716
-   * - clock leaves taken
-     - 13, with 2 to 13 new sinks each (18 sinks moved for the clock edge)
-   * - top registers' clock arrival at SS, min / mean / max
-     - 456.3 / 476.7 / 487.0 ps (start 454.9 / 474.3 / 484.7)
-   * - worst clock edge at a register at SS
-     - 51.3 ps (start 38.1 ps)
-   * - global route overflow, tightest area
-     - 0, 92% (start 0, 91%)
+     - 19,327, 531, 980
+   * - global route from scratch, tracks over capacity, tightest area
+     - start 0, 91%; patched top 1, 91%
    * - setup WNS at SS, hold WNS at FF (flow's extraction)
      - +52.3 ps, +8.9 ps (start +52.3 ps, +8.9 ps)
-   * - run time, dumps to routed database, 6 threads
-     - about 30 s
 
-The ``answer_count`` registers carry the upper ten bits of a ``CLIP_COUNT``
-answer beside release 1.0.1's six-bit ``answer_value``. With the answer
-delay widened in place, the registers kept their names under new roles and
-42 start registers changed. The first ECO runs showed why the leaf rules
-are needed: hung on the nearest leaf buffer, eight registers sat 45 um from
-their leaf's other sinks and took a 70 ps clock edge at TT, over sign-off's
-60 ps; twenty new sinks on one leaf cost a scan hop there 1.6 ps of hold;
-and a loaded leaf that held the budgets' reference register moved every
-port's budget by 12 ps.
+The global route from scratch is logged, not held to zero, since the ECO
+routes incrementally and sign-off judges its routes. Its one track over
+capacity lies in a single 0.57 um cell and moved between runs with small
+changes of the patch's placement.
 
 Open items
 ----------

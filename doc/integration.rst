@@ -12,14 +12,17 @@ The figures of the released layouts are in Release figures below, each
 with the run that gave it. Design rules, budgets and protocols are given in
 full.
 
-Release 1.1 adds a read-only clip counter for each band, ``CLIP_COUNT[b]``
-at 0x030 + b, so that firmware can tell when a band's corrected output
-clips. It is defined in the Lockhart-NLC interface (Register map, Clip
-counters). Release 1.0.1 answers these addresses with UNKNOWN_ADDRESS. The
-release 1.1 top is release 1.0.1's routed top with the counters patched in
-by a functional ECO that moves none of its cells, and the partitions are
-unchanged (Lockhart-NLC floorplan, Release 1.1 ECO). Outline, pins, bumps,
-budgets and the partitions' files are those of release 1.0.1.
+Release 1.1.1 adds a read-only clip counter for each band,
+``CLIP_COUNT[b]`` at 0x030 + b, so that firmware can tell when a band's
+corrected output clips. It is defined in the Lockhart-NLC interface
+(Register map, Clip counters). Release 1.0.1 answers these addresses with
+UNKNOWN_ADDRESS. The release 1.1.1 top is release 1.0.1's routed top with
+the counters patched in by a functional ECO that moves none of its cells,
+with the new registers on the scan chains, and the partitions are unchanged
+(Clip counter ECO; Lockhart-NLC floorplan, Functional ECO). The hand-off
+carries the patched top. Outline, pins, bumps and the partitions' files are
+those of release 1.0.1, and the slices' ``scan_en`` budget in the shift mode
+is 1,500 ps (Lockhart-NLC timing budgets).
 
 Outline
 -------
@@ -246,9 +249,12 @@ The block has 24 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``:
    * - 20 to 23
      - the top's own registers
 
-The 109 registers that release 1.1 adds to the top (``clip_flag``,
-``clip_count``, ``answer_count`` and ``packet_selects_clip``) are plain
-flops on no chain, so scan does not test the clip counters.
+The 109 registers of the clip counters (``clip_flag``, ``clip_count``,
+``answer_count`` and ``packet_selects_clip``) are scan flops on the top's
+chains 21 and 22, each just ahead of its nearest chain flop. In release
+1.1.1 the top's chains 20 to 23 hold 268, 309, 336 and 267 flops, each
+slice chain 624 or 621 and each adaptation chain 1,123 or 1,120. Every
+register of every level is on a chain.
 
 The length of each chain, and whether it inverts, is given by the scan chain
 report (``reports/scan_chains.json``, fields ``length`` and ``inverted``),
@@ -361,19 +367,21 @@ when every file is present, and the target fails if any is missing.
    * - ``lockhart_nlc/registers.csv``
      - the register map, written from the interface note's tables
    * - ``reports/eco.txt``
-     - the release 1.1 ECO's log: the patch, its clock leaves, and the cells
-       added, removed, moved and resized and the nets rerouted against
-       release 1.0.1
+     - the ECO's log: the patch, the scan insertions, the new clock leaves,
+       the cells added and removed and the nets routed and taken up, by
+       name, the global routes from scratch and the slack of every rerouted
+       start net against release 1.0.1's
    * - ``manifest.txt``
      - the commit, whether the tree was clean, and for each file its
        SHA-256, the target that wrote it and its source
 
-The levels are ``band_slice``, ``adaptation`` and ``lockhart_nlc``. The
+The levels are ``band_slice``, ``adaptation`` and ``lockhart_nlc``, whose
+files are the patched top's (the ECO's level ``lockhart_nlc_eco``). The
 chip needs the partitions' files only for flat analysis, since the top's
 views already hold them.
 
 The LEF and the SS and FF Liberty views of every level are also committed
-under ``views/LEVEL/``, written by ``make views`` from the routed levels, so
+under ``views/LEVEL/`` (the patched top's under ``views/lockhart_nlc_eco/``), written by ``make views`` from the routed levels, so
 that an integrator can read them without a build. Each level's sign-off
 configuration names them, and the sign-off command's ``rebuilt`` check
 compares them with the views of the build that it signs off. The GDS,
@@ -424,7 +432,7 @@ Known limits and open items
 - The trunk is balanced at SS. At FF the spread of the partition pins is
   reported and stays well inside the skew limit.
 - The timing views at TT are written but are not handed over.
-- The clip counters of release 1.1 are not on the scan chains.
-- Release 1.1's top is built from release 1.0.1's commit and the patch, not
-  from its own netlist. ``TOP_LAYOUT=full`` lays the top out from the new
-  netlist instead, and was not run for this release.
+- The top is release 1.0.1's layout with the patch, not a layout of its
+  own netlist. The patch's start cells that it removes are named in the
+  ECO's sign-off configuration, so a new frozen design needs that list
+  written again.

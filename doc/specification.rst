@@ -384,6 +384,6 @@ the RTL is frozen again with it, at commit 2588ff5. It touches the top alone:
   path carries 16 bits of read data in place of 6, with the same cycles (a
   write in p+3, an answer in p+8).
 
-The partitions do not change. The top of release 1.1 is release 1.0.1's
+The partitions do not change. The top of release 1.1.1 is release 1.0.1's
 routed top with the new logic put in by a functional ECO that moves none of
-its cells (Lockhart-NLC floorplan, Release 1.1 ECO).
+its cells and puts the new registers on the scan chains (Clip counter ECO).

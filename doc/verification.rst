@@ -463,14 +463,15 @@ model it fails when the count is taken at p or p+2 instead of p+1 (reads in
 cycles 2571 and 2570), when the counts survive a reset (cycle 2814) and when
 invalid pairs are counted (cycle 2706).
 
-``make test-clip-1.0.1`` copies ``rtl/`` into ``$(BUILD)/eco/clip`` twice,
-applies ``eco/clip_count.patch`` in reverse to one copy, which gives release
-1.0.1's RTL, and runs ``rails`` on both copies in the four-state simulator.
-The patch is ``git diff 7b81554 2588ff5 -- rtl/``, written by ``make
-clip-patch``, and must be written again whenever the RTL changes. The target
-fails if the patch does not apply or changes nothing, if the simulator is
-missing, if release 1.0.1's first mismatch is not the first ``CLIP_COUNT``
-answer, or if release 1.1 does not pass.
+``make test-clip`` runs the patched copy's bench on its ``rails`` case (the
+copy is made by ``make lockhart_nlc_eco-source`` from the patches in
+``eco/``) twice in the four-state simulator: once on the frozen RTL of the
+tree, release 1.0.1's, and once on the patched RTL. The target fails if the
+simulator is missing, if the file lists do not name the two tops, if the
+frozen RTL's first mismatch is not the first ``CLIP_COUNT`` answer, or if
+the patched RTL does not pass. CI runs it, and ``make eco-cases`` holds the
+copy's cases to what the copy's model writes. The results on the release
+1.1.1 commit:
 
 .. list-table::
    :header-rows: 1
@@ -478,33 +479,20 @@ answer, or if release 1.1 does not pass.
    * - RTL
      - Result
      - First mismatch
-   * - release 1.0.1 (7b81554, rebuilt from the patch)
-     - ``BENCH FAIL``, exit 1, 172 mismatches, every one a ``CLIP_COUNT``
-       answer
-     - cycle 2258, ``status_out_data`` expected 0x00000449, got 0x10000000
-       (UNKNOWN_ADDRESS), the answer to the first read of ``CLIP_COUNT[0]``
-   * - release 1.1 (2588ff5)
+   * - frozen, release 1.0.1
+     - ``BENCH FAIL``, exit 1, every mismatch a ``CLIP_COUNT`` answer
+     - cycle 2258, ``status_out_data``, UNKNOWN_ADDRESS for the first read
+       of ``CLIP_COUNT[0]``
+   * - patched copy
      - ``BENCH PASS``, 68,572 cycles checked
      - none
 
-Each simulation takes 0.4 s, and the target 2 s. It was seen to fail on
-each of these inputs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Input
-     - Result
-   * - no simulator (``SIM_EXE`` set to a missing file)
-     - ``simulator not found``
-   * - a patch with one context line changed, and one with no hunk
-     - ``does not apply in reverse to rtl/``
-   * - ``rails`` with one expected ``corr_out`` bit flipped in cycle 1000
-     - release 1.0.1's first mismatch is in cycle 1000, and release 1.1 fails
-   * - a syntax error in the RTL copies
-     - both runs end without ``BENCH FAIL`` or ``BENCH PASS``
-   * - ``CLIP_RUN=registers``, which has no ``CLIP_COUNT`` packet
-     - ``has no CLIP_COUNT packet``
+Each simulation takes 0.4 s. The earlier form of this test, which rebuilt
+release 1.0.1's RTL by applying a patch in reverse to a tree that held
+release 1.1, was seen to fail on a missing simulator, a patch that did not
+apply, a flipped expected bit and a syntax error; the present target keeps
+its judging and was seen to fail on a build folder reached through a link,
+whose resolved paths the file lists held.
 
 The bench was also run on two bad copies of ``rails``. With one expected
 ``corr_out`` bit flipped in the line before the first repeat line, it fails
