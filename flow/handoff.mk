@@ -263,6 +263,7 @@ HANDOFF_TEST_OUT ?= $(BUILD)/tests/handoff
 
 test-handoff-sdc:
 	@BUILD=$(BUILD) ROOT=$(ROOT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TEST_OUT=$(HANDOFF_TEST_OUT) \
+	HANDOFF_TOP_SIGNOFF=$(call release_signoff,lockhart_nlc) \
 	HANDOFF_CHECKS="$(strip $(HANDOFF_CHECKS))" bash $(ROOT)/tests/handoff/run.sh
 
 .PHONY: test-handoff-sdc

@@ -6,6 +6,9 @@ build=${BUILD:-$root/build}
 folder=${HANDOFF_DIR:-$build/handoff}
 out=${HANDOFF_TEST_OUT:-$build/tests/handoff}
 checks=${HANDOFF_CHECKS:-}
+# The sign-off run of the top that the hand-off carries
+top_signoff=${HANDOFF_TOP_SIGNOFF:-lockhart_nlc}
+signoff_run() { if [ "$1" = lockhart_nlc ]; then echo "$top_signoff"; else echo "$1"; fi; }
 check=$root/scripts/handoff/check_handoff.py
 rm -rf "$out"
 mkdir -p "$out"
@@ -64,7 +67,7 @@ for name in $checks; do
   read -r level mode corner <<< "${case_name//-/ }"
   if python3 "$check" pick --case "$level $mode $corner" \
     --sdc "$folder/$level/sdc/${level}_${mode}_$corner.sdc" --listing "$out/cases/$case_name.txt" \
-    --signoff "$build/signoff/$level/timing/$mode/${corner^^}/sta.tsv"; then
+    --signoff "$build/signoff/$(signoff_run "$level")/timing/$mode/${corner^^}/sta.tsv"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
@@ -111,16 +114,16 @@ expect_failure missing "lockhart_nlc/lockhart_nlc_ss.spef is missing" \
   check_case "$out/missing/cases" HANDOFF_CHECK_DIR="$out/missing"
 
 # Sign-off's results with one input path 5 ps worse.
-signoff=$out/signoff/lockhart_nlc/timing/func/SS
+signoff=$out/signoff/$top_signoff/timing/func/SS
 mkdir -p "$signoff"
 awk -F '\t' -v OFS='\t' '$1 == "slack" && $2 == "max" && $7 == "band_in_data[0]" && !done { $5 = sprintf("%.6f", $5 - 0.005); done = 1 } 1' \
-  "$build/signoff/lockhart_nlc/timing/func/SS/sta.tsv" > "$signoff/sta.tsv"
+  "$build/signoff/$top_signoff/timing/func/SS/sta.tsv" > "$signoff/sta.tsv"
 expect_failure slack "differ from sign-off's by more than" \
   check_case "$out/slack/cases" HANDOFF_CHECK_DIR="$folder" HANDOFF_SIGNOFF="$out/signoff"
 
 # A wrong mean in the SDC's figures, judged on the good case's listing.
 mkdir -p "$out/figures"
-signoff_ss=$build/signoff/lockhart_nlc/timing/func/SS/sta.tsv
+signoff_ss=$build/signoff/$top_signoff/timing/func/SS/sta.tsv
 sed 's|^# mean clock arrival \+SS [0-9.]*|# mean clock arrival     SS 400.0|' "$folder/$sdc_name" \
   > "$out/figures/lockhart_nlc_func_ss.sdc"
 expect_failure figures "mean clock arrival at SS is" \
