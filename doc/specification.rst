@@ -372,8 +372,10 @@ The top saturates every corrected sample to -32768..+32767, and up to release
 1.0.1 nothing counted it, so the chip's firmware could not tell when a band's
 corrected output clipped. Release 1.1 adds one read-only register for each
 band, ``CLIP_COUNT[b]`` at 0x030 + b (Lockhart-NLC interface, Clip
-counters). This is the reason for the fourth change to the frozen RTL, and
-the RTL is frozen again with it, at commit 2588ff5. It touches the top alone:
+counters). This is the reason for the fourth change to the RTL. It is made
+as a functional ECO: the tree keeps the RTL frozen at release 1.0.1 (commit
+b4eb509's RTL), and the change is the patch ``eco/clip_counters_rtl.patch``,
+which the ECO applies to a copy (Clip counter ECO). It touches the top alone:
 
 - the saturation of each corrected sample also gives a clamp bit;
 - a clip flag register for each band, loaded beside ``corr_out`` with the

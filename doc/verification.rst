@@ -523,8 +523,9 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage and mutant checks pass at every level with the
-twelve runs, on the release 1.1 RTL of commit 2588ff5 and the cases with the
-clip counters in ``rails`` (function checks of each level, ``--only
+twelve runs: the three levels on the frozen RTL and cases in the tree, and
+the ECO's configuration on the patched copy, with the clip counters in
+``rails`` (function checks of each run, ``--only
 lock,design,bench,coverage,mutants -j 4``, each into its own output folder).
 The partitions' figures and survivors are the same as on the frozen RTL of
 commit b4eb509 before the change. The top's check took 356 s, of which 355 s

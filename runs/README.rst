@@ -406,6 +406,42 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 0
      - 927 um2
+   * - release-1.1.1
+     - top ECO, new registers on start leaves within their largest load and worst edge
+     - ECO, routed
+     - -31.1 ps
+     - not read
+     - +8.9 ps
+     - 0
+     - 0
+     - not read
+   * - release-1.1.1
+     - top ECO, second setup repair on the extraction, area rate 30
+     - ECO, routed
+     - +52.3 ps
+     - 0 ps
+     - +8.9 ps
+     - 2 (from scratch)
+     - 0
+     - not read
+   * - release-1.1.1
+     - top ECO, new leaf buffers at the clusters' centres, aimed at the mean (sign-off setup +54.43 ps)
+     - final, GDS
+     - +52.3 ps
+     - 0 ps
+     - +8.9 ps
+     - 0
+     - 0
+     - 940 um2
+   * - release-1.1.1
+     - top ECO, release: leaves midway, aimed 20 ps early (sign-off setup +56.69 ps)
+     - final, GDS
+     - +52.3 ps
+     - 0 ps
+     - +8.9 ps
+     - 1 (from scratch)
+     - 0
+     - 941 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.
