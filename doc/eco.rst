@@ -76,16 +76,29 @@ The files that differ from release 1.0.1's commit, and why:
    * - ``scripts/handoff/registers.py``
      - The register map in the hand-off, with the clip counters.
    * - ``tests/eco/eco.mk``, ``tests/eco/first_clip.py``,
-       ``tests/eco/net_slack/``, ``tests/resets/file_list.py``
+       ``tests/resets/file_list.py``, and in ``tests/eco/net_slack/`` the
+       files ``nets.txt``, ``start_setup.tsv``, ``start_hold.tsv``,
+       ``eco_setup.tsv`` and ``eco_hold.tsv`` of ``clean/`` and ``loss/``,
+       and ``unparsed/eco_hold.tsv``
      - ``make test-clip`` and the bad-input test of the net slack check.
+   * - ``tests/handoff/run.sh``
+     - The hand-off constraint test compares the top's reference pins with
+       the sign-off run of the patched top.
+   * - ``scripts/docs/release_figures.py``, ``scripts/docs/worst_paths.py``
+     - The release figures and worst paths of the integration notes and run
+       records, with the ECO's sign-off run and each run's clock edge.
    * - ``.gitignore``; ``scripts/checks/__pycache__/`` removed
      - Compiled Python is not tracked.
    * - ``README.rst``, ``doc/`` (specification, interface, sequence timing,
        budgets, clocking, floorplan, integration, verification, checks,
        design review, release figures, this note, picture), ``tools/README.rst``
      - Documents of release 1.1.1.
-   * - ``runs/`` (run table, checks record, records of release 1.0.1, the
-       hand-off corrections, release 1.1 and release 1.1.1, excerpts)
+   * - ``runs/README.rst``, ``runs/checks.rst``,
+       ``runs/2026-12-24-release-1.0.1.rst``,
+       ``runs/2026-12-24-hand-off-corrections.rst``,
+       ``runs/2026-12-24-release-1.1.rst``,
+       ``runs/2026-12-24-release-1.1.1.rst``, ``runs/signoff.csv``, and in
+       ``runs/excerpts/`` ``adaptation-signoff.txt``, ``band_slice-signoff.txt``, ``budgets.txt``, ``ci.txt``, ``eco.txt``, ``flat-clock.txt``, ``flat-timing.txt``, ``lockhart_nlc-eco-signoff.txt``, ``lockhart_nlc-signoff.txt``, ``scan-release-1.1.txt``, ``worst-paths.txt``
      - Records of the runs after release 1.0.1.
 
 The patched copy
