@@ -46,8 +46,8 @@ budget now follows the arrivals that the flat design gives at the
 partition's pins, measured from the partition's own mean register clock
 arrival on the release 1.0 layouts, with margin. The scan inputs keep the
 first budgets of 700 ps and -40 ps under the 10 ns test clock, except the
-slices' ``scan_en``. The top's scan enable tree reaches the four slices 870
-to 1,150 ps after the edge at SS, which the first flat shift sessions showed
+slices' ``scan_en``. The top's scan enable tree reaches the four slices 868
+to 1,154 ps after the edge at SS, which the first flat shift sessions showed
 over the 700 ps budget, so the slices budget it at 1,500 ps in the shift
 mode alone. Their layout constraints keep 700 ps, so the layouts are
 unchanged.
