@@ -38,6 +38,7 @@ LOAD = 5
 ADDR_ID = 0x000
 ADDR_DESKEW = 0x010
 ADDR_ENABLE = 0x020
+ADDR_CLIP_COUNT = 0x030
 ADDR_ADAPT_CTRL = 0x100
 ADDR_RANGE = 0x101
 ADDR_MU_SHIFT = 0x102
@@ -76,6 +77,7 @@ class Timing:
     # TOP REGISTERS
     DESKEW_CLEAR = 4               # valid shift register cleared in p+4
     ENABLE_MULTIPLY = 4            # enables reach the multiply in p+4
+    CLIP_SAMPLED = 1               # a read in p counts clamped pairs up to p+1
 
     # PACKETS
     ADAPT_PORT_REGISTER = 3        # adaptation's cfg_in port register in p+3
@@ -122,6 +124,19 @@ def sat16(value):
     return clamp(value, -32768, 32767)
 
 
+def saturation(value):
+    """Where a corrected sample lies against the saturation of corr_out."""
+    if value > 32767:
+        return "high"
+    if value < -32768:
+        return "low"
+    if value == 32767:
+        return "top"
+    if value == -32768:
+        return "bottom"
+    return "inside"
+
+
 def terms(sample):
     """Square and cube of one aligned sample."""
     x = clamp(sample, -SAMPLE_MAX, SAMPLE_MAX)
@@ -151,6 +166,13 @@ def is_enable_write(word):
 
 
 # STIMULUS AND RESULTS
+@dataclass
+class ClipRead:
+    """A CLIP_COUNT read, answered with the count after the given cycle."""
+    band: int
+    cycle: int
+
+
 @dataclass
 class Cycle:
     rst_n: int = 1
@@ -689,6 +711,9 @@ class Engine:
         self.adapt_requests = {}
         self.clears = {}
         self.stimulus = []
+        self.clip_counts = [0] * BANDS
+        self.clip_after = {}
+        self.saturations = {}
 
     def in_reset(self, cycle):
         source = cycle - Timing.RESET_DELAY
@@ -740,6 +765,10 @@ class Engine:
             self.enables[band].set_from(cycle + Timing.ENABLE_MULTIPLY,
                                         (value & 1, (value >> 1) & 1))
             return OK, 0
+        if ADDR_CLIP_COUNT <= address < ADDR_CLIP_COUNT + BANDS:
+            if write:
+                return READ_ONLY, 0
+            return OK, ClipRead(address - ADDR_CLIP_COUNT, cycle + Timing.CLIP_SAMPLED)
         if 0x100 <= address < 0x200 or 0x400 <= address < 0x500:
             register_cycle = cycle + Timing.ADAPT_PORT_REGISTER + Timing.REGISTER_CYCLE
             self.adapt_requests[register_cycle] = (cycle, (int(write), address, data))
@@ -758,11 +787,26 @@ class Engine:
         output.check = int(self.first_low is not None and
                            cycle >= self.first_low + Timing.FIRST_CHECKED)
         output.measure = stimulus.measure
-        self.corrected(cycle, output)
+
+        # Clip counts
+        # The pair in corr_out in the first cycle of reset is still valid, and
+        # is not counted.
+        clamped = self.corrected(cycle, output)
+        if in_reset:
+            self.clip_counts = [0] * BANDS
+        else:
+            for band in clamped:
+                self.clip_counts[band] = (self.clip_counts[band] + 1) & 0xFFFF
+        self.clip_after[cycle] = tuple(self.clip_counts)
+        self.clip_after.pop(cycle - 2 * Timing.RESPONSE, None)
+
         response = self.responses.pop(cycle - Timing.RESPONSE, None)
         if response is not None and not self.reset_between(cycle - Timing.RESPONSE, cycle - 1):
+            status, value = response
+            if isinstance(value, ClipRead):
+                value = self.clip_after[value.cycle][value.band]
             output.status_valid = 1
-            output.status_data = ((response[0] & 0xF) << 28) | (response[1] & COEF_MASK)
+            output.status_data = ((status & 0xF) << 28) | (value & COEF_MASK)
 
         if in_reset:
             self.reset_top(cycle)
@@ -819,20 +863,27 @@ class Engine:
                 self.in_use[band].set_from(first, tuple(self.shadow[band]))
 
     def corrected(self, cycle, output):
+        """Fills corr_out and returns the bands whose valid pair was clamped."""
         read_cycle = cycle - (Timing.CORR_OUT - Timing.READ_REGISTER)
         if read_cycle < 0 or self.reset_between(read_cycle + 1, cycle - 1):
-            return
+            return []
         multiply = read_cycle + Timing.MULTIPLY - Timing.READ_REGISTER
         estimates = []
         for band, slice_ in enumerate(self.slices):
             estimates.append(slice_.estimates(read_cycle, self.in_use[band].at(multiply),
                                               self.enables[band].at(multiply)))
+        clamped = []
         for band, slice_ in enumerate(self.slices):
             valid, samples = slice_.aligned.get(read_cycle, (0, (0, 0)))
-            if not valid:
-                continue
             own = estimates[band][0]
             fold = estimates[band - 1][1] if band > 0 else [0, 0]
-            corrected = [sat16(samples[i] - own[i] - fold[i]) for i in range(2)]
+            differences = [samples[i] - own[i] - fold[i] for i in range(2)]
+            kinds = tuple(saturation(d) for d in differences)
+            self.saturations.setdefault((band, valid, kinds), cycle)
+            if not valid:
+                continue
+            if any(kind in ("high", "low") for kind in kinds):
+                clamped.append(band)
             output.corr_valid |= 1 << band
-            output.corr_data[band] = join_pair(*corrected)
+            output.corr_data[band] = join_pair(*(sat16(d) for d in differences))
+        return clamped

@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from generate_cases import (  # noqa: E402
-    MAX_CYCLES, READY, START_READY, Scenario, check_captures, check_half_shift, expect,
+    MAX_LINES, READY, START_READY, Scenario, check_captures, check_half_shift, expect,
     restarted_commit, start_of,
 )
 from nlc_model import (  # noqa: E402
@@ -46,11 +46,11 @@ class Sweep:
             index += 1
 
     def case(self, index, pending):
-        s = Scenario(f"{self.name}_{index}", self.seed + index, MAX_CYCLES)
+        s = Scenario(f"{self.name}_{index}", self.seed + index, MAX_LINES)
         s.steps = []
         s.band_floor = 0
         released = s.reset(0, FIRST_RESET)
-        budget = MAX_CYCLES - TAIL - self.finish_length
+        budget = MAX_LINES - TAIL - self.finish_length
         while pending and released + self.length(pending[0]) + RESET_LENGTH < budget:
             target = pending.pop(0)
             logic, check = self.layout(s, released, target)
