@@ -75,14 +75,7 @@ adaptation-scancheck: check-tools $(CHECK_CELLS)
 lockhart_nlc-scancheck: check-tools $(CHECK_CELLS)
 	@$(call scan_command,$(CHECKS_BUILD)/lockhart_nlc/scan,lockhart_nlc,24,$(lockhart_nlc_SCAN_NETLISTS))
 
-# The patched top, with the partitions that it places.
-lockhart_nlc_ECO_SCAN_NETLISTS ?= $(ECO_RESULTS)/6_final.v \
-  $(foreach level,band_slice adaptation,$(call latest_netlist,$(level)))
-
-lockhart_nlc_eco-scancheck: check-tools $(CHECK_CELLS)
-	@$(call scan_command,$(CHECKS_BUILD)/lockhart_nlc_eco/scan,lockhart_nlc,24,$(lockhart_nlc_ECO_SCAN_NETLISTS))
-
-.PHONY: band_slice-scancheck adaptation-scancheck lockhart_nlc-scancheck lockhart_nlc_eco-scancheck
+.PHONY: band_slice-scancheck adaptation-scancheck lockhart_nlc-scancheck
 
 # LAYOUT FIGURES
 # $(call figures_command,REPORT,LEFS,DEF,SETTINGS): one OpenROAD session on

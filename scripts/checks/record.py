@@ -7,12 +7,11 @@ import sys
 from pathlib import Path
 
 STAGES = {"6_final": "routed", "3_place": "placed", "netlist": "synthesized"}
-LEVELS = ("band_slice", "adaptation", "lockhart_nlc", "lockhart_nlc_eco")
+LEVELS = ("band_slice", "adaptation", "lockhart_nlc")
 FIGURES = {
     "band_slice": ("slvt_share", "hold_buffers", "utilization"),
     "adaptation": ("slvt_share", "hold_buffers", "utilization"),
     "lockhart_nlc": ("slvt_share", "hold_buffers", "channel"),
-    "lockhart_nlc_eco": ("slvt_share", "hold_buffers", "channel"),
 }
 
 
@@ -289,28 +288,6 @@ class Record:
         if not check.lines:
             check.unread.append("log shows no equivalence stage")
 
-    # The digest list of the frozen design, as sha256sum prints it
-    def digests(self, check, log):
-        results = [re.match(r"(\S+): (OK|FAILED.*)$", line) for line in log]
-        results = [match for match in results if match]
-        check.lines = [match.group(0) for match in results]
-        check.failed |= any(match.group(2) != "OK" for match in results) or any("differs" in line for line in log)
-        if not results:
-            check.unread.append("log shows no digest result")
-            return
-        ok = sum(match.group(2) == "OK" for match in results)
-        check.result = f"{ok} of {len(results)} files equal to release 1.0.1's build"
-
-    def net_slack(self, check, log):
-        check.lines = [line for line in log if line.startswith(("nets compared", "untimed", "worst setup loss",
-                                                                  "worst hold loss", "nets under", "eco_net_slack:"))]
-        verdicts = [line for line in log if re.match(r"eco_net_slack: (PASS|FAIL)", line)]
-        if not verdicts:
-            check.unread.append("log shows no verdict of the net comparison")
-            return
-        check.failed |= any("FAIL" in line for line in verdicts)
-        check.result = verdicts[-1].split(": ", 1)[1]
-
     def read(self, target):
         check = Check(target)
         log = self.log(check)
@@ -323,14 +300,6 @@ class Record:
             self.xcheck(check, self.checks / "lockhart_nlc" / "xcheck_rtl")
         elif target == "lockhart_nlc-xcheck-gates":
             self.xcheck(check, self.checks / "lockhart_nlc" / "xcheck_gates")
-        elif target == "lockhart_nlc_eco-xcheck":
-            self.xcheck(check, self.checks / "lockhart_nlc_eco" / "xcheck_rtl")
-        elif target == "lockhart_nlc_eco-xcheck-gates":
-            self.xcheck(check, self.checks / "lockhart_nlc_eco" / "xcheck_gates")
-        elif target == "frozen-digests":
-            self.digests(check, log)
-        elif target == "lockhart_nlc_eco-net-slack":
-            self.net_slack(check, log)
         elif target == "flat-timing":
             self.flat_timing(check)
         elif target == "flat-clock":

@@ -5,7 +5,7 @@ import argparse
 import sys
 from pathlib import Path
 
-LEVELS = ("band_slice", "adaptation", "lockhart_nlc", "lockhart_nlc-eco")
+LEVELS = ("band_slice", "adaptation", "lockhart_nlc")
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 CHECKS = (("max", "setup"), ("min", "hold"))

@@ -9,17 +9,12 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--replace", action="append", default=[], help="RTL_PATH=COPY")
-    parser.add_argument("--source", help="a copy of the sources, whose files take the place of the tree's")
     arguments = parser.parse_args()
     root = pathlib.Path(arguments.root).resolve()
     design = json.loads((root / "design.json").read_text())
     files = [root / name for name in design["files"] + design["bench"]["files"]]
     files += sorted((root / "tb" / "models").glob("*.sv"))
 
-    if arguments.source:
-        source = pathlib.Path(arguments.source).resolve()
-        files = [source / path.relative_to(root) if (source / path.relative_to(root)).is_file() else path
-                 for path in files]
     for item in arguments.replace:
         old, new = item.split("=", 1)
         old = (root / old).resolve()

@@ -1,4 +1,0 @@
-_03262_
-_03420_
-_03653_
-net496
