@@ -91,6 +91,7 @@ module adapt_capture (
   for (genvar band = 0; band < 4; band++) begin : g_basis
     sram_basis u_bank (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(basis_enable_q),
       .write(basis_we_q),
       .address(basis_address_q),
@@ -101,6 +102,7 @@ module adapt_capture (
 
   sram_residual u_resid_bank (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(resid_enable_q),
     .write(resid_we_q),
     .address(resid_address_q),

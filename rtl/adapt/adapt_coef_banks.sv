@@ -79,6 +79,7 @@ module adapt_coef_banks
   for (genvar band = 0; band < 4; band++) begin : g_bank
     sram_coef u_bank (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(enable_q[band]),
       .write(write_q),
       .address(address_q),

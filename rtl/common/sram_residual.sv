@@ -1,6 +1,7 @@
 // Residual capture bank: the kit's 256x128 single-port SRAM.
 module sram_residual (
   input  logic          clk,
+  input  logic          test_enable,   // scan_en: clock open in shift
   input  logic          enable,        // access in this cycle
   input  logic          write,         // write when enabled, else read
   input  logic [7:0]  address,
@@ -8,8 +9,20 @@ module sram_residual (
   output logic [127:0] read_data      // registered in the macro, held until the next read
 );
 
-  fakeram_256x128 u_mem (
+  // MACRO CLOCK
+  // The macro draws its clock pin's power on every edge, with or without an
+  // access, so its clock runs only in cycles that access it.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x128 u_mem (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -169,6 +169,7 @@ module band_slice
   coef_registers u_coef (
     .clk(clk),
     .rst_n(rst_local_n),
+    .scan_en(scan_en),
     .coef_valid(coef_in_valid),
     .coef_index(coef_in_index),
     .coef_data(coef_in_data),
