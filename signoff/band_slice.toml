@@ -85,7 +85,7 @@ name = "scan_in*"
 modes = ["shift"]
 input_ns = [-0.04, 0.70]
 
-# The top's scan enable tree arrives up to 1.15 ns after the edge at SS
+# Derived in the budgets note (Lockhart-NLC timing budgets, Scan enable)
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]

@@ -34,9 +34,12 @@ set_output_delay {*}$outside -min 0 $to_top
 
 # SCAN
 # At sign-off the budget of scan_en is timed in the shift mode alone, since
-# the functional mode and the views hold it at 0.
+# the functional mode and the views hold it at 0. Its 1500 ps are derived in
+# the budgets note (Lockhart-NLC timing budgets, Scan enable), and the top's
+# flow holds its scan enable tree to them.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 700 $scan_inputs
+set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 1500 [get_ports scan_en]
 set_input_delay {*}$outside -min -40 $scan_inputs
 set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

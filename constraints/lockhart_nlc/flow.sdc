@@ -19,3 +19,12 @@ source $here/budgets.sdc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 # Hold stays at the launching edge, as in the shift mode.
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# SCAN ENABLE TO THE SLICES
+# Each slice budgets scan_en at 1500 ps after its registers' mean clock
+# arrival, which the clock plan puts at 480 ps from the chip's clk pin, as
+# it does the top's own registers. The tree from the port to the slices'
+# pins must therefore arrive by 1980 ps (Lockhart-NLC timing budgets, Scan
+# enable). The slices' views hold scan_en at 0, so without this bound the
+# tree to them would not be timed here at all.
+set_max_delay 1980 -from [get_ports scan_en] -to [get_pins {u_slice*/scan_en}]
