@@ -37,9 +37,14 @@ export SCAN_END_AT_OUTPUT = 1
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 # Global routes ended one or two tracks over the adjusted capacity at single
-# gcell edges, each time at another place. The placer swells cells where
-# routes pass 90% of capacity, not 100%.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# M2 gcell edges, each time at another place, among the correlators' dense
+# AO332 and OA332 cells. Those cells keep a free site on each side
+# (padding.tcl), and the placer swells cells where routes pass 85% of
+# capacity, not 100%. Without the padding, 90%, 85% and 80% each left one or
+# two edges over with the SRAM clock gates in place; a density of 58% routed
+# but made the tree 14 ps slower.
+export PRE_DETAIL_PLACE_TCL = $(ROOT)/flow/adaptation/padding.tcl
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
 # CLOCK TREE
 # Latency from the partition's clk pin to every flop and SRAM clock pin at SS.

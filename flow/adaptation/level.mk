@@ -8,7 +8,7 @@ adaptation_DONT_USE := DFFHQN*_ASAP7_75t_R
 
 adaptation_FLOORPLAN_FILES := $(ROOT)/flow/adaptation/macros.tcl $(ROOT)/flow/adaptation/channels.tcl \
   $(ROOT)/flow/adaptation/pins.tcl $(ROOT)/flow/adaptation/pdn.tcl
-adaptation_PLACE_FILES :=
+adaptation_PLACE_FILES := $(ROOT)/flow/adaptation/padding.tcl
 
 $(eval $(call layout_rules,adaptation))
 $(eval $(call check_rules,adaptation))

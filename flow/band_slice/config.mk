@@ -16,6 +16,13 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export IO_CONSTRAINTS = $(ROOT)/flow/band_slice/pins.tcl
 export PDN_TCL = $(ROOT)/flow/band_slice/pdn.tcl
 
+# PLACEMENT
+# With the coefficient sets behind nine clock gates, the global route ended
+# one track over the adjusted capacity at a single M2 gcell edge. As in the
+# adaptation partition, the placer swells cells where routes pass 90% of
+# capacity, not 100%.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
 # ROUTING
 # The top reaches the slice on M6 at most, and drops its own grid on the
 # slice's M6 straps.

@@ -95,7 +95,7 @@ $(1)-import: $(1)-synth
 	      $(call orfs_command,$(1),do-1_synth)'
 
 $(1)-floorplan: $(1)-import
-	@$(call orfs_step,$(1),2_1_floorplan,2_1_floorplan.odb,$(call orfs_results,$(1))/1_synth.odb $(call orfs_results,$(1))/1_synth.sdc $(ROOT)/flow/common/scan_swap.tcl $$($(1)_FLOORPLAN_FILES))
+	@$(call orfs_step,$(1),2_1_floorplan,2_1_floorplan.odb,$(call orfs_results,$(1))/1_synth.odb $(call orfs_results,$(1))/1_synth.sdc $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/fastroute.tcl $$($(1)_FLOORPLAN_FILES))
 	@$(call orfs_step,$(1),2_2_floorplan_macro,2_2_floorplan_macro.odb,$(call orfs_results,$(1))/2_1_floorplan.odb $(call orfs_results,$(1))/2_1_floorplan.sdc $$($(1)_FLOORPLAN_FILES))
 	@$(call orfs_step,$(1),2_3_floorplan_tapcell,2_3_floorplan_tapcell.odb,$(call orfs_results,$(1))/2_2_floorplan_macro.odb $(ROOT)/flow/common/tapcell.tcl)
 	@$(call orfs_step,$(1),2_4_floorplan_pdn,2_4_floorplan_pdn.odb,$(call orfs_results,$(1))/2_3_floorplan_tapcell.odb $$($(1)_FLOORPLAN_FILES))
@@ -130,10 +130,10 @@ $(1)-cts: $(1)-place
 	@cp $(call results_of,$(1),4_1_cts.odb) $(call results_of,$(1),4_cts.odb)
 
 $(1)-grt: $(1)-cts
-	@$(call orfs_step,$(1),5_1_grt,5_1_grt.odb 5_1_grt.sdc,$(call results_of,$(1),4_cts.odb 4_cts.sdc) $(BACKEND_FILES) $(ROOT)/flow/common/route_report.tcl)
+	@$(call orfs_step,$(1),5_1_grt,5_1_grt.odb 5_1_grt.sdc 5_1_grt_overflow.txt,$(call results_of,$(1),4_cts.odb 4_cts.sdc) $(BACKEND_FILES) $(ROOT)/flow/common/route_report.tcl $(ROOT)/flow/common/route_overflow.tcl $(ROOT)/flow/common/route_start.tcl)
 
 $(1)-route: $(1)-grt
-	@$(call orfs_step,$(1),5_2_route,5_2_route.odb,$(call results_of,$(1),5_1_grt.odb 5_1_grt.sdc) $(ROOT)/flow/common/route_gate.tcl)
+	@$(call orfs_step,$(1),5_2_route,5_2_route.odb,$(call results_of,$(1),5_1_grt.odb 5_1_grt.sdc 5_1_grt_overflow.txt) $(ROOT)/flow/common/route_gate.tcl)
 	@$(call orfs_step,$(1),5_3_fillcell,5_3_fillcell.odb,$(call results_of,$(1),5_2_route.odb))
 	@$(STAGE) $(1)-5_4_eco --stamp $(BUILD)/$(1)/stamps/5_4_eco \
 	  --inputs $(call results_of,$(1),5_3_fillcell.odb 5_1_grt.sdc) $(ROOT)/constraints/$(1) $(BACKEND_FILES) \

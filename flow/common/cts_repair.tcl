@@ -12,7 +12,7 @@ set flops {}
 foreach pin [all_registers -clock_pins] {
   set clock_iterm [$block findITerm [get_full_name $pin]]
   set inst [$clock_iterm getInst]
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [$clock_iterm getNet] eq "NULL"} continue
   lappend flops [list $inst [$clock_iterm getNet]]
 }
 
@@ -53,9 +53,12 @@ proc ::clock_source { net } {
 
 set macro_pins {}
 set macro_nets {}
+set macro_anchors {}
 foreach entry $::macro_clock_pins {
-  dict lappend macro_pins [[lindex $entry 0] getInst] [lindex $entry 0]
-  dict set macro_nets [[lindex $entry 0] getInst] [lindex $entry 1]
+  lassign $entry iterm net anchor
+  dict lappend macro_pins [$iterm getInst] $iterm
+  dict set macro_nets [$iterm getInst] $net
+  dict set macro_anchors [$iterm getInst] $anchor
 }
 
 # Only flops on the macro's own clock net are candidates. A flop behind a
@@ -73,6 +76,8 @@ proc ::leaf_branch { net } {
   return $branch
 }
 
+set gated_macros {}
+set buffered_branches {}
 set leaf_sources {}
 set leaf_branches {}
 set used_branches {}
@@ -81,7 +86,8 @@ if {[info exists ::env(CLOCK_MACROS_PER_BRANCH)]} {
   set macros_per_branch $::env(CLOCK_MACROS_PER_BRANCH)
 }
 dict for {macro iterms} $macro_pins {
-  set box [[lindex $iterms 0] getBBox]
+  set anchor [dict get $macro_anchors $macro]
+  set box [$anchor getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
   set branch ""
@@ -126,15 +132,113 @@ dict for {macro iterms} $macro_pins {
     $iterm connect $branch
     lappend names [$macro getName]/[[$iterm getMTerm] getName]
   }
-  set macro_box [$macro getBBox]
+  set macro_box [[$anchor getInst] getBBox]
   if {$x > [$macro_box xCenter]} {
     set buffer_x [expr {([$macro_box xMax] + 2 * $dbu) / double($dbu)}]
   } else {
     set buffer_x [expr {([$macro_box xMin] - 2 * $dbu) / double($dbu)}]
   }
+
+  # A macro's own clock gate stands beside the macro in the leaf buffer's
+  # place and takes the strong gate cell (CLOCK_MACRO_GATE_CELL). Its tap on
+  # the tree is chosen below.
+  if {![[$macro getMaster] isBlock]} {
+    set gate_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_GATE_CELL)]
+    $macro swapMaster $gate_master
+    if {$x > [$macro_box xCenter]} {
+      set gate_x [expr {round($buffer_x * $dbu)}]
+    } else {
+      set gate_x [expr {round($buffer_x * $dbu) - [$gate_master getWidth]}]
+    }
+    $macro setLocation $gate_x $y
+    $macro setPlacementStatus PLACED
+    lappend gated_macros [list $macro $anchor $branch]
+    continue
+  }
   insert_buffer -load_pins [get_pins $names] -buffer_cell $::env(CLOCK_MACRO_CELL) \
     -buffer_name clock_macro -net_name clock_macro -location [list $buffer_x [expr {$y / double($dbu)}]]
+  dict incr buffered_branches [$branch getName]
   utl::info FLW 912 [format "cts_repair: %s on a leaf of its own under %s" [$macro getName] [$branch getName]]
+}
+
+# GATED MACRO TAPS
+# A gate is two stages, one more than the leaf buffer whose place it takes,
+# and at the end of a long branch wire it clocked the far basis banks 25 to
+# 38 ps after the mean. Each gate therefore gets a leaf buffer of its own
+# beside the driver of a tree net, which drives the wire to the gate, and
+# that net is the branch or one of the two nets above it, whichever brings
+# the macro's clock pin nearest the mean sink latency. The buffer beside the
+# driver adds only its input to the tree net, so the other sinks below that
+# net keep their latency.
+proc ::parent_net { net } {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inputs {}
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    if {[llength $inputs] == 1} {
+      return [lindex $inputs 0]
+    }
+  }
+  return ""
+}
+
+proc ::pin_latency { name scene } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
+  if {![regexp {\(\S+ \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts_repair: no rising arrival at $name in scene $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc ::beside_driver { inst net } {
+  set box [[[::net_driver $net] getInst] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min([$box xMax] + [[ord::get_db_block] getDbUnitsPerMicron], [$core xMax] - [[$inst getMaster] getWidth])}]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+if {[llength $gated_macros]} {
+  estimate_parasitics -placement
+  set sink_mean [lindex [::clock_sink_statistics slow] 1]
+}
+foreach entry $gated_macros {
+  lassign $entry gate anchor branch
+  set pin_name [[$anchor getInst] getName]/[[$anchor getMTerm] getName]
+  insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::env(CLOCK_MACRO_CELL) \
+    -buffer_name clock_gate_tap -net_name clock_gate_tap
+  set tap [[[$gate findITerm CLK] getNet] getITerms]
+  set tap [lindex [lmap iterm $tap { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+  set tap_input [$tap findITerm A]
+  set candidates [list $branch]
+  while {[llength $candidates] < 3} {
+    set up [::parent_net [lindex $candidates end]]
+    if {$up eq ""} break
+    lappend candidates $up
+  }
+  set best ""
+  set best_gap inf
+  foreach net $candidates {
+    $tap_input disconnect
+    $tap_input connect $net
+    ::beside_driver $tap $net
+    estimate_parasitics -placement
+    set latency [::pin_latency $pin_name slow]
+    if {abs($latency - $sink_mean) < $best_gap} {
+      set best $net
+      set best_gap [expr {abs($latency - $sink_mean)}]
+      set best_latency $latency
+    }
+  }
+  $tap_input disconnect
+  $tap_input connect $best
+  ::beside_driver $tap $best
+  utl::info FLW 918 [format "cts_repair: %s gated by %s, tapped from %s, %.1f ps at SS against a mean of %.1f ps" \
+    [[$anchor getInst] getName] [$gate getName] [$best getName] $best_latency $sink_mean]
 }
 
 # BRANCHES THAT TAKE MACROS
@@ -144,7 +248,7 @@ dict for {macro iterms} $macro_pins {
 # on long wires clocked its basis banks 45 ps after the mean.
 if {[info exists ::env(CLOCK_MACRO_BRANCH_CELL)]} {
   set branch_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BRANCH_CELL)]
-  foreach name [dict keys $used_branches] {
+  foreach name [dict keys $buffered_branches] {
     set driver [[::net_driver [$block findNet $name]] getInst]
     set master [$driver getMaster]
     if {[$master getWidth] >= [$branch_master getWidth]} continue

@@ -42,6 +42,9 @@ export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_PAD_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R \
   BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R
 export CLOCK_MACRO_CELL = BUFx12_ASAP7_75t_SL
+# A macro behind its own clock gate is driven by the gate in the leaf
+# buffer's place, so the gate takes a cell as strong as that buffer.
+export CLOCK_MACRO_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export HOLD_BUFFER_NAMES = hold*
 
 # Hold is repaired at SS and FF. The margin covers the few picoseconds by
@@ -49,7 +52,9 @@ export HOLD_BUFFER_NAMES = hold*
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+export FASTROUTE_TCL = $(ROOT)/flow/common/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/common/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/common/route_report.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/common/route_gate.tcl
 export ROUTE_GATE_SETUP_PS ?= 20

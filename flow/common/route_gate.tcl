@@ -31,28 +31,17 @@ foreach {name floor} $floors {
 }
 
 # OVERFLOW
-# The global router's own log gives the overflow, in tracks over the adjusted
-# capacity, as the last figure of the Total row of its final congestion
-# report.
-set log $::env(LOG_DIR)/5_1_grt.log
-if {![file exists $log]} {
-  error "route_gate: no $log"
+# The overflow left after the repairs' incremental routes, in tracks over the
+# adjusted capacity (route_overflow.tcl).
+set summary_path $::env(RESULTS_DIR)/5_1_grt_overflow.txt
+if {![file exists $summary_path]} {
+  error "route_gate: no $summary_path"
 }
-set file [open $log]
-set lines [split [read $file] \n]
+set file [open $summary_path]
+set summary [string trim [read $file]]
 close $file
-set report [lsearch -all -regexp $lines {Final congestion report}]
-if {![llength $report]} {
-  error "route_gate: no final congestion report in $log"
-}
-set overflow ""
-foreach line [lrange $lines [lindex $report end] end] {
-  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} {
-    break
-  }
-}
-if {$overflow eq ""} {
-  error "route_gate: no Total row after the final congestion report in $log"
+if {![regexp {^overflow (\d+) tracks on (\d+) edges} $summary -> overflow edges]} {
+  error "route_gate: cannot read '$summary' in $summary_path"
 }
 if {$overflow > $::env(ROUTE_GATE_OVERFLOW)} {
   error "route_gate: global routes end $overflow tracks over capacity, more than $::env(ROUTE_GATE_OVERFLOW)"

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] route_overflow.tcl]
+
 # GLOBAL ROUTE REPORTS
 # Timing on the global routes, after the flow's incremental repair.
 source [file join [file dirname [info script]] stage_report.tcl]

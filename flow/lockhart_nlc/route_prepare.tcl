@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common route_start.tcl]
+
 # HOLD AT GLOBAL ROUTE
 # Hold is repaired here only where it fails. At a margin of 0 or more the
 # repair also pads every end that meets hold narrowly, for coupling, and that
