@@ -79,3 +79,8 @@ input_ns = [-0.04, 0.7]
 [[rebuilt]]
 committed = "views/adaptation/*"
 built = "build/views/adaptation/*"
+
+# Power at the workload, below release 1.1.1's 76.64 mW
+[[goal]]
+figure = "power_mw"
+max = 76.5

@@ -107,3 +107,8 @@ reason = "sign bits of the two squares, which are never negative"
 [[rebuilt]]
 committed = "views/band_slice/*"
 built = "build/views/band_slice/*"
+
+# Power at the workload, below release 1.1.1's 19.08 mW
+[[goal]]
+figure = "power_mw"
+max = 19.0

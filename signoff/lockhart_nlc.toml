@@ -116,3 +116,8 @@ output_ns = [0.0, 0.40]
 [[rebuilt]]
 committed = "views/lockhart_nlc/*"
 built = "build/views/lockhart_nlc/*"
+
+# Power at the workload, below release 1.1.1's 158.06 mW by 10%
+[[goal]]
+figure = "power_mw"
+max = 142.2
