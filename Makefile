@@ -11,6 +11,8 @@ include $(ROOT)/scripts/checks/checks.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/budgets/budgets.mk
 include $(ROOT)/tests/resets/resets.mk
+include $(ROOT)/scripts/power/power.mk
+include $(ROOT)/scripts/docs/docs.mk
 
 help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-check LEVEL-equiv ci-flow test-flow"
@@ -53,7 +55,7 @@ ci-early-adaptation: adaptation-synth
 ci-early-lockhart_nlc: lockhart_nlc-synth
 	$(SIGNOFF) run signoff/lockhart_nlc.toml --early $(BUILD)/lockhart_nlc/synth/netlist.v --out $(CI_OUT)/lockhart_nlc-early -j 4
 
-ci-checks: ci-cases test-checks lockhart_nlc-xcheck band_slice-scancheck test-resets-all
+ci-checks: ci-cases test-checks lockhart_nlc-xcheck band_slice-scancheck test-resets-all test-port-margins
 
 # The committed cases must be what the reference model writes now.
 ci-cases:
@@ -88,7 +90,7 @@ SIGNOFF_LEVELS := band_slice adaptation lockhart_nlc
 SIGNOFF_SCRIPTS := bumps-check flat-timing flat-clock test-flat test-checks test-flow \
   lockhart_nlc-xcheck lockhart_nlc-xcheck-gates \
   $(addsuffix -scancheck,$(SIGNOFF_LEVELS)) $(addsuffix -figures,$(SIGNOFF_LEVELS)) \
-  band_slice-equiv budgets
+  band_slice-equiv budgets test-port-margins test-power
 
 signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS))
 
