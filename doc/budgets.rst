@@ -7,22 +7,25 @@ We split the 1,000 ps period of ``clk`` at SS between the launching partition,
 the channel and the receiving partition, and give each partition its share as
 port delays in its own constraints. The budget report sets every budget
 beside its figure on the routed layouts (see Budget report below), so the
-figures come from that report. Only the input margins are shown here, in a
-table written from it.
+figures come from that report. Only the partitions' input margins, and the
+top's port margins with each level's clock reference, are shown here, in
+tables that make writes from the reports.
 
 Reference of a port budget
 --------------------------
 
 A port delay counts from the mean clock arrival at the registers behind the
-port, as the sign-off command defines it, and not from the ``clk`` pin. The
-chip's clock tree is balanced to that arrival, so the insertion delay of our
-own tree does not come out of a port budget. The top's locked budgets
-(550 ps on ``band_in``, 400 ps on the notch-side ports) therefore leave the
-output registers about 570 ps for clock-to-output, buffer and wire, whatever
-the common latency target is. The spread of the port registers' arrivals
-around their mean does come out of the budget, which is why the top's own
-window (+-35 ps) and the partitions' windows (+-20 ps inside, +-15 ps at the
-clock port) are kept small.
+port, as the sign-off command defines it, and not from the ``clk`` pin.
+Sign-off gives that arrival as the latency of the register clock pin nearest
+to it, which is tabulated for every run (see Port margins and clock references
+below). The chip's clock tree is balanced to that arrival, so the insertion
+delay of our own tree does not come out of a port budget. The top's locked
+budgets (550 ps on ``band_in``, 400 ps on the notch-side ports) therefore
+leave the output registers about 570 ps for clock-to-output, buffer and wire,
+whatever the common latency target is. The spread of the port registers'
+arrivals around their mean does come out of the budget, which is why the top's
+own window (+-35 ps) and the partitions' windows (+-20 ps inside, +-15 ps at
+the clock port) are kept small.
 
 The minimum input delay of 0 ps on the top's inputs is also counted from that
 mean. A ``band_in`` bit is captured in a slice, whose flops arrive within
@@ -46,18 +49,13 @@ budget now follows the arrivals that the flat design gives at the
 partition's pins, measured from the partition's own mean register clock
 arrival on the release 1.0 layouts, with margin. The scan inputs keep the
 first budgets of 700 ps and -40 ps under the 10 ns test clock, except the
-slices' ``scan_en``. The top's scan enable tree reaches the four slices 868
-to 1,154 ps after the edge at SS, which the first flat shift sessions showed
-over the 700 ps budget, so the slices budget it at 1,500 ps in the shift
-mode alone. Their layout constraints keep 700 ps, so the layouts are
-unchanged.
+slices' ``scan_en``, which is derived under Scan enable below.
 
 The table below is written by ``make budget-margins`` from the flat input
-section of the budget report on the release 1.1.1 layouts, with the ECO's
-top. It gives every
-partition instance and input group with its binding budgets, its latest
-arrival at SS and earliest arrival at FF, all in ps, and the margin to each
-budget. The margin is the maximum budget less the latest arrival, or the
+section of the budget report on the layouts of the last release run. It
+gives every partition instance and input group with its binding budgets, its
+latest arrival at SS and earliest arrival at FF, all in ps, and the margin to
+each budget. The margin is the maximum budget less the latest arrival, or the
 earliest arrival less the minimum budget.
 
 .. include:: budget_margins.rst
@@ -123,9 +121,43 @@ latency, so every sink of the flat design sees about the same delay.
 Every sink then lies between 445 and 515 ps, below the 600 ps insertion limit,
 with at most 70 ps of skew against the 100 ps limit. The SRAM clock pins are
 budgeted like flops, because they hang on the register tree and not on a
-separate macro tree. Skew is the spread of propagated arrivals over every flop
-and SRAM clock pin of the flat design, without derates, at SS and at FF. The
-5% derates act in the setup and hold checks.
+separate macro tree, the adaptation partition's through their own clock gates
+(Lockhart-NLC clock plan, Gated SRAM clocks). Skew is the spread of propagated
+arrivals over every flop and SRAM clock pin of the flat design, without
+derates, at SS and at FF. The 5% derates act in the setup and hold checks.
+
+Scan enable
+-----------
+
+The slices budget ``scan_en`` at 1,500 ps in the shift mode. The figure is
+set once, in ``constraints/band_slice/budgets.sdc``, which the layout flow
+and sign-off both read. The shift mode's constraints do not override it,
+and the slice's sign-off settings give the same 1.50 ns. It is derived from
+the chip's budget and the top's tree:
+
+- The chip's ``scan_en`` arrives 400 ps after the mean clock arrival at the
+  top's registers, which is the top's port budget.
+- The top's scan enable tree to the four slices is given 1,100 ps, since it
+  fans out across the L with buffers to slices up to about 300 um away.
+- The slices' registers are clocked at the same 480 ps from the ``clk`` pin
+  as the top's own (see Clock latency budgets), so the two mean arrivals
+  coincide.
+
+A slice therefore sees ``scan_en`` at most 400 + 1,100 = 1,500 ps after the
+mean clock arrival at its registers. That is 15% of the 10 ns shift period,
+and it leaves about 8.5 ns for the slice's own tree to its SE pins and the
+test enables of its clock gates.
+
+The slices' views hold ``scan_en`` at 0, so the top's flow bounds its tree to
+the slices' pins directly, with a maximum delay of 1,980 ps from the
+``scan_en`` port (1,500 ps plus the 480 ps clock arrival, in
+``constraints/lockhart_nlc/flow.sdc``). The budget report's flat input section
+checks each slice's ``scan_en`` arrival against the 1,500 ps in the shift
+mode.
+
+Release 1.1.1 had raised the budget from 700 ps in sign-off's shift mode
+alone, after the flat shift sessions showed the top's tree reaching the
+slices 868 to 1,154 ps after the edge at SS, while the layouts kept 700 ps.
 
 Budget report
 -------------
@@ -268,3 +300,17 @@ sink line), on missing layouts and on a one-second time-out, and fails if
 any of them passes. ``make test-budget-margins`` runs the table's generator
 on a small report and on copies of it that are missing, failed, cut or
 unparsed, and fails if any of the bad ones writes a table.
+
+Port margins and clock references
+---------------------------------
+
+The mean clock arrival that each level's port budgets count from, and the
+reference pin through which sign-off gives it, are tabulated for every run
+in a generated table (``doc/port_margins.rst``), beside the top's port
+margins. ``make port-margins`` writes it from two sign-off runs, an earlier
+one named by ``PORT_MARGINS_BEFORE`` and the build's own, so that a shift of
+the reference between runs shows next to the margins that it moves.
+``make test-port-margins`` checks the generator on bad inputs (Lockhart-NLC
+project checks).
+
+.. include:: port_margins.rst

@@ -36,17 +36,15 @@ read, and passes only when it printed its own PASS line and exited cleanly.
      - the limits below
    * - ``bumps-check``
      - the committed bump list against the one written by the top's grid
-       step (release 1.0.1's, which the ECO keeps)
+       step
      - no difference
-   * - ``frozen-digests``
-     - the routed DEF, netlist and extraction of every level of the tree
-       against the release 1.0.1 build's digests
-     - all nine equal
-   * - ``lockhart_nlc_eco-net-slack``
-     - the extracted slack of every start net that the ECO rerouted, setup
-       at SS and hold at FF, against the start's
-     - none below the ECO's margins (5 ps setup, 3 ps hold) and below its
-       start slack
+   * - ``LEVEL-route``, route gate
+     - before detailed routing, the global route overflow left after the
+       repairs' incremental routes, which ``flow/common/route_overflow.tcl``
+       reads from the last congestion report, and setup and hold on the
+       global routes
+     - no track over the adjusted capacity at any level, setup at SS no
+       worse than -20 ps and hold at FF no worse than -5 ps
    * - ``flat-timing``, ``flat-clock``
      - setup and hold of every corner and mode, and clock insertion and skew,
        on the routed netlists and extractions linked flat
@@ -54,15 +52,29 @@ read, and passes only when it printed its own PASS line and exited cleanly.
    * - ``test-checks``, ``test-flat``, ``test-flow``
      - every check on its bad input
      - each must fail, with the message that it was made for
+   * - ``test-port-margins``
+     - the port margin table's generator on small sign-off trees, and on
+       copies with a missing reference row, an empty port group and a
+       malformed slack row
+     - the good trees pass, and each bad one must fail with its message and
+       leave the old table as it was
+   * - ``test-power``
+     - the power breakdown on a slice sign-off folder, and on copies with a
+       missing or extra instance, a cut netlist line, sums that do not add
+       up and a missing clock report
+     - the folder passes, and each bad copy must fail with its message and
+       write no document
    * - ``checks-record``
      - the logs and reports of the last run of all the above
      - every check read and passed
 
-The patched top of the functional ECO gets the top's checks under the level
-name ``lockhart_nlc_eco`` (``lockhart_nlc_eco-xcheck`` on the patched copy's
-RTL, and ``-xcheck-gates``, ``-scancheck`` and ``-figures`` on its layout),
-and the flat timing, clock and budget reports run on it, since it is the
-top that the hand-off carries. The frozen top keeps its own checks.
+The route gate is a step of the layout flow, not a target of its own. It
+stops the level's route before detailed routing, and it logs its reading as
+FLW-0921. Its overflow used to come from the first global route's final
+report, which the repairs' incremental routes can change.
+
+CI runs ``test-port-margins`` among its checks. ``test-power`` runs at
+sign-off alone, because it needs the slice's sign-off folder.
 
 Reports go to ``build/checks/LEVEL/`` and ``build/lockhart_nlc/flat/``. The
 simulator's command lines are in ``tools/`` (see the tools README).
@@ -249,10 +261,7 @@ Bad inputs
 The scan check's count of registers fails on a slice netlist with a plain
 flop added off the chains and on a list line that matches nothing (both in
 ``test-checks``), and on release 1.1's top, whose 109 clip counter
-registers were on no chain. CI also runs ``make test-clip`` and ``make
-test-eco-net-slack``, which gives the rerouted-net comparison a net that
-lost setup and one that lost hold below the margins, an unparsed line, an
-empty list and a missing table. Each must fail with its message.
+registers were on no chain.
 
 The failure lines themselves are in the ``test-checks`` lines of
 ``runs/checks.rst``. The flat checks' bad inputs are listed in the Flat

@@ -94,6 +94,63 @@ place the padding aims at the targets themselves
 (``CLOCK_LATENCY_ESTIMATE_GAP`` = 0). The router keeps the clock nets on M5
 to M7, the layers whose resistance the estimate uses.
 
+Clock gates
+-----------
+
+Registers that seldom load, and the adaptation partition's SRAMs, are
+clocked through the ``clock_gate`` wrapper. Every gate takes ``scan_en`` as
+its test enable, so every gate is open in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Instances
+   * - band slice
+     - 11
+     - ``u_inband.u_gate``, ``u_fold.u_gate``,
+       ``u_coef.g_word[0..7].u_shadow_gate``, ``u_coef.u_active_gate``
+   * - adaptation
+     - 18
+     - nine on the capture, correlator, configuration and coefficient bank
+       registers, and one in each of the nine SRAM wrappers
+   * - top
+     - 8
+     - ``u_deskew_gate`` and ``u_enable_gate`` of each band
+
+The slices' deskew lines are not gated.
+
+Gated SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins hang on the register tree of their partition and are
+budgeted like flops. The tree builder would give them a tree of their own,
+clocked well ahead of the flops, so the flow takes them off the clock net
+before the tree is built (``flow/common/cts_prepare.tcl``) and hangs them on
+a branch of the tree afterwards (``flow/common/cts_repair.tcl``). An
+ungated macro, the slices' deskew line, gets a leaf buffer
+(``CLOCK_MACRO_CELL``) on that branch.
+
+A macro whose clock pin is driven by its own clock gate keeps the gate, and
+the gate's ``CLK`` pin is taken off the clock net in place of the macro pin.
+After the tree is built:
+
+- the gate becomes the macro's leaf. It is swapped to
+  ``ICGx8DC_ASAP7_75t_SL`` (``CLOCK_MACRO_GATE_CELL``) and placed beside the
+  macro, where the leaf buffer used to stand;
+- the gate gets a leaf buffer of its own (``CLOCK_MACRO_CELL``, a
+  ``BUFx16f`` in the adaptation partition), placed beside the driver of a
+  tree net, and the buffer drives the wire to the gate;
+- that net is the macro's branch or one of the two nets above it, whichever
+  brings the macro's clock pin nearest the mean sink latency at SS.
+
+The gate is two stages, one more than the leaf buffer that it replaces.
+Hung at the end of a long branch wire like the buffer, it clocked the far
+basis banks 25 to 38 ps after the mean. The buffer beside the driver adds
+only its input to the tree net, so the other sinks below that net keep
+their latency.
+
 Measured latencies
 ------------------
 
@@ -138,11 +195,12 @@ route, hold is repaired only where it fails
 Margins of the routed ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed ECO repairs the ends under its floor up to its margin, on its
-own extraction before metal fill. Two gaps were measured on release 1.0:
-between the ECO's figure and sign-off's extraction after fill, and between
-each partition's own sign-off and the flat run on its paths. The floors
-stand above the larger gap, so sign-off keeps at least that gap.
+The routed ECO, the flow's timing repair on the routed database
+(``flow/common/eco.tcl``), repairs the ends under its floor up to its margin,
+on its own extraction before metal fill. Two gaps were measured on release
+1.0: between the ECO's figure and sign-off's extraction after fill, and
+between each partition's own sign-off and the flat run on its paths. The
+floors stand above the larger gap, so sign-off keeps at least that gap.
 
 .. list-table::
    :header-rows: 1
@@ -187,24 +245,21 @@ budget, against the mean clock arrival at the level's registers:
 
    * - Level
      - ``scan_en`` budget, min / max
-     - SE pins
      - Clock gate test enables
    * - band slice
-     - -40 / 700 ps
-     - 2,493
-     - 2
+     - -40 / 1,500 ps
+     - 11
    * - adaptation
      - -40 / 700 ps
-     - 4,439
-     - 9
+     - 18
    * - top
      - 0 / 400 ps
-     - 1,088
      - 8
 
-The shift mode thus times the ``scan_en`` tree, the chains from ``scan_in``
-through every SI pin to ``scan_out``, and the functional D paths at 10 ns,
-which is capture at the shift clock.
+Each level has one SE pin for every flop on its chains, whose lengths are in
+the scan chain report. The shift mode thus times the ``scan_en`` tree, the
+chains from ``scan_in`` through every SI pin to ``scan_out``, and the
+functional D paths at 10 ns, which is capture at the shift clock.
 
 The test protocol keeps ``scan_en`` steady for a whole shift cycle on both
 sides of every capture edge: it falls at least 10 ns before the capture edge
@@ -221,8 +276,10 @@ cycle of 10 ns, and the flow's hold check is the shift mode's, so the flow
 builds the tree for load and slew and still repairs its hold against the
 same budget that sign-off times.
 
-Sign-off slack of the paths from ``scan_en`` in the shift mode, on the routed
-layouts:
+The slices' budget of 1,500 ps is derived in Lockhart-NLC timing budgets
+(Scan enable). Sign-off slack of the paths from ``scan_en`` in the shift
+mode, on the routed layouts before release 1.2, with the slices' budget
+still at 700 ps:
 
 .. list-table::
    :header-rows: 1
@@ -278,5 +335,7 @@ Open items
 - Latency at FF is reported, not balanced.
 - The partitions' views are written with ``scan_en`` at 0 and carry no arc
   from it, so the top's shift mode times ``scan_en`` only to the top's own
-  flops and gates. Each partition times its own tree against its budget, and
-  flat timing in the shift mode covers the whole chip.
+  flops and gates. Each partition times its own tree against its budget, the
+  top's flow bounds its tree to the slices' pins (Lockhart-NLC timing
+  budgets, Scan enable), and flat timing in the shift mode covers the whole
+  chip.

@@ -569,3 +569,108 @@ it now. Figures come from the release 1.1.1 run recorded in runs/.
        from, and the stale text is corrected.
      - the checks record and release figures written by make; review of
        the changed notes against the release 1.1.1 reports
+
+Release 1.2
+-----------
+
+Release 1.1.1 was read as an integrator reads a release. Rows L1 to L5 are
+the faults found. Release 1.2 is a new implementation of every level at
+release 1.1.1's function, with power measures at the workload (Lockhart-NLC
+power note). Its RTL and clock tree changes were read by a reviewer outside
+them before they landed, and rows P1 to P4 are that reviewer's findings.
+Figures come from the release 1.2 run recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The ECO hung two new leaf buffers on the early input taps, which the
+       clock plan clocks early for the residual link's port hold, and
+       checked hold at its new leaves only. The residual link's port hold at
+       FF fell from +12.4 to +10.1 ps, and nothing logged it.
+     - moderate
+     - The top is built from its RTL again, and its input taps carry only
+       the 130 residual link input registers. The top's port setup and hold
+       margins at SS and FF are tabulated against release 1.1.1's.
+     - ``make port-margins`` (budgets note, Port margins and clock
+       references); flat timing at FF
+   * - L2
+     - The ECO's setup goal was met by moving the new leaves' clock aim run
+       by run, and the worst path was a port path whose slack moved only
+       because the port budgets' reference moved.
+     - moderate
+     - No setting is tuned run by run until a goal passes. The mean clock
+       arrival that each level's port budgets count from is recorded for
+       every run, so a shift shows.
+     - ``make port-margins``, reference table; README and budgets note
+   * - L3
+     - ``make handoff`` at the release commit failed its own constraint test
+       (4 of 25 cases). The test was corrected later and rerun alone,
+       without an excerpt, and the record gave two counts.
+     - moderate
+     - A release run includes ``make handoff`` at the release commit, with
+       its excerpt. Release 1.1.1's record and the README say that its
+       hand-off passes only with commit f806ed6.
+     - the release 1.2 run record and its hand-off excerpt
+   * - L4
+     - The slices' ``scan_en`` shift budget was raised to 1500 ps in the
+       sign-off constraints only, fitted to what the top delivered, while
+       the layout kept 700 ps and the top's flow never bounded its tree.
+     - moderate
+     - The budget is derived once in the budgets note and set once, in the
+       slices' budget file that the flow and sign-off both read. The top's
+       flow bounds its scan enable tree to the slices' pins at 1980 ps.
+     - the budget report's shift rows; the top's flow timing of
+       ``u_slice*/scan_en``
+   * - L5
+     - The ECO's global-route overflow check became a log line after it
+       failed, while the README listed the target as none.
+     - moderate
+     - The route gate fails on any overflow at every level. It now reads the
+       overflow left after the repairs' incremental routes, where before it
+       read the first route's report. Release 1.1.1's overflow is listed as
+       a miss in its record.
+     - the route gate of every level's flow (``5_1_grt_overflow.txt``)
+   * - P1
+     - The first form of the gated SRAM taps moved a gate onto a net higher
+       in the tree by the SRAM pin's latency alone. Its wire slowed every
+       other sink below that net (two leaves of flops 20 ps later, the
+       partition's latest sink 10 ps later, 3,747 hold buffers).
+     - serious
+     - Each gate now has a leaf buffer of its own beside the driver of the
+       chosen net, so that net takes one buffer input and the other sinks
+       keep their latency.
+     - the tree's log (FLW-0918) and the partition sink and SRAM rows of
+       the budget report
+   * - P2
+     - The same step chose the gates one at a time against a mean taken
+       before any move, so a later gate on the same net moved an earlier
+       one and the logged figures went stale.
+     - minor
+     - With a buffer beside the driver, a later choice adds one buffer
+       input to a net and moves earlier macros by a fraction of a
+       picosecond. The final figures are the budget report's, not the log's.
+     - the budget report's SRAM clock pin rows
+   * - P3
+     - The floorplan note gave every SRAM a buffer leaf, the clock plan gave
+       2 and 9 clock gates, and the specification gave no reason for the
+       RTL change.
+     - minor
+     - The notes give the gated macro leaves, 11 and 18 gates, and the
+       power report as the reason, with the RTL frozen at 820d8b6.
+     - the changed notes
+   * - P4
+     - Slice mutant 27 survives: the active set's reset held off. The
+       active set's gate is open in reset and the shadow words clear on the
+       first reset edge, so the active set is zero from the second.
+     - minor
+     - Listed with this analysis. The specification's minimum reset of
+       three cycles hides it, and a shorter reset would break the
+       specification.
+     - sign-off ``mutants`` (slice), the verification notes' survivors

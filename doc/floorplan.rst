@@ -186,6 +186,17 @@ banks overlapped each other's grid areas, one coefficient bank was cut off
 and vias at the basis banks' joint were dropped. There is no ring, since the
 top's M7 straps cross the partition.
 
+Placement
+~~~~~~~~~
+
+The correlators' ``AO332``, ``OA332``, ``AO333`` and ``OA333`` cells have
+eight or nine inputs in a few sites. Packed side by side, they left single M2
+gcell edges over capacity after global routing, at another place in each run.
+Each of them therefore keeps a free site on either side when the rows are
+legalized (``flow/adaptation/padding.tcl``), and the placer swells cells where
+the routes pass 85% of capacity rather than 100%. The slice's placer does the
+same from 90%.
+
 Placed results
 ~~~~~~~~~~~~~~
 
@@ -228,30 +239,41 @@ Clock tree
 
 The partition uses the slice's tree stages. The tree is built of SLVT
 buffers against M5's resistance, with a skew bound of 25 ps, and is padded
-at its root to 190 ps at SS from ``clk`` to every flop and SRAM clock pin,
-aiming 7 ps higher on placement estimates, which is what extraction took off
-the estimate after the tree in earlier runs. The bare tree reads 191.3 ps on
-estimates, and one pad of about 14 ps would overshoot, so the root buffer is
-trimmed to a ``BUFx8`` instead (198.3 ps), and extraction brings the mean to
-190.5 ps.
+at its root to 190 ps at SS from ``clk`` to every flop and SRAM clock pin.
+On placement estimates it aims 9 ps higher (``CLOCK_LATENCY_ESTIMATE_GAP``),
+because flat timing reads the tree below its estimate. The bare tree lands
+within one pad step of that aim, so the root buffer is trimmed
+(``CLOCK_ROOT_TRIM_CELLS``) instead of padded.
 
-- The nine SRAM clock pins are taken off ``clk`` before the tree is built and
-  each gets a ``BUFx16f`` leaf afterwards, and each branch that takes them is
-  sized up to a ``BUFx12f``. Only a branch whose flops take
-  their clock from ``clk`` through tree buffers alone is used, because most
-  of the partition's flops sit behind clock gates.
-- Only a few branches of ``clk`` reach ungated flops, so a branch takes two
-  banks (``CLOCK_MACROS_PER_BRANCH``), and once all are full the nearest
-  branch takes the rest.
+Every SRAM of the partition is clocked through its own clock gate, which
+the flow keeps as the macro's leaf (Lockhart-NLC clock plan, Gated SRAM
+clocks):
+
+- Before the tree is built, each gate's ``CLK`` pin is taken off ``clk``,
+  so the tree builder sees neither the gate nor the macro.
+- Each macro is given a branch. Only a branch whose flops take their clock
+  from ``clk`` through tree buffers alone is used, because most of the
+  partition's flops sit behind clock gates. Only a few branches reach
+  ungated flops, so a branch takes two banks (``CLOCK_MACROS_PER_BRANCH``),
+  and once all are full the nearest branch takes the rest.
+- The gate becomes an ``ICGx8DC`` beside its macro, in the place of the
+  former leaf buffer. It is fed by a ``BUFx16f`` leaf buffer beside the
+  driver of the branch or of one of the two nets above it, whichever brings
+  the macro's clock pin nearest the mean sink latency.
 - After the tree the constraints are read again and setup and hold are
   repaired at SS and FF, with 10 ps of hold margin and -40 ps of minimum
   input delay. The SRAM inputs need about 50 ps of hold at every corner.
+
+A branch that carries a macro's leaf buffer is sized up to a ``BUFx12f``
+(``CLOCK_MACRO_BRANCH_CELL``). No branch of this partition carries one now,
+since every SRAM leaf is a gate fed from its own buffer.
 
 Routed results
 ~~~~~~~~~~~~~~
 
 Figures of the final report, on the flow's extraction with each corner read
-on its own, and of sign-off where marked.
+on its own, and of sign-off where marked. They are those of the layout
+before the SRAM clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -295,14 +317,13 @@ on its own, and of sign-off where marked.
    * - peak memory
      - 1.2 GB
 
-The tree builder sizes each branch for its flop leaves, so the branches that
-take SRAM leaves are sized up to ``BUFx12f`` afterwards and each SRAM leaf is
-a ``BUFx16f``. The latest sinks are then the two eastern basis banks (207.4
-and 203.4 ps), whose leaves sit about 145 um of wire from their branch. The
-root buffer is trimmed to bring the mean to the target, since one pad would
-overshoot it. The worst hold end is the residual capture register's input
-against the -40 ps minimum input budget. The run records of the first routed
-partition and of its clock window are in ``runs/``.
+In that layout each SRAM had a ``BUFx16f`` leaf at the end of its branch,
+and the branches that took them were sized up to ``BUFx12f``. The latest
+sinks were the two eastern basis banks (207.4 and 203.4 ps), whose leaves
+sat about 145 um of wire from their branch. The worst hold end was the
+residual capture register's input against the -40 ps minimum input budget.
+The run records of the first routed partition and of its clock window are
+in ``runs/``.
 
 Top level
 ---------
@@ -664,109 +685,38 @@ partition's via cells are renamed (``lockhart_nlc-partition-gds``). The merge
 joins cells by name, and the top's grid makes via cells of the same names
 with other shapes, so the merged slice was no longer drawn as its own GDS.
 
-Functional ECO
-~~~~~~~~~~~~~~
+Clip counters of release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1.1 patches the clip counters into the frozen top, release
-1.0.1's routed top, without moving or resizing any of its cells. The
-partitions are not touched. The ECO note (Clip counter ECO) gives the
-frozen design, the patches and the steps. The layout rules are these:
+Releases 1.1 and 1.1.1 patched the clip counters into release 1.0.1's
+routed top by a functional ECO. It legalized the new cells into free sites,
+put the new registers on the top's chains and on new clock leaves, and moved
+or resized none of the start cells. Release 1.2 builds the top from its RTL
+with the counters in it, like the partitions.
 
-- New cells are legalized into free sites with every start cell locked, and
-  keep four sites free on their right. With one to three, a global route of
-  the whole top from scratch came out one to three tracks over capacity in
-  a single cell beside the residual link's registers, where the answer
-  multiplexers meet.
-- New registers are scan flops, each ahead of its nearest flop on the top's
-  own chains.
-- No start leaf of the clock tree gets a sink. The new registers hang on
-  new leaf buffers (``eco_clock_leaf_*``), at most 16 each, driven from the
-  parent net of a start leaf within 40 um that arrives within 474.3 +-25 ps
-  at SS (the start registers' mean) and its scaled window at FF. The buffer
-  stands midway between its model's buffer and its registers, and the model
-  is the leaf nearest to 20 ps before the mean. The ECO stops if a register
-  leaves the window at SS or FF, if a touched leaf's clock edge passes the
-  start tree's worst (38.1 ps at SS, 20.8 ps at FF), or if a new leaf's
-  registers hold by less than 3 ps at FF.
-- Setup and hold are repaired on the new logic alone, the touched nets are
-  routed incrementally, and setup is repaired again on the extracted routes.
+Global routing
+--------------
 
-Each new leaf slows the tap that drives it a little, and sign-off read the
-start registers about 2 ps later on average. The port budgets refer to the
-register nearest the mean arrival, so with the new leaves at the mean the
-band inputs lost 0.2 to 1.3 ps of setup against release 1.0.1, which broke
-the ECO's goal. The new registers now arrive early enough to hold the mean.
+Every level routes globally with no reserve on any layer
+(``flow/common/fastroute.tcl``, ``FASTROUTE_TCL``). The router ends its
+rounds once every gcell edge over the adjusted capacity still has free
+tracks. With a reserve it stopped with one to three edges over, on M2, M3
+and M6, at another place with each small change. Without one it has to
+clear every edge itself. Detailed routing then fits the wires into the real
+tracks, and sign-off's routing check holds it to them.
 
-Sign-off's ``frozen`` figures beside the ECO log's, from the release 1.1.1
-run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Sign-off
-     - ECO log
-     - Difference and cause
-   * - cells added
-     - 569
-     - 495 from the patch (386 logic cells, 109 scan flops), 7 leaf
-       buffers, 65 hold buffers, 2 slew buffers
-     - none
-   * - cells removed
-     - 32
-     - 32 start cells that fed only the replaced register inputs
-     - none
-   * - cells moved, resized
-     - 0, 0
-     - 0, 0
-     - none
-   * - nets rerouted
-     - 879
-     - 819 nets routed (569 new, 218 start nets whose pins changed, 32
-       start nets of the removed cells), 60 start nets that detailed
-       routing took up beside them
-     - Sign-off counts the 32 nets of the removed cells, which no longer
-       exist, as rerouted: 569 + 218 + 60 + 32 = 879.
-
-The log names every cell and net behind these counts. The extracted slack
-of the 278 rerouted start nets (218 routed and 60 taken up) was compared
-with the start's: none lost slack below the ECO's margins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - endpoints compared, unchanged
-     - 2,000, 1,982
-   * - registers changed, added
-     - 18 (six ``answer_value``, two ``answer_status``, ten
-       ``response_word``), 109
-   * - scan chains 20 to 23
-     - 268, 309, 336 and 267 flops (41 and 68 new on chains 21 and 22)
-   * - new clock leaves
-     - 7, with 13 to 16 registers each
-   * - top registers' mean clock arrival at SS (flow)
-     - 474.1 ps (start 474.3 ps), the new registers' 472.0 ps
-   * - worst clock edge at a register (flow)
-     - 38.1 ps at SS, 20.8 ps at FF, as in the start
-   * - fill kept, removed, added
-     - 19,327, 531, 980
-   * - global route from scratch, tracks over capacity, tightest area
-     - start 0, 91%; patched top 1, 91%
-   * - setup WNS at SS, hold WNS at FF (flow's extraction)
-     - +52.3 ps, +8.9 ps (start +52.3 ps, +8.9 ps)
-
-The global route from scratch is logged, not held to zero, since the ECO
-routes incrementally and sign-off judges its routes. Its one track over
-capacity lies in a single 0.57 um cell and moved between runs with small
-changes of the patch's placement.
+Detailed routing starts only from clean global routes. The repairs after
+global routing route their changes again, and those incremental routes can
+change the overflow that the first route reported.
+``flow/common/route_overflow.tcl`` therefore takes the overflow from the
+last congestion report and writes it to ``5_1_grt_overflow.txt``. The route
+gate (``flow/common/route_gate.tcl``) reads that file and fails on any
+overflow at every level. It used to read the first route's final report.
 
 Open items
 ----------
 
 None of the floorplan's own targets is open. The routed partitions' and the
-tops' utilization, hold buffer share, SLVT share and widest plain channel
+top's utilization, hold buffer share, SLVT share and widest plain channel
 are in the checks record (Project checks, Layout figures), and the static
-drop of every level in its sign-off report (``ir``). The chip's LEF is
-written from the patched top.
+drop of every level in its sign-off report (``ir``).

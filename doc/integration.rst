@@ -12,17 +12,19 @@ The figures of the released layouts are in Release figures below, each
 with the run that gave it. Design rules, budgets and protocols are given in
 full.
 
-Release 1.1.1 adds a read-only clip counter for each band,
+Since release 1.1.1 the block has a read-only clip counter for each band,
 ``CLIP_COUNT[b]`` at 0x030 + b, so that firmware can tell when a band's
 corrected output clips. It is defined in the Lockhart-NLC interface
 (Register map, Clip counters). Release 1.0.1 answers these addresses with
-UNKNOWN_ADDRESS. The release 1.1.1 top is release 1.0.1's routed top with
-the counters patched in by a functional ECO that moves none of its cells,
-with the new registers on the scan chains, and the partitions are unchanged
-(Clip counter ECO; Lockhart-NLC floorplan, Functional ECO). The hand-off
-carries the patched top. Outline, pins, bumps and the partitions' files are
-those of release 1.0.1, and the slices' ``scan_en`` budget in the shift mode
-is 1,500 ps (Lockhart-NLC timing budgets).
+UNKNOWN_ADDRESS. Release 1.1.1 patched the counters into release 1.0.1's
+routed top by a functional ECO. Release 1.2 builds the top from its RTL,
+with the counters in it, like the partitions, and the hand-off carries that
+top. Release 1.1.1 can still be built from its commit a617c07, and its
+hand-off constraint test passes only with the fix of commit f806ed6.
+
+Release 1.2 also gates the clocks of the adaptation partition's SRAMs (see
+Clock), and the slices budget ``scan_en`` at 1,500 ps in the shift mode
+(Lockhart-NLC timing budgets, Scan enable).
 
 Outline
 -------
@@ -117,6 +119,14 @@ alone, and the latency at FF is reported, not balanced.
 The chip's tree treats ``clk`` as a pin with the block's mean insertion
 delay and balances it against the chip's own registers that talk to the
 block. The spread around that mean is the block's own skew.
+
+Each SRAM of the adaptation partition (the four basis banks, the residual
+bank and the four coefficient banks) is clocked through its own clock gate,
+an ``ICGx8DC_ASAP7_75t_SL`` placed beside the macro. The gate is enabled in
+the cycles that access the macro and is open while ``scan_en`` is high. A
+chip tool that traces the macros' clocks therefore finds these cells at the
+macro pins, and not a buffer. The slices' deskew lines are clocked through
+a buffer leaf (Lockhart-NLC clock plan, Gated SRAM clocks).
 
 The insertion delay at SS and FF, over every flop and all 17 SRAM clock
 pins of the three levels timed flat, is given in Release figures, and its
@@ -249,12 +259,9 @@ The block has 24 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``:
    * - 20 to 23
      - the top's own registers
 
-The 109 registers of the clip counters (``clip_flag``, ``clip_count``,
-``answer_count`` and ``packet_selects_clip``) are scan flops on the top's
-chains 21 and 22, each just ahead of its nearest chain flop. In release
-1.1.1 the top's chains 20 to 23 hold 268, 309, 336 and 267 flops, each
-slice chain 624 or 621 and each adaptation chain 1,123 or 1,120. Every
-register of every level is on a chain.
+The registers of the clip counters are scan flops on the top's own chains,
+stitched with the rest of the top's registers. Every register of every
+level is on a chain.
 
 The length of each chain, and whether it inverts, is given by the scan chain
 report (``reports/scan_chains.json``, fields ``length`` and ``inverted``),
@@ -366,22 +373,16 @@ when every file is present, and the target fails if any is missing.
      - the traced scan chains
    * - ``lockhart_nlc/registers.csv``
      - the register map, written from the interface note's tables
-   * - ``reports/eco.txt``
-     - the ECO's log: the patch, the scan insertions, the new clock leaves,
-       the cells added and removed and the nets routed and taken up, by
-       name, the global routes from scratch and the slack of every rerouted
-       start net against release 1.0.1's
    * - ``manifest.txt``
      - the commit, whether the tree was clean, and for each file its
        SHA-256, the target that wrote it and its source
 
-The levels are ``band_slice``, ``adaptation`` and ``lockhart_nlc``, whose
-files are the patched top's (the ECO's level ``lockhart_nlc_eco``). The
+The levels are ``band_slice``, ``adaptation`` and ``lockhart_nlc``. The
 chip needs the partitions' files only for flat analysis, since the top's
 views already hold them.
 
 The LEF and the SS and FF Liberty views of every level are also committed
-under ``views/LEVEL/`` (the patched top's under ``views/lockhart_nlc_eco/``), written by ``make views`` from the routed levels, so
+under ``views/LEVEL/``, written by ``make views`` from the routed levels, so
 that an integrator can read them without a build. Each level's sign-off
 configuration names them, and the sign-off command's ``rebuilt`` check
 compares them with the views of the build that it signs off. The GDS,
@@ -432,7 +433,3 @@ Known limits and open items
 - The trunk is balanced at SS. At FF the spread of the partition pins is
   reported and stays well inside the skew limit.
 - The timing views at TT are written but are not handed over.
-- The top is release 1.0.1's layout with the patch, not a layout of its
-  own netlist. The patch's start cells that it removes are named in the
-  ECO's sign-off configuration, so a new frozen design needs that list
-  written again.

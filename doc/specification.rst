@@ -239,6 +239,10 @@ them and ORs each write into the old word in the others, so simulation uses
 the project's own models, with a plain write and a registered read. The kit's
 Verilog is in no file list.
 
+The basis, residual and coefficient wrappers clock their macro through a
+clock gate, enabled by the access enable that drives the macro's ``ce_in``
+and opened by ``scan_en`` in test. The deskew line's clocks run freely.
+
 Floorplan
 ---------
 
@@ -287,7 +291,8 @@ There is one functional clock, ``clk``, at 1.0 GHz, and scan shift runs at
 partition clock pin, and the top's own flops are balanced to 480 ps, so every
 sink lies between 445 and 515 ps. The budgets and their windows are given in
 Lockhart-NLC timing budgets. The SRAM clock pins hang on the register tree of
-their partition and are budgeted like flops.
+their partition, the adaptation partition's through their own clock gates,
+and are budgeted like flops.
 
 RTL freeze
 ----------
@@ -372,10 +377,8 @@ The top saturates every corrected sample to -32768..+32767, and up to release
 1.0.1 nothing counted it, so the chip's firmware could not tell when a band's
 corrected output clipped. Release 1.1 adds one read-only register for each
 band, ``CLIP_COUNT[b]`` at 0x030 + b (Lockhart-NLC interface, Clip
-counters). This is the reason for the fourth change to the RTL. It is made
-as a functional ECO: the tree keeps the RTL frozen at release 1.0.1 (commit
-b4eb509's RTL), and the change is the patch ``eco/clip_counters_rtl.patch``,
-which the ECO applies to a copy (Clip counter ECO). It touches the top alone:
+counters). This is the reason for the fourth change to the RTL. It touches
+the top alone:
 
 - the saturation of each corrected sample also gives a clamp bit;
 - a clip flag register for each band, loaded beside ``corr_out`` with the
@@ -386,6 +389,38 @@ which the ECO applies to a copy (Clip counter ECO). It touches the top alone:
   path carries 16 bits of read data in place of 6, with the same cycles (a
   write in p+3, an answer in p+8).
 
-The partitions do not change. The top of release 1.1.1 is release 1.0.1's
-routed top with the new logic put in by a functional ECO that moves none of
-its cells and puts the new registers on the scan chains (Clip counter ECO).
+The partitions do not change. Releases 1.1 and 1.1.1 patched the counters
+into release 1.0.1's routed top by a functional ECO and kept the tree's RTL
+at b4eb509. Release 1.2 builds them from the RTL.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 makes two changes to the RTL. The first puts the clip counters
+into the tree: the RTL, the reference model, the testbench and the cases
+(commit 956d820). The bench and the cases equal the locked function of
+release 1.1.1.
+
+The second saves power. The SRAM macros' Liberty charges 1.345 pJ for every
+clock edge whether the macro is accessed or not, which is 2.69 mW per clock
+pin at 1 GHz. The workload accesses the coefficient banks in about 7% of its
+cycles and the capture banks in about 61%, and every other edge draws that
+charge for nothing. The clocks are therefore gated:
+
+- each capture bank (the four 256x64 basis banks and the 256x128 residual
+  bank) and each 64x28 coefficient bank is clocked through a clock gate in
+  its wrapper (``sram_basis``, ``sram_residual``, ``sram_coef``), enabled by
+  the access enable that drives the macro's ``ce_in``;
+- in each slice, ``coef_registers`` clocks each of the eight 28-bit shadow
+  words through a gate of its own, enabled when the input register holds a
+  load of that word (``valid_q`` and ``index_q`` equal to the word), and the
+  active set through one gate enabled by ``commit_q``. The input register
+  stays ungated.
+
+Every gate takes ``scan_en`` as its test enable. The slice's gates are also
+enabled while ``rst_n`` is low, because the registers behind them reset
+synchronously and must see clock edges in reset. A register under a gate
+loads on every edge that the gate passes. The gate counts per level are in
+the Lockhart-NLC clock plan (Clock gates).
+
+The RTL of release 1.2 is frozen at commit 820d8b6.

@@ -408,7 +408,7 @@ initial values (``--x-initial unique``, ``+verilator+rand+reset+2``, seeds 1
 to 3) on ``reset_random``, ``reset_traffic`` and ``workload``, and all passed.
 Those Verilator runs were not repeated. Their four-state counterparts, from
 random two-state starts of the whole top, and the bench on bad cases now run
-in CI on the frozen RTL (Reset runs).
+in CI (Reset runs).
 
 Clip counters
 -------------
@@ -463,36 +463,10 @@ model it fails when the count is taken at p or p+2 instead of p+1 (reads in
 cycles 2571 and 2570), when the counts survive a reset (cycle 2814) and when
 invalid pairs are counted (cycle 2706).
 
-``make test-clip`` runs the patched copy's bench on its ``rails`` case (the
-copy is made by ``make lockhart_nlc_eco-source`` from the patches in
-``eco/``) twice in the four-state simulator: once on the frozen RTL of the
-tree, release 1.0.1's, and once on the patched RTL. The target fails if the
-simulator is missing, if the file lists do not name the two tops, if the
-frozen RTL's first mismatch is not the first ``CLIP_COUNT`` answer, or if
-the patched RTL does not pass. CI runs it, and ``make eco-cases`` holds the
-copy's cases to what the copy's model writes. The results on the release
-1.1.1 commit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - Result
-     - First mismatch
-   * - frozen, release 1.0.1
-     - ``BENCH FAIL``, exit 1, every mismatch a ``CLIP_COUNT`` answer
-     - cycle 2258, ``status_out_data``, UNKNOWN_ADDRESS for the first read
-       of ``CLIP_COUNT[0]``
-   * - patched copy
-     - ``BENCH PASS``, 68,572 cycles checked
-     - none
-
-Each simulation takes 0.4 s. The earlier form of this test, which rebuilt
-release 1.0.1's RTL by applying a patch in reverse to a tree that held
-release 1.1, was seen to fail on a missing simulator, a patch that did not
-apply, a flipped expected bit and a syntax error; the present target keeps
-its judging and was seen to fail on a build folder reached through a link,
-whose resolved paths the file lists held.
+Since release 1.2 the counters are in the tree's RTL, model and cases, and
+``rails`` runs on the tree's RTL like every other run. On release 1.0.1's
+RTL, which answers UNKNOWN_ADDRESS, it fails at the first ``CLIP_COUNT``
+answer (cycle 2258).
 
 The bench was also run on two bad copies of ``rails``. With one expected
 ``corr_out`` bit flipped in the line before the first repeat line, it fails
@@ -522,14 +496,13 @@ into the run records.
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage and mutant checks pass at every level with the
-twelve runs: the three levels on the frozen RTL and cases in the tree, and
-the ECO's configuration on the patched copy, with the clip counters in
-``rails`` (function checks of each run, ``--only
+The sign-off command's coverage and mutant checks run at every level with
+the twelve runs (function checks of each run, ``--only
 lock,design,bench,coverage,mutants -j 4``, each into its own output folder).
-The partitions' figures and survivors are the same as on the frozen RTL of
-commit b4eb509 before the change. The top's check took 356 s, of which 355 s
-were mutants, the slice's 101 s and the adaptation partition's 127 s.
+The figures below are release 1.1.1's, where the top's were measured on the
+RTL with the clip counters and the partitions' equalled those of commit
+b4eb509. The top's check took 356 s, of which 355 s were mutants, the
+slice's 101 s and the adaptation partition's 127 s.
 
 .. list-table::
    :header-rows: 1
@@ -569,14 +542,16 @@ the first run, on the RTL of commit 3ff2f86 with the same draw, which gave 19
 of 20 control mutants. It is caught by ``rails`` since the counts pause at
 0xFFFF (Clip counters).
 
-The mutants are drawn again whenever the RTL changes. The survivors of the
-current draw are top 17 and 23, slice 20, 98 and 104, and adaptation 108.
-Slice 8 survived until ``band_gaps`` took the directed fold data below, and
-adaptation 27 (the commit pipeline's reset branch) survived one CI run in
-which ``reset_traffic`` had lost its C0-4 cut. The list below holds every
-survivor of this and earlier draws. The first four kinds were planted by hand
-in the RTL, where a test could reach them, and the last three were analysed
-by reading the RTL only.
+The mutants are drawn again whenever the RTL changes. On release 1.1.1's RTL
+the survivors were top 17 and 23, slice 20, 98 and 104, and adaptation 108.
+On the RTL of release 1.2 the partitions' survivors are slice 20 and 27 and
+adaptation 108. Slice 20 and adaptation 108 remain as analysed below, and
+slice 27 is new. Slice 8 survived until ``band_gaps`` took the directed fold
+data below, and adaptation 27 (the commit pipeline's reset branch) survived
+one CI run in which ``reset_traffic`` had lost its C0-4 cut. The list below
+holds every survivor of this and earlier draws. The first four kinds were
+planted by hand in the RTL, where a test could reach them, and the last four
+were analysed by reading the RTL only.
 
 - bit 7 of UPDATE_COUNT stuck at 0, which needs 128 updates (top);
 - the residual SRAM's clock inverted, which zero-delay simulation cannot tell
@@ -604,7 +579,15 @@ by reading the RTL only.
   (adaptation);
 - bit 18 of the reset value of the correlator's selected gradient, which
   reaches only the shifted gradient of the first update read's own cycle,
-  and that value is replaced before any sum is loaded (top).
+  and that value is replaced before any sum is loaded (top);
+- the slice's active coefficient set with its reset held off, its reset
+  condition stuck at 1 (slice 27, ``rtl/slice/coef_registers.sv``). The
+  active set's gate is open during reset, and the shadow words clear on the
+  first reset edge, so the active set loads zero from the second reset
+  cycle on whether or not its own reset acts. The specification's minimum
+  reset of three cycles hides the fault. Only a shorter reset could show
+  it, and that would break the specification, so the survivor is listed
+  and not tested.
 
 The commit pipeline's reset is reached only by a reset that begins while a
 commit is entering or inside the pipeline, since a reset of three cycles or
@@ -612,7 +595,7 @@ more flushes it otherwise. ``reset_traffic`` cuts the initial load twice,
 with resets whose first cycle in the logic is C0-4 (the issue cycle of the
 load's last read) and C0-2 of a load that commits in C0, and checks that a
 coefficient access during each following initialization is BUSY. Planted by
-hand on the frozen RTL, the pipeline without a reset branch (it keeps
+hand on release 1.0.1's RTL, the pipeline without a reset branch (it keeps
 shifting in reset) fails the run at cycle 1501, after the C0-4 cut, and the
 pipeline whose reset line is deleted (it holds its value in reset,
 ``tests/resets/commit_pipe.sed``) fails at cycle 1737, after the C0-2 cut.
@@ -806,3 +789,5 @@ Open items
 - CI regenerates the cases and fails when they differ from ``tests/cases``,
   so after a change to the model the generator's output must be committed
   with it.
+- The top's mutant survivors on the RTL of release 1.2 are not yet
+  analysed.

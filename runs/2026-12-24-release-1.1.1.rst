@@ -40,7 +40,7 @@ build folder and ran ``make signoff RELEASE=1``, then ``make handoff``, with
      - exit 0
    * - ``make handoff``
      - 6 min 30 s
-     - 40 files; ``test-handoff-sdc`` 20 of 25 (see below)
+     - 40 files; ``test-handoff-sdc`` failed 4 of 25 cases (see below)
 
 The verdict lines::
 
@@ -62,7 +62,9 @@ four cases: the test compared the top's reference pins with the frozen
 top's sign-off run, not the patched top's that the hand-off carries. The
 test was corrected in commit f806ed6 (tests/handoff/run.sh and the
 hand-off make file) and run again on this hand-off folder: 25 of 25. The
-hand-off files themselves were not rebuilt.
+hand-off files themselves were not rebuilt. At the release commit a617c07
+itself, ``make handoff`` fails its own constraint test. It passes only with
+the test of f806ed6, and that rerun has no excerpt.
 
 The ECO
 -------
@@ -139,9 +141,23 @@ in about a minute.
 Left open
 ---------
 
-- The patched top's global route from scratch is one track over capacity in
-  one 0.57 um cell (start 0). The ECO routes incrementally, and sign-off's
-  routing and DRC pass.
+- The release missed the target of no global-route overflow. The patched
+  top's global route from scratch ended one track over capacity in one 0.57
+  um cell (start 0), and the ECO's check of it had been turned into a log
+  line after it failed. The ECO routes incrementally, and sign-off's routing
+  and DRC pass.
+- The ECO's setup goal was reached by tuning the new leaves' clock aim run
+  by run (+54.43, +53.71 and +54.77 ps, then 20 ps early for +56.69 ps). The
+  goal's worst path (``u_slice0/band_in_data[0] <- band_in_data[0]``) is a
+  port path that the ECO does not touch. Its slack moved only because the
+  port budgets count from the registers' mean clock arrival, which the new
+  leaves moved (the reference pin read 479.8 ps at SS on the patched top
+  against 478.9 ps on the frozen top).
+- The port hold of the residual link fell. ``link_data[*]/D <-
+  resid_in_data[*]`` held by +12.4 ps at FF on the frozen top and by +10.1
+  ps on the patched top, because two new leaf buffers (``eco_clock_leaf_5``
+  and ``_6``) hang on the early input taps, and the ECO checked hold at the
+  new leaves only. Nothing logged it.
 - The ECO's sign-off hold equals release 1.0.1's to the femtosecond (+5.985
   ps, on a start scan hop), and one earlier ECO run read it 0.001 ps lower.
   A change near that hop can break the goal.
