@@ -46,6 +46,7 @@ expect_failure() {
     echo "$name: failed but wrote its document"
     failed=$((failed + 1))
   else
+    echo "$name: fails as it should: $(grep -m 1 -- "$text" "$out/$name.log")"
     passed=$((passed + 1))
   fi
 }
