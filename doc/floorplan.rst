@@ -337,10 +337,10 @@ Outline
    * - Item
      - Value
    * - die
-     - 276.48 x 272.16 rectangle (5120 sites by 1008 rows) = 75,247 um2
+     - 276.48 x 271.89 rectangle (5120 sites by 1007 rows) = 75,172 um2
    * - notch
-     - x 124.2 to 276.48, y 151.74 to 272.16 (152.28 x 120.42) = 18,338 um2,
-       24.4% of the box
+     - x 124.2 to 276.48, y 151.74 to 271.89 (152.28 x 120.15) = 18,296 um2,
+       24.3% of the box
    * - core
      - the L, 1.08 inside the die and the notch
    * - routing
@@ -363,16 +363,19 @@ would leave the site and row grid.
      - 11.88
    * - south arm width: adaptation partition and east margin
      - 151.2 + 1.08 = 152.28
-   * - height: margin, four slices of 64.26 with three 4.32 channels, margin
-     - 1.08 + 257.04 + 12.96 + 1.08 = 272.16
+   * - height: margin, four slices of 63.18 with three 5.67 channels, margin
+     - 1.08 + 252.72 + 17.01 + 1.08 = 271.89
    * - south arm: margin, adaptation partition, link strip
      - 1.08 + 134.46 + 16.2 = 151.74
    * - notch height, at least the recombiner's 120
-     - 272.16 - 151.74 = 120.42
+     - 271.89 - 151.74 = 120.15
 
 The slices were made taller and narrower than before (64.26 against 58.59)
 so that the west arm and the south arm with the notch have the same height,
-and no empty rows stand above the top slice.
+and no empty rows stand above the top slice. Release 1.2 made them four rows
+shorter (63.18), since the gated coefficient registers left the slice under
+its 55% utilization, and the channels between them widened from 4.32 to
+5.67 so that the notch stays at least 120 tall.
 
 .. list-table::
    :header-rows: 1
@@ -380,22 +383,22 @@ and no empty rows stand above the top slice.
    * - Part of the L
      - um2
    * - four slices
-     - 27,483
+     - 27,020
    * - adaptation partition
      - 20,330
    * - west column of port-buffer rows and its margin (5.4 wide, full height)
-     - 1,470
-   * - three channels between slices (4.32 wide)
-     - 1,386
+     - 1,468
+   * - three channels between slices (5.67 wide)
+     - 1,819
    * - inner channel (11.88 wide, full height, beside the notch above the
        south arm)
-     - 3,233
+     - 3,230
    * - link strip above the adaptation partition (16.2 tall)
      - 2,449
    * - margins at the south, north and east
-     - 558
+     - 560
    * - the L
-     - 56,909
+     - 56,876
 
 The top's own cells (864 um2 after routing in release 1.0.1, 302 of them
 hold buffers, and the taps) stand in the inner channel, the link strip and the west
@@ -469,7 +472,7 @@ The chip's LEF finds the notch from the rows in the same way.
 In R0 each slice has its band input on the die's west edge and its other
 ports towards the inner channel, and the adaptation partition has its west
 and north pins towards the channel and the link strip. Rows are cut 2
-around every partition, so the 4.32 channels between the slices carry no
+around every partition, so the 5.67 channels between the slices carry no
 rows.
 
 Pins
@@ -568,7 +571,8 @@ feed points (61 on each rail) as sign-off's ``power.sources`` to
 ``power_sources.toml`` in the top's results.
 
 Sign-off draws each partition's power at the nodes of its M6 straps on its
-centre line, 19.2 mW for a slice and 77.1 mW for the adaptation partition.
+centre line, each partition's own sign-off figure at the workload
+(Lockhart-NLC power).
 The drop then sits in the M6 strap between that line and the nearest M7
 strap, and in the M8 straps between the M7 straps and the bump columns. The
 M7 straps therefore stand 1.35 on either side of the slices' centre line

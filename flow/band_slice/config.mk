@@ -9,8 +9,8 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46
 
 # FLOORPLAN
 # The outline is derived in flow/band_slice/README.rst.
-export DIE_AREA = 0 0 106.920 64.260
-export CORE_AREA = 0.540 0.270 106.380 63.990
+export DIE_AREA = 0 0 106.920 63.180
+export CORE_AREA = 0.540 0.270 106.380 62.910
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/band_slice/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export IO_CONSTRAINTS = $(ROOT)/flow/band_slice/pins.tcl

@@ -26,7 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/band_slice_ff.li
 # derived in the floorplan document.
 export TOP_MARGIN = 1.08
 export TOP_WEST_COLUMN = 4.32
-export TOP_SLICE_CHANNEL = 4.32
+# The slices stand 5.67 um apart, so that with the 234-row slice of release
+# 1.2 the west arm keeps the notch at least 120 um tall.
+export TOP_SLICE_CHANNEL = 5.67
 # The inner channel carries every bus between the west arm and the south
 # arm. At 10.8 um its global routes reached 98% of capacity along the
 # channel and at the notch corner, and single edges ended a track over, so
