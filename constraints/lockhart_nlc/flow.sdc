@@ -28,3 +28,15 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 # enable). The slices' views hold scan_en at 0, so without this bound the
 # tree to them would not be timed here at all.
 set_max_delay 1980 -from [get_ports scan_en] -to [get_pins {u_slice*/scan_en}]
+
+# RESET TO THE PARTITIONS
+# Each partition budgets rst_n at 600 ps after its registers' mean clock
+# arrival, 480 ps from the chip's clk pin at SS, so the tree from the
+# partition reset register must arrive by 1080 ps. The partitions' views
+# time rst_n against their own clock, which left the tree some 300 ps more
+# than the budget, and one layout reached slice 3 53 ps over it. The views'
+# check at rst_n is therefore taken off here and the bound below stands in
+# its place. Hold at those pins has over 180 ps of margin and stays with
+# sign-off, whose views keep the check, and with the flat timing.
+set_disable_timing -from clk -to rst_n [get_lib_cells {*/band_slice */adaptation}]
+set_max_delay 1080 -from [get_cells {partition_reset_n*}] -to [get_pins {u_slice*/rst_n u_adapt/rst_n}]
