@@ -417,7 +417,10 @@ Some figures rest on estimates and not on the layout:
   of every path through an SRAM is an estimate.
 - Their power is the specification's figure (2 mW for each deskew line and
   coefficient bank, 5 mW for each basis bank and 9 mW for the residual
-  bank), so the block's power, current and drop are estimates too.
+  bank) plus the stand-ins' typical Liberty power, which is 1.345 pJ on
+  every clock edge. The block's power, current and drop are estimates too,
+  and the saving of the gated SRAM clocks rests on that Liberty figure
+  (Lockhart-NLC power).
 - The stand-in memories have no drawn layout, and the GDS holds them as
   empty cells. The chip must merge the real memories' layouts, and their
   pins and obstructions must match the stand-ins' LEFs.
