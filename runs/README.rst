@@ -442,6 +442,87 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 1 (from scratch)
      - 0
      - 941 um2
+   * - release-1.2
+     - adaptation, SRAM clock gates in the leaf buffers' place, 25% routing reserve
+     - global route (gate)
+     - not read
+     - not read
+     - not read
+     - 1 to 3
+     - not routed
+     - 5,712 um2
+   * - release-1.2
+     - adaptation, gates moved up the tree by the SRAM pin's latency
+     - final, GDS
+     - +15.0 ps
+     - 0 ps
+     - +10.4 ps
+     - 0
+     - 0
+     - 5,748 um2
+   * - release-1.2
+     - adaptation, placement density 58% against 62%
+     - final, GDS
+     - +10.7 ps
+     - 0 ps
+     - not read
+     - 0
+     - 0
+     - 5,706 um2
+   * - release-1.2
+     - adaptation, gates beside the branch driver
+     - final, GDS
+     - +9.4 ps
+     - 0 ps
+     - +10.3 ps
+     - 0
+     - 0
+     - 5,932 um2
+   * - release-1.2
+     - adaptation, no routing reserve, each gate fed by its own leaf buffer beside a tree net's driver (release)
+     - final, GDS
+     - +21.2 ps
+     - 0 ps
+     - +10.4 ps
+     - 0
+     - 0
+     - 5,712 um2
+   * - release-1.2
+     - band slice, coefficient registers gated, 238 rows (utilization 54.4%)
+     - final, GDS
+     - +11.9 ps
+     - 0 ps
+     - not read
+     - 0
+     - 0
+     - 3,538 um2
+   * - release-1.2
+     - band slice, 234 rows (release)
+     - final, GDS
+     - +13.7 ps
+     - 0 ps
+     - +9.5 ps
+     - 0
+     - 0
+     - 3,527 um2
+   * - release-1.2
+     - top, partition reset tree unbounded (slice 3 rst_n 52.7 ps over budget)
+     - final, GDS
+     - +41.3 ps
+     - 0 ps
+     - +12.4 ps
+     - 0
+     - 0
+     - 945 um2
+   * - release-1.2
+     - top, reset tree bounded, 5.67 um slice channels (release)
+     - final, GDS
+     - +43.3 ps
+     - 0 ps
+     - +14.9 ps
+     - 0
+     - 0
+     - 1,075 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.

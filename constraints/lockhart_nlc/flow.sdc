@@ -20,14 +20,17 @@ set_multicycle_path -setup 10 -from [get_ports scan_en]
 # Hold stays at the launching edge, as in the shift mode.
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
-# SCAN ENABLE TO THE SLICES
+# SCAN ENABLE TO THE PARTITIONS
 # Each slice budgets scan_en at 1500 ps after its registers' mean clock
-# arrival, which the clock plan puts at 480 ps from the chip's clk pin, as
-# it does the top's own registers. The tree from the port to the slices'
-# pins must therefore arrive by 1980 ps (Lockhart-NLC timing budgets, Scan
-# enable). The slices' views hold scan_en at 0, so without this bound the
-# tree to them would not be timed here at all.
+# arrival and the adaptation partition at 700 ps, and the clock plan puts
+# that arrival at 480 ps from the chip's clk pin, as it does the top's own
+# registers. The tree from the port must therefore reach the slices' pins by
+# 1980 ps and the adaptation partition's by 1180 ps (Lockhart-NLC timing
+# budgets, Scan enable). The partitions' views hold scan_en at 0, so without
+# these bounds the tree to them would not be timed here at all: with only
+# the slices bounded, the adaptation partition's pin was reached at 1564 ps.
 set_max_delay 1980 -from [get_ports scan_en] -to [get_pins {u_slice*/scan_en}]
+set_max_delay 1180 -from [get_ports scan_en] -to [get_pins u_adapt/scan_en]
 
 # RESET TO THE PARTITIONS
 # Each partition budgets rst_n at 600 ps after its registers' mean clock
