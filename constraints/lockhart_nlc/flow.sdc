@@ -32,14 +32,31 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 set_max_delay 1980 -from [get_ports scan_en] -to [get_pins {u_slice*/scan_en}]
 set_max_delay 1180 -from [get_ports scan_en] -to [get_pins u_adapt/scan_en]
 
-# RESET TO THE PARTITIONS
-# Each partition budgets rst_n at 600 ps after its registers' mean clock
-# arrival, 480 ps from the chip's clk pin at SS, so the tree from the
-# partition reset register must arrive by 1080 ps. The partitions' views
-# time rst_n against their own clock, which left the tree some 300 ps more
-# than the budget, and one layout reached slice 3 53 ps over it. The views'
-# check at rst_n is therefore taken off here and the bound below stands in
-# its place. Hold at those pins has over 180 ps of margin and stays with
-# sign-off, whose views keep the check, and with the flat timing.
-set_disable_timing -from clk -to rst_n [get_lib_cells {*/band_slice */adaptation}]
-set_max_delay 1080 -from [get_cells {partition_reset_n*}] -to [get_pins {u_slice*/rst_n u_adapt/rst_n}]
+# PARTITION INPUTS FROM THE TOP'S REGISTERS
+# A partition's view times its inputs against its own internal paths, which
+# left the top's paths there hundreds of picoseconds beyond the budgets:
+# one layout reached slice 3's rst_n 53 ps late, and hold buffers that the
+# views' hold check asked for took the adaptation partition's basis_in 58 ps
+# past its 600 ps budget. For these pins the views' checks are taken off and
+# the budgets stand in their place. The latest arrival counts from 480 ps,
+# where the clock plan puts every register at SS; the earliest from 300 ps,
+# 10 ps past where the trees put them at FF (288.8 ps mean in the flat
+# clock report), and the latest is judged at SS, the earliest at FF, where
+# each binds. Sign-off keeps the views' checks, and the budget report and
+# the flat timing judge these pins in full.
+proc ::partition_budget { cell pattern instances late early } {
+  set names [lsort -unique [lmap pin [get_lib_pins */$cell/$pattern] { get_property $pin name }]]
+  foreach name $names {
+    set_disable_timing -from clk -to $name [get_lib_cells */$cell]
+  }
+  set pins [get_pins [lmap instance $instances { string cat $instance / $pattern }]]
+  set_max_delay $late -to $pins
+  set_min_delay $early -to $pins
+}
+
+# Basis terms, 600 ps and +10 ps
+::partition_budget adaptation basis_in_* u_adapt 1080 310
+
+# Reset, 600 ps and +40 ps in the slices, 400 ps and +10 ps in the adaptation partition
+::partition_budget band_slice rst_n {u_slice0 u_slice1 u_slice2 u_slice3} 1080 340
+::partition_budget adaptation rst_n u_adapt 880 310
