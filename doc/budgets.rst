@@ -148,12 +148,30 @@ mean clock arrival at its registers. That is 15% of the 10 ns shift period,
 and it leaves about 8.5 ns for the slice's own tree to its SE pins and the
 test enables of its clock gates.
 
-The slices' views hold ``scan_en`` at 0, so the top's flow bounds its tree to
-the slices' pins directly, with a maximum delay of 1,980 ps from the
-``scan_en`` port (1,500 ps plus the 480 ps clock arrival, in
-``constraints/lockhart_nlc/flow.sdc``). The budget report's flat input section
-checks each slice's ``scan_en`` arrival against the 1,500 ps in the shift
-mode.
+The partitions' views hold ``scan_en`` at 0, so the top's flow bounds its
+tree to their pins directly, with a maximum delay from the ``scan_en`` port
+of 1,980 ps to the slices (1,500 ps plus the 480 ps clock arrival) and of
+1,180 ps to the adaptation partition (its 700 ps plus 480 ps), in
+``constraints/lockhart_nlc/flow.sdc``. With the slices bounded alone, the
+tree reached the adaptation partition at 1,564 ps. The budget report's flat
+input section checks each partition's ``scan_en`` arrival against its budget
+in the shift mode.
+
+Partition inputs in the top's flow
+----------------------------------
+
+The top's flow times most partition inputs through the partitions' views,
+which check them against the partition's own internal paths. Those checks
+are looser than the budgets, and on two release 1.2 layouts the top's paths
+went past a budget while every check of the flow passed: slice 3's
+``rst_n`` arrived 52.7 ps late, and hold buffers that the views' hold check
+asked for took the adaptation partition's ``basis_in`` 57.7 ps past its 600
+ps. For ``basis_in`` and every ``rst_n`` the flow therefore takes the views'
+checks off and bounds the arrival by the budget itself: the latest arrival
+at 480 ps plus the maximum budget, the earliest at 300 ps plus the minimum
+budget, 300 ps being 10 ps past where the trees put the registers at FF.
+Sign-off keeps the views' checks, and the budget report judges every input
+group.
 
 Release 1.1.1 had raised the budget from 700 ps in sign-off's shift mode
 alone, after the flat shift sessions showed the top's tree reaching the

@@ -625,7 +625,9 @@ Figures come from the release 1.2 run recorded in runs/.
      - moderate
      - The budget is derived once in the budgets note and set once, in the
        slices' budget file that the flow and sign-off both read. The top's
-       flow bounds its scan enable tree to the slices' pins at 1980 ps.
+       flow bounds its scan enable tree to the slices' pins at 1980 ps and
+       the adaptation partition's at 1180 ps, and times ``basis_in`` and
+       every ``rst_n`` against their budgets rather than the views.
      - the budget report's shift rows; the top's flow timing of
        ``u_slice*/scan_en``
    * - L5
