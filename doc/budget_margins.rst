@@ -3,36 +3,36 @@
 ============  ==========  ==============  =====  ==========  ============  ======  ==========  ==============  ======
 Instance      Level       Ports           Mode   Max budget  Latest at SS  Margin  Min budget  Earliest at FF  Margin
 ============  ==========  ==============  =====  ==========  ============  ======  ==========  ==============  ======
-``u_adapt``   adaptation  ``basis_in_*``  func   600         313.5         +286.5  +10         +24.1           +14.1
-``u_adapt``   adaptation  ``resid_in_*``  func   400         256.8         +143.2  +0          +19.9           +19.9
-``u_adapt``   adaptation  ``cfg_in_*``    func   400         187.4         +212.6  +0          +24.8           +24.8
-``u_adapt``   adaptation  ``rst_n``       func   400         163.6         +236.4  +10         +24.0           +14.0
-``u_adapt``   adaptation  ``scan_en``     shift  700         471.3         +228.7  -40         -5.5            +34.5
-``u_adapt``   adaptation  ``scan_in*``    shift  700         499.0         +201.0  -40         -2.0            +38.0
-``u_slice0``  band_slice  ``band_in_*``   func   650         621.7         +28.3   -40         +6.3            +46.3
-``u_slice0``  band_slice  ``cfg_in_*``    func   600         455.8         +144.2  +10         +105.5          +95.5
-``u_slice0``  band_slice  ``coef_in_*``   func   600         288.2         +311.8  +10         +39.6           +29.6
-``u_slice0``  band_slice  ``rst_n``       func   600         256.7         +343.3  +40         +76.1           +36.1
-``u_slice0``  band_slice  ``scan_in*``    shift  700         584.4         +115.6  -40         +8.2            +48.2
-``u_slice0``  band_slice  ``scan_en``     shift  1500        868.2         +631.8  -40         +171.6          +211.6
-``u_slice1``  band_slice  ``band_in_*``   func   650         616.0         +34.0   -40         +0.9            +40.9
-``u_slice1``  band_slice  ``cfg_in_*``    func   600         322.6         +277.4  +10         +52.1           +42.1
-``u_slice1``  band_slice  ``coef_in_*``   func   600         226.0         +374.0  +10         +26.4           +16.4
-``u_slice1``  band_slice  ``rst_n``       func   600         344.8         +255.2  +40         +114.5          +74.5
-``u_slice1``  band_slice  ``scan_in*``    shift  700         608.2         +91.8   -40         +34.1           +74.1
-``u_slice1``  band_slice  ``scan_en``     shift  1500        1034.4        +465.6  -40         +240.8          +280.8
-``u_slice2``  band_slice  ``band_in_*``   func   650         622.1         +27.9   -40         +0.5            +40.5
-``u_slice2``  band_slice  ``cfg_in_*``    func   600         357.4         +242.6  +10         +51.0           +41.0
-``u_slice2``  band_slice  ``coef_in_*``   func   600         353.6         +246.4  +10         +31.7           +21.7
-``u_slice2``  band_slice  ``rst_n``       func   600         412.9         +187.1  +40         +141.2          +101.2
-``u_slice2``  band_slice  ``scan_in*``    shift  700         619.1         +80.9   -40         +55.7           +95.7
-``u_slice2``  band_slice  ``scan_en``     shift  1500        940.1         +559.9  -40         +205.0          +245.0
-``u_slice3``  band_slice  ``band_in_*``   func   650         622.1         +27.9   -40         -7.1            +32.9
-``u_slice3``  band_slice  ``cfg_in_*``    func   600         401.1         +198.9  +10         +95.7           +85.7
-``u_slice3``  band_slice  ``coef_in_*``   func   600         400.1         +199.9  +10         +26.8           +16.8
-``u_slice3``  band_slice  ``rst_n``       func   600         527.9         +72.1   +40         +183.8          +143.8
-``u_slice3``  band_slice  ``scan_in*``    shift  700         632.7         +67.3   -40         +59.8           +99.8
-``u_slice3``  band_slice  ``scan_en``     shift  1500        1154.2        +345.8  -40         +296.2          +336.2
+``u_adapt``   adaptation  ``basis_in_*``  func   600         449.7         +150.3  +10         +31.2           +21.2
+``u_adapt``   adaptation  ``resid_in_*``  func   400         228.7         +171.3  +0          +17.7           +17.7
+``u_adapt``   adaptation  ``cfg_in_*``    func   400         197.2         +202.8  +0          +23.7           +23.7
+``u_adapt``   adaptation  ``rst_n``       func   400         191.2         +208.8  +10         +35.2           +25.2
+``u_adapt``   adaptation  ``scan_en``     shift  700         637.6         +62.4   -40         +67.5           +107.5
+``u_adapt``   adaptation  ``scan_in*``    shift  700         522.4         +177.6  -40         -0.6            +39.4
+``u_slice0``  band_slice  ``band_in_*``   func   650         621.0         +29.0   -40         +5.1            +45.1
+``u_slice0``  band_slice  ``cfg_in_*``    func   600         497.5         +102.5  +10         +122.0          +112.0
+``u_slice0``  band_slice  ``coef_in_*``   func   600         356.2         +243.8  +10         +50.3           +40.3
+``u_slice0``  band_slice  ``rst_n``       func   600         263.4         +336.6  +40         +80.4           +40.4
+``u_slice0``  band_slice  ``scan_in*``    shift  700         482.6         +217.4  -40         +7.0            +47.0
+``u_slice0``  band_slice  ``scan_en``     shift  1500        743.4         +756.6  -40         +120.7          +160.7
+``u_slice1``  band_slice  ``band_in_*``   func   650         612.9         +37.1   -40         -2.0            +38.0
+``u_slice1``  band_slice  ``cfg_in_*``    func   600         312.2         +287.8  +10         +41.1           +31.1
+``u_slice1``  band_slice  ``coef_in_*``   func   600         251.4         +348.6  +10         +25.8           +15.8
+``u_slice1``  band_slice  ``rst_n``       func   600         300.3         +299.7  +40         +90.1           +50.1
+``u_slice1``  band_slice  ``scan_in*``    shift  700         593.2         +106.8  -40         +28.3           +68.3
+``u_slice1``  band_slice  ``scan_en``     shift  1500        705.0         +795.0  -40         +106.7          +146.7
+``u_slice2``  band_slice  ``band_in_*``   func   650         622.6         +27.4   -40         +0.2            +40.2
+``u_slice2``  band_slice  ``cfg_in_*``    func   600         331.0         +269.0  +10         +46.4           +36.4
+``u_slice2``  band_slice  ``coef_in_*``   func   600         312.6         +287.4  +10         +32.0           +22.0
+``u_slice2``  band_slice  ``rst_n``       func   600         431.4         +168.6  +40         +147.7          +107.7
+``u_slice2``  band_slice  ``scan_in*``    shift  700         640.2         +59.8   -40         +49.4           +89.4
+``u_slice2``  band_slice  ``scan_en``     shift  1500        1206.8        +293.2  -40         +307.4          +347.4
+``u_slice3``  band_slice  ``band_in_*``   func   650         623.1         +26.9   -40         -7.5            +32.5
+``u_slice3``  band_slice  ``cfg_in_*``    func   600         466.2         +133.8  +10         +109.5          +99.5
+``u_slice3``  band_slice  ``coef_in_*``   func   600         456.9         +143.1  +10         +27.5           +17.5
+``u_slice3``  band_slice  ``rst_n``       func   600         468.6         +131.4  +40         +157.1          +117.1
+``u_slice3``  band_slice  ``scan_in*``    shift  700         651.0         +49.0   -40         +58.2           +98.2
+``u_slice3``  band_slice  ``scan_en``     shift  1500        1136.9        +363.1  -40         +285.1          +325.1
 ============  ==========  ==============  =====  ==========  ============  ======  ==========  ==============  ======
 
-The least margin to a minimum budget is +14.0 ps, at ``u_adapt`` on ``rst_n`` in the func mode.
+The least margin to a minimum budget is +15.8 ps, at ``u_slice1`` on ``coef_in_*`` in the func mode.
