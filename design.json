@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/nlc_pkg.sv",
     "rtl/common/sync_cell.sv",
+    "rtl/common/metal_revision.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sram_deskew.sv",
     "rtl/common/sram_basis.sv",

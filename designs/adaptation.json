@@ -32,6 +32,7 @@
     "top": "tb",
     "files": [
       "rtl/common/sync_cell.sv",
+      "rtl/common/metal_revision.sv",
       "rtl/common/sram_deskew.sv",
       "rtl/slice/deskew_line.sv",
       "rtl/slice/term_generator.sv",

@@ -27,6 +27,7 @@
     "top": "tb",
     "files": [
       "rtl/common/sync_cell.sv",
+      "rtl/common/metal_revision.sv",
       "rtl/common/sram_basis.sv",
       "rtl/common/sram_residual.sv",
       "rtl/common/sram_coef.sv",

@@ -304,7 +304,7 @@ Registers kept in the top:
      - ID
      - RO
      - 0x4C4E00 + TAPS
-     - [27:0] identification
+     - [23:0] identification (0x4C4E00 + TAPS), [27:24] METAL_REVISION
    * - 0x010 + b
      - BAND_DESKEW[b]
      - RW
@@ -418,6 +418,17 @@ status of one read.
 - An invalid pair is never counted; its data are zero. Only the saturation
   of the corrected output counts, not the clamp of a residual or of an
   aligned sample before its terms are formed.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID[27:24]`` is the metal revision of the layout. Each bit is wired in metal
+to a tie-low or a tie-high cell, so a metal-only change can step it without
+touching the base layers. Every release built from RTL reads 0, so ``ID``
+reads 0x4C4E00 + TAPS as in earlier releases. Release 1.4.1, the first
+metal-only change, reads 1, and in it each ``CLIP_COUNT[b]`` holds at 65535
+instead of wrapping to 0. Firmware reads ``ID`` once after reset to tell the
+two apart.
 
 Adaptation sequence
 -------------------

@@ -425,3 +425,26 @@ loads on every edge that the gate passes. The gate counts per level are in
 the Lockhart-NLC clock plan (Clock gates).
 
 The RTL of release 1.2 is frozen at commit 820d8b6.
+
+Release 1.4: metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 prepares the 1.1 GHz grade of release 1.3 for a change in metal
+alone. The function and the cycle timing are release 1.3's, and the one RTL
+change is the metal revision field of ``ID`` (Lockhart-NLC interface, Metal
+revision):
+
+- ``metal_revision`` in rtl/common holds four bits. Each bit instantiates a
+  tie-low and a tie-high cell of the kit and takes its value from one of
+  them, chosen by the parameter ``REVISION`` (``METAL_REVISION`` in the
+  package, 0 in this release);
+- the top's ``ID`` answer takes bits [27:24] from it and bits [23:0] from
+  ``ID_VALUE`` as before.
+
+Synthesis keeps both cells of every bit, the one with no load too, and the
+layout puts them side by side and holds them in place, so that flipping a
+bit moves one connection from one cell's output to the other's. With the
+revision at 0 ``ID`` reads 0x4C4E00 + TAPS, and the locked testbench and
+cases pass unchanged. The spare cells that a later metal change takes into
+use are added by the layout flow, not the RTL (Lockhart-NLC floorplan note,
+Spare cells).

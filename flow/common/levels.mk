@@ -8,7 +8,7 @@ GATE_RTL := $(ROOT)/rtl/common/clock_gate.sv
 SLICE_RTL := $(ROOT)/rtl/common/sram_deskew.sv $(sort $(wildcard $(ROOT)/rtl/slice/*.sv))
 ADAPT_RTL := $(ROOT)/rtl/common/sram_basis.sv $(ROOT)/rtl/common/sram_residual.sv \
   $(ROOT)/rtl/common/sram_coef.sv $(sort $(wildcard $(ROOT)/rtl/adapt/*.sv))
-TOP_RTL := $(ROOT)/rtl/common/sync_cell.sv $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+TOP_RTL := $(ROOT)/rtl/common/sync_cell.sv $(ROOT)/rtl/common/metal_revision.sv $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 
 band_slice_TOP := band_slice
 band_slice_RTL ?= $(PACKAGE_RTL) $(GATE_RTL) $(SLICE_RTL)

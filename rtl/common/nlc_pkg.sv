@@ -25,7 +25,8 @@ package nlc_pkg;
   localparam logic [3:0] STATUS_BUSY = 4'd4;
   localparam logic [3:0] STATUS_READ_ONLY = 4'd5;
 
-  localparam logic [27:0] ID_VALUE = 28'h4C4E00 + 28'(TAPS);
+  localparam logic [27:0] ID_VALUE = 28'h4C4E00 + 28'(TAPS);   // [27:24] read from the revision cells
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
 
   // ADAPTATION STATES AS READ IN ADAPT_STATUS
   localparam logic [2:0] STATE_IDLE = 3'd0;

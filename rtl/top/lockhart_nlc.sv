@@ -566,6 +566,15 @@ module lockhart_nlc
     end
   end
 
+  // METAL REVISION
+  logic [3:0] metal_revision_value;
+
+  metal_revision #(
+    .REVISION(METAL_REVISION)
+  ) u_metal_revision (
+    .revision(metal_revision_value)
+  );
+
   // STATUS STREAM
   localparam int LAST = ANSWER_STAGES - 1;
 
@@ -581,7 +590,7 @@ module lockhart_nlc
           response_next = {adapt_answer_status, adapt_answer_data};
         end
       end else if (answer_identity[LAST]) begin
-        response_next = {1'b0, answer_status[LAST], ID_VALUE};
+        response_next = {1'b0, answer_status[LAST], metal_revision_value, ID_VALUE[23:0]};
       end else begin
         response_next = {1'b0, answer_status[LAST], 12'd0, answer_count[LAST], answer_value[LAST]};
       end

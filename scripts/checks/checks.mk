@@ -9,7 +9,7 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_CELLS := $(CHECKS_BUILD)/asap7_cells.v
 SIM_MACRO_MODELS := $(sort $(wildcard $(ROOT)/tb/models/fake*.sv))
-SIM_GATE_MODEL := $(ROOT)/tb/models/ICGx2_ASAP7_75t_L.sv
+SIM_GATE_MODEL := $(ROOT)/tb/models/ICGx2_ASAP7_75t_L.sv $(ROOT)/tb/models/TIEHIx1_ASAP7_75t_L.sv $(ROOT)/tb/models/TIELOx1_ASAP7_75t_L.sv
 
 # $(call latest_netlist,LEVEL) and $(call latest_def,LEVEL): the last stage
 # of a level that exists.
