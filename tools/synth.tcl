@@ -59,6 +59,12 @@ if { [llength $gates] } {
   set_dont_touch $gates
 }
 
+# The metal revision's tie cells stay, the unused one of each pair too.
+set revision_cells [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+if { [llength $revision_cells] } {
+  set_dont_touch $revision_cells
+}
+
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
 # BUILD
