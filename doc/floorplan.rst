@@ -774,74 +774,149 @@ A layer's reserve is the sum of two parts, rounded up to a whole percent:
   counts, for every gcell under the rows and 2 clear of the macros, the
   tracks that hold signal metal, less half a track for each gcell edge that
   the metal crosses on that track, which the global router does see. It
-  was measured on each level's detailed route at no reserve (run A below),
-  written out as DEF, against the routable tracks that
+  reads the level's routed layout as DEF, against the routable tracks that
   ``scripts/routing/gcell_capacity.tcl`` reads off the same DEF.
 - ECO headroom: 5% of the routable tracks, for the nets that a later metal
   ECO routes through gcells that are already full, such as the routed
-  ECO's hold buffers (770 nets rerouted in the adaptation partition in
-  run B).
+  ECO's hold buffers (1,133 nets rerouted in the release 1.3 adaptation
+  partition).
+
+The local metal below is measured on the release 1.3 layouts, the final DEF
+of every level in the working build of 7dd0e72, which is byte for byte the
+release run's. Each level there was routed at the reserves that its
+``config.mk`` sets and passed the route gate as set. The first shares came
+from run A, routed with no reserve (Runs, below), and are given beside them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer
-     - Band slice, local / reserve
-     - Adaptation, local / reserve
-     - Top, local / reserve
-   * - M2
-     - 35.7% / 41%
-     - 23.1% / 29%
-     - 9.2% / 15%
-   * - M3
-     - 16.5% / 22%
-     - 13.2% / 19%
-     - 5.2% / 11%
-   * - M4
-     - 7.6% / 13%
-     - 7.3% / 13%
-     - 3.9% / 9%
-   * - M5
-     - 4.3% / 10%
-     - 4.2% / 10%
-     - 2.0% / 7%
-   * - M6
-     - 1.6% / 7%
-     - 1.9% / 7%
-     - 1.7% / 7%
-   * - M7
-     - not routed
-     - not routed
-     - 0.7% / 6%
+   * - Level, layer
+     - Local, run A
+     - Local, release 1.3
+     - Reserve by the rule
+     - Reserve set
+   * - band slice, M2
+     - 35.7%
+     - 35.8%
+     - 41%
+     - 41%
+   * - band slice, M3
+     - 16.5%
+     - 16.5%
+     - 22%
+     - 22%
+   * - band slice, M4
+     - 7.6%
+     - 7.6%
+     - 13%
+     - 13%
+   * - band slice, M5
+     - 4.3%
+     - 4.3%
+     - 10%
+     - 10%
+   * - band slice, M6
+     - 1.6%
+     - 1.6%
+     - 7%
+     - 7%
+   * - adaptation, M2
+     - 23.1%
+     - 23.3%
+     - 29%
+     - 29%
+   * - adaptation, M3
+     - 13.2%
+     - 13.1%
+     - 19%
+     - 19%
+   * - adaptation, M4
+     - 7.3%
+     - 6.8%
+     - 12%
+     - 13%
+   * - adaptation, M5
+     - 4.2%
+     - 3.8%
+     - 9%
+     - 10%
+   * - adaptation, M6
+     - 1.9%
+     - 1.6%
+     - 7%
+     - 7%
+   * - top, M2
+     - 9.2%
+     - 9.2%
+     - 15%
+     - 15%
+   * - top, M3
+     - 5.2%
+     - 5.2%
+     - 11%
+     - 11%
+   * - top, M4
+     - 3.9%
+     - 3.8%
+     - 9%
+     - 9%
+   * - top, M5
+     - 2.0%
+     - 1.9%
+     - 7%
+     - 7%
+   * - top, M6
+     - 1.7%
+     - 1.7%
+     - 7%
+     - 7%
+   * - top, M7
+     - 0.7%
+     - 0.7%
+     - 6%
+     - 6%
+
+Every reserve holds on the release layouts except two of the adaptation
+partition's. Its local metal fell by 0.5 of a point on M4 and by 0.4 on M5,
+so the rule now gives 12% and 9% against the 13% and 10% that its
+``config.mk`` sets. The set values leave one point more than the rule asks
+on each layer, and the release layouts routed at them without overflow.
 
 Pin access is most of the local metal on M2. Every cell pin is on M1, and
-a gcell of the slice holds on average 3.30 M2 tracks with a via up from M1,
-of 3.58 local M2 tracks, against 10.0 routable M2 tracks (adaptation 2.48
-and 2.51 of 10.9, top 1.06 and 1.07 of 11.7). Most of those pins go on to
+a gcell of the slice holds on average 3.31 M2 tracks with a via up from M1,
+of 3.59 local M2 tracks, against 10.0 routable M2 tracks (adaptation 2.54
+and 2.54 of 10.9, top 1.06 and 1.07 of 11.7). Most of those pins go on to
 M3, which takes the next share. The levels differ by their cell density:
 the slice is placed at 56%, the adaptation partition at 40% with padded
 correlator cells, and the top's cells stand in its channels.
 
 The reserve covers the mean. One gcell in ten holds 6 or more local M2
-tracks in either partition, and detailed routing moves that excess into
-the neighbouring gcells. The router takes a reserve off the whole tracks of
-every gcell edge and rounds the rest down, so its capacity report shows
-larger cuts than the shares asked (run B: 45.6% of the slice's M2 for 41%,
+tracks in either partition (6.5 in the slice and 6.0 in the adaptation
+partition at the 90th percentile), and detailed routing moves that excess
+into the neighbouring gcells. The router takes a reserve off the whole
+tracks of every gcell edge and rounds the rest down, so its capacity report
+shows larger cuts than the shares asked (45.6% of the slice's M2 for 41%,
 16.9% of its M5 for 10%).
+
+To measure a level again, ``gcell_capacity.tcl`` runs in the flow's own
+router (tools/README.rst) with ``LEFS``, ``DEF``, ``LAYERS`` (M2-M6, or
+M2-M7 at the top) and ``OUT`` set, and ``track_use.py`` then reads the same
+DEF with the macros' LEFs (the partitions' abstracts at the top) and that
+capacity file. Its capacities must be the flow router's: OpenROAD's own
+router counts 10.7 routable M2 tracks in a slice gcell where the flow's
+counts 10.0, which would take 2.2 points off the slice's M2 share.
 
 Runs
 ~~~~
 
-Both runs used every level's flow at the 909 ps clock on 4 threads, the
-top with the partitions' routed views of that clock. Run A routed with no
-reserve on any layer, run B with the reserves above. The partitions' global
-routes miss hold at FF by 19 to 33 ps in both runs, under the route gate's
--5 ps floor, so their detailed routes were run with the floor lowered on the
-make command line (``ROUTE_GATE_HOLD_PS`` of 25 and 40). The top passed the
-gate as set. Run A's partitions were routed globally before the gate read
-the router's own figure, and run A's detailed routes ran without the routed
-ECO.
-Overflow is in tracks over the adjusted capacity.
+Runs A and B gave the first shares, before the speed grade was committed.
+Both ran every level's flow at the 909 ps clock on 4 threads, in a clone of
+fe98b4e with trial 1's uncommitted constraints (runs/, release 1.3 rows),
+the top with the partitions' routed views of that clock. Run A routed with
+no reserve on any layer, and its partitions repeat trial 1's global routes.
+Run B routed with the reserves above and also had the overflow count and
+route gate below, all uncommitted until fcdac6f. Overflow is in tracks over
+the adjusted capacity.
 
 .. list-table::
    :header-rows: 1
@@ -858,6 +933,10 @@ Overflow is in tracks over the adjusted capacity.
      - 595 on 388 edges, then 0
      - 0
      - 2,309, 0 (ECO: 86 nets, 0)
+   * - band slice, release 1.3
+     - 544 on 351 edges, then 0
+     - 0
+     - 2,071, 0 (ECO: 76 nets, 0)
    * - adaptation, A
      - 1,086 on 789 edges, then 0
      - 0, by the former report reader
@@ -866,6 +945,10 @@ Overflow is in tracks over the adjusted capacity.
      - 4,307 on 2,447 edges, then 0
      - 0
      - 3,452, 0 (ECO: 770 nets, 0)
+   * - adaptation, release 1.3
+     - 3,713 on 2,305 edges, then 0
+     - 0
+     - 3,668, 0 (ECO: 1,133 nets, 0)
    * - top, A
      - 130 on 87 edges, then 0
      - 0
@@ -874,10 +957,21 @@ Overflow is in tracks over the adjusted capacity.
      - 914 on 660 edges, then 0
      - 0
      - 263, 0 (ECO: none)
+   * - top, release 1.3
+     - 757 on 572 edges, then 0
+     - 0
+     - 278, 0 (ECO: none)
 
-No level has overflow at its reserve, so none is listed. Run B was placed
-anew at the reserve, and its placements differ from run A's. Sign-off was
-not run on either run.
+Neither run met the flow as released. The partitions' global routes missed
+hold at FF by 19 to 33 ps in both runs, under the route gate's -5 ps floor,
+so their detailed routes ran only because ``ROUTE_GATE_HOLD_PS`` was lowered
+to 25 or 40 on the make command line. The top passed the gate as set. Run
+A's partitions were routed globally before the gate read the router's own
+figure, and run A's detailed routes ran without the routed ECO. Run B was
+placed anew at the reserves, so its placements differ from run A's. Sign-off
+was not run on either run, and neither build was kept. This is why the
+shares were measured again on the release layouts, which passed the gate as
+set and carry the routed ECO.
 
 Route gate
 ~~~~~~~~~~
@@ -889,28 +983,37 @@ routes after the repairs included. The usage counts the routes, the blocked
 tracks and the reserve. After the stage's last route,
 ``flow/common/route_overflow.tcl`` sums for each routing layer the usage
 over the capacity and writes the layers and their total to
-``5_1_grt_overflow.txt``, with that source on the first line. On the slice
-with a test reserve of 55% the sum equalled the overflow that the router
-reported itself, 1,244 tracks on 1,207 edges after a first route and 354 on
-302 after an incremental route.
+``5_1_grt_overflow.txt``, with that source on the first line. A gcell over
+its capacity by a fraction of a track counts as a whole track, so that no
+excess is rounded away and the track count is never below the gcell count.
+On the slice with a test reserve of 55% the sum equalled the overflow that
+the router reported itself, 1,244 tracks on 1,207 edges after a first route
+and 354 on 302 after an incremental route. Capacity and usage are whole
+tracks in every gcell of the release 1.3 layouts, so the count is the same
+there with or without the rounding up.
 
 The gate fails when the file is missing, names another source, holds a line
-that it cannot read or layers that do not add up to its total, and it fails
-on any overflow, at every level. The router's congestion report files still show
+that it cannot read, a layer with fewer tracks than gcells over, or layers
+that do not add up to its total, and it fails on any overflow, at every
+level. The router's congestion report files still show
 where edges are over, but no figure is taken from them: the router writes
 none for a clean route, and they list fewer entries than the edges over
 (278 for 302 in the same test).
 
 ``make test-route-gate``, part of CI, runs the three scripts in plain tclsh
 on a made-up gcell grid and on planted files. A clean grid and a full set of
-reserves must pass. A grid 3 tracks over, a database without routes, a
-missing file, an empty file, a file of the former report reader, an
-unreadable total, no layer line, a garbled layer line, layers that do not
-add up to the total and a routing layer without a reserve must each fail
-with their own message. The former scripts fail 13 of its 14 cases. They
-wrote 0 for the grid 3 tracks over and for the database without routes,
-their gate passed that grid and the former file, and their reserve script
-set every layer to 0 whatever the level asked.
+reserves must pass. A grid 3 tracks over, a grid with one gcell 0.3 of a
+track over, a database without routes, a missing file, an empty file, a
+file of the former report reader, an unreadable total, no layer line, a
+garbled layer line, layers that do not add up to the total, a layer with
+fewer tracks than gcells over and a routing layer without a reserve must
+each fail with their own message, 17 cases in all. The scripts of release
+1.2 fail 13 of the first 14. They wrote 0 for the grid 3 tracks over and for
+the database without routes, their gate passed that grid and the former
+file, and their reserve script set every layer to 0 whatever the level
+asked. The count of release 1.3, which rounded each gcell's excess, wrote 0
+tracks on 1 gcell for the grid 0.3 of a track over, and its gate passed
+both that grid and the planted layer with fewer tracks than gcells.
 
 Open items
 ----------

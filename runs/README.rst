@@ -524,35 +524,291 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 1,075 um2
    * - release-1.3
-     - band_slice, 909 ps trial with release 1.2's other constraints
-     - global route (gate)
+     - band slice, trial 1 on fe98b4e: the clock at 909 ps and release 1.2's
+       other constraints, uncommitted (repeated in a clean clone of 638c6b9)
+     - global route, stopped at the route gate
      - +0.6 ps
      - 0 ps
      - -23.0 ps
-     - 0
+     - 0, by the former report reader
      - not routed
      - 3,626 um2
    * - release-1.3
-     - adaptation, 909 ps trial with release 1.2's other constraints
+     - adaptation, trial 1, as the slice
      - global route
      - +11.1 ps
      - 0 ps
      - -19.4 ps
-     - 0
+     - 0, by the former report reader
      - not routed
      - 5,692 um2
    * - release-1.3
-     - band_slice, 909 ps, release layout
-     - final, GDS
+     - band slice, trial 2 on fe98b4e: minimum input budgets from the flat
+       arrivals, uncommitted
+     - final, GDS, views, sign-off slack (passed)
+     - +4.4 ps at global route
+     - 0 ps
+     - +5.7 ps at global route
+     - 0, by the former report reader
+     - 0
+     - 3,622 um2
+   * - release-1.3
+     - adaptation, trial 2, as the slice
+     - final, GDS, views, sign-off slack (hold -4.6 ps)
+     - +6.9 ps at global route
+     - 0 ps
+     - +8.7 ps at global route
+     - 0, by the former report reader
+     - 0
+     - 5,751 um2
+   * - release-1.3
+     - top on trial 2's partitions, in trial 2's working tree
+     - global route
+     - +28.2 ps at global route
+     - 0 ps
+     - not recorded
+     - 0, by the former report reader
+     - not routed
+     - not recorded
+   * - release-1.3
+     - band slice, trial 3 on fe98b4e: port buffers held at placement,
+       uncommitted
+     - final, GDS, views, sign-off slack (passed)
+     - +0.1 ps at global route
+     - 0 ps
+     - +6.0 ps at global route
+     - 0, by the former report reader
+     - 0
+     - 3,639 um2
+   * - release-1.3
+     - adaptation, trial 3, as the slice, ``scan_in`` budget at 600 ps
+     - final, GDS, views, sign-off slack (passed)
+     - +12.8 ps at global route
+     - 0 ps
+     - +10.0 ps at global route
+     - 0, by the former report reader
+     - 0
+     - 5,676 um2
+   * - release-1.3
+     - top on trial 3's partitions, in trial 3's working tree (port buffers
+       held at placement)
+     - final, GDS, views, budget report (failed: adaptation sinks at 156.7 to
+       180.1 ps)
+     - +33.4 ps at global route
+     - 0 ps
+     - +6.9 ps at global route
+     - 0, by the former report reader
+     - 0
+     - 1,026 um2
+   * - release-1.3
+     - band slice, trial 4 on 638c6b9: trees balanced behind the top's tap
+       cell, flow hold 10 ps above the input budgets, uncommitted
+     - final, GDS, views, sign-off (failed: slack, goals, record)
+     - +6.4 ps at global route
+     - 0 ps
+     - +10.0 ps at global route
+     - 0, by the former report reader
+     - 0
+     - 3,626 um2
+   * - release-1.3
+     - adaptation, trial 4, as the slice
+     - final, GDS, views, sign-off (failed: slack, record)
+     - +14.9 ps at global route
+     - 0 ps
+     - +10.0 ps at global route
+     - 0, by the former report reader
+     - 0
+     - 5,674 um2
+   * - release-1.3
+     - top on trial 4's partitions, in trial 4's working tree
+     - final, GDS, views, budget report (failed: 64 adaptation sinks up to
+       211.3 ps)
+     - +28.5 ps at global route
+     - 0 ps
+     - +7.7 ps at global route
+     - 0, by the former report reader
+     - 0
+     - 1,025 um2
+   * - release-1.3
+     - band slice, run A on fe98b4e with trial 1's changes, no reserve, route
+       gate hold floor lowered on the command line
+     - detailed route, no routed ECO
+     - +0.6 ps at global route
+     - 0 ps
+     - -23.0 ps at global route
+     - 0, by the former report reader
+     - 0
+     - not recorded
+   * - release-1.3
+     - adaptation, run A, as the slice
+     - detailed route, no routed ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0, by the former report reader
+     - 0
+     - not recorded
+   * - release-1.3
+     - top, run A on fe98b4e with trial 1's changes, no reserve, route gate as
+       set
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - release-1.3
+     - band slice, run B on fe98b4e with trial 1's changes and the derived
+       reserves, gcell overflow count and route gate, uncommitted, route gate
+       hold floor lowered on the command line
+     - routed ECO
+     - 0.0 ps at global route
+     - 0 ps
+     - -22.1 ps at global route
+     - 0
+     - 0
+     - not recorded
+   * - release-1.3
+     - adaptation, run B, as the slice
+     - routed ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - release-1.3
+     - top, run B, in run B's working tree, route gate as set
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - release-1.3
+     - band slice, trial 5 on 638c6b9: derived reserves, overflow counted from
+       the gcell usage, port buffers held after the tree, the router's power
+       recovery at global route, uncommitted
+     - global route, stopped by the power recovery
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+   * - release-1.3
+     - adaptation, trial 5, as the slice without the power recovery, clock root
+       trimmed
+     - final, GDS, views
+     - +12.3 ps at global route
+     - 0 ps
+     - +10.0 ps at global route
+     - 0
+     - 0
+     - 5,753 um2
+   * - release-1.3
+     - band slice, trial 6: ``scan_in`` setup false in the functional mode,
+       ``scan_en`` from the shift cycle, no power recovery
+     - final, GDS, views, sign-off (failed: goals, record)
+     - +8.8 ps at global route
+     - 0 ps
+     - +9.2 ps at global route
+     - 0
+     - 0
+     - 3,613 um2
+   * - release-1.3
+     - adaptation, trial 6, as the slice
+     - final, GDS, views, sign-off (failed: sdc, record)
+     - +26.4 ps at global route
+     - 0 ps
+     - +10.0 ps at global route
+     - 0
+     - 0
+     - 5,693 um2
+   * - release-1.3
+     - top on trial 6's partitions, in trial 6's working tree
+     - final, GDS, views, budget report (failed: an SRAM pin at 167.2 ps, two
+       ``scan_in`` hops over 700 ps)
+     - +33.1 ps at global route
+     - 0 ps
+     - +4.5 ps at global route
+     - 0
+     - 0
+     - 1,055 um2
+   * - release-1.3
+     - band slice, trial 7: the router's power recovery after global route,
+       which changed no cell (taken back)
+     - final, GDS, views
+     - +8.8 ps at global route
+     - 0 ps
+     - +9.2 ps at global route
+     - 0
+     - 0
+     - 3,613 um2
+   * - release-1.3
+     - band slice, trial 8: RVT clock buffers (taken back)
+     - final, GDS, views, sign-off power (20.41 mW)
+     - +0.1 ps at global route
+     - 0 ps
+     - +4.7 ps at global route
+     - 0
+     - 0
+     - 3,666 um2
+   * - release-1.3
+     - adaptation, trial 8: SRAM taps in the flavour nearest the mean latency
+     - final, GDS, views
+     - +12.3 ps at global route
+     - 0 ps
+     - +10.0 ps at global route
+     - 0
+     - 0
+     - 5,724 um2
+   * - release-1.3
+     - band slice, trial 9: SLVT clock buffers again, synthesized anew
+     - final, GDS, views
+     - +9.4 ps at global route
+     - 0 ps
+     - +9.3 ps at global route
+     - 0
+     - 0
+     - 3,608 um2
+   * - release-1.3
+     - band slice, trial 10: flavours by slack in the routed ECO
+     - final, GDS, views, sign-off power (19.83 mW)
+     - +9.4 ps at global route
+     - 0 ps
+     - +9.3 ps at global route
+     - 0
+     - 0
+     - 3,608 um2
+   * - release-1.3
+     - top on trial 10's slice and trial 8's adaptation partition (its routed
+       ECO run again), in trial 10's working tree with ``scan_in`` bounded at
+       every partition
+     - final, GDS, views, budget report (passed)
+     - +38.1 ps at global route
+     - 0 ps
+     - +5.7 ps at global route
+     - 0
+     - 0
+     - 1,053 um2
+   * - release-1.3
+     - band slice, trial 11 on 3150da0: trial 10's route, the routed ECO run
+       again and reading its constraints again on the extraction, uncommitted
+       (then 646b5bb); the release layout
+     - final, GDS, views, sign-off
      - +15.6 ps
      - 0 ps
      - +8.5 ps
      - 0
      - 0
-     - 3,608 um2
+     - 3,607 um2
    * - release-1.3
-     - adaptation, 909 ps, release layout
-     - final, GDS
+     - adaptation, trial 11, as the slice, on trial 8's route; the release
+       layout
+     - final, GDS, views, sign-off
      - +17.9 ps
      - 0 ps
      - +10.2 ps
@@ -560,8 +816,9 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 5,768 um2
    * - release-1.3
-     - lockhart_nlc, 909 ps, release layout
-     - final, GDS
+     - top on trial 11's partitions, in trial 11's working tree; the release
+       layout
+     - final, GDS, sign-off
      - +43.1 ps
      - 0 ps
      - +8.0 ps
@@ -571,3 +828,35 @@ hold at FF, on the flow's own extraction from the routed stages on.
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.
+
+The release 1.3 rows are in the order of the runs. Trials 1 to 10 ran in the
+working tree before the speed grade was committed as fcdac6f: trials 1 to 3
+on fe98b4e and trials 4 to 10 on 638c6b9, which changes documents only. Each
+trial kept the changes of the one before it unless a row says they were
+taken back, and its row names what it added. Trial 11 ran both partitions'
+routed ECO again on 3150da0 with the change that was committed next as
+646b5bb. Its layouts and the top built on them are those of 7dd0e72, byte for
+byte.
+
+Every trial wrote into the same build folder, so each one overwrote the
+final timing reports of the one before. The trials' logs are kept, and they
+hold the route gate's reading at global route, which the setup and hold
+columns give for every trial short of the release. Area comes from the final
+report in the same log. No report is kept of the routed trial figures in the
+release 1.3 record. Trial 5's slice stopped in global routing, because the
+stock power recovery there needs a named corner (tools/README.rst). Trial 9
+repaired other cells than trial 6 after the same tree, and its log does not
+name the setting behind that.
+
+Runs A and B measured the local wiring behind the routing reserves
+(Lockhart-NLC floorplan, Global routing). They ran in a clone of fe98b4e with
+trial 1's uncommitted constraints, and run B also had the reserves, the
+overflow count and the route gate that later entered fcdac6f. Their
+partitions' global routes missed hold at FF by 19 to 33 ps, so they reached
+detailed routing only because ``ROUTE_GATE_HOLD_PS`` was lowered to 25 or 40
+on the make command line. The tops passed the gate as set. Run A's partitions
+repeat trial 1's global routes (the same first-route overflow and wire
+length), whose overflow the former report reader counted, and its detailed
+routes ran without the routed ECO. Their build was not kept, so most of their
+figures are not recorded. The reserves were measured again on the release
+layouts, which passed the gate as set.

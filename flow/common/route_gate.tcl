@@ -52,8 +52,11 @@ if {[llength $lines] < 3} {
 }
 set layer_tracks 0
 foreach line [lrange $lines 1 end-1] {
-  if {![regexp {^layer \S+ overflow (\d+) tracks on \d+ gcells$} $line -> tracks]} {
+  if {![regexp {^layer \S+ overflow (\d+) tracks on (\d+) gcells$} $line -> tracks layer_gcells]} {
     error "route_gate: cannot read '$line' in $summary_path"
+  }
+  if {$tracks < $layer_gcells} {
+    error "route_gate: '$line' counts fewer tracks than gcells over, so an excess was rounded away"
   }
   incr layer_tracks $tracks
 }

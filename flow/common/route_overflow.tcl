@@ -33,8 +33,10 @@ foreach layer [$tech getLayers] {
   for {set x 0} {$x < $columns} {incr x} {
     for {set y 0} {$y < $lines} {incr y} {
       set over [expr {[$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y]}]
+      # A fraction of a track over still counts as a whole track, so that
+      # no gcell over its capacity drops out of the sum.
       if {$over > 0} {
-        set tracks [expr {$tracks + round($over)}]
+        set tracks [expr {$tracks + int(ceil($over))}]
         incr gcells
       }
     }

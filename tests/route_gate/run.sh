@@ -41,6 +41,10 @@ check clean route_gate.tcl "" 0 "route_gate: global routes pass"
 check over route_overflow.tcl "{M2 1 1 2} {M6 3 2 1} {M7 0 0 5}" 0 "3 tracks over the adjusted capacity on 2 gcells"
 check over route_gate.tcl "" 1 "route_gate: global routes end 3 tracks over the adjusted capacity on 2 gcells"
 
+# A gcell over by less than half a track must still count as one track.
+check fraction route_overflow.tcl "{M3 2 1 0.3}" 0 "1 tracks over the adjusted capacity on 1 gcells"
+check fraction route_gate.tcl "" 1 "route_gate: global routes end 1 tracks over the adjusted capacity on 1 gcells"
+
 # NO ROUTES
 check unrouted route_overflow.tcl none 1 "route_overflow: no global routes in the database"
 check missing route_gate.tcl "" 1 "route_gate: no overflow figure, $out/missing/5_1_grt_overflow.txt is missing"
@@ -67,6 +71,11 @@ layer M2 overflow 4 tracks on 3 gcells
 layer M3 overflow 0 tracks on 0 gcells
 total overflow 0 tracks on 0 gcells"
 check sum route_gate.tcl "" 1 "add up to 4 tracks, not 0"
+plant rounded "$source_line
+layer M2 overflow 0 tracks on 0 gcells
+layer M3 overflow 0 tracks on 1 gcells
+total overflow 0 tracks on 1 gcells"
+check rounded route_gate.tcl "" 1 "route_gate: 'layer M3 overflow 0 tracks on 1 gcells' counts fewer tracks than gcells"
 
 # RESERVES
 export GLOBAL_ROUTING_RESERVE="M2 0.41 M3 0.22 M4 0.13 M5 0.10 M6 0.07 M7 0.06"
