@@ -361,6 +361,11 @@ by ``make path-classes`` (Lockhart-NLC project checks): the trial's in
      - 0 of 34
      - 1 + 1
      - 79.5 / 2.7
+   * - slice, other paths
+     - +38.3
+     - 0 of 2065
+     - 0 + 4
+     - 174.7 / 7.0
    * - adaptation, scan-in and SI paths
      - +25.1
      - 0 of 4493
@@ -391,6 +396,11 @@ by ``make path-classes`` (Lockhart-NLC project checks): the trial's in
      - 0 of 132
      - 0 + 1
      - 28.3 / 0.6
+   * - top, scan inputs and chain hops
+     - +68.9
+     - 0 of 1224
+     - 0 + 4
+     - 538.5 / 61.6
    * - top, notch-side ports
      - +194.3
      - 0 of 205
@@ -406,53 +416,109 @@ by ``make path-classes`` (Lockhart-NLC project checks): the trial's in
      - 11 of 1764
      - 9 + 7
      - 1444.0 / 120.7
+   * - top, other paths
+     - +127.0
+     - 0 of 1032
+     - 0 + 1
+     - 99.6 / 150.4
 
-Wire delay is at most 10% of any class's worst path, so the floorplan is
-not what binds. The logic classes at placement were short by 13 to 133 ps
-on ideal clocks, and the timing repairs after the tree closed every one of
-them with sizing and flavour alone: on the trial's global routes the
-kernels read +11.6 ps, the terms +11.8 ps and the accumulators +14.6 ps,
-with the release 1.2 RTL and no change to any stage. The top's subtraction
-and links read 535 ps short at placement only because its clock is still
-ideal there while the slices' views carry their trees' 190 ps; once the
-trunk is built they pass with the level (+48.9 ps at the top's routed
-flow). What the trial could not close were the port paths that its
-budgets asked too much of: the band inputs and the scan inputs, whose
--40 ps minimum budgets took three to five hold buffers (120 to 140 ps at
-SS) into a window that had lost 91 ps, so that their global routes missed
-setup and hold together (hold -23.0 ps at FF in the slice), and the route
-gate stopped the trial there. The fixes follow from this.
+Wire delay is at most 8% of the worst path of every class that failed, so
+the floorplan is not what binds. Two classes of the top carry more, its scan
+chain hops (10%) and its other paths (60%, one buffer on the long ``rst_n``
+net to the reset synchronizer), with 68.9 and 127.0 ps to spare. The logic
+classes at placement were short by 13 to 133 ps on ideal clocks, and the
+timing repairs after the tree closed every one of them with sizing and
+flavour alone. On the trial's global routes (trial 1 below) the slice's
+worst kernel end read +10.5 ps, no term end was among its 30 worst ends (all
+at +14.5 ps or more), and the adaptation partition's worst logic end, a
+correlator product, read +19.0 ps, with the release 1.2 RTL and no change to
+any stage. The top's subtraction and links read 535 ps short at placement
+only because its clock is still ideal there while the slices' views carry
+their trees' 190 ps. Once the trunk is built they pass with the level
+(+43.1 ps in release 1.3's routed top, ``doc/path_classes.rst``). What the
+trial could not close were the port paths that its budgets asked too much
+of: the band inputs and the scan inputs, whose -40 ps minimum budgets took
+three to five hold buffers (120 to 140 ps at SS) into a window that had lost
+91 ps, so that their global routes missed setup and hold together (hold
+-23.0 ps at FF in the slice), and the route gate stopped the trial there.
+The fixes follow from this.
+
+Each fix was measured on the layouts of the speed grade, numbered as in the
+release 1.3 run record (What decided the layouts). Trials 1 to 10 ran in the
+working build on changes not yet committed, of which commit fcdac6f kept the
+ones below, and the release layouts are trial 9's slice and trial 8's
+adaptation partition with the routed ECO as commit 646b5bb left it. Where
+several fixes entered one layout, their gain is joint, since no layout
+separates them. Global route figures are those of the route gate (setup at
+SS, hold at FF), sign-off figures those of the sign-off command, and clock
+figures those of the budget report of the top built on the layout. The
+trials' routed reports were overwritten by the next trial and were not
+kept.
 
 .. list-table:: Fixes and their gains
    :header-rows: 1
 
    * - Fix
+     - Layouts compared
      - Expected
      - Measured
    * - minimum input budgets from the flat arrivals (``band_in`` -20 ps,
        ``scan_in`` -10 and -15 ps; see Partition inputs)
+     - trial 1 to trial 2, alone
      - one to three hold buffers fewer, 30 to 80 ps of setup back on those
        paths
-     - slice hold at FF on the global routes -23.0 to +5.7 ps, with setup
-       +0.6 to +4.4 ps
+     - global route: slice hold -23.0 to +5.7 ps and setup +0.6 to
+       +4.4 ps, adaptation hold -19.4 to +8.7 ps and setup +11.1 to
+       +6.9 ps
    * - the functional mode's setup paths from ``scan_in`` false, with the
        scan check's proof
+     - trial 4 to trial 6, joint with ``scan_en`` from the shift cycle,
+       the derived routing reserves and the port buffers held after the
+       tree (trial 5), a power recovery pass that changed no cell, and in
+       the adaptation partition its root trim
      - the scan class out of the functional setup, hold kept
-     - slice routed setup +5.1 to +14.3 ps and adaptation +20.9 to
-       +28.9 ps in the flow, the worst class becoming the kernels
+     - joint, global route: slice setup +6.4 to +8.8 ps with hold 10.0 to
+       9.2 ps, adaptation setup +14.9 to +26.4 ps with hold 10.0 ps. A
+       ``scan_in`` path was the slice's worst functional setup path at
+       sign-off in trials 2 and 3 (+7.0 and +1.4 ps) and the adaptation
+       partition's in trial 2 (+10.3 ps). In the release run the worst are
+       a band input (+15.8 ps) and a correlator path (+24.6 ps)
    * - ``band_in`` hold repaired 5 ps above its budget in the slice's flow
+     - after trial 4, whose flow repaired every input 10 ps above its
+       budget; no layout separates it
      - up to 10 ps of setup back on the band inputs
-     - band input setup at sign-off +15.0 ps with hold +7.0 ps at FF
-   * - partition trees balanced behind the top's tap cell, the
-       adaptation root trimmed first, its SRAM taps trimmed
+     - not measured alone. The worst band input at sign-off read +6.3 ps
+       of setup in trial 3, and +15.8 ps of setup with +6.4 ps of hold at
+       FF in the release run (``band_in_data[21]`` and
+       ``band_in_data[18]``)
+   * - partition trees balanced behind the top's tap cell (trial 4), the
+       adaptation root trimmed before padding (trials 5 and 6), its SRAM
+       taps trimmed (trial 8)
+     - trials 3, 4, 6 and 8 in turn, then the release run
      - the adaptation partition's sinks back in the 190 +-20 ps window
-     - flat mean 170.3 to 188.0 ps, SRAM pins 178.8 to 202.7 ps
+     - adaptation sinks at SS from its ``clk`` pin, min / mean / max:
+       156.7 / 170.3 / 180.1 ps (trial 3), 187.2 / 200.6 / 211.3 ps
+       (trial 4), 167.2 / 189.1 / 202.7 ps (trial 6), 178.8 / 188.0 /
+       202.7 ps (trial 8), 178.7 / 188.0 / 202.6 ps (release run). In the
+       release run the extremes are SRAM clock pins, which its flat clock
+       report puts at 471.1 to 495.0 ps at SS, 178.7 to 202.6 ps after
+       ``u_adapt/clk`` (292.4 ps). The adaptation partition's global route
+       setup read +12.3 ps in trial 8 against +26.4 ps in trial 6
    * - port buffers held or added after the tree's repair
+     - held at placement in trials 3 and 4, after the tree from trial 5
      - the sign-off port buffer check met on every layout
-     - ``basis_in_data[206]``, left bare once, now buffered at every level
+     - trial 2's adaptation partition failed it (``basis_in_data[206]``
+       straight on logic); every later sign-off that ran the check passed
+       it, the release run at every level
    * - slower flavours by slack in the slice's routed ECO (40 ps kept)
+     - trial 9 to trial 10, alone (their global routes are the same,
+       +9.4 / +9.3 ps)
      - 0.1 to 0.2 mW of the slice's logic power
-     - 20.04 to 19.83 mW at the workload, 6,188 cells, worst setup kept
+     - 6,191 of 11,891 logic cells took the slower flavour in the release
+       run's ECO, and the slice drew 19.83 mW at the workload in trial 10
+       and in the release run. Trial 9's power was not measured. Without
+       the ECO the slice drew 20.04 mW at trial 6's sign-off, whose report
+       was not kept
 
 Budget report
 -------------

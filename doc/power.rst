@@ -180,13 +180,14 @@ and the leakage hardly moves, so a level whose logic is sized as at
 1,000 ps lands below 1.1 times.
 
 The slice did not. Its first sign-off at 909 ps drew 20.29 mW, and 20.04 mW
-once the scan inputs' hold padding had gone. Against release 1.2 at the
-same clock, its logic drew 0.35 mW more, in cells that the timing repairs
-had left in faster flavours, while its clock network, registers and SRAM
-drew what the clock alone adds. We tried three measures:
+once the scan inputs' hold padding had gone (trials 4 and 6 of the release
+1.3 run record, whose sign-off reports were not kept). Against release 1.2
+at the same clock, its logic drew 0.35 mW more, in cells that the timing
+repairs had left in faster flavours, while its clock network, registers and
+SRAM drew what the clock alone adds. We tried three measures:
 
-- laypnr's ``repair_timing -recover_power``, after the tree's repair and
-  after the global route's, changed no cell (tools/README.rst);
+- the router's power recovery, after the tree's repair and after the
+  global route's, changed no cell (tools/README.rst, Notes on the tools);
 - RVT clock buffers in the slice's tree raised it to 20.41 mW, since the
   slower tree asked for 857 hold buffers where the SLVT tree took 547;
 - the routed ECO gives every logic cell that keeps 40 ps of setup slack the

@@ -78,6 +78,66 @@ The tables of release 1.2 against release 1.3 are in the README (Release
 1.3) and ``doc/grade_figures.rst``; the port margins and clock references
 against release 1.2 in the budgets note.
 
+The project checks' record (``runs/checks.rst``) and the budget report
+excerpt were written again from this run's logs and reports, with paths
+relative to the build folder, now that record.py and budget_report.py
+write them so. No check was run again, and the record's time is that of
+the rewrite.
+
+Drivers without parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing finds 190 drivers without parasitics in every run, against 129
+in release 1.2, and each of them matches the accounted list with no load on
+its net. The 61 more are of two kinds, from the two releases' annotation
+listings (``lockhart_nlc/flat/annotation_ss_func.txt``) and netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drivers
+     - Release 1.2
+     - Release 1.3
+   * - full adder outputs that nothing reads, four slices
+     - 24 (6 each)
+     - 40 (10 each)
+   * - full adder outputs that nothing reads, adaptation partition
+     - 49
+     - 69
+   * - full adder outputs that nothing reads, top's own logic
+     - 0
+     - 10
+   * - upper 14 bits of the four slices' deskew register files
+     - 56
+     - 56
+   * - repeaters at the top driving nothing
+     - 0
+     - 15
+   * - total
+     - 129
+     - 190
+
+- Synthesis of the same RTL at 909 ps builds its adders differently and
+  leaves more full adder outputs unread. The synthesized netlists already
+  hold 9 such outputs in the slice (6 in release 1.2), 39 in the adaptation
+  partition (15) and 8 in the top (none); the repairs cut a few more loose
+  and take some away, which gives the counts above.
+- The 15 repeaters (``wire5984`` to ``wire5998``) hang on 15 bits of
+  ``u_slice3``'s ``est_out_fold``, which nothing reads since band 3 has no
+  band above it. They are not in the top's placed netlist, so a repair
+  after placement added them; release 1.2 has none on those nets. In
+  release 1.3's slice the ``est_out_fold`` output buffers stand 63 to 80 um
+  from their pins (73 to 81 um already at placement), where release 1.2
+  placed them 1.5 to 7.4 um away. The slice's view therefore gives those pins 8.3 to
+  15.5 fF of their own and an output transition of 50 to 105 ps at its
+  smallest load, against 0.1 to 1.2 fF and 7 to 12 ps in release 1.2. The
+  15 bits with a repeater are exactly those whose transition is 68.9 ps or
+  more; none of the 17 at 67.0 ps or less has one.
+
+What moved the slice's ``est_out_fold`` buffers away from their pins at
+placement was not found. The other slices' fold estimates are read, so
+their long port wires are timed, and the budget report judges them.
+
 The verdict lines::
 
     SIGNOFF PASS band_slice: 30 passed; not applicable: frozen, antenna, levels, faults
@@ -93,57 +153,93 @@ other constraints) was classed at placement with ``make path-classes``
 13 to 133 ps short at placement and closed by the repairs after the tree;
 its band and scan inputs did not, and its slice's global route missed hold
 by 23.0 ps at FF, where the route gate stopped it. The layouts of this
-session, in order, each from the flow's own reports:
+session, in order, ran in the working build on changes not yet committed.
+Each trial's routed reports were overwritten by the next one, so the table
+gives what the flow logs keep: the route gate's figures on the global
+routes (setup at SS, hold at FF), and the sign-off, power and budget runs
+made on the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
      - Change
-     - Slice setup / hold (ps)
-     - Adaptation setup / hold (ps)
+     - Slice setup / hold at global route (ps)
+     - Adaptation setup / hold at global route (ps)
      - Outcome
    * - trial 1
      - the clock at 909 ps, output budgets at 659 ps
-     - +0.6 / -23.0 at global route
-     - +11.1 / -19.4 at global route
-     - hold short on ``scan_in`` and ``band_in``
+     - +0.6 / -23.0
+     - +11.1 / -19.4
+     - hold short on ``scan_in`` and ``band_in``, route gate stopped
    * - trial 2
      - minimum budgets from the flat arrivals
-     - +5.1 / +7.1 routed
-     - +2.7 / +1.7 routed
-     - sign-off hold -4.6 ps on an adaptation ``scan_in`` path, one bare
-       port
+     - +4.4 / +5.7
+     - +6.9 / +8.7
+     - sign-off slack: slice +7.0 / +6.3 ps, adaptation +10.3 / -4.6 ps
+       (``scan_in[2]``) with ``basis_in_data[206]`` bare
    * - trial 3
      - adaptation ``scan_in`` at 600 ps, port buffers held at placement
-     - +1.3 / +4.6 routed
-     - +20.9 / +8.3 routed
-     - the adaptation partition's tree 20 to 33 ps short flat
+     - +0.1 / +6.0
+     - +12.8 / +10.0
+     - sign-off slack: slice +1.4 / +3.7 ps, adaptation +25.9 / +5.5 ps;
+       adaptation sinks 156.7 to 180.1 ps flat, under the window
    * - trial 4
      - trees balanced behind the top's tap cell, flow hold 10 ps above
        the input budgets
-     - +12.3 / +9.8 routed
-     - +27.5 / +9.2 routed
-     - sign-off hold -1.0 and -0.1 ps on ``scan_in``, slice 20.29 mW
+     - +6.4 / +10.0
+     - +14.9 / +10.0
+     - sign-off failed slack at both partitions and the slice's power goal;
+       adaptation sinks 187.2 to 211.3 ps flat
+   * - trial 5
+     - port buffers held after the tree, derived routing reserves, the
+       adaptation root trimmed before padding, the stock power recovery
+     - stopped at global route (STA-0103)
+     - +12.3 / +10.0
+     - the stock power recovery reports power without a scene
+       (tools/README.rst)
    * - trial 6
      - ``scan_in`` setup false in the functional mode, ``scan_en`` from the
-       shift cycle, derived routing reserves, port buffers held after the
-       tree
-     - +14.3 / +9.6 routed
-     - +28.9 / +9.3 routed
-     - slice 20.04 mW; a capture bank's SRAM pin at 167.2 ps; two chain
-       hops into the slices over budget
-   * - trial 8
-     - RVT clock buffers in the slice (taken back)
-     - +9.9 / +9.4 routed
+       shift cycle, a power recovery pass after the slice's tree
+     - +8.8 / +9.2
+     - +26.4 / +10.0
+     - sign-off failed the slice's power goal and the adaptation
+       partition's SDC check; a capture bank's SRAM pin at 167.2 ps; two
+       chain hops into the slices over budget
+   * - trial 7
+     - the power recovery pass after the global route too (slice)
+     - +8.8 / +9.2
      -
-     - slice 20.41 mW, 857 hold buffers
+     - no cell changed
+   * - trial 8
+     - RVT clock buffers in the slice (taken back); the adaptation
+       partition's SRAM taps trimmed
+     - +0.1 / +4.7
+     - +12.3 / +10.0
+     - slice 20.41 mW; adaptation sinks 178.8 to 202.7 ps flat
+   * - trial 9
+     - trial 6's slice without the power recovery passes
+     - +9.4 / +9.3
+     -
+     -
+   * - trial 10
+     - flavours by slack in the slice's routed ECO
+     - +9.4 / +9.3
+     -
+     - slice 19.83 mW; slice sign-off passed; with the top's ``scan_in``
+       bounds the budget report passed
    * - release layouts
-     - flavours by slack in the slice's ECO, SRAM tap trim, top's
-       ``scan_in`` bounds, the ECO's constraints read on the extraction
-     - +15.8 / +6.4 at sign-off
-     - +24.6 / +9.9 at sign-off
-     - SIGNOFF PASS at every level
+     - trial 9's slice and trial 8's adaptation partition, with the routed
+       ECO reading its constraints on the extraction (646b5bb)
+     - +9.4 / +9.3
+     - +12.3 / +10.0
+     - SIGNOFF PASS at every level: slice +15.8 / +6.4 ps, adaptation
+       +24.6 / +9.9 ps at sign-off
+
+The slice's power at trials 4 and 6 (20.29 and 20.04 mW) and the sign-off
+hold of trial 4 (-1.0 and -0.1 ps on ``scan_in``) were read from sign-off
+reports that the next runs overwrote; their verdict lines, which name the
+failed checks, are kept.
 
 Left open
 ---------
@@ -153,8 +249,9 @@ Left open
   variation at the input registers share a window that lost 91 ps.
 - The slice's power (19.83 mW against 20.0 mW) rests on the routed ECO's
   flavour swaps by slack (6,191 cells); without them the slice drew
-  20.04 mW. laypnr's own power recovery changed no cell, and RVT clock
-  buffers raised the slice to 20.41 mW.
+  20.04 mW. The router's power recovery changed no cell
+  (tools/README.rst, Notes on the tools), and RVT clock buffers raised the
+  slice to 20.41 mW.
 - The SRAMs' share of every power figure rests on the stand-in memories'
   typical Liberty, which charges clock energy on every edge.
 - Design review S7, S11 and S12 stay listed: no planted inverted-SE case,

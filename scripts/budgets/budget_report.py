@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 import tomllib
@@ -516,6 +517,8 @@ def main():
                         help="modes of the flat input sessions, inputs_CORNER-MODE.txt")
     parser.add_argument("--shift-ports", nargs="*", default=["scan_*"],
                         help="ports that are timed only in the shift mode")
+    parser.add_argument("--build", type=Path, nargs="*", default=[],
+                        help="the build folder, under each name that its files use")
     parser.add_argument("--report", type=Path, required=True)
     arguments = parser.parse_args()
     arguments.levels = [tuple(pair.split("=", 1)) for pair in arguments.levels]
@@ -526,12 +529,34 @@ def main():
     if any(corner not in arguments.corners for corner in arguments.input_corners):
         parser.error("--input-corners must be two of --corners")
 
+    # A build folder reached through a link, or read again from another
+    # place, has more than one name. Paths under it are written relative to
+    # it, so that the report reads the same from any machine.
+    builds = set()
+    for build in arguments.build:
+        builds |= {os.path.abspath(build), str(build.resolve())}
+    builds = sorted(builds, key=len, reverse=True)
+
+    def relative(line):
+        for build in builds:
+            line = line.replace(f"{build}/", "")
+        return line
+
+    def shown(folder):
+        for name in (os.path.abspath(folder), str(folder.resolve())):
+            for build in builds:
+                if name == build:
+                    return "the build folder"
+                if name.startswith(f"{build}/"):
+                    return f"{name[len(build) + 1:]} of the build folder"
+        return str(folder)
+
     failures = []
     lines = ["Lockhart-NLC timing budgets", "",
-             f"Port figures: {arguments.sessions}, each partition's routed netlist and extraction "
+             f"Port figures: {shown(arguments.sessions)}, each partition's routed netlist and extraction "
              "under its sign-off SDC, with derates and without clock uncertainty",
-             f"Clock figures: {arguments.flat}, the flat clock run, without derates",
-             f"Flat input figures: {arguments.sessions}, the flat design under the top's SDC of each mode "
+             f"Clock figures: {shown(arguments.flat)}, the flat clock run, without derates",
+             f"Flat input figures: {shown(arguments.sessions)}, the flat design under the top's SDC of each mode "
              f"({', '.join(arguments.input_modes)}), with derates", ""]
     try:
         ports, memories, design_pins = judge_ports(arguments, failures)
@@ -590,6 +615,7 @@ def main():
 
     lines += [""] + [f"FAIL {failure}" for failure in failures]
     lines.append(f"{'FAIL' if failures else 'PASS'} budgets")
+    lines = [relative(line) for line in lines]
     arguments.report.parent.mkdir(parents=True, exist_ok=True)
     arguments.report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -69,7 +69,7 @@ budget-inputs-%:
 # fails, and names the listing that it lacks. The flat input listings are
 # judged with the latest arrival at SS and the earliest at FF, the scan
 # inputs in the shift mode and every other input in the functional mode.
-BUDGET_REPORT = $(PYTHON) $(ROOT)/scripts/budgets/budget_report.py \
+BUDGET_REPORT = $(PYTHON) $(ROOT)/scripts/budgets/budget_report.py --build $(BUILD) \
   --levels $(foreach level,$(BUDGET_LEVELS),$(level)=$(ROOT)/signoff/$(level).toml) \
   --sessions $(BUDGET_OUT) --flat $(FLAT_OUT) \
   --top-netlist $(call orfs_results,lockhart_nlc)/6_final.v \
