@@ -698,6 +698,98 @@ put the new registers on the top's chains and on new clock leaves, and moved
 or resized none of the start cells. Release 1.2 builds the top from its RTL
 with the counters in it, like the partitions.
 
+Spare cells
+-----------
+
+From release 1.4 every level carries spare cells, so that a later change
+can be made in metal alone. We size them for the fixes that such a change
+usually takes:
+
+- a missing or wrong inversion, and a select or enable that must be
+  inverted: an inverter;
+- a new connection that is long or loaded: a buffer;
+- a term added to an enable, a load or a reset: a two-input NAND or NOR,
+  or an AND-OR or OR-AND where the term joins a sum of products;
+- a parity, compare or toggle fix: an XOR;
+- a bit taken from another source: a 2:1 mux. The kit has none, so an
+  AO22 with one of the cluster's inverters on the select stands for it;
+- a decode of a register field of up to 16 bits (a terminal count, a
+  limit, an address match) that gates an enable: four four-input gates on
+  the field, one four-input gate to join them, an inverter and a two-input
+  gate to apply the result.
+
+The field decode is the largest of these. One cluster holds two four-input
+NAND and two four-input NOR gates, so two or three neighbouring clusters
+hold one decode, together with the rest of the list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In each cluster
+   * - inverter
+     - ``INVx1``
+     - 2
+   * - buffer
+     - ``BUFx2``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - NAND4, NOR4
+     - ``NAND4xp75``, ``NOR4xp75``
+     - 2 each
+   * - AND-OR, OR-AND
+     - ``AO21x1``, ``OA21x2``
+     - 1 each
+   * - XOR
+     - ``XOR2x1``
+     - 1
+   * - 2:1 mux
+     - ``AO22x1``
+     - 1
+
+Every spare is RVT, the slowest and least leaky flavour, because a metal
+change cannot resize or swap a cell. A cluster is 15 cells and one tie-low
+cell, 1.87 um2 in all. The tie holds every input of its cluster low, and
+the outputs stay open. We add no spare flops: a metal fix that needs a new
+register would also need a clock leaf and a scan position, and none of the
+fixes above does.
+
+Spread and count
+~~~~~~~~~~~~~~~~
+
+``flow/common/spares.tcl`` runs after global placement. It cuts the core
+into bins of 20 um (``SPARE_PITCH_UM``) and puts one cluster at the centre
+of the logic of every bin that holds any logic cell, so the spares follow
+the logic and leave the SRAMs' and partitions' areas alone. Detailed
+placement legalizes the cluster around that point, and from then on the
+spares, their ties and the metal revision cells are held in place
+(``flow/common/spares_hold.tcl``) and kept from every repair (dont_touch).
+
+A logic cell and the centre of its bin's logic are at most two pitches
+apart (40 um, Manhattan). Legalization spreads a cluster over up to about
+5 um, so every logic cell has a spare of each type within 45 um. That is
+the reach that the project's spare check holds each level to
+(``make LEVEL-spares``). A 45 um wire on M2 to M4 adds about 10 ps at SS,
+which a metal fix can afford on most paths. A first cut that left bins of
+fewer than ten logic cells empty put one input buffer of the adaptation
+partition 42 um from every type.
+
+Metal revision cells
+~~~~~~~~~~~~~~~~~~~~
+
+The top's four revision bits are each a tie-low and a tie-high cell
+(``u_metal_revision``). The floorplan's tie repair would replace each of
+them by new tie cells at every load, and dead logic removal would take the
+unused one, so ``flow/common/revision_hold.tcl`` keeps both cells and
+their nets from the first layout step on. After global placement the
+unused cell of each bit is put beside the one in use, detailed placement
+legalizes them, and the flow stops unless both cells of every bit stand
+side by side in one row. Flipping a bit then moves its loads from one
+cell's output to the other's, a wire of about a micron.
+
 Global routing
 --------------
 
@@ -834,12 +926,12 @@ from run A, routed with no reserve (Runs, below), and are given beside them.
      - 7.3%
      - 6.8%
      - 12%
-     - 13%
+     - 12% (13% in release 1.3)
    * - adaptation, M5
      - 4.2%
      - 3.8%
      - 9%
-     - 10%
+     - 9% (10% in release 1.3)
    * - adaptation, M6
      - 1.9%
      - 1.6%
@@ -878,9 +970,8 @@ from run A, routed with no reserve (Runs, below), and are given beside them.
 
 Every reserve holds on the release layouts except two of the adaptation
 partition's. Its local metal fell by 0.5 of a point on M4 and by 0.4 on M5,
-so the rule now gives 12% and 9% against the 13% and 10% that its
-``config.mk`` sets. The set values leave one point more than the rule asks
-on each layer, and the release layouts routed at them without overflow.
+so the rule now gives 12% and 9% against the 13% and 10% that release 1.3
+set. Release 1.4 sets them to the rule's 12% and 9%.
 
 Pin access is most of the local metal on M2. Every cell pin is on M1, and
 a gcell of the slice holds on average 3.31 M2 tracks with a via up from M1,

@@ -95,7 +95,7 @@ $(1)-import: $(1)-synth
 	      $(call orfs_command,$(1),do-1_synth)'
 
 $(1)-floorplan: $(1)-import
-	@$(call orfs_step,$(1),2_1_floorplan,2_1_floorplan.odb,$(call orfs_results,$(1))/1_synth.odb $(call orfs_results,$(1))/1_synth.sdc $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/fastroute.tcl $$($(1)_FLOORPLAN_FILES))
+	@$(call orfs_step,$(1),2_1_floorplan,2_1_floorplan.odb,$(call orfs_results,$(1))/1_synth.odb $(call orfs_results,$(1))/1_synth.sdc $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/fastroute.tcl $(ROOT)/flow/common/revision_hold.tcl $$($(1)_FLOORPLAN_FILES))
 	@$(call orfs_step,$(1),2_2_floorplan_macro,2_2_floorplan_macro.odb,$(call orfs_results,$(1))/2_1_floorplan.odb $(call orfs_results,$(1))/2_1_floorplan.sdc $$($(1)_FLOORPLAN_FILES))
 	@$(call orfs_step,$(1),2_3_floorplan_tapcell,2_3_floorplan_tapcell.odb,$(call orfs_results,$(1))/2_2_floorplan_macro.odb $(ROOT)/flow/common/tapcell.tcl)
 	@$(call orfs_step,$(1),2_4_floorplan_pdn,2_4_floorplan_pdn.odb,$(call orfs_results,$(1))/2_3_floorplan_tapcell.odb $$($(1)_FLOORPLAN_FILES))
@@ -105,9 +105,9 @@ $(1)-floorplan: $(1)-import
 $(1)-place: $(1)-floorplan
 	@$(call orfs_step,$(1),3_1_place_gp_skip_io,3_1_place_gp_skip_io.odb,$(call orfs_results,$(1))/2_floorplan.odb $(call orfs_results,$(1))/2_floorplan.sdc)
 	@$(call orfs_step,$(1),3_2_place_iop,3_2_place_iop.odb,$(call orfs_results,$(1))/3_1_place_gp_skip_io.odb)
-	@$(call orfs_step,$(1),3_3_place_gp,3_3_place_gp.odb,$(call orfs_results,$(1))/3_2_place_iop.odb $(call orfs_results,$(1))/2_floorplan.sdc $(ROOT)/flow/common/scan_stitch.tcl)
+	@$(call orfs_step,$(1),3_3_place_gp,3_3_place_gp.odb,$(call orfs_results,$(1))/3_2_place_iop.odb $(call orfs_results,$(1))/2_floorplan.sdc $(ROOT)/flow/common/global_place_post.tcl $(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/spares.tcl)
 	@$(call orfs_step,$(1),3_4_place_resized,3_4_place_resized.odb,$(call orfs_results,$(1))/3_3_place_gp.odb $(call orfs_results,$(1))/2_floorplan.sdc)
-	@$(call orfs_step,$(1),3_5_place_dp,3_5_place_dp.odb 3_place.def 3_place.v,$(call orfs_results,$(1))/3_4_place_resized.odb $(call orfs_results,$(1))/2_floorplan.sdc $(ROOT)/flow/common/placed_report.tcl $$($(1)_PLACE_FILES))
+	@$(call orfs_step,$(1),3_5_place_dp,3_5_place_dp.odb 3_place.def 3_place.v,$(call orfs_results,$(1))/3_4_place_resized.odb $(call orfs_results,$(1))/2_floorplan.sdc $(ROOT)/flow/common/placed_report.tcl $(ROOT)/flow/common/spares_hold.tcl $$($(1)_PLACE_FILES))
 	@cp $(call orfs_results,$(1))/3_5_place_dp.odb $(call orfs_results,$(1))/3_place.odb
 	@cp $(call orfs_results,$(1))/2_floorplan.sdc $(call orfs_results,$(1))/3_place.sdc
 

@@ -20,13 +20,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SCAN_CHAINS ?= 4
 export SCAN_MAX_LENGTH ?= 2000
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/global_place_post.tcl
 
 # FLOORPLAN
+# Only the top holds the metal revision's cells (four bits).
+export METAL_REVISION_BITS ?= 0
+export PRE_FLOORPLAN_TCL = $(ROOT)/flow/common/revision_hold.tcl
 export TAPCELL_TCL = $(ROOT)/flow/common/tapcell.tcl
 export TAP_DISTANCE ?= 25
 
 # PLACEMENT
+# Spare cells: one cluster in every bin of this pitch that holds any logic
+# after global placement (floorplan note, Spare cells).
+export SPARE_PITCH_UM ?= 20
+export SPARE_MIN_CELLS ?= 1
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/placed_report.tcl
 
 # CLOCK TREE

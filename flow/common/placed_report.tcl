@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spares_hold.tcl]
+
 # PLACED DESIGN REPORTS
 # Setup at the slow corner and hold at the fast one, with the flow's
 # constraints as read (scan flops, clock gates, derates and uncertainty),

@@ -17,6 +17,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/band_slice_ff.li
   $(PARTITION_VIEWS)/adaptation_ff.lib
 
 # FLOORPLAN
+# The metal revision field has four bits, each a pair of tie cells.
+export METAL_REVISION_BITS = 4
 # The die follows from the partitions' outlines and the top's own strips: a
 # column of rows west of the slices for the band inputs' port buffers, plain
 # channels between the slices and between the slices and the adaptation

@@ -47,3 +47,7 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 utl::info FLW 9121 "place_ports: $buffered port buffers"
+
+# SPARE CELLS
+# After the port buffers, which are logic that a metal fix may reach too.
+source [file join [file dirname [info script]] .. common spares.tcl]
