@@ -175,13 +175,41 @@ Each partition's tree is balanced behind the top's tap cell (``BUFx12``
 SLVT), which drives its ``clk`` pin, and not behind the port constraints'
 BUFx4. On the 909 ps trial the adaptation partition's large root buffer
 read 14 ps slower behind the BUFx4 than behind the tap, and its sinks came
-out up to 33 ps short in flat timing. Behind the tap the estimate read
-15.2 ps above the flat mean there, and 7.2 ps in the slices, so the padding
-aims 15 and 7 ps above the target. The adaptation partition's root buffer
+out up to 33 ps short in flat timing. The adaptation partition's root buffer
 is trimmed before any pad is added, among SLVT, RVT and LVT flavours, since
 one pad step (25.6 ps) overshot the target by 8 ps, and its gated SRAMs'
 tap buffers take the SLVT, RVT or LVT flavour of ``BUFx12`` or ``BUFx8``
 that lands each nearest the mean.
+
+Latency aims
+~~~~~~~~~~~~
+
+Each partition pads its tree to the 190 ps target plus its
+``CLOCK_LATENCY_ESTIMATE_GAP``, the amount by which flat timing reads the
+partition's sinks below the flow's placement estimate behind the tap cell.
+The gap is measured on layouts that were built behind the tap cell, as the
+flow's mean at SS (``cts_repair``, FLW-0913 in the tree step's log) less the
+mean of the partition's sinks from its pin in the budget report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Slice estimate / flat mean / gap
+     - Adaptation estimate / flat mean / gap
+   * - release 1.3 (7dd0e72, the release run's layouts)
+     - 198.2 / 189.2 / 9.0 ps
+     - 204.5 / 188.0 / 16.5 ps
+   * - release 1.4, first build (aims 7 and 15 ps)
+     - 197.0 / 186.8 / 10.2 ps
+     - 204.2 / 189.6 / 14.6 ps
+
+The aims are the means of the two, rounded to a picosecond: 10 ps in the
+slices and 16 ps in the adaptation partition. The release 1.4 layouts, built
+at those aims, give a third measurement (Release 1.4 run record), which is
+recorded and moves no aim. The 909 ps trial of release 1.3, which first set
+7 and 15 ps, had no tap cell model in the partitions' flows and could not
+measure this gap.
 
 FF against SS
 -------------

@@ -199,3 +199,55 @@ The third stands in the slice's flow (``ECO_VT_KEEP_PS``). The adaptation
 partition (63.80 mW) and the top (149.15 mW) were within their goals
 without it. Figures are the sign-off ``power`` of release 1.3's release run
 of 7dd0e72, and the caveat of SRAM clock energy above holds for them too.
+
+Flavour by slack
+----------------
+
+The slice's routed ECO gives each logic cell the next slower flavour
+(SLVT to LVT, LVT to RVT) where the worst setup path through the cell keeps
+``ECO_VT_KEEP_PS`` of slack at SS and no driver of the cell loses slack
+below it. A swapped path may end where any path of the routed ECO may end,
+so the kept slack is the ECO's own setup floor, 12 ps. That floor is set
+above the two gaps measured on the slice in release 1.0: sign-off's
+extraction read setup 2.8 ps below the ECO, and flat timing read the
+slice's inner paths 9.0 ps below its own sign-off. Release 1.3 had kept
+40 ps, which nothing derived.
+
+The slack that each swap reads on its own cell came out higher than the
+whole design read afterwards, and with 12 ps kept the slice ended at
+11.1 ps. The step therefore undoes the swaps on the worst path until the
+design keeps the slack again (77 of 9,862 swaps on the layout below).
+
+The sensitivity was run once, on one slice layout of release 1.4 (the
+same routed database before the swaps for all three), with the sign-off
+command's power and slack checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept slack
+     - Cells swapped
+     - Flow setup after the ECO
+     - Sign-off setup at SS
+     - Power at the workload
+   * - 8 ps
+     - 10,059
+     - +8.0 ps
+     - +11.0 ps
+     - 19.811 mW
+   * - 12 ps (derived)
+     - 9,785
+     - +12.0 ps
+     - +15.8 ps
+     - 19.820 mW
+   * - 16 ps
+     - 9,553
+     - +16.0 ps
+     - +19.3 ps
+     - 19.826 mW
+
+The power hardly moves with the kept slack (15 uW over 8 ps), because
+most of the saving comes from cells with far more slack than any of these
+values. The derived 12 ps meets the slice's 20.0 mW goal with 0.18 mW to
+spare on this layout. Release 1.3's swaps (6,191 cells at 40 ps) left many
+more cells in the faster flavours.

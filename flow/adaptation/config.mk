@@ -29,7 +29,7 @@ export PDN_TCL = $(ROOT)/flow/adaptation/pdn.tcl
 # in the floorplan note.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export GLOBAL_ROUTING_RESERVE = M2 0.29 M3 0.19 M4 0.13 M5 0.10 M6 0.07
+export GLOBAL_ROUTING_RESERVE = M2 0.29 M3 0.19 M4 0.12 M5 0.09 M6 0.07
 
 # SCAN
 # The scan pins are on the west edge, so each chain is turned to end next to
@@ -52,11 +52,12 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 # Latency from the partition's clk pin to every flop and SRAM clock pin at SS.
 export CLOCK_LATENCY_TARGET = 190
 # The tree is balanced behind the top's tap cell, which drives the clk pin.
-# The window is judged in flat timing, where the 909 ps trial's tree read
-# 15.2 ps below its placement estimate behind that cell (185.5 against a
-# flat mean of 170.3 ps), so the padding aims 15 ps above the target.
+# The window is judged in flat timing, where the sinks read below the
+# placement estimate behind that cell: 16.5 ps on release 1.3 and 14.6 ps on
+# release 1.4's first build (clock plan, Latency aims). The padding aims the
+# mean of the two, 16 ps, above the target.
 export CLOCK_PORT_DRIVER = BUFx12_ASAP7_75t_SL
-export CLOCK_LATENCY_ESTIMATE_GAP = 15
+export CLOCK_LATENCY_ESTIMATE_GAP = 16
 # The tree alone lands within a pad step of the target, so the root buffer is
 # trimmed first. Behind the tap cell the fastest tree fell 17 ps short and one
 # pad overshot by 8 ps (25.6 ps a pad), so the slower flavours of the root

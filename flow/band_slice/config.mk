@@ -35,22 +35,22 @@ export GLOBAL_ROUTING_RESERVE = M2 0.41 M3 0.22 M4 0.13 M5 0.10 M6 0.07
 export CLOCK_LATENCY_TARGET = 190
 
 # The tree is balanced behind the top's tap cell, which drives the clk pin.
-# Flat timing of the 909 ps trial read the slices' sinks 7.2 ps below the
-# placement estimate behind that cell (199.3 against a flat mean of 192.1 ps).
+# Flat timing reads the slices' sinks below the placement estimate behind
+# that cell: 9.0 ps on release 1.3 and 10.2 ps on release 1.4's first build
+# (clock plan, Latency aims). The padding aims the mean, 10 ps, above the
+# target.
 export CLOCK_PORT_DRIVER = BUFx12_ASAP7_75t_SL
-export CLOCK_LATENCY_ESTIMATE_GAP = 7
+export CLOCK_LATENCY_ESTIMATE_GAP = 10
 
 # POWER
-# At 909 ps the slice drew 20.04 mW at the workload against its 20.0 mW
-# goal, 0.35 mW of it in logic beyond what the faster clock alone adds: the
-# repairs had left cells in faster flavours than their slack needs. The
-# routed ECO gives every logic cell with 40 ps of setup slack or more the
-# next slower flavour where the slack stays. On the trial layout that took
-# 6,186 cells and kept the worst setup slack at 15.6 ps. RVT clock buffers
-# and laypnr's own power recovery were tried first (tools/README.rst): the
-# first raised the slice to 20.41 mW through more hold buffers, and the
-# second changed no cell.
-export ECO_VT_KEEP_PS = 40
+# The routed ECO gives each logic cell the next slower flavour where the
+# worst setup path through it keeps ECO_VT_KEEP_PS of slack at SS. A swapped
+# path may end where any path of the routed ECO may end, so the kept slack
+# is the ECO's own setup floor below, which covers the measured gaps to
+# sign-off and to flat timing. The derivation and the slice's power and
+# setup at 8, 12 and 16 ps are in the power note (Flavour by slack). The
+# router's own power recovery changed no cell (tools/README.rst).
+export ECO_VT_KEEP_PS = 12
 
 # ROUTED ECO
 # Release 1.0 measured two gaps on this slice at SS. Sign-off's extraction

@@ -89,8 +89,10 @@ if {$misses} {
 # flavour takes the next slower flavour of the same cell, whose footprint
 # and pins are the same, so no wire moves. Cells are taken from the most
 # slack down, and a swap stays only while the worst setup path through the
-# cell keeps that much slack at SS. Clock cells, flops, clock gates and held
-# cells keep their flavour.
+# cell keeps that much slack at SS and no cell that drives it loses slack
+# below that much, since the slower flavour's input pins load the drivers a
+# little differently. Clock cells, flops, clock gates and held cells keep
+# their flavour.
 proc ::output_slack { inst } {
   set worst 1e9
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -100,6 +102,16 @@ proc ::output_slack { inst } {
     }
   }
   return $worst
+}
+
+proc ::driver_slacks { inst } {
+  set slacks {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend slacks [::output_slack [get_cells -of_objects $driver]]
+    }
+  }
+  return $slacks
 }
 
 if {[info exists ::env(ECO_VT_KEEP_PS)]} {
@@ -122,19 +134,47 @@ if {[info exists ::env(ECO_VT_KEEP_PS)]} {
     if {$slack < $keep || $slack > 1e8} continue
     lappend candidates [list $slack [$inst getName] $master]
   }
-  set swapped 0
+  set swaps [dict create]
+  set wns_before [worst_slack -max -scene slow]
   foreach entry [lsort -real -decreasing -index 0 $candidates] {
     lassign $entry slack name master
     set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $master]
     set cell [get_cells $name]
-    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
-    if {[::output_slack $cell] < $keep} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    set drivers_before [::driver_slacks $cell]
+    replace_cell $cell [lindex [get_lib_cells *_SS_*/$slower] 0]
+    set kept [expr {[::output_slack $cell] >= $keep}]
+    foreach before $drivers_before after [::driver_slacks $cell] {
+      if {$after < min($keep, $before)} {
+        set kept 0
+      }
+    }
+    if {!$kept} {
+      replace_cell $cell [lindex [get_lib_cells *_SS_*/$master] 0]
     } else {
-      incr swapped
+      dict set swaps $name $master
     }
   }
-  utl::info FLW 934 "eco: $swapped of [llength $candidates] cells with $keep ps of slack or more took a slower flavour"
+
+  # The slack read at each cell during the swaps came out higher than the
+  # whole design read afterwards (11.1 ps on the slice with 12 ps kept), so
+  # the swaps on the worst path are undone until it keeps the slack again.
+  set floor [expr {min($keep, $wns_before)}]
+  set undone 0
+  while {[worst_slack -max -scene slow] < $floor} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -scenes slow] 0]
+    set found 0
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      if {[dict exists $swaps $name]} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells *_SS_*/[dict get $swaps $name]] 0]
+        dict unset swaps $name
+        incr undone
+        set found 1
+      }
+    }
+    if {!$found} break
+  }
+  utl::info FLW 934 "eco: [dict size $swaps] of [llength $candidates] cells with $keep ps of slack or more took a slower flavour, $undone swaps undone on the worst paths"
 }
 
 # REPORTS
