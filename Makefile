@@ -96,7 +96,7 @@ SIGNOFF_LEVELS := band_slice adaptation lockhart_nlc
 SIGNOFF_SCRIPTS := bumps-check flat-timing flat-clock test-flat test-checks test-flow \
   lockhart_nlc-xcheck lockhart_nlc-xcheck-gates \
   $(addsuffix -scancheck,$(SIGNOFF_LEVELS)) $(addsuffix -figures,$(SIGNOFF_LEVELS)) \
-  band_slice-equiv budgets test-port-margins test-power
+  $(addsuffix -spares,$(SIGNOFF_LEVELS)) band_slice-equiv budgets test-port-margins test-power
 
 signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS))
 
@@ -148,7 +148,7 @@ signoff-scripts:
 # than the run's start or unreadable, so a check that could not run never
 # shows as passed.
 checks-record:
-	@$(PYTHON) $(ROOT)/scripts/checks/record.py --root $(ROOT) --logs $(CHECKS_LOGS) \
+	@$(PYTHON) $(ROOT)/scripts/checks/record.py --root $(ROOT) --build $(BUILD) --logs $(CHECKS_LOGS) \
 	  --checks $(CHECKS_BUILD) --flat $(FLAT_OUT) --timing-runs $(FLAT_TIMING_RUNS) \
 	  --clock-runs $(FLAT_CLOCK_RUNS) --budgets $(BUDGET_OUT)/budgets.rpt --targets $(SIGNOFF_SCRIPTS) --out $(CHECKS_RECORD)
 

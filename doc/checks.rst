@@ -34,6 +34,12 @@ read, and passes only when it printed its own PASS line and exited cleanly.
    * - ``LEVEL-figures``
      - SLVT share, hold-buffer area, utilization, channel width
      - the limits below
+   * - ``LEVEL-spares``
+     - spare cells of each type, those in use, and the distance from every
+       logic cell to the nearest free spare of each type; at the top, the
+       metal revision pairs
+     - every type present, within ``SPARE_REACH_UM`` (40 um), free spares
+       tied low; see Spare cells
    * - ``bumps-check``
      - the committed bump list against the one written by the top's grid
        step
@@ -109,8 +115,8 @@ and the sign-off fails at the end if any of them did.
 ``runs/checks.rst`` (``CHECKS_RECORD`` moves it). The record gives the
 commit, whether the tree was clean and the date, then each check's verdict,
 its inputs (routed, placed or synthesized) and its key report lines, with
-tables of the layout figures, the scan chain lengths and the flat timing and
-clock figures. A check is recorded as passed only when:
+tables of the layout figures, the scan chain lengths, the spare cells and
+the flat timing and clock figures. A check is recorded as passed only when:
 
 - its target exited with status 0;
 - its report exists and was written after the run's start stamp
@@ -244,6 +250,43 @@ and that is wider than the limit is a strip of top logic rather than a plain
 channel. It is listed as a note without a width limit. Every other gap is
 held to the limit, and the floorplan cannot exempt a gap by drawing it.
 
+Spare cells
+-----------
+
+The layout flow adds clusters of spare cells after global placement at
+every level, each cluster with its own tie-low cell, whose net holds every
+input of the cluster (Lockhart-NLC floorplan note, Spare cells). A metal
+fix can only use a spare that is close to the logic it mends, so the check
+reads the level's DEF (``6_final.def`` once it exists, else
+``3_place.def``) with the kit's cell LEFs and the level's macro or
+partition abstracts, and measures for each spare type the largest
+Manhattan distance from any logic cell's centre to the centre of the
+nearest free spare of that type.
+
+Logic cells are the placed standard cells of the kit, tie cells included,
+but not spares, spare ties, taps, fill or decap cells. A spare is in use
+once its output drives a load, and it then counts neither as a free spare
+nor as logic. The check fails on:
+
+- a type with no free spare, or a distance over the level's reach
+  (``band_slice_SPARE_REACH_UM`` and so on, 40 um by default);
+- a free spare input that is unconnected or not on a net driven by a spare
+  tie cell;
+- a spare whose master is not the one of its type, or a spare tie that is
+  not a tie-low cell;
+- at the top, a revision bit whose pair is missing, whose two cells are more
+  than 2 um apart centre to centre, or that has both or neither cell
+  driving the revision logic;
+- a missing LEF or DEF, a DEF without components or nets, a component or
+  net line that does not parse, a section whose entry count differs from
+  its header, a master with no LEF, an unplaced component, and a layout
+  with no logic cells or no spares.
+
+The report lists each type's master, count, spares in use and distance with
+the farthest logic cell, and at the top each revision bit, the cell that
+drives it and the revision number. Two notes give the widest cluster after
+legalization and the cluster whose middle lies farthest from logic.
+
 Bad inputs
 ----------
 
@@ -286,8 +329,33 @@ Bad inputs
    * - no DEF at all
      - figures
      - ``FAIL: DEF``
+   * - ``spares/good_top.def``, a top with one cluster, a spare in use and
+       the revision at 5, checked at a 20 um reach
+     - spares
+     - none, the check must pass and read revision 5
+   * - ``missing_type.sed``: the only xor2 spare is renamed as a fix's cell
+     - spares
+     - ``FAIL xor2: no free spare``
+   * - ``far_logic.sed``: a logic cell is moved 40 um from the cluster
+     - spares
+     - ``FAIL inv:`` (and every other type), naming the cell
+   * - ``untied_input.sed``: one input of a free spare is moved onto a logic
+       net
+     - spares
+     - ``FAIL: spare_nor4_0_0 input C is on net n_d``
+   * - ``wrong_master.sed``: the nand4 spare is of the LVT flavour
+     - spares
+     - ``FAIL: spare_nand4_0_0 is NAND4xp75_ASAP7_75t_L``
+   * - ``bad_revision.sed``: revision bit 1 drives nothing, bit 3 drives from
+       both cells and the tie-high of bit 2 is 5 um from its tie-low
+     - spares
+     - ``SPARES FAIL (3)``
+   * - ``unparsable.sed``, ``no_nets.sed`` and no DEF at all
+     - spares
+     - ``cannot read``, ``has no NETS section`` and ``is missing``
    * - a figures report with a FAIL line, a missing scan log, a report
-       older than the run's start and a target that exited with status 2
+       older than the run's start, a target that exited with status 2 and
+       a spares report with a FAIL line
      - record
      - ``record: FAIL`` or ``record: not read``, naming the check
 

@@ -108,6 +108,37 @@ lockhart_nlc-figures:
 
 .PHONY: band_slice-figures adaptation-figures lockhart_nlc-figures
 
+# SPARE CELLS
+# $(call spares_command,REPORT,LEVEL,LEFS,DEF,REACH[,OPTIONS]): the spares of
+# one level against the reach that the floorplan note derives (Spare cells).
+spares_command = mkdir -p $(dir $(1)) && rm -f $(1) && \
+  timeout 600 $(PYTHON) $(CHECKS_DIR)/spares.py --level $(2) --lef $(3) --def $(4) \
+    --reach-um $(5) --report $(1) $(6)
+
+SPARE_REACH_UM ?= 45
+band_slice_SPARE_REACH_UM ?= $(SPARE_REACH_UM)
+adaptation_SPARE_REACH_UM ?= $(SPARE_REACH_UM)
+lockhart_nlc_SPARE_REACH_UM ?= $(SPARE_REACH_UM)
+band_slice_SPARES_DEF ?= $(call latest_def,band_slice)
+adaptation_SPARES_DEF ?= $(call latest_def,adaptation)
+lockhart_nlc_SPARES_DEF ?= $(call latest_def,lockhart_nlc)
+
+band_slice-spares:
+	@$(call spares_command,$(CHECKS_BUILD)/band_slice/spares.rpt,band_slice, \
+	  $(CELL_LEFS) $(call macro_lefs,$(band_slice_MACROS)),$(band_slice_SPARES_DEF),$(band_slice_SPARE_REACH_UM))
+
+adaptation-spares:
+	@$(call spares_command,$(CHECKS_BUILD)/adaptation/spares.rpt,adaptation, \
+	  $(CELL_LEFS) $(call macro_lefs,$(adaptation_MACROS)),$(adaptation_SPARES_DEF),$(adaptation_SPARE_REACH_UM))
+
+# The top also holds the four pairs of the metal revision field.
+lockhart_nlc-spares:
+	@$(call spares_command,$(CHECKS_BUILD)/lockhart_nlc/spares.rpt,lockhart_nlc, \
+	  $(CELL_LEFS) $(lockhart_nlc_PARTITION_LEFS),$(lockhart_nlc_SPARES_DEF),$(lockhart_nlc_SPARE_REACH_UM), \
+	  --revision-bits 4)
+
+.PHONY: band_slice-spares adaptation-spares lockhart_nlc-spares
+
 # CHECKS OF THE CHECKS
 # Each check must fail its bad input, and for the reason that it was made
 # for. $(call expect_failure,NAME,COMMAND,LOG,TEXT)
@@ -130,16 +161,21 @@ test-scan-protocol: check-tools $(CHECK_CELLS)
 	  $(TEST_BUILD)/scan_on_capture/sim.log,SCAN PROTOCOL:)
 
 # $(call record_fixture,FOLDER) writes the logs and reports of a passing
-# figures check and scan check of the slice, and $(call record_command,FOLDER)
-# records them.
+# figures check, scan check and spares check of the slice, and
+# $(call record_command,FOLDER) records them.
 record_fixture = rm -rf $(1) && mkdir -p $(1)/logs $(1)/band_slice/scan && touch $(1)/logs/started && \
-  for target in band_slice-figures band_slice-scancheck budgets; do echo "exit 0" > $(1)/logs/$$target.log; done && \
+  for target in band_slice-figures band_slice-scancheck band_slice-spares budgets; do \
+    echo "exit 0" > $(1)/logs/$$target.log; done && \
   printf '%s\n' 'SCAN COUNT PASS: 2493 registers, 2493 on chains, 0 listed' 'exit 0' > $(1)/logs/band_slice-scancheck.log && \
   printf '%s\n' 'design band_slice from /results/6_final.def' \
     'PASS slvt_share: 15.0% of cells (3816 of 25379, 11.3% of area), limit 32%' \
     'PASS hold_buffers: 1.60% of cell area (694 cells, 57.9 um2), limit under 8%' \
     'PASS utilization: 56.0% of a 7567.2 um2 core, target at least 55%' 'FIGURES PASS' \
     > $(1)/band_slice/figures.rpt && \
+  printf '%s\n' 'design band_slice from /results/3_place.def' \
+    'spares 360 in 24 clusters, 0 in use, 25080 logic cells, largest distance 20.33 um (oa21), reach 40 um' \
+    'PASS inv: 19.71 um, within 40 um' 'PASS oa21: 20.33 um, within 40 um' 'SPARES PASS' \
+    > $(1)/band_slice/spares.rpt && \
   echo /results/band_slice/6_final.v > $(1)/band_slice/scan/files.f && \
   printf 'SCAN chain %s: length 624, true, 64 bits checked, 0 errors\n' 0 1 2 3 > $(1)/band_slice/scan/sim.log && \
   echo 'SCAN PASS: 4 chains shifted twice 688 cycles around 1 capture' >> $(1)/band_slice/scan/sim.log && \
@@ -148,25 +184,28 @@ record_fixture = rm -rf $(1) && mkdir -p $(1)/logs $(1)/band_slice/scan && touch
     '| 1071 | 480 +-35 | 449.4 / 481.5 / 489.6 | 277.2 / 292.7 / 301.2 | ok |' '' 'PASS budgets' \
     > $(1)/budgets.rpt
 
-record_command = $(PYTHON) $(CHECKS_DIR)/record.py --root $(ROOT) --logs $(1)/logs --checks $(1) --flat $(1) \
+record_command = $(PYTHON) $(CHECKS_DIR)/record.py --root $(ROOT) --build $(1) --logs $(1)/logs --checks $(1) --flat $(1) \
   --budgets $(1)/budgets.rpt \
-  --targets band_slice-figures band_slice-scancheck budgets --out $(1)/checks.rst > $(1)/record.log 2>&1
+  --targets band_slice-figures band_slice-scancheck band_slice-spares budgets --out $(1)/checks.rst > $(1)/record.log 2>&1
 
 TEST_RECORD := $(TEST_BUILD)/record
 
 # The record must pass the fixture as written, then fail it with a FAIL
 # line, with a missing report, with a report older than the run and with a
-# target that exited with an error, and with a budget row marked FAIL.
+# target that exited with an error, with a budget row marked FAIL and with a
+# spares report that failed.
 test-record:
 	@$(call record_fixture,$(TEST_RECORD)/good)
 	@$(call record_command,$(TEST_RECORD)/good) || { echo "test-record: the good fixture failed, see $(TEST_RECORD)/good/record.log"; exit 1; }
-	@for case in fail_line missing stale exit_status budget_row; do $(call record_fixture,$(TEST_RECORD)/$$case); done
+	@for case in fail_line missing stale exit_status budget_row spares_fail; do $(call record_fixture,$(TEST_RECORD)/$$case); done
 	@sed -i 's/^PASS utilization: 56.0%/FAIL utilization: 49.4%/; s/^FIGURES PASS/FIGURES FAIL (1)/' \
 	  $(TEST_RECORD)/fail_line/band_slice/figures.rpt
 	@rm $(TEST_RECORD)/missing/band_slice/scan/sim.log
 	@touch -d '1 hour ago' $(TEST_RECORD)/stale/band_slice/figures.rpt
 	@echo "exit 2" > $(TEST_RECORD)/exit_status/logs/band_slice-scancheck.log
 	@sed -i 's/| -163.1 | ok |/| -12.5 | FAIL |/' $(TEST_RECORD)/budget_row/budgets.rpt
+	@sed -i 's/^PASS oa21: .*/FAIL oa21: no free spare of this type/; s/^SPARES PASS/SPARES FAIL (1)/' \
+	  $(TEST_RECORD)/spares_fail/band_slice/spares.rpt
 	@$(call expect_failure,record of a figures report with a FAIL line, \
 	  $(call record_command,$(TEST_RECORD)/fail_line),$(TEST_RECORD)/fail_line/record.log,record: FAIL band_slice-figures)
 	@$(call expect_failure,record without a scan log, \
@@ -177,11 +216,58 @@ test-record:
 	  $(call record_command,$(TEST_RECORD)/exit_status),$(TEST_RECORD)/exit_status/record.log,record: FAIL band_slice-scancheck)
 	@$(call expect_failure,record of a budget row outside its budget, \
 	  $(call record_command,$(TEST_RECORD)/budget_row),$(TEST_RECORD)/budget_row/record.log,record: FAIL budgets)
+	@$(call expect_failure,record of a spares report with a FAIL line, \
+	  $(call record_command,$(TEST_RECORD)/spares_fail),$(TEST_RECORD)/spares_fail/record.log,record: FAIL band_slice-spares)
+
+# SPARE CHECK CASES
+# The good top must pass at a 20 um reach with its revision read as 5, and
+# each edited copy must fail for its own reason.
+SPARE_TESTS := $(CHECKS_TESTS)/spares
+TEST_SPARES := $(TEST_BUILD)/spares
+SPARE_CASES := missing_type far_logic untied_input wrong_master bad_revision unparsable no_nets
+test_spares_command = $(call spares_command,$(TEST_SPARES)/$(1).rpt,lockhart_nlc, \
+  $(CELL_LEFS) $(CHECKS_TESTS)/partitions.lef,$(2),20,--revision-bits 4)
+
+test-spares:
+	@mkdir -p $(TEST_SPARES)
+	@$(call test_spares_command,good,$(SPARE_TESTS)/good_top.def) > $(TEST_SPARES)/good.log 2>&1 \
+	  || { cat $(TEST_SPARES)/good.log; echo "test-spares: the good top failed"; exit 1; }
+	@grep -q '^revision 5 (0b0101)$$' $(TEST_SPARES)/good.rpt || { echo "test-spares: the good top's revision is not 5"; exit 1; }
+	@echo "test-spares: the good top passes: $$(grep '^spares ' $(TEST_SPARES)/good.rpt)"
+	@for case in $(SPARE_CASES); do \
+	  sed -f $(SPARE_TESTS)/$$case.sed $(SPARE_TESTS)/good_top.def > $(TEST_SPARES)/$$case.def; \
+	  ! cmp -s $(SPARE_TESTS)/good_top.def $(TEST_SPARES)/$$case.def || { echo "test-spares: $$case.sed changed nothing"; exit 1; }; \
+	done
+	@$(call expect_failure,spares with a type missing, \
+	  $(call test_spares_command,missing_type,$(TEST_SPARES)/missing_type.def), \
+	  $(TEST_SPARES)/missing_type.rpt,FAIL xor2: no free spare)
+	@$(call expect_failure,spares out of a logic cell's reach, \
+	  $(call test_spares_command,far_logic,$(TEST_SPARES)/far_logic.def), \
+	  $(TEST_SPARES)/far_logic.rpt,FAIL inv: .* from out0 .* over 20 um)
+	@$(call expect_failure,spares with an input off the tie net, \
+	  $(call test_spares_command,untied_input,$(TEST_SPARES)/untied_input.def), \
+	  $(TEST_SPARES)/untied_input.rpt,FAIL: spare_nor4_0_0 input C is on net n_d)
+	@$(call expect_failure,spares with a wrong master, \
+	  $(call test_spares_command,wrong_master,$(TEST_SPARES)/wrong_master.def), \
+	  $(TEST_SPARES)/wrong_master.rpt,FAIL: spare_nand4_0_0 is NAND4xp75_ASAP7_75t_L)
+	@$(call expect_failure,spares with bad revision pairs, \
+	  $(call test_spares_command,bad_revision,$(TEST_SPARES)/bad_revision.def), \
+	  $(TEST_SPARES)/bad_revision.rpt,SPARES FAIL (3))
+	@grep '^FAIL: revision' $(TEST_SPARES)/bad_revision.rpt
+	@$(call expect_failure,spares on a line that cannot be read, \
+	  $(call test_spares_command,unparsable,$(TEST_SPARES)/unparsable.def), \
+	  $(TEST_SPARES)/unparsable.rpt,unparsable.def:16: cannot read the place of component nand0)
+	@$(call expect_failure,spares on a DEF without nets, \
+	  $(call test_spares_command,no_nets,$(TEST_SPARES)/no_nets.def), \
+	  $(TEST_SPARES)/no_nets.rpt,has no NETS section)
+	@$(call expect_failure,spares without a layout, \
+	  $(call test_spares_command,missing,$(TEST_SPARES)/missing.def), \
+	  $(TEST_SPARES)/missing.rpt,missing.def is missing)
 
 # The bad top's tiny core is far over any utilization target, so for the
 # utilization case its rows are moved to the die's lower and upper edges,
 # which leaves the core mostly empty.
-test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-record
+test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-record test-spares
 	@mkdir -p $(TEST_BUILD)/lost_reset
 	@sed -f $(CHECKS_TESTS)/lost_reset.sed $(ROOT)/rtl/top/lockhart_nlc.sv > $(TEST_TOP_RTL)
 	@! cmp -s $(ROOT)/rtl/top/lockhart_nlc.sv $(TEST_TOP_RTL) || { echo "test-checks: lost_reset.sed changed nothing"; exit 1; }
@@ -232,4 +318,4 @@ test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-record
 	  $(call figures_command,$(TEST_BUILD)/figures/missing.rpt,$(TEST_FIGURE_LEFS),$(TEST_BUILD)/figures/missing.def,$(TEST_FIGURE_SETTINGS)), \
 	  $(TEST_BUILD)/figures/missing.rpt,FAIL: DEF)
 
-.PHONY: test-checks test-scan-protocol test-record
+.PHONY: test-checks test-scan-protocol test-record test-spares

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import datetime
+import os
 import re
 import subprocess
 import sys
@@ -35,6 +36,12 @@ class Check:
 class Record:
     def __init__(self, arguments):
         self.root = arguments.root.resolve()
+        # A build folder reached through a link, or read again from another
+        # place, appears in its logs under more than one name.
+        names = set()
+        for build in arguments.build:
+            names |= {Path(os.path.abspath(build)), build.resolve()}
+        self.builds = sorted(names, key=lambda name: len(str(name)), reverse=True)
         self.logs = arguments.logs
         self.checks = arguments.checks
         self.flat = arguments.flat
@@ -44,12 +51,23 @@ class Record:
         stamp = self.logs / "started"
         self.started = stamp.stat().st_mtime if stamp.is_file() else None
 
+    # PATHS
+    # The record names every file relative to the build folder, so that it
+    # reads the same from any machine.
     def shown(self, path):
         path = Path(path)
-        try:
+        for name in (Path(os.path.abspath(path)), path.resolve()):
+            for build in self.builds:
+                if name.is_relative_to(build):
+                    return str(name.relative_to(build))
+        if path.resolve().is_relative_to(self.root):
             return str(path.resolve().relative_to(self.root))
-        except ValueError:
-            return str(path)
+        return str(path)
+
+    def relative(self, line):
+        for build in self.builds:
+            line = line.replace(f"{build}/", "")
+        return line
 
     # REPORT FILES
     # A report older than the run's start stamp is left over from an earlier
@@ -125,6 +143,45 @@ class Record:
                 if name not in check.figures:
                     check.unread.append(f"figures report has no {name} line")
         check.result = ", ".join([f"{name} {value}" for name, value in check.figures.items()] + errors)
+
+    def spares(self, check, level):
+        lines = self.report(check, self.checks / level / "spares.rpt")
+        if lines is None:
+            return
+        ending = lines[-1].strip() if lines else ""
+        if not re.fullmatch(r"SPARES (PASS|FAIL \(\d+\))", ending):
+            check.unread.append("spares report has no closing verdict")
+        check.failed |= ending.startswith("SPARES FAIL")
+        summary = None
+        for line in lines:
+            design = re.match(r"design \S+ from (\S+)", line)
+            if design:
+                stem = Path(design.group(1)).stem
+                check.inputs.append(f"{STAGES.get(stem, stem)} DEF")
+            found = re.match(r"spares (\d+) in (\d+) clusters?, (\d+) in use, \d+ logic cells, "
+                             r"largest distance (.+), reach (\S+ um)", line)
+            if found:
+                summary = found
+                check.lines.append(line)
+            elif line.startswith(("FAIL", "note ")):
+                check.lines.append(line)
+                check.failed |= line.startswith("FAIL")
+            revision = re.fullmatch(r"revision (\d+ \(0b[01]+\)|unknown)", line)
+            if revision:
+                check.lines.append(line)
+                check.figures["revision"] = revision.group(1)
+        if summary is None:
+            if not check.failed:
+                check.unread.append("spares report has no summary line")
+            check.result = "; ".join(line for line in check.lines if line.startswith("FAIL"))[:200]
+            return
+        if level == "lockhart_nlc" and "revision" not in check.figures and not check.failed:
+            check.unread.append("spares report has no metal revision line")
+        check.figures.update(zip(("spares", "clusters", "in use", "largest", "reach"), summary.groups()))
+        check.result = (f"{summary.group(1)} spares in {summary.group(2)} clusters, largest distance "
+                        f"{summary.group(4)} against {summary.group(5)}")
+        if check.failed:
+            check.result += f", {ending or 'failed'}"
 
     def scan(self, check, level, log):
         folder = self.checks / level / "scan"
@@ -294,6 +351,8 @@ class Record:
         level = target.rsplit("-", 1)[0]
         if target.endswith("-figures") and level in LEVELS:
             self.figures(check, level)
+        elif target.endswith("-spares") and level in LEVELS:
+            self.spares(check, level)
         elif target.endswith("-scancheck") and level in LEVELS:
             self.scan(check, level, log)
         elif target == "lockhart_nlc-xcheck":
@@ -366,6 +425,19 @@ def write(arguments, record, checks, source):
         text += ["Scan chains", "-----------", ""]
         text += table(["Level", "Netlists", "Chain lengths, from chain 0", "Inverted chains"], scan_rows)
 
+    spare_rows = []
+    for level in LEVELS:
+        check = by_target.get(f"{level}-spares")
+        if check and "spares" in check.figures:
+            figures = check.figures
+            spare_rows.append([level, ", ".join(check.inputs), figures["spares"], figures["clusters"],
+                               figures["in use"], figures["largest"], figures["reach"],
+                               figures.get("revision", "")])
+    if spare_rows:
+        text += ["Spare cells", "-----------", ""]
+        text += table(["Level", "Layout", "Spares", "Clusters", "In use", "Largest distance to a free spare",
+                       "Reach", "Metal revision"], spare_rows)
+
     timing = by_target.get("flat-timing")
     if timing and timing.figures:
         text += ["Flat timing", "-----------", ""]
@@ -390,6 +462,7 @@ def write(arguments, record, checks, source):
     text += [f"- {line}" for line in unread] or ["Every report was read."]
     text.append("")
 
+    text = [record.relative(line) for line in text]
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(text))
     return failed, unread
@@ -398,6 +471,8 @@ def write(arguments, record, checks, source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", type=Path, required=True)
+    parser.add_argument("--build", type=Path, nargs="+", required=True,
+                        help="the build folder, under each name that its logs use")
     parser.add_argument("--logs", type=Path, required=True)
     parser.add_argument("--checks", type=Path, required=True)
     parser.add_argument("--flat", type=Path, required=True)
@@ -425,14 +500,15 @@ def main():
         tree = ("a clean tree" if not changes else
                 f"a tree with {modified} tracked files changed and {untracked} untracked")
         source = f"Recorded {date} at commit {commit.strip()}, from {tree}."
-    source += (f" The reports were read from {record.shown(record.checks)} and {record.shown(record.flat)},"
-               f" the targets' logs from {record.shown(record.logs)}.")
+    source += (f" The reports were read from {record.shown(record.checks)} and {record.shown(record.flat)}"
+               f" in the build folder, the targets' logs from {record.shown(record.logs)}, and every path"
+               f" below is relative to that folder.")
 
     failed, unread = write(arguments, record, checks, source)
     for check in checks:
-        print(f"record: {check.verdict} {check.target}{': ' + check.result if check.result else ''}")
+        print(record.relative(f"record: {check.verdict} {check.target}{': ' + check.result if check.result else ''}"))
     for line in unread:
-        print(f"record: not read {line}")
+        print(record.relative(f"record: not read {line}"))
     print(f"record: wrote {arguments.out}")
     if failed or unread:
         print(f"record: FAIL {' '.join(failed) or 'start stamp'}")

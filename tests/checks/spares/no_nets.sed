@@ -1,0 +1,2 @@
+# The nets are cut off.
+/^NETS/,/^END NETS/d
