@@ -706,8 +706,8 @@ and it carries the fixes.
        figure. Each layer's reserve is derived in the floorplan note (local
        wiring measured on the detailed routes plus 5% for an ECO), and
        every level routes at it without overflow.
-     - ``make test-route-gate`` (14 cases, in CI); the route gate of every
-       level's flow
+     - ``make test-route-gate`` (14 cases in release 1.3, 17 from release
+       1.4, in CI); the route gate of every level's flow
    * - M2
      - The release 1.2 record gave 22 of 22 project checks, 29, 29 and 30
        sign-off checks, an SRAM split of 45 and 45.7 mW, slice setup of
@@ -876,12 +876,139 @@ release 1.2's, frozen at 820d8b6, and no RTL change was made.
        half a track counts as none, and the gate's test uses a stub grid
        only.
      - minor
-     - Listed. The count equalled the router's own totals on three
-       layouts and reserves.
-     - ``tools/logs/global_route_overflow.txt``
+     - Listed in release 1.3. From release 1.4 any excess counts as at
+       least one track, and the gate fails a layer line with fewer tracks
+       than gcells over.
+     - ``make test-route-gate`` (a gcell 0.3 of a track over);
+       ``tools/logs/global_route_overflow.txt``
    * - S13
      - The placed-views rule wrote the ``.clock`` files without naming
        them as outputs.
      - minor
      - They are named.
      - the top's placed-views build
+
+Release 1.4
+-----------
+
+Release 1.3 was read as an integrator reads a release. Rows T1 to T5 are
+the faults found, and the lesser notes follow them. Release 1.4 adds spare
+cells at every level and a metal revision field to the top's ``ID``, at
+release 1.3's function and clock, and carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The speed grade's table of fixes credited single fixes with the
+       gains of several trials and gave figures found in no run (band
+       inputs +15.0 / +7.0 ps against the release's +15.8 / +6.4 ps, SRAM
+       pins 178.8 to 202.7 ps), the swapped cells were 6,186, 6,188 and
+       6,191 in three files, the README read "latency beyond DE38.9 ps",
+       the flat excerpt stopped at the accounted drivers, the generated
+       records held the release machine's paths and the path class table
+       left out the adaptation partition's other class.
+     - moderate
+     - Each gain is given from named trials and layouts, or marked joint;
+       figures come from the reports named beside them (6,191 swaps); the
+       README text is repaired (a placeholder replacement in 799159b had
+       hit DESKEW); the excerpts are whole, with the rise of unannotated
+       drivers from 129 to 190 explained; records give paths relative to
+       the build; every class is in the table.
+     - the release 1.3 record, budgets note and README as corrected
+   * - T2
+     - ``ECO_VT_KEEP_PS`` = 40 was set after the slice missed its power
+       goal, with nothing deriving it.
+     - moderate
+     - The kept slack is the routed ECO's own setup floor (12 ps), which
+       covers the measured gaps to sign-off and to flat timing. The swap
+       step also undoes swaps on the worst path until it keeps that slack,
+       since the slack read cell by cell during the swaps came out 0.9 ps
+       higher than the whole design read afterwards. The slice's power and
+       setup at 8, 12 and 16 ps are in the power note.
+     - the power note (Flavour by slack); the slice's sign-off power and
+       setup in release 1.4
+   * - T3
+     - ``CLOCK_LATENCY_ESTIMATE_GAP`` of 7 and 15 ps came from a trial that
+       could not measure a gap behind the tap cell, and the root and tap
+       trims followed single misses.
+     - moderate
+     - The gaps are measured on two layouts built behind the tap cell
+       (release 1.3 and release 1.4's first build), named in the clock
+       plan, and the aims are their mean. A third layout's gap is recorded
+       and moves no aim.
+     - the clock plan; the budget report of release 1.4
+   * - T4
+     - Trials 2 to 8 had no row in the run table, and the reserves rested
+       on runs A and B, which named no commit and lowered the route gate.
+     - moderate
+     - Every layout that decided release 1.3 has a row with its commit;
+       the local wiring share is measured again on the release layouts,
+       which confirms every reserve but the adaptation partition's M4 and
+       M5, set to the rule's 12% and 9% in release 1.4.
+     - the run table; the floorplan note (Reserve of each layer)
+   * - T5
+     - The router was named outside tools/ in the slice's flow settings,
+       the power note and the release record.
+     - minor
+     - These speak of the router's power recovery and point to
+       tools/README.rst.
+     - this table's review of release 1.4
+   * - T6
+     - Lesser: the overflow count rounded each gcell's excess (S12), and
+       the slice repairs ``band_in`` hold 5 ps above its budget, which
+       leaves +6.4 ps at sign-off, its worst hold.
+     - minor
+     - Any excess counts as a track (row S12). The hold margin is kept:
+       the budget report's flat margin on those pins rests on it.
+     - ``make test-route-gate``; the slice's sign-off hold
+
+The RTL change of release 1.4, the metal revision field, was read before
+it landed by a reviewer who had no part in it. Rows V1 to V3 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The floorplan's tie repair replaced both revision cells of every
+       bit by new tie cells at each load, and dead logic removal took the
+       unused one, so the layout kept no tie-high cell to flip a bit to,
+       and the spare step found no pair without failing (reproduced on a
+       small netlist of the same structure).
+     - serious
+     - A hook ahead of the floorplan keeps both cells of each bit and
+       their nets; the spare step fails unless it finds the four pairs,
+       and the flow fails unless each pair stands side by side in one row
+       after detailed placement.
+     - the top's layout; ``make lockhart_nlc-spares`` (revision pairs)
+   * - V2
+     - The timer takes the tie outputs as constants, so the AND-OR arcs
+       that a flipped bit would open (``ID`` select to
+       ``response_word[27:24]``) are never timed in release 1.4.
+     - minor
+     - Listed. Release 1.4.1 flips bit 0, and its sign-off times that
+       path; the select also drives the other ``ID`` bits, whose paths are
+       timed.
+     - release 1.4.1's sign-off slack
+   * - V3
+     - The documents cited a floorplan section that did not exist, the
+       clip counter section still said that every count wraps, and nothing
+       said against which RTL a revision 1 layout is proved.
+     - minor
+     - The floorplan note has its Spare cells section, the interface note
+       gives the counter's behaviour at each revision, and the
+       specification says that a metal change states its RTL as a patch.
+     - the changed notes

@@ -320,7 +320,8 @@ Registers kept in the top:
      - RO
      - 0
      - [15:0] cycles in which band b's valid corrected pair had a sample
-       clamped, wraps (release 1.1)
+       clamped, wraps at metal revision 0 and holds at 0xFFFF at revision 1
+       (release 1.1)
 
 Registers of the adaptation partition:
 
@@ -399,13 +400,17 @@ Clip counters
 ``CLIP_COUNT[b]`` counts the cycles in which band b's pair in ``corr_out`` is
 valid and either of its two samples was clamped by the saturation of the
 corrected pair (Band path): a difference above +32767 or below -32768. A pair
-with both samples clamped counts once. The count is 16 bits wide and wraps
-from 65535 to 0. It exists from release 1.1; release 1.0.1 answers these
-addresses with UNKNOWN_ADDRESS, so firmware can tell the two apart by the
-status of one read.
+with both samples clamped counts once. The count is 16 bits wide. At metal
+revision 0 (``ID[27:24]``, releases 1.1 to 1.4) it wraps from 65535 to 0. At
+metal revision 1 (release 1.4.1) it holds at 65535: a clamped pair that
+arrives at 65535 leaves it there. It exists from release 1.1; release 1.0.1
+answers these addresses with UNKNOWN_ADDRESS, so firmware can tell the two
+apart by the status of one read.
 
 - A read returns the count and leaves it unchanged: reading does not clear
-  it. Firmware takes the difference of two reads, modulo 2^16.
+  it. At revision 0 firmware takes the difference of two reads, modulo 2^16.
+  At revision 1 the difference holds only while the later read is below
+  65535, and a read of 65535 means 65535 pairs or more since the reset.
 - A write, whatever its data, is answered READ_ONLY and changes nothing, as
   a write to ``ID`` is.
 - A read packet in cycle p returns the number of clamped pairs that were in

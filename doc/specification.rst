@@ -448,3 +448,8 @@ revision at 0 ``ID`` reads 0x4C4E00 + TAPS, and the locked testbench and
 cases pass unchanged. The spare cells that a later metal change takes into
 use are added by the layout flow, not the RTL (Lockhart-NLC floorplan note,
 Spare cells).
+
+A metal-only change keeps the tree's RTL as it is and states its own RTL as
+a patch, against which its layout is proved equal. Release 1.4.1's patch sets
+``METAL_REVISION`` to 1 and makes each count hold at 0xFFFF, and its
+reference model and cases follow the same patch.
