@@ -453,3 +453,6 @@ A metal-only change keeps the tree's RTL as it is and states its own RTL as
 a patch, against which its layout is proved equal. Release 1.4.1's patch sets
 ``METAL_REVISION`` to 1 and makes each count hold at 0xFFFF, and its
 reference model and cases follow the same patch.
+
+The RTL of release 1.4 is frozen at commit e161ca4, after its review
+(Lockhart-NLC design review, V1 to V3).

@@ -1,44 +1,44 @@
 name,figure,value
 adaptation,bench_latency_beyond_deskew_cycles,14
 adaptation,bench_samples_per_band_cycle,2
-adaptation,cell_area_um2,5768.2
+adaptation,cell_area_um2,5795.62
 adaptation,core_area_um2,19718
 adaptation,die_area_um2,20330.4
 adaptation,excepted_endpoints,4
 adaptation,exceptions,2
-adaptation,hold_slack_ns,0.009856
+adaptation,hold_slack_ns,0.008377
 adaptation,period_ns,0.909
-adaptation,power_mw,63.8044
-adaptation,setup_slack_ns,0.024622
+adaptation,power_mw,63.6849
+adaptation,setup_slack_ns,0.025261
 adaptation,synth_cells,35499
 adaptation,timed_endpoints,23935
-adaptation,wire_length_um,306347
+adaptation,wire_length_um,304233
 band_slice,bench_latency_beyond_deskew_cycles,14
 band_slice,bench_samples_per_band_cycle,2
-band_slice,cell_area_um2,3610.55
+band_slice,cell_area_um2,3652.1
 band_slice,core_area_um2,6629.82
 band_slice,die_area_um2,6755.21
 band_slice,excepted_endpoints,4
 band_slice,exceptions,2
-band_slice,hold_slack_ns,0.006434
+band_slice,hold_slack_ns,0.005755
 band_slice,period_ns,0.909
-band_slice,power_mw,19.8334
-band_slice,setup_slack_ns,0.015764
+band_slice,power_mw,19.8318
+band_slice,setup_slack_ns,0.016074
 band_slice,synth_cells,23646
 band_slice,timed_endpoints,12890
-band_slice,wire_length_um,131576
+band_slice,wire_length_um,132653
 lockhart_nlc,bench_latency_beyond_deskew_cycles,14
 lockhart_nlc,bench_samples_per_band_cycle,2
-lockhart_nlc,cell_area_um2,1055.42
+lockhart_nlc,cell_area_um2,1176.64
 lockhart_nlc,core_area_um2,73992.3
 lockhart_nlc,die_area_um2,75172.1
 lockhart_nlc,excepted_endpoints,4
 lockhart_nlc,exceptions,3
-lockhart_nlc,hold_slack_ns,0.007302
+lockhart_nlc,hold_slack_ns,0.00664
 lockhart_nlc,max_delays_ns,0.5
 lockhart_nlc,period_ns,0.909
-lockhart_nlc,power_mw,149.152
-lockhart_nlc,setup_slack_ns,0.042332
-lockhart_nlc,synth_cells,4019
+lockhart_nlc,power_mw,148.958
+lockhart_nlc,setup_slack_ns,0.041854
+lockhart_nlc,synth_cells,4023
 lockhart_nlc,timed_endpoints,7792
-lockhart_nlc,wire_length_um,89961.4
+lockhart_nlc,wire_length_um,90602.6

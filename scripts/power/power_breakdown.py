@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 TOLERANCE = 0.005  # relative, for every sum against report.json
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(?:R|L|SL)$")
+SPARE = re.compile(r"(spare_|u_metal_revision\.)")
 STANDARD_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 SRAM_OUTPUTS = {"rd_out", "rdata_out"}
 PHYSICAL = re.compile(r"(?:DECAP|FILLER|TAPCELL)\w*_ASAP7_75t_(?:R|L|SL)$")
@@ -352,7 +353,10 @@ class Analysis:
             if instance.kind == "partition" and instance.cell not in self.partitions:
                 raise Failure(f"{instance.name} places {instance.cell}, whose sign-off folder was not given (--level {instance.cell}=...)")
             outputs = self._outputs(instance)
-            if instance.kind != "physical" and not outputs:
+            # A spare cell or an unused revision tie leaves its output open.
+            if instance.kind == "combinational" and not outputs and SPARE.match(instance.name):
+                pass
+            elif instance.kind != "physical" and not outputs:
                 raise Failure(f"{instance.name} ({instance.cell}) has no output pin")
             for pin, nets in instance.pins.items():
                 for net in nets:
@@ -803,6 +807,8 @@ def describe_level(analysis, levels, document):
                                     + analysis.partition_units)
     for instance in instances:
         if instance.kind != "physical":
+            if instance.unit is None and SPARE.match(instance.name):
+                instance.unit = UNATTRIBUTED
             units[instance.unit].add(rows[instance.name], instance, fixed_of.get(instance.index, 0.0))
     unit_total = sum(unit.total for unit in units.values())
     if not close(unit_total, power):
