@@ -1,4 +1,6 @@
 # CHIP HAND-OFF
+# The top that the hand-off carries is the release top, RELEASE_TOP, with
+# the partitions as the tree builds them.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LEVELS := band_slice adaptation lockhart_nlc
 HANDOFF_CORNERS := ss ff
@@ -15,36 +17,41 @@ HANDOFF_BUDGETS ?= $(or $(BUDGET_OUT),$(BUILD)/lockhart_nlc/budgets)/budgets.rpt
 HANDOFF_PARASITICS ?= signoff
 signoff_corner = $(subst s,S,$(subst f,F,$(1)))
 handoff_spef = $(if $(filter signoff,$(HANDOFF_PARASITICS)), \
-  $(BUILD)/signoff/$(1)/parasitics/$(call signoff_corner,$(2)).spef, \
-  $(call orfs_results,$(1))/6_final.spef)
-handoff_spef_target = $(if $(filter signoff,$(HANDOFF_PARASITICS)),signoff,$(1)-final)
+  $(BUILD)/signoff/$(call release_signoff,$(1))/parasitics/$(call signoff_corner,$(2)).spef, \
+  $(call release_results,$(1))/6_final.spef)
+handoff_spef_target = $(if $(filter signoff,$(HANDOFF_PARASITICS)),signoff,$(call release_level,$(1))-final)
 
 # VIEWS
 # The abstracts and timing views at SS and FF that are committed under
 # views/, written from the routed levels with a first line of the project's.
 # The top's LEF is the chip abstract with the notch open, not the closed one
-# of its views. Sign-off compares the committed files with these.
+# of its views. Sign-off compares the committed files with these. The
+# ECO's views, under lockhart_nlc_eco, are those of the patched top, which
+# the hand-off takes but the repository does not hold.
 BUILT_VIEWS := $(BUILD)/views
-VIEW_LEVELS := band_slice adaptation lockhart_nlc
+COMMITTED_VIEW_LEVELS := band_slice adaptation lockhart_nlc
+VIEW_LEVELS := $(COMMITTED_VIEW_LEVELS) lockhart_nlc_eco
 COMMITTED_VIEW_CORNERS := ss ff
-view_lef = $(if $(filter lockhart_nlc,$(1)),$(TOP_ABSTRACT),$(BUILD)/$(1)/views/$(1).lef)
+view_cell = $(patsubst lockhart_nlc_eco,lockhart_nlc,$(1))
+view_lef = $(if $(filter lockhart_nlc,$(1)),$(TOP_ABSTRACT),$(if $(filter lockhart_nlc_eco,$(1)),$(ECO_ABSTRACT),$(BUILD)/$(1)/views/$(1).lef))
+view_title = $(if $(filter lockhart_nlc_eco,$(1)),lockhart_nlc of the metal ECO,$(1))
 corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,$(1)))
 
-views: $(addsuffix -handoff,$(VIEW_LEVELS)) lockhart_nlc-abstract
+views: $(addsuffix -handoff,$(VIEW_LEVELS)) lockhart_nlc-abstract lockhart_nlc_eco-abstract
 	@$(foreach level,$(VIEW_LEVELS), \
 	  $(PYTHON) $(ROOT)/flow/write_view.py --source $(call view_lef,$(level)) \
-	    --output $(BUILT_VIEWS)/$(level)/$(level).lef \
-	    --title "Abstract of the routed $(level), written by make views; do not edit." && \
+	    --output $(BUILT_VIEWS)/$(level)/$(call view_cell,$(level)).lef \
+	    --title "Abstract of the routed $(call view_title,$(level)), written by make views; do not edit." && \
 	  $(foreach corner,$(COMMITTED_VIEW_CORNERS), \
-	    $(PYTHON) $(ROOT)/flow/write_view.py --source $(BUILD)/$(level)/views/$(level)_$(corner).lib \
-	      --output $(BUILT_VIEWS)/$(level)/$(level)_$(corner).lib \
-	      --title "Timing view of the routed $(level) at $(call corner_name,$(corner)), written by make views; do not edit." &&)) true
+	    $(PYTHON) $(ROOT)/flow/write_view.py --source $(BUILD)/$(level)/views/$(call view_cell,$(level))_$(corner).lib \
+	      --output $(BUILT_VIEWS)/$(level)/$(call view_cell,$(level))_$(corner).lib \
+	      --title "Timing view of the routed $(call view_title,$(level)) at $(call corner_name,$(corner)), written by make views; do not edit." &&)) true
 	@echo "views: $$(ls $(BUILT_VIEWS)/*/* | wc -l) files in $(BUILT_VIEWS)"
 
 # After a layout change, the new views are copied into the repository and
 # committed with it.
 views-update: views
-	@$(foreach level,$(VIEW_LEVELS),mkdir -p $(ROOT)/views/$(level) && \
+	@$(foreach level,$(COMMITTED_VIEW_LEVELS),mkdir -p $(ROOT)/views/$(level) && \
 	  cp $(BUILT_VIEWS)/$(level)/* $(ROOT)/views/$(level)/ &&) true
 
 .PHONY: views views-update
@@ -81,7 +88,7 @@ handoff-sinks-%:
 	@mkdir -p $(HANDOFF_SDC_OUT)/sinks
 	@rm -f $(HANDOFF_SDC_OUT)/sinks/$*.txt
 	@FLAT_LIBS="$(strip $(call handoff_cell_libs,$(call handoff_part,3)) $(call handoff_macro_libs,$(call handoff_part,1),$(call handoff_part,3)))" \
-	FLAT_TOP=$(call handoff_part,1) FLAT_NETLISTS=$(call orfs_results,$(call handoff_part,1))/6_final.v \
+	FLAT_TOP=$(call handoff_part,1) FLAT_NETLISTS=$(call release_results,$(call handoff_part,1))/6_final.v \
 	FLAT_SPEFS="$(call handoff_part,1) $(strip $(call handoff_spef,$(call handoff_part,1),$(call handoff_part,3)))" \
 	HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(call handoff_part,1)/$(call handoff_part,2).sdc \
 	HANDOFF_TAG="$(call handoff_part,3) $(call handoff_part,2)" HANDOFF_SINKS=$(HANDOFF_SDC_OUT)/sinks/$*.txt \
@@ -105,21 +112,22 @@ handoff-sdc:
 # TARGET the make target that writes SOURCE. The top's LEF is the chip
 # abstract with the notch open, not the closed one of its views.
 handoff_level_files = \
-  $(1)/$(1).gds:$(call orfs_results,$(1))/6_final.gds:$(1)-gds \
-  $(1)/$(1).lef:$(BUILT_VIEWS)/$(1)/$(1).lef:views \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib:$(BUILT_VIEWS)/$(1)/$(1)_$(corner).lib:views) \
-  $(1)/$(1).v:$(call orfs_results,$(1))/6_final.v:$(1)-final \
+  $(1)/$(1).gds:$(call release_results,$(1))/6_final.gds:$(call release_level,$(1))-gds \
+  $(1)/$(1).lef:$(BUILT_VIEWS)/$(call release_level,$(1))/$(1).lef:views \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib:$(BUILT_VIEWS)/$(call release_level,$(1))/$(1)_$(corner).lib:views) \
+  $(1)/$(1).v:$(call release_results,$(1))/6_final.v:$(call release_level,$(1))-final \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef:$(strip $(call handoff_spef,$(1),$(corner))):$(call handoff_spef_target,$(1))) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(1)/sdc/$(1)_$(mode)_$(corner).sdc:$(HANDOFF_SDC_OUT)/$(1)/$(1)_$(mode)_$(corner).sdc:handoff-sdc))
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level))) \
-  lockhart_nlc/bumps.toml:$(call orfs_results,lockhart_nlc)/power_sources.toml:lockhart_nlc-final \
+  lockhart_nlc/bumps.toml:$(call release_results,lockhart_nlc)/power_sources.toml:$(call release_level,lockhart_nlc)-final \
   reports/flat_timing.rpt:$(FLAT_OUT)/timing.rpt:flat-timing \
   reports/flat_clock.rpt:$(FLAT_OUT)/clock.rpt:flat-clock \
   reports/budgets.rpt:$(HANDOFF_BUDGETS):budgets \
-  reports/scan_chains.json:$(CHECKS_BUILD)/lockhart_nlc/scan/chains.json:lockhart_nlc-scancheck \
-  lockhart_nlc/registers.csv:$(HANDOFF_REGISTERS):handoff-registers
+  reports/scan_chains.json:$(CHECKS_BUILD)/$(RELEASE_TOP)/scan/chains.json:$(RELEASE_TOP)-scancheck \
+  lockhart_nlc/registers.csv:$(HANDOFF_REGISTERS):handoff-registers \
+  $(if $(filter lockhart_nlc_eco,$(RELEASE_TOP)),reports/eco.txt:$(ECO_REPORT):lockhart_nlc_eco-log)
 
 # THE L
 # The top's LEF must keep the notch open, and the pins of the notch's two
@@ -153,7 +161,7 @@ endef
 # The layouts first, then the reports, which read them. A fresh make runs the
 # reports, so that the netlists that they look for are seen as built.
 HANDOFF_LAYOUTS ?= signoff-layouts views
-HANDOFF_REPORTS ?= flat-timing flat-clock lockhart_nlc-scancheck
+HANDOFF_REPORTS ?= flat-timing flat-clock $(RELEASE_TOP)-scancheck
 
 # The budget report reads the flat clock run made just before it, so that it
 # and the flat clock report give the same latencies.
@@ -236,7 +244,7 @@ handoff_check_views = $(if $(filter lockhart_nlc,$(1)), \
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
   $(foreach corner,$(HANDOFF_CORNERS),handoff-check-$(level)-$(mode)-$(corner))))
 
-handoff_signoff_results = $(HANDOFF_SIGNOFF)/$(call handoff_part,1)/timing/$(call handoff_part,2)/$(call signoff_corner,$(call handoff_part,3))/sta.tsv
+handoff_signoff_results = $(HANDOFF_SIGNOFF)/$(call release_signoff,$(call handoff_part,1))/timing/$(call handoff_part,2)/$(call signoff_corner,$(call handoff_part,3))/sta.tsv
 handoff_check_sdc = $(call handoff_part,1)/sdc/$(call handoff_part,1)_$(call handoff_part,2)_$(call handoff_part,3).sdc
 
 handoff-check-%:
@@ -259,7 +267,7 @@ HANDOFF_TEST_OUT ?= $(BUILD)/tests/handoff
 
 test-handoff-sdc:
 	@BUILD=$(BUILD) ROOT=$(ROOT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TEST_OUT=$(HANDOFF_TEST_OUT) \
-	HANDOFF_TOP_SIGNOFF=lockhart_nlc \
+	HANDOFF_TOP_SIGNOFF=$(call release_signoff,lockhart_nlc) \
 	HANDOFF_CHECKS="$(strip $(HANDOFF_CHECKS))" bash $(ROOT)/tests/handoff/run.sh
 
 .PHONY: test-handoff-sdc

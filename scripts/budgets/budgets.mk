@@ -72,7 +72,7 @@ budget-inputs-%:
 BUDGET_REPORT = $(PYTHON) $(ROOT)/scripts/budgets/budget_report.py --build $(BUILD) \
   --levels $(foreach level,$(BUDGET_LEVELS),$(level)=$(ROOT)/signoff/$(level).toml) \
   --sessions $(BUDGET_OUT) --flat $(FLAT_OUT) \
-  --top-netlist $(call orfs_results,lockhart_nlc)/6_final.v \
+  --top-netlist $(call release_results,lockhart_nlc)/6_final.v \
   --corners $(BUDGET_CORNERS) --modes $(BUDGET_MODES) --clock-corner ss \
   --partition-pin $(BUDGET_PARTITION_PIN) --partition-tree $(BUDGET_PARTITION_TREE) \
   --top-registers $(BUDGET_TOP_REGISTERS) --sram-clock-pins $(FLAT_SRAM_CLOCK_PINS) \

@@ -46,16 +46,17 @@ lockhart_nlc-xcheck-gates: check-tools $(CHECK_CELLS)
 .PHONY: lockhart_nlc-xcheck lockhart_nlc-xcheck-gates
 
 # SCAN SHIFT CHECK
-# $(call scan_command,OUT,TOP,CHAINS,NETLISTS[,ON_CAPTURE[,UNCHAINED]]): the
-# chains are traced from the netlists first, and the shift bench takes their
-# lengths from that. Every register of every netlist must be on a chain or
-# in the UNCHAINED list. ON_CAPTURE = 1 moves scan_en onto the capture edge,
-# for the protocol check's own test.
+# $(call scan_command,OUT,TOP,CHAINS,NETLISTS[,ON_CAPTURE[,UNCHAINED[,SAME_AS]]]):
+# the chains are traced from the netlists first, and the shift bench takes
+# their lengths from that. Every register of every netlist must be on a
+# chain or in the UNCHAINED list. ON_CAPTURE = 1 moves scan_en onto the
+# capture edge, for the protocol check's own test. SAME_AS names a chain
+# report that the traced chains must equal.
 SCAN_UNCHAINED := $(CHECKS_DIR)/unchained.txt
 
 scan_command = mkdir -p $(1) && rm -f $(1)/chains.json $(1)/scan_chains.svh $(1)/scan_protocol.svh $(1)/sim.log && \
   $(PYTHON) $(CHECKS_DIR)/scan_chains.py --top $(2) --chains $(3) --report $(1)/chains.json \
-    --include $(1)/scan_chains.svh --unchained $(or $(6),$(SCAN_UNCHAINED)) $(4) && \
+    --include $(1)/scan_chains.svh --unchained $(or $(6),$(SCAN_UNCHAINED)) $(if $(7),--same-as $(7)) $(4) && \
   printf 'localparam bit SCAN_EN_ON_CAPTURE = %s;\n' $(or $(5),0) > $(1)/scan_protocol.svh && \
   printf '%s\n' $(4) $(CHECK_CELLS) $(SIM_MACRO_MODELS) $(CHECKS_DIR)/scan_shift_tb.sv > $(1)/files.f && \
   { $(call check_gate_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log,$(1)); status=$$?; \
@@ -75,7 +76,22 @@ adaptation-scancheck: check-tools $(CHECK_CELLS)
 lockhart_nlc-scancheck: check-tools $(CHECK_CELLS)
 	@$(call scan_command,$(CHECKS_BUILD)/lockhart_nlc/scan,lockhart_nlc,24,$(lockhart_nlc_SCAN_NETLISTS))
 
-.PHONY: band_slice-scancheck adaptation-scancheck lockhart_nlc-scancheck
+# The patched top, with the partitions that it places. A metal ECO leaves
+# every scan connection alone, so its chains must be those traced on the
+# routed top that the tree builds. Those are traced again here, so the check
+# needs no earlier run of lockhart_nlc-scancheck.
+lockhart_nlc_ECO_SCAN_NETLISTS ?= $(ECO_RESULTS)/6_final.v \
+  $(foreach level,band_slice adaptation,$(call latest_netlist,$(level)))
+ECO_SCAN_START := $(CHECKS_BUILD)/lockhart_nlc_eco/start
+
+lockhart_nlc_eco-scancheck: check-tools $(CHECK_CELLS)
+	@mkdir -p $(ECO_SCAN_START)
+	@$(PYTHON) $(CHECKS_DIR)/scan_chains.py --top lockhart_nlc --chains 24 --report $(ECO_SCAN_START)/chains.json \
+	  --include $(ECO_SCAN_START)/scan_chains.svh --unchained $(SCAN_UNCHAINED) $(lockhart_nlc_SCAN_NETLISTS) \
+	  > $(ECO_SCAN_START)/trace.log 2>&1 || { cat $(ECO_SCAN_START)/trace.log; echo "lockhart_nlc_eco-scancheck: the start's chains could not be traced"; exit 1; }
+	@$(call scan_command,$(CHECKS_BUILD)/lockhart_nlc_eco/scan,lockhart_nlc,24,$(lockhart_nlc_ECO_SCAN_NETLISTS),,,$(ECO_SCAN_START)/chains.json)
+
+.PHONY: band_slice-scancheck adaptation-scancheck lockhart_nlc-scancheck lockhart_nlc_eco-scancheck
 
 # LAYOUT FIGURES
 # $(call figures_command,REPORT,LEFS,DEF,SETTINGS): one OpenROAD session on
@@ -100,11 +116,12 @@ adaptation-figures:
 	  $(LEFS) $(call macro_lefs,$(adaptation_MACROS)),$(call latest_def,adaptation), \
 	  CHECKS="slvt hold utilization" SLVT_MAX_PCT=32 HOLD_MAX_PCT=10 UTILIZATION_MIN_PCT=52)
 
+lockhart_nlc_FIGURE_SETTINGS := CHECKS="slvt hold channels" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 CHANNEL_MAX_UM=12 \
+  PARTITION_MASTERS="band_slice adaptation"
+
 lockhart_nlc-figures:
 	@$(call figures_command,$(CHECKS_BUILD)/lockhart_nlc/figures.rpt, \
-	  $(LEFS) $(lockhart_nlc_PARTITION_LEFS),$(call latest_def,lockhart_nlc), \
-	  CHECKS="slvt hold channels" SLVT_MAX_PCT=32 HOLD_MAX_PCT=8 CHANNEL_MAX_UM=12 \
-	  PARTITION_MASTERS="band_slice adaptation")
+	  $(LEFS) $(lockhart_nlc_PARTITION_LEFS),$(call latest_def,lockhart_nlc),$(lockhart_nlc_FIGURE_SETTINGS))
 
 .PHONY: band_slice-figures adaptation-figures lockhart_nlc-figures
 
@@ -137,7 +154,16 @@ lockhart_nlc-spares:
 	  $(CELL_LEFS) $(lockhart_nlc_PARTITION_LEFS),$(lockhart_nlc_SPARES_DEF),$(lockhart_nlc_SPARE_REACH_UM), \
 	  --revision-bits 4)
 
-.PHONY: band_slice-spares adaptation-spares lockhart_nlc-spares
+# On the patched top the report shows the spares that the ECO took and the
+# revision that it set, and the free spares are held to the same reach.
+lockhart_nlc_eco_SPARES_DEF ?= $(ECO_RESULTS)/6_final.def
+
+lockhart_nlc_eco-spares:
+	@$(call spares_command,$(CHECKS_BUILD)/lockhart_nlc_eco/spares.rpt,lockhart_nlc_eco, \
+	  $(CELL_LEFS) $(lockhart_nlc_PARTITION_LEFS),$(lockhart_nlc_eco_SPARES_DEF),$(lockhart_nlc_SPARE_REACH_UM), \
+	  --revision-bits 4)
+
+.PHONY: band_slice-spares adaptation-spares lockhart_nlc-spares lockhart_nlc_eco-spares
 
 # CHECKS OF THE CHECKS
 # Each check must fail its bad input, and for the reason that it was made
@@ -160,11 +186,41 @@ test-scan-protocol: check-tools $(CHECK_CELLS)
 	  $(call scan_command,$(TEST_BUILD)/scan_on_capture,band_slice,4,$(TEST_SLICE_NETLIST),1), \
 	  $(TEST_BUILD)/scan_on_capture/sim.log,SCAN PROTOCOL:)
 
+# The chain comparison must pass the slice against its own chains, and fail
+# it against chains with one more inversion on chain 2 and against a report
+# that is not there.
+TEST_SCAN_SAME := $(TEST_BUILD)/scan_same
+test_scan_trace = $(PYTHON) $(CHECKS_DIR)/scan_chains.py --top band_slice --chains 4 --report $(TEST_SCAN_SAME)/$(1).json \
+  --include $(TEST_SCAN_SAME)/$(1).svh --unchained $(SCAN_UNCHAINED) $(if $(2),--same-as $(2)) $(TEST_SLICE_NETLIST) \
+  > $(TEST_SCAN_SAME)/$(1).log 2>&1
+test_scan_invert := import json, sys; report = json.load(open(sys.argv[1])); chain = report["chains"][2]; \
+  chain["inversions"] += 1; chain["inverted"] = not chain["inverted"]; json.dump(report, open(sys.argv[2], "w"), indent=1)
+
+test-scan-same:
+	@test -f $(TEST_SLICE_NETLIST) || { echo "test-scan-same: no band slice netlist, run band_slice-place"; exit 1; }
+	@rm -rf $(TEST_SCAN_SAME) && mkdir -p $(TEST_SCAN_SAME)
+	@$(call test_scan_trace,start) || { echo "test-scan-same: the slice's chains were not traced, see $(TEST_SCAN_SAME)/start.log"; exit 1; }
+	@$(call test_scan_trace,same,$(TEST_SCAN_SAME)/start.json) \
+	  || { echo "test-scan-same: the slice failed against its own chains, see $(TEST_SCAN_SAME)/same.log"; exit 1; }
+	@echo "test-scan-same: $$(grep '^SCAN TRACE PASS' $(TEST_SCAN_SAME)/same.log)"
+	@$(PYTHON) -c '$(test_scan_invert)' $(TEST_SCAN_SAME)/start.json $(TEST_SCAN_SAME)/inverted.json
+	@$(call expect_failure,scan trace against chains with another inversion, \
+	  { $(call scan_command,$(TEST_SCAN_SAME)/inverted,band_slice,4,$(TEST_SLICE_NETLIST),,,$(TEST_SCAN_SAME)/inverted.json); } \
+	    > $(TEST_SCAN_SAME)/inverted.log 2>&1, \
+	  $(TEST_SCAN_SAME)/inverted.log,SCAN TRACE FAIL: chain 2 differs from .* in inversions)
+	@$(call expect_failure,scan trace against a missing chain report, \
+	  $(call test_scan_trace,missing,$(TEST_SCAN_SAME)/missing.json), \
+	  $(TEST_SCAN_SAME)/missing.log,SCAN TRACE FAIL: cannot read the chains to compare with)
+
 # $(call record_fixture,FOLDER) writes the logs and reports of a passing
-# figures check, scan check and spares check of the slice, and
+# figures check, scan check and spares check of the slice, budget report,
+# digest check, ECO case check and clip test, and
 # $(call record_command,FOLDER) records them.
+RECORD_TEST_TARGETS := band_slice-figures band_slice-scancheck band_slice-spares budgets \
+  frozen-digests eco-cases test-clip-saturate
+
 record_fixture = rm -rf $(1) && mkdir -p $(1)/logs $(1)/band_slice/scan && touch $(1)/logs/started && \
-  for target in band_slice-figures band_slice-scancheck band_slice-spares budgets; do \
+  for target in $(RECORD_TEST_TARGETS); do \
     echo "exit 0" > $(1)/logs/$$target.log; done && \
   printf '%s\n' 'SCAN COUNT PASS: 2493 registers, 2493 on chains, 0 listed' 'exit 0' > $(1)/logs/band_slice-scancheck.log && \
   printf '%s\n' 'design band_slice from /results/6_final.def' \
@@ -182,22 +238,30 @@ record_fixture = rm -rf $(1) && mkdir -p $(1)/logs $(1)/band_slice/scan && touch
   printf '%s\n' '| level | corner | period | registers |' '| band_slice | ss | 1000 | 2494 |' \
     '| band_slice | ``band_in*`` | func | ss | 600 | 273.7 | -40 | -163.1 | ok |' \
     '| 1071 | 480 +-35 | 449.4 / 481.5 / 489.6 | 277.2 / 292.7 / 301.2 | ok |' '' 'PASS budgets' \
-    > $(1)/budgets.rpt
+    > $(1)/budgets.rpt && \
+  printf '%s\n' 'lockhart_nlc/orfs/results/asap7/lockhart_nlc/base/6_final.def: OK' \
+    'lockhart_nlc/orfs/results/asap7/lockhart_nlc/base/6_final.odb: OK' 'exit 0' > $(1)/logs/frozen-digests.log && \
+  printf '%s\n' 'diff -r -q /build/lockhart_nlc_eco/cases /build/lockhart_nlc_eco/source/tests/cases' 'exit 0' \
+    > $(1)/logs/eco-cases.log && \
+  printf '%s\n' 'test-clip-saturate: tree RTL: 1 of 1 as expected (failing), 0.5 s of simulation' \
+    'test-clip-saturate: PASS (rails fails on the tree RTL and passes on the patched copy)' 'exit 0' \
+    > $(1)/logs/test-clip-saturate.log
 
 record_command = $(PYTHON) $(CHECKS_DIR)/record.py --root $(ROOT) --build $(1) --logs $(1)/logs --checks $(1) --flat $(1) \
-  --budgets $(1)/budgets.rpt \
-  --targets band_slice-figures band_slice-scancheck band_slice-spares budgets --out $(1)/checks.rst > $(1)/record.log 2>&1
+  --budgets $(1)/budgets.rpt --targets $(RECORD_TEST_TARGETS) --out $(1)/checks.rst > $(1)/record.log 2>&1
 
 TEST_RECORD := $(TEST_BUILD)/record
 
 # The record must pass the fixture as written, then fail it with a FAIL
 # line, with a missing report, with a report older than the run and with a
-# target that exited with an error, with a budget row marked FAIL and with a
-# spares report that failed.
+# target that exited with an error, with a budget row marked FAIL, with a
+# spares report that failed, with a file off its digest, with a case file
+# that differs and with a failed clip test.
 test-record:
 	@$(call record_fixture,$(TEST_RECORD)/good)
 	@$(call record_command,$(TEST_RECORD)/good) || { echo "test-record: the good fixture failed, see $(TEST_RECORD)/good/record.log"; exit 1; }
-	@for case in fail_line missing stale exit_status budget_row spares_fail; do $(call record_fixture,$(TEST_RECORD)/$$case); done
+	@for case in fail_line missing stale exit_status budget_row spares_fail digest_failed cases_differ clip_fail; do \
+	  $(call record_fixture,$(TEST_RECORD)/$$case); done
 	@sed -i 's/^PASS utilization: 56.0%/FAIL utilization: 49.4%/; s/^FIGURES PASS/FIGURES FAIL (1)/' \
 	  $(TEST_RECORD)/fail_line/band_slice/figures.rpt
 	@rm $(TEST_RECORD)/missing/band_slice/scan/sim.log
@@ -206,6 +270,10 @@ test-record:
 	@sed -i 's/| -163.1 | ok |/| -12.5 | FAIL |/' $(TEST_RECORD)/budget_row/budgets.rpt
 	@sed -i 's/^PASS oa21: .*/FAIL oa21: no free spare of this type/; s/^SPARES PASS/SPARES FAIL (1)/' \
 	  $(TEST_RECORD)/spares_fail/band_slice/spares.rpt
+	@sed -i 's/6_final.odb: OK$$/6_final.odb: FAILED/' $(TEST_RECORD)/digest_failed/logs/frozen-digests.log
+	@sed -i '1a Files /build/lockhart_nlc_eco/cases/rails.hex and /build/lockhart_nlc_eco/source/tests/cases/rails.hex differ' \
+	  $(TEST_RECORD)/cases_differ/logs/eco-cases.log
+	@sed -i 's/^test-clip-saturate: PASS .*/test-clip-saturate: FAIL: tree-count/' $(TEST_RECORD)/clip_fail/logs/test-clip-saturate.log
 	@$(call expect_failure,record of a figures report with a FAIL line, \
 	  $(call record_command,$(TEST_RECORD)/fail_line),$(TEST_RECORD)/fail_line/record.log,record: FAIL band_slice-figures)
 	@$(call expect_failure,record without a scan log, \
@@ -218,6 +286,12 @@ test-record:
 	  $(call record_command,$(TEST_RECORD)/budget_row),$(TEST_RECORD)/budget_row/record.log,record: FAIL budgets)
 	@$(call expect_failure,record of a spares report with a FAIL line, \
 	  $(call record_command,$(TEST_RECORD)/spares_fail),$(TEST_RECORD)/spares_fail/record.log,record: FAIL band_slice-spares)
+	@$(call expect_failure,record of a file off its digest, \
+	  $(call record_command,$(TEST_RECORD)/digest_failed),$(TEST_RECORD)/digest_failed/record.log,record: FAIL frozen-digests)
+	@$(call expect_failure,record of a case file that differs, \
+	  $(call record_command,$(TEST_RECORD)/cases_differ),$(TEST_RECORD)/cases_differ/record.log,record: FAIL eco-cases)
+	@$(call expect_failure,record of a failed clip test, \
+	  $(call record_command,$(TEST_RECORD)/clip_fail),$(TEST_RECORD)/clip_fail/record.log,record: FAIL test-clip-saturate)
 
 # SPARE CHECK CASES
 # The good top must pass at a 20 um reach with its revision read as 5, and
@@ -267,7 +341,7 @@ test-spares:
 # The bad top's tiny core is far over any utilization target, so for the
 # utilization case its rows are moved to the die's lower and upper edges,
 # which leaves the core mostly empty.
-test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-record test-spares
+test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-scan-same test-record test-spares
 	@mkdir -p $(TEST_BUILD)/lost_reset
 	@sed -f $(CHECKS_TESTS)/lost_reset.sed $(ROOT)/rtl/top/lockhart_nlc.sv > $(TEST_TOP_RTL)
 	@! cmp -s $(ROOT)/rtl/top/lockhart_nlc.sv $(TEST_TOP_RTL) || { echo "test-checks: lost_reset.sed changed nothing"; exit 1; }
@@ -318,4 +392,4 @@ test-checks: check-tools $(CHECK_CELLS) test-scan-protocol test-record test-spar
 	  $(call figures_command,$(TEST_BUILD)/figures/missing.rpt,$(TEST_FIGURE_LEFS),$(TEST_BUILD)/figures/missing.def,$(TEST_FIGURE_SETTINGS)), \
 	  $(TEST_BUILD)/figures/missing.rpt,FAIL: DEF)
 
-.PHONY: test-checks test-scan-protocol test-record test-spares
+.PHONY: test-checks test-scan-protocol test-scan-same test-record test-spares

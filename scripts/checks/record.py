@@ -8,12 +8,15 @@ import sys
 from pathlib import Path
 
 STAGES = {"6_final": "routed", "3_place": "placed", "netlist": "synthesized"}
-LEVELS = ("band_slice", "adaptation", "lockhart_nlc")
+LEVELS = ("band_slice", "adaptation", "lockhart_nlc", "lockhart_nlc_eco")
 FIGURES = {
     "band_slice": ("slvt_share", "hold_buffers", "utilization"),
     "adaptation": ("slvt_share", "hold_buffers", "utilization"),
     "lockhart_nlc": ("slvt_share", "hold_buffers", "channel"),
+    "lockhart_nlc_eco": ("slvt_share", "hold_buffers", "channel"),
 }
+# Levels that hold the metal revision field
+REVISION_LEVELS = ("lockhart_nlc", "lockhart_nlc_eco")
 
 
 class Check:
@@ -175,7 +178,7 @@ class Record:
                 check.unread.append("spares report has no summary line")
             check.result = "; ".join(line for line in check.lines if line.startswith("FAIL"))[:200]
             return
-        if level == "lockhart_nlc" and "revision" not in check.figures and not check.failed:
+        if level in REVISION_LEVELS and "revision" not in check.figures and not check.failed:
             check.unread.append("spares report has no metal revision line")
         check.figures.update(zip(("spares", "clusters", "in use", "largest", "reach"), summary.groups()))
         check.result = (f"{summary.group(1)} spares in {summary.group(2)} clusters, largest distance "
@@ -345,6 +348,43 @@ class Record:
         if not check.lines:
             check.unread.append("log shows no equivalence stage")
 
+    # The digest list of the layouts that the ECO starts from, as sha256sum
+    # checks it
+    def digests(self, check, log):
+        check.inputs.append("routed databases, DEFs and netlists of every level")
+        results = [re.match(r"(\S+): (OK|FAILED.*)$", line) for line in log]
+        results = [match for match in results if match]
+        check.lines = [match.group(0) for match in results if match.group(2) != "OK"]
+        check.lines += [line for line in log if line.startswith(("sha256sum:", "frozen-digests:"))]
+        check.failed |= any(match.group(2) != "OK" for match in results)
+        if not results:
+            check.unread.append("log shows no digest result")
+            return
+        equal = sum(match.group(2) == "OK" for match in results)
+        check.result = f"{equal} of {len(results)} files equal to their listed digests"
+
+    def eco_cases(self, check, log):
+        check.inputs.append("patched model and cases")
+        compared = [line for line in log if line.startswith("diff -r -q ")]
+        differences = [line for line in log if line.startswith("Only in ") or re.fullmatch(r"Files .* differ", line)]
+        check.lines = compared + differences[:8]
+        check.failed |= bool(differences)
+        if not compared:
+            check.unread.append("log shows no comparison of the cases")
+            return
+        check.result = (f"{len(differences)} case files differ" if differences
+                        else "the patched model writes the patched cases")
+
+    def clip_saturate(self, check, log):
+        check.inputs.append("tree RTL, patched copy")
+        check.lines = [line for line in log if line.startswith("test-clip-saturate:")]
+        verdicts = [line for line in check.lines if re.match(r"test-clip-saturate: (PASS|FAIL)", line)]
+        if not verdicts:
+            check.unread.append("log shows no verdict of test-clip-saturate")
+            return
+        check.failed |= verdicts[-1].startswith("test-clip-saturate: FAIL")
+        check.result = verdicts[-1].split(": ", 1)[1]
+
     def read(self, target):
         check = Check(target)
         log = self.log(check)
@@ -359,6 +399,16 @@ class Record:
             self.xcheck(check, self.checks / "lockhart_nlc" / "xcheck_rtl")
         elif target == "lockhart_nlc-xcheck-gates":
             self.xcheck(check, self.checks / "lockhart_nlc" / "xcheck_gates")
+        elif target == "lockhart_nlc_eco-xcheck":
+            self.xcheck(check, self.checks / "lockhart_nlc_eco" / "xcheck_rtl")
+        elif target == "lockhart_nlc_eco-xcheck-gates":
+            self.xcheck(check, self.checks / "lockhart_nlc_eco" / "xcheck_gates")
+        elif target == "frozen-digests":
+            self.digests(check, log)
+        elif target == "eco-cases":
+            self.eco_cases(check, log)
+        elif target == "test-clip-saturate":
+            self.clip_saturate(check, log)
         elif target == "flat-timing":
             self.flat_timing(check)
         elif target == "flat-clock":

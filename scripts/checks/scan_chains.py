@@ -497,6 +497,30 @@ def count(cells, used, levels, entries, list_name):
     return summary, problems
 
 
+# A layout that must keep the scan connections of another, such as a metal
+# ECO, is held to the chains that were traced on that one.
+def compare_chains(path, chains, flops):
+    try:
+        other = json.loads(Path(path).read_text())
+        their_chains = {chain["chain"]: chain for chain in other["chains"]}
+        their_flops = other["scan_flops"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return [f"cannot read the chains to compare with from {path}: {error}"]
+    problems = []
+    if flops != their_flops:
+        problems.append(f"{flops} scan flops against {their_flops} in {path}")
+    ours = {chain["chain"]: chain for chain in chains}
+    for number in sorted(set(ours) | set(their_chains)):
+        if number not in ours or number not in their_chains:
+            problems.append(f"chain {number} is only in {path if number in their_chains else 'this netlist'}")
+            continue
+        differ = [key for key in ("length", "inversions", "inverted", "first", "last")
+                  if ours[number][key] != their_chains[number].get(key)]
+        if differ:
+            problems.append(f"chain {number} differs from {path} in {', '.join(differ)}")
+    return problems
+
+
 def write_include(path, module, chains):
     lengths = ", ".join(str(chain["length"]) for chain in chains)
     inverted = ", ".join("1'b1" if chain["inverted"] else "1'b0" for chain in chains)
@@ -532,6 +556,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--include", required=True, help="the bench's chain table")
     parser.add_argument("--unchained", required=True, help="registers allowed off the chains, with reasons")
+    parser.add_argument("--same-as", help="chain report of a layout whose chains these must equal")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -557,6 +582,8 @@ def main():
     for chain in chains:
         if chain["length"] == 0:
             problems.append(f"chain {chain['chain']} holds no flop")
+    if args.same_as:
+        problems += compare_chains(args.same_as, chains, flops)
 
     unchained = [{key: entry[key] for key in ("line", "level", "pattern", "reason", "matches")}
                  for entry in entries if entry["level"] in summary]
@@ -570,7 +597,8 @@ def main():
     for problem in problems:
         print(f"SCAN TRACE FAIL: {problem}")
     if not problems:
-        print(f"SCAN TRACE PASS: {len(chains)} chains, {flops} scan flops")
+        same = f", equal to those of {args.same_as}" if args.same_as else ""
+        print(f"SCAN TRACE PASS: {len(chains)} chains, {flops} scan flops{same}")
 
     for level, figures in summary.items():
         placed = f" in {figures['instances']} instances" if figures["instances"] != 1 else ""

@@ -31,19 +31,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", type=Path, required=True, help="folder of the sign-off runs, one per level")
     parser.add_argument("--run", required=True, help="the run that the paths come from")
+    parser.add_argument("--release-top", default="lockhart_nlc",
+                        help="sign-off run of the top that the hand-off carries, if not the tree's")
     parser.add_argument("--count", type=int, default=5)
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
+    runs = LEVELS + tuple(run for run in (arguments.release_top,) if run not in LEVELS)
     lines = [f"{arguments.run}, the {arguments.count} worst ends of each check, from the sign-off timing results",
              "slack in ps, check, end point <- start point"]
     try:
-        for level in LEVELS:
+        for run in runs:
             for mode in MODES:
                 for corner in CORNERS:
-                    path = arguments.signoff / level / "timing" / mode / corner / "sta.tsv"
+                    path = arguments.signoff / run / "timing" / mode / corner / "sta.tsv"
                     for side, name in CHECKS:
                         lines.append("")
-                        lines.append(f"{level} {mode} {corner} {name}")
+                        lines.append(f"{run} {mode} {corner} {name}")
                         for slack, check, end, start in worst_rows(path, side, arguments.count):
                             lines.append(f"  {slack * 1000:+8.1f}  {check:<13} {end} <- {start}")
     except (FileNotFoundError, ValueError) as error:

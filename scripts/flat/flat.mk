@@ -1,15 +1,15 @@
 # FLAT TIMING AND CLOCK REPORTS
 # Every level's final netlist and extraction, linked flat in the layout
-# tool's static timer, one session for each corner and mode. The partitions'
-# results are only read.
+# tool's static timer, one session for each corner and mode. The top is the
+# release top (RELEASE_TOP). The partitions' results are only read.
 FLAT_OUT ?= $(BUILD)/lockhart_nlc/flat
 STA_EXE ?= $(TIMER_EXE)
 FLAT_TIMEOUT ?= 1800
 FLAT_THREADS ?= 2
 FLAT_ACCOUNTED ?= $(ROOT)/scripts/flat/unannotated.txt
 FLAT_LEVELS := lockhart_nlc band_slice adaptation
-FLAT_NETLISTS ?= $(foreach level,$(FLAT_LEVELS),$(call orfs_results,$(level))/6_final.v)
-FLAT_SPEFS ?= $(foreach level,$(FLAT_LEVELS),$(level) $(call orfs_results,$(level))/6_final.spef)
+FLAT_NETLISTS ?= $(foreach level,$(FLAT_LEVELS),$(call release_results,$(level))/6_final.v)
+FLAT_SPEFS ?= $(foreach level,$(FLAT_LEVELS),$(level) $(call release_results,$(level))/6_final.spef)
 
 # SRAMS
 # The SRAM views are typical only, so every SRAM instance is timed with the
