@@ -1012,3 +1012,51 @@ findings.
        gives the counter's behaviour at each revision, and the
        specification says that a metal change states its RTL as a patch.
      - the changed notes
+
+The metal-only ECO of release 1.4.1 was read by a reviewer who had no part
+in it, on its first and second form. Rows W1 to W4 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - The first form moved every load of the clip flag's QN net but the
+       SI pins on it, and in every band the next scan flop's SI hung on a
+       buffer of that net, so the chains broke after ``clip_flag[b]``
+       (245 top registers on no chain); the equivalence check, run with
+       ``scan_en`` at 0, could not see it.
+     - serious
+     - The second form gates the flag's D pin and moves no load of its QN.
+       The scan check of the patched top requires its chains to equal the
+       tree's top's.
+     - ``make lockhart_nlc_eco-scancheck`` (chains equal to release 1.4's)
+   * - W2
+     - The first form's gate entered the head of the counter's carry chain
+       and missed setup by 258.9 ps at SS.
+     - serious
+     - The second form adds one OA21 to the clamp path (band 1 at +68 ps
+       before it); the counter's logic is untouched.
+     - the ECO configuration's sign-off slack; flat timing of the patched
+       top
+   * - W3
+     - The held nets were turned into special wiring without their
+       non-default rule, so new wires ran 24 nm from clock wires that ask
+       for 48 nm, which sign-off does not judge.
+     - minor
+     - The clock nets' paths on M2 to M4 become routing blockages grown by
+       the rule's extra spacing, and the router keeps clear of them.
+     - the ECO's routing log (violations on routed nets)
+   * - W4
+     - The clip test checks the first two mismatches on release 1.4 (the
+       ``ID`` answer and rails' own wrap), and the bench prints only the
+       first 20, so the new part, where band 2 holds while the others
+       count, is never seen to fail.
+     - minor
+     - Listed.
+     - ``make test-clip-saturate``

@@ -777,6 +777,35 @@ which a metal fix can afford on most paths. A first cut that left bins of
 fewer than ten logic cells empty put one input buffer of the adaptation
 partition 42 um from every type.
 
+On the release 1.4 layouts the spare checks read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bins with logic, clusters
+     - Spares
+     - Spare and tie area
+     - Farthest logic cell from a spare of each type
+   * - band slice
+     - 24
+     - 360
+     - 44.8 um2
+     - 20.3 um
+   * - adaptation
+     - 48
+     - 720
+     - 89.6 um2
+     - 21.5 um
+   * - top
+     - 64
+     - 960
+     - 119.4 um2
+     - 19.4 um
+
+The slice's routed utilization rose from 56.4% to 57.0% with them, and the
+adaptation partition's from 52.9% to 53.0%.
+
 Metal revision cells
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -42,3 +42,18 @@ lockhart_nlc,setup_slack_ns,0.041854
 lockhart_nlc,synth_cells,4023
 lockhart_nlc,timed_endpoints,7792
 lockhart_nlc,wire_length_um,90602.6
+lockhart_nlc-eco,bench_latency_beyond_deskew_cycles,14
+lockhart_nlc-eco,bench_samples_per_band_cycle,2
+lockhart_nlc-eco,cell_area_um2,1176.64
+lockhart_nlc-eco,core_area_um2,73992.3
+lockhart_nlc-eco,die_area_um2,75172.1
+lockhart_nlc-eco,excepted_endpoints,4
+lockhart_nlc-eco,exceptions,3
+lockhart_nlc-eco,hold_slack_ns,0.006789
+lockhart_nlc-eco,max_delays_ns,0.5
+lockhart_nlc-eco,period_ns,0.909
+lockhart_nlc-eco,power_mw,148.966
+lockhart_nlc-eco,setup_slack_ns,0.027522
+lockhart_nlc-eco,synth_cells,4062
+lockhart_nlc-eco,timed_endpoints,7792
+lockhart_nlc-eco,wire_length_um,92344
