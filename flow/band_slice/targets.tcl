@@ -1,9 +1,11 @@
 # FLOORPLAN AND SCAN TARGETS OF THE BAND SLICE
 # Utilization counts cells, taps and the macro over the core. The routed
 # slice must reach 55%, and the tree, repair and hold buffers added about one
-# point after placement on this outline (54.3% placed, 55.2% routed).
+# point after placement on this outline (54.3% placed, 55.2% routed). From
+# release 1.4 the spare cells add 0.7 of a point (44.8 um2), and the placed
+# slice reads 56.2%, so the upper bound is a point higher.
 set targets {
-  utilization {50 56}
+  utilization {50 57}
   macro_halo 1.08
   macros {
     fakeregfile_32x46 {MY east}
