@@ -30,6 +30,14 @@ from its commit 1bd0e14. In release 1.3 every partition budgets
 ``scan_en`` at 2,500 ps and +40 ps in the shift mode, derived from the
 shift cycle (Lockhart-NLC timing budgets, Scan enable).
 
+Release 1.4 adds spare cells at every level and the metal revision field
+``ID[27:24]``, and reads revision 0. Release 1.4.1 is a metal-only change
+of release 1.4's top: each clip counter holds at 0xFFFF, and ``ID`` reads
+revision 1 (0x14C4E02 at ``TAPS = 2``). Its base layers, and every shape
+from V4 up, are release 1.4's, and the partitions are release 1.4's byte
+for byte. The hand-off carries release 1.4.1's top, with the ECO's report
+(``reports/eco.txt``). Firmware tells the two apart by ``ID[27:24]``.
+
 Outline
 -------
 

@@ -825,9 +825,124 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - 0
      - 0
      - 1,055 um2
+   * - release-1.4
+     - band slice, first build: spares, 12 ps kept cell by cell (6a91804 with the flow of 42f81bc and 7db9cb2 uncommitted)
+     - final
+     - +11.1 ps
+     - 0 ps
+     - +9.8 ps
+     - 0
+     - not recorded
+     - 3,656 um2
+   * - release-1.4
+     - band slice, swaps undone on the worst path (same tree)
+     - final
+     - +12.0 ps
+     - 0 ps
+     - +9.6 ps
+     - 0
+     - not recorded
+     - 3,648 um2
+   * - release-1.4
+     - adaptation, first build (aim 15 ps, bins of ten cells)
+     - final
+     - +27.4 ps
+     - 0 ps
+     - +10.2 ps
+     - 0
+     - not recorded
+     - 5,818 um2
+   * - release-1.4
+     - top, first build
+     - detailed placement: revision pair apart
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not recorded
+   * - release-1.4
+     - top, first build with the pair placed; its flat means gave the second latency gap
+     - final
+     - +45.5 ps
+     - 0 ps
+     - +7.0 ps
+     - 0
+     - not recorded
+     - 1,172 um2
+   * - release-1.4
+     - band slice, kept slack 8, 12 and 16 ps on one layout (sensitivity, power note)
+     - final, sign-off power and slack
+     - +8.0, +12.0, +16.0 ps
+     - 0 ps
+     - +9.6 ps
+     - 0
+     - not recorded
+     - not recorded
+   * - release-1.4
+     - band slice, second build (aim 10 ps), the release layout
+     - final, sign-off
+     - +12.0 ps
+     - 0 ps
+     - +9.6 ps
+     - 0
+     - 0
+     - 3,648 um2
+   * - release-1.4
+     - adaptation, second build (aim 16 ps, every bin with logic, M4 and M5 reserves 12 and 9%), the release layout
+     - final, sign-off
+     - +19.5 ps
+     - 0 ps
+     - +8.7 ps
+     - 0
+     - 0
+     - 5,793 um2
+   * - release-1.4
+     - top, second build (spares after the port buffers), the release layout
+     - final, sign-off
+     - +39.6 ps
+     - 0 ps
+     - +6.4 ps
+     - 0
+     - 0
+     - 1,173 um2
+   * - release-1.4.1
+     - ECO, enable gated at the flag's QN, routed in the full database
+     - ECO route
+     - -259.5 ps
+     - -1,763.8 ps
+     - +5.7 ps
+     - not counted
+     - 0
+     - 1,173 um2
+   * - release-1.4.1
+     - ECO, same gates, held nets as special wiring
+     - ECO route
+     - -259.5 ps
+     - not recorded
+     - +5.7 ps
+     - not counted
+     - 0
+     - 1,173 um2
+   * - release-1.4.1
+     - ECO, flag's D gated, clock spacing as blockages, the release layout
+     - final, sign-off
+     - +15.4 ps
+     - 0 ps
+     - +5.5 ps
+     - not counted
+     - 0
+     - 1,173 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.
+
+The release 1.4 rows ran in the working tree of 6a91804 before the flow
+changes were committed (42f81bc to 7db9cb2), and the second builds are the
+layouts of f4facae byte for byte (``eco/release_1.4.sha256``). Their setup
+and hold are the flow's own after the routed ECO; sign-off's are in the
+release 1.4 record. The ECO rows ran on the second build's top; the ECO
+routes changed nets only, so it writes no overflow figure of its own.
 
 The release 1.3 rows are in the order of the runs. Trials 1 to 10 ran in the
 working tree before the speed grade was committed as fcdac6f: trials 1 to 3

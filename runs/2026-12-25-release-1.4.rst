@@ -1,0 +1,113 @@
+Release 1.4
+===========
+
+Release 1.4 is commit f4facae: release 1.3's 1.1 GHz grade with spare cells
+at every level and the metal revision field ``ID[27:24]`` in the top, which
+reads 0. Its RTL is frozen at e161ca4.
+
+The run
+-------
+
+We made a shallow clone of f4facae (``git clone --depth 1``) with an empty
+build folder and ran ``make signoff RELEASE=1``, then ``make handoff``, with
+6 threads a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - layouts of every level, views
+     - 6 min 40 s
+     - every route gate passed with no overflow at the reserves
+   * - ``band_slice`` and ``adaptation`` sign-off, side by side
+     - 15 min 42 s
+     - SIGNOFF PASS, 30 checks each
+   * - ``lockhart_nlc`` sign-off
+     - 34 min 47 s
+     - SIGNOFF PASS, 31 checks
+   * - project checks
+     - 5 min 0 s
+     - 21 of 21 pass, budget report 94 of 94 rows
+   * - ``make signoff`` in all
+     - 62 min 10 s
+     - exit 0
+   * - ``make handoff``
+     - 9 min 30 s
+     - ``test-handoff-sdc`` 25 of 25 (``runs/excerpts/handoff-1.4.txt``)
+
+The release run's final DEF, netlist and database of every level equal
+those of the working build that wrote ``runs/signoff.csv`` byte for byte:
+``eco/release_1.4.sha256`` was written from the release run's layouts and
+the working build passes ``make frozen-digests`` against it. The GDS files
+differ only in the time they were written, so the list leaves them out.
+
+Figures, from each level's sign-off report of the release run (setup at SS,
+hold at FF, power at the workload), beside release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup / hold (ps), 1.3 and 1.4
+     - Power (mW), 1.3 and 1.4, goal
+   * - band_slice
+     - +15.8 / +6.4 and +16.1 / +5.8
+     - 19.83 and 19.83, 20.0
+   * - adaptation
+     - +24.6 / +9.9 and +25.3 / +8.4
+     - 63.80 and 63.68, 67.3
+   * - lockhart_nlc
+     - +42.3 / +7.3 and +41.9 / +6.6
+     - 149.15 and 148.96, 153.3
+
+The full table of sign-off figures against release 1.3 is
+``doc/release_1.4_figures.rst``.
+
+How the layouts were reached
+----------------------------
+
+The flow changes went in over two builds of every level and four of the
+slice alone, before they were committed. Rows ``release-1.4`` of the run
+table give each.
+
+- The first slice with 12 ps kept in the flavour swaps ended its routed ECO
+  at +11.1 ps, under the kept slack. The slack that each swap read on its
+  own cell was higher than the whole design read afterwards (a fresh
+  session read 11.08 ps on the same database). A check of the cell's
+  drivers and a swap taken from the SS library changed nothing (+11.1 ps).
+  The step now undoes the swaps on the worst path until the design keeps
+  the slack: 77 of 9,862 swaps were undone, +12.0 ps.
+- The first top stopped in detailed placement: the flow's check found the
+  revision pairs apart, since legalization had moved them. The pair is now
+  put into the nearest free stretch of the row of the cell in use.
+- The top's spare check then failed at 124 um: the spares were placed
+  before the port buffers, which are logic too. The top places them after.
+- In the adaptation partition, a bin with only three logic cells (input
+  buffers in a corner) got no cluster, and one buffer was 42 um from every
+  spare type. Every bin with logic now gets a cluster.
+- The first build measured the second latency gap (slice 10.2 ps,
+  adaptation 14.6 ps). The second build used the aims of 10 and 16 ps; its
+  gaps came out at 8.3 and 14.8 ps (estimates 197.4 and 205.9 ps, flat means
+  189.1 and 191.1 ps), which are recorded and move no aim.
+
+Checks
+------
+
+Project checks on the working build: 21 of 21 (``runs/checks.rst`` as
+committed with f4facae), among them the three spare checks and the budget
+report's 94 of 94 rows.
+
+Not done or open
+----------------
+
+- The timer takes the revision ties as constants, so the arcs through a
+  bit that reads 0 are not timed (design review V2).
+- The slice's hold at sign-off is +5.8 ps, 0.6 ps under release 1.3's, on
+  the band inputs.
+- CI was not run on f4facae alone. On 7e45b3c it failed the floorplan check of
+  the placed slice (56.2% against a bound of 56%, the spares' 0.7 of a
+  point), which f4facae shares. Commit 3cc4871 raised the bound to 57% with
+  its reason, and CI passed there in 11 min 27 s with both release runs
+  beside it (``runs/excerpts/ci.txt``).
