@@ -38,7 +38,7 @@ read, and passes only when it printed its own PASS line and exited cleanly.
      - spare cells of each type, those in use, and the distance from every
        logic cell to the nearest free spare of each type; at the top, the
        metal revision pairs
-     - every type present, within ``SPARE_REACH_UM`` (40 um), free spares
+     - every type present, within ``SPARE_REACH_UM`` (45 um), free spares
        tied low; see Spare cells
    * - ``bumps-check``
      - the committed bump list against the one written by the top's grid
@@ -269,7 +269,7 @@ once its output drives a load, and it then counts neither as a free spare
 nor as logic. The check fails on:
 
 - a type with no free spare, or a distance over the level's reach
-  (``band_slice_SPARE_REACH_UM`` and so on, 40 um by default);
+  (``band_slice_SPARE_REACH_UM`` and so on, 45 um by default);
 - a free spare input that is unconnected or not on a net driven by a spare
   tie cell;
 - a spare whose master is not the one of its type, or a spare tie that is

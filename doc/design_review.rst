@@ -1038,7 +1038,7 @@ in it, on its first and second form. Rows W1 to W4 are the findings.
      - ``make lockhart_nlc_eco-scancheck`` (chains equal to release 1.4's)
    * - W2
      - The first form's gate entered the head of the counter's carry chain
-       and missed setup by 258.9 ps at SS.
+       and missed setup by 259.5 ps at SS.
      - serious
      - The second form adds one OA21 to the clamp path (band 1 at +68 ps
        before it); the counter's logic is untouched.
@@ -1060,3 +1060,77 @@ in it, on its first and second form. Rows W1 to W4 are the findings.
      - minor
      - Listed.
      - ``make test-clip-saturate``
+
+Review of releases 1.4 and 1.4.1
+--------------------------------
+
+The records of releases 1.4 and 1.4.1 were read against the builds and logs
+of their release runs. Rows U2, U3 and U5 and the lesser notes below are
+faults in those records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U2
+     - The sign-off excerpts were tails of release 1.4.1's logs, cut by
+       hand and kept under level names, and release 1.4 had none. The
+       frozen figures (0 cells added, removed, moved or resized, 113 nets
+       rerouted, frozen 17 of 17) rested on the working build's run, which
+       only a commit message reports.
+     - moderate
+     - Every sign-off of both release runs is kept whole, byte for byte,
+       as ``runs/excerpts/release_VERSION_signoff_LEVEL.txt``, and the
+       tails are gone. The frozen figures are quoted from the ECO
+       configuration's sign-off report of the release 1.4.1 run, check
+       ``frozen``, in the README, both records and the ECO note.
+       ``runs/signoff.csv`` holds only the figures that sign-off records
+       with ``--record``, and the frozen figures are not among them.
+     - the release records and their excerpts
+   * - U3
+     - The README's targets gave release 1.4's figures alone, though the
+       hand-off carries release 1.4.1's patched top. The flat, budget and
+       sign-off excerpts were release 1.4.1's alone, so release 1.4 kept
+       none of its own, and its checks record came from a tree with 14
+       tracked files changed.
+     - moderate
+     - The targets table gives both releases side by side, each from its
+       own run. Release 1.4's excerpts are kept as
+       ``runs/excerpts/release_1.4_*``, taken from its release build. Its
+       checks record (``runs/checks_release_1.4.rst``) is written again by
+       ``make checks-record`` at f4facae on a clean tree from the release
+       run's own logs, and release 1.4.1's is kept as
+       ``runs/checks_release_1.4.1.rst``.
+     - the README's targets table; the two checks records
+   * - U5
+     - The placed slice's utilization bound was raised to 57% with no
+       report named for the 56.2% placed and 57.0% routed figures.
+     - minor
+     - The comment at the bound names both figures and their reports
+       (detailed placement log and sign-off ``placement``) of the release
+       1.4 run. The bound is unchanged.
+     - the README's release table and the CI run of the release commit
+   * - U6
+     - Lesser: the checks note gave the spare reach as 40 um, the README
+       gave the adaptation partition's M4 and M5 reserves as 13 and 10%
+       and the slice's worst band inputs as ``band_in_data[21]`` and
+       ``[18]``, the
+       first ECO form's miss read 258.9, 259.5 and 260 ps, the interface
+       note gave ``ID``'s reset value at revision 0 only, and the spare
+       step's comment had a spliced line. The new ECO scripts open with a
+       summary of their steps.
+     - minor
+     - The reach is 45 um, the reserves 12 and 9% as the partition's
+       settings, and the band inputs ``band_in_data[30]`` (setup) and
+       ``[23]`` (hold) as the slice's sign-off reports of release 1.4 give
+       them. The miss is 259.5 ps as the run record gives it, and no kept
+       log holds it. ``ID`` resets to 0x4C4E00 + TAPS at revision 0 and
+       0x14C4E00 + TAPS at revision 1. The comment is mended. The ECO
+       scripts' summaries, the one in ``metal.tcl`` with the miss as
+       260 ps, are listed and left for a change of their own.
+     - the changed notes and README; the release 1.4.1 record

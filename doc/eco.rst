@@ -65,7 +65,7 @@ ECO takes seven spares:
 Revision bit 0 moves its two loads from the tie-low cell to the tie-high
 cell beside it. A first cut gated the counter's enable at the flag's QN
 output instead. There the enable entered the head of the counter's carry
-chain, setup missed by 260 ps at SS, and the flag's QN also fed a buffer
+chain, setup missed by 259.5 ps at SS, and the flag's QN also fed a buffer
 on the scan chain, which that cut moved. Gated at D, the new logic adds one
 OA21 to the clamp path, whose worst slack (band 1) was 68 ps at SS.
 
@@ -88,8 +88,10 @@ the LEF's spacing, does not judge either.
 Results
 -------
 
-The ECO's sign-off run on the working build of release 1.4.1 (lockhart_nlc-eco,
-``--record``) passed 30 checks, among them:
+The ECO configuration's sign-off in the release 1.4.1 run (lockhart_nlc-eco)
+passed 31 checks. Its ``frozen`` check passed 17 of 17 items, and the
+figures of that check in the run's sign-off report give the first two rows
+below:
 
 .. list-table::
    :header-rows: 1

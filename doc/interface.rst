@@ -303,7 +303,7 @@ Registers kept in the top:
    * - 0x000
      - ID
      - RO
-     - 0x4C4E00 + TAPS
+     - 0x4C4E00 + TAPS at metal revision 0, 0x14C4E00 + TAPS at revision 1
      - [23:0] identification (0x4C4E00 + TAPS), [27:24] METAL_REVISION
    * - 0x010 + b
      - BAND_DESKEW[b]
@@ -431,7 +431,8 @@ Metal revision
 to a tie-low or a tie-high cell, so a metal-only change can step it without
 touching the base layers. Every release built from RTL reads 0, so ``ID``
 reads 0x4C4E00 + TAPS as in earlier releases. Release 1.4.1, the first
-metal-only change, reads 1, and in it each ``CLIP_COUNT[b]`` holds at 65535
+metal-only change, reads 1, so its ``ID`` reads 0x14C4E00 + TAPS (0x14C4E02
+at ``TAPS = 2``), and in it each ``CLIP_COUNT[b]`` holds at 65535
 instead of wrapping to 0. Firmware reads ``ID`` once after reset to tell the
 two apart.
 

@@ -44,4 +44,6 @@ Notes that the run printed and that bound these figures:
 - DRC ran on 36 of the die's 84 windows, and 14,469 markers fall in 11
   rules that stock blocks break too.
 
-The run's verdict lines are in ``runs/excerpts/band_slice-signoff.txt``.
+The run's verdict lines are in ``runs/excerpts/band_slice-signoff.txt`` as
+committed with 799ba9f. Later releases wrote that file again, and it is gone
+from release 1.4 on.

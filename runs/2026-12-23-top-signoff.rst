@@ -81,4 +81,6 @@ not applicable) and then the top with ``--record``:
 
 A run without ``--record`` followed on the same layouts and gave SIGNOFF
 PASS with 30 checks, ``record`` among them (17 of 17 figures within their
-bounds). Its verdict lines are in ``runs/excerpts/lockhart_nlc-signoff.txt``.
+bounds). Its verdict lines are in ``runs/excerpts/lockhart_nlc-signoff.txt``
+as committed with 9b957b8. Later releases wrote that file again, and it is
+gone from release 1.4 on.

@@ -35,6 +35,7 @@ three levels and ``lockhart_nlc-eco``, then ``make handoff``.
        run, the patched top's spares (revision 1), X checks and chains
        (equal to release 1.4's), the patched cases, the clip test, flat
        timing and the budget report (94 of 94) on the patched top
+       (``runs/checks_release_1.4.1.rst``)
    * - ``make signoff`` in all
      - 61 min 38 s
      - exit 0
@@ -43,8 +44,29 @@ three levels and ``lockhart_nlc-eco``, then ``make handoff``.
      - the patched top with the ECO report; ``test-handoff-sdc`` 25 of 25
        (``runs/excerpts/handoff.txt``)
 
+Each sign-off's whole verdict list is kept as
+``runs/excerpts/release_1.4.1_signoff_LEVEL.txt`` (``band_slice``,
+``adaptation``, ``lockhart_nlc`` and ``lockhart_nlc-eco``), a byte-for-byte
+copy of ``build/signoff-logs/LEVEL.log`` of the release run, whose first
+line keeps the path of the release build. They replace the tails cut by
+hand from these logs that were first committed with this record under level
+names (``band_slice-signoff.txt`` and so on).
+
+The project checks' record of the run is ``runs/checks_release_1.4.1.rst``.
+The release run wrote it at 7e45b3c from a clean tree, as its header says,
+and ``runs/checks.rst`` as committed with this record is the same file.
+
 ECO figures
 -----------
+
+The frozen figures are those of the ECO configuration's sign-off report of
+the release 1.4.1 run (``build/signoff/lockhart_nlc-eco/report.json``),
+check ``frozen``, whose 17 items (base layers, placement, clock tree,
+ports, pins, pin order, outline and each layer from V4 to M9) passed with 0
+changes. Its verdict is line 10 of
+``runs/excerpts/release_1.4.1_signoff_lockhart_nlc-eco.txt``::
+
+   PASS  frozen       17 of 17 items passed, 51 s
 
 .. list-table::
    :header-rows: 1
@@ -53,16 +75,17 @@ ECO figures
      - Sign-off's frozen check
      - The ECO's own log
    * - cells added, removed, moved, resized
-     - 0, 0, 0, 0
+     - 0, 0, 0, 0 (``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``)
      - no cell is created or destroyed; 28 spares and 2 revision ties
        change their connections
    * - nets rerouted
-     - 113
+     - 113 (``nets_rerouted``)
      - 113 routed again (64 count QN nets, 4 flag QN nets, 4 old flag D
        nets, 28 new nets, 11 spare tie nets, 2 revision nets); the start
        and final DEF differ in these nets alone
 
-Lines from the ECO log (``runs/excerpts/eco.txt`` holds it whole)::
+Lines 2 to 14 of ``runs/excerpts/eco.txt``, which holds the ECO log whole::
 
    band 0: clip_flag D from _03514_ through spare_oa21_33_0 on eco_clip_band0_flag_next
    band 1: clip_flag D from _03622_ through spare_oa21_20_0 on eco_clip_band1_flag_next
@@ -105,11 +128,13 @@ Three forms were tried on the working build of release 1.4's top:
      - unchanged
      - released; sign-off +27.5 ps
 
-Figures of the patched top at sign-off, beside release 1.4's top: setup
+Figures of the patched top at sign-off (the ECO configuration's sign-off
+report of this run), beside release 1.4's top: setup
 +27.5 ps at SS (+41.9 ps), hold +6.8 ps at FF (+6.6 ps), 148.97 mW at the
 workload (148.96 mW), IR drop 1.51% (1.51%). Flat timing of the patched top
-with the partitions: setup +12.0 ps at SS and hold +6.5 ps at FF in the
-functional mode, the same partition paths as release 1.4.
+with the partitions (``runs/checks_release_1.4.1.rst``): setup +12.0 ps at
+SS and hold +6.5 ps at FF in the functional mode, the same partition paths
+as release 1.4.
 
 Not done or open
 ----------------
@@ -118,6 +143,10 @@ Not done or open
   at the first count past 0xFFFF; the bench prints the first 20
   mismatches, so the new part of ``rails`` is not itself seen to fail
   (design review W4).
+- No kept report or log holds the first two forms' setup of -259.5 ps,
+  which this record and the run table gave when the forms were tried. The
+  ECO runs wrote their timing reports into one build folder, each over the
+  one before, and their logs name the reports without the slack.
 - 82 places where release 1.4's own routes come closer to clock wires than
   the clock's non-default spacing remain, as in release 1.4; sign-off holds
   those nets to the LEF's spacing.

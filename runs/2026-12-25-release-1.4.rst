@@ -30,18 +30,37 @@ build folder and ran ``make signoff RELEASE=1``, then ``make handoff``, with
    * - project checks
      - 5 min 0 s
      - 21 of 21 pass, budget report 94 of 94 rows
+       (``runs/checks_release_1.4.rst``)
    * - ``make signoff`` in all
      - 62 min 10 s
      - exit 0
    * - ``make handoff``
      - 9 min 30 s
-     - ``test-handoff-sdc`` 25 of 25 (``runs/excerpts/handoff-1.4.txt``)
+     - ``test-handoff-sdc`` 25 of 25 (``runs/excerpts/release_1.4_handoff.txt``)
 
 The release run's final DEF, netlist and database of every level equal
 those of the working build that wrote ``runs/signoff.csv`` byte for byte:
 ``eco/release_1.4.sha256`` was written from the release run's layouts and
 the working build passes ``make frozen-digests`` against it. The GDS files
 differ only in the time they were written, so the list leaves them out.
+
+Each sign-off's whole verdict list is kept as
+``runs/excerpts/release_1.4_signoff_LEVEL.txt`` (``band_slice``,
+``adaptation`` and ``lockhart_nlc``), a byte-for-byte copy of
+``build/signoff-logs/LEVEL.log`` of the release run. The first line of each
+keeps the path of the release build as the sign-off printed it. The flat
+timing, flat clock and budget reports of the run are in
+``runs/excerpts/release_1.4_flat-timing.txt``, ``release_1.4_flat-clock.txt``
+and ``release_1.4_budgets.txt``, each below a line that names its source.
+``make handoff`` wrote these three reports again a few minutes after
+``make signoff``, and the kept files equal the tables that ``make signoff``
+printed.
+
+The sign-off excerpts committed first with this record were tails of
+release 1.4.1's logs, cut by hand and kept under level names
+(``band_slice-signoff.txt`` and so on), and release 1.4 had no sign-off
+excerpt of its own. Both releases now have their whole lists, and the tails
+are gone.
 
 Figures, from each level's sign-off report of the release run (setup at SS,
 hold at FF, power at the workload), beside release 1.3's:
@@ -95,9 +114,28 @@ table give each.
 Checks
 ------
 
-Project checks on the working build: 21 of 21 (``runs/checks.rst`` as
-committed with f4facae), among them the three spare checks and the budget
-report's 94 of 94 rows.
+The project checks of the release run passed 21 of 21, among them the three
+spare checks and the budget report's 94 of 94 rows. Their record is
+``runs/checks_release_1.4.rst``. The record committed with f4facae came
+from the working build, in a tree at 37a2ea2 with 14 tracked files changed
+and 4 untracked, so it was written again from the release run:
+
+- a clone of f4facae (``git clone --no-local``, ``git checkout f4facae``)
+  with ``build`` linked to the release run's build folder, and
+  ``git status --short`` empty;
+- ``make checks-record`` in it, which reads the checks' logs and reports
+  that ``make signoff-scripts`` left in the build and runs no check. Its
+  header gives commit f4facaeeeac2 and a clean tree.
+
+``make signoff-scripts`` itself was not run there. The stage stamps of the
+release build name the files by the paths of the clone it was built in, so
+in any other clone ``band_slice-equiv`` would synthesize and place the
+slice again into the release build. The record keeps the release clone's
+build path (``/work/release-1.4/build``) in the log lines that printed it.
+It gives the same results as the record committed with f4facae, and the
+same as the lines that the release run printed for its checks (21 of 21),
+save the equivalence stage, which ran in 30 s in the release run and was up
+to date in the working build.
 
 Not done or open
 ----------------
@@ -106,6 +144,8 @@ Not done or open
   bit that reads 0 are not timed (design review V2).
 - The slice's hold at sign-off is +5.8 ps, 0.6 ps under release 1.3's, on
   the band inputs.
+- No worst-path excerpt of this run was kept. ``runs/excerpts/worst-paths.txt``
+  is release 1.4.1's.
 - CI was not run on f4facae alone. On 7e45b3c it failed the floorplan check of
   the placed slice (56.2% against a bound of 56%, the spares' 0.7 of a
   point), which f4facae shares. Commit 3cc4871 raised the bound to 57% with

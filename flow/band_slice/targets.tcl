@@ -2,8 +2,10 @@
 # Utilization counts cells, taps and the macro over the core. The routed
 # slice must reach 55%, and the tree, repair and hold buffers added about one
 # point after placement on this outline (54.3% placed, 55.2% routed). From
-# release 1.4 the spare cells add 0.7 of a point (44.8 um2), and the placed
-# slice reads 56.2%, so the upper bound is a point higher.
+# release 1.4 the spare cells add 0.7 of a point (44.8 um2), so the upper
+# bound is a point higher. Release 1.4's slice read 56.2% placed (Utilization
+# line of 3_5_place_dp.log in its release build) and 57.0% routed
+# (utilisation_pct of its sign-off placement check).
 set targets {
   utilization {50 57}
   macro_halo 1.08
