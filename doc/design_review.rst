@@ -1057,16 +1057,17 @@ in it, on its first and second form. Rows W1 to W4 are the findings.
        ``ID`` answer and rails' own wrap), and the bench prints only the
        first 20, so the new part, where band 2 holds while the others
        count, is never seen to fail.
-     - minor
-     - Listed.
-     - ``make test-clip-saturate``
+     - moderate
+     - The same fault as row U1, and the same fix.
+     - ``make test-clip-saturate`` with its planted copy (row U1)
 
 Review of releases 1.4 and 1.4.1
 --------------------------------
 
-The records of releases 1.4 and 1.4.1 were read against the builds and logs
-of their release runs. Rows U2, U3 and U5 and the lesser notes below are
-faults in those records.
+Releases 1.4 and 1.4.1 were read as an integrator reads a release, and
+their records against the builds and logs of their release runs. U1 and U4
+are faults in what proves the ECO and in the margin kept for the next one,
+and the other rows are faults in the record.
 
 .. list-table::
    :header-rows: 1
@@ -1077,6 +1078,25 @@ faults in those records.
      - Severity
      - Fix
      - Test or run
+   * - U1
+     - The clip test was never seen to fail on the second part of the
+       patched ``rails`` case, and only that part needs the saturation's
+       look-ahead term (``|| clip_flag[band]``), because only there does a
+       clamped pair arrive while the count is 0xFFFE and the flag is set.
+       The first part pauses every band for four pairs after the pair that
+       makes 0xFFFF, so an RTL patch without the term passes it. The test
+       read only the first two mismatches on release 1.4, and the bench
+       prints 20, all of them in the first part.
+     - moderate
+     - The test applies a planted copy of the RTL patch without the
+       look-ahead term to its own copy of the RTL and requires the
+       patched bench to fail on it, first inside band 2's clamps past
+       0xFFFF. It takes those cycles from the case file and prints the
+       failing cycle. The tree's RTL must fail inside them as well, in a
+       run that prints every mismatch.
+     - ``make test-clip-saturate`` (planted copy first fails in cycle
+       134255, within cycles 134248 to 134555), seen to fail with the
+       ECO's own RTL patch planted
    * - U2
      - The sign-off excerpts were tails of release 1.4.1's logs, cut by
        hand and kept under level names, and release 1.4 had none. The

@@ -35,9 +35,35 @@ RTL, bench, model and cases under ``build/lockhart_nlc_eco/source``:
        of ``ID`` after each reset
 
 The bench keeps its twelve runs. ``make test-clip-saturate`` runs the
-patched ``rails`` case on the tree's RTL, where it must fail first at the
-``ID`` answer (cycle 20) and then at the first count answer past 0xFFFF
-(cycle 68486), and on the patched copy, where it must pass.
+patched ``rails`` case with the patched bench three times:
+
+- on the tree's RTL, where it must fail first at the ``ID`` answer (cycle
+  20), then at the first count answer past 0xFFFF (cycle 68486), and again
+  while band 2 clamps past 0xFFFF in the second part;
+- on the patched copy, where it must pass;
+- on a planted copy, the RTL patch without the look-ahead term
+  ``|| clip_flag[band]`` (``tests/eco/clip_saturate_no_lookahead.patch``),
+  where its first mismatch must fall while band 2 clamps past 0xFFFF.
+
+Only the second part needs the look-ahead term. The first part pauses
+every band for four pairs after the pair that makes 0xFFFF, and the
+planted copy passes it. In the second part band 2 clamps in every cycle,
+so the pair after the one that makes 0xFFFF arrives while the count is
+0xFFFE and the flag is set. The test takes that window from the case file
+(``tests/eco/first_answers.py``). It starts at the first pair past 0xFFFF
+of a band's unbroken run of clamped pairs and ends at the answer of a read
+issued with the run's last pair. The bench prints only its first 20
+mismatches, which the tree's RTL uses up in the first part, so the tree's
+run takes a copy of the patched bench that prints them all. The planted
+patch must differ from the RTL patch in the flag's line alone, and the
+test checks that too.
+
+In the run of the test on this tree (``build/lockhart_nlc_eco/clip_saturate``)
+the window was cycles 134248 to 134555. The first mismatch inside it was in
+cycle 134255 for the tree's RTL and for the planted copy alike, the answer
+of the read that sees band 2's first pair past 0xFFFF, and the planted
+copy had no mismatch before it. With ``SATURATE_PLANTED`` set to the ECO's
+own RTL patch, the planted run passed and the test failed.
 
 The ECO is a level of its own, ``lockhart_nlc_eco``, with its own sign-off
 configuration, ``signoff/lockhart_nlc-eco.toml``. It includes the top's

@@ -376,7 +376,7 @@ class Record:
                         else "the patched model writes the patched cases")
 
     def clip_saturate(self, check, log):
-        check.inputs.append("tree RTL, patched copy")
+        check.inputs.append("tree RTL, patched copy, planted copy")
         check.lines = [line for line in log if line.startswith("test-clip-saturate:")]
         verdicts = [line for line in check.lines if re.match(r"test-clip-saturate: (PASS|FAIL)", line)]
         if not verdicts:

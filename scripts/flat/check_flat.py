@@ -145,6 +145,186 @@ def read_spef(path):
     return totals, ports, pins
 
 
+NETLIST_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][\w?]+|\d+|\S")
+NETLIST_COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.DOTALL)
+DECLARATIONS = ("input", "output", "inout", "wire")
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.ranges = {}
+        self.instances = {}
+        self.connections = defaultdict(list)
+
+
+def bit_range(tokens, position):
+    """A [msb:lsb] at position: the bit indices from msb to lsb and the position after it."""
+    if position < len(tokens) and tokens[position] == "[":
+        msb, colon, lsb, close = tokens[position + 1:position + 5]
+        if colon != ":" or close != "]":
+            raise ValueError
+        step = -1 if int(msb) >= int(lsb) else 1
+        return list(range(int(msb), int(lsb) + step, step)), position + 5
+    return None, position
+
+
+def expression_bits(module, tokens, position):
+    """The net bits, msb first, of a connection expression, and the position after it."""
+    token = tokens[position]
+    if token == "{":
+        bits = []
+        position += 1
+        while True:
+            part, position = expression_bits(module, tokens, position)
+            bits += part
+            if tokens[position] == "}":
+                return bits, position + 1
+            if tokens[position] != ",":
+                raise ValueError
+            position += 1
+    if token[0].isdigit():
+        return [None] * (int(token.split("'")[0]) if "'" in token else 1), position + 1
+    name = plain(token)
+    if position + 1 < len(tokens) and tokens[position + 1] == "[":
+        if tokens[position + 3] == "]":
+            return [(name, int(tokens[position + 2]))], position + 4
+        indices, position = bit_range(tokens, position + 1)
+        return [(name, index) for index in indices], position
+    indices = module.ranges.get(name)
+    return ([(name, index) for index in indices] if indices else [(name, None)]), position + 1
+
+
+def read_statement(module, tokens):
+    if tokens[0] in DECLARATIONS:
+        indices, position = bit_range(tokens, 1)
+        names = [plain(name) for name in tokens[position::2]]
+        if any(separator != "," for separator in tokens[position + 1::2]):
+            raise ValueError
+        for name in names:
+            if indices:
+                module.ranges[name] = indices
+            if tokens[0] != "wire":
+                module.ports[name] = tokens[0]
+    elif tokens[0] == "assign":
+        equals = tokens.index("=")
+        left, _ = expression_bits(module, tokens, 1)
+        right, _ = expression_bits(module, tokens, equals + 1)
+        for bit in left + right:
+            if bit is not None:
+                module.connections[bit].append(("assign", None, None))
+    else:
+        master = tokens[0]
+        name = plain(tokens[1])
+        if tokens[2] != "(" or tokens[-1] != ")":
+            raise ValueError
+        pins = {}
+        position = 3
+        while position < len(tokens) - 1:
+            if tokens[position] != "." or tokens[position + 2] != "(":
+                raise ValueError
+            pin = tokens[position + 1]
+            bits = []
+            position += 3
+            if tokens[position] != ")":
+                bits, position = expression_bits(module, tokens, position)
+            if tokens[position] != ")":
+                raise ValueError
+            position += 1
+            if tokens[position] == ",":
+                position += 1
+            pins[pin] = bits
+            for offset, bit in enumerate(bits):
+                if bit is not None:
+                    module.connections[bit].append((name, pin, len(bits) - 1 - offset))
+        module.instances[name] = (master, pins)
+
+
+def read_netlists(paths):
+    """Every module of the structural netlists, with its ports, instances and the pins on each net bit."""
+    modules = {}
+    for path in paths:
+        if not path.is_file():
+            raise SummaryError(f"netlist {path} is missing")
+        tokens = NETLIST_TOKEN.findall(NETLIST_COMMENT.sub(" ", path.read_text()))
+        module = None
+        statement = []
+        for token in tokens:
+            if token == "endmodule":
+                if module is None or statement:
+                    raise SummaryError(f"netlist {path}: endmodule out of place")
+                modules[module.name] = module
+                module = None
+            elif token != ";":
+                statement.append(token)
+            elif module is None:
+                if statement[0] != "module":
+                    raise SummaryError(f"netlist {path}: '{' '.join(statement[:3])}' outside a module")
+                module = Module(plain(statement[1]))
+                statement = []
+            else:
+                try:
+                    read_statement(module, statement)
+                except (ValueError, IndexError):
+                    raise SummaryError(f"netlist {path}: cannot parse '{' '.join(statement[:12])}' "
+                                       f"in module {module.name}")
+                statement = []
+        if module is not None:
+            raise SummaryError(f"netlist {path} ends inside module {module.name}")
+    return modules
+
+
+def netlist_loads(modules, top, name):
+    """The pins and ports that the driver pin's net reaches in the netlists, across partition pins."""
+    path, _, pin = unescape(name).rpartition("/")
+    match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+    pin, bit = (match.group(1), int(match.group(2))) if match else (pin, 0)
+    if top not in modules:
+        raise SummaryError(f"the netlists hold no module {top}")
+
+    # Module of every level down to the driver's cell
+    levels = [(modules[top], None)]
+    for instance in path.split("/") if path else []:
+        module = levels[-1][0]
+        if module is None or instance not in module.instances:
+            raise SummaryError(f"driver {name}: no instance {instance} in the netlists")
+        levels.append((modules.get(module.instances[instance][0]), instance))
+    if len(levels) < 2 or levels[-1][0] is not None:
+        raise SummaryError(f"driver {name} is not a cell pin in the netlists")
+    level = len(levels) - 2
+    module, instance = levels[level][0], levels[-1][1]
+    bits = module.instances[instance][1].get(pin, [])
+    if bit >= max(len(bits), 1) or (not match and len(bits) > 1):
+        raise SummaryError(f"driver {name}: pin {pin} has {len(bits)} bits in the netlist")
+
+    # Every other pin on the net, then up through each partition port
+    loads = []
+    driver = (instance, pin, bit)
+    net = bits[len(bits) - 1 - bit] if bits else None
+    while net is not None:
+        prefix = [step for _, step in levels[1:level + 1]]
+        loads += ["/".join(prefix + [part for part in connection[:2] if part])
+                  for connection in module.connections[net] if connection != driver]
+        if net[0] not in module.ports:
+            break
+        if level == 0:
+            loads.append(f"port {net[0]}")
+            break
+        indices = module.ranges.get(net[0])
+        offset = indices[::-1].index(net[1]) if indices else 0
+        parent, child = levels[level - 1][0], levels[level][1]
+        connected = parent.instances[child][1].get(net[0], [])
+        driver = (child, net[0], offset)
+        net = connected[len(connected) - 1 - offset] if offset < len(connected) else None
+        module, level = parent, level - 1
+    return loads
+
+
 def audit_boundary(run, boundary, spefs, top, tolerance):
     """Hold each partition pin net against the D_NETs that reach its pins.
 
@@ -214,6 +394,7 @@ def judge_timing(folder, runs, arguments):
     if len(arguments.spefs) % 2:
         raise SummaryError("--spefs must hold module and file pairs")
     spefs = {module: read_spef(Path(spef)) for module, spef in zip(arguments.spefs[::2], arguments.spefs[1::2])}
+    modules = read_netlists(arguments.netlists)
     counts = defaultdict(lambda: defaultdict(int))
     audits = []
     for run in runs:
@@ -232,20 +413,33 @@ def judge_timing(folder, runs, arguments):
                 failures.append(f"{run}: {check} misses by {figures[f'{check}_wns_ps']:.1f} ps "
                                 f"at {figures[f'{check}_failing_ends']:.0f} ends")
 
+        # A listed driver is excused only if its net has no load in the
+        # timer and none in the netlists. The spare cells' pattern goes by
+        # name alone, and a spare that a metal fix took into use matches it
+        # as well.
+        free = 0
         for name, cell, loads, net in drivers["unannotated"]:
             entry = next((entry for entry in accounted if entry[0].fullmatch(name)), None)
             if entry is None:
                 failures.append(f"{run}: unannotated driver {name} ({cell}, {loads} loads on {net}) "
                                 f"is not in {arguments.accounted.name}")
-            elif loads:
+                continue
+            reached = netlist_loads(modules, arguments.top, name)
+            if loads:
                 failures.append(f"{run}: unannotated driver {name} ({cell}) has {loads} loads on {net}")
-            else:
+            if reached:
+                failures.append(f"{run}: unannotated driver {name} ({cell}) is in use, its net {net} reaches "
+                                f"{', '.join(reached[:4])}{' and more' if len(reached) > 4 else ''} in the netlists")
+            if not loads and not reached:
                 counts[entry[0].pattern][run] += 1
+                free += 1
         for name, cell, loads, net in drivers["partial"]:
             failures.append(f"{run}: driver {name} ({cell}, {loads} loads on {net}) is annotated in part")
 
         nets, worst, mismatches = audit_boundary(run, boundary, spefs, arguments.top, arguments.boundary_tolerance)
         failures += mismatches
+        audits.append(f"{run}: {free} of {len(drivers['unannotated'])} unannotated drivers accounted and "
+                      f"without load in the netlists")
         audits.append(f"{run}: {nets} partition pin nets, worst difference to the SPEFs {worst:.4f} fF")
 
     lines += ["", "| accounted driver | " + " | ".join(runs) + " | reason |",
@@ -347,15 +541,17 @@ def main():
     parser.add_argument("--skew-max", type=float, default=100.0)
     parser.add_argument("--accounted", type=Path, help="drivers that may stay unannotated, for timing")
     parser.add_argument("--spefs", nargs="+", default=[], help="MODULE SPEF pairs, for timing")
+    parser.add_argument("--netlists", nargs="+", type=Path, default=[],
+                        help="final netlists of the top and the partitions, for timing")
     parser.add_argument("--top", default="lockhart_nlc")
     parser.add_argument("--boundary-tolerance", type=float, default=0.002, help="fF")
     parser.add_argument("--sram-instances", type=int, help="SRAM instances of the flat design, for timing")
     parser.add_argument("--sram-derate", nargs=2, type=float, metavar=("EARLY", "LATE"), help="for timing")
     parser.add_argument("--sram-clock-pins", type=int, help="SRAM clock pins of the flat design, for clock")
     arguments = parser.parse_args()
-    if arguments.kind == "timing" and (arguments.accounted is None or not arguments.spefs
+    if arguments.kind == "timing" and (arguments.accounted is None or not arguments.spefs or not arguments.netlists
                                        or arguments.sram_instances is None or arguments.sram_derate is None):
-        parser.error("timing needs --accounted, --spefs, --sram-instances and --sram-derate")
+        parser.error("timing needs --accounted, --spefs, --netlists, --sram-instances and --sram-derate")
     if arguments.kind == "clock" and arguments.sram_clock_pins is None:
         parser.error("clock needs --sram-clock-pins")
     try:

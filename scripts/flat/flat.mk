@@ -9,7 +9,9 @@ FLAT_THREADS ?= 2
 FLAT_ACCOUNTED ?= $(ROOT)/scripts/flat/unannotated.txt
 FLAT_LEVELS := lockhart_nlc band_slice adaptation
 FLAT_NETLISTS ?= $(foreach level,$(FLAT_LEVELS),$(call release_results,$(level))/6_final.v)
-FLAT_SPEFS ?= $(foreach level,$(FLAT_LEVELS),$(level) $(call release_results,$(level))/6_final.spef)
+FLAT_TOP_SPEF ?= $(call release_results,lockhart_nlc)/6_final.spef
+FLAT_SPEFS ?= lockhart_nlc $(FLAT_TOP_SPEF) \
+  $(foreach level,$(filter-out lockhart_nlc,$(FLAT_LEVELS)),$(level) $(call release_results,$(level))/6_final.spef)
 
 # SRAMS
 # The SRAM views are typical only, so every SRAM instance is timed with the
@@ -49,11 +51,11 @@ flat-clock-%:
 	@$(call flat_session,flat_clock.tcl,$*,$*,$(ROOT)/constraints/lockhart_nlc/func.sdc)
 
 # The timing check also judges every unannotated driver against the
-# accounted list, each partition pin net against the SPEFs, and the derate
-# measured on every SRAM.
+# accounted list and its net's loads in the netlists, each partition pin net
+# against the SPEFs, and the derate measured on every SRAM.
 flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
 	@$(FLAT_CHECK) --kind timing --runs $(FLAT_TIMING_RUNS) --report $(FLAT_OUT)/timing.rpt \
-	  --accounted $(FLAT_ACCOUNTED) --spefs $(FLAT_SPEFS) \
+	  --accounted $(FLAT_ACCOUNTED) --spefs $(FLAT_SPEFS) --netlists $(FLAT_NETLISTS) \
 	  --sram-instances $(FLAT_SRAM_INSTANCES) --sram-derate $(FLAT_SRAM_DERATE)
 
 flat-clock: $(addprefix flat-clock-,$(FLAT_CLOCK_RUNS))
@@ -61,8 +63,9 @@ flat-clock: $(addprefix flat-clock-,$(FLAT_CLOCK_RUNS))
 	  --sram-clock-pins $(FLAT_SRAM_CLOCK_PINS)
 
 # The flat runs must fail a missing SPEF, a summary without a section, an
-# unannotated driver that the list does not account for, an SRAM timed
-# without its derate and a lost SRAM clock pin.
+# unannotated driver that the list does not account for, a spare in use
+# without parasitics, an SRAM timed without its derate and a lost SRAM
+# clock pin.
 test-flat:
 	BUILD=$(BUILD) ROOT=$(ROOT) bash $(ROOT)/tests/flat/run.sh
 

@@ -42,10 +42,32 @@ def rail_pair(value, band):
     return pair >> 16 in RAILS or pair & 0xFFFF in RAILS
 
 
+def held_runs(lines):
+    """Each run of one band's clamped pairs that goes on past 0xFFFF between resets: the
+    band, the cycle of its first pair past 0xFFFF, and the answer cycle of a read issued
+    as its last pair arrives."""
+    # A reset clears every count, so the run's pair 0x10000 is past 0xFFFF
+    # even if the count did not start the run at 0.
+    runs = []
+    start = [None] * BANDS
+    for cycle, value in enumerate(lines + [0]):
+        for band in range(BANDS):
+            if value >> 430 & 1 and rail_pair(value, band):
+                if start[band] is None:
+                    start[band] = cycle
+            elif start[band] is not None:
+                if cycle - start[band] > HELD:
+                    runs.append((band, start[band] + HELD, cycle - 1 + RESPONSE))
+                start[band] = None
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Prints the answer cycles of a case's first ID read and of its first "
-                    "CLIP_COUNT read whose count has passed 0xFFFF.")
+                    "CLIP_COUNT read whose count has passed 0xFFFF, then the band that clamps "
+                    "on past 0xFFFF and the cycles from its first pair past 0xFFFF to the "
+                    "answer of a read that sees its last.")
     parser.add_argument("case")
     arguments = parser.parse_args()
     lines = expanded(arguments.case)
@@ -84,7 +106,11 @@ def main():
         raise SystemExit(f"first_answers: {arguments.case} has no ID read")
     if passed is None:
         raise SystemExit(f"first_answers: {arguments.case} has no CLIP_COUNT read past 0xFFFF")
-    print(revision, passed)
+    runs = held_runs(lines)
+    if len(runs) != 1:
+        raise SystemExit(f"first_answers: {arguments.case} has {len(runs)} runs of clamped pairs "
+                         f"past 0xFFFF in one band, not one")
+    print(revision, passed, *runs[0])
 
 
 if __name__ == "__main__":

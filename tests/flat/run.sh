@@ -43,6 +43,24 @@ expect_failure sram_masters "flat: FAIL SRAM masters in the design: .*fakeregfil
   "$out/sram_masters.log" make -C "$root" --no-print-directory flat-clock-ss FLAT_OUT="$out/sram_masters" \
   FLAT_SRAM_MASTERS="fakeram_256x64 fakeram_256x128 fakeram7_64x28"
 
+# A SPARE IN USE WITHOUT PARASITICS
+# The top's SPEF without the D_NET of a net that the metal fix drives from a
+# spare. The spare's output then matches the spare pattern of the list.
+used_net=eco_clip_band0_group0_full
+top_spef=$(make -s --no-print-directory -C "$root" --eval 'flat-top-spef: ; @echo $(FLAT_TOP_SPEF)' flat-top-spef)
+mkdir -p "$out/used_spare_spef"
+name=$(awk -v net=$used_net '$1 == "*D_NET" { exit } $2 == net { print $1; exit }' "$top_spef")
+awk -v name="$name" '$1 == "*D_NET" && $2 == name { skip = 1 } !skip { print } skip && $1 == "*END" { skip = 0 }' \
+  "$top_spef" > "$out/used_spare_spef/top.spef"
+if [ "$(grep -c '^\*D_NET' "$out/used_spare_spef/top.spef")" -ne "$(($(grep -c '^\*D_NET' "$top_spef") - 1))" ]; then
+  echo "used_spare_spef: could not take the D_NET of $used_net out of $top_spef"
+  failed=$((failed + 1))
+else
+  expect_failure used_spare_spef "is in use, its net $used_net reaches" "$out/used_spare_spef.log" \
+    make -C "$root" --no-print-directory flat-timing FLAT_TIMING_RUNS=ss_func FLAT_OUT="$out/used_spare_spef" \
+    FLAT_TOP_SPEF="$out/used_spare_spef/top.spef"
+fi
+
 # SMALL TIMING INPUTS
 # One partition pin net of 2 fF at the top and 3 fF in the slice, one
 # unused full adder output on the accounted list, and two SRAMs.
@@ -53,6 +71,35 @@ printf '*SPEF "ieee 1481-1999"\n*C_UNIT 1 PF\n*NAME_MAP\n*1 net_a\n*D_NET *1 0.0
 printf '*SPEF "ieee 1481-1999"\n*C_UNIT 1 PF\n*D_NET est_out_fold[0] 0.003\n*CONN\n*P est_out_fold[0] O\n*END\n' \
   > "$fixture/slice.spef"
 printf '# FULL ADDERS\nu_slice0/_\\d+_/CON  full adder output that synthesis left unused\n' > "$fixture/accounted.txt"
+printf '# SPARE CELLS\nspare_[a-z0-9]+_\\d+_\\d+/Y  spare cell whose output is left open\n' >> "$fixture/accounted.txt"
+
+# The top holds one free spare and one that drives a NAND4, the slice the
+# full adder, whose CON output has a net without load.
+cat > "$fixture/top.v" <<'NETLIST'
+module lockhart_nlc ();
+ wire spare_tie_net_3;
+ wire eco_clip_band0_group0_full;
+ wire eco_clip_band0_not_full;
+ wire net_a;
+ TIELOx1_ASAP7_75t_R spare_tie_3 (.L(spare_tie_net_3));
+ NOR4xp75_ASAP7_75t_R spare_nor4_3_0 (.A(spare_tie_net_3), .B(spare_tie_net_3), .C(spare_tie_net_3),
+    .D(spare_tie_net_3));
+ NOR4xp75_ASAP7_75t_R spare_nor4_34_0 (.A(spare_tie_net_3), .B(spare_tie_net_3), .C(spare_tie_net_3),
+    .D(spare_tie_net_3), .Y(eco_clip_band0_group0_full));
+ NAND4xp75_ASAP7_75t_R spare_nand4_48_0 (.A(eco_clip_band0_group0_full), .B(spare_tie_net_3),
+    .C(spare_tie_net_3), .D(spare_tie_net_3), .Y(eco_clip_band0_not_full));
+ band_slice u_slice0 (.est_out_fold({net_a}));
+endmodule
+NETLIST
+cat > "$fixture/slice.v" <<'NETLIST'
+module band_slice (est_out_fold);
+ output [0:0] est_out_fold;
+ wire _02558_;
+ wire _02559_;
+ FAx1_ASAP7_75t_R _27009_ (.A(_02559_), .B(_02559_), .CI(_02559_), .CON(_02558_));
+ BUFx2_ASAP7_75t_R output1 (.A(_02559_), .Y(est_out_fold[0]));
+endmodule
+NETLIST
 
 # $1 folder, $2 unannotated count, $3 partial count, then the annotation lines
 write_run() {
@@ -75,13 +122,14 @@ check_timing() {
   shift
   python3 "$root/scripts/flat/check_flat.py" --kind timing --folder "$folder" --runs ss_func \
     --report "$folder/timing.rpt" --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef" \
-    --sram-instances 2 --sram-derate 0.90 1.10 "$@"
+    --netlists "$fixture/top.v" "$fixture/slice.v" --sram-instances 2 --sram-derate 0.90 1.10 "$@"
 }
 
 unused="unannotated u_slice0/_27009_/CON FAx1_ASAP7_75t_R 0 u_slice0/_02558_"
+free_spare="unannotated spare_nor4_3_0/Y NOR4xp75_ASAP7_75t_R 0 -"
 pin_net="boundary u_slice0/est_out_fold[0] band_slice net_a 5.0"
 
-write_run "$out/good" 1 0 "$unused" "$pin_net"
+write_run "$out/good" 2 0 "$unused" "$free_spare" "$pin_net"
 if check_timing "$out/good" --accounted "$fixture/accounted.txt" > "$out/good.log" 2>&1; then
   echo "good: passes as it should"
   passed=$((passed + 1))
@@ -100,7 +148,8 @@ printf 'run ss_func\nsetup_wns_ps ten\n' > "$out/sections/summary_ss_shift.txt"
 expect_failure unparsed_line "cannot parse 'setup_wns_ps ten'" "$out/unparsed_line.log" \
   python3 "$root/scripts/flat/check_flat.py" --kind timing --folder "$out/sections" --runs ss_shift \
   --report "$out/sections/timing.rpt" --accounted "$fixture/accounted.txt" \
-  --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef" --sram-instances 2 --sram-derate 0.90 1.10
+  --spefs lockhart_nlc "$fixture/top.spef" band_slice "$fixture/slice.spef" --netlists "$fixture/top.v" "$fixture/slice.v" \
+  --sram-instances 2 --sram-derate 0.90 1.10
 
 # ANNOTATION
 # A register output without parasitics that the list does not name.
@@ -113,6 +162,32 @@ expect_failure extra_driver 'unannotated driver u_slice0/u_coef.data_q\[3\]$_SDF
 write_run "$out/loaded_driver" 1 0 "unannotated u_slice0/_27009_/CON FAx1_ASAP7_75t_R 3 u_slice0/_02558_" "$pin_net"
 expect_failure loaded_driver "u_slice0/_27009_/CON (FAx1_ASAP7_75t_R) has 3 loads" "$out/loaded_driver.log" \
   check_timing "$out/loaded_driver" --accounted "$fixture/accounted.txt"
+
+# SPARE CELLS
+# A spare in use whose net the SPEF lacks, listed as the timer lists it and
+# once more with no load counted, and a listed driver that the netlists lack.
+write_run "$out/used_spare" 2 0 "$unused" "$pin_net" \
+  "unannotated spare_nor4_34_0/Y NOR4xp75_ASAP7_75t_R 1 eco_clip_band0_group0_full"
+expect_failure used_spare \
+  "spare_nor4_34_0/Y (NOR4xp75_ASAP7_75t_R) is in use, its net eco_clip_band0_group0_full reaches spare_nand4_48_0/A" \
+  "$out/used_spare.log" check_timing "$out/used_spare" --accounted "$fixture/accounted.txt"
+
+write_run "$out/used_spare_uncounted" 2 0 "$unused" "$pin_net" \
+  "unannotated spare_nor4_34_0/Y NOR4xp75_ASAP7_75t_R 0 eco_clip_band0_group0_full"
+expect_failure used_spare_uncounted "spare_nor4_34_0/Y (NOR4xp75_ASAP7_75t_R) is in use" \
+  "$out/used_spare_uncounted.log" check_timing "$out/used_spare_uncounted" --accounted "$fixture/accounted.txt"
+
+write_run "$out/unknown_spare" 2 0 "$unused" "$pin_net" "unannotated spare_nor4_9_0/Y NOR4xp75_ASAP7_75t_R 0 -"
+expect_failure unknown_spare "driver spare_nor4_9_0/Y: no instance spare_nor4_9_0 in the netlists" \
+  "$out/unknown_spare.log" check_timing "$out/unknown_spare" --accounted "$fixture/accounted.txt"
+
+# A missing netlist, and one that does not parse.
+expect_failure missing_netlist_file "netlist .*none.v is missing" "$out/missing_netlist_file.log" \
+  check_timing "$out/good" --accounted "$fixture/accounted.txt" --netlists "$fixture/top.v" "$fixture/none.v"
+sed 's/\.Y(eco_clip_band0_group0_full)/.Y eco_clip_band0_group0_full/' "$fixture/top.v" > "$fixture/broken.v"
+expect_failure unparsed_netlist "netlist .*broken.v: cannot parse 'NOR4xp75_ASAP7_75t_R spare_nor4_34_0" \
+  "$out/unparsed_netlist.log" check_timing "$out/good" --accounted "$fixture/accounted.txt" \
+  --netlists "$fixture/broken.v" "$fixture/slice.v"
 
 # A driver annotated in part.
 write_run "$out/partial_driver" 1 1 "$unused" "partial u_slice0/output250/Y BUFx2_ASAP7_75t_SL 1 _01370_" "$pin_net"
