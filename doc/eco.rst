@@ -68,10 +68,13 @@ own RTL patch, the planted run passed and the test failed.
 The ECO is a level of its own, ``lockhart_nlc_eco``, with its own sign-off
 configuration, ``signoff/lockhart_nlc-eco.toml``. It includes the top's
 locked limits, holds the layout to release 1.4's top in a [frozen] table
-and sets goals of 0 on cells added, removed, moved and resized. The
-synthesized patched RTL is its ``files.synth``, against which ``equiv``
-proves the patched top. ``make frozen-digests`` holds the tree's build to
-the digests of release 1.4's release run (``eco/release_1.4.sha256``).
+and sets goals of 0 on cells added, removed, moved and resized. Its
+[[rebuilt]] entries hold the patched top's abstract and SS and FF Liberty
+views, which the hand-off carries, to the copies committed under
+``views/lockhart_nlc_eco/``. The synthesized patched RTL is its
+``files.synth``, against which ``equiv`` proves the patched top. ``make
+frozen-digests`` holds the tree's build to the digests of release 1.4's
+release run (``eco/release_1.4.sha256``).
 
 The change in gates
 -------------------
@@ -150,3 +153,13 @@ two revision nets. Sign-off's 113 rerouted nets are exactly these: the
 comparison of the start's and the final DEF finds no other net with changed
 wires. Setup falls to +27.5 ps at the clamp path of band 1, which now passes
 the OA21.
+
+Sign-off's DRC runs the kit's deck on a fifth of the die's 10 um windows,
+so a changed net can lie outside the windows of a run. ``make
+lockhart_nlc_eco-drc-windows`` places the window files of the runs in
+``DRC_WINDOW_RUNS`` on the grid by their vias and reports, for the union of
+their windows, which rerouted nets lie wholly inside and what share of the
+rerouted wire length does. A net outside calls for runs with further
+``--seed`` draws until the union holds it. On release 1.4.1's release run
+the 112 rerouted nets with wires lie wholly in its 157 windows, and the one
+without wires is the old tie-low net of revision bit 0.

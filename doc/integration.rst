@@ -399,7 +399,9 @@ that an integrator can read them without a build. Each level's sign-off
 configuration names them, and the sign-off command's ``rebuilt`` check
 compares them with the views of the build that it signs off. The GDS,
 netlists and extractions are built and not committed. The hand-off folder's
-LEF and Liberty files are the same files as ``views/``.
+LEF and Liberty files are the same files as ``views/``. The top's are the
+release top's, by default the patched top of the metal-only ECO under
+``views/lockhart_nlc_eco/``, which the ECO's sign-off configuration names.
 
 SS is the slow corner, for setup, and FF the fast corner, for hold. Each
 Liberty view is written from the routed level on the flow's final

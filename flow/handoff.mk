@@ -25,12 +25,12 @@ handoff_spef_target = $(if $(filter signoff,$(HANDOFF_PARASITICS)),signoff,$(cal
 # The abstracts and timing views at SS and FF that are committed under
 # views/, written from the routed levels with a first line of the project's.
 # The top's LEF is the chip abstract with the notch open, not the closed one
-# of its views. Sign-off compares the committed files with these. The
-# ECO's views, under lockhart_nlc_eco, are those of the patched top, which
-# the hand-off takes but the repository does not hold.
+# of its views. The ECO's views, under lockhart_nlc_eco, are those of the
+# patched top, which the hand-off takes. Sign-off compares the committed
+# files with these, so make signoff writes them before its runs.
 BUILT_VIEWS := $(BUILD)/views
-COMMITTED_VIEW_LEVELS := band_slice adaptation lockhart_nlc
-VIEW_LEVELS := $(COMMITTED_VIEW_LEVELS) lockhart_nlc_eco
+COMMITTED_VIEW_LEVELS := band_slice adaptation lockhart_nlc lockhart_nlc_eco
+VIEW_LEVELS := $(COMMITTED_VIEW_LEVELS)
 COMMITTED_VIEW_CORNERS := ss ff
 view_cell = $(patsubst lockhart_nlc_eco,lockhart_nlc,$(1))
 view_lef = $(if $(filter lockhart_nlc,$(1)),$(TOP_ABSTRACT),$(if $(filter lockhart_nlc_eco,$(1)),$(ECO_ABSTRACT),$(BUILD)/$(1)/views/$(1).lef))

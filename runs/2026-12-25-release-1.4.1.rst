@@ -136,6 +136,64 @@ with the partitions (``runs/checks_release_1.4.1.rst``): setup +12.0 ps at
 SS and hold +6.5 ps at FF in the functional mode, the same partition paths
 as release 1.4.
 
+DRC windows and the rerouted nets
+---------------------------------
+
+Sign-off's DRC on ``lockhart_nlc-eco`` ran the kit's deck on 157 of the
+die's 784 windows (28 by 28 over 276.48 by 271.89 um), a draw that favours
+windows with more wiring. We placed each window file of the release run on
+that grid by its vias and measured the ECO's rerouted wiring from the final
+DEF against it (``make lockhart_nlc_eco-drc-windows``). Of the 157 windows,
+133 hold wiring and 24 hold nothing but the nearest tap cell. Every one of
+the 112 rerouted nets that has wires lies wholly in the checked windows:
+its 2004.5 um of wire and every via fall in 27 windows, all of them
+checked. The 113th net, ``_02660_``, is the old tie-low net of revision bit
+0, which keeps its driver and has no wires left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - DRC
+     - Windows (no wiring)
+     - Rerouted nets wholly inside
+     - Wire length inside
+   * - release run, default draw
+     - pass
+     - 157 (24)
+     - 112 of 112 with wires
+     - 100.0% of 2004.5 um
+
+No further ``--seed`` draw was needed, so none was run. The report fails on
+any input that it cannot read, and ``make test-drc-windows`` showed it
+failing on a DEF with a garbled route, on a run with one window file
+missing and on a window file that fits no window of the grid, and passing
+on the release run (4 of 4, ``runs/excerpts/drc-windows.txt``).
+
+Committed views of the patched top
+----------------------------------
+
+The release run's ``rebuilt`` check on ``lockhart_nlc-eco`` was N/A, since
+the configuration named no view. The patched top's abstract and SS and FF
+Liberty views are now committed under ``views/lockhart_nlc_eco/``, taken
+from this release build (their SHA-256 equal the hand-off manifest's), and
+the configuration names them under [[rebuilt]]. ``make signoff`` writes
+``build/views/lockhart_nlc_eco/`` in its ``views`` step before any sign-off
+run, as it does for the other levels, so the make dependencies did not
+change. ``make views-update`` now copies the patched top's views too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``--only rebuilt`` on this release build (``--out build/rebuilt-rel141``)
+     - PASS, 3 of 3: the LEF equal, 0 Liberty entries differ in FF and SS
+   * - the same in a scratch copy whose ``views/lockhart_nlc_eco/`` holds
+       release 1.4's top views (``--out build/rebuilt-stale``)
+     - FAIL, 0 of 3: the LEF differs, 1 FF and 485 SS Liberty entries
+       differ
+
 Not done or open
 ----------------
 
@@ -147,6 +205,10 @@ Not done or open
   which this record and the run table gave when the forms were tried. The
   ECO runs wrote their timing reports into one build folder, each over the
   one before, and their logs name the reports without the slack.
+- The window report runs by hand after sign-off. It is not among the
+  project checks of ``make signoff``, whose record has no reader for it.
+- The full sign-off of ``lockhart_nlc-eco`` with the [[rebuilt]] entries
+  was not run, only its ``rebuilt`` check.
 - 82 places where release 1.4's own routes come closer to clock wires than
   the clock's non-default spacing remain, as in release 1.4; sign-off holds
   those nets to the LEF's spacing.

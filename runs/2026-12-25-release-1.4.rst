@@ -137,6 +137,135 @@ same as the lines that the release run printed for its checks (21 of 21),
 save the equivalence stage, which ran in 30 s in the release run and was up
 to date in the working build.
 
+Reset input in the shift mode
+-----------------------------
+
+The top's setup slack from ``rst_n`` to ``u_reset_sync.first_stage`` in the
+shift mode fell from +239.1 ps in release 1.3 to +122.0 ps in release 1.4.
+The path is bounded at 500 ps without clock latency by
+``constraints/lockhart_nlc/budgets.sdc``, which both modes source and which
+did not change between the releases, so the functional mode shows the same
+slacks.
+
+The routed wire did not grow, and the capture clock does not enter the
+check. The loss is three more buffers on the chain's northward leg in the
+inner channel, seven after the port buffer instead of four, at 38 to 44 ps
+each, and 2.3 ps more setup time at the first stage. After the clock tree
+both chains held the same four repeaters, but the repair that follows global
+routing replaced two of them with slew buffers in release 1.3, while in
+release 1.4 it kept all four and added three slew buffers (``load_slew5326``,
+``load_slew3506`` and ``load_slew3530``) 10 to 31 um apart. That stretch of
+the channel holds 448 spare cells (52 um2) beside about 3,000 logic cells
+in release 1.4 and none in release 1.3, which we take as the likely reason
+for the slew repair, although it was not shown on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.3
+     - Release 1.4
+   * - ``rst_n`` pin on the south edge
+     - x = 128.75 um
+     - x = 107.34 um
+   * - port buffer
+     - (120.20, 3.24) um
+     - (117.94, 1.62) um
+   * - first stage
+     - (229.66, 137.70) um
+     - (227.07, 137.70) um
+   * - buffers after the port buffer, after the clock tree
+     - 4
+     - 4
+   * - buffers after the port buffer, after global routing and at sign-off
+     - 4
+     - 7
+   * - routed chain, port to D pin
+     - 259.2 um
+     - 260.7 um
+   * - arrival at the D pin
+     - 224.3 ps
+     - 339.2 ps
+   * - setup time of the first stage
+     - 36.5 ps
+     - 38.8 ps
+   * - clock arrival at the first stage, not counted
+     - 509.7 ps
+     - 501.3 ps
+   * - slack
+     - +239.1 ps
+     - +122.0 ps
+
+We read the sign-off timing report of each release build and ran
+``scripts/timing/reset_path.tcl`` in OpenROAD on each release's sign-off
+database with its SS extraction and the shift SDC, which gave the sign-off
+slacks again to 0.1 ps. The same script read the flow's databases after the
+clock tree and after global routing in the place-and-route tool, whose
+databases OpenROAD cannot read. Its output for both releases is
+``runs/excerpts/reset-path.txt``.
+
+Release 1.3, ``signoff/lockhart_nlc/timing/shift/SS/setup.rpt`` of its
+release build, lines 1 to 26::
+
+   Startpoint: rst_n (input port)
+   Endpoint: u_reset_sync.first_stage$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: path delay
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000 ^ input external delay
+        1    6.7912    0.0283    0.0118    0.0118 ^ rst_n (in)
+        1    5.0431    0.0368    0.0353    0.0471 ^ port_buffer2343/Y (BUFx2_ASAP7_75t_L)
+        1    7.0835    0.0436    0.0502    0.0973 ^ load_slew5408/Y (BUFx3_ASAP7_75t_R)
+        1   11.5463    0.0476    0.0412    0.1385 ^ rebuffer2859/Y (BUFx3_ASAP7_75t_SL)
+        1   10.5746    0.0450    0.0404    0.1789 ^ load_slew3637/Y (BUFx3_ASAP7_75t_SL)
+        1    7.8695    0.0341    0.0414    0.2203 ^ rebuffer2858/Y (BUFx3_ASAP7_75t_SL)
+                       0.0356    0.0040    0.2243 ^ u_reset_sync.first_stage$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                           0.2243   data arrival time
+
+                                 0.5000    0.5000   max_delay
+                                -0.0365    0.4635   library setup time
+                                           0.4635   data required time
+   -------------------------------------------------------------------------------------
+                                           0.4635   data required time
+                                          -0.2243   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.2391   slack (MET)
+
+Release 1.4, the same report of its release build, lines 1 to 29::
+
+   Startpoint: rst_n (input port)
+   Endpoint: u_reset_sync.first_stage$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: path delay
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000 ^ input external delay
+        1    6.6446    0.0278    0.0115    0.0115 ^ rst_n (in)
+        1    2.0080    0.0178    0.0279    0.0394 ^ port_buffer2311/Y (BUFx2_ASAP7_75t_L)
+        1    5.4747    0.0337    0.0379    0.0774 ^ load_slew5326/Y (BUFx3_ASAP7_75t_R)
+        1    3.0000    0.0288    0.0437    0.1211 ^ load_slew3506/Y (BUFx2_ASAP7_75t_R)
+        1    2.0713    0.0216    0.0387    0.1598 ^ rebuffer2778/Y (BUFx2_ASAP7_75t_R)
+        1    6.3797    0.0438    0.0385    0.1983 ^ load_slew3530/Y (BUFx2_ASAP7_75t_L)
+        1    7.7571    0.0379    0.0411    0.2394 ^ rebuffer2780/Y (BUFx3_ASAP7_75t_L)
+        1    6.1316    0.0371    0.0502    0.2896 ^ rebuffer2781/Y (BUFx3_ASAP7_75t_R)
+        1    5.8082    0.0354    0.0474    0.3369 ^ rebuffer2779/Y (BUFx3_ASAP7_75t_R)
+                       0.0358    0.0023    0.3392 ^ u_reset_sync.first_stage$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                           0.3392   data arrival time
+
+                                 0.5000    0.5000   max_delay
+                                -0.0388    0.4612   library setup time
+                                           0.4612   data required time
+   -------------------------------------------------------------------------------------
+                                           0.4612   data required time
+                                          -0.3392   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.1220   slack (MET)
+
 Not done or open
 ----------------
 
@@ -146,6 +275,10 @@ Not done or open
   the band inputs.
 - No worst-path excerpt of this run was kept. ``runs/excerpts/worst-paths.txt``
   is release 1.4.1's.
+- The reset input keeps +122.0 ps against its 500 ps bound, and nothing
+  was changed for it. The spare cells in the inner channel were not tried
+  apart from the rest of release 1.4, so their part in the slew repair is
+  not shown.
 - CI was not run on f4facae alone. On 7e45b3c it failed the floorplan check of
   the placed slice (56.2% against a bound of 56%, the spares' 0.7 of a
   point), which f4facae shares. Commit 3cc4871 raised the bound to 57% with

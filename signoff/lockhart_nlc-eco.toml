@@ -11,6 +11,12 @@ synth = "build/lockhart_nlc_eco/synth/netlist.v"
 def = "build/lockhart_nlc_eco/orfs/results/asap7/lockhart_nlc_eco/base/6_final.def"
 gds = "build/lockhart_nlc_eco/orfs/results/asap7/lockhart_nlc_eco/base/6_final.gds"
 
+# Committed abstract and timing views of the patched top, which the hand-off
+# carries, written by make views
+[[rebuilt]]
+committed = "views/lockhart_nlc_eco/*"
+built = "build/views/lockhart_nlc_eco/*"
+
 # The start is release 1.4's routed top, which the tree builds. Only spare
 # cells and the revision's tie cells change their connections: every cell
 # and fill cell stays where it is with its master, and the clock tree, the

@@ -15,3 +15,20 @@ lockhart_nlc_eco-figures:
 	  $(LEFS) $(lockhart_nlc_PARTITION_LEFS),$(ECO_RESULTS)/6_final.def,$(lockhart_nlc_FIGURE_SETTINGS))
 
 .PHONY: lockhart_nlc_eco-xcheck lockhart_nlc_eco-xcheck-gates lockhart_nlc_eco-figures
+
+# DRC WINDOWS
+# Sign-off's deck runs on a draw of the die's windows. The report gives the
+# ECO's rerouted nets that lie wholly in the windows of the runs in
+# DRC_WINDOW_RUNS, taken together in order, and the share of their wire
+# length there. A run with --seed N draws other windows. The report fails on
+# any input that it cannot read.
+DRC_WINDOW_RUNS ?= $(BUILD)/signoff/lockhart_nlc-eco
+DRC_WINDOW_REPORT = $(CHECKS_BUILD)/lockhart_nlc_eco/drc_windows.txt
+
+lockhart_nlc_eco-drc-windows:
+	@mkdir -p $(dir $(DRC_WINDOW_REPORT))
+	@$(PYTHON) $(ECO_FLOW)/drc_windows.py --def $(ECO_RESULTS)/6_final.def --nets $(ECO_NETS_FILE) \
+	  $(foreach run,$(DRC_WINDOW_RUNS),--run $(run) --name $(notdir $(run))) > $(DRC_WINDOW_REPORT); \
+	status=$$?; cat $(DRC_WINDOW_REPORT); exit $$status
+
+.PHONY: lockhart_nlc_eco-drc-windows

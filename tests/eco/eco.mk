@@ -112,3 +112,13 @@ test-clip-saturate: $(ECO_LEVEL)-source check-tools
 	  "and passes on the patched copy)"
 
 .PHONY: test-clip-saturate
+
+# DRC WINDOWS
+# The window report must pass the ECO's own sign-off run and fail a DEF
+# whose wiring it cannot read, a run that lacks a window file and a window
+# file that fits no window of the grid.
+test-drc-windows:
+	@BUILD=$(BUILD) PYTHON=$(PYTHON) SCRIPT=$(ECO_FLOW)/drc_windows.py DEF=$(ECO_RESULTS)/6_final.def \
+	  NETS=$(ECO_NETS_FILE) RUN=$(BUILD)/signoff/lockhart_nlc-eco bash $(ROOT)/tests/eco/drc_windows.sh
+
+.PHONY: test-drc-windows
