@@ -1127,6 +1127,22 @@ and the other rows are faults in the record.
        run's own logs, and release 1.4.1's is kept as
        ``runs/checks_release_1.4.1.rst``.
      - the README's targets table; the two checks records
+   * - U4
+     - The slice's flavour swaps keep 12 ps of setup at SS, which covers
+       the tool gaps alone. A metal fix costs 46.9 to 64.2 ps on the clip
+       paths of release 1.4.1 and 109.8 ps with an OA21x2 at the spares'
+       45 um reach, so a swapped path has no room for one, and the
+       floorplan note gave a 45 um wire 10 ps.
+     - moderate
+     - The cost is measured on the ECO and on the slice, and the kept
+       slack derived as 2.8 + 9.0 + 109.8 ps, 122 ps for the next new
+       implementation of the slice. The released slice keeps 12 ps. At
+       122 ps the slice drew 20.09 mW against its 20.0 mW goal, which is
+       left open.
+     - the floorplan note (Margin for a metal fix); the routed ECO at
+       122 ps with sign-off timing and power (power note, Kept slack for
+       a metal fix); ``make metal-fix-slice``, ``make metal-fix-clip``,
+       ``make metal-fix-margins`` and ``make test-metal-fix``
    * - U5
      - The placed slice's utilization bound was raised to 57% with no
        report named for the 56.2% placed and 57.0% routed figures.

@@ -772,8 +772,8 @@ A logic cell and the centre of its bin's logic are at most two pitches
 apart (40 um, Manhattan). Legalization spreads a cluster over up to about
 5 um, so every logic cell has a spare of each type within 45 um. That is
 the reach that the project's spare check holds each level to
-(``make LEVEL-spares``). A 45 um wire on M2 to M4 adds about 10 ps at SS,
-which a metal fix can afford on most paths. A first cut that left bins of
+(``make LEVEL-spares``). What a fix at that reach costs in setup slack is
+measured in Margin for a metal fix, below. A first cut that left bins of
 fewer than ten logic cells empty put one input buffer of the adaptation
 partition 42 um from every type.
 
@@ -818,6 +818,161 @@ unused cell of each bit is put beside the one in use, detailed placement
 legalizes them, and the flow stops unless both cells of every bit stand
 side by side in one row. Flipping a bit then moves its loads from one
 cell's output to the other's, a wire of about a micron.
+
+Margin for a metal fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal fix puts a spare gate into a path. The path then pays the gate's
+own delay, the extra load on its driver, the wires out to the spare and
+back, and the longer setup time of a flop behind a slow edge. The spares
+are RVT and mostly of the smallest drive, so at SS the gate and its load
+cost far more than the wire's own RC. We measured the cost on the
+metal-only ECO of release 1.4.1 (``make metal-fix-clip``) and on the slice
+(``make metal-fix-slice``). Both run ``scripts/timing/metal_fix.tcl`` in the
+router's timer, and ``scripts/timing/metal_fix.py`` compares the paths.
+
+The ECO put one OA21x2 into the D path of each band's clip flag. The setup
+slack at SS of those endpoints in sign-off's own timing check (func mode)
+of release 1.4's and release 1.4.1's release runs gives its cost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Wire from the flag's driver to its D pin
+     - Release 1.4
+     - Release 1.4.1
+     - Cost
+   * - 0
+     - 30.8 to 39.7 um
+     - +391.5 ps
+     - +334.1 ps
+     - 57.4 ps
+   * - 1
+     - 0.4 to 6.0 um
+     - +74.5 ps
+     - +27.5 ps
+     - 46.9 ps
+   * - 2
+     - 1.0 to 21.9 um
+     - +102.2 ps
+     - +38.1 ps
+     - 64.2 ps
+   * - 3
+     - 4.4 to 23.8 um
+     - +135.5 ps
+     - +76.2 ps
+     - 59.3 ps
+
+The wires are Manhattan distances between the cells on the path. Band 1's
+spare stands beside the flag, so its 46.9 ps is nearly the gate alone:
+sign-off's path report gives the OA21 43.7 ps, and our report adds 5.4 ps
+at the NOR2 that now drives it and gives back 2.0 ps of setup time at the
+sharper edge. The top's worst setup fell by only 14.3 ps (+41.9 to
++27.5 ps), because release 1.4's worst path was a band input.
+
+On the slice, the script takes a copy of release 1.4's routed database and
+its worst register-to-register setup path
+(``u_inband.g_phase[1].upper_q[43]`` to ``quotient_q[18]``, +12.0 ps on the
+flow's extraction). It puts a spare-type gate between the endpoint flop and
+its net, with the path on A1 and the other inputs on tie cells, at 0, 20 and
+45 um from the flop and away from the driver. At 45 um the wires therefore
+run 45 um out and 45 um back. The path is timed on placement estimates
+before and after, and reads -6.8 ps as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - At 0 um
+     - At 20 um
+     - At 45 um
+   * - ``OA21x2``
+     - 37.0 ps
+     - 67.2 ps
+     - 109.8 ps
+   * - ``AO21x1``
+     - 32.6 ps
+     - 74.1 ps
+     - 137.1 ps
+
+At 45 um the OA21x2's 109.8 ps is made of 13.5 ps in the two wires, 71.3 ps
+in the gate (36.6 ps unloaded), 25.8 ps of added setup time at the flop,
+and -0.9 ps where the worst path moved to ``upper_q[45]``. A 45 um wire
+alone adds under 7 ps, but a metal fix at that reach costs about ten times
+as much.
+
+We checked the estimates on the ECO. On placement estimates the two top
+layouts give bands 1 to 3 costs of 52.5, 69.9 and 65.9 ps, within 1.6 ps of
+the same timer on sign-off's extraction (51.7, 69.6 and 64.4 ps), and band
+0 8.2 ps less. That timer reads those three 4.8 to 5.4 ps above sign-off,
+at the OA21 whose two A inputs share one net (tools/README.rst). On release
+1.4's clip paths of bands 1 to 3, which have no such gate, the two agree
+within 0.12 ps, and the slice's gate takes the path on one input only.
+
+The cost of a metal fix at the reach is taken as the OA21x2's 109.8 ps,
+the stronger of the two spares and the gate that the ECO used. A fix with
+a weaker spare must take one nearer than the reach. The slack that a path
+needs for the fix adds the gaps between the timing where it is read and
+flat timing, measured on release 1.0 (runs/, hand-off corrections after
+release 1.0):
+
+- in the slice's routed ECO, 2.8 ps to sign-off and 9.0 ps to flat timing,
+  so 2.8 + 9.0 + 109.8 = 121.6 ps, rounded up to 122 ps
+  (``ECO_VT_KEEP_PS`` of the next implementation, Lockhart-NLC power,
+  Flavour by slack);
+- at the slice's sign-off, 9.0 + 109.8 = 118.8 ps, so 119 ps;
+- at the adaptation partition's sign-off, 10.3 ps to flat timing (+28.6 to
+  +18.3 ps), so 121 ps;
+- at the top's sign-off, 110 ps, since no gap to flat timing was measured
+  for the top's own paths.
+
+``make metal-fix-margins`` counts the setup endpoints at SS that keep that
+slack in each run's sign-off timing table of func mode. The table holds a
+row for every endpoint: sign-off's 12,890 timed endpoints of the slice are
+the 5,191 of func mode and the 7,699 of shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Needed
+     - Setup endpoints
+     - Keeping it
+     - Worst setup
+   * - band slice, release 1.4
+     - 119 ps
+     - 5,191
+     - 4,194 (80.8%)
+     - +16.1 ps
+   * - band slice, routed ECO at 122 ps
+     - 119 ps
+     - 5,191
+     - 4,343 (83.7%)
+     - +20.2 ps
+   * - adaptation, release 1.4
+     - 121 ps
+     - 9,712
+     - 8,026 (82.6%)
+     - +25.3 ps
+   * - top, release 1.4
+     - 110 ps
+     - 3,302
+     - 3,074 (93.1%)
+     - +41.9 ps
+   * - top, release 1.4.1
+     - 110 ps
+     - 3,302
+     - 3,072 (93.0%)
+     - +27.5 ps
+
+About one endpoint in five of each partition cannot take a fix at the full
+reach, and neither can the clip flags of bands 1 to 3 of release 1.4.1.
+At 122 ps the slice's flavour swaps leave room on 149 endpoints that 12 ps
+took below it. The runs read the sign-off folders of the release runs of
+release 1.4 and 1.4.1, and the routed ECO at 122 ps is the one in the power
+note. The top's gap to flat timing and the other spare types were not
+measured.
 
 Global routing
 --------------

@@ -207,11 +207,13 @@ The slice's routed ECO gives each logic cell the next slower flavour
 (SLVT to LVT, LVT to RVT) where the worst setup path through the cell keeps
 ``ECO_VT_KEEP_PS`` of slack at SS and no driver of the cell loses slack
 below it. A swapped path may end where any path of the routed ECO may end,
-so the kept slack is the ECO's own setup floor, 12 ps. That floor is set
-above the two gaps measured on the slice in release 1.0: sign-off's
+so the released slice keeps the ECO's own setup floor, 12 ps. That floor is
+set above the two gaps measured on the slice in release 1.0: sign-off's
 extraction read setup 2.8 ps below the ECO, and flat timing read the
 slice's inner paths 9.0 ps below its own sign-off. Release 1.3 had kept
-40 ps, which nothing derived.
+40 ps, which nothing derived. Keeping 12 ps leaves no room for a metal
+fix on a swapped path, so the next new implementation of the slice keeps
+122 ps (Kept slack for a metal fix, below).
 
 The slack that each swap reads on its own cell came out higher than the
 whole design read afterwards, and with 12 ps kept the slice ended at
@@ -251,3 +253,64 @@ most of the saving comes from cells with far more slack than any of these
 values. The derived 12 ps meets the slice's 20.0 mW goal with 0.18 mW to
 spare on this layout. Release 1.3's swaps (6,191 cells at 40 ps) left many
 more cells in the faster flavours.
+
+Kept slack for a metal fix
+--------------------------
+
+A metal fix at the spares' 45 um reach costs 109.8 ps of setup at SS
+(Lockhart-NLC floorplan, Margin for a metal fix). A swapped path keeps room
+for one if the ECO keeps the two tool gaps and that cost, 2.8 + 9.0 +
+109.8 = 121.6 ps, which we round up to 122 ps. The released slice keeps
+12 ps and stays as built. The next new implementation of the slice takes
+122 ps.
+
+We ran the routed ECO once at 122 ps on a copy of the working build's
+slice, whose layout equals release 1.4's, from the same filled database
+and on 4 threads (``make band_slice-route ECO_VT_KEEP_PS=122 NUM_CORES=4``
+with the global route taken as done, then the final and GDS stages). The
+sign-off command's timing and power checks ran on the result
+(``--only timing,power`` into the folder ``so-u4``), so the run reads
+SIGNOFF PARTIAL and its goals check did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (12 ps)
+     - Routed ECO at 122 ps
+   * - cells that took a slower flavour
+     - 8,744 of 14,889, 67 swaps undone
+     - 142 of 333, none undone
+   * - flow setup after the ECO
+     - +12.0 ps
+     - +16.9 ps
+   * - sign-off setup at SS, func
+     - +16.1 ps
+     - +20.2 ps
+   * - sign-off hold at FF, func
+     - +5.8 ps
+     - +5.8 ps
+   * - power at the workload
+     - 19.83 mW
+     - 20.09 mW
+   * - of which combinational logic, leakage
+     - 6.53 mW, 0.171 mW
+     - 6.79 mW, 0.191 mW
+
+The release 1.4 column comes from release 1.4's release run (its ECO log
+and sign-off), the other from the copy's ``5_4_eco.log`` and ``so-u4``. Only 333
+logic cells of the filled slice in a faster flavour keep 122 ps in the
+flow's timing, against 14,889 that keep 12 ps, so nearly all of the swaps'
+saving is lost. The slice draws 0.256 mW more and misses its 20.0 mW goal
+by 0.088 mW, while 149 more of its setup endpoints keep room for a fix at
+the reach. The next implementation must therefore find about 0.1 mW
+elsewhere before it takes 122 ps, or the goal or the kept slack must be
+set again. That choice is open.
+
+The filled slice read +16.9 ps before the swaps, above the ECO's 12 ps
+floor, so the ECO made no timing repair at 122 ps. ``ECO_VT_KEEP_PS`` is
+not among the ECO stage's stamped inputs, so a value given on the make
+command line reruns the stage only where its stamp is out of date for
+another reason. In the copied build the stamps named the original build's
+paths. The route and fill stages were stamped again for the copy without
+running, so only the ECO and the stages after it ran.

@@ -63,3 +63,91 @@ test-path-classes:
 	  bash $(ROOT)/tests/timing/run.sh
 
 .PHONY: path-classes path-class-check test-path-classes
+
+# METAL FIX COST
+# A spare-type gate is put into the slice's worst register-to-register setup
+# path at each reach, on a copy of the routed database, and timed on
+# placement estimates before and after. The clip paths of the metal-only
+# ECO are timed on sign-off's layouts and extractions of release 1.4 and
+# 1.4.1. Nothing is written back to a database.
+METAL_FIX_BUILD ?= $(BUILD)
+METAL_FIX_SIGNOFF ?= $(METAL_FIX_BUILD)/signoff
+METAL_FIX_BEFORE ?= $(METAL_FIX_SIGNOFF)/lockhart_nlc
+METAL_FIX_AFTER ?= $(METAL_FIX_SIGNOFF)/lockhart_nlc-eco
+METAL_FIX_VIEWS ?= $(METAL_FIX_BUILD)
+METAL_FIX_WORK ?= $(BUILD)/timing/metal_fix
+METAL_FIX_GATES ?= {OA21x2_ASAP7_75t_R A1 {A2 0 B 1}} {AO21x1_ASAP7_75t_R A1 {A2 1 B 0}}
+METAL_FIX_REACHES ?= 0 20 45
+METAL_FIX_EXE ?= $(TIMER_EXE)
+METAL_FIX_THREADS ?= 4
+METAL_FIX_SLICE ?= $(call orfs_results,band_slice)
+METAL_FIX_TOP_LIBS = $(SLOW_CELL_LIBS) $(METAL_FIX_VIEWS)/band_slice/views/band_slice_ss.lib \
+  $(METAL_FIX_VIEWS)/adaptation/views/adaptation_ss.lib
+METAL_FIX_TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(METAL_FIX_VIEWS)/band_slice/views/band_slice.lef \
+  $(METAL_FIX_VIEWS)/adaptation/views/adaptation.lef
+
+# $(call metal_fix_session,LOG): the settings travel in METAL_FIX_* variables.
+metal_fix_session = timeout 600 $(METAL_FIX_EXE) -no_splash -threads $(METAL_FIX_THREADS) \
+  -exit $(ROOT)/scripts/timing/metal_fix.tcl > $(1) 2>&1 || { grep 'metal_fix: FAIL' $(1) || tail -5 $(1); exit 1; }
+
+metal-fix-slice:
+	@mkdir -p $(METAL_FIX_WORK)
+	@rm -f $(METAL_FIX_WORK)/band_slice.*
+	cp $(METAL_FIX_SLICE)/6_final.odb $(METAL_FIX_WORK)/band_slice.odb
+	METAL_FIX_ODB=$(METAL_FIX_WORK)/band_slice.odb METAL_FIX_SDC=$(METAL_FIX_SLICE)/6_final.sdc \
+	METAL_FIX_SPEF=$(METAL_FIX_SLICE)/6_final.spef METAL_FIX_RC=$(PLATFORM_DIR)/setRC.tcl \
+	METAL_FIX_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(band_slice_MACROS))" \
+	METAL_FIX_INSERT="$(METAL_FIX_GATES)" METAL_FIX_REACH_UM="$(METAL_FIX_REACHES)" \
+	METAL_FIX_TIE_LOW="TIELOx1_ASAP7_75t_R L" METAL_FIX_TIE_HIGH="TIEHIx1_ASAP7_75t_R H" \
+	METAL_FIX_OUT=$(METAL_FIX_WORK)/band_slice \
+	  $(call metal_fix_session,$(METAL_FIX_WORK)/band_slice.log)
+	$(PYTHON) $(ROOT)/scripts/timing/metal_fix.py cost --before $(METAL_FIX_WORK)/band_slice.built \
+	  --after $(METAL_FIX_WORK)/band_slice.*_ASAP7_*.* > $(METAL_FIX_WORK)/band_slice_cost.txt; \
+	  status=$$?; cat $(METAL_FIX_WORK)/band_slice_cost.txt; exit $$status
+
+# Sign-off's constraints of each run, written in ns. The clip paths are
+# timed on sign-off's extraction and again on placement estimates, which
+# shows how far the estimates of the slice's insertion can be trusted.
+metal_fix_clip = METAL_FIX_DEF=$(METAL_FIX_$(1))/layout/final.def METAL_FIX_LEFS="$(METAL_FIX_TOP_LEFS)" \
+  METAL_FIX_SDC=$(METAL_FIX_$(1))/timing/func/SS/effective.sdc METAL_FIX_SDC_UNIT=ns \
+  METAL_FIX_LIBS="$(METAL_FIX_TOP_LIBS)" METAL_FIX_ENDS='clip_flag[*]$$_SDFF_PP0_/D'
+
+metal-fix-clip-%:
+	@mkdir -p $(METAL_FIX_WORK)
+	@rm -f $(METAL_FIX_WORK)/clip_$*.tsv $(METAL_FIX_WORK)/clip_$*_estimate.tsv
+	$(call metal_fix_clip,$*) METAL_FIX_SPEF=$(METAL_FIX_$*)/parasitics/SS.spef \
+	METAL_FIX_OUT=$(METAL_FIX_WORK)/clip_$*.tsv $(call metal_fix_session,$(METAL_FIX_WORK)/clip_$*.log)
+	$(call metal_fix_clip,$*) METAL_FIX_RC=$(PLATFORM_DIR)/setRC.tcl \
+	METAL_FIX_OUT=$(METAL_FIX_WORK)/clip_$*_estimate.tsv $(call metal_fix_session,$(METAL_FIX_WORK)/clip_$*_estimate.log)
+
+metal-fix-clip: metal-fix-clip-BEFORE metal-fix-clip-AFTER
+	{ $(PYTHON) $(ROOT)/scripts/timing/metal_fix.py cost --before $(METAL_FIX_WORK)/clip_BEFORE.tsv \
+	    --after $(METAL_FIX_WORK)/clip_AFTER.tsv && \
+	  $(PYTHON) $(ROOT)/scripts/timing/metal_fix.py cost --before $(METAL_FIX_WORK)/clip_BEFORE_estimate.tsv \
+	    --after $(METAL_FIX_WORK)/clip_AFTER_estimate.tsv; } > $(METAL_FIX_WORK)/clip_cost.txt; \
+	  status=$$?; cat $(METAL_FIX_WORK)/clip_cost.txt; exit $$status
+
+# SETUP ENDPOINTS THAT KEEP A METAL FIX
+# Each level's sign-off setup slack at SS against the cost of a metal fix
+# plus the level's own gap from its sign-off to flat timing (inner paths,
+# measured on release 1.0). No gap was measured for the top's own paths.
+# The cost is the OA21x2 at 45 um on the slice (floorplan note, Margin for
+# a metal fix).
+METAL_FIX_COST_PS ?= 109.8
+METAL_FIX_LEVELS = band_slice=$(METAL_FIX_SIGNOFF)/band_slice:9.0 adaptation=$(METAL_FIX_SIGNOFF)/adaptation:10.3 \
+  lockhart_nlc=$(METAL_FIX_BEFORE):0 lockhart_nlc-eco=$(METAL_FIX_AFTER):0
+
+metal-fix-margins:
+	@mkdir -p $(METAL_FIX_WORK)
+	$(PYTHON) $(ROOT)/scripts/timing/metal_fix.py margins --cost $(METAL_FIX_COST_PS) \
+	  --level $(METAL_FIX_LEVELS) > $(METAL_FIX_WORK)/margins.txt; \
+	  status=$$?; cat $(METAL_FIX_WORK)/margins.txt; exit $$status
+
+.PHONY: metal-fix-slice metal-fix-clip metal-fix-margins
+
+# Both readers must fail a report or table that is missing, cut short or
+# unreadable, and the margins a worst slack that no endpoint has.
+test-metal-fix:
+	PYTHON=$(PYTHON) ROOT=$(ROOT) bash $(ROOT)/tests/timing/metal_fix.sh $(BUILD)/tests/metal_fix
+
+.PHONY: test-metal-fix
