@@ -7,7 +7,7 @@ export BUILD ?= $(ROOT)/build
 RELEASE_TOP ?= lockhart_nlc_eco
 release_level = $(if $(filter lockhart_nlc,$(1)),$(RELEASE_TOP),$(1))
 release_results = $(call orfs_results,$(call release_level,$(1)))
-release_signoff = $(subst lockhart_nlc_eco,lockhart_nlc-eco,$(call release_level,$(1)))
+release_signoff = $(subst lockhart_nlc_slot,lockhart_nlc-slot,$(subst lockhart_nlc_eco,lockhart_nlc-eco,$(call release_level,$(1))))
 
 .DEFAULT_GOAL := help
 
@@ -20,6 +20,7 @@ include $(ROOT)/flow/handoff.mk
 include $(ROOT)/scripts/budgets/budgets.mk
 include $(ROOT)/tests/resets/resets.mk
 include $(ROOT)/flow/lockhart_nlc_eco/checks.mk
+include $(ROOT)/flow/lockhart_nlc_slot/checks.mk
 include $(ROOT)/tests/eco/eco.mk
 include $(ROOT)/scripts/power/power.mk
 include $(ROOT)/scripts/docs/docs.mk
@@ -76,8 +77,12 @@ ci-early-adaptation: adaptation-synth
 ci-early-lockhart_nlc: lockhart_nlc-synth
 	$(SIGNOFF) run signoff/lockhart_nlc.toml --early $(BUILD)/lockhart_nlc/synth/netlist.v --out $(CI_OUT)/lockhart_nlc-early -j 4
 
+# The slot derivative lays out the top's netlist, so its early run reads it.
+ci-early-lockhart_nlc-slot: lockhart_nlc-synth
+	$(SIGNOFF) run signoff/lockhart_nlc-slot.toml --early $(BUILD)/lockhart_nlc/synth/netlist.v --out $(CI_OUT)/lockhart_nlc-slot-early -j 4
+
 ci-checks: ci-cases eco-cases test-checks lockhart_nlc-xcheck band_slice-scancheck test-resets-all \
-  test-clip-saturate test-port-margins test-grade-figures test-metal-fix
+  test-clip-saturate test-port-margins test-grade-figures test-metal-fix test-slot-outline
 
 # The committed cases must be what the reference model writes now.
 ci-cases:
@@ -86,7 +91,7 @@ ci-cases:
 	diff -r -q $(CI_OUT)/cases tests/cases
 
 ci: ci-function ci-flow ci-checks
-	$(MAKE) -j 3 $(addprefix ci-early-,$(CI_LEVELS))
+	$(MAKE) -j 4 $(addprefix ci-early-,$(CI_LEVELS) lockhart_nlc-slot)
 
 .PHONY: ci ci-function ci-checks ci-cases
 
@@ -117,7 +122,7 @@ SIGNOFF_SCRIPTS := frozen-digests bumps-check flat-timing flat-clock test-flat t
 
 # The ECO's configuration also reads the patched copy's synthesized netlist,
 # which no layout step of the ECO asks for.
-signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS) lockhart_nlc_eco) lockhart_nlc_eco-log lockhart_nlc_eco-synth
+signoff-layouts: $(addsuffix -handoff,$(SIGNOFF_LEVELS) lockhart_nlc_eco lockhart_nlc_slot) lockhart_nlc_eco-log lockhart_nlc_eco-synth
 
 # The committed bump list must be the one that the top's grid step wrote,
 # and the one that the release top carries.
@@ -128,7 +133,8 @@ bumps-check:
 .PHONY: bumps-check
 
 # The partitions are signed off side by side, then the top and the ECO side
-# by side, whose levels checks read the partitions' verdicts. RELEASE=1
+# by side with the slot derivative, whose levels checks read the partitions'
+# verdicts. The slot's own checks have a record of their own. RELEASE=1
 # applies the release bars. Each run's output goes to SIGNOFF_LOGS, since a
 # run empties its own folder first.
 SIGNOFF_PARTITIONS := band_slice adaptation
@@ -146,8 +152,10 @@ signoff-level-%:
 signoff: signoff-layouts views
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-level-,$(SIGNOFF_PARTITIONS)) || failed="$$failed partitions"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-level-lockhart_nlc signoff-level-lockhart_nlc-eco || failed="$$failed tops"; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-level-lockhart_nlc signoff-level-lockhart_nlc-eco \
+	  signoff-level-lockhart_nlc-slot || failed="$$failed tops"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
+	$(MAKE) --no-print-directory lockhart_nlc_slot-signoff-scripts || failed="$$failed slot-signoff-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Each script's output and exit status go to CHECKS_LOGS, and the record of

@@ -1170,3 +1170,64 @@ and the other rows are faults in the record.
        scripts' summaries, the one in ``metal.tcl`` with the miss as
        260 ps, are listed and left for a change of their own.
      - the changed notes and README; the release 1.4.1 record
+
+Slot derivative floorplan (release 1.5)
+---------------------------------------
+
+The slot floorplan note was read before the first layout, against the
+partitions' abstracts and views, the top's constraints and the slot's flow
+scripts, and its sizes and counts were worked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X1
+     - The slot's own checks (spares, hold buffers, scan chains, bump list,
+       outline) had no rule that make could reach, and the flat timing and
+       budget report wrote only into the L top's folders, so a run on the
+       slot would have replaced the release's reports. The slot's views had
+       no target and no committed copy for ``[[rebuilt]]``.
+     - serious
+     - The slot's checks are included, the flat runs, budget report, check
+       record and hand-off take the slot as release top into folders of
+       their own (``build/lockhart_nlc_slot/flat`` and ``budgets``,
+       ``runs/checks_slot.rst``, ``build/handoff_slot``), and the slot's
+       views are written and committed with the others.
+     - ``make lockhart_nlc_slot-signoff-scripts``; ``make handoff-slot``;
+       sign-off ``rebuilt`` of ``lockhart_nlc-slot``
+   * - X2
+     - The trunk had eight buffers to slice 3 and about 363 um of wire, so
+       slice 3 would arrive near 275 ps unpadded at SS, against the note's
+       240 ps, and a leaf tap chosen by height alone hung the input tap
+       125 um from its node.
+     - moderate
+     - The node halfway up the strip is dropped and the first node stands
+       halfway between the adaptation partition's and slice 0's clock
+       pins; taps hang on the nearest node by distance. The note gives the
+       measured latencies.
+     - the balance step's log and the flat clock report of the slot
+   * - X3
+     - Three partition origins (1.08, 143.64 and 271.08) lay half an M4
+       track off, and the placement step moved them 0.024 up, off the row
+       grid and off the plan.
+     - minor
+     - Origins on a 2.16 grid (whole rows and whole M4 tracks): adaptation
+       at y 2.16, slices from 144.72 every 64.80, die 170.0 x 403.38. The
+       outline script and the geometry stop on an origin off that grid.
+     - ``flow/lockhart_nlc_slot/outline.py``; the placement log
+   * - X4
+     - The note left the link and status ports (163) out of the east
+       strip's count and said the link channel keeps 15 rows where the row
+       halo leaves 14, and the port buffers stand at the pins in the strip,
+       not in the channel.
+     - minor
+     - The note counts about 340 nets at the strip's north end (2.6 times
+       headroom), 14 rows in the channel, and puts the link pins at the top
+       of their stretch, next to the channel.
+     - the slot floorplan note; the slot's global route (no overflow)

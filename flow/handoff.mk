@@ -29,12 +29,14 @@ handoff_spef_target = $(if $(filter signoff,$(HANDOFF_PARASITICS)),signoff,$(cal
 # patched top, which the hand-off takes. Sign-off compares the committed
 # files with these, so make signoff writes them before its runs.
 BUILT_VIEWS := $(BUILD)/views
-COMMITTED_VIEW_LEVELS := band_slice adaptation lockhart_nlc lockhart_nlc_eco
+# The slot derivative is a rectangle, so its chip abstract is the closed
+# LEF of its own views.
+COMMITTED_VIEW_LEVELS := band_slice adaptation lockhart_nlc lockhart_nlc_eco lockhart_nlc_slot
 VIEW_LEVELS := $(COMMITTED_VIEW_LEVELS)
 COMMITTED_VIEW_CORNERS := ss ff
-view_cell = $(patsubst lockhart_nlc_eco,lockhart_nlc,$(1))
-view_lef = $(if $(filter lockhart_nlc,$(1)),$(TOP_ABSTRACT),$(if $(filter lockhart_nlc_eco,$(1)),$(ECO_ABSTRACT),$(BUILD)/$(1)/views/$(1).lef))
-view_title = $(if $(filter lockhart_nlc_eco,$(1)),lockhart_nlc of the metal ECO,$(1))
+view_cell = $(patsubst lockhart_nlc_slot,lockhart_nlc,$(patsubst lockhart_nlc_eco,lockhart_nlc,$(1)))
+view_lef = $(if $(filter lockhart_nlc,$(1)),$(TOP_ABSTRACT),$(if $(filter lockhart_nlc_eco,$(1)),$(ECO_ABSTRACT),$(BUILD)/$(1)/views/$(call view_cell,$(1)).lef))
+view_title = $(if $(filter lockhart_nlc_eco,$(1)),lockhart_nlc of the metal ECO,$(if $(filter lockhart_nlc_slot,$(1)),lockhart_nlc of the slot derivative,$(1)))
 corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,$(1)))
 
 views: $(addsuffix -handoff,$(VIEW_LEVELS)) lockhart_nlc-abstract lockhart_nlc_eco-abstract
@@ -157,6 +159,25 @@ END {
 }
 endef
 
+# THE SLOT
+# The slot derivative's LEF must be exactly 170.0 um wide and at most 430 um
+# tall, with every pin on an edge.
+define handoff_slot_check
+/^ *SIZE / { width = $$2; height = $$4 }
+/^ *PIN / { pin = $$2; pins++ }
+/^ *OBS/ { obs = 1 }
+/^ *RECT/ && !obs && pin != "" {
+  if ($$2 > 0.2 && $$4 < width - 0.2 && $$3 > 0.2 && $$5 < height - 0.2) inside++
+}
+END {
+  if (width == "") { print "handoff: FAIL no SIZE in the slot LEF"; exit 1 }
+  if (width != 170 || height > 430) { print "handoff: FAIL the slot LEF is " width " x " height ", not 170 x at most 430"; exit 1 }
+  if (!pins) { print "handoff: FAIL no pins in the slot LEF"; exit 1 }
+  if (inside) { print "handoff: FAIL " inside " pin shapes of the slot LEF lie off its edges"; exit 1 }
+  print "handoff: slot LEF " width " x " height ", " pins " pins on its edges"
+}
+endef
+
 # TARGETS
 # The layouts first, then the reports, which read them. A fresh make runs the
 # reports, so that the netlists that they look for are seen as built.
@@ -184,6 +205,7 @@ handoff-registers:
 # The folder is filled in a scratch copy that replaces the old one only when
 # every file is there, so a hand-off folder is never partial.
 handoff-folder: export HANDOFF_NOTCH_CHECK = $(handoff_notch_check)
+handoff-folder: export HANDOFF_SLOT_CHECK = $(handoff_slot_check)
 handoff-folder:
 	@test -n "$(strip $(HANDOFF_DIR))" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).partial && mkdir -p $(HANDOFF_DIR).partial
@@ -198,7 +220,8 @@ handoff-folder:
 	  printf '%s  %-44s %-24s %s\n' $$digest $$name $$target $${source#$(ROOT)/} >> $(HANDOFF_DIR).partial/files.txt; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "handoff: FAIL $$missing files missing, see $(HANDOFF_DIR).partial"; exit 1; fi
-	@awk "$$HANDOFF_NOTCH_CHECK" $(HANDOFF_DIR).partial/lockhart_nlc/lockhart_nlc.lef
+	@$(if $(filter lockhart_nlc_slot,$(RELEASE_TOP)),awk "$$HANDOFF_SLOT_CHECK",awk "$$HANDOFF_NOTCH_CHECK") \
+	  $(HANDOFF_DIR).partial/lockhart_nlc/lockhart_nlc.lef
 	@{ commit=$$(git -C $(ROOT) rev-parse HEAD 2>/dev/null) || commit="unknown, not a git checkout"; \
 	  changes=$$(git -C $(ROOT) --no-optional-locks status --porcelain 2>/dev/null); \
 	  tracked=$$(printf '%s\n' "$$changes" | grep -c -v -e '^??' -e '^$$'); \

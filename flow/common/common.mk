@@ -83,15 +83,19 @@ endef
 
 # $(call layout_rules,LEVEL): LEVEL-floorplan and LEVEL-place. The level's
 # LEVEL_FLOORPLAN_FILES and LEVEL_PLACE_FILES name its own hooks and scripts.
+# A level that lays out another level's design (LEVEL_DESIGN_LEVEL) reads
+# that level's netlist and constraints.
+level_design = $(or $($(1)_DESIGN_LEVEL),$(1))
+
 define layout_rules
-$(1)-import: $(1)-synth
+$(1)-import: $(call level_design,$(1))-synth
 	@mkdir -p $(call orfs_results,$(1))
 	@$(STAGE) $(1)-import --stamp $(BUILD)/$(1)/stamps/1_synth \
-	  --inputs $(BUILD)/$(1)/synth/netlist.v $(ROOT)/constraints/$(1) \
+	  --inputs $(BUILD)/$(call level_design,$(1))/synth/netlist.v $(ROOT)/constraints/$(call level_design,$(1)) \
 	    $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk $$($(1)_STAGE_FILES) \
 	  --outputs $(call orfs_results,$(1))/1_synth.odb $(call orfs_results,$(1))/1_synth.sdc \
-	  -- 'cp $(BUILD)/$(1)/synth/netlist.v $(call orfs_results,$(1))/1_2_yosys.v && \
-	      echo "source $(ROOT)/constraints/$(1)/flow.sdc" > $(call orfs_results,$(1))/1_2_yosys.sdc && \
+	  -- 'cp $(BUILD)/$(call level_design,$(1))/synth/netlist.v $(call orfs_results,$(1))/1_2_yosys.v && \
+	      echo "source $(ROOT)/constraints/$(call level_design,$(1))/flow.sdc" > $(call orfs_results,$(1))/1_2_yosys.sdc && \
 	      $(call orfs_command,$(1),do-1_synth)'
 
 $(1)-floorplan: $(1)-import
@@ -126,7 +130,7 @@ VIEW_CORNERS := slow:ss typ:tt fast:ff
 
 define backend_rules
 $(1)-cts: $(1)-place
-	@$(call orfs_step,$(1),4_1_cts,4_1_cts.odb 4_cts.sdc,$(call results_of,$(1),3_place.odb 3_place.sdc) $(ROOT)/constraints/$(1) $(BACKEND_FILES) $(ROOT)/flow/common/cts_prepare.tcl $(ROOT)/flow/common/cts_repair.tcl)
+	@$(call orfs_step,$(1),4_1_cts,4_1_cts.odb 4_cts.sdc,$(call results_of,$(1),3_place.odb 3_place.sdc) $(ROOT)/constraints/$(call level_design,$(1)) $(BACKEND_FILES) $(ROOT)/flow/common/cts_prepare.tcl $(ROOT)/flow/common/cts_repair.tcl)
 	@cp $(call results_of,$(1),4_1_cts.odb) $(call results_of,$(1),4_cts.odb)
 
 $(1)-grt: $(1)-cts
@@ -136,7 +140,7 @@ $(1)-route: $(1)-grt
 	@$(call orfs_step,$(1),5_2_route,5_2_route.odb,$(call results_of,$(1),5_1_grt.odb 5_1_grt.sdc 5_1_grt_overflow.txt) $(ROOT)/flow/common/route_gate.tcl)
 	@$(call orfs_step,$(1),5_3_fillcell,5_3_fillcell.odb,$(call results_of,$(1),5_2_route.odb))
 	@$(STAGE) $(1)-5_4_eco --stamp $(BUILD)/$(1)/stamps/5_4_eco \
-	  --inputs $(call results_of,$(1),5_3_fillcell.odb 5_1_grt.sdc) $(ROOT)/constraints/$(1) $(BACKEND_FILES) \
+	  --inputs $(call results_of,$(1),5_3_fillcell.odb 5_1_grt.sdc) $(ROOT)/constraints/$(call level_design,$(1)) $(BACKEND_FILES) \
 	    $(ROOT)/flow/common/eco.tcl $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk \
 	  --outputs $(call results_of,$(1),5_4_eco.odb) \
 	  -- '$(call orfs_command,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
@@ -158,15 +162,15 @@ $(1)-handoff: $(1)-gds
 	@mkdir -p $(BUILD)/$(1)/views
 	@$$(foreach view,$(VIEW_CORNERS),$(STAGE) $(1)-handoff-$$(word 2,$$(subst :, ,$$(view))) \
 	  --stamp $(BUILD)/$(1)/stamps/views_$$(word 2,$$(subst :, ,$$(view))) \
-	  --inputs $(call results_of,$(1),6_final.odb 6_final.spef) $(ROOT)/constraints/$(1) $(ROOT)/flow/common/views.tcl \
+	  --inputs $(call results_of,$(1),6_final.odb 6_final.spef) $(ROOT)/constraints/$(call level_design,$(1)) $(ROOT)/flow/common/views.tcl \
 	    $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/common/orfs.mk \
-	  --outputs $(BUILD)/$(1)/views/$(1)_$$(word 2,$$(subst :, ,$$(view))).lib \
-	    $(BUILD)/$(1)/views/$(1)_$$(word 2,$$(subst :, ,$$(view))).clock \
-	    $$(if $$(filter slow:%,$$(view)),$(BUILD)/$(1)/views/$(1).lef) \
+	  --outputs $(BUILD)/$(1)/views/$(call level_design,$(1))_$$(word 2,$$(subst :, ,$$(view))).lib \
+	    $(BUILD)/$(1)/views/$(call level_design,$(1))_$$(word 2,$$(subst :, ,$$(view))).clock \
+	    $$(if $$(filter slow:%,$$(view)),$(BUILD)/$(1)/views/$(call level_design,$(1)).lef) \
 	  -- '$(call orfs_command,$(1),run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl \
 	      RUN_LOG_NAME_STEM=views_$$(word 2,$$(subst :, ,$$(view))) CORNERS=$$(word 1,$$(subst :, ,$$(view))) \
 	      VIEWS_TAG=$$(word 2,$$(subst :, ,$$(view))) VIEWS_DIR=$(BUILD)/$(1)/views \
-	      VIEWS_SDC=$(ROOT)/constraints/$(1)/views.sdc VIEWS_LEF=$$(if $$(filter slow:%,$$(view)),1,0)) \
+	      VIEWS_SDC=$(ROOT)/constraints/$(call level_design,$(1))/views.sdc VIEWS_LEF=$$(if $$(filter slow:%,$$(view)),1,0)) \
 	      > $(BUILD)/$(1)/views/$$(word 2,$$(subst :, ,$$(view))).log 2>&1 || { tail -20 $(BUILD)/$(1)/views/$$(word 2,$$(subst :, ,$$(view))).log; exit 1; }' &&) true
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-handoff

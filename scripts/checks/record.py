@@ -8,15 +8,16 @@ import sys
 from pathlib import Path
 
 STAGES = {"6_final": "routed", "3_place": "placed", "netlist": "synthesized"}
-LEVELS = ("band_slice", "adaptation", "lockhart_nlc", "lockhart_nlc_eco")
+LEVELS = ("band_slice", "adaptation", "lockhart_nlc", "lockhart_nlc_eco", "lockhart_nlc_slot")
 FIGURES = {
     "band_slice": ("slvt_share", "hold_buffers", "utilization"),
     "adaptation": ("slvt_share", "hold_buffers", "utilization"),
     "lockhart_nlc": ("slvt_share", "hold_buffers", "channel"),
     "lockhart_nlc_eco": ("slvt_share", "hold_buffers", "channel"),
+    "lockhart_nlc_slot": ("slvt_share", "hold_buffers"),
 }
 # Levels that hold the metal revision field
-REVISION_LEVELS = ("lockhart_nlc", "lockhart_nlc_eco")
+REVISION_LEVELS = ("lockhart_nlc", "lockhart_nlc_eco", "lockhart_nlc_slot")
 
 
 class Check:
@@ -335,12 +336,24 @@ class Record:
         if wrong or check.failed:
             check.result += f", {len(wrong) or 'some'} did not"
 
-    def bumps(self, check, log):
+    def bumps(self, check, log, committed="signoff/lockhart_nlc_bumps.toml"):
         differences = [line for line in log if re.match(r"[<>]|\d+[acd]\d+", line)]
         check.lines = [line for line in log if line.strip()][:8]
         check.failed |= bool(differences)
-        check.inputs.append("signoff/lockhart_nlc_bumps.toml")
+        check.inputs.append(committed)
         check.result = f"{len(differences)} lines differ" if differences else "committed list equal to the built one"
+
+    def outline(self, check, level):
+        lines = self.report(check, self.checks / level / "outline.rpt")
+        if lines is None:
+            return
+        ending = lines[-1].strip() if lines else ""
+        if ending not in ("OUTLINE PASS", "OUTLINE FAIL"):
+            check.unread.append("outline report has no closing verdict")
+        check.failed |= ending == "OUTLINE FAIL"
+        check.lines = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+        check.failed |= any(line.startswith("FAIL") for line in check.lines)
+        check.result = "; ".join(line.split(" ", 1)[1] for line in check.lines[:2])
 
     def equivalence(self, check, log):
         check.lines = [line for line in log if line.startswith("stage ")][-3:]
@@ -403,6 +416,12 @@ class Record:
             self.xcheck(check, self.checks / "lockhart_nlc_eco" / "xcheck_rtl")
         elif target == "lockhart_nlc_eco-xcheck-gates":
             self.xcheck(check, self.checks / "lockhart_nlc_eco" / "xcheck_gates")
+        elif target == "lockhart_nlc_slot-xcheck-gates":
+            self.xcheck(check, self.checks / "lockhart_nlc_slot" / "xcheck_gates")
+        elif target == "lockhart_nlc_slot-outline":
+            self.outline(check, "lockhart_nlc_slot")
+        elif target == "lockhart_nlc_slot-bumps-check":
+            self.bumps(check, log, "signoff/lockhart_nlc_slot_bumps.toml")
         elif target == "frozen-digests":
             self.digests(check, log)
         elif target == "eco-cases":
