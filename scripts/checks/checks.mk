@@ -165,6 +165,22 @@ lockhart_nlc_eco-spares:
 
 .PHONY: band_slice-spares adaptation-spares lockhart_nlc-spares lockhart_nlc_eco-spares
 
+# CLOCK SPACING
+# Sign-off holds the clock nets to the LEF's spacing only, so the spacing of
+# their non-default rule is checked here on the routed DEF. The cell and
+# partition LEFs only name the pin at each place.
+clock_spacing_command = mkdir -p $(dir $(1)) && rm -f $(1) && \
+  timeout 600 $(PYTHON) $(CHECKS_DIR)/clock_spacing.py --def $(2) --report $(1) --max-list 200 --list-tapered-pins \
+    --lef $(TECH_LEF) $(CELL_LEFS) $(lockhart_nlc_PARTITION_LEFS)
+
+lockhart_nlc_slot-clock-spacing:
+	@$(call clock_spacing_command,$(CHECKS_BUILD)/lockhart_nlc_slot/clock_spacing.rpt,$(call orfs_results,lockhart_nlc_slot)/6_final.def)
+
+test-clock-spacing:
+	@sh $(CHECKS_TESTS)/clock_spacing/run.sh $(TEST_BUILD)/clock_spacing
+
+.PHONY: lockhart_nlc_slot-clock-spacing test-clock-spacing
+
 # CHECKS OF THE CHECKS
 # Each check must fail its bad input, and for the reason that it was made
 # for. $(call expect_failure,NAME,COMMAND,LOG,TEXT)

@@ -355,6 +355,17 @@ class Record:
         check.failed |= any(line.startswith("FAIL") for line in check.lines)
         check.result = "; ".join(line.split(" ", 1)[1] for line in check.lines[:2])
 
+    def clock_spacing(self, check, level):
+        lines = self.report(check, self.checks / level / "clock_spacing.rpt")
+        if lines is None:
+            return
+        ending = lines[-1].strip() if lines else ""
+        if not ending.startswith(("CLOCK SPACING PASS:", "CLOCK SPACING FAIL", "CLOCK SPACING ERROR")):
+            check.unread.append("clock spacing report has no closing verdict")
+        check.failed |= not ending.startswith("CLOCK SPACING PASS:")
+        check.lines = [line for line in lines if line.startswith(("rule nets", "cause ", "CLOCK SPACING"))]
+        check.result = ending.split(": ", 1)[-1]
+
     def equivalence(self, check, log):
         check.lines = [line for line in log if line.startswith("stage ")][-3:]
         check.result = check.lines[-1] if check.lines else ""
@@ -420,6 +431,8 @@ class Record:
             self.xcheck(check, self.checks / "lockhart_nlc_slot" / "xcheck_gates")
         elif target == "lockhart_nlc_slot-outline":
             self.outline(check, "lockhart_nlc_slot")
+        elif target == "lockhart_nlc_slot-clock-spacing":
+            self.clock_spacing(check, "lockhart_nlc_slot")
         elif target == "lockhart_nlc_slot-bumps-check":
             self.bumps(check, log, "signoff/lockhart_nlc_slot_bumps.toml")
         elif target == "frozen-digests":
