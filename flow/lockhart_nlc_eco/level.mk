@@ -81,12 +81,18 @@ $(ECO_LEVEL)-synth: $(ECO_LEVEL)-source check-tools
 # (Release 1.4 run record), whose digests eco/ keeps. The partitions are not
 # touched by the ECO.
 FROZEN_DIGESTS := $(ROOT)/eco/release_1.4.sha256
+# The patched top of release 1.4.1, written from that release run's build
+# with sha256sum from the build folder, GDS left out as above.
+ECO_DIGESTS := $(ROOT)/eco/release_1.4.1.sha256
 
-frozen-digests: band_slice-final adaptation-final lockhart_nlc-final
+frozen-digests: band_slice-final adaptation-final lockhart_nlc-final $(ECO_LEVEL)-final
 	@test -s $(FROZEN_DIGESTS) || { echo "frozen-digests: FAIL no digest list $(FROZEN_DIGESTS);" \
 	  "write it from the release 1.4 build with make release-digests BUILD=<that build>"; exit 1; }
 	@cd $(BUILD) && sha256sum --strict -c $(FROZEN_DIGESTS) \
 	  || { echo "frozen-digests: the tree's build differs from release 1.4"; exit 1; }
+	@test -s $(ECO_DIGESTS) || { echo "frozen-digests: FAIL no digest list $(ECO_DIGESTS)"; exit 1; }
+	@cd $(BUILD) && sha256sum --strict -c $(ECO_DIGESTS) \
+	  || { echo "frozen-digests: the tree's patched top differs from release 1.4.1"; exit 1; }
 
 # The list is written once, from the release build, and committed. Every
 # path is relative to the build folder, so that any build can be checked
