@@ -82,7 +82,7 @@ ci-early-lockhart_nlc-slot: lockhart_nlc-synth
 	$(SIGNOFF) run signoff/lockhart_nlc-slot.toml --early $(BUILD)/lockhart_nlc/synth/netlist.v --out $(CI_OUT)/lockhart_nlc-slot-early -j 4
 
 ci-checks: ci-cases eco-cases test-checks lockhart_nlc-xcheck band_slice-scancheck test-resets-all \
-  test-clip-saturate test-port-margins test-grade-figures test-metal-fix test-slot-outline
+  test-clip-saturate test-port-margins test-grade-figures test-metal-fix test-slot-outline test-clock-spacing
 
 # The committed cases must be what the reference model writes now.
 ci-cases:

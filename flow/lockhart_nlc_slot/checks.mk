@@ -52,7 +52,7 @@ SLOT_SETTINGS = RELEASE_TOP=$(SLOT_LEVEL) FLAT_OUT=$(BUILD)/$(SLOT_LEVEL)/flat \
   BUDGET_OUT=$(BUILD)/$(SLOT_LEVEL)/budgets
 SLOT_SIGNOFF_SCRIPTS := lockhart_nlc_slot-outline test-slot-outline lockhart_nlc_slot-bumps-check \
   flat-timing flat-clock budgets lockhart_nlc_slot-xcheck-gates lockhart_nlc_slot-scancheck \
-  lockhart_nlc_slot-figures lockhart_nlc_slot-spares
+  lockhart_nlc_slot-figures lockhart_nlc_slot-spares lockhart_nlc_slot-clock-spacing test-clock-spacing
 SLOT_CHECKS_RECORD ?= $(ROOT)/runs/checks_slot.rst
 
 lockhart_nlc_slot-flat:

@@ -9,6 +9,10 @@ export DESIGN_NICKNAME = lockhart_nlc_slot
 SLOT_FLOW := $(ROOT)/flow/lockhart_nlc_slot
 TOP_FLOW := $(ROOT)/flow/lockhart_nlc
 
+# From the tree on, the flow reads the slot's constraints, which add the
+# slices' band and register inputs to the budgets that the flow times.
+export SDC_FILE = $(ROOT)/constraints/lockhart_nlc_slot/flow.sdc
+
 # Runs of this level repeat exactly at six threads.
 export NUM_CORES = 6
 
@@ -69,8 +73,8 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(SLOT_FLOW)/place_ports.tcl
 
 # CLOCK TREE
-# The trunk and balance of the L top, on the slot's trunk geometry, with the
-# L top's targets.
+# The L top's trunk and balance on the slot's trunk geometry, with the L
+# top's targets.
 export PRE_CTS_TCL = $(SLOT_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
 export CLOCK_PARTITION_TARGET = 290

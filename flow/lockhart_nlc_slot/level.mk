@@ -20,7 +20,8 @@ lockhart_nlc_slot-import: band_slice-views adaptation-views
 SLOT_BACKEND_FILES := $(SLOT_FLOW_DIR)/clock_trunk.tcl $(ROOT)/flow/lockhart_nlc/clock_balance.tcl \
   $(ROOT)/flow/lockhart_nlc/clock_report.tcl $(ROOT)/flow/lockhart_nlc/route_prepare.tcl \
   $(ROOT)/flow/lockhart_nlc/route_report.tcl $(ROOT)/flow/lockhart_nlc/final_rc.tcl \
-  $(ROOT)/flow/lockhart_nlc/final_report.tcl $(TOP_VIEW_FILES) $(SLOT_GEOMETRY_FILES)
+  $(ROOT)/flow/lockhart_nlc/final_report.tcl $(TOP_VIEW_FILES) $(SLOT_GEOMETRY_FILES) \
+  $(ROOT)/constraints/lockhart_nlc_slot
 BACKEND_FILES += $(SLOT_BACKEND_FILES)
 $(eval $(call backend_rules,lockhart_nlc_slot))
 BACKEND_FILES := $(SHARED_BACKEND_FILES)

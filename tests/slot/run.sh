@@ -50,5 +50,5 @@ expect rotated 1 "FAIL orientation"
 expect broken 1 "FAIL error"
 expect missing 1 "FAIL error"
 
-echo "test-slot-outline: $passed passed, $failed failed"
+echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

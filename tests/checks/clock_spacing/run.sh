@@ -36,5 +36,5 @@ for case in clean:0 close:1 broken:2 no_rules:2 no_rule_nets:2 missing:2; do
   fi
 done
 
-echo "test-clock-spacing: $((6 - failed)) passed, $failed failed"
+echo "$((6 - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]
