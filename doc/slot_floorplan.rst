@@ -211,3 +211,56 @@ The spare clusters are the L top's (one cluster of 15 cells and a tie in
 every 20 bin of the top's rows that holds logic after global placement), with
 the metal revision's four pairs of tie cells placed side by side. The spare
 check holds every logic cell within 45 of each spare type.
+
+Layouts
+-------
+
+Four layouts were routed on the working build before the release (run
+table, release-1.5 rows). Each reached detailed routing with no global route
+overflow and ended with no routing violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Partition clk pins at SS, routed
+     - Result
+   * - 1
+     - the floorplan above, clock targets as the L top
+     - 265.8 to 288.4 ps
+     - slice 3 outside its 290 +-15 ps window; band inputs of slices 2 and
+       3 over their 650 ps budget by 3.1 and 14.7 ps
+   * - 2
+     - clock targets raised by the measured 12 ps gap
+     - 283.6 to 297.7 ps
+     - SIGNOFF PASS; band inputs of slices 2 and 3 still over budget
+       (653.7 and 663.5 ps) and slice 3's register fields (611.4 against
+       600 ps)
+   * - 3
+     - clock wires estimated on M7
+     - as layout 1
+     - no change, since the router prices trunks by their routing layers
+       (tools/README.rst)
+   * - 4
+     - the slices' band and register inputs timed against their budgets
+       from the tree on
+     - 282.4 to 298.5 ps
+     - every slot check passes; budget report 94 of 94
+
+The gap between the placement estimate of the clock and the routed clock
+grows with the trunk's length: 2.6 ps at the adaptation partition and 9.6,
+10.9, 15.2 and 17.7 ps at slices 0 to 3 in layout 1. The L top, whose trunk
+is shorter, read within 4 ps. The slot's targets take the mean of
+those gaps, rounded up to 12 ps.
+
+The band inputs of slices 2 and 3 went over budget because the hold repair
+at the tree, which times them through the slices' views, saw their clk pins
+at FF about 12 ps later than routing left them and put a 33 ps buffer on
+most of their bits. In layout 4 the flow times those pins against the budget
+(650 ps and -20 ps from the slice's mean clock), as the L top already did for
+the basis, reset and scan inputs, and no band input has a hold buffer. The
+flow's own reading of that bound ends at -1.0 ps on ``band_in_data[120]``
+into slice 3 at FF, while the budget report, which judges on sign-off's
+terms, leaves every slice's band inputs 15.1 ps or more on the hold side and
+18.5 ps or more on the setup side (slice 3, 631.5 against 650 ps).

@@ -933,6 +933,42 @@ hold at FF, on the flow's own extraction from the routed stages on.
      - not counted
      - 0
      - 1,173 um2
+   * - release-1.5
+     - slot, layout 1 (clock gap 0), working tree before 8a35ece
+     - final
+     - +6.4 ps
+     - 0 ps
+     - +3.6 ps
+     - 0
+     - 0
+     - 1,157 um2
+   * - release-1.5
+     - slot, layout 2 (clock gap 12 ps), 8a35ece
+     - final, sign-off
+     - +8.4 ps
+     - 0 ps
+     - +6.7 ps
+     - 0
+     - 0
+     - 1,156 um2
+   * - release-1.5
+     - slot, layout 3 (clock estimate on M7), working tree of 8a35ece
+     - final
+     - +6.4 ps
+     - 0 ps
+     - +3.6 ps
+     - 0
+     - 0
+     - 1,157 um2
+   * - release-1.5
+     - slot, layout 4 (band and register inputs of the slices timed against their budgets), 8e41aa8
+     - final, sign-off
+     - +23.3 ps
+     - 0 ps
+     - -1.0 ps (the flow's band input bound)
+     - 0
+     - 0
+     - 1,148 um2
 
 Area is the standard-cell area without fill, taps and the deskew line. DRC
 is the router's count of violations after detailed routing.

@@ -57,3 +57,18 @@ lockhart_nlc-eco,setup_slack_ns,0.027522
 lockhart_nlc-eco,synth_cells,4062
 lockhart_nlc-eco,timed_endpoints,7792
 lockhart_nlc-eco,wire_length_um,92344
+lockhart_nlc-slot,bench_latency_beyond_deskew_cycles,14
+lockhart_nlc-slot,bench_samples_per_band_cycle,2
+lockhart_nlc-slot,cell_area_um2,1151.22
+lockhart_nlc-slot,core_area_um2,67337.6
+lockhart_nlc-slot,die_area_um2,68574.6
+lockhart_nlc-slot,excepted_endpoints,4
+lockhart_nlc-slot,exceptions,3
+lockhart_nlc-slot,hold_slack_ns,0.003678
+lockhart_nlc-slot,max_delays_ns,0.5
+lockhart_nlc-slot,period_ns,0.909
+lockhart_nlc-slot,power_mw,149.586
+lockhart_nlc-slot,setup_slack_ns,0.027656
+lockhart_nlc-slot,synth_cells,4023
+lockhart_nlc-slot,timed_endpoints,7792
+lockhart_nlc-slot,wire_length_um,148783

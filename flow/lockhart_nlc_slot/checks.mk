@@ -74,3 +74,15 @@ handoff-slot:
 	  HANDOFF_TEST_OUT=$(BUILD)/tests/handoff_slot
 
 .PHONY: lockhart_nlc_slot-flat lockhart_nlc_slot-budgets lockhart_nlc_slot-signoff-scripts handoff-slot
+
+# README PICTURE
+# The routed slot, with the partitions as their abstracts, drawn small.
+readme-image-slot:
+	@mkdir -p $(CHECKS_BUILD)/$(SLOT_LEVEL)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD)/runtime \
+	LEFS="$(LEFS) $(lockhart_nlc_PARTITION_LEFS)" DEF=$(SLOT_RESULTS)/6_final.def \
+	IMAGE=$(CHECKS_BUILD)/$(SLOT_LEVEL)/routed.png \
+	timeout 300 openroad -exit -no_splash $(ROOT)/flow/common/layout_image.tcl > $(CHECKS_BUILD)/$(SLOT_LEVEL)/routed_image.log 2>&1
+	convert $(CHECKS_BUILD)/$(SLOT_LEVEL)/routed.png -resize 640x640 $(ROOT)/doc/images/lockhart_nlc_slot.png
+
+.PHONY: readme-image-slot
