@@ -161,12 +161,13 @@ endef
 
 # THE SLOT
 # The slot derivative's LEF must be exactly 170.0 um wide and at most 430 um
-# tall, with every pin on an edge.
+# tall, with every signal pin on an edge. The supply pins are its M9 straps.
 define handoff_slot_check
 /^ *SIZE / { width = $$2; height = $$4 }
-/^ *PIN / { pin = $$2; pins++ }
+/^ *PIN / { pin = $$2; supply = 0; pins++ }
+/^ *USE (POWER|GROUND)/ { supply = 1 }
 /^ *OBS/ { obs = 1 }
-/^ *RECT/ && !obs && pin != "" {
+/^ *RECT/ && !obs && pin != "" && !supply {
   if ($$2 > 0.2 && $$4 < width - 0.2 && $$3 > 0.2 && $$5 < height - 0.2) inside++
 }
 END {
