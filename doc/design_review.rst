@@ -1167,8 +1167,8 @@ and the other rows are faults in the record.
        them. The miss is 259.5 ps as the run record gives it, and no kept
        log holds it. ``ID`` resets to 0x4C4E00 + TAPS at revision 0 and
        0x14C4E00 + TAPS at revision 1. The comment is mended. The ECO
-       scripts' summaries, the one in ``metal.tcl`` with the miss as
-       260 ps, are listed and left for a change of their own.
+       scripts open with section labels, and the gate form stands at the
+       step it describes, with the miss as 259.5 ps.
      - the changed notes and README; the release 1.4.1 record
 
 Slot derivative floorplan (release 1.5)

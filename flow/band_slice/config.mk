@@ -44,12 +44,14 @@ export CLOCK_LATENCY_ESTIMATE_GAP = 10
 
 # POWER
 # The routed ECO gives each logic cell the next slower flavour where the
-# worst setup path through it keeps ECO_VT_KEEP_PS of slack at SS. A swapped
-# path may end where any path of the routed ECO may end, so the kept slack
-# is the ECO's own setup floor below, which covers the measured gaps to
-# sign-off and to flat timing. The derivation and the slice's power and
-# setup at 8, 12 and 16 ps are in the power note (Flavour by slack). The
-# router's own power recovery changed no cell (tools/README.rst).
+# worst setup path through it keeps ECO_VT_KEEP_PS of slack at SS. The
+# released slice keeps 12 ps, the ECO's own setup floor below, which covers
+# only the measured gaps to sign-off and to flat timing. The next new
+# implementation of the slice takes 122 ps, which also leaves room for a
+# metal fix at the spares' 45 um reach. One run at 122 ps drew 0.26 mW more
+# and missed the slice's power goal (power note, Flavour by slack and Kept
+# slack for a metal fix). The router's own power recovery changed no cell
+# (tools/README.rst).
 export ECO_VT_KEEP_PS = 12
 
 # ROUTED ECO

@@ -3,10 +3,11 @@
 # Every bin that holds at least SPARE_MIN_CELLS logic cells gets one cluster
 # of spares at the centre of its logic, so that the spares lie where a
 # metal fix will need them. With a minimum of one cell no logic cell is
-# further than two pitches from a cluster (floorplan note, Spare cells). The mix is derived in the floorplan note. Every
-# input of a cluster is tied low by the cluster's own tie cell, outputs stay
-# open, and spares and ties are kept from every repair. Detailed placement
-# legalizes them, and placed_report.tcl then fixes them in place.
+# further than two pitches from a cluster. The floorplan note derives the
+# reach and the mix (Spare cells). Every input of a cluster is tied low by
+# the cluster's own tie cell, outputs stay open, and spares and ties are
+# kept from every repair. Detailed placement legalizes them, and
+# placed_report.tcl then fixes them in place.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,9 +1,4 @@
-# ECO ROUTING FROM DEF
-# ECO_ROUTE_STEP route: the nets left as nets in ECO_DEF_IN are routed on
-# ECO_ROUTING_LAYERS around every other net, which the DEF holds as special
-# wiring, and the result is written to ECO_DEF_OUT.
-# ECO_ROUTE_STEP load: ECO_DEF_IN, the whole patched layout, becomes the
-# database ECO_DB_OUT.
+# DESIGN FROM DEF
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
@@ -13,6 +8,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(ECO_DEF_IN)
 
+# CHANGED NETS AROUND THE HELD WIRING
 if {$::env(ECO_ROUTE_STEP) eq "route"} {
   set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
   global_route -verbose
@@ -48,5 +44,6 @@ if {$::env(ECO_ROUTE_STEP) eq "route"} {
   }
   write_def $::env(ECO_DEF_OUT)
 } else {
+  # Whole patched layout
   write_db $::env(ECO_DB_OUT)
 }

@@ -1,21 +1,4 @@
-# METAL-ONLY ECO: SATURATING CLIP COUNTERS AND METAL REVISION 1
-# Runs on release 1.4's routed top. No cell is added, removed, moved or
-# resized: spare cells placed by the layout flow take the new logic, and only
-# connections change. For each band b the flag register stops taking a
-# clamped pair once the count will be 0xFFFF in the next cycle, which is
-# the patched RTL's form of the saturation:
-#
-#   group_full[g] = NOR4 of the count QN outputs of bits 1-4, 5-8, 9-12
-#                   and 13-15 (the last NOR4's fourth input stays tied)
-#   not_full      = NAND4 of the four group_full nets   (not all of 15:1)
-#   room          = AO21 of count[0] QN and flag QN, or not_full
-#   flag D        = OA21 of the flag's old D net (both A pins) and room
-#
-# The count's own logic is not touched. Gated at the flag's output instead,
-# the enable entered the head of the counter's carry chain and the ECO missed
-# setup by 260 ps at SS. Revision bit 0 moves from its tie-low cell to the
-# tie-high beside it. The changed nets are routed again on M2 to M4 alone,
-# so that M5 and above keep every wire and via of the start.
+# START DATABASE
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_DB) $::env(ECO_START_SDC)
 set block [ord::get_db_block]
@@ -132,6 +115,18 @@ proc ::use_spare { spare connections output_net } {
 }
 
 # SATURATING COUNTERS
+# The flag register of band b stops taking a clamped pair once the count
+# will be 0xFFFF in the next cycle, the patched RTL's form of the saturation:
+#
+#   group_full[g] = NOR4 of the count QN outputs of bits 1-4, 5-8, 9-12
+#                   and 13-15 (the last NOR4's fourth input stays tied)
+#   not_full      = NAND4 of the four group_full nets   (not all of 15:1)
+#   room          = AO21 of count[0] QN and flag QN, or not_full
+#   flag D        = OA21 of the flag's old D net (both A pins) and room
+#
+# The count's own logic is not touched. Gated at the flag's output instead,
+# the enable entered the head of the counter's carry chain and missed setup
+# by 259.5 ps at SS.
 set groups {{1 2 3 4} {5 6 7 8} {9 10 11 12} {13 14 15}}
 for {set band 0} {$band < $bands} {incr band} {
   set flag [::find_inst "clip_flag\\\[$band\\\]\$_SDFF_PP0_"]
