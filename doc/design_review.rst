@@ -1150,7 +1150,8 @@ and the other rows are faults in the record.
      - The comment at the bound names both figures and their reports
        (detailed placement log and sign-off ``placement``) of the release
        1.4 run. The bound is unchanged.
-     - the README's release table and the CI run of the release commit
+     - the README's release table; CI on 4f591db, where the release 1.5
+       run builds releases 1.4 and 1.4.1 equal to their digests
    * - U6
      - Lesser: the checks note gave the spare reach as 40 um, the README
        gave the adaptation partition's M4 and M5 reserves as 13 and 10%
@@ -1174,7 +1175,8 @@ and the other rows are faults in the record.
 Slot derivative floorplan (release 1.5)
 ---------------------------------------
 
-The slot floorplan note was read before the first layout, against the
+The slot floorplan note was read after the first floorplan step and before
+the first placement, against the
 partitions' abstracts and views, the top's constraints and the slot's flow
 scripts, and its sizes and counts were worked again.
 

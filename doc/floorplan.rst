@@ -965,13 +965,19 @@ the 5,191 of func mode and the 7,699 of shift mode.
      - 3,302
      - 3,072 (93.0%)
      - +27.5 ps
+   * - slot derivative, working build of release 1.5
+     - 110 ps
+     - 3,302
+     - 3,107 (94.1%)
+     - +27.7 ps
 
 About one endpoint in five of each partition cannot take a fix at the full
 reach, and neither can the clip flags of bands 1 to 3 of release 1.4.1.
 At 122 ps the slice's flavour swaps leave room on 149 endpoints that 12 ps
 took below it. The runs read the sign-off folders of the release runs of
-release 1.4 and 1.4.1, and the routed ECO at 122 ps is the one in the power
-note. The top's gap to flat timing and the other spare types were not
+release 1.4 and 1.4.1 and the slot's sign-off of its fourth layout on the
+working build (``metal_fix.py margins`` on that folder), and the routed ECO
+at 122 ps is the one in the power note. The top's gap to flat timing and the other spare types were not
 measured.
 
 Global routing

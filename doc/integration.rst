@@ -415,6 +415,46 @@ SS and FF extractions are the same file under two names.
 ``HANDOFF_PARASITICS=flow`` ships the flow's final extraction instead, on
 which the Liberty views and the flat reports were computed.
 
+Slot derivative
+---------------
+
+The slot derivative (release 1.5, ``make handoff-slot`` into
+``build/handoff_slot/``) is the same top, ``lockhart_nlc`` at metal revision
+0, with the same ports, port budgets, modes, reset and scan, laid out in a
+rectangle for a slot 170.0 um wide with the recombiner east of it. Its
+hand-off folder holds the same files as the L top's, from the slot's own
+layout, sign-off extraction, flat reports and budget report, and the
+partitions' files are release 1.4's. The Slot derivative floorplan note
+derives the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 170.0 x 403.38 um, a plain rectangle; the LEF obstructs every layer
+       up to M9 over the whole die
+   * - adaptation partition
+     - mirrored (MY) on the south edge, from (1.08, 2.16)
+   * - band slices
+     - R0, x 5.40, band b from y 144.72 + 64.80 b
+   * - band inputs
+     - west edge, level with their own slice's input pins
+   * - ``corr_out_*``
+     - east edge, band b level with slice b
+   * - ``resid_in_*``, ``status_out_*``
+     - east edge, y 113.7 to 143.7 and 99.7 to 112.7
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - south edge, x 155.3 to 167.9
+   * - supply
+     - M9 straps, VDD and VSS pairs every 30 um; 84 VDD and 78 VSS bumps in
+       ``lockhart_nlc/bumps.toml`` of the folder
+
+Insertion delay, skew and the partition clock windows are given in the
+slot's checks record (``runs/checks_slot.rst``); the slices'
+clock pins land between 282 and 299 ps at SS, inside the 290 +-15 ps window.
+
 Release figures
 ---------------
 

@@ -576,7 +576,10 @@ def main():
         checks.append(Check("git"))
         checks[-1].unread.append("git gave no commit or status")
     else:
-        changes = status.splitlines()
+        # The records that make signoff writes, one before the other, are not
+        # counted as changes to the tree.
+        changes = [line for line in status.splitlines()
+                   if not re.fullmatch(r"runs/checks(_slot)?\.rst", line[3:].strip())]
         untracked = sum(line.startswith("??") for line in changes)
         modified = len(changes) - untracked
         tree = ("a clean tree" if not changes else
