@@ -175,7 +175,11 @@ from then on:
 - a pair that entered in cycle c < p+4 is read from the line in cycle
   c + 1 + D_old. If that is cycle p+3 or earlier it leaves with the old delay,
   otherwise it is dropped (valid low);
-- the estimate of the first pair after the gap sees zero samples before it.
+- the estimate of the first pair after the gap sees zero samples before it;
+- with ``DESKEW_HALF``, the pair read in cycle p+4 takes its low half from the
+  last pair read with the old delay, whether or not the shift was on before
+  the write. Band b's fold estimate of that pair is subtracted from band b+1
+  in cycle p+17.
 
 Residual link and capture timing
 --------------------------------
@@ -273,7 +277,7 @@ address, so packets may come in every cycle.
      - no register at the address; nothing changed
    * - 2
      - UNKNOWN_OPCODE
-     - nothing changed
+     - nothing changed, at any address and in any state
    * - 3
      - BAD_VALUE
      - write refused, the register keeps its value
@@ -531,4 +535,5 @@ The minimum reset is three cycles of ``clk`` with ``rst_n`` low, with the clock
 running. It clears every pipeline, the valid shift registers, the status
 stream and the adaptation sequence. The SRAM contents are not cleared. The
 coefficient banks are initialized after every reset, so a reset also returns
-the slices to the zero set.
+the slices to the zero set. Reset clears the slices' coefficient sets, so the
+pairs accepted after a reset are filtered with the zero set.

@@ -142,9 +142,9 @@ out of reset. While ``rst_n`` is low, and in R, ADAPT_STATUS reads 1 (init).
 
 With any ``TAPS``, C0 = F + 67 + SW and K0 = C0 + 4. No host cycle can fall inside the
 initialization, because coefficient accesses are refused until C0. A RANGE
-write during the zero writes changes only the range that the load reads. A
-RANGE write during the load restarts it as described under "Loads", which moves
-C0 later.
+write with register cycle up to F+63 changes only the range that the load
+reads. From F+64, with the state 5, it restarts the load as described under
+"Loads", which moves C0 later.
 
 Capture
 -------
